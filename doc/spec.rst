@@ -1,0 +1,674 @@
+CARPO-MD specification
+======================
+
+CARPO-MD is the CTU mode-decision stage of an HEVC encoder core. The search
+stages send it priced-out candidates (mode, vectors, distortion and residual
+bits). For every candidate it estimates the header rate from CABAC context
+states, adds the distortion to the lambda-weighted rate, keeps the best
+candidate of each CU, settles the CU quad tree of the CTU and sends one
+decision record per CU to the reconstruction stage. Four CTU engines work on
+four CTU rows at once in HEVC wavefront order, two CTUs behind the row above.
+
+The block is built in ASAP7 at 900 MHz. This document is the reference for the
+RTL, the Python reference model (``model/``) and the testbench. Ports and
+registers are in the interface specification (Interface, all sections).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - ``clk_core``
+     - port, west edge
+     - 1.111 ns
+     - engines, distributor, scheduler, shared-memory arbiter, collector
+   * - ``clk_half``
+     - divider flop, divide by 2
+     - 2.222 ns
+     - candidate receive registers and skid buffer, AXI4-Lite slave and registers
+   * - ``clk_qtr``
+     - divider flop, divide by 4
+     - 4.444 ns
+     - decision output register
+   * - ``scan_clk``
+     - port, west edge
+     - 10 ns
+     - every flop, in ``shift`` only
+
+The three functional clocks are one synchronous family. Every crossing between
+them is a flop-to-flop path timed as one core period, the nearest pair of
+edges, without synchronizers or multicycle exceptions. The core-side logic
+knows the divider phase, so it launches towards a divided register only on the
+core edge just before that register's edge and samples a divided register only
+on the core edge after it.
+
+Divider
+~~~~~~~
+
+The divider is a two-bit count ``div_count`` on ``clk_core`` with no reset.
+After each core edge the divided clock flops take
+
+* ``clk_half`` = NOT ``div_count[0]`` (high while the count is 0 or 2),
+* ``clk_qtr`` = NOT ``div_count[1]`` (high while the count is 0 or 1),
+
+so both divided clocks rise on the core edge at which the count wraps to 0.
+The generated clocks are declared on a clock buffer after each divider flop.
+
+``sync_pulse`` is one core cycle wide and is registered at the port
+(``sync_q``). The pulse marks the expected phase: the count must wrap to 0 on
+the core edge after the one that sampled the pulse, which is the edge at which
+``sync_q`` is high. At that edge, with the current count ``c``:
+
+* if ``c`` = 3 the divider is in phase and the pulse is ignored;
+* if all three resets are asserted, the count loads 0 at once, because a short
+  divided cycle does no harm then;
+* otherwise the divider holds its count (and so both divided clocks) for
+  ``(c + 1) mod 4`` core cycles and then counts on. The wrap then falls 4 core
+  cycles after the expected edge, in phase. A divided cycle is stretched,
+  never shortened.
+
+A pulse that arrives while a hold is running restarts the rule with the held
+count. The chip sends its first pulse while all resets are asserted, which also
+takes the count out of X in four-state simulation.
+
+Example: the count is 1 when ``sync_q`` is high. The divider holds 1 for two
+more edges, then counts 2, 3, 0; the wrap comes four edges after the expected
+one.
+
+Modes
+~~~~~
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1: a
+clock mux after the ``clk_core`` port and after each divider output selects
+``scan_clk``, so every flop, clock gate and SRAM runs on ``scan_clk``. The
+engine clock gates take ``test_mode`` on their test enable.
+
+Resets
+~~~~~~
+
+Each functional domain has an asynchronous active-low reset (``rst_core_n``,
+``rst_half_n``, ``rst_qtr_n``). Each is synchronized into its own domain by a
+two-flop synchronizer (asserted at once, released after two edges of that
+clock). Functional flops use synchronous resets from the synchronizer outputs,
+so every functional flop can become a scan flop. The engines take the top's
+synchronized core reset through one register stage.
+
+Ready outputs (``cand_ready``, ``axi_awready``, ``axi_wready``,
+``axi_arready``) are ``clk_half`` flops. They fall at a ``clk_half`` edge, never
+asynchronously, so the block and the manager always agree on whether a transfer
+happened. A core reset is seen in ``clk_half`` through its own two-flop
+synchronizer (``core_in_reset_half``).
+
+.. list-table:: Outcome of a reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``rst_core_n``
+     - The picture in flight is abandoned. The engines, distributor, scheduler,
+       arbiter and collector return to idle and STATUS.BUSY falls. From the
+       first ``clk_half`` edge that sees ``core_in_reset_half``, ``cand_ready``
+       and the AXI ready outputs are low and the receive registers and skid
+       buffer are cleared. An AXI transfer accepted before that edge is
+       completed with its response. AXI registers keep their values. Records
+       already in the ``clk_qtr`` output register are still delivered.
+   * - ``rst_half_n``
+     - The receive registers, skid buffer, AXI slave and AXI registers return
+       to their reset values, and ``cand_ready`` and the AXI ready outputs are
+       low. A transfer in progress on AXI is lost; the manager must be reset
+       with this domain. The core domain sees the reset through a synchronizer
+       (``half_in_reset_core``) and abandons the picture as for ``rst_core_n``.
+   * - ``rst_qtr_n``
+     - The output register is cleared, so the record in it (if any) is lost,
+       and ``dec_valid`` is low. The collector holds its hand-off while
+       ``clk_qtr`` is in reset (seen through ``qtr_in_reset_core``), so no
+       further record is lost. The picture continues.
+
+After ``rst_core_n`` or ``rst_half_n`` the sender must drop the rest of the old
+picture. Candidates that arrive while no picture is active are accepted and
+discarded, so a stale candidate never enters a new picture. New candidates may
+be sent once the write response to CTRL.START has been received.
+
+Data flow
+---------
+
+1. **Receive** (``clk_half``). A beat of two candidates is registered at the
+   port. A two-beat skid buffer sits behind the registered ``cand_ready``.
+2. **Distribute** (``clk_core``). The beat crosses into ``clk_core`` and its
+   two candidates go out on consecutive core cycles over one 128-bit bus
+   broadcast to the four engines, with a valid bit for each engine. A slot whose
+   ``present`` bit is 0 is skipped. Candidates with a field out of range are
+   dropped and counted (see Malformed candidates). A credit counter per engine
+   (four credits, one per FIFO entry) stops the distributor before an engine
+   FIFO overflows, and then holds the whole stream.
+3. **Engine FIFO**, four entries of 128 bits, written on the engine's
+   free-running clock.
+4. **Neighbour fetch**, once per CU at its first candidate.
+5. **Binarize**: up to 16 context-coded bins and a count of bypass bins.
+6. **Rate estimate**: ``LANES`` lanes, each pricing one bin per core cycle from
+   the pricing copy of the header contexts.
+7. **Cost**: ``D + ((lambda * R) >> 9)``; the CU keeps its best candidate.
+8. **Quad-tree settle** at a CU's last candidate; one record per CU.
+9. **Collect** (``clk_core`` to ``clk_qtr``). A round-robin arbiter moves
+   records from the four engines into a FIFO. An empty FIFO is bypassed. The
+   output register on ``clk_qtr`` sits at the east port.
+
+Picture geometry
+----------------
+
+Width ``W`` and height ``H`` are in pixels, multiples of 8, with
+8 <= ``W`` <= 3,840 and 8 <= ``H`` <= 4,096. The picture has
+``ctu_cols = ceil(W / 64)`` CTU columns and ``ctu_rows = ceil(H / 64)`` CTU
+rows. Row ``r`` is coded by engine ``r mod 4``.
+
+A CU is addressed by its depth ``d`` (0 for 64x64 to 3 for 8x8) and its
+top-left position ``(x8, y8)`` in 8x8 units inside the CTU (0 to 7). Its size
+is ``n = 8 >> d`` units. In picture coordinates its top-left unit is
+``(8 * ctu_x + x8, 8 * ctu_y + y8)``. A CU is
+
+* *inside* if its whole area lies in the picture,
+* *crossing* if its top-left unit is in the picture but not its whole area,
+* *outside* if its top-left unit is not in the picture.
+
+Because ``W`` and ``H`` are multiples of 8, an 8x8 CU is never crossing.
+
+CU order
+~~~~~~~~
+
+The 85 CUs of a CTU are numbered 0 to 84 in post-order: the four children of a
+node in Z order (top-left, top-right, bottom-left, bottom-right), each with its
+own subtree, and then the node itself. So CUs 0 to 3 are the 8x8s of the first
+16x16, CU 4 is that 16x16, CU 20 is the first 32x32 and CU 84 is the 64x64.
+Decisions follow this order.
+
+Only inside CUs are sent, and each has at least one candidate, the last one
+flagged. Crossing and outside CUs are never sent (so every CTU of the last 4K
+row has missing CUs). A crossing CU is split by rule: it settles when its last
+in-picture descendant settles, with the sum of its in-picture children's costs,
+and sends its record then. Outside CUs have no record.
+
+Candidates
+----------
+
+.. list-table:: Candidate layout (128 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - range and meaning
+   * - 0
+     - ``present``
+     - 1 for a candidate, 0 for an empty slot
+   * - 2:1
+     - ``engine``
+     - CTU row mod 4
+   * - 9:3
+     - ``cu``
+     - CU index, 0 to 84
+   * - 10
+     - ``last``
+     - last candidate of the CU
+   * - 12:11
+     - ``type``
+     - 0 skip, 1 merge, 2 AMVP inter, 3 intra
+   * - 15:13
+     - ``merge_idx``
+     - 0 to 4 (skip and merge)
+   * - 21:16
+     - ``intra_dir``
+     - 0 to 34 (intra): 0 planar, 1 DC, 2 to 34 angular
+   * - 23:22
+     - ``ref_idx``
+     - 0 to 3 (AMVP)
+   * - 24
+     - ``mvp_flag``
+     - AMVP predictor index (AMVP)
+   * - 40:25
+     - ``mv_x``
+     - signed, quarter pel (AMVP)
+   * - 56:41
+     - ``mv_y``
+     - signed, quarter pel (AMVP)
+   * - 84:57
+     - ``dist``
+     - distortion (SSE), unsigned
+   * - 100:85
+     - ``resid_bits``
+     - residual bits, unsigned integer bits
+   * - 127:101
+     - reserved
+     - zero
+
+Fields that the type does not use are ignored and may hold any value; only
+the reserved bits and the used fields are checked. A CU with ``type`` = skip
+codes ``resid_bits`` as given (the sender sets 0 for a true skip).
+
+Malformed candidates
+~~~~~~~~~~~~~~~~~~~~
+
+The distributor drops a present candidate whose ``cu`` is above 84, whose
+reserved bits are not zero, whose ``merge_idx`` is above 4 for skip or merge,
+or whose ``intra_dir`` is above 34 for intra. An engine drops a candidate whose
+``cu`` is not the CU it expects: the open CU, or, with no CU open, the next
+inside CU in post-order. An engine with no row left in the picture drops every
+candidate. Each drop adds 1 to ERR_COUNT and sets STATUS.ERR. A dropped
+candidate has no other effect, so a stream with a dropped last candidate waits
+for a correct one.
+
+Stream order
+~~~~~~~~~~~~
+
+Candidates of one engine arrive in CU order. The sender keeps wavefront order
+in the stream: the first candidate of row ``r``, CTU ``c`` follows the last
+candidate of row ``r - 1``, CTU ``c + 1`` (or of that row's last CTU, if
+``c + 1`` is past it). Without this rule a full engine FIFO can hold back the
+candidate that the engine of the row above needs, and nothing moves again.
+Note that one engine waiting with a full FIFO stops all four.
+
+Header binarization
+-------------------
+
+The engine uses HEVC P-slice syntax with 2Nx2N partitions only. The bins of a
+candidate, in order, are listed below. ``ctx`` names the context (index in the
+context set table), and bypass bins are only counted.
+
+1. ``split_cu_flag`` = 0 if ``d`` < 3, ctx ``SPLIT + split_inc``.
+2. ``cu_skip_flag`` = (type = skip), ctx ``SKIP + skip_inc``.
+3. Skip: ``merge_idx`` as truncated unary with cMax 4. The first bin
+   (``merge_idx`` > 0) has ctx ``MERGE_IDX``, the rest are bypass, so the
+   bypass count is ``min(merge_idx, 3)``. Nothing follows.
+4. ``pred_mode_flag`` = (type = intra), ctx ``PRED_MODE``.
+5. ``part_mode`` first bin = 1, ctx ``PART_MODE``, for inter CUs always and for
+   intra CUs only when ``d`` = 3.
+6. Intra: ``prev_intra_luma_pred_flag`` = (``intra_dir`` is in the MPM list),
+   ctx ``PREV_INTRA``. Bypass: 1 for MPM index 0, 2 for index 1 or 2, and 5 when
+   not in the list. Then ``intra_chroma_pred_mode`` first bin = 0, ctx
+   ``CHROMA``. Nothing follows.
+7. Inter: ``merge_flag`` = (type = merge), ctx ``MERGE_FLAG``. Merge:
+   ``merge_idx`` as in step 3, and nothing follows.
+8. AMVP: ``ref_idx`` as truncated unary with cMax 3. Its first bin
+   (``ref_idx`` > 0) has ctx ``REF0``, its second (present when ``ref_idx`` > 0,
+   value ``ref_idx`` > 1) ctx ``REF1``, and its third (present when ``ref_idx``
+   > 1, value ``ref_idx`` > 2) is bypass.
+9. AMVP: with ``mvd = mv - mvp`` per component (17-bit signed),
+   ``abs_mvd_greater0`` for x then y (value ``mvd`` != 0), ctx ``MVD_GR0``; then
+   ``abs_mvd_greater1`` for x if x's greater0 is 1, then for y if y's greater0
+   is 1 (value ``|mvd|`` > 1), ctx ``MVD_GR1``. Bypass per component with
+   ``mvd`` != 0: 1 sign bin, plus, when ``|mvd|`` > 1, the first-order
+   Exp-Golomb bins of ``v = |mvd| - 2``, which number ``2k + 2`` with
+   ``k = floor(log2(floor(v / 2) + 1))``.
+10. AMVP: ``mvp_flag``, ctx ``MVP``; then ``rqt_root_cbf`` =
+    (``resid_bits`` > 0), ctx ``ROOT_CBF``.
+
+A candidate has at most 13 context-coded bins and at most 67 bypass bins.
+
+Context set
+-----------
+
+A context set is 256 states of 8 bits, 32 words of 64 bits. State ``i`` is in
+word ``i / 8``, bits ``8 * (i mod 8) + 7`` down to ``8 * (i mod 8)``. A state
+byte holds ``pStateIdx`` in bits 6:1 and ``valMps`` in bit 0; bit 7 is 0.
+The header contexts are states 0 to 23, words 0 to 2.
+
+.. list-table:: Header contexts
+   :header-rows: 1
+
+   * - index
+     - name
+     - initValue
+   * - 0, 1, 2
+     - ``SPLIT`` + 0, 1, 2
+     - 107, 139, 126
+   * - 3, 4, 5
+     - ``SKIP`` + 0, 1, 2
+     - 197, 185, 201
+   * - 6
+     - ``MERGE_FLAG``
+     - 110
+   * - 7
+     - ``MERGE_IDX``
+     - 122
+   * - 8
+     - ``PRED_MODE``
+     - 149
+   * - 9
+     - ``PART_MODE``
+     - 154
+   * - 10
+     - ``PREV_INTRA``
+     - 155
+   * - 11
+     - ``CHROMA``
+     - 152
+   * - 12
+     - ``ROOT_CBF``
+     - 79
+   * - 13, 14
+     - ``REF0``, ``REF1``
+     - 153, 153
+   * - 15
+     - ``MVP``
+     - 168
+   * - 16
+     - ``MVD_GR0``
+     - 140
+   * - 17
+     - ``MVD_GR1``
+     - 198
+   * - 18 to 255
+     - unused by the engine
+     - 154
+
+Initialization for ``QP`` (the QP register, clipped to 51) follows HEVC:
+``slope = initValue >> 4``, ``offset = initValue & 15``,
+``m = 5 * slope - 45``, ``n = 8 * offset - 16``,
+``pre = Clip3(1, 126, ((m * QP) >> 4) + n)`` (arithmetic shift),
+``valMps = pre > 63``, ``pStateIdx = valMps ? pre - 64 : 63 - pre``.
+initValue 154 gives ``pStateIdx`` 0 and ``valMps`` 1 (byte 0x01) at every QP.
+
+Bin cost and rate
+~~~~~~~~~~~~~~~~~
+
+Rates are in 1/32 bit. A context-coded bin with value ``b`` in state
+``(s, mps)`` costs ``MPS_COST[s]`` if ``b = mps``, else ``LPS_COST[s]``. The
+tables are ``round(-32 log2(p))`` for the HEVC LPS probability
+``p = 0.5 * a^s``, ``a = (0.01875 / 0.5)^(1/63)``, and for ``1 - p``:
+
+``LPS_COST`` = 32, 34, 37, 39, 42, 44, 46, 49, 51, 54, 56, 58, 61, 63, 66, 68,
+70, 73, 75, 78, 80, 83, 85, 87, 90, 92, 95, 97, 99, 102, 104, 107, 109, 111,
+114, 116, 119, 121, 123, 126, 128, 131, 133, 135, 138, 140, 143, 145, 147,
+150, 152, 155, 157, 160, 162, 164, 167, 169, 172, 174, 176, 179, 181, 184
+
+``MPS_COST`` = 32, 30, 28, 26, 24, 22, 21, 20, 18, 17, 16, 15, 14, 14, 13, 12,
+11, 11, 10, 9, 9, 8, 8, 8, 7, 7, 6, 6, 6, 5, 5, 5, 5, 4, 4, 4, 4, 3, 3, 3, 3,
+3, 3, 3, 2, 2, 2, 2, 2, 2, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1
+
+The rate of a candidate is
+``R = sum of context bin costs + 32 * bypass_count + 32 * resid_bits``
+(22 bits), and its cost is ``J = dist + ((lambda * R) >> 9)`` with the 16-bit
+LAMBDA register (lambda in 1/16). J fits in 30 bits.
+
+State update
+~~~~~~~~~~~~
+
+A bin ``b`` applied to state ``(s, mps)`` gives ``(min(s + 1, 62), mps)`` when
+``b = mps``. Otherwise it gives ``(TRANS_LPS[s], mps)``, with ``mps``
+inverted first when ``s`` = 0. ``TRANS_LPS`` is the HEVC table: 0, 0, 1, 2, 2,
+4, 4, 5, 6, 7, 8, 9, 9, 11, 11, 12, 13, 13, 15, 15, 16, 16, 18, 18, 19, 19, 21,
+21, 22, 22, 23, 24, 24, 25, 26, 26, 27, 27, 28, 29, 29, 30, 30, 30, 31, 32, 32,
+33, 33, 33, 34, 34, 35, 35, 35, 36, 36, 36, 37, 37, 37, 38, 38, 63.
+
+Neighbours
+----------
+
+Each engine keeps a mode map of 8x8 units for the current and the previous
+CTU, and the line buffer keeps the bottom units of the row above. A unit holds
+the mode of the CU covering it as decided so far.
+
+.. list-table:: Unit layout (64 bits, mode map word and line-buffer half)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - ``type`` of the deciding candidate
+   * - 3:2
+     - depth of the deciding CU
+   * - 9:4
+     - ``intra_dir`` (0 when not intra)
+   * - 25:10
+     - motion x (0 for intra)
+   * - 41:26
+     - motion y (0 for intra)
+   * - 43:42
+     - reference index (0 for intra)
+   * - 45:44
+     - ``skip_inc`` used when the CU was priced
+   * - 48:46
+     - ``merge_idx`` (0 when not skip or merge)
+   * - 49
+     - ``mvp_flag`` (0 when not AMVP)
+   * - 50
+     - ``rqt_root_cbf`` value (``resid_bits`` > 0)
+   * - 54:51
+     - greater0 x, greater0 y, greater1 x, greater1 y (bit 51 is greater0 x)
+   * - 55
+     - ``prev_intra_luma_pred_flag`` value
+   * - 63:56
+     - zero
+
+The motion of a skip or merge candidate is that of its merge list entry; for
+AMVP it is the candidate's ``mv`` and ``ref_idx``.
+
+Units written as CUs settle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An 8x8 CU writes its unit with its best candidate.
+* A larger CU whose own best candidate wins writes all of its units with it.
+* A CU that is split (by choice or by rule) writes nothing, so its units keep
+  the modes of its children.
+
+A unit of the current CTU is *decided* once the 8x8 CU at it has settled.
+
+Neighbour units of a CU
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For a CU at ``(x8, y8)`` with size ``n``, the neighbour units and their
+availability at the CU's first candidate are:
+
+* left ``L`` = ``(x8 - 1, y8)``: inside the CTU when ``x8`` > 0 (always
+  decided); otherwise unit ``(7, y8)`` of the previous CTU of the row, available
+  when ``ctu_x`` > 0.
+* above ``A`` = ``(x8, y8 - 1)``: inside the CTU when ``y8`` > 0 (always
+  decided); otherwise the line-buffer unit at picture column
+  ``8 * ctu_x + x8``, available when ``ctu_y`` > 0.
+* above-right ``AR`` = ``(x8 + n, y8 - 1)``: when ``y8`` > 0, available only if
+  ``x8 + n`` < 8 and that unit is decided. When ``y8`` = 0, the line-buffer unit
+  at picture column ``8 * ctu_x + x8 + n``, available when ``ctu_y`` > 0 and
+  that column is inside the picture.
+
+A CU's neighbour fetch happens after the previous CU in post-order has settled
+and its units are written, so "decided so far" is exact.
+
+Derived values:
+
+* ``split_inc`` = (L available and L.depth > d) + (A available and A.depth > d).
+* ``skip_inc`` = (L available and L.type = skip) + (A available and A.type = skip).
+* Merge list: the motion (x, y, ref) of each available inter neighbour (type
+  not intra) in the order L, A, AR, then zero motion with reference 0 until
+  there are five entries.
+* AMVP list: the motion (x, y) of each available inter neighbour in the order
+  L, A, AR, then zero until there are two entries. ``mvp = list[mvp_flag]``.
+* MPM list, as HEVC: ``candA`` is L's ``intra_dir`` if L is available and
+  intra, else 1 (DC). ``candB`` is A's ``intra_dir`` if A is available, intra
+  and inside the current CTU (``y8`` > 0), else 1. If ``candA = candB``: for
+  ``candA`` < 2 the list is 0, 1, 26; otherwise it is ``candA``,
+  ``2 + ((candA + 29) mod 32)``, ``2 + ((candA - 2 + 1) mod 32)``. If they
+  differ, the list is ``candA``, ``candB`` and then 0 if neither is 0, else 1 if
+  neither is 1, else 26.
+
+Quad-tree settle
+----------------
+
+Each CU keeps its best candidate: a candidate replaces the best when its ``J``
+is strictly lower, so ties keep the earlier one. At the CU's last candidate:
+
+* An 8x8 CU settles with ``cost`` = best ``J``.
+* A larger inside CU compares its best ``J`` with
+  ``split_cost = sat32(sum of its in-picture children's costs +
+  ((lambda * SPLIT_RATE) >> 9))``, where ``SPLIT_RATE`` is the cost of a
+  ``split_cu_flag`` bin of value 1 in context ``SPLIT + split_inc`` (its own
+  ``split_inc``). It is split when ``split_cost`` < best ``J``, and its cost is
+  the smaller of the two.
+* A crossing CU settles when its last in-picture child settles, is split by
+  rule, and its cost is ``sat32(sum of its in-picture children's costs)``.
+
+``sat32`` saturates at 0xFFFFFFFF. The CTU settles with its 64x64 CU.
+
+Decision records
+----------------
+
+.. list-table:: Record layout (128 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - ``cu``
+   * - 8:7
+     - ``engine``
+   * - 14:9
+     - ``ctu_x``
+   * - 21:15
+     - ``ctu_y``
+   * - 22
+     - split (by choice or by rule)
+   * - 23
+     - split by rule (crossing CU)
+   * - 25:24
+     - ``type`` of the best own candidate
+   * - 28:26
+     - ``merge_idx``
+   * - 34:29
+     - ``intra_dir``
+   * - 36:35
+     - reference index (the motion's, as stored in the unit)
+   * - 37
+     - ``mvp_flag``
+   * - 53:38
+     - motion x (as stored in the unit)
+   * - 69:54
+     - motion y
+   * - 101:70
+     - settled ``cost``
+   * - 123:102
+     - ``R`` of the best own candidate
+   * - 127:124
+     - zero
+
+Fields of the best candidate are zero for a crossing CU, and are given as for
+the unit (zero where the type does not use them) otherwise.
+
+Records of one engine leave in its CU order. The order between engines is free.
+
+Contexts across CTUs and rows
+-----------------------------
+
+Each engine's two-port context SRAM (64 words) holds two context sets: the
+*working* half of the current row and the *staging* half of the next row.
+
+* **Pricing.** The rate lanes read a register copy of words 0 to 2 (the pricing
+  set). Pricing of CTU ``c`` uses the working set after the update walks of
+  CTUs 0 to ``c - 2`` of the row; CTUs 0 and 1 use the row's start state.
+* **Copy and walk order.** When CTU ``c`` settles, the engine waits until the
+  walk of CTU ``c - 1`` and any snapshot write have finished, copies words 0 to
+  2 into the pricing set for CTU ``c + 1``, and only then starts the walk of
+  CTU ``c``. The copy therefore never mixes two states, whatever the stalls.
+* **Update walk.** The walk visits the final quad tree of the CTU in coding
+  order (pre-order, children in Z order). An outside node is skipped. A
+  crossing node applies no bin and visits its children. An inside node of depth
+  below 3 applies ``split_cu_flag`` with its saved ``split_inc``, then visits
+  its children if split. A leaf applies the context-coded bins of its best
+  candidate after the split flag, rebuilt from its unit (``skip_inc``, greater
+  flags, MPM flag, cbf, indices), in binarization order. Each bin is a
+  read-modify-write of one state, one bin per core cycle, with a bypass when
+  the next bin hits the same word. The walk uses only values saved when the CU
+  was decided, because the neighbours' units may since have been overwritten.
+* **Last CTU of a row.** Its walk is skipped unless it is CTU 1, since no CTU
+  prices after it.
+* **Snapshots.** After the walk of CTU 1 of row ``r``, the working set (32 words)
+  is written to slot ``r mod 8`` of the snapshot SRAM. The engine of row
+  ``r + 1`` loads that slot into its staging half. Row 0, and every row of a
+  picture one CTU wide, starts from the initialization for QP instead.
+* **Row start.** The staging half becomes the working half only after the
+  previous row's walks and snapshot write have finished and the staging half
+  is loaded.
+
+Scheduler
+---------
+
+Engine ``e`` may start CTU ``c`` of row ``r`` only when the engine of row
+``r - 1`` has settled and written back CTU ``c + 1`` (or the last CTU of its
+row, when ``c + 1`` is past it), and, for ``c`` = 0, the snapshot it needs is in
+its staging half. Rows go to engines 0, 1, 2, 3 in turn.
+
+An engine waiting on a dependency, an empty FIFO or a full collector is clock
+gated, but only with no CU open and its update walk, line-buffer write-back,
+snapshot write and staging load idle. Its FIFO write side and its ports stay
+on the free-running clock. A gated engine is woken when its wait ends and
+takes two core cycles to resume.
+
+The picture ends (STATUS.BUSY falls, STATUS.DONE rises) when every row has
+settled and every record has left the output register.
+
+Shared memories
+---------------
+
+Each engine has one 64-bit port to the top's round-robin arbiter. The line
+buffer (256 x 128) holds two units per entry, 480 units for 3,840 pixels in
+240 entries: picture column ``u`` is entry ``u / 2``, half ``u mod 2`` (bits
+63:0 for even). An engine reads the 9 units above its CTU (columns
+``8 * ctu_x`` to ``8 * ctu_x + 8``, the last only when inside the picture) at
+CTU start and writes its 8 bottom units, as pairs, after the CTU settles. The
+snapshot SRAM (64 x 256) holds eight slots of 8 words; context word ``w`` of a
+slot is in bits ``64 * (w mod 4) + 63`` down to ``64 * (w mod 4)`` of snapshot
+word ``8 * slot + w / 4``.
+
+Latency and throughput
+----------------------
+
+Latency is counted in core cycles from the ``clk_half`` edge that accepts the
+beat holding a CU's last candidate to the ``clk_qtr`` edge that raises
+``dec_valid`` with its record. Without contention (one engine active, its
+queue empty when the beat arrives, ``dec_ready`` high) the bound is 32 core
+cycles at every ``LANES`` from 2 to 6.
+
+.. list-table:: Latency budget at 4 lanes, core cycles
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - crossing into ``clk_core``
+     - 1
+   * - distribute (first or second slot)
+     - 1 or 2
+   * - engine input and FIFO
+     - 2
+   * - binarize
+     - 2
+   * - rate (4 lanes and adder tree)
+     - 5
+   * - cost
+     - 2
+   * - settle and record
+     - 1
+   * - collect (empty FIFO bypassed)
+     - 1
+   * - wait for the ``clk_qtr`` edge
+     - up to 3
+   * - behind the previous candidate in the engine
+     - up to 3
+   * - total
+     - 23
+
+At 2 lanes the rate stage takes 9 cycles and the wait behind the previous
+candidate 7, so 31; at 6 lanes 21.
+
+A candidate occupies the rate lanes for ``ceil(bins / LANES)`` core cycles,
+at least one, where ``bins`` counts its context-coded bins. So a skip candidate
+takes one cycle and the longest AMVP candidate four at 4 lanes, and an engine
+can work off a backlog while its input runs at the rated one candidate per 4
+core cycles.
+
+Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
+(4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
+4K is 60 x 34 CTUs. Engine 1 codes 9 rows (540 CTUs) and starts two CTU times
+late, so a picture takes 542 CTU times. 4K120 leaves 7.5 million core cycles
+per picture, 13,838 per CTU time, and the goal is 13,600 core cycles per CTU
+per engine (10,880 plus 25%) in the sustained workload. The 8x8s and the
+parents that wait for their predecessor's settle cost about 6 cycles each.

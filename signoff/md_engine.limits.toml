@@ -1,0 +1,26 @@
+# CTU engine partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 21000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.0
+macro_mw.fakeram7_128x64 = 1.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
