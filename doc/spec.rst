@@ -305,7 +305,7 @@ context set table), and bypass bins are only counted.
 10. AMVP: ``mvp_flag``, ctx ``MVP``; then ``rqt_root_cbf`` =
     (``resid_bits`` > 0), ctx ``ROOT_CBF``.
 
-A candidate has at most 13 context-coded bins and at most 67 bypass bins.
+A candidate has at most 13 context-coded bins and at most 63 bypass bins.
 
 Context set
 -----------
@@ -503,12 +503,14 @@ is strictly lower, so ties keep the earlier one. At the CU's last candidate:
   ``split_cost = sat32(sum of its in-picture children's costs +
   ((lambda * SPLIT_RATE) >> 9))``, where ``SPLIT_RATE`` is the cost of a
   ``split_cu_flag`` bin of value 1 in context ``SPLIT + split_inc`` (its own
-  ``split_inc``). It is split when ``split_cost`` < best ``J``, and its cost is
+  ``split_inc``), priced from the same pricing set as the CTU's candidates. It is split when ``split_cost`` < best ``J``, and its cost is
   the smaller of the two.
 * A crossing CU settles when its last in-picture child settles, is split by
   rule, and its cost is ``sat32(sum of its in-picture children's costs)``.
 
-``sat32`` saturates at 0xFFFFFFFF. The CTU settles with its 64x64 CU.
+``sat32`` saturates at 0xFFFFFFFF. A ``J`` is below 2^29, so the split cost of
+an inside CU never saturates, but the sum of a crossing CU can (a 56 x 56
+corner holds up to 19 inside CUs). The CTU settles with its 64x64 CU.
 
 Decision records
 ----------------

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and saw only the requirements and the plan. Each finding below comes with its
+failing case. The plan and the specification were corrected for each, and the
+last column names the test or run that covers it. DR10 to DR15 came from a
+second reading of the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - A 4K picture's last CTU row is 48 pixels tall, so its 64x64 and lower
+       32x32 CUs cross the edge and are never sent. The 64x64 never settles,
+       no CTU-settled event fires and the next row waits forever. A picture
+       one CTU wide has no CTU 1, so no snapshot is written and row 1 never
+       starts.
+     - high
+     - A crossing CU is split by rule and settles with its last in-picture
+       child, at the sum of its children's costs, and sends its record then.
+       Rows of a one-CTU-wide picture start from the QP initialization.
+     - bench runs ``edge`` (200 x 136) and ``narrow`` (64 x 200), every record
+       compared with the model
+   * - DR2
+     - Engine 0 settles CTU 1 and walks up to 789 bins (64 leaves of 12 bins
+       and 21 split flags) before its snapshot.
+       Engine 1's FIFO fills and blocks the shared stream, engine 0's FIFO
+       empties, the scheduler gates engine 0, the walk stops and the snapshot
+       is never written.
+     - high
+     - An engine is gated only with no CU open and its walk, write-back,
+       snapshot write and staging load idle. The interface states that one
+       full FIFO stops all four engines.
+     - bench run ``deep`` (every final CU an 8x8, longest walks, wavefront
+       interleaving) under the watchdog
+   * - DR3
+     - The walk of a row's last CTU runs while the engine already prices the
+       next row from its staging half, so up to 789 bins of row r land in the set that
+       row r + 4 inherited, and rates of rows 4 and 8 differ from the model.
+     - high
+     - The last CTU's walk is skipped unless it is CTU 1, and the staging half
+       becomes the working half only after every walk has finished.
+     - bench run ``workload`` (eight rows, two rounds of the engines), every
+       record compared with the model
+   * - DR4
+     - After ``rst_core_n`` alone, beats left in the receive and skid
+       registers reach engines with no picture. After ``rst_half_n`` alone, an
+       engine keeps a CU open while its candidates are dropped. After
+       ``rst_qtr_n`` alone, the collector hands records to a register held in
+       reset.
+     - high
+     - A reset of ``clk_core`` or ``clk_half`` abandons the picture and clears
+       the candidate path and every engine. The collector holds its hand-off
+       while ``clk_qtr`` is in reset. The specification states each outcome.
+     - bench runs ``reset_core``, ``reset_half`` and ``reset_qtr``, with a
+       transfer on every port in the first cycle after the reset
+   * - DR5
+     - With ``dec_ready`` registered, record A is taken at edge N, the output
+       register can move only at N + 1, and A is taken again. ``axi_bready`` and
+       ``axi_rready`` repeat responses the same way.
+     - high
+     - The three ready inputs drive the load enable of their output register
+       directly. Every other port is registered.
+     - bench run ``backpressure`` (random ``dec_ready``, ``axi_bready``,
+       ``axi_rready``), every record and response counted once
+   * - DR6
+     - The divider count has no reset and realignment only holds it, so in
+       four-state simulation it stays X and no divided clock ever toggles.
+     - high
+     - A sync pulse while all three resets are asserted loads the count.
+     - the four-state Icarus run, and bench run ``sync``
+   * - DR7
+     - At 2 lanes the rate stage grows by 4 cycles and the wait behind the
+       previous candidate by 4, so a decision takes 35 to 36 core cycles
+       against 32.
+     - medium
+     - The record is built in the settle cycle, an empty collector FIFO is
+       bypassed and no engine is gated with a CU open: 23 cycles at 4 lanes and
+       31 at 2.
+     - bench run ``latency``; the project's latency script at 2, 4 and 6 lanes
+   * - DR8
+     - The engines fill the core height and the strips the width, so nothing
+       crosses from the west strip to the east strip: engines use M1 to M6, M7
+       is vertical, and no buffer sits over a hard block.
+     - high
+     - A channel about 8 um tall with placement rows between engines 1 and 2
+       carries every west-to-east net and its repeaters.
+     - top global route with no overflow; the project's floorplan check holds
+       the channel's rows and the engines' pin sides
+   * - DR9
+     - The throughput budget counted 510 CTUs per engine, but engine 1 codes
+       540 and starts two CTU times late, so 4K120 allows 13,838 cycles per CTU,
+       not 14,706. The 8x8s that wait for their predecessor add about 290
+       cycles per CTU.
+     - medium
+     - The budget counts 542 CTU times and the predecessor wait.
+     - bench run ``workload``, figure ``ctu_cycles`` held to 13,600
+   * - DR10
+     - Pricing of CTU 5 must see the state after CTU 3. If the engine settles
+       CTU 4 and then stalls, the walk of CTU 4 runs during the stall and the
+       copy for CTU 5 sees the state after CTU 4; without the stall the copy
+       and the walk overlap. Decisions then depend on stalls.
+     - high
+     - When CTU c settles, the engine waits for the walk of CTU c - 1, copies
+       the pricing set for CTU c + 1, and only then starts the walk of CTU c.
+     - bench runs ``backpressure`` and ``reset_*`` (random stalls between
+       CTUs), every record compared with the model, which has no stalls
+   * - DR11
+     - Five candidates of row 1, CTU 0 come before the last candidate of row 0,
+       CTU 1. Four fill engine 1's FIFO and the fifth blocks the stream, while
+       engine 1 waits for engine 0, which needs the candidate behind it.
+     - high
+     - The interface requires wavefront order in the stream: the first
+       candidate of row r, CTU c follows the last of row r - 1, CTU c + 1.
+     - every case is generated in the closest legal interleaving (``workload``,
+       ``deep``)
+   * - DR12
+     - The walk of CTU 5 needs the split and skip contexts, MPM flags and
+       vector differences of its CUs, which depend on neighbours whose units
+       CTU 5's own write-back and CTU 6's decisions have overwritten.
+     - high
+     - Each unit saves, when its CU is decided, the values the walk needs
+       (``skip_inc``, greater flags, MPM flag, cbf, indices), and the engine
+       keeps each node's ``split_inc`` for the walk. The 64x64 mode-map word has
+       room for them, so no new storage is needed.
+     - bench run ``workload``, later rows compared with the model
+   * - DR13
+     - Only ``rst_core_n`` is asserted while ``axi_awvalid`` and ``axi_awready``
+       are high. An asynchronous clear of ``axi_awready`` lets the manager count
+       the address as taken while the slave did not, and the bus hangs.
+     - high
+     - Ready outputs are ``clk_half`` flops with synchronous resets, so they
+       fall only at a ``clk_half`` edge. A transfer taken before that edge is
+       answered.
+     - bench run ``reset_core`` with an AXI write in flight
+   * - DR14
+     - ``rst_core_n`` is pulsed alone mid-picture. The sender still offers the
+       old picture's CU 37, which enters the cleared FIFOs, and the next
+       picture's engine receives CU 37 where it expects CU 0.
+     - high
+     - While no picture is active, candidates are taken and discarded. The
+       sender drops the old picture and sends new candidates only after the
+       START write response.
+     - bench runs ``reset_core`` and ``reset_half``
+   * - DR15
+     - One engine at 4 lanes with one candidate every 4 cycles: each CU start
+       waits about 6 cycles for its predecessor, and the delay never drains, so
+       a CU's last candidate waits behind a growing backlog and misses 32
+       cycles.
+     - medium
+     - A candidate now takes ``ceil(bins / LANES)`` cycles, so the engine
+       drains a backlog faster than the rated input. The bound is specified
+       for an engine whose queue is empty when the last candidate arrives.
+       With every candidate an AMVP of 13 bins at exactly the rated input the
+       backlog still grows, and that case stays open.
+     - bench run ``latency``; the open case is listed in signoff/pending

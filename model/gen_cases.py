@@ -1,0 +1,408 @@
+#!/usr/bin/env python3
+"""Generate the CARPO-MD test cases in tests/cases/ from the reference model."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import carpo_md as md  # noqa: E402
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TOP_DIST = (1 << 28) - 1
+
+
+class Profile:
+    def __init__(self, name, width, height, lam, qp, seed, counts,
+                 deep=False, weights=(20, 25, 30, 25), note=""):
+        self.name = name
+        self.width = width
+        self.height = height
+        self.lam = lam
+        self.qp = qp
+        self.seed = seed
+        self.counts = counts
+        self.deep = deep
+        self.weights = weights
+        self.note = note
+
+
+PROFILES = [
+    Profile("workload", 384, 512, 0x0180, 32, 101, (32, 32),
+            note="sustained workload, 32 candidates per CU"),
+    Profile("latency", 128, 64, 0x0180, 32, 202, (8, 8),
+            note="one row of two CTUs on engine 0, 8 candidates per CU"),
+    Profile("edge", 200, 136, 0x0140, 30, 303, (1, 4),
+            note="width and height not multiples of 64"),
+    Profile("narrow", 64, 200, 0x01c0, 34, 404, (1, 4),
+            note="one CTU wide, four rows"),
+    Profile("twowide", 128, 256, 0x0180, 31, 707, (1, 4),
+            note="two CTUs wide, four rows: CTU 1 is each row's last and feeds the snapshot"),
+    Profile("small", 256, 256, 0x0180, 32, 505, (1, 4),
+            note="4 x 4 CTUs for the reset, back-pressure, sync and AXI runs"),
+    Profile("deep", 256, 256, 0x0100, 27, 606, (1, 3), deep=True,
+            weights=(5, 10, 70, 15),
+            note="every parent dearer than its children, all final CUs 8x8"),
+]
+
+
+# Candidate contents
+class Scene:
+    """Smooth motion and intra-direction fields that candidates follow."""
+
+    def __init__(self, rng, picture):
+        self.rng = rng
+        self.base = (rng.randint(-96, 96), rng.randint(-48, 48))
+        self.slope = (rng.uniform(-0.6, 0.6), rng.uniform(-0.4, 0.4))
+        self.dirs = {}
+        for ctu_y in range(picture.ctu_rows):
+            for ctu_x in range(picture.ctu_cols):
+                self.dirs[(ctu_x, ctu_y)] = rng.choice(
+                    [0, 1, 26, 10, rng.randint(2, 34), rng.randint(2, 34)])
+
+    def motion(self, column, line):
+        return (int(self.base[0] + self.slope[0] * column),
+                int(self.base[1] + self.slope[1] * line))
+
+
+def random_mvd(rng):
+    roll = rng.random()
+    if roll < 0.40:
+        return 0
+    if roll < 0.65:
+        return rng.choice((-1, 1))
+    if roll < 0.88:
+        return rng.randint(-12, 12)
+    if roll < 0.97:
+        return rng.randint(-600, 600)
+    return rng.randint(-32768, 32767)
+
+
+def clip16(value):
+    return max(-32768, min(32767, value))
+
+
+def fill_junk(rng, cand):
+    """Put random values in the fields that the candidate's type ignores."""
+    if cand.type != md.TYPE_INTRA:
+        cand.intra_dir = rng.randint(0, 63)
+    if cand.type not in (md.TYPE_SKIP, md.TYPE_MERGE):
+        cand.merge_idx = rng.randint(0, 7)
+    if cand.type != md.TYPE_AMVP:
+        cand.ref_idx = rng.randint(0, 3)
+        cand.mvp_flag = rng.randint(0, 1)
+        cand.mv_x = rng.randint(-32768, 32767)
+        cand.mv_y = rng.randint(-32768, 32767)
+
+
+def make_candidate(rng, scene, profile, row, ctu, cu, target, lam_eff):
+    depth, x8, y8 = md.CU_TABLE[cu]
+    size = 8 >> depth
+    cand = md.Candidate(present=1, engine=row % 4, cu=cu)
+    cand.type = rng.choices((md.TYPE_SKIP, md.TYPE_MERGE, md.TYPE_AMVP,
+                             md.TYPE_INTRA), profile.weights)[0]
+    if cand.type in (md.TYPE_SKIP, md.TYPE_MERGE):
+        cand.merge_idx = rng.choices(range(5), (40, 25, 15, 10, 10))[0]
+    elif cand.type == md.TYPE_INTRA:
+        roll = rng.random()
+        if roll < 0.45:
+            cand.intra_dir = scene.dirs[(ctu, row)]
+        elif roll < 0.70:
+            cand.intra_dir = rng.choice((0, 1, 26, 10))
+        else:
+            cand.intra_dir = rng.randint(0, 34)
+    else:
+        cand.ref_idx = rng.choices(range(4), (50, 25, 15, 10))[0]
+        cand.mvp_flag = rng.randint(0, 1)
+        base_x, base_y = scene.motion(8 * ctu + x8 + size // 2,
+                                      8 * row + y8 + size // 2)
+        cand.mv_x = clip16(base_x + random_mvd(rng))
+        cand.mv_y = clip16(base_y + random_mvd(rng))
+
+    # rate and distortion around the CU's target cost
+    want = target * rng.uniform(1.0, 1.6)
+    if cand.type == md.TYPE_AMVP:
+        want *= 0.95
+    if cand.type == md.TYPE_SKIP and rng.random() < 0.8:
+        bits = 0
+    elif rng.random() < 0.06:
+        bits = 0
+    else:
+        bits = min(4000, int(want * rng.uniform(0.05, 0.5) / lam_eff))
+    dist = max(0, int(want - bits * lam_eff))
+    if not profile.deep:
+        roll = rng.random()
+        if roll < 0.004:
+            bits = 65535 - rng.randint(0, 40)
+        elif roll < 0.008:
+            dist = TOP_DIST - rng.randint(0, 5000)
+    cand.resid_bits = bits
+    cand.dist = min(dist, TOP_DIST)
+    if rng.random() < 0.3:
+        fill_junk(rng, cand)
+    return cand
+
+
+def ctu_targets(rng, profile):
+    """Target cost of each CU, so that both split outcomes come up."""
+    own = {}
+
+    def settle(cu):
+        depth = md.CU_TABLE[cu][0]
+        if depth == 3:
+            texture = math.exp(rng.uniform(math.log(3), math.log(400)))
+            own[cu] = 64 * texture
+            return own[cu]
+        children = sum(settle(child) for child in md.CU_CHILDREN[cu])
+        if profile.deep:
+            own[cu] = children * rng.uniform(3, 6) + 60000 * (4 >> depth)
+            return children
+        own[cu] = children * rng.uniform(0.72, 1.3)
+        return min(own[cu], children)
+
+    settle(md.ROOT_CU)
+    return own
+
+
+def generate_rows(rng, profile, picture):
+    """Candidate words per row and CTU, in CU order."""
+    scene = Scene(rng, picture)
+    lam_eff = picture.lam / 16.0
+    rows = []
+    for row in range(picture.ctu_rows):
+        ctus = []
+        for ctu in range(picture.ctu_cols):
+            targets = ctu_targets(rng, profile)
+            words = []
+            for cu in picture.inside_cus(ctu, row):
+                count = rng.randint(*profile.counts)
+                cands = [make_candidate(rng, scene, profile, row, ctu, cu,
+                                        targets[cu], lam_eff)
+                         for _ in range(count)]
+                cands[-1].last = 1
+                words.extend(cand.pack() for cand in cands)
+            ctus.append(words)
+        rows.append(ctus)
+    return rows
+
+
+# Stream order
+def interleave(picture, rows):
+    """Wavefront order, round robin between the engines' current rows."""
+    queues = [[] for _ in range(4)]
+    for row in range(picture.ctu_rows):
+        for ctu, words in enumerate(rows[row]):
+            for index, word in enumerate(words):
+                queues[row % 4].append((row, ctu, word,
+                                        index == len(words) - 1))
+    done = [0] * picture.ctu_rows
+    heads = [0, 0, 0, 0]
+    last_ctu = picture.ctu_cols - 1
+    stream = []
+    pointer = 0
+    total = sum(len(queue) for queue in queues)
+    while len(stream) < total:
+        for step in range(4):
+            engine = (pointer + step) % 4
+            if heads[engine] >= len(queues[engine]):
+                continue
+            row, ctu, word, closes = queues[engine][heads[engine]]
+            if row > 0 and done[row - 1] <= min(ctu + 1, last_ctu):
+                continue
+            stream.append(word)
+            heads[engine] += 1
+            if closes:
+                done[row] += 1
+            pointer = engine + 1
+            break
+        else:
+            raise RuntimeError("no engine can take a candidate")
+    return stream
+
+
+def check_stream_order(picture, beats):
+    """Raise if a CTU starts before the row above has sent the CTU it needs."""
+    plans = [picture.engine_plan(engine) for engine in range(4)]
+    heads = [0, 0, 0, 0]
+    starts = {}
+    ends = {}
+    position = 0
+    for beat in beats:
+        for word in md.unpack_beat(beat):
+            position += 1
+            cand = md.Candidate.unpack(word)
+            if not cand.present or cand.malformed():
+                continue
+            plan = plans[cand.engine]
+            if heads[cand.engine] >= len(plan):
+                continue
+            row, ctu, cu = plan[heads[cand.engine]]
+            if cand.cu != cu:
+                continue
+            starts.setdefault((row, ctu), position)
+            if cand.last:
+                heads[cand.engine] += 1
+                ends[(row, ctu)] = position
+    last_ctu = picture.ctu_cols - 1
+    for (row, ctu), start in starts.items():
+        if row == 0:
+            continue
+        above = (row - 1, min(ctu + 1, last_ctu))
+        if start < ends[above]:
+            raise RuntimeError("row %d ctu %d starts before row %d ctu %d ends"
+                               % (row, ctu, above[0], above[1]))
+
+
+def to_beats(slots):
+    if len(slots) % 2:
+        slots = slots + [0]
+    return [md.pack_beat(slots[index], slots[index + 1])
+            for index in range(0, len(slots), 2)]
+
+
+# Malformed stream
+def add_malformed(rng, picture, slots):
+    """Insert bad candidates and empty slots; return the slots and drop count."""
+    slots = list(slots)
+    cands = [md.Candidate.unpack(word) for word in slots]
+    drops = 0
+    insertions = []
+
+    def bad_copy(index, **changes):
+        bad = md.Candidate.unpack(slots[index])
+        for name, value in changes.items():
+            setattr(bad, name, value)
+        return bad
+
+    margin = len(slots) // 8
+    spots = sorted(rng.sample(range(margin, len(slots) - margin), 12))
+
+    # range errors, checked by the distributor
+    templates = [
+        dict(cu=85), dict(cu=127), dict(cu=100, last=1),
+        dict(reserved=1), dict(reserved=1 << 26), dict(reserved=0x5a5a5a5),
+    ]
+    for spot, changes in zip(spots, templates):
+        insertions.append((spot, bad_copy(spot, **changes).pack()))
+        drops += 1
+    for spot, (kind, value) in zip(spots[6:10], [(md.TYPE_SKIP, 5),
+                                                 (md.TYPE_MERGE, 7),
+                                                 (md.TYPE_SKIP, 6),
+                                                 (md.TYPE_MERGE, 5)]):
+        insertions.append((spot, bad_copy(spot, type=kind,
+                                          merge_idx=value).pack()))
+        drops += 1
+    for spot, value in zip(spots[10:12], (35, 63)):
+        insertions.append((spot, bad_copy(spot, type=md.TYPE_INTRA,
+                                          intra_dir=value).pack()))
+        drops += 1
+
+    # wrong CU for the engine, placed just ahead of that engine's next one
+    for engine, share in ((1, 0.3), (2, 0.6), (3, 0.5)):
+        own = [index for index, cand in enumerate(cands)
+               if cand.engine == engine]
+        index = own[int(len(own) * share)]
+        real = cands[index]
+        wrong = (real.cu + rng.randint(1, 84)) % 85
+        insertions.append((index, bad_copy(index, cu=wrong, last=1).pack()))
+        drops += 1
+
+    # engine 0 has no row left once row 0 is sent, while row 3 still runs
+    row0_end = max(index for index, cand in enumerate(cands)
+                   if cand.engine == 0)
+    row3_end = max(index for index, cand in enumerate(cands)
+                   if cand.engine == 3)
+    spot = (row0_end + row3_end) // 2
+    insertions.append((spot, bad_copy(row0_end, engine=0, cu=0).pack()))
+    drops += 1
+
+    # empty slots, one of them with junk in its other bits
+    for spot in rng.sample(range(margin, len(slots) - margin), 5):
+        insertions.append((spot, 0))
+    junk = md.Candidate(present=0, engine=2, cu=120, type=3, intra_dir=50,
+                        dist=12345, reserved=3)
+    insertions.append((len(slots) // 2, junk.pack()))
+
+    for spot, word in sorted(insertions, key=lambda item: item[0],
+                             reverse=True):
+        slots.insert(spot, word)
+    return slots, drops
+
+
+# Case files
+def write_case(out_dir, profile, picture, beats, records, stream):
+    path = os.path.join(out_dir, profile.name)
+    os.makedirs(path, exist_ok=True)
+    title = "generated by model/gen_cases.py: %s" % profile.name
+    config = [picture.width, picture.height, picture.lam, picture.qp,
+              len(beats), len(records), stream.drops, stream.taken]
+    with open(os.path.join(path, "cfg.hex"), "w") as handle:
+        handle.write("// %s (%s)\n" % (title, profile.note))
+        handle.write("// width height lambda qp n_beats n_records n_drops "
+                     "n_taken\n")
+        for value in config:
+            handle.write("%08x\n" % value)
+    md.write_hex(os.path.join(path, "beats.hex"), beats, 64, title)
+    md.write_hex(os.path.join(path, "recs.hex"),
+                 [record.pack() for record in records], 32, title)
+    return config
+
+
+def build(profile, out_dir, malformed=False):
+    rng = random.Random(profile.seed)
+    picture = md.Picture(profile.width, profile.height, profile.lam,
+                         profile.qp)
+    rows = generate_rows(rng, profile, picture)
+    slots = interleave(picture, rows)
+    expected_drops = 0
+    if malformed:
+        profile = Profile("malformed", profile.width, profile.height,
+                          profile.lam, profile.qp, profile.seed,
+                          profile.counts,
+                          note="small picture with bad candidates and "
+                               "empty slots")
+        slots, expected_drops = add_malformed(random.Random(707), picture,
+                                              slots)
+    beats = to_beats(slots)
+    if malformed:
+        beats.insert(len(beats) // 3, 0)
+    check_stream_order(picture, beats)
+    stats = md.Statistics()
+    records, stream = md.code_picture(picture, beats, stats=stats)
+    if stream.drops != expected_drops:
+        raise RuntimeError("%s: model drops %d, generator inserted %d"
+                           % (profile.name, stream.drops, expected_drops))
+    if profile.deep:
+        for record in records:
+            if md.CU_TABLE[record.cu][0] < 3 and not record.split:
+                raise RuntimeError("deep: %s is not split" % record.describe())
+    config = write_case(out_dir, profile, picture, beats, records, stream)
+    print("%-10s %4dx%-4d beats %6d records %5d drops %3d taken %6d"
+          % (profile.name, picture.width, picture.height, config[4],
+             config[5], config[6], config[7]))
+    print("           " + stats.text())
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the CARPO-MD test "
+                                     "cases.")
+    parser.add_argument("--out", default=os.path.join(REPO, "tests", "cases"),
+                        help="folder of the case folders")
+    parser.add_argument("names", nargs="*",
+                        help="cases to write (default: all)")
+    args = parser.parse_args(argv)
+    names = args.names or [profile.name for profile in PROFILES] + ["malformed"]
+    for profile in PROFILES:
+        if profile.name in names:
+            build(profile, args.out)
+    if "malformed" in names:
+        small = next(profile for profile in PROFILES if profile.name == "small")
+        build(small, args.out, malformed=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
