@@ -255,7 +255,7 @@ before that is answered.
      - CAND_COUNT
      - R
      - 0
-     - candidates taken by the engines in this picture
+     - candidates passed to the engines (present and within range) in this picture, including those an engine then drops
    * - 0x1C
      - REC_COUNT
      - R
@@ -283,8 +283,8 @@ Where requests meet:
 * LAMBDA, QP, WIDTH or HEIGHT written during a picture: the register takes the
   value at once, and the engines use it from the next START, since they copy
   the values at START and hold them for the picture.
-* START while BUSY is ignored. START with WIDTH above 3,840, or WIDTH or
-  HEIGHT 0, is refused and sets CFG_ERR.
+* START while BUSY is ignored. START with WIDTH above 3,840, HEIGHT above
+  4,096, or WIDTH or HEIGHT 0, is refused and sets CFG_ERR.
 * START is seen by the core domain two core cycles after the write is taken.
   Candidates may follow once the write response has been received.
 

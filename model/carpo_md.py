@@ -509,6 +509,11 @@ class StreamResult:
     def drops(self):
         return self.drops_malformed + self.drops_engine
 
+    @property
+    def passed(self):
+        """Candidates that pass the range checks, as CAND_COUNT counts them."""
+        return self.taken + self.drops_engine
+
 
 def distribute(picture, beats):
     """Split a beat stream into per-CU candidate lists as the engines take them."""
@@ -797,7 +802,7 @@ def write_hex(path, values, digits, title):
 
 def check_case(case_dir, trace=False):
     config = read_hex(os.path.join(case_dir, "cfg.hex"))
-    width, height, lam, qp, n_beats, n_records, n_drops, n_taken = config
+    width, height, lam, qp, n_beats, n_records, n_drops, n_passed = config
     beats = read_hex(os.path.join(case_dir, "beats.hex"))
     expected = read_hex(os.path.join(case_dir, "recs.hex"))
     picture = Picture(width, height, lam, qp)
@@ -814,8 +819,8 @@ def check_case(case_dir, trace=False):
                       % (n_records, len(words), len(expected)))
     if stream.drops != n_drops:
         errors.append("drops: cfg %d, model %d" % (n_drops, stream.drops))
-    if stream.taken != n_taken:
-        errors.append("taken: cfg %d, model %d" % (n_taken, stream.taken))
+    if stream.passed != n_passed:
+        errors.append("passed: cfg %d, model %d" % (n_passed, stream.passed))
     for index, (model_word, file_word) in enumerate(zip(words, expected)):
         if model_word != file_word:
             errors.append("record %d differs\n  model %032x %s\n  file  %032x %s"

@@ -1,0 +1,558 @@
+// Context states of one engine. The two-port SRAM keeps a working and a
+// staging set. Commands from the engine control copy the header words into
+// the pricing registers, walk the final quad tree of a settled CTU (one
+// read-modify-write a cycle, bypassing the word written in the cycle before),
+// write the snapshot, and fill the staging set from a snapshot or from the
+// QP initialization before it becomes the working set.
+module md_context (
+    input              clk,
+    input              clear,
+    input      [5:0]   qp,
+
+    input              cmd_valid,
+    input              cmd_row,
+    input              cmd_init,
+    input              cmd_copy,
+    input              cmd_walk,
+    input              cmd_snap,
+    input      [2:0]   cmd_slot,
+    input              cmd_parity,
+    input      [3:0]   cmd_width,
+    input      [3:0]   cmd_height,
+    output             cmd_ack,
+    output             busy,
+    output reg         pricing_ready,
+    output reg [191:0] pricing,
+    output reg         snap_done,
+
+    input              split_write,
+    input              split_parity,
+    input      [4:0]   split_node,
+    input      [1:0]   split_value,
+
+    output             map_request,
+    output     [6:0]   map_address,
+    input              map_grant,
+    input      [63:0]  map_data,
+
+    output             mem_want,
+    input              mem_own,
+    input              mem_free,
+    output             mem_load,
+    output     [8:0]   mem_load_address,
+    output             mem_load_write,
+    output             mem_load_last,
+    output     [63:0]  mem_load_data,
+    input              mem_rvalid,
+    input      [63:0]  mem_rdata
+);
+
+    localparam ST_IDLE = 3'd0;
+    localparam ST_COPY = 3'd1;
+    localparam ST_WALK = 3'd2;
+    localparam ST_SNAP = 3'd3;
+    localparam ST_LOAD = 3'd4;
+    localparam ST_INIT = 3'd5;
+
+    localparam PH_NODE    = 3'd0;
+    localparam PH_READ    = 3'd1;
+    localparam PH_CAPTURE = 3'd2;
+    localparam PH_LEAF    = 3'd3;
+    localparam PH_END     = 3'd4;
+
+    reg [2:0] state;
+    reg [5:0] step;
+    reg       work_half;
+    reg       flag_walk;
+    reg       flag_snap;
+    reg [2:0] slot;
+    reg       parity;
+    reg [3:0] width;
+    reg [3:0] height;
+
+    reg        read_enable;
+    reg [5:0]  read_address;
+    wire [63:0] read_data;
+    reg        write_enable;
+    reg [5:0]  write_address;
+    reg [63:0] write_data;
+    reg [63:0] write_mask;
+
+    md_ctx_ram u_ram (
+        .clk           (clk),
+        .read_enable   (read_enable),
+        .read_address  (read_address),
+        .read_data     (read_data),
+        .write_enable  (write_enable),
+        .write_address (write_address),
+        .write_data    (write_data),
+        .write_mask    (write_mask)
+    );
+
+    assign cmd_ack = (state == ST_IDLE) && cmd_valid;
+    assign busy    = (state != ST_IDLE);
+
+    // saved split_inc of every node with children, one bank per CTU parity
+    reg  [1:0] split_store [0:41];
+    wire [5:0] split_write_index = split_parity ? {1'b0, split_node} + 6'd21 : {1'b0, split_node};
+
+    always @(posedge clk) begin
+        if (split_write)
+            split_store[split_write_index] <= split_value;
+    end
+
+    // walk position
+    reg [2:0]  phase;
+    reg [1:0]  walk_depth;
+    reg [5:0]  walk_z;
+    reg        unit_loaded;
+    reg [17:0] unit;
+    reg [15:0] leaf_mask;
+
+    wire [2:0] unit_x = {walk_z[4], walk_z[2], walk_z[0]};
+    wire [2:0] unit_y = {walk_z[5], walk_z[3], walk_z[1]};
+    wire [3:0] size   = 4'd8 >> walk_depth;
+    wire       corner_in  = ({1'b0, unit_x} < width) && ({1'b0, unit_y} < height);
+    wire       whole_in   = ({1'b0, unit_x} + size <= width) && ({1'b0, unit_y} + size <= height);
+    wire [6:0] walk_next_z = {1'b0, walk_z} + (7'd1 << {(2'd3 - walk_depth), 1'b0});
+
+    reg  [4:0] node;
+
+    always @(*) begin
+        case (walk_depth)
+            2'd0:    node = 5'd0;
+            2'd1:    node = 5'd1 + {3'd0, walk_z[5:4]};
+            default: node = 5'd5 + {1'b0, walk_z[5:2]};
+        endcase
+    end
+
+    wire [5:0] split_read_index = parity ? {1'b0, node} + 6'd21 : {1'b0, node};
+    wire [1:0] node_split_inc   = split_store[split_read_index];
+    wire       node_split       = (unit[3:2] > walk_depth);
+
+    // leaf bins in coding order
+    wire [1:0] unit_type  = unit[1:0];
+    wire [1:0] unit_depth = unit[3:2];
+    wire [1:0] unit_ref   = unit[5:4];
+    wire [2:0] unit_merge = unit[10:8];
+
+    wire [15:0] leaf_bins_present = {
+        (unit_type == 2'd2),
+        (unit_type == 2'd2),
+        (unit_type == 2'd2) && unit[14],
+        (unit_type == 2'd2) && unit[13],
+        (unit_type == 2'd2),
+        (unit_type == 2'd2),
+        (unit_type == 2'd2) && (unit_ref != 2'd0),
+        (unit_type == 2'd2),
+        (unit_type == 2'd1),
+        (unit_type == 2'd1) || (unit_type == 2'd2),
+        (unit_type == 2'd3),
+        (unit_type == 2'd3),
+        (unit_type != 2'd0) && ((unit_type != 2'd3) || (unit_depth == 2'd3)),
+        (unit_type != 2'd0),
+        (unit_type == 2'd0),
+        1'b1
+    };
+
+    reg [3:0] leaf_index;
+    integer   i;
+
+    always @(*) begin
+        leaf_index = 4'd0;
+        for (i = 15; i >= 0; i = i - 1)
+            if (leaf_mask[i])
+                leaf_index = i[3:0];
+    end
+
+    reg [4:0] leaf_context;
+    reg       leaf_bin;
+
+    always @(*) begin
+        case (leaf_index)
+            4'd0: begin
+                leaf_context = 5'd3 + {3'd0, unit[7:6]};
+                leaf_bin = (unit_type == 2'd0);
+            end
+            4'd1: begin
+                leaf_context = 5'd7;
+                leaf_bin = (unit_merge != 3'd0);
+            end
+            4'd2: begin
+                leaf_context = 5'd8;
+                leaf_bin = (unit_type == 2'd3);
+            end
+            4'd3: begin
+                leaf_context = 5'd9;
+                leaf_bin = 1'b1;
+            end
+            4'd4: begin
+                leaf_context = 5'd10;
+                leaf_bin = unit[17];
+            end
+            4'd5: begin
+                leaf_context = 5'd11;
+                leaf_bin = 1'b0;
+            end
+            4'd6: begin
+                leaf_context = 5'd6;
+                leaf_bin = (unit_type == 2'd1);
+            end
+            4'd7: begin
+                leaf_context = 5'd7;
+                leaf_bin = (unit_merge != 3'd0);
+            end
+            4'd8: begin
+                leaf_context = 5'd13;
+                leaf_bin = (unit_ref != 2'd0);
+            end
+            4'd9: begin
+                leaf_context = 5'd14;
+                leaf_bin = unit_ref[1];
+            end
+            4'd10: begin
+                leaf_context = 5'd16;
+                leaf_bin = unit[13];
+            end
+            4'd11: begin
+                leaf_context = 5'd16;
+                leaf_bin = unit[14];
+            end
+            4'd12: begin
+                leaf_context = 5'd17;
+                leaf_bin = unit[15];
+            end
+            4'd13: begin
+                leaf_context = 5'd17;
+                leaf_bin = unit[16];
+            end
+            4'd14: begin
+                leaf_context = 5'd15;
+                leaf_bin = unit[11];
+            end
+            default: begin
+                leaf_context = 5'd12;
+                leaf_bin = unit[12];
+            end
+        endcase
+    end
+
+    wire [15:0] leaf_mask_rest = leaf_mask & (leaf_mask - 16'd1);
+
+    // bin to apply this cycle
+    reg       emit;
+    reg [4:0] emit_context;
+    reg       emit_bin;
+
+    always @(*) begin
+        emit         = 1'b0;
+        emit_context = leaf_context;
+        emit_bin     = leaf_bin;
+        if (state == ST_WALK) begin
+            if (phase == PH_NODE && corner_in && whole_in && unit_loaded && walk_depth != 2'd3) begin
+                emit         = 1'b1;
+                emit_context = {3'd0, node_split_inc};
+                emit_bin     = node_split;
+            end else if (phase == PH_LEAF) begin
+                emit = 1'b1;
+            end
+        end
+    end
+
+    // read-modify-write of the state
+    reg        update_valid;
+    reg [4:0]  update_context;
+    reg        update_bin;
+    reg        update_bypass;
+    reg [63:0] update_word;
+
+    always @(posedge clk) begin
+        if (clear)
+            update_valid <= 1'b0;
+        else
+            update_valid <= emit;
+    end
+
+    always @(posedge clk) begin
+        update_context <= emit_context;
+        update_bin     <= emit_bin;
+        update_bypass  <= update_valid && (update_context[4:3] == emit_context[4:3]);
+    end
+
+    wire [63:0] current_word = update_bypass ? update_word : read_data;
+    wire [7:0]  current_state = current_word[8 * update_context[2:0] +: 8];
+    wire [7:0]  next_state;
+    wire [63:0] update_mask = 64'hFF << {update_context[2:0], 3'b000};
+
+    md_state_next u_next (
+        .state      (current_state),
+        .bin        (update_bin),
+        .next_state (next_state)
+    );
+
+    always @(posedge clk) begin
+        update_word <= (current_word & ~update_mask) | ({8{next_state}} & update_mask);
+    end
+
+    // QP initialization, one state a cycle for the header words
+    function [7:0] init_value;
+        input [4:0] index;
+        begin
+            case (index)
+                5'd0:    init_value = 8'd107;
+                5'd1:    init_value = 8'd139;
+                5'd2:    init_value = 8'd126;
+                5'd3:    init_value = 8'd197;
+                5'd4:    init_value = 8'd185;
+                5'd5:    init_value = 8'd201;
+                5'd6:    init_value = 8'd110;
+                5'd7:    init_value = 8'd122;
+                5'd8:    init_value = 8'd149;
+                5'd10:   init_value = 8'd155;
+                5'd11:   init_value = 8'd152;
+                5'd12:   init_value = 8'd79;
+                5'd13:   init_value = 8'd153;
+                5'd14:   init_value = 8'd153;
+                5'd15:   init_value = 8'd168;
+                5'd16:   init_value = 8'd140;
+                5'd17:   init_value = 8'd198;
+                default: init_value = 8'd154;
+            endcase
+        end
+    endfunction
+
+    wire [7:0]         init_first  = init_value(step[4:0]);
+    wire signed [7:0]  init_slope  = $signed({2'd0, init_first[7:4], 2'd0}) + $signed({4'd0, init_first[7:4]}) - 8'sd45;
+    wire signed [14:0] init_scaled = init_slope * $signed({1'b0, qp});
+
+    reg signed [14:0] init_product;
+    reg [4:0]         init_index;
+
+    always @(posedge clk) begin
+        init_product <= init_scaled;
+        init_index   <= step[4:0];
+    end
+
+    wire [7:0]         init_second = init_value(init_index);
+    wire signed [14:0] init_offset = $signed({8'd0, init_second[3:0], 3'd0}) - 15'sd16;
+    wire signed [14:0] init_sum    = (init_product >>> 4) + init_offset;
+    wire [6:0]         init_pre    = (init_sum < 15'sd1) ? 7'd1 : ((init_sum > 15'sd126) ? 7'd126 : init_sum[6:0]);
+    wire               init_mps    = (init_pre > 7'd63);
+    wire [6:0]         init_index_state = init_mps ? init_pre - 7'd64 : 7'd63 - init_pre;
+    wire [7:0]         init_byte   = {1'b0, init_index_state[5:0], init_mps};
+    wire [5:0]         init_item   = step - 6'd1;
+    wire [5:0]         init_word   = init_item - 6'd21;
+
+    // SRAM ports
+    reg snap_load_phase;
+    reg [5:0] received;
+
+    always @(*) begin
+        read_enable   = 1'b0;
+        read_address  = {work_half, 5'd0};
+        write_enable  = 1'b0;
+        write_address = {~work_half, received[4:0]};
+        write_data    = mem_rdata;
+        write_mask    = {64{1'b1}};
+        case (state)
+            ST_COPY: begin
+                read_enable  = (step < 6'd3);
+                read_address = {work_half, 3'd0, step[1:0]};
+            end
+            ST_WALK: begin
+                read_enable   = emit;
+                read_address  = {work_half, 3'd0, emit_context[4:3]};
+                write_enable  = update_valid;
+                write_address = {work_half, 3'd0, update_context[4:3]};
+                write_data    = {8{next_state}};
+                write_mask    = update_mask;
+            end
+            ST_SNAP: begin
+                read_enable  = !snap_load_phase && mem_own && (step != 6'd32);
+                read_address = {work_half, step[4:0]};
+            end
+            ST_LOAD: begin
+                write_enable = mem_rvalid;
+            end
+            ST_INIT: begin
+                write_enable = (step != 6'd0);
+                if (init_item < 6'd24) begin
+                    write_address = {~work_half, 3'd0, init_item[4:3]};
+                    write_data    = {8{init_byte}};
+                    write_mask    = 64'hFF << {init_item[2:0], 3'b000};
+                end else begin
+                    write_address = {~work_half, init_word[4:0]};
+                    write_data    = 64'h0101_0101_0101_0101;
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // shared-memory beats
+    wire issue_read = (state == ST_LOAD) && mem_own && mem_free && (step != 6'd32);
+    wire issue_snap = (state == ST_SNAP) && snap_load_phase && mem_free;
+
+    assign mem_want         = (state == ST_SNAP) || (state == ST_LOAD);
+    assign mem_load         = issue_read || issue_snap;
+    assign mem_load_address = {1'b0, slot, step[4:0]};
+    assign mem_load_write   = (state == ST_SNAP);
+    assign mem_load_last    = (state == ST_LOAD) || (step[1:0] == 2'd3);
+    assign mem_load_data    = read_data;
+
+    // map reads of the walk
+    assign map_request = (state == ST_WALK) && (phase == PH_READ);
+    assign map_address = {parity, unit_y, unit_x};
+
+    // sequencing
+    always @(posedge clk) begin
+        if (clear) begin
+            state         <= ST_IDLE;
+            step          <= 6'd0;
+            work_half     <= 1'b0;
+            pricing_ready <= 1'b0;
+            snap_done     <= 1'b0;
+            phase         <= PH_NODE;
+        end else begin
+            snap_done <= 1'b0;
+            case (state)
+                ST_IDLE: begin
+                    step <= 6'd0;
+                    if (cmd_valid) begin
+                        flag_walk <= cmd_walk;
+                        flag_snap <= cmd_snap;
+                        slot      <= cmd_slot;
+                        parity    <= cmd_parity;
+                        width     <= cmd_width;
+                        height    <= cmd_height;
+                        walk_depth  <= 2'd0;
+                        walk_z      <= 6'd0;
+                        unit_loaded <= 1'b0;
+                        phase       <= PH_NODE;
+                        snap_load_phase <= 1'b0;
+                        received    <= 6'd0;
+                        if (cmd_row || cmd_copy)
+                            pricing_ready <= 1'b0;
+                        if (cmd_row)
+                            state <= cmd_init ? ST_INIT : ST_LOAD;
+                        else if (cmd_copy)
+                            state <= ST_COPY;
+                        else if (cmd_walk)
+                            state <= ST_WALK;
+                        else if (cmd_snap)
+                            state <= ST_SNAP;
+                    end
+                end
+
+                ST_COPY: begin
+                    step <= step + 6'd1;
+                    if (step != 6'd0)
+                        pricing[64 * (step - 6'd1) +: 64] <= read_data;
+                    if (step == 6'd3) begin
+                        step          <= 6'd0;
+                        pricing_ready <= 1'b1;
+                        if (flag_walk)
+                            state <= ST_WALK;
+                        else if (flag_snap)
+                            state <= ST_SNAP;
+                        else
+                            state <= ST_IDLE;
+                    end
+                end
+
+                ST_WALK: begin
+                    case (phase)
+                        PH_NODE: begin
+                            if (!corner_in) begin
+                                if (walk_next_z[6]) begin
+                                    phase <= PH_END;
+                                end else begin
+                                    walk_z      <= walk_next_z[5:0];
+                                    walk_depth  <= (walk_next_z[3:0] == 4'd0) ? 2'd1 : ((walk_next_z[1:0] == 2'd0) ? 2'd2 : 2'd3);
+                                    unit_loaded <= 1'b0;
+                                end
+                            end else if (!whole_in) begin
+                                walk_depth <= walk_depth + 2'd1;
+                            end else if (!unit_loaded) begin
+                                phase <= PH_READ;
+                            end else if (walk_depth != 2'd3 && node_split) begin
+                                walk_depth <= walk_depth + 2'd1;
+                            end else begin
+                                phase     <= PH_LEAF;
+                                leaf_mask <= leaf_bins_present;
+                            end
+                        end
+                        PH_READ: begin
+                            if (map_grant)
+                                phase <= PH_CAPTURE;
+                        end
+                        PH_CAPTURE: begin
+                            unit        <= {map_data[55:42], map_data[3:0]};
+                            unit_loaded <= 1'b1;
+                            phase       <= PH_NODE;
+                        end
+                        PH_LEAF: begin
+                            leaf_mask <= leaf_mask_rest;
+                            if (leaf_mask_rest == 16'd0) begin
+                                if (walk_next_z[6]) begin
+                                    phase <= PH_END;
+                                end else begin
+                                    phase       <= PH_NODE;
+                                    walk_z      <= walk_next_z[5:0];
+                                    walk_depth  <= (walk_next_z[3:0] == 4'd0) ? 2'd1 : ((walk_next_z[1:0] == 2'd0) ? 2'd2 : 2'd3);
+                                    unit_loaded <= 1'b0;
+                                end
+                            end
+                        end
+                        default: begin
+                            // the last write lands one cycle after the last bin
+                            if (!update_valid) begin
+                                phase <= PH_NODE;
+                                state <= flag_snap ? ST_SNAP : ST_IDLE;
+                            end
+                        end
+                    endcase
+                end
+
+                ST_SNAP: begin
+                    if (step == 6'd32) begin
+                        if (mem_free) begin
+                            snap_done   <= 1'b1;
+                            state       <= ST_IDLE;
+                        end
+                    end else if (!snap_load_phase) begin
+                        if (mem_own)
+                            snap_load_phase <= 1'b1;
+                    end else if (mem_free) begin
+                        snap_load_phase <= 1'b0;
+                        step            <= step + 6'd1;
+                    end
+                end
+
+                ST_LOAD: begin
+                    if (issue_read)
+                        step <= step + 6'd1;
+                    if (mem_rvalid) begin
+                        received <= received + 6'd1;
+                        if (received == 6'd31) begin
+                            work_half <= !work_half;
+                            step      <= 6'd0;
+                            state     <= ST_COPY;
+                        end
+                    end
+                end
+
+                default: begin
+                    step <= step + 6'd1;
+                    if (step == 6'd53) begin
+                        work_half <= !work_half;
+                        step      <= 6'd0;
+                        state     <= ST_COPY;
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,573 @@
+// Row, CTU and CU sequencing of one engine. It follows the rows given to the
+// engine, waits for the scheduler before each CTU, fetches the line-buffer
+// units above a CTU, steps through the 85 CUs in post-order (fetching the
+// neighbours of each inside CU, settling crossing CUs by rule and skipping
+// outside ones), writes the mode map as CUs settle and writes the bottom units
+// back to the line buffer when the CTU has settled.
+module md_engine_control (
+    input              clk,
+    input              clear,
+    input              start,
+
+    input      [1:0]   engine_id,
+    input      [8:0]   cfg_w8,
+    input      [9:0]   cfg_h8,
+    input      [15:0]  cfg_lambda,
+
+    output     [5:0]   row_idx,
+    output reg         row_valid,
+    output reg [5:0]   ctu_next,
+    output reg [5:0]   ctu_done,
+    output reg         wait_go,
+    output reg         gate_ok,
+    input              go,
+    input              snap_avail,
+
+    input              head_valid,
+    input      [100:3] head,
+    output             pop,
+    output reg         drop_toggle,
+
+    input              bin_ready,
+    output             bin_load,
+    output             bin_first,
+    output reg [1:0]   depth,
+    output reg [1:0]   split_inc,
+    output reg [1:0]   skip_inc,
+    output reg [101:0] motion_list,
+    output reg [1:0]   motion_count,
+    output reg [17:0]  mpm_list,
+
+    output     [6:0]   cu,
+    output reg [5:0]   ctu_x,
+    output     [6:0]   ctu_y,
+    output reg [14:0]  penalty,
+    output             rule_settle,
+    input              settled,
+    input              settled_write,
+    input      [63:0]  unit,
+    input              rec_valid,
+
+    input      [191:0] pricing,
+
+    output reg         cmd_valid,
+    output reg         cmd_row,
+    output reg         cmd_init,
+    output reg         cmd_copy,
+    output reg         cmd_walk,
+    output reg         cmd_snap,
+    output reg [2:0]   cmd_slot,
+    output reg         cmd_parity,
+    output reg [3:0]   cmd_width,
+    output reg [3:0]   cmd_height,
+    input              cmd_ack,
+    input              context_busy,
+    input              pricing_ready,
+
+    output             split_write,
+    output     [4:0]   split_node,
+    output     [1:0]   split_value,
+
+    input              walk_map_request,
+    input      [6:0]   walk_map_address,
+    output             walk_map_grant,
+    output     [63:0]  map_data,
+
+    output             mem_want,
+    input              mem_own,
+    input              mem_free,
+    output             mem_load,
+    output     [8:0]   mem_load_address,
+    output             mem_load_write,
+    output             mem_load_last,
+    output     [63:0]  mem_load_data,
+    input              mem_rvalid,
+    input      [63:0]  mem_rdata
+);
+
+    localparam S_IDLE    = 4'd0;
+    localparam S_ROW     = 4'd1;
+    localparam S_ROWWAIT = 4'd2;
+    localparam S_CTUWAIT = 4'd3;
+    localparam S_PRE     = 4'd4;
+    localparam S_CU      = 4'd5;
+    localparam S_FETCH   = 4'd6;
+    localparam S_OPEN    = 4'd7;
+    localparam S_DRAIN   = 4'd8;
+    localparam S_MAPW    = 4'd9;
+    localparam S_NEXT    = 4'd10;
+    localparam S_WB      = 4'd11;
+    localparam S_WBDONE  = 4'd12;
+    localparam S_ROWEND  = 4'd13;
+    localparam S_DONE    = 4'd14;
+
+    reg [3:0] state;
+    reg [6:0] row;
+    reg [5:0] cols;
+    reg [6:0] rows;
+    reg [1:0] stable;
+    reg [3:0] width;
+    reg [3:0] height;
+    reg [6:0] cu_index;
+    reg [5:0] cu_z;
+    reg       cu_open;
+    reg [5:0] step;
+    reg       phase;
+    reg [3:0] received;
+
+    assign row_idx = row[5:0];
+    assign cu      = cu_index;
+    assign ctu_y   = row;
+
+    wire half      = ctu_x[0];
+    wire last_ctu  = (ctu_x == cols - 6'd1);
+    wire use_init  = (row == 7'd0) || (cols == 6'd1);
+
+    // CU geometry
+    wire [2:0] unit_x = {cu_z[4], cu_z[2], cu_z[0]};
+    wire [2:0] unit_y = {cu_z[5], cu_z[3], cu_z[1]};
+    wire [3:0] size   = 4'd8 >> depth;
+    wire [3:0] right  = {1'b0, unit_x} + size;
+    wire       corner_in = ({1'b0, unit_x} < width) && ({1'b0, unit_y} < height);
+    wire       whole_in  = (right <= width) && ({1'b0, unit_y} + size <= height);
+
+    // next CTU size in units
+    wire [8:0] width_left  = cfg_w8 - {ctu_next, 3'd0};
+    wire [9:0] height_left = cfg_h8 - {row, 3'd0};
+    wire [3:0] next_width  = (width_left[8:3] != 6'd0) ? 4'd8 : width_left[3:0];
+    wire [3:0] row_height  = (height_left[9:3] != 7'd0) ? 4'd8 : height_left[3:0];
+
+    // picture column right of the CTU, fetched only inside the picture
+    wire [8:0] column_after = {ctu_x, 3'd0} + 9'd8;
+    wire [3:0] prefetch_total = (column_after < cfg_w8) ? 4'd9 : 4'd8;
+
+    // scheduler inputs are trusted two cycles after row_idx or ctu_next move
+    wire trusted   = (stable == 2'd2);
+    wire row_ready = trusted && (use_init || snap_avail);
+    wire ctu_ready = trusted && go && pricing_ready && !cmd_valid;
+
+    // candidate intake
+    wire head_match = head_valid && (head[9:3] == cu_index);
+    wire accept     = (state == S_OPEN) && head_match && bin_ready;
+    wire drop_now   = head_valid && (((state == S_OPEN) && !head_match) || (state == S_IDLE) || (state == S_DONE));
+
+    assign pop       = accept || drop_now;
+    assign bin_load  = accept;
+    assign bin_first = !cu_open;
+
+    // crossing CUs settle by rule here
+    assign rule_settle = (state == S_CU) && corner_in && !whole_in && !rec_valid;
+
+    // neighbour sources
+    wire [2:0] left_x     = unit_x - 3'd1;
+    wire [2:0] above_y    = unit_y - 3'd1;
+    wire [2:0] ar_x       = right[2:0];
+    wire [5:0] ar_z       = {above_y[2], ar_x[2], above_y[1], ar_x[1], above_y[0], ar_x[0]};
+    wire [8:0] ar_column  = {ctu_x, 3'd0} + {5'd0, right};
+
+    wire left_in_map   = (unit_x != 3'd0) || (ctu_x != 6'd0);
+    wire above_in_map  = (unit_y != 3'd0);
+    wire above_in_line = (unit_y == 3'd0) && (row != 7'd0);
+    wire ar_in_map     = (unit_y != 3'd0) && !right[3] && (right < width) && (ar_z < cu_z);
+    wire ar_in_line    = (unit_y == 3'd0) && (row != 7'd0) && (ar_column < cfg_w8);
+
+    wire [6:0] left_address  = (unit_x != 3'd0) ? {half, unit_y, left_x} : {!half, unit_y, 3'd7};
+    wire [6:0] above_address = {half, above_y, unit_x};
+    wire [6:0] ar_address    = {half, above_y, ar_x};
+
+    // line-buffer units above the CTU: type, depth and motion
+    reg [37:0] above_unit [0:8];
+
+    always @(posedge clk) begin
+        if (state == S_PRE && mem_rvalid)
+            above_unit[received] <= {mem_rdata[43:10], mem_rdata[3:0]};
+    end
+
+    // mode map
+    wire        map_block = (state == S_FETCH) || (state == S_MAPW) || (state == S_WB) || (state == S_WBDONE);
+    reg         map_enable;
+    reg         map_write;
+    reg  [6:0]  map_address;
+    wire [5:0]  fill_row  = step >> (2'd3 - depth);
+    wire [2:0]  fill_x    = step[2:0] & (size[2:0] - 3'd1);
+    wire [2:0]  fill_y    = fill_row[2:0];
+    wire [5:0]  fill_last = (depth == 2'd3) ? 6'd0 : ((depth == 2'd2) ? 6'd3 : ((depth == 2'd1) ? 6'd15 : 6'd63));
+
+    assign walk_map_grant = walk_map_request && !map_block;
+
+    always @(*) begin
+        map_enable  = walk_map_grant;
+        map_write   = 1'b0;
+        map_address = walk_map_address;
+        case (state)
+            S_FETCH: begin
+                if (step == 6'd0) begin
+                    map_enable  = left_in_map;
+                    map_address = left_address;
+                end else if (step == 6'd1) begin
+                    map_enable  = above_in_map;
+                    map_address = above_address;
+                end else if (step == 6'd2) begin
+                    map_enable  = ar_in_map;
+                    map_address = ar_address;
+                end
+            end
+            S_MAPW: begin
+                map_enable  = 1'b1;
+                map_write   = 1'b1;
+                map_address = {half, unit_y + fill_y, unit_x + fill_x};
+            end
+            S_WB: begin
+                map_enable  = !phase && mem_own;
+                map_address = {half, 3'd7, step[2:0]};
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    md_map_ram u_map (
+        .clk        (clk),
+        .enable     (map_enable),
+        .write      (map_write),
+        .address    (map_address),
+        .write_data (unit),
+        .read_data  (map_data)
+    );
+
+    // neighbour units: available, type, depth, intra_dir, motion
+    reg [44:0] neighbour [0:2];
+    wire [44:0] from_map = {1'b1, map_data[43:10], map_data[9:4], map_data[3:0]};
+
+    function [44:0] from_line;
+        input [37:0] value;
+        begin
+            from_line = {1'b1, value[37:4], 6'd0, value[3:0]};
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (state == S_FETCH) begin
+            if (step == 6'd1)
+                neighbour[0] <= left_in_map ? from_map : 45'd0;
+            if (step == 6'd2)
+                neighbour[1] <= above_in_map ? from_map : (above_in_line ? from_line(above_unit[{1'b0, unit_x}]) : 45'd0);
+            if (step == 6'd3)
+                neighbour[2] <= ar_in_map ? from_map : (ar_in_line ? from_line(above_unit[right]) : 45'd0);
+        end
+    end
+
+    // neighbour-derived values
+    wire        left_ok   = neighbour[0][44];
+    wire        above_ok  = neighbour[1][44];
+    wire [1:0]  left_type  = neighbour[0][1:0];
+    wire [1:0]  above_type = neighbour[1][1:0];
+    wire [1:0]  new_split_inc = {1'b0, left_ok && (neighbour[0][3:2] > depth)} +
+                                {1'b0, above_ok && (neighbour[1][3:2] > depth)};
+    wire [1:0]  new_skip_inc  = {1'b0, left_ok && (left_type == 2'd0)} +
+                                {1'b0, above_ok && (above_type == 2'd0)};
+
+    reg [101:0] new_list;
+    reg [1:0]   new_count;
+    integer     n;
+
+    always @(*) begin
+        new_list  = 102'd0;
+        new_count = 2'd0;
+        for (n = 0; n < 3; n = n + 1) begin
+            if (neighbour[n][44] && neighbour[n][1:0] != 2'd3) begin
+                case (new_count)
+                    2'd0:    new_list[33:0]   = neighbour[n][43:10];
+                    2'd1:    new_list[67:34]  = neighbour[n][43:10];
+                    default: new_list[101:68] = neighbour[n][43:10];
+                endcase
+                new_count = new_count + 2'd1;
+            end
+        end
+    end
+
+    wire [5:0] cand_a = (left_ok && left_type == 2'd3) ? neighbour[0][9:4] : 6'd1;
+    wire [5:0] cand_b = (above_ok && above_type == 2'd3 && unit_y != 3'd0) ? neighbour[1][9:4] : 6'd1;
+    wire [5:0] cand_a_down = 6'd2 + ((cand_a + 6'd29) & 6'd31);
+    wire [5:0] cand_a_up   = 6'd2 + ((cand_a - 6'd1) & 6'd31);
+    reg  [17:0] new_mpm;
+
+    always @(*) begin
+        if (cand_a == cand_b) begin
+            if (cand_a < 6'd2)
+                new_mpm = {6'd26, 6'd1, 6'd0};
+            else
+                new_mpm = {cand_a_up, cand_a_down, cand_a};
+        end else begin
+            if (cand_a != 6'd0 && cand_b != 6'd0)
+                new_mpm = {6'd0, cand_b, cand_a};
+            else if (cand_a != 6'd1 && cand_b != 6'd1)
+                new_mpm = {6'd1, cand_b, cand_a};
+            else
+                new_mpm = {6'd26, cand_b, cand_a};
+        end
+    end
+
+    // saved split_inc per node with children, for the update walk
+    assign split_write = (state == S_FETCH) && (step == 6'd4) && (depth != 2'd3);
+    assign split_value = new_split_inc;
+    assign split_node  = (depth == 2'd0) ? 5'd0 :
+                         ((depth == 2'd1) ? 5'd1 + {3'd0, cu_z[5:4]} : 5'd5 + {1'b0, cu_z[5:2]});
+
+    // split penalty, refreshed every cycle from the current split_inc
+    wire [7:0] split_state = pricing[8 * split_inc +: 8];
+    wire [7:0] split_rate;
+    reg  [7:0] split_rate_q;
+
+    md_bin_cost u_split_cost (
+        .state (split_state),
+        .bin   (1'b1),
+        .cost  (split_rate)
+    );
+
+    wire [23:0] penalty_product = cfg_lambda * split_rate_q;
+
+    always @(posedge clk) begin
+        split_rate_q <= split_rate;
+        penalty      <= penalty_product[23:9];
+    end
+
+    // post-order successor
+    reg [1:0] child_position;
+
+    always @(*) begin
+        case (depth)
+            2'd3:    child_position = cu_z[1:0];
+            2'd2:    child_position = cu_z[3:2];
+            default: child_position = cu_z[5:4];
+        endcase
+    end
+
+    wire [5:0] sibling_z = cu_z + ((depth == 2'd3) ? 6'd1 : ((depth == 2'd2) ? 6'd4 : 6'd16));
+    wire [5:0] parent_z  = (depth == 2'd3) ? {cu_z[5:2], 2'd0} : ((depth == 2'd2) ? {cu_z[5:4], 4'd0} : 6'd0);
+
+    // shared-memory jobs: prefetch reads and write-back
+    assign mem_want         = (state == S_PRE) || (state == S_WB) || (state == S_WBDONE);
+    assign mem_load         = ((state == S_PRE) && mem_own && mem_free && (step[3:0] != prefetch_total)) ||
+                              ((state == S_WB) && phase && mem_free);
+    assign mem_load_address = {ctu_x, 3'd0} + {5'd0, step[3:0]};
+    assign mem_load_write   = (state == S_WB);
+    assign mem_load_last    = (state == S_PRE) || step[0];
+    assign mem_load_data    = map_data;
+
+    // gating: only with nothing in flight and nothing started at this edge
+    reg waiting;
+
+    always @(*) begin
+        case (state)
+            S_IDLE:    waiting = !start;
+            S_DONE:    waiting = 1'b1;
+            S_ROW:     waiting = !row_ready;
+            S_CTUWAIT: waiting = !ctu_ready;
+            S_OPEN:    waiting = !cu_open && !head_valid;
+            default:   waiting = 1'b0;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (clear)
+            gate_ok <= 1'b0;
+        else
+            gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid;
+    end
+
+    // sequencing
+    always @(posedge clk) begin
+        if (clear) begin
+            state       <= S_IDLE;
+            row_valid   <= 1'b0;
+            row         <= 7'd0;
+            ctu_next    <= 6'd0;
+            ctu_done    <= 6'd0;
+            ctu_x       <= 6'd0;
+            stable      <= 2'd0;
+            wait_go     <= 1'b0;
+            cmd_valid   <= 1'b0;
+            cu_open     <= 1'b0;
+            drop_toggle <= 1'b0;
+        end else if (start) begin
+            cols      <= cfg_w8[8:3] + {5'd0, (cfg_w8[2:0] != 3'd0)};
+            rows      <= cfg_h8[9:3] + {6'd0, (cfg_h8[2:0] != 3'd0)};
+            row       <= {5'd0, engine_id};
+            row_valid <= ({5'd0, engine_id} < cfg_h8[9:3] + {6'd0, (cfg_h8[2:0] != 3'd0)});
+            ctu_next  <= 6'd0;
+            ctu_done  <= 6'd0;
+            stable    <= 2'd0;
+            wait_go   <= 1'b0;
+            cmd_valid <= 1'b0;
+            cu_open   <= 1'b0;
+            state     <= S_ROW;
+        end else begin
+            if (stable != 2'd2)
+                stable <= stable + 2'd1;
+            if (drop_now)
+                drop_toggle <= !drop_toggle;
+            if (cmd_ack)
+                cmd_valid <= 1'b0;
+
+            case (state)
+                S_ROW: begin
+                    if (!row_valid) begin
+                        state <= S_DONE;
+                    end else if (row_ready) begin
+                        cmd_valid  <= 1'b1;
+                        cmd_row    <= 1'b1;
+                        cmd_init   <= use_init;
+                        cmd_copy   <= 1'b1;
+                        cmd_walk   <= 1'b0;
+                        cmd_snap   <= 1'b0;
+                        cmd_slot   <= row[2:0] - 3'd1;
+                        state      <= S_ROWWAIT;
+                    end
+                end
+
+                S_ROWWAIT: begin
+                    if (!cmd_valid && pricing_ready) begin
+                        wait_go <= 1'b1;
+                        state   <= S_CTUWAIT;
+                    end
+                end
+
+                S_CTUWAIT: begin
+                    if (ctu_ready) begin
+                        wait_go  <= 1'b0;
+                        ctu_x    <= ctu_next;
+                        ctu_next <= ctu_next + 6'd1;
+                        stable   <= 2'd0;
+                        width    <= next_width;
+                        height   <= row_height;
+                        cu_index <= 7'd0;
+                        cu_z     <= 6'd0;
+                        depth    <= 2'd3;
+                        step     <= 6'd0;
+                        received <= 4'd0;
+                        state    <= (row != 7'd0) ? S_PRE : S_CU;
+                    end
+                end
+
+                S_PRE: begin
+                    if (mem_load)
+                        step <= step + 6'd1;
+                    if (mem_rvalid)
+                        received <= received + 4'd1;
+                    if (mem_rvalid && received == prefetch_total - 4'd1)
+                        state <= S_CU;
+                end
+
+                S_CU: begin
+                    step <= 6'd0;
+                    if (!corner_in)
+                        state <= S_NEXT;
+                    else if (!rec_valid)
+                        state <= whole_in ? S_FETCH : S_NEXT;
+                end
+
+                S_FETCH: begin
+                    step <= step + 6'd1;
+                    if (step == 6'd4) begin
+                        split_inc    <= new_split_inc;
+                        skip_inc     <= new_skip_inc;
+                        motion_list  <= new_list;
+                        motion_count <= new_count;
+                        mpm_list     <= new_mpm;
+                        state        <= S_OPEN;
+                    end
+                end
+
+                S_OPEN: begin
+                    if (accept) begin
+                        cu_open <= 1'b1;
+                        if (head[10]) begin
+                            cu_open <= 1'b0;
+                            state   <= S_DRAIN;
+                        end
+                    end
+                end
+
+                S_DRAIN: begin
+                    step <= 6'd0;
+                    if (settled)
+                        state <= settled_write ? S_MAPW : S_NEXT;
+                end
+
+                S_MAPW: begin
+                    step <= step + 6'd1;
+                    if (step == fill_last)
+                        state <= S_NEXT;
+                end
+
+                S_NEXT: begin
+                    step <= 6'd0;
+                    phase <= 1'b0;
+                    if (cu_index == 7'd84) begin
+                        cmd_valid  <= 1'b1;
+                        cmd_row    <= 1'b0;
+                        cmd_init   <= 1'b0;
+                        cmd_copy   <= !last_ctu;
+                        cmd_walk   <= !last_ctu || (ctu_x == 6'd1);
+                        cmd_snap   <= (ctu_x == 6'd1);
+                        cmd_slot   <= row[2:0];
+                        cmd_parity <= half;
+                        cmd_width  <= width;
+                        cmd_height <= height;
+                        state      <= S_WB;
+                    end else begin
+                        cu_index <= cu_index + 7'd1;
+                        if (child_position != 2'd3) begin
+                            cu_z  <= sibling_z;
+                            depth <= 2'd3;
+                        end else begin
+                            cu_z  <= parent_z;
+                            depth <= depth - 2'd1;
+                        end
+                        state <= S_CU;
+                    end
+                end
+
+                S_WB: begin
+                    if (!phase) begin
+                        if (mem_own)
+                            phase <= 1'b1;
+                    end else if (mem_free) begin
+                        phase <= 1'b0;
+                        step  <= step + 6'd1;
+                        if (step == 6'd7)
+                            state <= S_WBDONE;
+                    end
+                end
+
+                S_WBDONE: begin
+                    if (mem_free) begin
+                        ctu_done <= ctu_done + 6'd1;
+                        if (last_ctu) begin
+                            state <= S_ROWEND;
+                        end else begin
+                            wait_go <= 1'b1;
+                            state   <= S_CTUWAIT;
+                        end
+                    end
+                end
+
+                S_ROWEND: begin
+                    if (!cmd_valid && !context_busy) begin
+                        row       <= row + 7'd4;
+                        row_valid <= (row + 7'd4 < rows);
+                        ctu_next  <= 6'd0;
+                        ctu_done  <= 6'd0;
+                        stable    <= 2'd0;
+                        state     <= S_ROW;
+                    end
+                end
+
+                default: begin
+                end
+            endcase
+        end
+    end
+
+endmodule

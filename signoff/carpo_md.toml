@@ -1,0 +1,32 @@
+include = "signoff/carpo_md.limits.toml"
+design = "designs/carpo_md.json"
+patience = 4
+
+[files]
+synth = "build/carpo_md/results/asap7/carpo_md/base/1_2_yosys.v"
+odb = "build/carpo_md/results/asap7/carpo_md/base/6_final.odb"
+gds = "build/carpo_md/results/asap7/carpo_md/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/carpo_md/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/carpo_md/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]

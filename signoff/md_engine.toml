@@ -1,0 +1,24 @@
+include = "signoff/md_engine.limits.toml"
+design = "designs/md_engine.json"
+patience = 2
+
+[files]
+synth = "build/md_engine/results/asap7/md_engine/base/1_2_yosys.v"
+odb = "build/md_engine/results/asap7/md_engine/base/6_final.odb"
+gds = "build/md_engine/results/asap7/md_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/md_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/md_engine/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
