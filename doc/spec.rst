@@ -600,8 +600,8 @@ row, when ``c + 1`` is past it), and, for ``c`` = 0, the snapshot it needs is in
 its staging half. Rows go to engines 0, 1, 2, 3 in turn.
 
 An engine waiting on a dependency, an empty FIFO or a full collector is clock
-gated, but only with no CU open and its update walk, line-buffer write-back,
-snapshot write and staging load idle. Its FIFO write side and its ports stay
+gated, but only with no CU open and its update walk, mode-map writes,
+line-buffer prefetch and write-back, snapshot write and staging load idle. Its FIFO write side and its ports stay
 on the free-running clock. A gated engine is woken when its wait ends and
 takes two core cycles to resume.
 
@@ -620,6 +620,13 @@ CTU start and writes its 8 bottom units, as pairs, after the CTU settles. The
 snapshot SRAM (64 x 256) holds eight slots of 8 words; context word ``w`` of a
 slot is in bits ``64 * (w mod 4) + 63`` down to ``64 * (w mod 4)`` of snapshot
 word ``8 * slot + w / 4``.
+
+Sizing
+------
+
+``LANES`` sets the engine's size. At the first synthesis every value from 2 to
+6 gave far more than the planned 50,000 cells in all, and 2 came nearest, so
+the engine's default is 2. The counts and the choice are in the run records.
 
 Latency and throughput
 ----------------------
@@ -659,7 +666,8 @@ cycles at every ``LANES`` from 2 to 6.
      - 23
 
 At 2 lanes the rate stage takes 9 cycles and the wait behind the previous
-candidate 7, so 31; at 6 lanes 21.
+candidate 7, so 31; at 6 lanes 21. ``LANES`` is 2 in this implementation (see
+Sizing).
 
 A candidate occupies the rate lanes for ``ceil(bins / LANES)`` core cycles,
 at least one, where ``bins`` counts its context-coded bins. So a skip candidate

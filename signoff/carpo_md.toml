@@ -30,3 +30,22 @@ model = ["rtl/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
+
+# Own checks, each shown to fail on a deliberately broken copy
+[[fault]]
+name = "divider_no_reset_load"
+patch = "tests/faults/divider_no_reset_load.patch"
+command = "make check-fourstate"
+says = "FOURSTATE FAIL"
+
+[[fault]]
+name = "divider_short_stretch"
+patch = "tests/faults/divider_short_stretch.patch"
+command = "make check-divider"
+says = "DIVIDER FAIL"
+
+[[fault]]
+name = "latency_bad_record"
+patch = "tests/faults/latency_bad_record.patch"
+command = "make check-lanes"
+says = "BENCH FAIL"

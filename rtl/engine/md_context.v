@@ -294,7 +294,9 @@ module md_context (
         update_word <= (current_word & ~update_mask) | ({8{next_state}} & update_mask);
     end
 
-    // QP initialization, one state a cycle for the header words
+    // QP initialization, a word of eight states a cycle
+    // Every header initValue has a slope of 9 + k with k in -5..3, so m * QP
+    // is k times 5 * QP and the lanes select from a few shared multiples.
     function [7:0] init_value;
         input [4:0] index;
         begin
@@ -321,27 +323,57 @@ module md_context (
         end
     endfunction
 
-    wire [7:0]         init_first  = init_value(step[4:0]);
-    wire signed [7:0]  init_slope  = $signed({2'd0, init_first[7:4], 2'd0}) + $signed({4'd0, init_first[7:4]}) - 8'sd45;
-    wire signed [14:0] init_scaled = init_slope * $signed({1'b0, qp});
+    wire signed [12:0] qp_times_5  = $signed({5'd0, qp, 2'b00}) + $signed({7'd0, qp});
+    wire signed [12:0] qp_times_10 = qp_times_5 <<< 1;
+    wire signed [12:0] qp_times_15 = qp_times_10 + qp_times_5;
+    wire signed [12:0] qp_times_25 = (qp_times_5 <<< 2) + qp_times_5;
 
-    reg signed [14:0] init_product;
-    reg [4:0]         init_index;
+    reg  [1:0]  init_word;
+    reg  [63:0] init_data;
 
     always @(posedge clk) begin
-        init_product <= init_scaled;
-        init_index   <= step[4:0];
+        init_word <= step[1:0];
     end
 
-    wire [7:0]         init_second = init_value(init_index);
-    wire signed [14:0] init_offset = $signed({8'd0, init_second[3:0], 3'd0}) - 15'sd16;
-    wire signed [14:0] init_sum    = (init_product >>> 4) + init_offset;
-    wire [6:0]         init_pre    = (init_sum < 15'sd1) ? 7'd1 : ((init_sum > 15'sd126) ? 7'd126 : init_sum[6:0]);
-    wire               init_mps    = (init_pre > 7'd63);
-    wire [6:0]         init_index_state = init_mps ? init_pre - 7'd64 : 7'd63 - init_pre;
-    wire [7:0]         init_byte   = {1'b0, init_index_state[5:0], init_mps};
-    wire [5:0]         init_item   = step - 6'd1;
-    wire [5:0]         init_word   = init_item - 6'd21;
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_init
+            wire [7:0] first_value  = init_value({step[1:0], 3'd0} + lane);
+            wire [3:0] first_slope  = first_value[7:4];
+            reg signed [12:0] scaled;
+
+            always @(*) begin
+                case (first_slope)
+                    4'd4:    scaled = -qp_times_25;
+                    4'd6:    scaled = -qp_times_15;
+                    4'd7:    scaled = -qp_times_10;
+                    4'd8:    scaled = -qp_times_5;
+                    4'd10:   scaled = qp_times_5;
+                    4'd11:   scaled = qp_times_10;
+                    4'd12:   scaled = qp_times_15;
+                    default: scaled = 13'sd0;
+                endcase
+            end
+
+            reg signed [8:0] product;
+
+            always @(posedge clk) begin
+                product <= scaled >>> 4;
+            end
+
+            wire [7:0]        second_value = init_value({init_word, 3'd0} + lane);
+            wire signed [9:0] offset = $signed({3'd0, second_value[3:0], 3'd0}) - 10'sd16;
+            wire signed [9:0] sum    = product + offset;
+            wire [6:0]        pre    = (sum < 10'sd1) ? 7'd1 : ((sum > 10'sd126) ? 7'd126 : sum[6:0]);
+            wire              mps    = pre[6];
+
+            always @(*) begin
+                init_data[8 * lane +: 8] = {1'b0, pre[5:0] ^ {6{!mps}}, mps};
+            end
+        end
+    endgenerate
+
+    wire [5:0] init_item = step - 6'd1;
 
     // SRAM ports
     reg snap_load_phase;
@@ -375,15 +407,13 @@ module md_context (
                 write_enable = mem_rvalid;
             end
             ST_INIT: begin
-                write_enable = (step != 6'd0);
-                if (init_item < 6'd24) begin
-                    write_address = {~work_half, 3'd0, init_item[4:3]};
-                    write_data    = {8{init_byte}};
-                    write_mask    = 64'hFF << {init_item[2:0], 3'b000};
-                end else begin
-                    write_address = {~work_half, init_word[4:0]};
-                    write_data    = 64'h0101_0101_0101_0101;
-                end
+                // header words first, then the pricing copy reads them back
+                // while the constant words 3 to 31 are written
+                write_enable  = (step != 6'd0);
+                write_address = {~work_half, init_item[4:0]};
+                write_data    = (init_item < 6'd3) ? init_data : 64'h0101_0101_0101_0101;
+                read_enable   = (step >= 6'd2) && (step < 6'd5);
+                read_address  = {~work_half, 3'd0, init_item[1:0] - 2'd1};
             end
             default: begin
             end
@@ -404,6 +434,21 @@ module md_context (
     // map reads of the walk
     assign map_request = (state == ST_WALK) && (phase == PH_READ);
     assign map_address = {parity, unit_y, unit_x};
+
+    // pricing copy, words 0 to 2 as read back
+    wire       pricing_load = ((state == ST_COPY) && (step != 6'd0) && (step < 6'd4)) ||
+                              ((state == ST_INIT) && (step >= 6'd3) && (step < 6'd6));
+    wire [1:0] pricing_word = (state == ST_COPY) ? step[1:0] - 2'd1 : step[1:0] - 2'd3;
+
+    always @(posedge clk) begin
+        if (pricing_load) begin
+            case (pricing_word)
+                2'd0:    pricing[63:0]    <= read_data;
+                2'd1:    pricing[127:64]  <= read_data;
+                default: pricing[191:128] <= read_data;
+            endcase
+        end
+    end
 
     // sequencing
     always @(posedge clk) begin
@@ -447,8 +492,6 @@ module md_context (
 
                 ST_COPY: begin
                     step <= step + 6'd1;
-                    if (step != 6'd0)
-                        pricing[64 * (step - 6'd1) +: 64] <= read_data;
                     if (step == 6'd3) begin
                         step          <= 6'd0;
                         pricing_ready <= 1'b1;
@@ -545,10 +588,12 @@ module md_context (
 
                 default: begin
                     step <= step + 6'd1;
-                    if (step == 6'd53) begin
+                    if (step == 6'd5)
+                        pricing_ready <= 1'b1;
+                    if (step == 6'd32) begin
                         work_half <= !work_half;
                         step      <= 6'd0;
-                        state     <= ST_COPY;
+                        state     <= ST_IDLE;
                     end
                 end
             endcase

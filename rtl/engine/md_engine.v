@@ -3,7 +3,7 @@
 // the free-running clk_core; everything else runs on the gated clock, which
 // is forced open for reset, picture start and abort.
 module md_engine #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input          clk_core,
     input          rst_core_n,

@@ -143,7 +143,7 @@ module md_engine_control (
 
     // scheduler inputs are trusted two cycles after row_idx or ctu_next move
     wire trusted   = (stable == 2'd2);
-    wire row_ready = trusted && (use_init || snap_avail);
+    wire row_ready = use_init || (trusted && snap_avail);
     wire ctu_ready = trusted && go && pricing_ready && !cmd_valid;
 
     // candidate intake
@@ -183,47 +183,62 @@ module md_engine_control (
             above_unit[received] <= {mem_rdata[43:10], mem_rdata[3:0]};
     end
 
+    // mode-map write job
+    // A settled CU that wins writes its units in the background, so that the
+    // next fetch need not wait. Fetch reads go first and see the job's unit
+    // wherever the job covers them.
+    reg        job_active;
+    reg [63:0] job_unit;
+    reg [6:0]  job_origin;
+    reg [1:0]  job_depth;
+    reg [5:0]  job_count;
+
+    wire [3:0] job_size  = 4'd8 >> job_depth;
+    wire [2:0] job_mask  = 3'b111 << (2'd3 - job_depth);
+    wire [5:0] job_row   = job_count >> (2'd3 - job_depth);
+    wire [2:0] job_x     = job_count[2:0] & (job_size[2:0] - 3'd1);
+    wire [5:0] job_last  = (job_depth == 2'd3) ? 6'd0 : ((job_depth == 2'd2) ? 6'd3 : ((job_depth == 2'd1) ? 6'd15 : 6'd63));
+    wire [6:0] job_address = {job_origin[6], job_origin[5:3] + job_row[2:0], job_origin[2:0] + job_x};
+
+    function covered;
+        input [6:0] address;
+        input       active;
+        input [6:0] origin;
+        input [2:0] mask;
+        begin
+            covered = active && (address[6] == origin[6]) &&
+                      (((address[5:3] ^ origin[5:3]) & mask) == 3'd0) &&
+                      (((address[2:0] ^ origin[2:0]) & mask) == 3'd0);
+        end
+    endfunction
+
     // mode map
-    wire        map_block = (state == S_FETCH) || (state == S_MAPW) || (state == S_WB) || (state == S_WBDONE);
+    wire        map_block = (state == S_CU) || (state == S_FETCH) || (state == S_WB) || (state == S_WBDONE);
+    // Fetch reads are issued whether or not the unit is available or the
+    // fetch follows at all, to keep the CU geometry off the map address path.
+    wire        fetch_read = (state == S_CU) || ((state == S_FETCH) && ((step == 6'd1) || (step == 6'd2)));
+    wire        job_write = job_active && !fetch_read;
     reg         map_enable;
     reg         map_write;
     reg  [6:0]  map_address;
-    wire [5:0]  fill_row  = step >> (2'd3 - depth);
-    wire [2:0]  fill_x    = step[2:0] & (size[2:0] - 3'd1);
-    wire [2:0]  fill_y    = fill_row[2:0];
-    wire [5:0]  fill_last = (depth == 2'd3) ? 6'd0 : ((depth == 2'd2) ? 6'd3 : ((depth == 2'd1) ? 6'd15 : 6'd63));
 
-    assign walk_map_grant = walk_map_request && !map_block;
+    assign walk_map_grant = walk_map_request && !map_block && !job_active;
 
     always @(*) begin
         map_enable  = walk_map_grant;
         map_write   = 1'b0;
         map_address = walk_map_address;
-        case (state)
-            S_FETCH: begin
-                if (step == 6'd0) begin
-                    map_enable  = left_in_map;
-                    map_address = left_address;
-                end else if (step == 6'd1) begin
-                    map_enable  = above_in_map;
-                    map_address = above_address;
-                end else if (step == 6'd2) begin
-                    map_enable  = ar_in_map;
-                    map_address = ar_address;
-                end
-            end
-            S_MAPW: begin
-                map_enable  = 1'b1;
-                map_write   = 1'b1;
-                map_address = {half, unit_y + fill_y, unit_x + fill_x};
-            end
-            S_WB: begin
-                map_enable  = !phase && mem_own;
-                map_address = {half, 3'd7, step[2:0]};
-            end
-            default: begin
-            end
-        endcase
+        if (fetch_read) begin
+            map_enable  = 1'b1;
+            map_address = (state == S_CU) ? left_address : ((step == 6'd1) ? above_address : ar_address);
+        end else if (job_active) begin
+            map_enable  = 1'b1;
+            map_write   = 1'b1;
+            map_address = job_address;
+        end else if (state == S_WB) begin
+            map_enable  = !phase && mem_own;
+            map_address = {half, 3'd7, step[2:0]};
+        end
     end
 
     md_map_ram u_map (
@@ -231,13 +246,19 @@ module md_engine_control (
         .enable     (map_enable),
         .write      (map_write),
         .address    (map_address),
-        .write_data (unit),
+        .write_data (job_unit),
         .read_data  (map_data)
     );
 
     // neighbour units: available, type, depth, intra_dir, motion
-    reg [44:0] neighbour [0:2];
-    wire [44:0] from_map = {1'b1, map_data[43:10], map_data[9:4], map_data[3:0]};
+    reg  [44:0] neighbour [0:1];
+
+    function [44:0] from_unit;
+        input [63:0] value;
+        begin
+            from_unit = {1'b1, value[43:10], value[9:4], value[3:0]};
+        end
+    endfunction
 
     function [44:0] from_line;
         input [37:0] value;
@@ -246,16 +267,25 @@ module md_engine_control (
         end
     endfunction
 
+    reg fetch_forward;
+
+    always @(posedge clk) begin
+        fetch_forward <= covered(map_address, job_active, job_origin, job_mask);
+    end
+
+    wire [63:0] fetched = fetch_forward ? job_unit : map_data;
+
     always @(posedge clk) begin
         if (state == S_FETCH) begin
             if (step == 6'd1)
-                neighbour[0] <= left_in_map ? from_map : 45'd0;
+                neighbour[0] <= left_in_map ? from_unit(fetched) : 45'd0;
             if (step == 6'd2)
-                neighbour[1] <= above_in_map ? from_map : (above_in_line ? from_line(above_unit[{1'b0, unit_x}]) : 45'd0);
-            if (step == 6'd3)
-                neighbour[2] <= ar_in_map ? from_map : (ar_in_line ? from_line(above_unit[right]) : 45'd0);
+                neighbour[1] <= above_in_map ? from_unit(fetched) : (above_in_line ? from_line(above_unit[{1'b0, unit_x}]) : 45'd0);
         end
     end
+
+    // the above-right unit is read last and used straight from the map
+    wire [44:0] above_right = ar_in_map ? from_unit(fetched) : (ar_in_line ? from_line(above_unit[right]) : 45'd0);
 
     // neighbour-derived values
     wire        left_ok   = neighbour[0][44];
@@ -274,15 +304,22 @@ module md_engine_control (
     always @(*) begin
         new_list  = 102'd0;
         new_count = 2'd0;
-        for (n = 0; n < 3; n = n + 1) begin
+        for (n = 0; n < 2; n = n + 1) begin
             if (neighbour[n][44] && neighbour[n][1:0] != 2'd3) begin
                 case (new_count)
                     2'd0:    new_list[33:0]   = neighbour[n][43:10];
-                    2'd1:    new_list[67:34]  = neighbour[n][43:10];
-                    default: new_list[101:68] = neighbour[n][43:10];
+                    default: new_list[67:34]  = neighbour[n][43:10];
                 endcase
                 new_count = new_count + 2'd1;
             end
+        end
+        if (above_right[44] && above_right[1:0] != 2'd3) begin
+            case (new_count)
+                2'd0:    new_list[33:0]   = above_right[43:10];
+                2'd1:    new_list[67:34]  = above_right[43:10];
+                default: new_list[101:68] = above_right[43:10];
+            endcase
+            new_count = new_count + 2'd1;
         end
     end
 
@@ -309,7 +346,7 @@ module md_engine_control (
     end
 
     // saved split_inc per node with children, for the update walk
-    assign split_write = (state == S_FETCH) && (step == 6'd4) && (depth != 2'd3);
+    assign split_write = (state == S_FETCH) && (step == 6'd3) && (depth != 2'd3);
     assign split_value = new_split_inc;
     assign split_node  = (depth == 2'd0) ? 5'd0 :
                          ((depth == 2'd1) ? 5'd1 + {3'd0, cu_z[5:4]} : 5'd5 + {1'b0, cu_z[5:2]});
@@ -373,7 +410,28 @@ module md_engine_control (
         if (clear)
             gate_ok <= 1'b0;
         else
-            gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid;
+            gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active;
+    end
+
+    // a CU moves on at its settle, or once the job before it has finished
+    wire settle_seen = (state == S_DRAIN) && settled;
+    wire job_start   = (settle_seen && settled_write && !job_active) || ((state == S_MAPW) && !job_active);
+    wire advance     = (state == S_NEXT) || (settle_seen && !(settled_write && job_active)) || job_start;
+
+    always @(posedge clk) begin
+        if (clear || start) begin
+            job_active <= 1'b0;
+        end else if (job_start) begin
+            job_active <= 1'b1;
+            job_unit   <= unit;
+            job_origin <= {half, unit_y, unit_x};
+            job_depth  <= depth;
+            job_count  <= 6'd0;
+        end else if (job_write) begin
+            job_count <= job_count + 6'd1;
+            if (job_count == job_last)
+                job_active <= 1'b0;
+        end
     end
 
     // sequencing
@@ -460,7 +518,7 @@ module md_engine_control (
                 end
 
                 S_CU: begin
-                    step <= 6'd0;
+                    step <= 6'd1;
                     if (!corner_in)
                         state <= S_NEXT;
                     else if (!rec_valid)
@@ -469,7 +527,7 @@ module md_engine_control (
 
                 S_FETCH: begin
                     step <= step + 6'd1;
-                    if (step == 6'd4) begin
+                    if (step == 6'd3) begin
                         split_inc    <= new_split_inc;
                         skip_inc     <= new_skip_inc;
                         motion_list  <= new_list;
@@ -490,48 +548,13 @@ module md_engine_control (
                 end
 
                 S_DRAIN: begin
-                    step <= 6'd0;
-                    if (settled)
-                        state <= settled_write ? S_MAPW : S_NEXT;
-                end
-
-                S_MAPW: begin
-                    step <= step + 6'd1;
-                    if (step == fill_last)
-                        state <= S_NEXT;
-                end
-
-                S_NEXT: begin
-                    step <= 6'd0;
-                    phase <= 1'b0;
-                    if (cu_index == 7'd84) begin
-                        cmd_valid  <= 1'b1;
-                        cmd_row    <= 1'b0;
-                        cmd_init   <= 1'b0;
-                        cmd_copy   <= !last_ctu;
-                        cmd_walk   <= !last_ctu || (ctu_x == 6'd1);
-                        cmd_snap   <= (ctu_x == 6'd1);
-                        cmd_slot   <= row[2:0];
-                        cmd_parity <= half;
-                        cmd_width  <= width;
-                        cmd_height <= height;
-                        state      <= S_WB;
-                    end else begin
-                        cu_index <= cu_index + 7'd1;
-                        if (child_position != 2'd3) begin
-                            cu_z  <= sibling_z;
-                            depth <= 2'd3;
-                        end else begin
-                            cu_z  <= parent_z;
-                            depth <= depth - 2'd1;
-                        end
-                        state <= S_CU;
-                    end
+                    if (settled && settled_write && job_active)
+                        state <= S_MAPW;
                 end
 
                 S_WB: begin
                     if (!phase) begin
-                        if (mem_own)
+                        if (mem_own && !job_active)
                             phase <= 1'b1;
                     end else if (mem_free) begin
                         phase <= 1'b0;
@@ -567,6 +590,34 @@ module md_engine_control (
                 default: begin
                 end
             endcase
+
+            if (advance) begin
+                step <= 6'd0;
+                phase <= 1'b0;
+                if (cu_index == 7'd84) begin
+                    cmd_valid  <= 1'b1;
+                    cmd_row    <= 1'b0;
+                    cmd_init   <= 1'b0;
+                    cmd_copy   <= !last_ctu;
+                    cmd_walk   <= !last_ctu || (ctu_x == 6'd1);
+                    cmd_snap   <= (ctu_x == 6'd1);
+                    cmd_slot   <= row[2:0];
+                    cmd_parity <= half;
+                    cmd_width  <= width;
+                    cmd_height <= height;
+                    state      <= S_WB;
+                end else begin
+                    cu_index <= cu_index + 7'd1;
+                    if (child_position != 2'd3) begin
+                        cu_z  <= sibling_z;
+                        depth <= 2'd3;
+                    end else begin
+                        cu_z  <= parent_z;
+                        depth <= depth - 2'd1;
+                    end
+                    state <= S_CU;
+                end
+            end
         end
     end
 

@@ -1,0 +1,33 @@
+# Project simulation checks: four-state power-up, divider alignment, latency at each LANES
+
+CHECKS_BUILD := build/checks
+
+.PHONY: checks check-fourstate check-divider check-lanes check-faults
+checks: check-fourstate check-divider check-lanes
+
+check-fourstate:
+	scripts/fourstate.sh
+
+check-divider:
+	scripts/divider_align.sh
+
+check-lanes:
+	THREADS=4 scripts/lanes_latency.sh
+
+# Each check must fail on a copy of the project with its deliberate bug.
+CHECK_FAULTS := fourstate:divider_no_reset_load:FOURSTATE_FAIL \
+                divider_align:divider_short_stretch:DIVIDER_FAIL \
+                lanes_latency:latency_bad_record:BENCH_FAIL
+
+check-faults:
+	@for entry in $(CHECK_FAULTS); do \
+	  script=$${entry%%:*}; rest=$${entry#*:}; fault=$${rest%%:*}; says=$$(echo $${rest#*:} | tr _ ' '); \
+	  copy=$(CHECKS_BUILD)/faults/$$fault; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb tests $$copy/; \
+	  patch -s -d $$copy -p1 < tests/faults/$$fault.patch || exit 1; \
+	  CHECK_ROOT=$$copy CHECK_BUILD=$$copy/build scripts/$$script.sh > $$copy/check.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$script passed with $$fault"; exit 1; fi; \
+	  grep -q "$$says" $$copy/check.log || { echo "$$script with $$fault did not say '$$says'"; exit 1; }; \
+	  echo "$$script fails with $$fault as expected: $$(grep -m1 "$$says" $$copy/check.log)"; \
+	done

@@ -1,0 +1,73 @@
+#!/bin/bash
+# Latency run of the top-level testbench at LANES = 2, 4 and 6 (Verilator)
+# CHECK_ROOT names another copy of the project to check (default: this checkout).
+set -u
+cd "$(dirname "$0")/.."
+
+source_root=${CHECK_ROOT:-.}
+build_root=${CHECK_BUILD:-build/checks}
+threads=${THREADS:-4}
+
+fail() {
+    echo "FAIL lanes_latency: $*"
+    exit 1
+}
+
+for tool in verilator timeout; do
+    command -v $tool > /dev/null || fail "$tool not found"
+done
+for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v \
+            $source_root/tests/cases/latency/cfg.hex; do
+    test -f $file || fail "$file missing"
+done
+
+failed=0
+table=""
+
+for lanes in 2 4 6; do
+    build=$build_root/lanes$lanes
+    rm -rf $build
+    mkdir -p $build
+    cp -r $source_root/rtl $build/rtl
+
+    # Only md_engine's default changes
+    sed -i -E "s/parameter LANES = [0-9]+/parameter LANES = $lanes/" $build/rtl/engine/md_engine.v
+    test "$(grep -c "parameter LANES = $lanes\$" $build/rtl/engine/md_engine.v)" = 1 || fail "LANES default not found in md_engine"
+    test "$(diff -r $source_root/rtl $build/rtl | grep -c '^>')" -le 1 || fail "the LANES edit changed more than one line"
+
+    # Build
+    if ! timeout 100 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $threads \
+            -I$build/rtl/top -I$build/rtl/engine -I$build/rtl/lib --Mdir $build/obj --top-module carpo_md_tb -o bench \
+            $source_root/tb/carpo_md_tb.sv $build/rtl/*/*.v tests/models/asap7_cells.v > $build/build.log 2>&1; then
+        tail -20 $build/build.log
+        fail "build at LANES = $lanes failed (see $build/build.log)"
+    fi
+
+    # Run
+    timeout 60 $build/obj/bench +test=latency +period_ns=1.111 +cases=$source_root/tests/cases > $build/run.log 2>&1
+    status=$?
+    grep -E "^(ERROR|BENCH|FIGURE|cu_latency)" $build/run.log | head -8 | sed "s/^/  LANES $lanes: /"
+    figure=$(awk '$1 == "FIGURE" && $2 == "cu_latency_cycles" { print $3 }' $build/run.log)
+    verdict=$(grep -Eo "^BENCH (PASS|FAIL)" $build/run.log | awk '{ print $2 }')
+    if [ $status -eq 124 ]; then
+        verdict="TIME-OUT"
+    elif [ -z "$verdict" ]; then
+        verdict="NO-RESULT"
+    elif [ $status -ne 0 ] && [ "$verdict" = PASS ]; then
+        verdict="EXIT-$status"
+    fi
+    if ! [[ "$figure" =~ ^[0-9]+$ ]]; then
+        figure="missing"
+        failed=1
+    fi
+    test "$verdict" = PASS || failed=1
+    table="$table$(printf '%5s  %21s  %s' $lanes "$figure" "$verdict")"$'\n'
+done
+
+echo
+echo "LANES  cu_latency_cycles max  bench"
+printf '%s' "$table"
+echo
+
+test $failed -eq 0 || fail "a run failed or gave no figure"
+echo "PASS lanes_latency"
