@@ -161,3 +161,17 @@ second reading of the plan against the requirements.
        With every candidate an AMVP of 13 bins at exactly the rated input the
        backlog still grows, and that case stays open.
      - bench run ``latency``; the open case is listed in signoff/pending
+   * - DR16
+     - The core logic raised the pop, export and hand-off registers on the core
+       edge that also raises ``clk_half`` or ``clk_qtr``. In silicon the
+       divided flop takes the old value there; zero-delay simulation gives the
+       new one, so the bench passed. With 100 ps clock-to-output on the core
+       flops, the latency run reached 38 cycles and the workload records
+       differed from record 0.
+     - high
+     - Core-to-divided data is launched only on the edge that takes
+       ``clk_half`` low, or after which the count is 3. To keep the latency, the
+       receive queue moved from ``clk_half`` to ``clk_core`` behind the port
+       register, which changes the plan's receive step.
+     - the bench with every top flop given a clock-to-output delay (same
+       records as zero delay), and the four-state and divider checks

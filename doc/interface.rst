@@ -187,14 +187,14 @@ Candidate port
 --------------
 
 A beat is taken at a ``clk_half`` edge with ``cand_valid`` and ``cand_ready``
-both high. ``cand_ready`` is registered, and the two-beat skid buffer behind it
-takes the beats offered while it falls. The candidate layout and the stream
+both high. ``cand_ready`` is registered and falls while the block's receive
+queue has room for only the beat that may still arrive. The candidate layout and the stream
 order rules are in the specification (Candidates). Note these cases:
 
 * Two candidates of one beat for one engine: slot 0 is written to that
   engine's FIFO first.
 * A full engine FIFO holds the distributor, and so the stream to every engine.
-  ``cand_ready`` falls when the skid buffer is full.
+  ``cand_ready`` falls when the receive queue is full.
 * While no picture is active, beats are taken and discarded.
 * While ``clk_core`` or ``clk_half`` is in reset, ``cand_ready`` is low.
 

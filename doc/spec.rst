@@ -30,7 +30,7 @@ Clocks and resets
    * - ``clk_half``
      - divider flop, divide by 2
      - 2.222 ns
-     - candidate receive registers and skid buffer, AXI4-Lite slave and registers
+     - candidate port registers, AXI4-Lite slave and registers
    * - ``clk_qtr``
      - divider flop, divide by 4
      - 4.444 ns
@@ -43,9 +43,15 @@ Clocks and resets
 The three functional clocks are one synchronous family. Every crossing between
 them is a flop-to-flop path timed as one core period, the nearest pair of
 edges, without synchronizers or multicycle exceptions. The core-side logic
-knows the divider phase, so it launches towards a divided register only on the
-core edge just before that register's edge and samples a divided register only
-on the core edge after it.
+knows the divider phase. It launches towards a ``clk_half`` register only on
+the core edge that takes ``clk_half`` low, and towards a ``clk_qtr`` register
+only on the core edge after which the count is 3, so the data is stable for at
+least one core cycle before the divided edge and never changes on it (a hold
+only lengthens that time). It samples a divided register only on a core edge
+after the divided edge. Note that a launch on the divided edge itself would
+pass in zero-delay simulation, where the divided clock rises after the core
+flops have updated, and fail in silicon, where the divided flop takes the old
+value.
 
 Divider
 ~~~~~~~
@@ -113,12 +119,12 @@ synchronizer (``core_in_reset_half``).
      - The picture in flight is abandoned. The engines, distributor, scheduler,
        arbiter and collector return to idle and STATUS.BUSY falls. From the
        first ``clk_half`` edge that sees ``core_in_reset_half``, ``cand_ready``
-       and the AXI ready outputs are low and the receive registers and skid
-       buffer are cleared. An AXI transfer accepted before that edge is
+       and the AXI ready outputs are low, and the port registers and the
+       receive queue are cleared. An AXI transfer accepted before that edge is
        completed with its response. AXI registers keep their values. Records
        already in the ``clk_qtr`` output register are still delivered.
    * - ``rst_half_n``
-     - The receive registers, skid buffer, AXI slave and AXI registers return
+     - The port registers, AXI slave and AXI registers return
        to their reset values, and ``cand_ready`` and the AXI ready outputs are
        low. A transfer in progress on AXI is lost; the manager must be reset
        with this domain. The core domain sees the reset through a synchronizer
@@ -137,9 +143,13 @@ be sent once the write response to CTRL.START has been received.
 Data flow
 ---------
 
-1. **Receive** (``clk_half``). A beat of two candidates is registered at the
-   port. A two-beat skid buffer sits behind the registered ``cand_ready``.
-2. **Distribute** (``clk_core``). The beat crosses into ``clk_core`` and its
+1. **Receive**. A beat of two candidates is registered at the port on
+   ``clk_half``. On the next core edge it is copied into a three-beat receive
+   queue on ``clk_core``. The registered ``cand_ready`` is set on the core
+   launch edge from the room in the queue, allowing for the one beat that may
+   still arrive, so the queue never overflows and takes one beat per
+   ``clk_half`` cycle.
+2. **Distribute** (``clk_core``). Its
    two candidates go out on consecutive core cycles over one 128-bit bus
    broadcast to the four engines, with a valid bit for each engine. A slot whose
    ``present`` bit is 0 is skipped. Candidates with a field out of range are
@@ -659,14 +669,15 @@ cycles at every ``LANES`` from 2 to 6.
    * - collect (empty FIFO bypassed)
      - 1
    * - wait for the ``clk_qtr`` edge
-     - up to 3
+     - up to 4
    * - behind the previous candidate in the engine
      - up to 3
    * - total
-     - 23
+     - 24
 
 At 2 lanes the rate stage takes 9 cycles and the wait behind the previous
-candidate 7, so 31; at 6 lanes 21. ``LANES`` is 2 in this implementation (see
+candidate 7, so 32; at 6 lanes 22. The bench's latency run measured 30, 22 and
+18 core cycles at 2, 4 and 6 lanes (see the run records). ``LANES`` is 2 in this implementation (see
 Sizing).
 
 A candidate occupies the rate lanes for ``ceil(bins / LANES)`` core cycles,

@@ -45,8 +45,8 @@ module carpo_md (
     wire core_clock;
     wire clk_half;
     wire clk_qtr;
-    wire half_rise_next;
-    wire qtr_rise_next;
+    wire half_launch;
+    wire qtr_launch;
     wire phase_half_q;
     wire phase_qtr_q;
 
@@ -54,6 +54,7 @@ module carpo_md (
     wire half_rst_n;
     wire qtr_rst_n;
     wire core_in_reset_half;
+    wire core_reset_export;
     wire half_in_reset_core;
     wire qtr_in_reset_core;
 
@@ -67,8 +68,8 @@ module carpo_md (
         .core_clock     (core_clock),
         .half_clock     (clk_half),
         .qtr_clock      (clk_qtr),
-        .half_rise_next (half_rise_next),
-        .qtr_rise_next  (qtr_rise_next),
+        .half_launch    (half_launch),
+        .qtr_launch     (qtr_launch),
         .phase_half_q   (phase_half_q),
         .phase_qtr_q    (phase_qtr_q)
     );
@@ -97,7 +98,7 @@ module carpo_md (
     // Each domain's reset as seen by the others
     cm_sync u_core_in_reset_half (
         .clk (clk_half),
-        .d   (!core_rst_n),
+        .d   (core_reset_export),
         .q   (core_in_reset_half)
     );
 
@@ -114,11 +115,10 @@ module carpo_md (
     );
 
     // Candidate receive
-    wire         head_pop;
-    wire         head_valid;
-    wire [255:0] head_data;
-    wire [1:0]   head_good;
-    wire [1:0]   head_bad;
+    wire         rx_room;
+    wire         rx_valid;
+    wire         rx_ready;
+    wire [255:0] rx_data;
 
     cm_cand_rx u_cand_rx (
         .clk           (clk_half),
@@ -127,11 +127,10 @@ module carpo_md (
         .cand_valid    (cand_valid),
         .cand_data     (cand_data),
         .cand_ready    (cand_ready),
-        .head_pop      (head_pop),
-        .head_valid    (head_valid),
-        .head_data     (head_data),
-        .head_good     (head_good),
-        .head_bad      (head_bad)
+        .room          (rx_room),
+        .in_valid      (rx_valid),
+        .in_ready      (rx_ready),
+        .in_data       (rx_data)
     );
 
     // AXI4-Lite registers
@@ -228,7 +227,7 @@ module carpo_md (
         .rst_n             (core_rst_n),
         .half_in_reset     (half_in_reset_core),
         .phase_half_q      (phase_half_q),
-        .half_rise_next    (half_rise_next),
+        .half_launch       (half_launch),
         .start_req         (start_req),
         .start_ok          (start_ok),
         .lambda            (lambda),
@@ -252,7 +251,8 @@ module carpo_md (
         .status_export     (status_export),
         .cand_count_export (cand_count_export),
         .rec_count_export  (rec_count_export),
-        .err_count_export  (err_count_export)
+        .err_count_export  (err_count_export),
+        .reset_export      (core_reset_export)
     );
 
     // Distributor
@@ -262,12 +262,11 @@ module carpo_md (
         .clear          (half_in_reset_core),
         .pic_active     (busy),
         .phase_half_q   (phase_half_q),
-        .half_rise_next (half_rise_next),
-        .head_valid     (head_valid),
-        .head_data      (head_data),
-        .head_good      (head_good),
-        .head_bad       (head_bad),
-        .head_pop       (head_pop),
+        .half_launch    (half_launch),
+        .in_valid       (rx_valid),
+        .in_ready       (rx_ready),
+        .in_data        (rx_data),
+        .room           (rx_room),
         .engine_pop     (engine_cand_pop),
         .bus_valid      (engine_cand_valid),
         .bus_data       (engine_cand_data),
@@ -326,7 +325,7 @@ module carpo_md (
         .rst_n          (core_rst_n),
         .clear          (half_in_reset_core),
         .phase_qtr_q    (phase_qtr_q),
-        .qtr_rise_next  (qtr_rise_next),
+        .qtr_launch     (qtr_launch),
         .rec_valid      (engine_rec_valid),
         .rec_data       (engine_rec_data),
         .rec_ready      (engine_rec_ready),

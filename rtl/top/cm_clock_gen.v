@@ -3,8 +3,9 @@
 // The divider is a two-bit count with no reset. When sync_q is high and the
 // count is not 3, the count is held for (count + 1) mod 4 edges, so a divided
 // cycle is only ever stretched; with all three resets asserted it loads 0 at once.
-// The core logic gets the phase: half_rise_next and qtr_rise_next say that the
-// coming core edge raises that clock, phase_half_q and phase_qtr_q that the last one did.
+// The core logic gets the phase: half_launch and qtr_launch mark the core edges
+// at which it may launch towards clk_half and clk_qtr, and phase_half_q and
+// phase_qtr_q say that the last core edge raised that clock.
 module cm_clock_gen (
     input  clk_core,
     input  scan_clk,
@@ -16,8 +17,8 @@ module cm_clock_gen (
     output half_clock,
     output qtr_clock,
 
-    output half_rise_next,
-    output qtr_rise_next,
+    output half_launch,
+    output qtr_launch,
     output reg phase_half_q,
     output reg phase_qtr_q
 );
@@ -71,8 +72,16 @@ module cm_clock_gen (
     end
 
     // Phase for the core logic
-    assign half_rise_next = ~div_half & ~div_count_next[0];
-    assign qtr_rise_next  = ~div_qtr & ~div_count_next[1];
+    wire half_rise_next = ~div_half & ~div_count_next[0];
+    wire qtr_rise_next  = ~div_qtr & ~div_count_next[1];
+
+    // A launch at a rising edge of the divided clock would be captured at that
+    // edge in zero-delay simulation but one divided cycle later in silicon. So
+    // clk_half data changes only where clk_half falls, which leaves at least one
+    // core cycle before the next rise even through a hold, and clk_qtr data only
+    // at count 3, which never holds and is always followed by the rise.
+    assign half_launch = div_half & div_count_next[0];
+    assign qtr_launch  = (div_count_next == 2'd3);
 
     always @(posedge core_clock) begin
         phase_half_q <= half_rise_next;

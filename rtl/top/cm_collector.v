@@ -3,15 +3,16 @@
 // waits, so a lone engine's record is taken on the cycle it appears. Records go
 // through a two-entry FIFO into the hand-off register that the clk_qtr output
 // register reads; an empty FIFO is bypassed. The hand-off changes only on the
-// core edge before a clk_qtr edge, and is freed when the output register
-// reports that it loaded, which it never does while clk_qtr is in reset.
+// core edge just before a clk_qtr edge (qtr_launch), and is freed when the
+// output register reports that it loaded, which it never does while clk_qtr is
+// in reset.
 module cm_collector (
     input              clk,
     input              rst_n,
     input              clear,
 
     input              phase_qtr_q,
-    input              qtr_rise_next,
+    input              qtr_launch,
 
     input      [3:0]   rec_valid,
     input      [511:0] rec_data,
@@ -37,6 +38,7 @@ module cm_collector (
     reg         loaded_seen;
     reg         left_seen;
     reg         out_valid_seen;
+    reg         flush_pending;
     reg [3:0]   rec_valid_q;
 
     // Take from the engine holding rec_ready
@@ -61,14 +63,26 @@ module cm_collector (
 
     assign record_left = left_seen && qtr_phase_late;
 
+    // Hand-off flush
+    // Reset and clear empty the hand-off only at qtr_launch, so the output
+    // register never sees hand_valid change at its own edge. A reset or clear
+    // that ends before the next qtr_launch is remembered until then.
+    always @(posedge clk) begin
+        if (!rst_n || clear)
+            flush_pending <= 1'b1;
+        else if (qtr_launch)
+            flush_pending <= 1'b0;
+    end
+
+    wire flush     = flush_pending || !rst_n || clear;
     wire hand_free = !hand_valid || loaded_seen;
-    wire hand_load = qtr_rise_next && hand_free;
+    wire hand_load = qtr_launch && hand_free && !flush;
     wire from_fifo = hand_load && fifo0_valid;
     wire bypass    = hand_load && !fifo0_valid && take;
     wire enqueue   = take && !bypass;
 
     always @(posedge clk) begin
-        if (!rst_n || clear)
+        if (qtr_launch && flush)
             hand_valid <= 1'b0;
         else if (hand_load)
             hand_valid <= fifo0_valid || take;

@@ -1,9 +1,11 @@
-// Candidate distributor on clk_core. A beat is copied from the clk_half head
-// register on the core edge after a clk_half edge, and its two slots go out on
-// consecutive core cycles over one bus with a valid bit per engine. Each engine
-// has four credits, one per FIFO entry; a slot for an engine without credit
-// holds the whole stream. The pop to clk_half changes only on the core edge
-// just before a clk_half edge, so that edge sees it exactly once.
+// Candidate distributor on clk_core. Every beat accepted at the candidate port
+// is copied from the clk_half port registers into a three-beat queue on the
+// core edge after that clk_half edge, and the two slots of the head beat go out
+// on consecutive core cycles over one bus with a valid bit per engine. Each
+// engine has four credits, one per FIFO entry; a slot for an engine without
+// credit holds the whole stream. The range checks are made here on the slot
+// being sent, so that nothing but the queue's load enable sits between the
+// port registers and the queue.
 module cm_distributor (
     input              clk,
     input              rst_n,
@@ -11,13 +13,12 @@ module cm_distributor (
     input              pic_active,
 
     input              phase_half_q,
-    input              half_rise_next,
+    input              half_launch,
 
-    input              head_valid,
-    input      [255:0] head_data,
-    input      [1:0]   head_good,
-    input      [1:0]   head_bad,
-    output reg         head_pop,
+    input              in_valid,
+    input              in_ready,
+    input      [255:0] in_data,
+    output reg         room,
 
     input      [3:0]   engine_pop,
     output reg [3:0]   bus_valid,
@@ -28,64 +29,81 @@ module cm_distributor (
     output reg         dropped
 );
 
-    reg         beat_valid;
+    reg [255:0] queue_data [0:2];
+    reg [1:0]   queue_count;
+    reg [1:0]   write_index;
+    reg [1:0]   read_index;
     reg         beat_slot;
-    reg [255:0] beat_data;
-    reg [1:0]   beat_good;
-    reg [1:0]   beat_bad;
-    reg         took;
     reg [3:0]   pop_q;
     reg [2:0]   credit [0:3];
 
     // Current slot
-    wire [127:0] candidate = beat_slot ? beat_data[255:128] : beat_data[127:0];
-    wire [1:0]   target    = candidate[2:1];
-    wire         good      = beat_slot ? beat_good[1] : beat_good[0];
-    wire         bad       = beat_slot ? beat_bad[1] : beat_bad[0];
+    wire         beat_valid = (queue_count != 2'd0);
+    wire [255:0] beat_data  = queue_data[read_index];
+    wire [127:0] candidate  = beat_slot ? beat_data[255:128] : beat_data[127:0];
+    wire [1:0]   target     = candidate[2:1];
     wire         has_credit = (credit[target] != 3'd0);
+
+    // Range checks
+    wire [6:0]  cu        = candidate[9:3];
+    wire [1:0]  kind      = candidate[12:11];
+    wire [2:0]  merge_idx = candidate[15:13];
+    wire [5:0]  intra_dir = candidate[21:16];
+    wire [26:0] reserved  = candidate[127:101];
+
+    wire malformed = (cu > 7'd84)
+                  || (|reserved)
+                  || (!kind[1] && merge_idx > 3'd4)
+                  || (kind == 2'd3 && intra_dir > 6'd34);
+    wire good = candidate[0] && !malformed;
+    wire bad  = candidate[0] && malformed;
 
     wire send      = beat_valid && pic_active && good && has_credit;
     wire drop      = beat_valid && pic_active && bad;
     wire slot_done = beat_valid && (!pic_active || !good || has_credit);
     wire beat_done = slot_done && beat_slot;
 
-    wire take = phase_half_q && head_valid && !took && (!beat_valid || beat_done);
+    // Queue
+    wire       write      = phase_half_q && in_valid && in_ready;
+    wire [1:0] count_next = queue_count + {1'b0, write} - {1'b0, beat_done};
 
-    // Beat register
     always @(posedge clk) begin
         if (!rst_n || clear) begin
-            beat_valid <= 1'b0;
-            beat_slot  <= 1'b0;
-        end else if (take) begin
-            beat_valid <= 1'b1;
-            beat_slot  <= 1'b0;
-        end else if (beat_done) begin
-            beat_valid <= 1'b0;
-            beat_slot  <= 1'b0;
-        end else if (slot_done) begin
-            beat_slot  <= 1'b1;
+            queue_count <= 2'd0;
+            write_index <= 2'd0;
+            read_index  <= 2'd0;
+            beat_slot   <= 1'b0;
+        end else begin
+            queue_count <= count_next;
+            if (write)
+                write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+            if (beat_done)
+                read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
+            if (beat_done)
+                beat_slot <= 1'b0;
+            else if (slot_done)
+                beat_slot <= 1'b1;
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            beat_data <= head_data;
-            beat_good <= head_good;
-            beat_bad  <= head_bad;
+    genvar entry;
+    generate
+        for (entry = 0; entry < 3; entry = entry + 1) begin : g_queue
+            always @(posedge clk) begin
+                if (write && write_index == entry)
+                    queue_data[entry] <= in_data;
+            end
         end
-    end
+    endgenerate
 
-    // Pop towards clk_half
+    // Room towards clk_half
+    // Room is set only while the queue has an entry free for one more beat
+    // beyond the one that the current room value can still bring. Reset and
+    // clear also wait for half_launch, so clk_half never sees room change at
+    // its own edge.
     always @(posedge clk) begin
-        if (!rst_n || clear) begin
-            took     <= 1'b0;
-            head_pop <= 1'b0;
-        end else if (half_rise_next) begin
-            took     <= 1'b0;
-            head_pop <= took || take;
-        end else if (take) begin
-            took     <= 1'b1;
-        end
+        if (half_launch)
+            room <= rst_n && !clear && (({1'b0, count_next} + {2'b0, room}) <= 3'd2);
     end
 
     // Engine bus

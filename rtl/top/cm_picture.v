@@ -2,15 +2,15 @@
 // for the picture, the counters, and the export registers read by clk_half.
 // The configuration is copied from the clk_half registers on every core edge
 // after a clk_half edge while no picture runs, so it is already in place when
-// START is seen, and it is frozen from then on. Export registers change only
-// on the core edge before a clk_half edge.
+// START is seen, and it is frozen from then on. Export registers, the core
+// reset included, change only on the core edge at which clk_half falls.
 module cm_picture (
     input             clk,
     input             rst_n,
     input             half_in_reset,
 
     input             phase_half_q,
-    input             half_rise_next,
+    input             half_launch,
 
     input             start_req,
     input             start_ok,
@@ -38,7 +38,8 @@ module cm_picture (
     output reg [3:0]  status_export,
     output reg [31:0] cand_count_export,
     output reg [31:0] rec_count_export,
-    output reg [31:0] err_count_export
+    output reg [31:0] err_count_export,
+    output reg        reset_export
 );
 
     reg        start_seen;
@@ -164,16 +165,19 @@ module cm_picture (
 
     // Export towards clk_half
     always @(posedge clk) begin
-        if (!rst_n) begin
-            status_export     <= 4'd0;
-            cand_count_export <= 32'd0;
-            rec_count_export  <= 32'd0;
-            err_count_export  <= 32'd0;
-        end else if (half_rise_next) begin
-            status_export     <= {cfg_err, err, done, busy};
-            cand_count_export <= cand_count;
-            rec_count_export  <= rec_count;
-            err_count_export  <= err_count;
+        if (half_launch) begin
+            reset_export <= !rst_n;
+            if (!rst_n) begin
+                status_export     <= 4'd0;
+                cand_count_export <= 32'd0;
+                rec_count_export  <= 32'd0;
+                err_count_export  <= 32'd0;
+            end else begin
+                status_export     <= {cfg_err, err, done, busy};
+                cand_count_export <= cand_count;
+                rec_count_export  <= rec_count;
+                err_count_export  <= err_count;
+            end
         end
     end
 
