@@ -145,10 +145,10 @@ Data flow
 
 1. **Receive**. A beat of two candidates is registered at the port on
    ``clk_half``. On the next core edge it is copied into a three-beat receive
-   queue on ``clk_core``. The registered ``cand_ready`` is set on the core
-   launch edge from the room in the queue, allowing for the one beat that may
-   still arrive, so the queue never overflows and takes one beat per
-   ``clk_half`` cycle.
+   queue on ``clk_core``. ``cand_ready`` is a ``clk_half`` flop loaded from the
+   queue's room, which the core updates on its launch edge and which allows for
+   the one beat that may still arrive. The queue never overflows and takes one
+   beat per ``clk_half`` cycle.
 2. **Distribute** (``clk_core``). Its
    two candidates go out on consecutive core cycles over one 128-bit bus
    broadcast to the four engines, with a valid bit for each engine. A slot whose

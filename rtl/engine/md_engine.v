@@ -64,10 +64,21 @@ module md_engine #(
 
     wire clear = !reset_n || abort;
 
+    // The picture's configuration is held for the picture, so it is registered
+    // here with the start pulse, off the top's port budget.
+    reg [8:0]   width8;
+    reg [9:0]   height8;
+    reg [15:0]  lambda;
+    reg [5:0]   qp;
+
     always @(posedge clk_core) begin
         reset_n <= rst_core_n;
         start   <= pic_start;
         abort   <= pic_abort;
+        width8  <= cfg_w8;
+        height8 <= cfg_h8;
+        lambda  <= cfg_lambda;
+        qp      <= cfg_qp;
     end
 
     always @(posedge clk_core) begin
@@ -190,9 +201,9 @@ module md_engine #(
         .clear            (clear),
         .start            (start),
         .engine_id        (engine_id),
-        .cfg_w8           (cfg_w8),
-        .cfg_h8           (cfg_h8),
-        .cfg_lambda       (cfg_lambda),
+        .cfg_w8           (width8),
+        .cfg_h8           (height8),
+        .cfg_lambda       (lambda),
         .row_idx          (row_idx),
         .row_valid        (row_valid),
         .ctu_next         (ctu_next),
@@ -328,7 +339,7 @@ module md_engine #(
     md_cost u_cost (
         .clk       (gclk),
         .clear     (clear),
-        .lambda    (cfg_lambda),
+        .lambda    (lambda),
         .in_valid  (rate_valid),
         .in_rate   (rate),
         .in_info   (rate_info),
@@ -371,7 +382,7 @@ module md_engine #(
     md_context u_context (
         .clk              (gclk),
         .clear            (clear),
-        .qp               (cfg_qp),
+        .qp               (qp),
         .cmd_valid        (cmd_valid),
         .cmd_row          (cmd_row),
         .cmd_init         (cmd_init),
