@@ -49,3 +49,29 @@ name = "latency_bad_record"
 patch = "tests/faults/latency_bad_record.patch"
 command = "make check-lanes"
 says = "BENCH FAIL"
+
+# The hardened engine, by its views from the engine's own run
+[[macro]]
+name = "md_engine"
+lef = "build/md_engine/results/asap7/md_engine/base/md_engine.lef"
+gds = "build/md_engine/results/asap7/md_engine/base/6_final.gds"
+lib = { slow = "build/md_engine/results/asap7/md_engine/base/md_engine_slow.lib", typical = "build/md_engine/results/asap7/md_engine/base/md_engine_typ.lib", fast = "build/md_engine/results/asap7/md_engine/base/md_engine_fast.lib" }
+
+# Scan ports: the project's own budgets. In func they are held by case
+# analysis and still get a bound; in shift every port group gets 30% of the
+# scan period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -22,3 +22,22 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
+
+# Engine ports: the project's own budgets. The top drives and takes every
+# engine pin from a register next to the engine's edge, so 35% of the period
+# is left to each side of the boundary.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.389]
+output_ns = [0.0, 0.389]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,129 @@
+# CARPO-MD build targets
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+BUILD := $(CURDIR)/build
+STAMPS := $(BUILD)/flow/stamps
+
+.DEFAULT_GOAL := all
+.PHONY: all FORCE
+all: top-place
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
+# DFFHQx4 has no scan twin, so the flops must come out as DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_engine = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/config.mk WORK_HOME=$(BUILD)/md_engine
+ORFS_top = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/carpo_md/config.mk WORK_HOME=$(BUILD)/carpo_md
+
+ENGINE_RESULTS := $(BUILD)/md_engine/results/asap7/md_engine/base
+TOP_RESULTS := $(BUILD)/carpo_md/results/asap7/carpo_md/base
+
+# Inputs of each stage
+ENGINE_RTL = $(sort $(wildcard rtl/engine/*.v)) rtl/lib/md_clock_gate.v
+TOP_RTL = $(sort $(wildcard rtl/top/*.v) $(wildcard rtl/lib/cm_*.v))
+
+ENGINE_COMMON := flow/md_engine/config.mk flow/md_engine/flow.sdc flow/md_engine/func.sdc
+inputs_engine_synth = $(ENGINE_COMMON) $(ENGINE_RTL)
+inputs_engine_floorplan = $(ENGINE_COMMON) flow/md_engine/macros.tcl flow/md_engine/pdn.tcl flow/scripts/scan_swap.tcl
+inputs_engine_place = $(ENGINE_COMMON) flow/md_engine/pins.tcl flow/scripts/scan_stitch.tcl
+inputs_engine_cts = $(ENGINE_COMMON) flow/scripts/post_cts.tcl
+inputs_engine_views = flow/md_engine/func.sdc flow/scripts/write_views.tcl
+
+TOP_COMMON := flow/carpo_md/config.mk flow/carpo_md/flow.sdc flow/carpo_md/func.sdc
+inputs_top_synth = $(TOP_COMMON) $(TOP_RTL)
+inputs_top_floorplan = $(TOP_COMMON) flow/carpo_md/macros.tcl flow/carpo_md/pdn.tcl flow/scripts/scan_swap.tcl
+inputs_top_place = $(TOP_COMMON) flow/carpo_md/pins.tcl flow/scripts/scan_stitch.tcl
+inputs_top_cts = $(TOP_COMMON) flow/scripts/post_cts.tcl
+
+# Content stamps
+# A stage's .sum holds the hashes of its inputs and of the stage before it.
+# It is rewritten only when that content changes, so make reruns a stage on a
+# changed input and never on a touched one.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_$*) $(previous_$*) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+previous_engine_floorplan = $(STAMPS)/engine_synth.done
+previous_engine_place = $(STAMPS)/engine_floorplan.done
+previous_engine_cts = $(STAMPS)/engine_place.done
+previous_engine_views = $(STAMPS)/engine_place.done
+previous_top_synth = $(STAMPS)/engine_views.done
+previous_top_floorplan = $(STAMPS)/top_synth.done
+previous_top_place = $(STAMPS)/top_floorplan.done
+previous_top_cts = $(STAMPS)/top_place.done
+
+STAGES := engine_synth engine_floorplan engine_place engine_cts engine_views \
+          top_synth top_floorplan top_place top_cts
+$(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sum: $(previous_$(stage))))
+
+# Stages
+# Each stage is cleaned and rerun as a whole; ORFS's own date rules then
+# rerun the stages after it.
+define orfs_stage
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(STAMPS)/$(1)_$(2).done
+$(STAMPS)/$(1)_$(2).done: $(STAMPS)/$(1)_$(2).sum $(previous_$(1)_$(2))
+	$$(ORFS_$(1)) clean_$(2)
+	$$(ORFS_$(1)) $(2)
+	cp $$< $$@
+endef
+
+$(foreach stage,synth floorplan place cts,$(eval $(call orfs_stage,engine,$(stage))))
+$(foreach stage,synth floorplan place cts,$(eval $(call orfs_stage,top,$(stage))))
+
+# Engine views for the top
+# One session per corner: with both corners loaded, the fast view would get
+# the slow clock-to-output.
+ENGINE_VIEW_SOURCE ?= 3_place
+.PHONY: engine-views
+engine-views: $(STAMPS)/engine_views.done
+$(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
+	for corner in slow fast typ; do \
+	  $(ORFS_engine) VIEW_CORNER=$$corner VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) \
+	    VIEW_SDC=$(CURDIR)/flow/md_engine/func.sdc RUN_LOG_NAME_STEM=views_$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl run || exit 1; \
+	done
+	cp $< $@
+
+# Floorplan and scan check
+CHECK = openroad -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl
+.PHONY: check-floorplan check-floorplan-engine check-floorplan-top check-floorplan-bad
+check-floorplan: check-floorplan-engine check-floorplan-top check-floorplan-bad
+
+check-floorplan-engine: $(STAMPS)/engine_place.done
+	CHECK_LEVEL=md_engine CHECK_ODB=$(ENGINE_RESULTS)/3_place.odb \
+	CHECK_CONFIG=flow/md_engine/config.mk $(CHECK)
+
+check-floorplan-top: $(STAMPS)/top_place.done
+	CHECK_LEVEL=carpo_md CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_ENGINE_ODB=$(ENGINE_RESULTS)/3_place.odb \
+	CHECK_CONFIG=flow/carpo_md/config.mk $(CHECK)
+
+# The broken floorplan must fail, and with each expected failure.
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad: $(STAMPS)/engine_place.done
+	@mkdir -p $(BUILD)/flow/floorplan_bad
+	BAD_IN=$(ENGINE_RESULTS)/3_place.odb BAD_OUT=$(BUILD)/flow/floorplan_bad/3_place.odb \
+	  openroad -exit -no_init $(BAD_CASE)/edits.tcl > $(BUILD)/flow/floorplan_bad/edits.log 2>&1
+	CHECK_LEVEL=md_engine CHECK_ODB=$(BUILD)/flow/floorplan_bad/3_place.odb \
+	  CHECK_CONFIG=flow/md_engine/config.mk $(CHECK) > $(BUILD)/flow/floorplan_bad/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/flow/floorplan_bad/check.log; \
+	  test $$status -ne 0 || { echo "the broken floorplan passed"; exit 1; }
+	@while read name; do \
+	  pattern=$$(echo "$$name" | sed 's/\*/[^ ]*/g'); \
+	  grep -q "^FAIL $$pattern " $(BUILD)/flow/floorplan_bad/check.log || { echo "no FAIL for $$name"; exit 1; }; \
+	done < $(BAD_CASE)/expected_failures
+	@echo "broken floorplan rejected as expected"
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/md_engine $(BUILD)/carpo_md $(STAMPS)
+
+# Simulation checks and continuous integration
+include mk/checks.mk mk/ci.mk
+
+FORCE:

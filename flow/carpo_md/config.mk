@@ -1,0 +1,81 @@
+# carpo_md: ORFS settings for the top level
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+ENGINE_VIEWS := $(PROJECT_DIR)/build/md_engine/results/asap7/md_engine/base
+export FLOW_DIR
+
+export PLATFORM = asap7
+export DESIGN_NAME = carpo_md
+export DESIGN_NICKNAME = carpo_md
+
+# Synthesis
+# The engines are black boxes here, timed by their own views.
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.v) \
+                               $(wildcard $(PROJECT_DIR)/rtl/lib/cm_*.v))
+export SDC_FILE = $(FLOW_DIR)/carpo_md/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/keep_cells.tcl
+export KEEP_CELLS = *clock_buffer*u_cell *clock_mux*u_cell *clock_mux*u_select_inv
+
+export SRAM_MACROS = fakeram_256x128 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+                         $(ENGINE_VIEWS)/md_engine.lef
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+                         $(ENGINE_VIEWS)/md_engine_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners for repair: the kit's slow and fast lists, macros in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+                        $(ENGINE_VIEWS)/md_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+                        $(ENGINE_VIEWS)/md_engine_fast.lib
+
+# Floorplan: 640 rows tall (four engines and a channel of 30 rows) and 1.2
+# times as wide; the core is inset by two sites and one row
+export DIE_AREA = 0 0 207.36 172.8
+export CORE_AREA = 0.108 0.27 207.252 172.53
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/carpo_md/macros.tcl
+export MACRO_PLACE_HALO = 2 1.08
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/carpo_md/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins and scan
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/carpo_md/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# A longer chain than the plan's bound is stitched all the same, and failed
+# by the floorplan check.
+export SCAN_CHAINS = 4
+export SCAN_MAX_LENGTH = 700
+export SCAN_SKIP = u_clocks.div_* u_rst_sync_*
+export SCAN_SYNC_FIRST = *.sync_meta*
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Repair and clock tree
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Seeds
+export OR_SEED = 7

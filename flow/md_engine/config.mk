@@ -1,0 +1,73 @@
+# md_engine: ORFS settings for the hardened engine partition
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+export PLATFORM = asap7
+export DESIGN_NAME = md_engine
+export DESIGN_NICKNAME = md_engine
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/engine/*.v)) \
+                        $(PROJECT_DIR)/rtl/lib/md_clock_gate.v
+export SDC_FILE = $(FLOW_DIR)/md_engine/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+export SRAM_MACROS = fakeregfile_64x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners for repair: the kit's slow and fast lists, macros in both. The
+# typical list serves only the engine's typical view for the top.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: a strip of 2352 sites by 150 rows, inset by two sites and one
+# row so that the outer rails keep their vias
+export DIE_AREA = 0 0 127.224 41.04
+export CORE_AREA = 0.108 0.27 127.116 40.77
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/md_engine/macros.tcl
+export MACRO_PLACE_HALO = 2 1.08
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/md_engine/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Pins and scan
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/md_engine/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# A longer chain than the plan's bound is stitched all the same, and failed
+# by the floorplan check.
+export SCAN_CHAINS = 4
+export SCAN_MAX_LENGTH = 700
+export SCAN_SKIP =
+export SCAN_SYNC_FIRST =
+
+# Placement
+export PLACE_DENSITY = 0.74
+
+# Repair and clock tree
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Seeds
+export OR_SEED = 7
