@@ -41,7 +41,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -81,7 +81,7 @@
       "+test=reset_core +seed=4",
       "+test=reset_half +seed=5",
       "+test=reset_qtr +seed=6",
-      "+test=sync +seed=7",
+      "+test=sync +seed=7 +scan_period_ns=10",
       "+test=edge_narrow",
       "+test=axi",
       "+test=malformed",
@@ -94,7 +94,8 @@
     "fakeregfile_64x64",
     "fakeram7_128x64",
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "md_engine"
   ],
   "platform": "asap7",
   "flow": {

@@ -46,6 +46,19 @@ PROFILES = [
     Profile("deep", 256, 256, 0x0100, 27, 606, (1, 3), deep=True,
             weights=(5, 10, 70, 15),
             note="every parent dearer than its children, all final CUs 8x8"),
+    Profile("edge72", 72, 192, 0x0160, 29, 808, (1, 3),
+            note="two CTUs wide, CTU 1 one unit wide: its walk feeds the snapshot"),
+    Profile("edge88", 88, 128, 0x01a0, 35, 909, (1, 3),
+            note="two CTUs wide, CTU 1 three units wide"),
+    Profile("edge104", 104, 320, 0x0140, 33, 1010, (1, 3),
+            note="two CTUs wide, CTU 1 five units wide, five rows"),
+    Profile("edge120", 120, 136, 0x0180, 30, 1111, (1, 3),
+            note="two CTUs wide, CTU 1 seven units wide, last row one unit high"),
+    Profile("edge168", 168, 200, 0x0120, 31, 1212, (1, 3),
+            note="three CTUs wide, last CTU five units wide"),
+    Profile("wide", 2112, 264, 0x0180, 32, 1313, (1, 1),
+            note="33 CTUs wide, five rows: line-buffer entries above 127, "
+                 "reused under row 4"),
 ]
 
 

@@ -123,9 +123,12 @@ module carpo_md_tb;
   real period_ns;
   real high_ns;
   real low_ns;
+  reg core_stop;
+  real scan_period_ns;
 
   initial begin
     clk_core = 1'b0;
+    core_stop = 1'b0;
     period_ns = 1.111;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
@@ -133,7 +136,7 @@ module carpo_md_tb;
     low_ns = period_ns - high_ns;
     forever begin
       #(low_ns);
-      clk_core = 1'b1;
+      clk_core = !core_stop;
       #(high_ns);
       clk_core = 1'b0;
     end
@@ -143,12 +146,15 @@ module carpo_md_tb;
   // The peers on the candidate and AXI ports divide clk_core by the block's
   // own rule, so the bench knows before every core edge whether it is a
   // clk_half or clk_qtr edge. All drives change at the falling clk_core edge.
+  // With test_mode high every divider of the chip runs on scan_clk, which the
+  // bench holds low while clk_core runs, so the peers stand still.
   reg [1:0] peer_count;
   reg [1:0] peer_hold;
   reg peer_sync_q;
   wire resets_all = !rst_core_n && !rst_half_n && !rst_qtr_n;
   wire peer_load = peer_sync_q && (resets_all || peer_count == 2'd3);
-  wire [1:0] peer_next = peer_load ? 2'd0 :
+  wire [1:0] peer_next = test_mode ? peer_count :
+                         peer_load ? 2'd0 :
                          peer_sync_q ? peer_count :
                          (peer_hold != 2'd0) ? peer_count :
                          peer_count + 2'd1;
@@ -157,14 +163,16 @@ module carpo_md_tb;
   wire peer_qtr = !peer_count[1];
 
   always @(posedge clk_core) begin
-    peer_sync_q <= sync_pulse;
-    peer_count <= peer_next;
-    if (peer_load) begin
-      peer_hold <= 2'd0;
-    end else if (peer_sync_q) begin
-      peer_hold <= peer_count;
-    end else if (peer_hold != 2'd0) begin
-      peer_hold <= peer_hold - 2'd1;
+    if (!test_mode) begin
+      peer_sync_q <= sync_pulse;
+      peer_count <= peer_next;
+      if (peer_load) begin
+        peer_hold <= 2'd0;
+      end else if (peer_sync_q) begin
+        peer_hold <= peer_count;
+      end else if (peer_hold != 2'd0) begin
+        peer_hold <= peer_hold - 2'd1;
+      end
     end
   end
 
@@ -222,6 +230,7 @@ module carpo_md_tb;
 
   // Decision sink
   reg sink_hold;
+  reg sink_keep_last;
   integer sink_percent;
 
   // AXI manager
@@ -626,7 +635,10 @@ module carpo_md_tb;
   end
 
   // Forwarded clock
-  // clk_qtr_out must rise on the same core edge as the peers' own clk_qtr.
+  // clk_qtr_out must rise on the same core edge as the peers' own clk_qtr,
+  // and follow scan_clk while test_mode is high.
+  wire qtr_expected = test_mode ? scan_clk : peer_qtr;
+
   always @(negedge clk_core) begin
     if (armed == ARMED && !finished) begin
       if (core_cycle >= rise_after && clk_qtr_out && !clk_qtr_out_prev && qtr_rise_dut < 0) begin
@@ -637,8 +649,9 @@ module carpo_md_tb;
       end
       clk_qtr_out_prev = clk_qtr_out;
       peer_qtr_prev = peer_qtr;
-      if (clock_check_on && clk_qtr_out !== peer_qtr) begin
-        error($sformatf("clk_qtr_out %0d, peer clk_qtr %0d (peer count %0d)", clk_qtr_out, peer_qtr, peer_count));
+      if (clock_check_on && clk_qtr_out !== qtr_expected) begin
+        error($sformatf("clk_qtr_out %0d, expected %0d (test_mode %0d, scan_clk %0d, peer count %0d)", clk_qtr_out,
+                        qtr_expected, test_mode, scan_clk, peer_count));
       end
     end
   end
@@ -710,7 +723,7 @@ module carpo_md_tb;
   // Decision sink
   always @(negedge clk_core) begin
     if (armed == ARMED && qtr_edge_next) begin
-      if (sink_hold) begin
+      if (sink_hold || (sink_keep_last && records_ok + records_lost + sb_loss_allowed + 1 >= n_records)) begin
         dec_ready = 1'b0;
       end else if (sink_percent >= 100) begin
         dec_ready = 1'b1;
@@ -737,6 +750,15 @@ module carpo_md_tb;
   reg [7:0] rd_addr;
   reg [31:0] rd_data;
   reg ar_fire;
+
+  // The picture ends only once its last record has been taken at the port.
+  task automatic status_read(input [31:0] value);
+    integer pending;
+    pending = n_records - (records_ok + records_lost + sb_loss_allowed);
+    if (sb_mode == SB_PICTURE && pending > 0 && (!value[0] || value[1])) begin
+      error($sformatf("STATUS reads 0x%08h with %0d records of the picture still to come", value, pending));
+    end
+  endtask
 
   function automatic bit response_ready;
     response_ready = (axi_ready_percent >= 100) ? 1'b1 : chance(axi_ready_percent);
@@ -784,6 +806,9 @@ module carpo_md_tb;
       ar_fire = axi_arvalid && axi_arready;
       if (rd_state == 2 && axi_rvalid && axi_rready) begin
         rd_data = axi_rdata;
+        if (axi_araddr == REG_STATUS) begin
+          status_read(axi_rdata);
+        end
         rd_state = 0;
         rd_done = rd_done + 1;
       end
@@ -872,13 +897,18 @@ module carpo_md_tb;
   endtask
 
   // Waits for the stream and for STATUS.BUSY to fall, then checks every count.
-  task automatic finish_picture(input bit poll_counts);
+  // With hold_end the sink stops once the last beat is taken, so that the
+  // last records wait inside the block while STATUS is read. It then takes
+  // all but the last record and reads STATUS again while that one waits in
+  // the output register.
+  task automatic finish_picture(input bit poll_counts, input bit hold_end);
     reg [31:0] status;
     reg [31:0] value;
     reg [31:0] seen;
     integer e;
     integer missing;
     integer polls;
+    integer waiting;
     seen = 0;
     while (!src_done) begin
       if (poll_counts) begin
@@ -892,8 +922,40 @@ module carpo_md_tb;
         wait_cycles(16);
       end
     end
-    while (records_ok + records_lost + sb_loss_allowed < n_records) begin
-      wait_cycles(16);
+    if (hold_end) begin
+      sink_hold = 1'b1;
+      wait_cycles(800);
+      waiting = n_records - (records_ok + records_lost + sb_loss_allowed);
+      if (waiting <= 0) begin
+        error("no record waits inside the block at the end of the picture");
+      end
+      for (polls = 0; polls < 8; polls = polls + 1) begin
+        axi_read(REG_STATUS, status);
+        if ((status & (STATUS_BUSY | STATUS_DONE)) !== STATUS_BUSY) begin
+          error($sformatf("STATUS 0x%08h with %0d records still inside the block", status, waiting));
+        end
+        wait_cycles(40);
+      end
+      sink_keep_last = 1'b1;
+      sink_hold = 1'b0;
+      while (!(records_ok + records_lost + sb_loss_allowed + 1 >= n_records && dec_valid)) begin
+        wait_cycles(1);
+      end
+      wait_cycles(200);
+      for (polls = 0; polls < 4; polls = polls + 1) begin
+        axi_read(REG_STATUS, status);
+        if ((status & (STATUS_BUSY | STATUS_DONE)) !== STATUS_BUSY) begin
+          error($sformatf("STATUS 0x%08h with the last record waiting in the output register", status));
+        end
+        wait_cycles(40);
+      end
+      note($sformatf("end of the picture held: %0d records waited inside, then the last one alone; STATUS read BUSY",
+                     waiting));
+      sink_keep_last = 1'b0;
+    end else begin
+      while (records_ok + records_lost + sb_loss_allowed < n_records) begin
+        wait_cycles(16);
+      end
     end
     polls = 0;
     status = STATUS_BUSY;
@@ -901,7 +963,7 @@ module carpo_md_tb;
       axi_read(REG_STATUS, status);
       polls = polls + 1;
       if (polls > 1000) begin
-        error($sformatf("STATUS.BUSY still set (0x%08h) after every record", status));
+        error($sformatf("STATUS.BUSY still set (0x%08h) after %0d reads", status, polls));
         scoreboard_report();
         finish_run();
       end
@@ -1011,7 +1073,7 @@ module carpo_md_tb;
         CMD_LOAD: load_case(svc_text);
         CMD_CONFIGURE: configure_case();
         CMD_START: start_picture();
-        CMD_FINISH: finish_picture(svc_arg != 0);
+        CMD_FINISH: finish_picture(svc_arg[0], svc_arg[1]);
         CMD_SYNC: sync_at_phase(svc_arg, svc_text);
         default: error("unknown service request");
       endcase
@@ -1041,12 +1103,15 @@ module carpo_md_tb;
     service(CMD_CHECK, 0, what);
   endtask
 
-  task automatic run_picture(input string name, input integer gap, input bit poll_counts);
+  localparam integer END_POLL_COUNTS = 1;
+  localparam integer END_HOLD = 2;
+
+  task automatic run_picture(input string name, input integer gap, input integer end_mode);
     service(CMD_LOAD, 0, name);
     service(CMD_CONFIGURE, 0, "");
     service(CMD_START, 0, "");
     source_start(gap, 0, 0, 1'b0);
-    service(CMD_FINISH, poll_counts, "");
+    service(CMD_FINISH, end_mode, "");
   endtask
 
   // Runs
@@ -1102,7 +1167,7 @@ module carpo_md_tb;
     service(CMD_START, 0, "");
     start_edge = core_cycle;
     source_start(0, 0, 0, 1'b0);
-    service(CMD_FINISH, 1'b0, "");
+    service(CMD_FINISH, 0, "");
     note($sformatf("workload: %0d core cycles from START to the end of the picture", core_cycle - start_edge));
     $display("FIGURE cycles %0d", core_cycle - start_edge);
     report_ctu_cycles();
@@ -1119,7 +1184,7 @@ module carpo_md_tb;
     latency_count = 0;
     start_edge = core_cycle;
     source_start(0, 8, 16, 1'b1);
-    service(CMD_FINISH, 1'b0, "");
+    service(CMD_FINISH, 0, "");
     latency_on = 1'b0;
     if (latency_count != n_records) begin
       error($sformatf("latency measured for %0d of %0d records", latency_count, n_records));
@@ -1134,7 +1199,7 @@ module carpo_md_tb;
   task automatic run_backpressure;
     sink_percent = 55;
     axi_ready_percent = 40;
-    run_picture("small", 30, 1'b1);
+    run_picture("small", 30, END_POLL_COUNTS | END_HOLD);
   endtask
 
   // Reset of one domain in mid-traffic of the small case.
@@ -1214,7 +1279,7 @@ module carpo_md_tb;
       end
       expect_reg(REG_HEIGHT, case_height + 8, "HEIGHT written after the clk_qtr reset");
       axi_write(REG_HEIGHT, case_height);
-      service(CMD_FINISH, 1'b0, "");
+      service(CMD_FINISH, 0, "");
       if (records_lost > 1) begin
         error($sformatf("%0d records lost in the clk_qtr reset", records_lost));
       end
@@ -1245,13 +1310,65 @@ module carpo_md_tb;
     sb_mode = SB_IDLE;
 
     // A new picture, fully checked.
-    run_picture("small", 0, 1'b0);
+    run_picture("small", 0, 0);
+  endtask
+
+  // Test mode
+  // With test_mode high every clock of the block is scan_clk. Given a scan
+  // period, clk_core first stops and scan_clk runs eight cycles, which
+  // clk_qtr_out must follow; the divider makes two whole turns and keeps its
+  // phase. Then clk_core runs six cycles with scan_clk low, and the block must
+  // stand still, so the forwarded clock check finds clk_qtr_out still in phase
+  // with the peers. test_mode changes only while every clock is low, at
+  // divider count 3.
+  task automatic run_test_mode;
+    integer k;
+    real stopped_ns;
+    if (scan_period_ns > 0.0) begin
+      do begin
+        @(negedge clk_core);
+      end while (!(peer_count == 2'd3 && peer_hold == 2'd0 && !peer_sync_q && !sync_pulse));
+      core_stop = 1'b1;
+      test_mode = 1'b1;
+      for (k = 0; k < 8; k = k + 1) begin
+        #(scan_period_ns * 0.25);
+        if (clk_qtr_out !== 1'b0) begin
+          error($sformatf("clk_qtr_out %0d in test mode with scan_clk low and clk_core stopped", clk_qtr_out));
+        end
+        #(scan_period_ns * 0.25);
+        scan_clk = 1'b1;
+        #(scan_period_ns * 0.25);
+        if (clk_qtr_out !== 1'b1) begin
+          error($sformatf("clk_qtr_out %0d in test mode with scan_clk high and clk_core stopped", clk_qtr_out));
+        end
+        #(scan_period_ns * 0.25);
+        scan_clk = 1'b0;
+      end
+      #(scan_period_ns * 0.25);
+      test_mode = 1'b0;
+      // restart clk_core a quarter period after one of its own falling edges
+      stopped_ns = 8.25 * scan_period_ns;
+      #($ceil(stopped_ns / period_ns) * period_ns - stopped_ns + 0.25 * period_ns);
+      core_stop = 1'b0;
+      note("test mode with clk_core stopped: clk_qtr_out followed 8 scan_clk cycles");
+    end
+
+    do begin
+      @(negedge clk_core);
+    end while (!(peer_count == 2'd3 && peer_hold == 2'd0 && !peer_sync_q && !sync_pulse));
+    test_mode = 1'b1;
+    repeat (6) @(negedge clk_core);
+    test_mode = 1'b0;
+    repeat (16) @(negedge clk_core);
+    note("test mode with scan_clk low for 6 clk_core cycles: divider phase kept");
+    expect_reg(REG_ID, ID_VALUE, "ID after test mode");
   endtask
 
   task automatic run_sync;
     integer phase;
     integer step;
     integer rule_edge;
+    run_test_mode();
     // in reset
     rst_core_n = 1'b0;
     rst_half_n = 1'b0;
@@ -1314,7 +1431,7 @@ module carpo_md_tb;
     if (qtr_rise_dut != rule_edge || qtr_rise_peer != rule_edge) begin
       error("after a sync pulse inside a hold, clk_qtr did not rise 4 edges after the second pulse's rule edge");
     end
-    service(CMD_FINISH, 1'b0, "");
+    service(CMD_FINISH, 0, "");
   endtask
 
   // Register model for RW registers: stored bits of each.
@@ -1481,30 +1598,40 @@ module carpo_md_tb;
     expect_reg(REG_HEIGHT, next_height, "HEIGHT written during a picture");
     axi_write(REG_CTRL, 32'h1);
     expect_status(32'hf, STATUS_BUSY, "START while BUSY");
-    service(CMD_FINISH, 1'b0, "");
+    service(CMD_FINISH, 0, "");
 
     // Second picture: START alone, with the settings written during the first.
     service(CMD_LOAD, 0, "latency");
     service(CMD_START, 0, "");
     source_start(0, 0, 0, 1'b0);
-    service(CMD_FINISH, 1'b0, "");
+    service(CMD_FINISH, 0, "");
   endtask
 
   task automatic run_edge_narrow;
-    run_picture("edge", 0, 1'b0);
-    run_picture("narrow", 0, 1'b0);
-    run_picture("twowide", 0, 1'b0);
+    run_picture("edge", 0, 0);
+    run_picture("narrow", 0, END_HOLD);
+    run_picture("twowide", 0, 0);
+    run_picture("edge72", 0, END_HOLD);
+    run_picture("edge88", 0, 0);
+    run_picture("edge104", 0, END_HOLD);
+    run_picture("edge120", 0, 0);
+    run_picture("edge168", 0, END_HOLD);
+    run_picture("wide", 0, 0);
   endtask
 
   task automatic run_malformed;
-    run_picture("malformed", 0, 1'b0);
+    run_picture("malformed", 0, 0);
     if (n_drops == 0) begin
       error("the malformed case expects no drops");
     end
   endtask
 
+  // The deep case twice: at full rate, then with gaps in the stream and a
+  // slow sink, so that long walks meet stalls between CTUs.
   task automatic run_deep;
-    run_picture("deep", 0, 1'b0);
+    run_picture("deep", 0, 0);
+    sink_percent = 60;
+    run_picture("deep", 25, END_HOLD);
   endtask
 
   // Main
@@ -1554,6 +1681,9 @@ module carpo_md_tb;
     end
     if ($value$plusargs("max_cycles=%d", max_cycles)) begin
     end
+    scan_period_ns = 0.0;
+    if ($value$plusargs("scan_period_ns=%f", scan_period_ns)) begin
+    end
     trace = $test$plusargs("trace");
     rng_state = 32'h9e37_79b9 ^ seed;
     if (rng_state == 32'h0) begin
@@ -1598,6 +1728,7 @@ module carpo_md_tb;
     src_last_accept = 0;
     beats_taken = 0;
     sink_hold = 1'b1;
+    sink_keep_last = 1'b0;
     sink_percent = 100;
     axi_ready_percent = 100;
     wr_posted = 0;
