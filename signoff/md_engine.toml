@@ -23,6 +23,15 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
 
+# The top's SRAMs, for the bench that tests the engine where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
 # Engine ports: the project's own budgets. The top drives and takes every
 # engine pin from a register next to the engine's edge, so 35% of the period
 # is left to each side of the boundary.
