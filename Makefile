@@ -16,6 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 ORFS_engine = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/config.mk WORK_HOME=$(BUILD)/md_engine
+ORFS_engine_back = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/backend.mk WORK_HOME=$(BUILD)/md_engine
 ORFS_top = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/carpo_md/config.mk WORK_HOME=$(BUILD)/carpo_md
 
 ENGINE_RESULTS := $(BUILD)/md_engine/results/asap7/md_engine/base
@@ -26,10 +27,13 @@ ENGINE_RTL = $(sort $(wildcard rtl/engine/*.v)) rtl/lib/md_clock_gate.v
 TOP_RTL = $(sort $(wildcard rtl/top/*.v) $(wildcard rtl/lib/cm_*.v))
 
 ENGINE_COMMON := flow/md_engine/config.mk flow/md_engine/flow.sdc flow/md_engine/func.sdc
+ENGINE_BACK := $(ENGINE_COMMON) flow/md_engine/backend.mk
 inputs_engine_synth = $(ENGINE_COMMON) $(ENGINE_RTL)
 inputs_engine_floorplan = $(ENGINE_COMMON) flow/md_engine/macros.tcl flow/md_engine/pdn.tcl flow/scripts/scan_swap.tcl
 inputs_engine_place = $(ENGINE_COMMON) flow/md_engine/pins.tcl flow/scripts/scan_stitch.tcl
-inputs_engine_cts = $(ENGINE_COMMON) flow/scripts/post_cts.tcl
+inputs_engine_cts = $(ENGINE_BACK) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+inputs_engine_route = $(ENGINE_BACK)
+inputs_engine_final = $(ENGINE_BACK)
 inputs_engine_views = flow/md_engine/func.sdc flow/scripts/write_views.tcl
 
 TOP_COMMON := flow/carpo_md/config.mk flow/carpo_md/flow.sdc flow/carpo_md/func.sdc
@@ -51,35 +55,47 @@ $(STAMPS)/%.sum: FORCE
 previous_engine_floorplan = $(STAMPS)/engine_synth.done
 previous_engine_place = $(STAMPS)/engine_floorplan.done
 previous_engine_cts = $(STAMPS)/engine_place.done
-previous_engine_views = $(STAMPS)/engine_place.done
+previous_engine_route = $(STAMPS)/engine_cts.done
+previous_engine_final = $(STAMPS)/engine_route.done
+
+# The top starts from views of the placed engine; sign-off takes them from
+# the final one (ENGINE_VIEW_SOURCE=6_final).
+ENGINE_VIEW_SOURCE ?= 3_place
+view_stage_3_place = place
+view_stage_4_cts = cts
+view_stage_6_final = final
+previous_engine_views = $(STAMPS)/engine_$(view_stage_$(ENGINE_VIEW_SOURCE)).done
 previous_top_synth = $(STAMPS)/engine_views.done
 previous_top_floorplan = $(STAMPS)/top_synth.done
 previous_top_place = $(STAMPS)/top_floorplan.done
 previous_top_cts = $(STAMPS)/top_place.done
 
-STAGES := engine_synth engine_floorplan engine_place engine_cts engine_views \
+STAGES := engine_synth engine_floorplan engine_place engine_cts engine_route engine_final engine_views \
           top_synth top_floorplan top_place top_cts
 $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sum: $(previous_$(stage))))
 
 # Stages
 # Each stage is cleaned and rerun as a whole; ORFS's own date rules then
-# rerun the stages after it.
+# rerun the stages after it. The engine's back end reads its own settings
+# over the front end's (ORFS_engine_back), and its final stage is ORFS's finish.
+orfs_target_final = finish
+
 define orfs_stage
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(STAMPS)/$(1)_$(2).done
 $(STAMPS)/$(1)_$(2).done: $(STAMPS)/$(1)_$(2).sum $(previous_$(1)_$(2))
-	$$(ORFS_$(1)) clean_$(2)
-	$$(ORFS_$(1)) $(2)
+	$$(ORFS_$(1)$(3)) clean_$(or $(orfs_target_$(2)),$(2))
+	$$(ORFS_$(1)$(3)) $(or $(orfs_target_$(2)),$(2))
 	cp $$< $$@
 endef
 
-$(foreach stage,synth floorplan place cts,$(eval $(call orfs_stage,engine,$(stage))))
+$(foreach stage,synth floorplan place,$(eval $(call orfs_stage,engine,$(stage))))
+$(foreach stage,cts route final,$(eval $(call orfs_stage,engine,$(stage),_back)))
 $(foreach stage,synth floorplan place cts,$(eval $(call orfs_stage,top,$(stage))))
 
 # Engine views for the top
 # One session per corner: with both corners loaded, the fast view would get
 # the slow clock-to-output.
-ENGINE_VIEW_SOURCE ?= 3_place
 .PHONY: engine-views
 engine-views: $(STAMPS)/engine_views.done
 $(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
@@ -109,7 +125,7 @@ check-floorplan-bad: $(STAMPS)/engine_place.done
 	@mkdir -p $(BUILD)/flow/floorplan_bad
 	BAD_IN=$(ENGINE_RESULTS)/3_place.odb BAD_OUT=$(BUILD)/flow/floorplan_bad/3_place.odb \
 	  openroad -exit -no_init $(BAD_CASE)/edits.tcl > $(BUILD)/flow/floorplan_bad/edits.log 2>&1
-	CHECK_LEVEL=md_engine CHECK_ODB=$(BUILD)/flow/floorplan_bad/3_place.odb \
+	CHECK_LEVEL=md_engine CHECK_ODB=$(BUILD)/flow/floorplan_bad/3_place.odb CHECK_PENDING=/dev/null \
 	  CHECK_CONFIG=flow/md_engine/config.mk $(CHECK) > $(BUILD)/flow/floorplan_bad/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/flow/floorplan_bad/check.log; \
 	  test $$status -ne 0 || { echo "the broken floorplan passed"; exit 1; }

@@ -31,3 +31,13 @@ check-faults:
 	  grep -q "$$says" $$copy/check.log || { echo "$$script with $$fault did not say '$$says'"; exit 1; }; \
 	  echo "$$script fails with $$fault as expected: $$(grep -m1 "$$says" $$copy/check.log)"; \
 	done
+
+# Layout pictures for the run records
+PICTURE = xvfb-run -a openroad -no_init -exit $(CURDIR)/flow/scripts/picture.tcl
+.PHONY: pictures
+pictures:
+	mkdir -p runs/pictures
+	PICTURE_ODB=$(CURDIR)/build/md_engine/results/asap7/md_engine/base/3_place.odb \
+	  PICTURE_PNG=$(CURDIR)/runs/pictures/md_engine_place.png PICTURE_RESOLUTION=0.16 $(PICTURE)
+	PICTURE_ODB=$(CURDIR)/build/carpo_md/results/asap7/carpo_md/base/3_place.odb \
+	  PICTURE_PNG=$(CURDIR)/runs/pictures/carpo_md_place.png PICTURE_RESOLUTION=0.2 $(PICTURE)

@@ -6,9 +6,32 @@
 set level $::env(CHECK_LEVEL)
 set failures 0
 
+# A miss listed in signoff/pending as floorplan/LEVEL/ITEM (ITEM may hold *)
+# is printed as OPEN and does not fail the check; a listed row that matches
+# no miss fails it, so that the list stays true.
+set pending {}
+set pending_used {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan/([^/\s]+)/(\S+)\s+(.*)$} $line -> row_level item reason] && $row_level eq $level} {
+      dict set pending $item $reason
+    }
+  }
+  close $handle
+}
+
 proc pass {name text} { puts [format "PASS %-22s %s" $name $text] }
 proc fail {name text} {
-  global failures
+  global failures pending pending_used
+  foreach {item reason} $pending {
+    if {[string match $item $name]} {
+      dict set pending_used $item 1
+      puts [format "OPEN %-22s %s (listed: %s)" $name $text $reason]
+      return
+    }
+  }
   incr failures
   puts [format "FAIL %-22s %s" $name $text]
 }
@@ -467,6 +490,13 @@ judge [expr {![llength $stray] && $chained > 0}] scan_coverage "$chained of [dic
 
 set skipped_on_chain [lmap {name used} $scan_flops {expr {$used && [matches_any $name $skip] ? $name : [continue]}}]
 judge [expr {![llength $skipped_on_chain]}] scan_exclusions "[llength $skipped_on_chain] excluded flops on chains"
+
+foreach item [dict keys $pending] {
+  if {![dict exists $pending_used $item]} {
+    incr failures
+    puts [format "FAIL %-22s listed in signoff/pending, but nothing fails under it" floorplan/$level/$item]
+  }
+}
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {min($failures, 100)}]

@@ -40,12 +40,12 @@ TOP_SYNTH=build/carpo_md/results/asap7/carpo_md/base/1_2_yosys.v
 
 step model          python3 model/test_model.py
 step cases          cases_match
-step function_top   signoff_step run signoff/carpo_md.toml --only lock,design,bench,mutants --out "$out/function_carpo_md"
-step function_engine signoff_step run signoff/md_engine.toml --only lock,design,bench --out "$out/function_md_engine"
+step function_top   signoff_step run signoff/carpo_md.toml --only lock,design,bench,mutants -j 8 --out "$out/function_carpo_md"
+step function_engine signoff_step run signoff/md_engine.toml --only lock,design,bench -j 8 --out "$out/function_md_engine"
 step engine_place   make --no-print-directory engine-place
-step early_engine   signoff_step run signoff/md_engine.toml --early "$ENGINE_PLACED" --out "$out/early_md_engine"
+step early_engine   signoff_step run signoff/md_engine.toml --early "$ENGINE_PLACED" -j 8 --out "$out/early_md_engine"
 step top_synth      make --no-print-directory top-synth
-step early_top      signoff_step run signoff/carpo_md.toml --early "$TOP_SYNTH" --out "$out/early_carpo_md"
+step early_top      signoff_step run signoff/carpo_md.toml --early "$TOP_SYNTH" -j 8 --out "$out/early_carpo_md"
 step floorplan      make --no-print-directory check-floorplan-engine
 step floorplan_bad  make --no-print-directory check-floorplan-bad
 step checks         make --no-print-directory checks
