@@ -32,7 +32,11 @@ signoff_step() {
 
 cases_match() {
     rm -rf "$out/cases"
-    python3 model/gen_cases.py --out "$out/cases" && diff -r tests/cases "$out/cases"
+    python3 model/gen_cases.py --out "$out/cases" || return 1
+    local case
+    for case in "$out"/cases/*; do
+        diff -r "$case" "tests/cases/$(basename "$case")" || return 1
+    done
 }
 
 ENGINE_PLACED=build/md_engine/results/asap7/md_engine/base/3_place.odb
