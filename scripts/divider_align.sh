@@ -1,46 +1,14 @@
 #!/bin/bash
 # Divider alignment of carpo_md against a neighbour divider after sync pulses at every phase
-# CHECK_ROOT names another copy of the project to check (default: this checkout).
 set -u
 cd "$(dirname "$0")/.."
 
-source_root=${CHECK_ROOT:-.}
-build=${CHECK_BUILD:-build/checks/divider}
+build=${CHECK_BUILD:-build/checks/divider_align}
+CHECK_BUILD=$build scripts/icarus_bench.sh divider_align divider_align_tb "DIVIDER PASS" || exit 1
 
-fail() {
-    echo "FAIL divider_align: $*"
-    exit 1
-}
-
-for tool in iverilog vvp timeout; do
-    command -v $tool > /dev/null || fail "$tool not found"
-done
-for file in tests/benches/divider_align_tb.v tests/benches/bench_peers.vh tests/benches/divider_model.v \
-            tests/models/asap7_cells.v $source_root/rtl/top/cm_clock_gen.v $source_root/tests/cases/small/beats.hex; do
-    test -f $file || fail "$file missing"
-done
-
-rm -rf $build
-mkdir -p $build
-
-# Build
-iverilog -g2012 -I tests/benches -DCASE_DIR=\"$source_root/tests/cases/small\" -s divider_align_tb -o $build/bench.vvp \
-    tests/benches/divider_align_tb.v tests/benches/divider_model.v tests/models/asap7_cells.v \
-    $source_root/rtl/lib/*.v $source_root/rtl/engine/*.v $source_root/rtl/top/*.v $source_root/rtl/macros/*.v \
-    > $build/build.log 2>&1 || { tail -20 $build/build.log; fail "build failed (see $build/build.log)"; }
-
-# Run
-timeout 120 vvp -n $build/bench.vvp > $build/run.log 2>&1
-status=$?
-grep -v "readmemh.*Too many words" $build/run.log
-test $status -eq 124 && fail "time-out"
-test $status -eq 0 || fail "simulation exit status $status"
-grep -q "^DIVIDER PASS$" $build/run.log || fail "no PASS line"
-grep -q "^FAIL" $build/run.log && fail "FAIL line with exit status 0"
-
-# Every phase must have been covered in traffic and outside reset
+# Every phase must have been covered in traffic and in reset
 for phase in 0 1 2 3; do
-    grep -Eq "^ +[0-9]+  traffic +$phase .* ok$" $build/run.log || fail "no checked traffic pulse at phase $phase"
-    grep -Eq "^ +[0-9]+  reset +$phase .* ok$" $build/run.log || fail "no checked reset pulse at phase $phase"
+    grep -Eq "^ +[0-9]+  traffic +$phase .* ok$" $build/run.log || { echo "FAIL divider_align: no checked traffic pulse at phase $phase"; exit 1; }
+    grep -Eq "^ +[0-9]+  reset +$phase .* ok$" $build/run.log || { echo "FAIL divider_align: no checked reset pulse at phase $phase"; exit 1; }
 done
 echo "PASS divider_align"
