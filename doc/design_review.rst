@@ -155,12 +155,13 @@ second reading of the plan against the requirements.
        a CU's last candidate waits behind a growing backlog and misses 32
        cycles.
      - medium
-     - A candidate now takes ``ceil(bins / LANES)`` cycles, so the engine
-       drains a backlog faster than the rated input. The bound is specified
-       for an engine whose queue is empty when the last candidate arrives.
-       With every candidate an AMVP of 13 bins at exactly the rated input the
-       backlog still grows, and that case stays open.
-     - bench run ``latency``; the open case is listed in signoff/pending
+     - A candidate now takes ``ceil(bins / LANES)`` cycles, and a CU opens 5
+       cycles after its predecessor settles, whatever its size, so the engine
+       works off the backlog. At exactly the rated input of each ``LANES``
+       value (one candidate per ``ceil(16 / LANES)`` core cycles) the worst
+       record took 26, 30 and 32 core cycles at 2, 4 and 6 lanes.
+     - bench run ``latency``; ``make check-latency-rated`` (the same run at the
+       rated input of 2, 4 and 6 lanes, without waiting for the queue)
    * - DR16
      - The core logic raised the pop, export and hand-off registers on the core
        edge that also raises ``clk_half`` or ``clk_qtr``. In silicon the

@@ -643,9 +643,10 @@ Latency and throughput
 
 Latency is counted in core cycles from the ``clk_half`` edge that accepts the
 beat holding a CU's last candidate to the ``clk_qtr`` edge that raises
-``dec_valid`` with its record. Without contention (one engine active, its
-queue empty when the beat arrives, ``dec_ready`` high) the bound is 32 core
-cycles at every ``LANES`` from 2 to 6.
+``dec_valid`` with its record. Without contention (one engine active,
+``dec_ready`` high, its candidates offered at no more than its rated input of
+one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles at every
+``LANES`` from 2 to 6.
 
 .. list-table:: Latency budget at 4 lanes, core cycles
    :header-rows: 1

@@ -2,8 +2,8 @@
 
 CHECKS_BUILD := build/checks
 
-.PHONY: checks check-fourstate check-divider check-lanes check-faults
-checks: check-fourstate check-divider check-lanes
+.PHONY: checks check-fourstate check-divider check-lanes check-latency-rated check-faults
+checks: check-fourstate check-divider check-lanes check-latency-rated
 
 check-fourstate:
 	scripts/fourstate.sh
@@ -14,10 +14,14 @@ check-divider:
 check-lanes:
 	THREADS=4 scripts/lanes_latency.sh
 
+check-latency-rated:
+	scripts/latency_rated.sh
+
 # Each check must fail on a copy of the project with its deliberate bug.
 CHECK_FAULTS := fourstate:divider_no_reset_load:FOURSTATE_FAIL \
                 divider_align:divider_short_stretch:DIVIDER_FAIL \
-                lanes_latency:latency_bad_record:BENCH_FAIL
+                lanes_latency:latency_bad_record:BENCH_FAIL \
+                latency_rated:latency_bad_record:FAIL
 
 check-faults:
 	@for entry in $(CHECK_FAULTS); do \

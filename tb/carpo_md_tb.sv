@@ -1175,6 +1175,7 @@ module carpo_md_tb;
 
   task automatic run_latency;
     integer start_edge;
+    integer rated_pace;
     service(CMD_LOAD, 0, "latency");
     service(CMD_CONFIGURE, 0, "");
     service(CMD_START, 0, "");
@@ -1183,7 +1184,15 @@ module carpo_md_tb;
     latency_sum = 0;
     latency_count = 0;
     start_edge = core_cycle;
-    source_start(0, 8, 16, 1'b1);
+    // +rated=N offers a beat (two candidates) every N core cycles without
+    // waiting for the engine to drain. The rated input of an engine is one
+    // candidate per ceil(16 / LANES) core cycles, so N = 16 at 2 lanes and 8
+    // at 4.
+    if ($value$plusargs("rated=%d", rated_pace)) begin
+      source_start(0, rated_pace, rated_pace, 1'b0);
+    end else begin
+      source_start(0, 8, 16, 1'b1);
+    end
     service(CMD_FINISH, 0, "");
     latency_on = 1'b0;
     if (latency_count != n_records) begin
