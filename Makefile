@@ -18,6 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_engine = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/config.mk WORK_HOME=$(BUILD)/md_engine
 ORFS_engine_back = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/backend.mk WORK_HOME=$(BUILD)/md_engine
 ORFS_top = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/carpo_md/config.mk WORK_HOME=$(BUILD)/carpo_md
+ORFS_top_back = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/carpo_md/backend.mk WORK_HOME=$(BUILD)/carpo_md
 
 ENGINE_RESULTS := $(BUILD)/md_engine/results/asap7/md_engine/base
 TOP_RESULTS := $(BUILD)/carpo_md/results/asap7/carpo_md/base
@@ -32,7 +33,7 @@ inputs_engine_synth = $(ENGINE_COMMON) $(ENGINE_RTL)
 inputs_engine_floorplan = $(ENGINE_COMMON) flow/md_engine/macros.tcl flow/md_engine/pdn.tcl flow/scripts/scan_swap.tcl
 inputs_engine_place = $(ENGINE_COMMON) flow/md_engine/pins.tcl flow/scripts/scan_stitch.tcl
 inputs_engine_cts = $(ENGINE_BACK) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
-inputs_engine_route = $(ENGINE_BACK)
+inputs_engine_route = $(ENGINE_BACK) flow/md_engine/strap_ends.tcl
 inputs_engine_final = $(ENGINE_BACK)
 inputs_engine_views = flow/md_engine/func.sdc flow/scripts/write_views.tcl
 
@@ -40,7 +41,14 @@ TOP_COMMON := flow/carpo_md/config.mk flow/carpo_md/flow.sdc flow/carpo_md/func.
 inputs_top_synth = $(TOP_COMMON) $(TOP_RTL)
 inputs_top_floorplan = $(TOP_COMMON) flow/carpo_md/macros.tcl flow/carpo_md/pdn.tcl flow/scripts/scan_swap.tcl
 inputs_top_place = $(TOP_COMMON) flow/carpo_md/pins.tcl flow/scripts/scan_stitch.tcl
-inputs_top_cts = $(TOP_COMMON) flow/scripts/post_cts.tcl
+# The top's back end reads the engine's views from ENGINE_VIEW_DIR when it is
+# given, and the engine's GDS once its final run has written one.
+TOP_BACK := $(TOP_COMMON) flow/carpo_md/backend.mk
+TOP_ENGINE_VIEWS = $(or $(ENGINE_VIEW_DIR),$(ENGINE_RESULTS))
+inputs_top_cts = $(TOP_BACK) flow/carpo_md/pre_cts.tcl flow/carpo_md/post_cts.tcl \
+  $(wildcard $(TOP_ENGINE_VIEWS)/md_engine_*.lib)
+inputs_top_route = $(TOP_BACK)
+inputs_top_final = $(TOP_BACK) $(wildcard $(ENGINE_RESULTS)/6_final.gds)
 
 # Content stamps
 # A stage's .sum holds the hashes of its inputs and of the stage before it.
@@ -69,9 +77,11 @@ previous_top_synth = $(STAMPS)/engine_views.done
 previous_top_floorplan = $(STAMPS)/top_synth.done
 previous_top_place = $(STAMPS)/top_floorplan.done
 previous_top_cts = $(STAMPS)/top_place.done
+previous_top_route = $(STAMPS)/top_cts.done
+previous_top_final = $(STAMPS)/top_route.done
 
 STAGES := engine_synth engine_floorplan engine_place engine_cts engine_route engine_final engine_views \
-          top_synth top_floorplan top_place top_cts
+          top_synth top_floorplan top_place top_cts top_route top_final
 $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sum: $(previous_$(stage))))
 
 # Stages
@@ -91,7 +101,8 @@ endef
 
 $(foreach stage,synth floorplan place,$(eval $(call orfs_stage,engine,$(stage))))
 $(foreach stage,cts route final,$(eval $(call orfs_stage,engine,$(stage),_back)))
-$(foreach stage,synth floorplan place cts,$(eval $(call orfs_stage,top,$(stage))))
+$(foreach stage,synth floorplan place,$(eval $(call orfs_stage,top,$(stage))))
+$(foreach stage,cts route final,$(eval $(call orfs_stage,top,$(stage),_back)))
 
 # Engine views for the top
 # One session per corner: with both corners loaded, the fast view would get
@@ -140,6 +151,6 @@ clean-flow:
 	rm -rf $(BUILD)/md_engine $(BUILD)/carpo_md $(STAMPS)
 
 # Simulation checks and continuous integration
-include mk/checks.mk mk/ci.mk
+include mk/checks.mk mk/ci.mk mk/levels.mk
 
 FORCE:

@@ -631,6 +631,27 @@ snapshot SRAM (64 x 256) holds eight slots of 8 words; context word ``w`` of a
 slot is in bits ``64 * (w mod 4) + 63`` down to ``64 * (w mod 4)`` of snapshot
 word ``8 * slot + w / 4``.
 
+Implementation targets
+----------------------
+
+The block is a rectangle 1.2 times wider than tall at 54% utilization of its
+core, counted flat (the top's cells, four times the engine's cells and all ten
+SRAMs), with signals on M1 to M7. At most 28% of all standard cells are SLVT.
+Insertion delay from the ``clk_core`` port is at most 350 ps on ``clk_core``
+and 420 ps on the divided clocks, and skew at most 80 ps within each domain and
+across every crossing, at SS and FF. Static IR drop is at most 3% per rail,
+1.5% inside the engine and 1.5% at the top, with 1.0 mW for each 64x64 or
+128x64 SRAM, 2.5 mW for the 256x128 and 2.0 mW for the 64x256.
+
+The engine is a strip of 127.2 x 41.0 um. The four strips are stacked two from
+the south edge and two from the north, with a channel about 8 um tall with
+placement rows between engines 1 and 2 for every west-to-east net. The west
+strip (25 um) holds the clock port, divider, receive, AXI, reset, distributor
+and scheduler logic with all west pins, the candidate pins in the middle next to
+the divider. The east strip (55 um) holds the line-buffer and snapshot SRAMs,
+pins facing west, and between them and the east edge the collector and the
+``clk_qtr`` output register, with the decision pins in the middle of the edge.
+
 Sizing
 ------
 
