@@ -646,7 +646,7 @@ across every crossing, at SS and FF. Static IR drop is at most 3% per rail,
 The area follows from the placed cell areas (run records). An engine holds
 2,881 um2 of standard cells and 595 um2 of SRAM (8.36 x 28.0 and 16.72 x
 21.6 um), 3,476 um2, which fills a strip of 127.2 x 41.0 um (5,215 um2) to
-about 67%. The top holds 2,009 um2 of its own cells and 4,747 um2 of SRAM
+about 67%. The top holds 2,009 um2 of its own cells and 2,961 um2 of SRAM
 (16.72 x 84.0 and 33.25 x 46.8 um). Flat, that is 13,532 um2 of cells and
 5,342 um2 of SRAM, 18,874 um2, so a core of 35,680 um2 at 53%, which the
 1.2:1 outline gives as 207.4 x 172.8 um. Four strips of 41.0 um and the
