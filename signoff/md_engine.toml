@@ -15,6 +15,30 @@ sdc = ["flow/md_engine/func.sdc"]
 name = "shift"
 sdc = ["flow/md_engine/shift.sdc"]
 
+# Scan
+# The flow swaps every flop for an SDFH after the floorplan and stitches four
+# chains after global placement, so the RTL's scan ports are rewired there.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their four chains are added by the flow after synthesis; func holds scan_en and test_mode low"
+
+# Fields of the fixed layouts that the engine neither reads nor drives
+[[allow]]
+what = "unread_input"
+names = ["cand_data[0]", "cand_data[1]", "cand_data[2]", "cand_data[101]", "cand_data[102]", "cand_data[103]",
+         "cand_data[104]", "cand_data[105]", "cand_data[106]", "cand_data[107]", "cand_data[108]", "cand_data[109]",
+         "cand_data[110]", "cand_data[111]", "cand_data[112]", "cand_data[113]", "cand_data[114]", "cand_data[115]",
+         "cand_data[116]", "cand_data[117]", "cand_data[118]", "cand_data[119]", "cand_data[120]", "cand_data[121]",
+         "cand_data[122]", "cand_data[123]", "cand_data[124]", "cand_data[125]", "cand_data[126]", "cand_data[127]"]
+reason = "present, engine and reserved bits of the candidate are decoded and checked by the distributor at the top; the engine port keeps the full 128-bit layout"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[124]", "rec_data[125]", "rec_data[126]", "rec_data[127]"]
+reason = "bits 127:124 of the decision record are zero by the specification's record layout"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
