@@ -41,5 +41,15 @@ Runs
      - 2,009 own, 52.9% flattened
      - top_place.rst
 
+   * - engine routed (``make engine-final``, 50b49a6), full sign-off
+     - GDS
+     - +2.1 (SS)
+     - 0
+     - +36.5 SS, +5.5 FF
+     - 0
+     - 0 (12,611 stock markers)
+     - 3,012 (70.6%)
+     - engine_route.rst
+
 Other records: synthesis_lanes.rst (cell counts and the choice of LANES),
 bench_and_mutants.rst (bench, coverage, mutants and the launch-edge fault).
