@@ -2,6 +2,9 @@ include = "signoff/carpo_md.limits.toml"
 design = "designs/carpo_md.json"
 patience = 4
 
+[vars]
+engine_views = "build/md_engine/results/asap7/md_engine/base"
+
 [files]
 synth = "build/carpo_md/results/asap7/carpo_md/base/1_2_yosys.v"
 odb = "build/carpo_md/results/asap7/carpo_md/base/6_final.odb"
@@ -31,6 +34,28 @@ model = ["rtl/macros/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
 
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their four chains are added by the flow after synthesis; func holds scan_en and test_mode low"
+
+# Crossings
+# The three functional clocks are one family from the divider, so only the
+# raw resets cross asynchronously. Each meets its own reset synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
+modes = ["func"]
+reason = "each reset port clears its domain's two-flop reset synchronizer at once and is released after two edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
+modes = ["shift"]
+reason = "the resets are held inactive by the tester while shifting; every flop then runs on scan_clk"
+
 # Own checks, each shown to fail on a deliberately broken copy
 [[fault]]
 name = "divider_no_reset_load"
@@ -50,12 +75,13 @@ patch = "tests/faults/latency_bad_record.patch"
 command = "make check-lanes"
 says = "BENCH FAIL"
 
-# The hardened engine, by its views from the engine's own run
+# The hardened engine, by its views from the engine's own run. The timing views may
+# be taken from another folder with -D engine_views=PATH.
 [[macro]]
 name = "md_engine"
 lef = "build/md_engine/results/asap7/md_engine/base/md_engine.lef"
 gds = "build/md_engine/results/asap7/md_engine/base/6_final.gds"
-lib = { slow = "build/md_engine/results/asap7/md_engine/base/md_engine_slow.lib", typical = "build/md_engine/results/asap7/md_engine/base/md_engine_typ.lib", fast = "build/md_engine/results/asap7/md_engine/base/md_engine_fast.lib" }
+lib = { slow = "$engine_views/md_engine_slow.lib", typical = "$engine_views/md_engine_typ.lib", fast = "$engine_views/md_engine_fast.lib" }
 
 # Scan ports: the project's own budgets. In func they are held by case
 # analysis and still get a bound; in shift every port group gets 30% of the

@@ -1,0 +1,34 @@
+# carpo_md: ORFS settings from the clock tree on, read over config.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Engine views
+# The top's back end takes the engine's views from ENGINE_VIEW_DIR when it is
+# given (views written from a later engine stage), else from the engine's
+# own results.
+ENGINE_VIEWS := $(or $(ENGINE_VIEW_DIR),$(ENGINE_VIEWS))
+ENGINE_GDS := $(PROJECT_DIR)/build/md_engine/results/asap7/md_engine/base/6_final.gds
+
+# Clock tree
+# SLVT BUFx12 as in the engine. The SRAM clock pins come off before the tree
+# and go onto the register tree after it; the divider moves next to the port.
+export PRE_CTS_TCL = $(FLOW_DIR)/carpo_md/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/carpo_md/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export TOP_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
+export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export TOP_CLOCK_CORE_DELAY = 1
+
+# Global route
+# A few gcells at the channel's east mouth stay one track over capacity, so
+# the global router hands them on to the detailed router. Repair after global
+# routing is left out: with both corners in one session it sees hold misses
+# on the divided clocks that each corner alone doesn't have, and one of its
+# wire repeaters found no legal site.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 8 -congestion_report_iter_step 4 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final
+# The engine's GDS comes from its final run; the fake SRAMs have none. Until
+# that run has written one, the engine is left empty as well.
+export ADDITIONAL_GDS = $(wildcard $(ENGINE_GDS))
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fake.*,fake.*|md_engine)

@@ -1,0 +1,213 @@
+# carpo_md, after the clock tree: SRAM and divider clocks, balance, repair
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc output_net {inst_name} {
+  foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  utl::error FLW 60 "$inst_name drives no net"
+}
+
+# Nearest leaf
+# A copy of the leaf buffer nearest to (x, y) among the drivers of the given
+# sinks, fed from that leaf's parent and placed next to it.
+proc copy_nearest_leaf {sinks x y name} {
+  set block [ord::get_db_block]
+  set leaf ""
+  set leaf_distance 0
+  foreach {sink_name sink_pin} $sinks {
+    set net [[[$block findInst $sink_name] findITerm $sink_pin] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] - leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf eq "" || $distance < $leaf_distance} {
+      set leaf [$driver getInst]
+      set leaf_distance $distance
+    }
+  }
+  if {$leaf eq ""} { utl::error FLW 61 "no leaf for $name" }
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $parent }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  utl::info FLW 62 [format "%s beside leaf %s (%.1f um)" [$buffer getName] [$leaf getName] \
+    [expr {$leaf_distance / double([$block getDbUnitsPerMicron])}]]
+  return $net
+}
+
+# SRAM clock pins onto the register tree
+# An SRAM clock pin loads like some thirty flops, so each SRAM gets a leaf
+# buffer of its own.
+set sram_pins {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  dict lappend sram_pins $inst_name [list $pin_name $root_name]
+}
+dict for {inst_name pins} $sram_pins {
+  set inst [$block findInst $inst_name]
+  lassign [lindex $pins 0] pin_name root_name
+  lassign [[$inst findITerm $pin_name] getAvgXY] - pin_x pin_y
+  set net [copy_nearest_leaf [dict get $::sram_clock_sinks $root_name] $pin_x $pin_y sram_[string map {. _} $inst_name]]
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $net
+  }
+}
+
+# Forwarded clock onto the clk_qtr tree
+set port_box [$::forwarded_port getBBox]
+set net [copy_nearest_leaf $::forwarded_sinks [$port_box xCenter] [$port_box yCenter] forwarded_clk_qtr_out]
+$::forwarded_port connect $net
+
+# Divider flops on the root
+# The divided clocks start behind the divider flops, so those take clk_core
+# straight from the root buffer, ahead of the tree.
+set root_net [output_net clkbuf_root_core]
+foreach inst [$block getInsts] {
+  if {![string match {u_clocks.div_half*} [$inst getName]] &&
+      ![string match {u_clocks.div_qtr*} [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $root_net
+  utl::info FLW 63 "[$inst getName] clocked from [$root_net getName]"
+}
+
+# Engine trunk
+# One buffer for the two southern engines and one for the two northern ones,
+# each at the west edge between its pair's clock pins, fed from the root.
+set engine_pins {}
+foreach entry $::engine_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] - x y
+  lappend engine_pins [list $y $x $iterm]
+}
+set engine_pins [lsort -real -index 0 $engine_pins]
+set half [expr {[llength $engine_pins] / 2}]
+foreach side {south north} pins [list [lrange $engine_pins 0 [expr {$half - 1}]] [lrange $engine_pins $half end]] {
+  set y 0
+  set x 0
+  foreach pin $pins {
+    set y [expr {$y + [lindex $pin 0]}]
+    set x [expr {max($x, [lindex $pin 1])}]
+  }
+  set y [expr {$y / [llength $pins]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT_CELL)] clkbuf_engine_$side]
+  $buffer setLocation [expr {int($x - 3 * $dbu)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_engine_$side]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins { [lindex $pin 2] connect $net }
+  utl::info FLW 66 "[llength $pins] engine clock pins on [$buffer getName]"
+}
+global_connect
+
+foreach pattern $::env(KEEP_CELLS) {
+  foreach cell [get_cells -quiet $pattern] { set_dont_touch $cell }
+}
+
+# Constraints
+# The port budgets count from the mean clock arrival at the port registers,
+# which exists only now, so the SDC is read again with the tree marked built.
+# ORFS has dropped SDC_FILE by this stage, hence FLOW_SDC.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency per domain
+# Means over the registers of each clock at each corner, in ps.
+proc domain_latency {} {
+  set found {}
+  foreach clock {clk_core clk_half clk_qtr} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+      set low 1.0
+      set high 0.0
+      dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} continue
+        set time [dict get $corners $corner]
+        set low [expr {min($low, $time)}]
+        set high [expr {max($high, $time)}]
+      }
+      dict set found $clock $corner [list [expr {$low * 1e12}] [expr {$mean * 1e12}] [expr {$high * 1e12}]]
+    }
+  }
+  return $found
+}
+
+proc report_latency {label latency} {
+  dict for {clock corners} $latency {
+    dict for {corner times} $corners {
+      utl::info FLW 64 [format "%s %s %s latency min %.0f mean %.0f max %.0f ps" $label $clock $corner {*}$times]
+    }
+  }
+}
+
+# Delay at a tree root
+# A buffer between the root net's driver and every load but those listed.
+proc delay_root {net master_name name {keep {}}} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $delayed setSigType CLOCK
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { $bterm disconnect; $bterm connect $delayed }
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $net }
+    if {[$iterm isOutputSignal]} { $iterm connect $delayed }
+  }
+  return $delayed
+}
+
+# Balance the divided trees against clk_core
+# The divided trees start a divider delay behind clk_core, so clk_core gets
+# TOP_CLOCK_CORE_DELAY buffers at its root, below the divider flops and the
+# engine trunk. The count was set from one-corner sessions: with both corners
+# loaded, a divided clock's latency up to its divider is taken from the other
+# corner, and the figures below are off by some 40 ps for clk_half and clk_qtr.
+report_latency "tree" [domain_latency]
+set keep [list {u_clocks.div_half$_DFF_P_} {u_clocks.div_qtr$_DFF_P_} clkbuf_engine_south clkbuf_engine_north]
+set net $root_net
+for {set count 0} {$count < $::env(TOP_CLOCK_CORE_DELAY)} {incr count} {
+  set net [delay_root $net $::env(TOP_CLOCK_DELAY_CELL) clkdelay_core_$count $keep]
+  set keep {}
+}
+global_connect
+estimate_parasitics -placement
+report_latency "balanced" [domain_latency]
+foreach entry $::engine_clock_pins {
+  report_checks -unconstrained -to [join $entry /] -fields {slew cap} -digits 1
+}
+detailed_placement
+
+# Repair
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+report_latency "repaired" [domain_latency]
