@@ -51,5 +51,15 @@ Runs
      - 3,012 (70.6%)
      - engine_route.rst
 
+   * - top clock tree and routing, first pass (b3f7173)
+     - detailed route stopped
+     - +1.1 (SS, after the tree)
+     - 0
+     - +37 SS, +10 FF
+     - 129
+     - 8 route violations when stopped
+     - 2,009 own
+     - top_route.rst
+
 Other records: synthesis_lanes.rst (cell counts and the choice of LANES),
 bench_and_mutants.rst (bench, coverage, mutants and the launch-edge fault).
