@@ -72,14 +72,28 @@ database can show the new figure.
 Results
 -------
 
-The detailed router rerouted the whole block rather than the ten nets. Its
-first pass ended with 50 violations, and it was still converging when this
-record was written:
+The detailed router reran its passes over the whole block rather than the
+ten nets. The first pass ended with 50 violations and the later ones with
+none, in 14 minutes on 6 threads:
 
 ::
 
   [INFO DRT-0199]   Number of violations = 50.
-  [INFO DRT-0195] Start 1st optimization iteration.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 01:12:51, elapsed time = 00:14:12
+
+Sign-off was run on the ECO database with ``--only`` and a scratch copy of the
+engine configuration whose ``[files]`` name the ECO database and GDS. Every
+item of electrical, slack, routing, placement and lvs passed. The electrical
+group still reports FAIL, only because its three pending rows now have nothing
+under them:
+
+::
+
+  slew/func/SS pass 0 pins over; worst _23481_/A 0.3086 ns (at most 0.32)
+  port_buffers pass 0 ports meet logic with no buffer or pad between
+  pending/port_buffers fail nothing fails under the pending row md_engine:electrical:port_buffers: remove the row
 
 .. list-table::
    :header-rows: 1
@@ -87,24 +101,32 @@ record was written:
    * - figure
      - routed engine
      - ECO database
-   * - slew at SS (limit 320 ps)
+   * - slew at SS, func and shift (limit 320 ps)
      - 7 pins over, worst 366.8 ps
-     - not measured
+     - 0 over, worst 308.6 ps
    * - scan-out ports without a buffer
      - 2
-     - 0 (by construction)
-   * - setup WNS, func, SS
-     - +2.1 ps
-     - not measured
+     - 0
+   * - setup WNS, func, SS / FF
+     - +2.1 ps / +317.8 ps
+     - +2.2 ps / +317.8 ps
    * - hold WNS, func, SS / FF
      - +36.5 ps / +5.5 ps
-     - not measured
-   * - router violations, DRC
-     - 0, 0
-     - not measured
+     - +35.8 ps / +5.6 ps
+   * - router violations, opens, shorts
+     - 0, 0, 0
+     - 0, 0, 0
+   * - LVS (traced)
+     - pass
+     - pass
+   * - cell area
+     - 3,011.7 um2
+     - 3,012.2 um2
 
-Still open: the ECO's detailed route must finish clean, and then
-``signoff run`` with ``--only electrical,slack,routing,drc,lvs,placement`` on a
-scratch copy of the engine configuration whose ``[files]`` name the ECO
-database. Until that passes, the ECO database does not replace the engine's
-final one.
+The frozen check, with the routed engine as its start and logic, placement,
+pins and outline kept, failed on one cell only: the resized ``place2578`` was
+moved one site by legalisation (18.576 to 18.522 um), so an ECO configuration
+must list it under ``except``. Not checked here: the DRC deck on the ECO GDS
+was stopped after 31 of its 36 windows, and the equivalence, gate simulation, clocks and
+IR checks were not run on the ECO database. The setup slack at SS is still
+only +2.2 ps, on a path the ECO did not touch.

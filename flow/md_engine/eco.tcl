@@ -1,0 +1,166 @@
+# md_engine ECO on the routed database: slew drivers and scan-out buffers
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source $::env(ECO_SOURCE)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $source/6_final.odb
+read_sdc $source/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Sign-off parasitics
+# Wires that the ECO leaves alone keep their extracted values, so the slew
+# reports below match sign-off's on every net except the new ones.
+set parasitics [env_var_or_empty ECO_PARASITICS]
+if {$parasitics ne ""} {
+  read_spef -corner slow $parasitics/SS.spef
+  read_spef -corner fast $parasitics/FF.spef
+} else {
+  estimate_parasitics -placement
+}
+
+proc report_state {stage} {
+  puts "ECO $stage"
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+report_state before
+
+# Incremental round
+set block [ord::get_db_block]
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set changed_insts {}
+proc unlock {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus PLACED
+  lappend ::changed_insts $inst
+}
+
+proc driver_of {pin_name} {
+  set net [get_nets -of_objects $pin_name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  return [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+}
+
+proc midpoint {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set box [$net getTermBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Long single-load nets
+# _36270_ (INVx1) and _33957_ (OAI21x1) each drive one pin 70 to 85 um away.
+# A buffer halfway along splits the wire, since OAI21 has no stronger size.
+set slew_fixes {_36271_/C _33959_/A2}
+set index 0
+foreach load_pin $slew_fixes {
+  set net_name [get_full_name [get_nets -of_objects [get_pins $load_pin]]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $load_pin] -location [midpoint $net_name] \
+    -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+  lappend changed_insts [driver_of [get_pins $load_pin]]
+  puts "ECO buffer [[lindex $changed_insts end] getName] for $load_pin"
+  incr index
+}
+
+# Fanout of 27 at the far end of net2577
+replace_cell place2578 BUFx10_ASAP7_75t_L
+unlock place2578
+
+# Scan-out port buffers
+# The last flop of chains 0 and 2 also feeds logic, so its output port gets
+# a buffer of its own next to the pin. insert_buffer takes no port as a
+# load, so the port is moved to a new net by hand.
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach chain {0 2} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set flop_net [$port getNet]
+  set port_net [odb::dbNet_create $block scan_out_net_$chain]
+  $port disconnect
+  $port connect $port_net
+
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $flop_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed_insts $buffer
+}
+
+foreach inst $changed_insts {
+  if {$inst eq "NULL"} {
+    error "an ECO cell is missing"
+  }
+}
+
+# Placement
+# Only the new and resized cells move. Everything else stays LOCKED through
+# legalisation, which keeps the [frozen] placement of the start intact.
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Changed nets lose their wires
+set changed_nets {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[lsearch -exact $changed_nets $net] < 0} {
+      lappend changed_nets $net
+    }
+  }
+}
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO net [$net getName]"
+}
+global_route -end_incremental
+
+report_state placed
+
+# Detailed route
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Views
+orfs_write_db $results/6_final.odb
+file copy -force $source/6_final.sdc $results/6_final.sdc
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results/6_final.def
+write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
