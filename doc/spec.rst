@@ -71,8 +71,9 @@ the core edge after the one that sampled the pulse, which is the edge at which
 ``sync_q`` is high. At that edge, with the current count ``c``:
 
 * if ``c`` = 3 the divider is in phase and the pulse is ignored;
-* if all three resets are asserted, the count loads 0 at once, because a short
-  divided cycle does no harm then;
+* if all three resets are asserted, as seen by their synchronizers in
+  ``clk_core`` (about two core cycles after the pins), the count loads 0 at
+  once, because a short divided cycle does no harm then;
 * otherwise the divider holds its count (and so both divided clocks) for
   ``(c + 1) mod 4`` core cycles and then counts on. The wrap then falls 4 core
   cycles after the expected edge, in phase. A divided cycle is stretched,
@@ -93,6 +94,12 @@ In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1: a
 clock mux after the ``clk_core`` port and after each divider output selects
 ``scan_clk``, so every flop, clock gate and SRAM runs on ``scan_clk``. The
 engine clock gates take ``test_mode`` on their test enable.
+
+``test_mode`` is static: it changes only while every clock is stopped low, and
+the block is reset after it returns to 0. With ``test_mode`` = 1 and
+``scan_en`` = 0 (capture) the flops take their functional inputs on
+``scan_clk``; the functional behaviour of that mode is not specified, since all
+three domains then share one clock.
 
 Resets
 ~~~~~~
