@@ -21,7 +21,7 @@ Runs
      - not routed
      - not routed
      - 3,540 (68.3%)
-     - engine_place.rst
+     - md_engine placement at 1,111 ps
    * - engine, configuration registered (``make engine-place``, b232294)
      - detailed placement
      - +83
@@ -30,7 +30,7 @@ Runs
      - not routed
      - not routed
      - 2,881 (68%)
-     - engine_place.rst
+     - md_engine placement at 1,111 ps
    * - top (``make top-place``, b232294)
      - detailed placement
      - +35
@@ -39,7 +39,7 @@ Runs
      - not routed
      - not routed
      - 2,009 own, 52.9% flattened
-     - top_place.rst
+     - carpo_md placement at 1,111 ps
 
    * - engine routed (``make engine-final``, 50b49a6), full sign-off
      - GDS
@@ -49,7 +49,7 @@ Runs
      - 0
      - 0 (12,611 stock markers)
      - 3,012 (70.6%)
-     - engine_route.rst
+     - md_engine clock tree, routing and first full sign-off
 
    * - top clock tree and routing, first pass (b3f7173)
      - detailed route stopped
@@ -59,7 +59,9 @@ Runs
      - 129
      - 8 route violations when stopped
      - 2,009 own
-     - top_route.rst
+     - carpo_md clock tree and routing, first pass
 
-Other records: synthesis_lanes.rst (cell counts and the choice of LANES),
-bench_and_mutants.rst (bench, coverage, mutants and the launch-edge fault).
+Other records: "First synthesis and the choice of LANES" (cell counts and
+the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
+coverage, mutants and the launch-edge fault), and "md_engine ECO for slew
+and scan-out port buffers".

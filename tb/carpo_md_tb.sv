@@ -267,7 +267,7 @@ module carpo_md_tb;
   reg clk_qtr_out_prev;
   reg peer_qtr_prev;
 
-  // Helpers
+  // Utility tasks
   function automatic [31:0] random_word;
     reg [31:0] x;
     x = rng_state;
