@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and saw only the requirements and the plan. Each finding below comes with its
-failing case. The plan and the specification were corrected for each, and the
-last column names the test or run that covers it. DR10 to DR15 came from a
-second reading of the plan against the requirements.
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below comes with its failing case. The
+plan and the specification were corrected for each, and the last column names
+the test or run that covers it. DR10 to DR15 came from a second reading of the
+plan, and DR16 from a change of the architecture during the work (the receive
+queue moved into ``clk_core``), which was reviewed the same way.
 
 .. list-table::
    :header-rows: 1
