@@ -41,14 +41,13 @@ TOP_COMMON := flow/carpo_md/config.mk flow/carpo_md/flow.sdc flow/carpo_md/func.
 inputs_top_synth = $(TOP_COMMON) $(TOP_RTL)
 inputs_top_floorplan = $(TOP_COMMON) flow/carpo_md/macros.tcl flow/carpo_md/pdn.tcl flow/scripts/scan_swap.tcl
 inputs_top_place = $(TOP_COMMON) flow/carpo_md/pins.tcl flow/scripts/scan_stitch.tcl
-# The top's back end reads the engine's views from ENGINE_VIEW_DIR when it is
-# given, and the engine's GDS once its final run has written one.
+# The top's back end reads the engine's views, and its final stage the GDS
+# of the engine's ECO database.
 TOP_BACK := $(TOP_COMMON) flow/carpo_md/backend.mk
-TOP_ENGINE_VIEWS = $(or $(ENGINE_VIEW_DIR),$(ENGINE_RESULTS))
-inputs_top_cts = $(TOP_BACK) flow/carpo_md/pre_cts.tcl flow/carpo_md/post_cts.tcl \
-  $(wildcard $(TOP_ENGINE_VIEWS)/md_engine_*.lib)
+inputs_top_cts = $(TOP_BACK) flow/carpo_md/pre_cts.tcl flow/carpo_md/post_cts.tcl flow/carpo_md/hold.tcl \
+  $(wildcard $(ENGINE_VIEW_HOME)/md_engine*)
 inputs_top_route = $(TOP_BACK)
-inputs_top_final = $(TOP_BACK) $(wildcard $(ENGINE_RESULTS)/6_final.gds)
+inputs_top_final = $(TOP_BACK) $(wildcard $(ENGINE_ECO_RESULTS)/6_final.gds)
 
 # Content stamps
 # A stage's .sum holds the hashes of its inputs and of the stage before it.
@@ -66,12 +65,16 @@ previous_engine_cts = $(STAMPS)/engine_place.done
 previous_engine_route = $(STAMPS)/engine_cts.done
 previous_engine_final = $(STAMPS)/engine_route.done
 
-# The top starts from views of the placed engine; sign-off takes them from
-# the final one (ENGINE_VIEW_SOURCE=6_final).
-ENGINE_VIEW_SOURCE ?= 3_place
+# The top reads the engine's views from the ECO database, its hand-off.
+# CI builds the top's front end from views of the placed engine
+# (ENGINE_VIEW_SOURCE=3_place).
+ENGINE_VIEW_SOURCE ?= eco
+ENGINE_VIEW_HOME := $(BUILD)/md_engine_views
 view_stage_3_place = place
 view_stage_4_cts = cts
 view_stage_6_final = final
+view_stage_eco = eco
+view_odb = $(if $(filter eco,$(1)),$(ENGINE_ECO_RESULTS)/6_final.odb,$(ENGINE_RESULTS)/$(1).odb)
 previous_engine_views = $(STAMPS)/engine_$(view_stage_$(ENGINE_VIEW_SOURCE)).done
 previous_top_synth = $(STAMPS)/engine_views.done
 previous_top_floorplan = $(STAMPS)/top_synth.done
@@ -102,7 +105,23 @@ endef
 $(foreach stage,synth floorplan place,$(eval $(call orfs_stage,engine,$(stage))))
 $(foreach stage,cts route final,$(eval $(call orfs_stage,engine,$(stage),_back)))
 $(foreach stage,synth floorplan place,$(eval $(call orfs_stage,top,$(stage))))
-$(foreach stage,cts route final,$(eval $(call orfs_stage,top,$(stage),_back)))
+$(foreach stage,route final,$(eval $(call orfs_stage,top,$(stage),_back)))
+
+# Top clock tree
+# The flow repairs the top at the slow corner only, and a session of its own
+# repairs hold at the fast corner before routing.
+TOP_CORNER_FAST = CORNERS=fast
+.PHONY: top-cts
+top-cts: $(STAMPS)/top_cts.done
+$(STAMPS)/top_cts.done: $(STAMPS)/top_cts.sum $(previous_top_cts)
+	$(ORFS_top_back) clean_cts
+	$(ORFS_top_back) cts
+	rm -f $(TOP_RESULTS)/4_2_hold.odb
+	$(ORFS_top_back) $(TOP_CORNER_FAST) RUN_SCRIPT=$(CURDIR)/flow/carpo_md/hold.tcl RUN_LOG_NAME_STEM=4_2_hold run
+	test -f $(TOP_RESULTS)/4_2_hold.odb
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_slow.odb
+	cp $(TOP_RESULTS)/4_2_hold.odb $(TOP_RESULTS)/4_cts.odb
+	cp $< $@
 
 # Engine views for the top
 # One session per corner: with both corners loaded, the fast view would get
@@ -110,11 +129,16 @@ $(foreach stage,cts route final,$(eval $(call orfs_stage,top,$(stage),_back)))
 .PHONY: engine-views
 engine-views: $(STAMPS)/engine_views.done
 $(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
+	rm -rf $(ENGINE_VIEW_HOME)
 	for corner in slow fast typ; do \
-	  $(ORFS_engine) VIEW_CORNER=$$corner VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) \
-	    VIEW_SDC=$(CURDIR)/flow/md_engine/func.sdc RUN_LOG_NAME_STEM=views_$$corner \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl run || exit 1; \
+	  $(ORFS_engine) VIEW_CORNER=$$corner VIEW_ODB=$(call view_odb,$(ENGINE_VIEW_SOURCE)) \
+	    VIEW_OUT=$(ENGINE_VIEW_HOME) VIEW_SDC=$(CURDIR)/flow/md_engine/func.sdc \
+	    VIEW_TREE_BUILT=$(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),0,1) \
+	    VIEW_ROUTED=$(if $(filter eco 6_final,$(ENGINE_VIEW_SOURCE)),1,0) \
+	    RUN_LOG_NAME_STEM=views_$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl run || exit 1; \
+	  test -f $(ENGINE_VIEW_HOME)/md_engine_$$corner.lib || exit 1; \
 	done
+	test -f $(ENGINE_VIEW_HOME)/md_engine.lef
 	cp $< $@
 
 # Engine ECO
@@ -174,6 +198,6 @@ clean-flow:
 	rm -rf $(BUILD)/md_engine $(BUILD)/carpo_md $(STAMPS)
 
 # Simulation checks and continuous integration
-include mk/checks.mk mk/ci.mk mk/levels.mk
+include mk/checks.mk mk/ci.mk mk/levels.mk mk/handoff.mk
 
 FORCE:

@@ -6,24 +6,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
-        tail -n 15 "$out/$name.log" | sed 's/^/      /'
-    fi
-}
+. scripts/steps.sh
 
 # A signoff run passes when it exits 0 and its verdict is PARTIAL or PASS.
 signoff_step() {
@@ -44,17 +27,15 @@ TOP_SYNTH=build/carpo_md/results/asap7/carpo_md/base/1_2_yosys.v
 
 step model          python3 model/test_model.py
 step cases          cases_match
-step function_top   signoff_step run signoff/carpo_md.toml --only lock,design,bench,mutants -j 8 --out "$out/function_carpo_md"
-step function_engine signoff_step run signoff/md_engine.toml --only lock,design,bench -j 8 --out "$out/function_md_engine"
+step function_top   signoff_step run signoff/carpo_md.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/function_carpo_md"
+step function_engine signoff_step run signoff/md_engine.toml --only lock,design,bench,coverage -j 8 --out "$out/function_md_engine"
 step engine_place   make --no-print-directory engine-place
 step early_engine   signoff_step run signoff/md_engine.toml --early "$ENGINE_PLACED" -j 8 --out "$out/early_md_engine"
-step top_synth      make --no-print-directory top-synth
+step top_synth      make --no-print-directory top-synth ENGINE_VIEW_SOURCE=3_place
 step early_top      signoff_step run signoff/carpo_md.toml --early "$TOP_SYNTH" -j 8 --out "$out/early_carpo_md"
 step floorplan      make --no-print-directory check-floorplan-engine
 step floorplan_bad  make --no-print-directory check-floorplan-bad
 step checks         make --no-print-directory checks
 step check_faults   make --no-print-directory check-faults
 
-echo "failed:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

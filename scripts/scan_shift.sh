@@ -8,7 +8,7 @@ root=$(pwd)
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 platform=$flow_home/platforms/asap7
-engine_odb=${SCAN_ENGINE_ODB:-build/md_engine/results/asap7/md_engine/base/6_final.odb}
+engine_odb=${SCAN_ENGINE_ODB:-build/md_engine_eco/results/asap7/md_engine/base/6_final.odb}
 top_odb=${SCAN_TOP_ODB:-build/carpo_md/results/asap7/carpo_md/base/6_final.odb}
 levels=${SCAN_LEVELS:-md_engine carpo_md}
 build=${SCAN_BUILD:-build/scan}

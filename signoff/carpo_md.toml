@@ -3,7 +3,7 @@ design = "designs/carpo_md.json"
 patience = 4
 
 [vars]
-engine_views = "build/md_engine/results/asap7/md_engine/base"
+engine_views = "build/md_engine_views"
 
 [files]
 synth = "build/carpo_md/results/asap7/carpo_md/base/1_2_yosys.v"
@@ -79,8 +79,8 @@ says = "BENCH FAIL"
 # be taken from another folder with -D engine_views=PATH.
 [[macro]]
 name = "md_engine"
-lef = "build/md_engine/results/asap7/md_engine/base/md_engine.lef"
-gds = "build/md_engine/results/asap7/md_engine/base/6_final.gds"
+lef = "$engine_views/md_engine.lef"
+gds = "build/md_engine_eco/results/asap7/md_engine/base/6_final.gds"
 lib = { slow = "$engine_views/md_engine_slow.lib", typical = "$engine_views/md_engine_typ.lib", fast = "$engine_views/md_engine_fast.lib" }
 
 # Scan ports: the project's own budgets. In func they are held by case

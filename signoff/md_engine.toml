@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/md_engine/results/asap7/md_engine/base/1_2_yosys.v"
-odb = "build/md_engine/results/asap7/md_engine/base/6_final.odb"
-gds = "build/md_engine/results/asap7/md_engine/base/6_final.gds"
+odb = "build/md_engine_eco/results/asap7/md_engine/base/6_final.odb"
+gds = "build/md_engine_eco/results/asap7/md_engine/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,12 +1,16 @@
 # carpo_md: ORFS settings from the clock tree on, read over config.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# Engine views
-# The top's back end takes the engine's views from ENGINE_VIEW_DIR when it is
-# given (views written from a later engine stage), else from the engine's
-# own results.
-ENGINE_VIEWS := $(or $(ENGINE_VIEW_DIR),$(ENGINE_VIEWS))
-ENGINE_GDS := $(PROJECT_DIR)/build/md_engine/results/asap7/md_engine/base/6_final.gds
+# Engine GDS
+ENGINE_GDS := $(PROJECT_DIR)/build/md_engine_eco/results/asap7/md_engine/base/6_final.gds
+
+# Corners
+# From the tree on, the flow repairs at the slow corner alone. With both
+# loaded, a divided clock takes the slow corner's latency up to its divider at
+# the fast corner as well, and the tree step added 4,845 hold buffers where
+# one-corner sessions showed 825 misses. Fast-corner hold gets a session of
+# its own (hold.tcl).
+export CORNERS = slow
 
 # Clock tree
 # SLVT BUFx12 as in the engine. The SRAM clock pins come off before the tree
@@ -16,7 +20,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/carpo_md/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export TOP_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
-export TOP_CLOCK_CORE_DELAY = 1
+export TOP_CLOCK_CORE_DELAY = 0
 
 # Global route
 # A few gcells at the channel's east mouth stay one track over capacity, so

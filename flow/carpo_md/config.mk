@@ -2,7 +2,7 @@
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-ENGINE_VIEWS := $(PROJECT_DIR)/build/md_engine/results/asap7/md_engine/base
+ENGINE_VIEWS := $(PROJECT_DIR)/build/md_engine_views
 export FLOW_DIR
 
 export PLATFORM = asap7

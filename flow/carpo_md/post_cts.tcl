@@ -84,7 +84,20 @@ foreach inst [$block getInsts] {
 
 # Engine trunk
 # One buffer for the two southern engines and one for the two northern ones,
-# each at the west edge between its pair's clock pins, fed from the root.
+# each at the west edge between its pair's clock pins. Each engine adds some
+# 230 ps of its own insertion at the slow corner, so the trunk takes the clock
+# from the mux through a root buffer of its own, one stage ahead of the
+# heavily loaded core root.
+set core_root [$block findInst clkbuf_root_core]
+set mux_net [[$core_root findITerm A] getNet]
+set engine_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT_CELL)] clkbuf_root_engine]
+lassign [$core_root getLocation] root_x root_y
+$engine_root setLocation $root_x [expr {$root_y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+$engine_root setPlacementStatus PLACED
+set engine_root_net [odb::dbNet_create $block clknet_root_engine]
+$engine_root_net setSigType CLOCK
+[$engine_root findITerm A] connect $mux_net
+[$engine_root findITerm Y] connect $engine_root_net
 set engine_pins {}
 foreach entry $::engine_clock_pins {
   lassign $entry inst_name pin_name
@@ -107,7 +120,7 @@ foreach side {south north} pins [list [lrange $engine_pins 0 [expr {$half - 1}]]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_engine_$side]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm A] connect $engine_root_net
   [$buffer findITerm Y] connect $net
   foreach pin $pins { [lindex $pin 2] connect $net }
   utl::info FLW 66 "[llength $pins] engine clock pins on [$buffer getName]"
@@ -185,13 +198,14 @@ proc delay_root {net master_name name {keep {}}} {
 }
 
 # Balance the divided trees against clk_core
-# The divided trees start a divider delay behind clk_core, so clk_core gets
-# TOP_CLOCK_CORE_DELAY buffers at its root, below the divider flops and the
-# engine trunk. The count was set from one-corner sessions: with both corners
-# loaded, a divided clock's latency up to its divider is taken from the other
-# corner, and the figures below are off by some 40 ps for clk_half and clk_qtr.
+# The divided trees start a divider delay behind clk_core, and clk_core can
+# take TOP_CLOCK_CORE_DELAY buffers at its root, below the divider flops, to
+# close that gap. Its latest registers sit in the east strip, behind the
+# trunk through the channel, as do those of clk_qtr that they talk to, so the
+# crossings there see little skew without a delay, and one BUFx4 took those
+# registers from 322 to 373 ps at SS, over the 350 ps limit.
 report_latency "tree" [domain_latency]
-set keep [list {u_clocks.div_half$_DFF_P_} {u_clocks.div_qtr$_DFF_P_} clkbuf_engine_south clkbuf_engine_north]
+set keep [list {u_clocks.div_half$_DFF_P_} {u_clocks.div_qtr$_DFF_P_}]
 set net $root_net
 for {set count 0} {$count < $::env(TOP_CLOCK_CORE_DELAY)} {incr count} {
   set net [delay_root $net $::env(TOP_CLOCK_DELAY_CELL) clkdelay_core_$count $keep]
