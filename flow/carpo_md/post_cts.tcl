@@ -69,17 +69,21 @@ set port_box [$::forwarded_port getBBox]
 set net [copy_nearest_leaf $::forwarded_sinks [$port_box xCenter] [$port_box yCenter] forwarded_clk_qtr_out]
 $::forwarded_port connect $net
 
-# Divider flops on the root
-# The divided clocks start behind the divider flops, so those take clk_core
-# straight from the root buffer, ahead of the tree.
+# Divider flops ahead of the root
+# The divided clocks start behind the divider flops, and clk_qtr's registers
+# in the east strip reached 411 ps at SS with the flops on the root buffer,
+# near the 420 ps limit. The flops take clk_core from the mux output instead,
+# one buffer earlier.
 set root_net [output_net clkbuf_root_core]
+set core_root [$block findInst clkbuf_root_core]
+set mux_net [[$core_root findITerm A] getNet]
 foreach inst [$block getInsts] {
   if {![string match {u_clocks.div_half*} [$inst getName]] &&
       ![string match {u_clocks.div_qtr*} [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
-  $clock_pin connect $root_net
-  utl::info FLW 63 "[$inst getName] clocked from [$root_net getName]"
+  $clock_pin connect $mux_net
+  utl::info FLW 63 "[$inst getName] clocked from [$mux_net getName]"
 }
 
 # Engine trunk
@@ -88,8 +92,6 @@ foreach inst [$block getInsts] {
 # 230 ps of its own insertion at the slow corner, so the trunk takes the clock
 # from the mux through a root buffer of its own, one stage ahead of the
 # heavily loaded core root.
-set core_root [$block findInst clkbuf_root_core]
-set mux_net [[$core_root findITerm A] getNet]
 set engine_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT_CELL)] clkbuf_root_engine]
 lassign [$core_root getLocation] root_x root_y
 $engine_root setLocation $root_x [expr {$root_y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
