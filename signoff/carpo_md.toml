@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 engine_views = "build/md_engine_views"
+results = "build/carpo_md/results/asap7/carpo_md/base"
 
 [files]
-synth = "build/carpo_md/results/asap7/carpo_md/base/1_2_yosys.v"
-odb = "build/carpo_md/results/asap7/carpo_md/base/6_final.odb"
-gds = "build/carpo_md/results/asap7/carpo_md/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

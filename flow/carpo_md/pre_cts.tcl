@@ -55,7 +55,11 @@ set ::forwarded_sinks {}
 foreach sink [$qtr_net getITerms] {
   if {[$sink isInputSignal]} { lappend ::forwarded_sinks [[$sink getInst] getName] [[$sink getMTerm] getName] }
 }
+set mux_net [$::forwarded_port getNet]
 $::forwarded_port disconnect
+# The mux output net still bears the port's name, which a written netlist
+# would take for the port itself.
+$mux_net rename clknet_qtr_mux
 
 # Divider beside the clock port
 # The divided trees start behind the divider flops, so these sit next to the
