@@ -45,6 +45,7 @@ inputs_top_place = $(TOP_COMMON) flow/carpo_md/pins.tcl flow/scripts/scan_stitch
 # of the engine's ECO database.
 TOP_BACK := $(TOP_COMMON) flow/carpo_md/backend.mk
 inputs_top_cts = $(TOP_BACK) flow/carpo_md/pre_cts.tcl flow/carpo_md/post_cts.tcl flow/carpo_md/hold.tcl \
+  flow/carpo_md/shift.sdc \
   $(wildcard $(ENGINE_VIEW_HOME)/md_engine*)
 inputs_top_route = $(TOP_BACK)
 inputs_top_final = $(TOP_BACK) $(wildcard $(ENGINE_ECO_RESULTS)/6_final.gds)
@@ -108,19 +109,27 @@ $(foreach stage,synth floorplan place,$(eval $(call orfs_stage,top,$(stage))))
 $(foreach stage,route final,$(eval $(call orfs_stage,top,$(stage),_back)))
 
 # Top clock tree
-# The flow repairs the top at the slow corner only, and a session of its own
-# repairs hold at the fast corner before routing.
-TOP_CORNER_FAST = CORNERS=fast
+# The flow repairs the top at the slow corner only. Sessions of their own
+# then repair hold at the fast corner with the flow's SDC, and in shift at
+# both corners, before routing.
+TOP_HOLD_SESSIONS := flow:fast shift:slow shift:fast
 .PHONY: top-cts
 top-cts: $(STAMPS)/top_cts.done
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.sum $(previous_top_cts)
 	$(ORFS_top_back) clean_cts
 	$(ORFS_top_back) cts
-	rm -f $(TOP_RESULTS)/4_2_hold.odb
-	$(ORFS_top_back) $(TOP_CORNER_FAST) RUN_SCRIPT=$(CURDIR)/flow/carpo_md/hold.tcl RUN_LOG_NAME_STEM=4_2_hold run
-	test -f $(TOP_RESULTS)/4_2_hold.odb
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_1_slow.odb
-	cp $(TOP_RESULTS)/4_2_hold.odb $(TOP_RESULTS)/4_cts.odb
+	input=4_1_slow.odb; \
+	for session in $(TOP_HOLD_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; output=4_2_hold_$${mode}_$${corner}.odb; \
+	  rm -f $(TOP_RESULTS)/$$output; \
+	  $(ORFS_top_back) CORNERS=$$corner HOLD_SDC=$(CURDIR)/flow/carpo_md/$$mode.sdc \
+	    HOLD_IN=$$input HOLD_OUT=$$output RUN_SCRIPT=$(CURDIR)/flow/carpo_md/hold.tcl \
+	    RUN_LOG_NAME_STEM=4_2_hold_$${mode}_$${corner} run || exit 1; \
+	  test -f $(TOP_RESULTS)/$$output || exit 1; \
+	  input=$$output; \
+	done; \
+	cp $(TOP_RESULTS)/$$input $(TOP_RESULTS)/4_cts.odb
 	cp $< $@
 
 # Engine views for the top
@@ -198,6 +207,6 @@ clean-flow:
 	rm -rf $(BUILD)/md_engine $(BUILD)/carpo_md $(STAMPS)
 
 # Simulation checks and continuous integration
-include mk/checks.mk mk/ci.mk mk/levels.mk mk/handoff.mk
+include mk/checks.mk mk/ci.mk mk/levels.mk mk/handoff.mk mk/flat.mk
 
 FORCE:

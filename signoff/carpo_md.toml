@@ -57,6 +57,26 @@ from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
 modes = ["shift"]
 reason = "the resets are held inactive by the tester while shifting; every flop then runs on scan_clk"
 
+# The engines' record bits 127:124 are zero by the record layout, so their
+# timing views give those pins no arc from the clock.
+[[crossing]]
+scheme = "static"
+from = ["u_engine*.rec_data[124]", "u_engine*.rec_data[125]", "u_engine*.rec_data[126]", "u_engine*.rec_data[127]"]
+reason = "bits 127:124 of every engine's decision record are tied to zero inside the engine and never change"
+
+# AXI fields that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "every AXI response is OKAY (the interface's AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+         "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+         "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register is wider than 16 bits, so the upper two bytes of a write and their strobes are never used"
+
 # Own checks, each shown to fail on a deliberately broken copy
 [[fault]]
 name = "divider_no_reset_load"

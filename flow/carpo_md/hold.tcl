@@ -1,18 +1,20 @@
-# carpo_md hold repair at the fast corner, in a session of its own
+# carpo_md hold repair for one mode at one corner, in a session of its own
 # With both corners loaded, a divided clock takes the slow corner's latency up
 # to its divider at the fast corner too, and repair then buffers hold misses
 # that the fast corner alone doesn't have. The tree step repairs at the slow
-# corner only, and this session at the fast one.
+# corner only. Shift needs sessions too: scan_clk reaches the divided trees
+# without the divider's delay, so a chain that passes from clk_half or clk_qtr
+# registers to clk_core ones misses hold there by some 65 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+load_design $::env(HOLD_IN) 4_cts.sdc
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
+source $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-puts "Fast corner before repair"
+puts "Before repair"
 report_worst_slack -min
 report_worst_slack -max
 
@@ -22,9 +24,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-puts "Fast corner after repair"
+puts "After repair"
 report_worst_slack -min
 report_worst_slack -max
 report_check_types -max_slew -max_capacitance -violators
 
-orfs_write_db $::env(RESULTS_DIR)/4_2_hold.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(HOLD_OUT)

@@ -129,6 +129,47 @@ foreach side {south north} pins [list [lrange $engine_pins 0 [expr {$half - 1}]]
 }
 global_connect
 
+
+# Port buffers
+# The chains are stitched after the flow has buffered the ports, and
+# buffer_ports skips scan_clk, which func holds by case analysis. So each
+# signal port whose net meets anything but a buffer gets a BUFx4 of its own,
+# placed at its pin. insert_buffer takes no port as a load, hence odb calls.
+set core_box [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk_core"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match TIE* $master]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] port_buffer_$name]
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core_box xMin]), [$core_box xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yCenter], [$core_box yMin]), [$core_box yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block port_net_$name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  utl::info FLW 67 "[$bterm getName] on [$buffer getName]"
+}
+global_connect
+
 foreach pattern $::env(KEEP_CELLS) {
   foreach cell [get_cells -quiet $pattern] { set_dont_touch $cell }
 }
@@ -219,6 +260,53 @@ report_latency "balanced" [domain_latency]
 foreach entry $::engine_clock_pins {
   report_checks -unconstrained -to [join $entry /] -fields {slew cap} -digits 1
 }
+
+# Floor of the core tree
+# Flat timing of the first routed top showed the core tree's early leaves
+# (the arbiter's and collector's registers at 227 ps at SS) some 120 ps ahead
+# of the clk_qtr registers they talk to and of the engines' own registers.
+# Every core leaf whose registers sit more than TOP_CLOCK_QTR_LEAD ahead of
+# clk_qtr's mean gets a buffer in front of them, in rounds, which leaves the
+# latest leaves as they are.
+proc core_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    set name [sta::get_full_name $pin]
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    dict lappend leaves [$net getName] [lindex [dict values $corners] 0]
+  }
+  return $leaves
+}
+
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return [expr {[llength [$net getBTerms]] == 0}]
+}
+
+set qtr_mean [lindex [dict get [domain_latency] clk_qtr slow] 1]
+set floor [expr {$qtr_mean - $::env(TOP_CLOCK_QTR_LEAD)}]
+utl::info FLW 68 [format "core leaves raised to %.0f ps at SS, clk_qtr mean %.0f ps" $floor $qtr_mean]
+for {set round 0} {$round < 3} {incr round} {
+  set raised 0
+  dict for {net_name times} [core_leaves] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    set net [$block findNet $net_name]
+    if {$floor - $mean < 12 || ![is_leaf $net]} continue
+    delay_root $net $::env(CTS_BUF_LIST) clkfloor_${round}_$raised
+    incr raised
+  }
+  global_connect
+  estimate_parasitics -placement
+  utl::info FLW 69 "round $round: $raised core leaves delayed"
+  if {$raised == 0} break
+}
+report_latency "floored" [domain_latency]
 detailed_placement
 
 # Repair
