@@ -269,36 +269,52 @@ foreach entry $::engine_clock_pins {
 # clk_qtr's mean gets a buffer in front of them, in rounds, which leaves the
 # latest leaves as they are.
 proc core_leaves {} {
-  set block [ord::get_db_block]
   set leaves {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
-    set name [sta::get_full_name $pin]
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 70 "no instance pin for [sta::get_full_name $pin]" }
+    set net [$iterm getNet]
     dict lappend leaves [$net getName] [lindex [dict values $corners] 0]
   }
   return $leaves
 }
 
-proc is_leaf {net} {
+# Tree cells, clock gates and the divider flops on a leaf stay where they
+# are; only the registers move behind the delay.
+proc tree_loads {net} {
+  set names {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] || [string match u_clocks.div_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
   }
-  return [expr {[llength [$net getBTerms]] == 0}]
+  return $names
 }
 
 set qtr_mean [lindex [dict get [domain_latency] clk_qtr slow] 1]
 set floor [expr {$qtr_mean - $::env(TOP_CLOCK_QTR_LEAD)}]
 utl::info FLW 68 [format "core leaves raised to %.0f ps at SS, clk_qtr mean %.0f ps" $floor $qtr_mean]
-for {set round 0} {$round < 3} {incr round} {
+# Each delay is a tree buffer that drives the leaf's registers, behind a hold
+# buffer sized to the rest of the gap (about 25, 38, 53 and 70 ps at SS for
+# HB1 to HB4).
+set hold_buffers {15 HB1xp67_ASAP7_75t_R 32 HB2xp67_ASAP7_75t_R 46 HB3xp67_ASAP7_75t_R 62 HB4xp67_ASAP7_75t_R}
+for {set round 0} {$round < 4} {incr round} {
   set raised 0
   dict for {net_name times} [core_leaves] {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
     set net [$block findNet $net_name]
-    if {$floor - $mean < 12 || ![is_leaf $net]} continue
-    delay_root $net $::env(CTS_BUF_LIST) clkfloor_${round}_$raised
+    set gap [expr {$floor - $mean}]
+    if {$gap < 12} continue
+    set name clkfloor_${round}_$raised
+    set keep [tree_loads $net]
+    delay_root $net $::env(CTS_BUF_LIST) $name $keep
+    set delay ""
+    foreach {least master} $hold_buffers {
+      if {$gap - 12 >= $least} { set delay $master }
+    }
+    if {$delay ne ""} { delay_root $net $delay ${name}_delay $keep }
     incr raised
   }
   global_connect
