@@ -60,6 +60,24 @@ Runs
      - 8 route violations when stopped
      - 2,009 own
      - carpo_md clock tree and routing, first pass
+   * - engine ECO database (``make engine-eco``, 10cb0df), full sign-off
+     - GDS, SIGNOFF PASS
+     - +2.2 (SS)
+     - 0
+     - +35.8 SS, +5.6 FF
+     - 0
+     - 0 (12,629 stock markers)
+     - 3,012 (70.6%)
+     - md_engine ECO for slew and scan-out port buffers
+   * - top, first routed (1e2689e), full sign-off on a copy
+     - GDS, SIGNOFF FAIL (10 checks)
+     - +131.8 (SS)
+     - 0
+     - -69.4 shift, FF
+     - 0
+     - 0 (32,721 stock markers)
+     - 2,225 own
+     - carpo_md routed, first full sign-off and flat timing
 
 Other records: "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,

@@ -130,3 +130,34 @@ must list it under ``except``. Not checked here: the DRC deck on the ECO GDS
 was stopped after 31 of its 36 windows, and the equivalence, gate simulation, clocks and
 IR checks were not run on the ECO database. The setup slack at SS is still
 only +2.2 ps, on a path the ECO did not touch.
+
+Full sign-off of the ECO database
+---------------------------------
+
+The ECO database became the engine's hand-off: the engine's sign-off
+configuration names its database and GDS, the top reads views written from
+it (``make engine-views``), and ``make handoff`` writes the engine's GDS, LEF,
+Liberty at SS and FF, netlist, SPEF, SDC and pin order from it. A full run of
+``signoff run signoff/md_engine.toml`` then passed every check except the
+record, whose row was written with ``--record`` in a second full run. The
+third full run gave ``SIGNOFF PASS md_engine: 28 passed``. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, SS / TT / FF
+     - +2.2 / +217.9 / +317.8 ps
+   * - hold WNS, func, SS / TT / FF
+     - +35.8 / +20.7 / +5.6 ps
+   * - DRC (36 of 65 windows)
+     - 0 judged, 12,629 markers in rules that stock blocks break too
+   * - IR drop, power from the sustained workload
+     - pass (SRAM power as specified, an estimate)
+   * - coverage of the engine's RTL
+     - 94.8% of lines, 92.2% of branches
+   * - mutants
+     - 27 of 30, 17 of 20
+   * - gate-level simulation, synthesized and final netlists
+     - workload passes from four start states
