@@ -5,8 +5,12 @@
 # corner only. Shift needs sessions too: scan_clk reaches the divided trees
 # without the divider's delay, so a chain that passes from clk_half or clk_qtr
 # registers to clk_core ones misses hold there by some 65 ps.
+# The database is read without the flow's SDC, which holds func's case
+# analysis and would leave no shift path to time.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(HOLD_IN) 4_cts.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(HOLD_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
@@ -15,6 +19,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 puts "Before repair"
+if {[sta::worst_slack_cmd min] > 1e10} { utl::error FLW 71 "no path is timed with [file tail $::env(HOLD_SDC)]" }
 report_worst_slack -min
 report_worst_slack -max
 

@@ -273,6 +273,7 @@ proc core_leaves {} {
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 70 "no instance pin for [sta::get_full_name $pin]" }
+    if {[string match u_clocks.div_* [[$iterm getInst] getName]]} continue
     set net [$iterm getNet]
     dict lappend leaves [$net getName] [lindex [dict values $corners] 0]
   }
