@@ -54,3 +54,9 @@ pictures-routed:
 	  PICTURE_PNG=$(CURDIR)/runs/pictures/md_engine_routed.png PICTURE_RESOLUTION=0.16 $(PICTURE)
 	PICTURE_ROUTED=1 PICTURE_ODB=$(TOP_RESULTS)/6_final.odb \
 	  PICTURE_PNG=$(CURDIR)/runs/pictures/carpo_md_routed.png PICTURE_RESOLUTION=0.2 $(PICTURE)
+
+# IR drop maps from the last full sign-off run of each level
+.PHONY: pictures-ir
+pictures-ir:
+	python3 scripts/ir_map.py build/signoff/md_engine/ir/VDD.voltage.csv runs/pictures/md_engine_ir_vdd.png --scale 1.5
+	python3 scripts/ir_map.py build/signoff/carpo_md/ir/VDD.voltage.csv runs/pictures/carpo_md_ir_vdd.png --scale 1.5 --zoom 2

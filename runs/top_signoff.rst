@@ -1,0 +1,100 @@
+carpo_md routed, first full sign-off and flat timing
+=====================================================
+
+The first pass of the top's back end stopped with 129 overflow and 4,845 hold
+buffers (run record "carpo_md clock tree and routing, first pass"). This pass
+took the top to GDS twice. The first routed top was read with a full
+sign-off run and with the project's flat timing, and the second build carries
+the fixes that those two runs called for.
+
+Hold buffers and congestion
+---------------------------
+
+The back end now repairs at the slow corner alone, and hold at the fast
+corner gets an OpenROAD session of its own (flow/carpo_md/hold.tcl). With both
+corners in one session, a divided clock took the slow corner's latency up to
+its divider at the fast corner too, which is the trap that ``signoff help
+closing`` describes. The arbiter gap between the engines and the SRAMs grew
+from 8 to 14 um, so that the registers facing the engines' east edges no
+longer spill into the channel's mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - first routed top
+   * - hold buffers, slow corner in the tree step
+     - 4,845 (both corners loaded)
+     - 871
+   * - hold buffers, fast-corner session
+     - none
+     - 924
+   * - global-route overflow
+     - 129
+     - 0
+   * - detailed-route violations by iteration
+     - stopped at 8
+     - 4,949, 431, 235, 16, 1, 1, 0 (23 minutes on 8 threads)
+   * - setup WNS at SS, global route / final (flow's own report)
+     - +1.1 ps after the tree
+     - +110 ps / +132 ps
+
+Clock tree
+----------
+
+After the tree, one BUFx4 at the ``clk_core`` root took the core registers
+in the east strip to 373 ps at SS, over the 350 ps limit, so it was taken out.
+The divider flops moved from the root buffer's output to the clock mux's,
+one buffer earlier, which brought ``clk_qtr`` from 411 to 393 ps. The
+engines' clock trunk takes the clock from the mux through a root buffer of its
+own (figures at SS after the tree, placement parasitics, one corner loaded).
+
+First routed top, sign-off
+--------------------------
+
+``signoff run signoff/carpo_md.toml`` on a copy of the first routed top gave
+SIGNOFF FAIL with 21 checks passing, among them DRC (32,721 markers, all in
+rules that stock blocks break too), LVS, routing, grid, placement, mutants
+and levels. The failures and their causes:
+
+- The ``clk_qtr`` mux net kept the port's name after ``clk_qtr_out`` was
+  moved to its own leaf buffer, and every written netlist took that net for
+  the port. equiv, rtl, gatesim, power and IR failed on the resulting loop.
+  pre_cts.tcl now renames the net.
+- Four ports met logic with no buffer (``scan_clk``, ``scan_in[1]``,
+  ``scan_in[3]``, ``scan_out[1]``). The chains are stitched after the flow
+  buffers the ports, and ``buffer_ports`` skips ``scan_clk``, which func holds
+  by case analysis. post_cts.tcl now buffers every such port.
+- Shift-mode hold missed by up to 69 ps at 856 to 970 endpoints. In shift,
+  ``scan_clk`` reaches the divided trees without the divider's delay, so
+  chains that pass from ``clk_half`` or ``clk_qtr`` registers into ``clk_core``
+  ones see the capture clock late. Two more hold sessions repair shift at SS
+  and FF.
+- Structure and crossings asked for reasons for the AXI fields that the
+  register map leaves unused and for the engines' constant record bits
+  127:124. They are listed in the configuration.
+
+First routed top, flat timing
+-----------------------------
+
+``make flat-timing`` on the same top (with the flow's own extracted SPEF,
+since sign-off could not extract from the looped netlist) gave:
+
+::
+
+  PASS insertion_clk_core 346.8 350
+  PASS insertion_clk_half 285.6 420
+  PASS insertion_clk_qtr 358.4 420
+  FAIL skew_clk_core_to_clk_core 86.5 80
+  FAIL skew_clk_core_to_clk_qtr 121.9 80
+  FAIL skew_clk_qtr_to_clk_core 119.7 80
+  clk_core_to_clk_qtr setup 121.9 u_collector.hand_data[121] -> u_dec_out.dec_data[121]
+  clk_core_to_clk_core setup -86.5 u_engine0/u_mem_port.mem_req -> u_mem_arbiter.ram_wd[109]
+
+The core tree reached the arbiter's and collector's registers in the east
+strip at 227 ps, while ``clk_qtr`` reached the decision registers at 351 to
+358 ps and the engines' own registers sat up to 347 ps. post_cts.tcl now
+raises every core leaf that lies more than 60 ps ahead of ``clk_qtr``'s mean,
+with a tree buffer that drives the leaf's registers behind a hold buffer sized
+to the gap.
