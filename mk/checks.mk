@@ -46,13 +46,13 @@ pictures:
 	PICTURE_ODB=$(CURDIR)/build/carpo_md/results/asap7/carpo_md/base/3_place.odb \
 	  PICTURE_PNG=$(CURDIR)/runs/pictures/carpo_md_place.png PICTURE_RESOLUTION=0.2 $(PICTURE)
 
-# Routed pictures: the engine's ECO database and the top's final one
+# Routed pictures of both levels' ECO databases
 .PHONY: pictures-routed
 pictures-routed:
 	mkdir -p runs/pictures
 	PICTURE_ROUTED=1 PICTURE_ODB=$(ENGINE_ECO_RESULTS)/6_final.odb \
 	  PICTURE_PNG=$(CURDIR)/runs/pictures/md_engine_routed.png PICTURE_RESOLUTION=0.16 $(PICTURE)
-	PICTURE_ROUTED=1 PICTURE_ODB=$(TOP_RESULTS)/6_final.odb \
+	PICTURE_ROUTED=1 PICTURE_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
 	  PICTURE_PNG=$(CURDIR)/runs/pictures/carpo_md_routed.png PICTURE_RESOLUTION=0.2 $(PICTURE)
 
 # IR drop maps from the last full sign-off run of each level

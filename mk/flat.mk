@@ -16,7 +16,7 @@ flat-timing:
 # The engine clock fault must fail insertion and skew at SS, and the latest
 # clk_core sink must then sit in an engine on the weakened buffer.
 FLAT_FAULT := flat_engine_clock_weak
-FLAT_FAULT_IN = $(or $(TOP_NETLIST),$(TOP_RESULTS)/6_final.v)
+FLAT_FAULT_IN = $(or $(TOP_NETLIST),$(TOP_ECO_RESULTS)/6_final.v)
 flat-timing-fault:
 	@folder=$(FLAT_BUILD)/faults/$(FLAT_FAULT); \
 	rm -rf $$folder; mkdir -p $$folder; \

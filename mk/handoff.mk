@@ -29,5 +29,5 @@ handoff: handoff-engine handoff-top
 handoff-engine: $(STAMPS)/engine_eco.done
 	$(call handoff_level,$(ORFS_engine_eco),md_engine,$(ENGINE_ECO_RESULTS)/6_final.odb,md_engine)
 
-handoff-top: $(STAMPS)/top_final.done
-	$(call handoff_level,$(ORFS_top_back),carpo_md,$(TOP_RESULTS)/6_final.odb,carpo_md)
+handoff-top: $(STAMPS)/top_eco.done
+	$(call handoff_level,$(ORFS_top_eco),carpo_md,$(TOP_ECO_RESULTS)/6_final.odb,carpo_md)

@@ -1,10 +1,10 @@
 # Checks over the levels: scan flush, SLVT share and flattened utilization
 
-# Databases, final by default (LEVEL_STAGE=3_place for the placed ones). The
-# engine's final database is its ECO.
+# Databases, final by default (LEVEL_STAGE=3_place for the placed ones). Each
+# level's final database is its ECO's.
 LEVEL_STAGE ?= 6_final
 LEVEL_ENGINE_ODB ?= $(if $(filter 6_final,$(LEVEL_STAGE)),$(ENGINE_ECO_RESULTS),$(ENGINE_RESULTS))/$(LEVEL_STAGE).odb
-LEVEL_TOP_ODB ?= $(TOP_RESULTS)/$(LEVEL_STAGE).odb
+LEVEL_TOP_ODB ?= $(if $(filter 6_final,$(LEVEL_STAGE)),$(TOP_ECO_RESULTS),$(TOP_RESULTS))/$(LEVEL_STAGE).odb
 LEVEL_BUILD := $(BUILD)/scan
 
 .PHONY: levels scan-shift level-report levels-faults scan-shift-faults level-report-fault

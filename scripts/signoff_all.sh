@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 # Build
 step build_engine   make --no-print-directory engine-eco THREADS="$threads"
-step build_top      make --no-print-directory top-final THREADS="$threads"
+step build_top      make --no-print-directory top-eco THREADS="$threads"
 step handoff        make --no-print-directory handoff THREADS="$threads"
 
 # The signoff command

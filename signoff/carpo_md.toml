@@ -4,10 +4,10 @@ patience = 4
 
 [vars]
 engine_views = "build/md_engine_views"
-results = "build/carpo_md/results/asap7/carpo_md/base"
+results = "build/carpo_md_eco/results/asap7/carpo_md/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "build/carpo_md/results/asap7/carpo_md/base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -1,0 +1,99 @@
+# carpo_md ECO on the routed database: hold at the heads of the top's chains
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source $::env(ECO_SOURCE)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $source/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Chain heads
+# Sign-off found shift hold at TT 45 ps short from scan_in[1] and scan_in[3]:
+# the port delay counts from the mean scan_clk arrival, and the first flops
+# of those chains sit on leaves that the core floor delayed. Each top chain's
+# head gets two HB4 between its port buffer and the flop's SI, some 90 ps at
+# TT; shift setup has over 5 ns to spare.
+set changed_insts {}
+set heads 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  # Through the input buffer and any wire repeaters to the first SI
+  set buffer_net [$bterm getNet]
+  set flop_pins {}
+  for {set hop 0} {$hop < 8 && ![llength $flop_pins]} {incr hop} {
+    set next ""
+    foreach iterm [$buffer_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} { lappend flop_pins $iterm }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set next [[[$iterm getInst] findITerm Y] getNet] }
+    }
+    if {![llength $flop_pins]} {
+      if {$next eq ""} break
+      set buffer_net $next
+    }
+  }
+  if {[llength $flop_pins] != 1 || $buffer_net eq [$bterm getNet]} continue
+  set flop_pin [lindex $flop_pins 0]
+  lassign [[$flop_pin getInst] getLocation] x y
+  set net $buffer_net
+  foreach stage {0 1} {
+    set name eco_head_${heads}_$stage
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set next [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $next
+    set net $next
+    lappend changed_insts $cell
+  }
+  $flop_pin disconnect
+  $flop_pin connect $net
+  utl::info FLW 80 "[$bterm getName]: two HB4 ahead of [[$flop_pin getInst] getName]/SI"
+  incr heads
+}
+if {$heads != 4} { utl::error FLW 81 "expected four top chain heads behind input buffers, found $heads" }
+global_connect
+
+# Incremental round
+# Every cell stays LOCKED but the new ones, so only they are legalised.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set changed_nets {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[lsearch -exact $changed_nets $net] < 0} { lappend changed_nets $net }
+  }
+}
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+
+# Detailed route, fill and supplies
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+detailed_route {*}$route_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The flow's final report and GDS stages take it from here.
+orfs_write_db $results/6_1_fill.odb
+file copy -force $source/6_final.sdc $results/6_1_fill.sdc
