@@ -98,3 +98,66 @@ strip at 227 ps, while ``clk_qtr`` reached the decision registers at 351 to
 raises every core leaf that lies more than 60 ps ahead of ``clk_qtr``'s mean,
 with a tree buffer that drives the leaf's registers behind a hold buffer sized
 to the gap.
+
+Second build
+------------
+
+With those fixes the top was built again from the tree on (``make top-final``,
+commit ``8e66151``). The floor delayed 181 core leaves, and the hold sessions
+now time shift as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed top
+     - second build
+   * - ``clk_core`` after the tree, SS, mean / max (placement parasitics)
+     - 256 / 314 ps
+     - 335 / 348 ps
+   * - hold buffers: tree step (SS), func at FF, shift at SS, shift at FF
+     - 871, 924, none, none
+     - 530, 999, 420, 508
+   * - global-route overflow
+     - 0
+     - 0
+   * - setup WNS at SS, global route / final (flow's own report)
+     - +110 / +132 ps
+     - +85 / +88 ps
+   * - detailed-route violations by iteration
+     - 4,949 to 0 in 7
+     - 5,271, 464, 246, 12, 4, 4, 0
+
+Flat timing of the second build (``make flat-timing``, sign-off's SPEF for
+the top and for each engine instance, one corner a session) passed at both
+corners:
+
+::
+
+  PASS insertion_clk_core 346.4 350
+  PASS insertion_clk_half 292.7 420
+  PASS insertion_clk_qtr 372.3 420
+  PASS setup_wns 2.2 0
+  PASS hold_wns 4.9 0
+  PASS skew_clk_core_to_clk_core 28.9 80
+  PASS skew_clk_core_to_clk_half 47.4 80
+  PASS skew_clk_core_to_clk_qtr 55.0 80
+  PASS skew_clk_half_to_clk_core 47.5 80
+  PASS skew_clk_qtr_to_clk_core 77.5 80
+  FLAT TIMING PASS SS (0 failed, 106 s)
+  PASS hold_wns 3.6 0
+  PASS skew_clk_qtr_to_clk_core 27.6 80
+  FLAT TIMING PASS FF (0 failed, 121 s)
+
+The margins are thin: ``clk_core`` insertion is 3.6 ps under its limit (the
+latest sinks are the engines' context SRAM clock pins), and the worst
+``clk_qtr`` to ``clk_core`` crossing has 2.5 ps of skew to spare at SS. Flat
+hold inside the engines is 3.6 ps at FF, against 5.6 ps when the engine is
+timed alone.
+
+Skew is judged on the paths between registers, capture against launch. The
+spread of every ``clk_core`` sink is wider: 237 ps at the snapshot SRAM's
+clock pin and 245 ps at the divider's hold registers, against 346 ps at the
+engines' context SRAMs, 109 ps in all. Among the 2,000 worst paths of each
+check, the largest ``clk_core`` skew is 28.9 ps; paths beyond those were not
+sampled.
