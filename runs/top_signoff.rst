@@ -161,3 +161,31 @@ clock pin and 245 ps at the divider's hold registers, against 346 ps at the
 engines' context SRAMs, 109 ps in all. Among the 2,000 worst paths of each
 check, the largest ``clk_core`` skew is 28.9 ps; paths beyond those were not
 sampled.
+
+Sign-off of the second build
+----------------------------
+
+``signoff run signoff/carpo_md.toml --record`` on the second build gave
+SIGNOFF FAIL with 28 checks passing, among them equiv, rtl, gatesim,
+crossings, electrical, DRC (33,277 markers, all in rules that stock blocks
+break too), LVS, IR (0.38% VDD, 0.42% VSS), power (65.4 mW on the workload at
+TT), mutants (30 of 30, 18 of 20) and levels. Setup at SS was +88.3 ps. Two
+checks failed:
+
+::
+
+  fail hold/shift/TT: -0.045028 ns (at least 0), scan_in[3] to u_picture.cand_count[27]$_SDFF_PP0_/SI; 2 of 6657 endpoints miss
+  fail slew/func/TT: 88.753 ps (at most 60), u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_/CLK; 2 of 2701 pins over
+
+The port delays of ``scan_in`` count from the mean ``scan_clk`` arrival, and
+the first flops of chains 1 and 3 sit on leaves that the core floor delayed,
+so the hold sessions' 10 ps margin at placement did not survive routing, and
+TT had no session of its own. The ``clk_qtr`` reset synchronizer's two flops
+were placed beside the reset port at the channel's west end, 97 um from the
+leaf buffer that also clocks the decision registers in the east.
+
+Both are mended by a scripted ECO on the routed top (``make top-eco``,
+flow/carpo_md/eco.tcl): two HB4 between each top chain's input buffer and its
+first flop's SI, and the two synchronizer flops moved next to their leaf
+buffer. Every other cell stays locked; the changed nets are routed again
+incrementally, and the flow's final report and GDS stages follow.

@@ -1,4 +1,5 @@
 # carpo_md ECO on the routed database: hold at the heads of the top's chains
+# and clock slew at the clk_qtr reset synchronizer
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -55,6 +56,21 @@ foreach bterm [$block getBTerms] {
   incr heads
 }
 if {$heads != 4} { utl::error FLW 81 "expected four top chain heads behind input buffers, found $heads" }
+
+# clk_qtr reset synchronizer
+# Its two flops were placed at the west end of the channel, beside the reset
+# port, while their clk_qtr leaf serves the decision registers in the east.
+# The 97 um of clock wire gave their clock pins 89 ps of slew at TT (limit
+# 60). They move next to their leaf buffer.
+foreach name {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_ u_rst_sync_qtr.rst_sync_out$_DFF_PN0_} {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} { utl::error FLW 82 "no $name" }
+  set leaf [[[$flop findITerm CLK] getNet] getFirstOutput]
+  $flop setLocation {*}[[$leaf getInst] getLocation]
+  $flop setPlacementStatus PLACED
+  lappend changed_insts $flop
+  utl::info FLW 83 "$name moved beside [[$leaf getInst] getName]"
+}
 global_connect
 
 # Incremental round
