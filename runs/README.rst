@@ -78,8 +78,26 @@ Runs
      - 0 (32,721 stock markers)
      - 2,225 own
      - carpo_md routed, first full sign-off and flat timing
+   * - top, second build (``make top-final``, 8e66151), full sign-off
+     - GDS, SIGNOFF FAIL (slack, clocks)
+     - +88.3 (SS)
+     - 0
+     - -45.0 shift, TT (2 endpoints)
+     - 0
+     - 0 (33,277 stock markers)
+     - 2,360 own
+     - carpo_md routed, first full sign-off and flat timing
+   * - top, second build, flat timing with four engines
+     - flat timing PASS at SS and FF
+     - +2.2 (SS)
+     - 0
+     - +4.9 SS, +3.6 FF
+     - not applicable
+     - not applicable
+     - not applicable
+     - carpo_md routed, first full sign-off and flat timing
 
 Other records: "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
-coverage, mutants and the launch-edge fault), and "md_engine ECO for slew
-and scan-out port buffers".
+coverage, mutants and the launch-edge fault), "md_engine ECO for slew
+and scan-out port buffers" and "RTL freeze".

@@ -22,16 +22,15 @@ What ran on the frozen RTL
    * - coverage of the engine's RTL (bench through the top)
      - 94.8% of lines, 92.2% of branches (at least 90)
      - full sign-off of ``md_engine``
-   * - coverage of the top's RTL
+   * - coverage of the whole RTL, bench at the top
      - 99.5% of lines, 98.5% of branches (at least 90)
-     - run record "Testbench, mutants and the launch-edge fault"; in CI
-       from this commit on
+     - full sign-off of ``carpo_md``; in CI from this commit on
    * - mutants, engine
      - 27 of 30 and 17 of 20 caught
      - full sign-off of ``md_engine``
    * - mutants, top
-     - 29 of 30 and 18 of 20 caught
-     - CI
+     - 30 of 30 and 18 of 20 caught
+     - full sign-off of ``carpo_md`` and CI (same draw)
    * - gate-level simulation, engine, synthesized and final netlists
      - workload passes from four start states
      - full sign-off of ``md_engine``
@@ -63,3 +62,11 @@ record "Testbench, mutants and the launch-edge fault". None is answered yet.
   inverted, in the logic of ``cmd_height`` and ``width`` (control draw).
 - ``md_engine_control.v:418``, ``!job_active`` stuck at 1 in the start of a
   job (control draw).
+
+The top's full run left two survivors of its control draw:
+
+- ``cm_collector.v:164``, ``fifo0_valid`` stuck at 0 in ``!fifo0_valid``, in
+  the logic of ``collector_idle``.
+- ``md_context.v:553``, engine 1's ``update_valid`` stuck at 0 as the
+  condition of ``if (!update_valid)``, in the logic of the context unit's
+  state.

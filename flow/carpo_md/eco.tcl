@@ -10,6 +10,13 @@ read_db $source/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Incremental round
+# The global router takes only the nets changed after its start, so the
+# edits follow it. Every cell but the new and moved ones stays LOCKED.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # Chain heads
 # Sign-off found shift hold at TT 45 ps short from scan_in[1] and scan_in[3]:
 # the port delay counts from the mean scan_clk arrival, and the first flops
@@ -73,11 +80,7 @@ foreach name {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_ u_rst_sync_qtr.rst_sync_out
 }
 global_connect
 
-# Incremental round
-# Every cell stays LOCKED but the new ones, so only they are legalised.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# Legalise the changed cells only
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
@@ -106,6 +109,9 @@ global_route -end_incremental
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args
+foreach net $changed_nets {
+  if {[$net getWire] eq "NULL"} { utl::error FLW 84 "[$net getName] is not routed" }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
