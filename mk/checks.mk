@@ -60,3 +60,8 @@ pictures-routed:
 pictures-ir:
 	python3 scripts/ir_map.py build/signoff/md_engine/ir/VDD.voltage.csv runs/pictures/md_engine_ir_vdd.png --scale 1.5
 	python3 scripts/ir_map.py build/signoff/carpo_md/ir/VDD.voltage.csv runs/pictures/carpo_md_ir_vdd.png --scale 1.5 --zoom 2
+
+# Report excerpts for the run records
+.PHONY: excerpts
+excerpts:
+	scripts/excerpts.sh
