@@ -189,3 +189,45 @@ flow/carpo_md/eco.tcl): two HB4 between each top chain's input buffer and its
 first flop's SI, and the two synchronizer flops moved next to their leaf
 buffer. Every other cell stays locked; the changed nets are routed again
 incrementally, and the flow's final report and GDS stages follow.
+
+The first ECO run left two of its new nets without wires: they were made
+before the incremental global route started, so the router had no guides for
+them, and the detailed router reported no violation. Sign-off's parasitics
+check found them. The script now makes its edits after the incremental start
+and fails on any changed net left unrouted; its second run routed clean
+(200, 36, 29, 0 violations by iteration).
+
+Final top
+---------
+
+Flat timing of the ECO database (``make flat-timing``, commit ``6138b48``):
+
+::
+
+  PASS insertion_clk_core 346.4 350
+  PASS insertion_clk_half 292.8 420
+  PASS insertion_clk_qtr 354.8 420
+  PASS setup_wns 2.2 0
+  PASS hold_wns 18.1 0
+  PASS skew_clk_core_to_clk_core 28.3 80
+  PASS skew_clk_core_to_clk_half 48.7 80
+  PASS skew_clk_core_to_clk_qtr 53.0 80
+  PASS skew_clk_half_to_clk_core 48.8 80
+  PASS skew_clk_qtr_to_clk_core 56.6 80
+  FLAT TIMING PASS SS (0 failed, 136 s)
+  PASS hold_wns 5.2 0
+  PASS skew_clk_half_to_clk_core 41.5 80
+  FLAT TIMING PASS FF (0 failed, 137 s)
+
+With the reset synchronizer beside its leaf, ``clk_qtr`` reaches at most
+354.8 ps and its worst crossing into ``clk_core`` has 56.6 ps of skew. The
+setup figure is the engine's own path (+2.2 ps, as when it is timed alone).
+``make flat-timing-fault`` fails as it should on a copy of the netlist whose
+engine clock buffer is weakened (``insertion_clk_core`` 742.3 ps,
+``skew_clk_core_to_clk_core`` 424.0 ps).
+
+The scan flush passes through all 20 chains of the final netlists (4 at the
+top, 4 in each engine, 835 bits each), SLVT is 10.4% of 106,017 cells over
+all levels, and the flattened utilization is 55.4% of the top's core
+(``make levels``; both checks fail on their broken databases with
+``make levels-faults``).

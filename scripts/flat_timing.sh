@@ -16,7 +16,7 @@ esac
 # Final products by default
 top_spef=TOP_SPEF_$corner
 engine_spef=ENGINE_SPEF_$corner
-export TOP_NETLIST=${TOP_NETLIST:-$root/build/carpo_md/results/asap7/carpo_md/base/6_final.v}
+export TOP_NETLIST=${TOP_NETLIST:-$root/build/carpo_md_eco/results/asap7/carpo_md/base/6_final.v}
 export ENGINE_NETLIST=${ENGINE_NETLIST:-$root/build/md_engine_eco/results/asap7/md_engine/base/6_final.v}
 export TOP_SPEF=${!top_spef:-$root/build/signoff/carpo_md/parasitics/$corner.spef}
 export ENGINE_SPEF=${!engine_spef:-$root/build/signoff/md_engine/parasitics/$corner.spef}
