@@ -96,6 +96,24 @@ Runs
      - not applicable
      - not applicable
      - carpo_md routed, first full sign-off and flat timing
+   * - top ECO database (``make top-eco``, 6138b48), full sign-off
+     - GDS, SIGNOFF PASS
+     - +89.5 (SS)
+     - 0
+     - +4.1 shift FF, +5.2 func FF
+     - 0
+     - 0 (33,305 stock markers)
+     - 2,361 own
+     - carpo_md routed, first full sign-off and flat timing
+   * - top ECO database, flat timing with four engines
+     - flat timing PASS at SS and FF
+     - +2.2 (SS)
+     - 0
+     - +18.1 SS, +5.2 FF
+     - not applicable
+     - not applicable
+     - not applicable
+     - carpo_md routed, first full sign-off and flat timing
 
 Other records: "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,

@@ -4,19 +4,19 @@ carpo_md,bench_cu_latency_cycles,30
 carpo_md,bench_cycles,224750
 carpo_md,bench_steady_from_ns,125276
 carpo_md,bench_steady_to_ns,249757
-carpo_md,cell_area_um2,2359.71
+carpo_md,cell_area_um2,2360.53
 carpo_md,core_area_um2,35682.6
 carpo_md,die_area_um2,35831.8
 carpo_md,excepted_endpoints,24
 carpo_md,exceptions,10
-carpo_md,hold_slack_ns,-0.045028
+carpo_md,hold_slack_ns,0.004146
 carpo_md,max_delays_ns,1.111
 carpo_md,period_ns,1.111
-carpo_md,power_mw,65.4236
-carpo_md,setup_slack_ns,0.088271
+carpo_md,power_mw,65.4222
+carpo_md,setup_slack_ns,0.089502
 carpo_md,synth_cells,13767
 carpo_md,timed_endpoints,13700
-carpo_md,wire_length_um,173068
+carpo_md,wire_length_um,173616
 md_engine,bench_ctu_cycles,11242
 md_engine,bench_cycles,224750
 md_engine,bench_steady_from_ns,125276

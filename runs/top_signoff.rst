@@ -231,3 +231,44 @@ top, 4 in each engine, 835 bits each), SLVT is 10.4% of 106,017 cells over
 all levels, and the flattened utilization is 55.4% of the top's core
 (``make levels``; both checks fail on their broken databases with
 ``make levels-faults``).
+
+Final sign-off
+--------------
+
+``signoff run signoff/carpo_md.toml --record`` on the ECO database gave
+``SIGNOFF PASS carpo_md: 30 passed``, with the engine's own run passing
+under levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second build
+     - ECO database
+   * - setup WNS, func, SS
+     - +88.3 ps
+     - +89.5 ps
+   * - hold WNS, shift, SS / TT / FF
+     - -14.3 / -45.0 / -37.4 ps (2 endpoints)
+     - +18.1 / +10.3 / +4.1 ps
+   * - hold WNS, func, FF
+     - +5.2 ps
+     - +5.2 ps
+   * - worst clock slew at a register, TT (limit 60 ps)
+     - 88.8 ps (2 pins)
+     - 34.3 ps
+   * - DRC (76 of 378 windows)
+     - 0 judged, 33,277 stock markers
+     - 0 judged, 33,305 stock markers
+   * - IR drop, VDD / VSS (limit 1.5%)
+     - 0.38% / 0.42%
+     - 0.38% / 0.42%
+   * - power on the workload at TT
+     - 65.4 mW
+     - 65.4 mW
+   * - cell area, own cells
+     - 2,359.7 um2
+     - 2,360.5 um2
+
+Sign-off also records ``clock_skew_ns`` = 0.310 ns for the top's own
+registers. It carries no bar there and was not broken down in this pass.
