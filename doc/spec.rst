@@ -650,6 +650,12 @@ across every crossing, at SS and FF. Static IR drop is at most 3% per rail,
 1.5% inside the engine and 1.5% at the top, with 1.0 mW for each 64x64 or
 128x64 SRAM, 2.5 mW for the 256x128 and 2.0 mW for the 64x256.
 
+Every functional flop is a scan flop on a chain, except the reset
+synchronizers and the divider flops, and no chain ends on a synchronizer's
+first stage. The top has four chains of at most 700 flops. Each engine has the
+four chains that the interface fixes, balanced to within one flop, so its
+3,083 flops make chains of 770 or 771.
+
 The area follows from the placed cell areas (run records). An engine holds
 2,881 um2 of standard cells and 595 um2 of SRAM (8.36 x 28.0 and 16.72 x
 21.6 um), 3,476 um2, which fills a strip of 127.2 x 41.0 um (5,215 um2) to
@@ -657,7 +663,9 @@ about 67%. The top holds 2,009 um2 of its own cells and 2,961 um2 of SRAM
 (16.72 x 84.0 and 33.25 x 46.8 um). Flat, that is 13,532 um2 of cells and
 5,342 um2 of SRAM, 18,874 um2, so a core of 35,680 um2 at 53%, which the
 1.2:1 outline gives as 207.4 x 172.8 um. Four strips of 41.0 um and the
-channel fill the core height.
+channel fill the core height. The outline goal set at RTL freeze is a die of at
+most 36,760 um2: 54% utilization of the frozen design's flat cell and SRAM area
+on the routed databases (19,768 um2), with the core margin of the floorplan.
 
 The engine is a strip of 127.2 x 41.0 um. The four strips are stacked two from
 the south edge and two from the north, with a channel about 8 um tall with

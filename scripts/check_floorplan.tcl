@@ -440,6 +440,7 @@ judge [expr {[dict size $scan_flops] > 0}] scan_flops "[dict size $scan_flops] s
 judge [expr {![llength $off_chain_enable]}] scan_enable "[llength $off_chain_enable] scan flops with SE not from scan_en [lrange $off_chain_enable 0 2]"
 
 set chained 0
+set lengths {}
 if {$chain_count ne ""} {
   for {set k 0} {$k < $chain_count} {incr k} {
     set scan_in [$block findBTerm "scan_in\[$k\]"]
@@ -477,6 +478,7 @@ if {$chain_count ne ""} {
       if {$net eq "NULL"} { set problem "$last has no QN net"; break }
     }
     incr chained $length
+    lappend lengths $length
     if {$problem ne ""} {
       fail chain_$k $problem
     } else {
@@ -485,6 +487,13 @@ if {$chain_count ne ""} {
     }
   }
 }
+# Chains are balanced to within one flop, counted up to any break.
+if {[llength $lengths]} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  judge [expr {$longest - $shortest <= 1}] scan_balance "chains of $shortest to $longest flops"
+}
+
 set stray [lmap {name used} $scan_flops {expr {$used ? [continue] : $name}}]
 judge [expr {![llength $stray] && $chained > 0}] scan_coverage "$chained of [dict size $scan_flops] scan flops on chains [lrange $stray 0 2]"
 

@@ -87,3 +87,9 @@ max = 13600
 [[goal]]
 figure = "bench_cu_latency_cycles"
 max = 32
+
+# Outline at RTL freeze: 54% utilization of the frozen design's flattened
+# standard-cell and SRAM area (19,768 um2 on the routed databases), 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 36760

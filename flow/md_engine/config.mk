@@ -53,10 +53,11 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/md_engine/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
-# A longer chain than the plan's bound is stitched all the same, and failed
-# by the floorplan check.
+# The interface fixes four chains, so the engine's 3,083 flops make chains of
+# 770 or 771. A longer chain is stitched all the same, and failed by the
+# floorplan check.
 export SCAN_CHAINS = 4
-export SCAN_MAX_LENGTH = 700
+export SCAN_MAX_LENGTH = 771
 export SCAN_SKIP =
 export SCAN_SYNC_FIRST =
 
