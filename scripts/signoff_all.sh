@@ -7,24 +7,37 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 out=build/signoff_all
 mkdir -p "$out"
+rm -f "$out"/lane_*.txt
 . scripts/steps.sh
 
-# Build
+# Engine
 step build_engine   make --no-print-directory engine-eco THREADS="$threads"
+
+# Top build beside the engine's sign-off
+# The top reads only the engine's views, so the engine's signoff run goes on
+# at six jobs while the top is built.
+engine_signoff() {
+    step signoff_engine signoff run signoff/md_engine.toml -j 6
+}
+lane engine engine_signoff
 step build_top      make --no-print-directory top-eco THREADS="$threads"
-step handoff        make --no-print-directory handoff THREADS="$threads"
+join_lanes
 
-# The signoff command
+# Top sign-off beside hand-off and the own checks
 # SIGNOFF OPEN exits 0 with every miss on the pending list.
-step signoff_engine signoff run signoff/md_engine.toml -j "$threads"
+own_checks() {
+    step handoff        make --no-print-directory handoff THREADS=4
+    step checks         make --no-print-directory checks
+    step check_faults   make --no-print-directory check-faults
+    step floorplan      make --no-print-directory check-floorplan
+    step levels         make --no-print-directory levels
+    step levels_faults  make --no-print-directory levels-faults
+}
+lane own own_checks
 step signoff_top    signoff run signoff/carpo_md.toml -j "$threads"
+join_lanes
 
-# Own checks
-step checks         make --no-print-directory checks
-step check_faults   make --no-print-directory check-faults
-step floorplan      make --no-print-directory check-floorplan
-step levels         make --no-print-directory levels
-step levels_faults  make --no-print-directory levels-faults
+# Flat timing reads sign-off's parasitics of both levels.
 step flat_timing    make --no-print-directory flat-timing
 step flat_fault     make --no-print-directory flat-timing-fault
 
