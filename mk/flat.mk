@@ -7,10 +7,17 @@ FLAT_CORNERS := SS FF
 FLAT_TIMING = FLAT_BUILD=$(FLAT_BUILD) THREADS=4 FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh
 
 .PHONY: flat-timing flat-timing-fault
-# Every corner runs, each in its own session, before the target fails.
+# Every corner runs, each in its own session, before the target fails. The
+# list of crossing register pairs of each corner is kept in runs/reports.
+FLAT_REPORTS := runs/reports
 flat-timing:
 	@status=0; \
-	for corner in $(FLAT_CORNERS); do $(FLAT_TIMING) $$corner || status=1; done; \
+	for corner in $(FLAT_CORNERS); do \
+	  $(FLAT_TIMING) $$corner || status=1; \
+	  if [ -s $(FLAT_BUILD)/$$corner/crossings.txt ]; then \
+	    cp $(FLAT_BUILD)/$$corner/crossings.txt $(FLAT_REPORTS)/carpo_md_crossings_$$corner.txt; \
+	  else echo "no crossing list at $$corner"; status=1; fi; \
+	done; \
 	exit $$status
 
 # The engine clock fault must fail insertion and skew at SS, and the latest

@@ -21,6 +21,12 @@ export ENGINE_NETLIST=${ENGINE_NETLIST:-$root/build/md_engine_eco/results/asap7/
 export TOP_SPEF=${!top_spef:-$root/build/signoff/carpo_md/parasitics/$corner.spef}
 export ENGINE_SPEF=${!engine_spef:-$root/build/signoff/md_engine/parasitics/$corner.spef}
 export SDC=${SDC:-$root/flow/carpo_md/func.sdc}
+FLAT_COMMIT=$(git -C "$root" rev-parse --short HEAD 2>/dev/null) || FLAT_COMMIT=unknown
+if [ -n "$(git -C "$root" status --porcelain --untracked-files=no 2>/dev/null)" ]; then
+  FLAT_COMMIT="$FLAT_COMMIT with uncommitted changes"
+fi
+export FLAT_COMMIT
+export FLAT_ROOT=$root
 
 # Liberty
 # The platform's list for the corner with the levels' threshold voltages,
