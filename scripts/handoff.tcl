@@ -1,7 +1,7 @@
 # Hand-off views of one level: one corner's Liberty, or one mode's SDC
 # One corner per session, so each Liberty view gets its own corner's delays.
-# The slow session also writes the corner-free views: LEF, netlist, SPEF and
-# pin order.
+# The slow session also writes the corner-free views: LEF, netlist and pin
+# order.
 source $::env(SCRIPTS_DIR)/util.tcl
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
@@ -40,11 +40,15 @@ rename kit_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $output/${level}_$corner.lib
+
+# Parasitics of the corner
+# The kit has one set of extraction rules, so both corners' SPEF hold the
+# same values.
+write_spef $output/${level}_$corner.spef
 if {$corner ne "slow"} { exit }
 
 # Corner-free views
 write_abstract_lef -bloat_occupied_layers $output/$level.lef
-write_spef $output/$level.spef
 write_verilog -remove_cells [find_physical_only_masters] $output/$level.v
 
 # Pin order
