@@ -8,8 +8,37 @@ checks: check-fourstate check-divider check-lanes check-latency-rated
 check-fourstate:
 	scripts/fourstate.sh
 
+# Each run's table is kept in runs/reports beside the crossing lists.
+DIVIDER_REPORTS := runs/reports
 check-divider:
-	scripts/divider_align.sh
+	CHECK_BUILD=$(CHECKS_BUILD)/divider_align DIVIDER_TABLE=$(CHECKS_BUILD)/divider_table_rtl.txt \
+	  DIVIDER_TARGET=$@ scripts/divider_align.sh
+	cp $(CHECKS_BUILD)/divider_table_rtl.txt $(DIVIDER_REPORTS)/carpo_md_divider_rtl.txt
+
+# The same bench on the final top netlist with its engines. It needs the ECO
+# databases, so it runs with make signoff and not in CI.
+DIVIDER_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
+DIVIDER_ENGINE_NETLIST ?= $(ENGINE_ECO_RESULTS)/6_final.v
+DIVIDER_NETLIST_FAULT := divider_sync_open
+
+.PHONY: check-divider-netlist check-divider-netlist-fault
+check-divider-netlist:
+	CHECK_BUILD=$(CHECKS_BUILD)/divider_netlist DIVIDER_TABLE=$(CHECKS_BUILD)/divider_table_netlist.txt \
+	  DIVIDER_NETLIST=$(DIVIDER_NETLIST) DIVIDER_ENGINE_NETLIST=$(DIVIDER_ENGINE_NETLIST) FLOW_HOME=$(FLOW_HOME) \
+	  DIVIDER_TARGET=$@ scripts/divider_align.sh
+	cp $(CHECKS_BUILD)/divider_table_netlist.txt $(DIVIDER_REPORTS)/carpo_md_divider_netlist.txt
+
+check-divider-netlist-fault:
+	@folder=$(CHECKS_BUILD)/faults/$(DIVIDER_NETLIST_FAULT); \
+	rm -rf $$folder; mkdir -p $$folder; \
+	FAULT_IN=$(DIVIDER_NETLIST) FAULT_OUT=$$folder/carpo_md.v \
+	  tclsh tests/faults/$(DIVIDER_NETLIST_FAULT).tcl > $$folder/edit.log 2>&1 || { cat $$folder/edit.log; echo "$(DIVIDER_NETLIST_FAULT): edit failed"; exit 1; }; \
+	CHECK_BUILD=$$folder/build DIVIDER_NETLIST=$$folder/carpo_md.v DIVIDER_ENGINE_NETLIST=$(DIVIDER_ENGINE_NETLIST) \
+	  FLOW_HOME=$(FLOW_HOME) DIVIDER_TARGET=$@ scripts/divider_align.sh > $$folder/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "divider_align passed on the netlist with $(DIVIDER_NETLIST_FAULT)"; exit 1; fi; \
+	grep -q "^DIVIDER FAIL" $$folder/check.log || { tail -5 $$folder/check.log; echo "divider_align with $(DIVIDER_NETLIST_FAULT) failed without a bench result"; exit 1; }; \
+	echo "divider_align fails on the netlist with $(DIVIDER_NETLIST_FAULT) as expected:"; grep -E "^(FAIL|DIVIDER)" $$folder/check.log | head -8
 
 check-lanes:
 	THREADS=4 scripts/lanes_latency.sh

@@ -29,6 +29,8 @@ own_checks() {
     step handoff        make --no-print-directory handoff THREADS=4
     step checks         make --no-print-directory checks
     step check_faults   make --no-print-directory check-faults
+    step divider_netlist make --no-print-directory check-divider-netlist
+    step divider_netlist_fault make --no-print-directory check-divider-netlist-fault
     step floorplan      make --no-print-directory check-floorplan
     step levels         make --no-print-directory levels
     step levels_faults  make --no-print-directory levels-faults

@@ -36,6 +36,8 @@ module divider_align_tb;
     integer rise_neighbour_half [0:31];
     integer rise_block_qtr [0:31];
     integer rise_neighbour_qtr [0:31];
+    integer last_differ [0:31];
+    reg     window_open;
 
     integer align_from;
     integer hold_until;
@@ -56,6 +58,7 @@ module divider_align_tb;
         stalled = 0;
         glitches = 0;
         levels_known = 1'b0;
+        window_open = 1'b0;
     end
 
     // More than one rise of a divided clock between two core edges is a glitch
@@ -93,6 +96,13 @@ module divider_align_tb;
                 if (rise_neighbour_qtr[p] == NONE && neighbour_qtr && !last_neighbour_qtr)
                     rise_neighbour_qtr[p] = edge_index;
             end
+        end
+
+        // Last edge on which the block's levels differ from the neighbour's,
+        // from the sync edge until the next pulse or slip
+        if (window_open && edge_index >= pulse_edge[pulse_count - 1]) begin
+            if (block_half !== neighbour_half || block_qtr !== neighbour_qtr)
+                last_differ[pulse_count - 1] = edge_index;
         end
 
         if (levels_known) begin
@@ -175,6 +185,8 @@ module divider_align_tb;
             rise_neighbour_half[pulse_count] = NONE;
             rise_block_qtr[pulse_count] = NONE;
             rise_neighbour_qtr[pulse_count] = NONE;
+            last_differ[pulse_count] = NONE;
+            window_open = 1'b1;
             align_from = edge_index + 5;
             // A load in reset may also leave the count at 0
             if (mode == MODE_RESET) begin
@@ -192,6 +204,7 @@ module divider_align_tb;
             @(negedge clk_core);
             neighbour_slip = 1'b1;
             align_from = 1 << 30;
+            window_open = 1'b0;
             @(negedge clk_core);
             neighbour_slip = 1'b0;
         end
@@ -220,8 +233,26 @@ module divider_align_tb;
         end
     end
 
-    // Expected first clk_qtr rise: at the sync edge when the count wraps there
-    // from 2 or 3, else four edges later
+    // Expected first rises at or after the sync edge, for a count c there. In
+    // phase (c = 3) both clocks rise at the sync edge. Otherwise the count holds
+    // and wraps four edges later, with clk_half rising on the way at 2. With all
+    // resets asserted the count loads 0 at the sync edge instead.
+    function integer expected_half;
+        input integer mode;
+        input integer phase;
+        input integer sync_edge;
+        begin
+            if (mode == MODE_RESET)
+                expected_half = (phase == NONE || phase == 1 || phase == 3) ? sync_edge : sync_edge + 2;
+            else if (phase == 3)
+                expected_half = sync_edge;
+            else if (phase == 2)
+                expected_half = sync_edge + 4;
+            else
+                expected_half = sync_edge + 2;
+        end
+    endfunction
+
     function integer expected_qtr;
         input integer mode;
         input integer phase;
@@ -256,12 +287,24 @@ module divider_align_tb;
 
     integer beats_before;
     integer beats_during;
-    integer expected;
+    integer same_from;
     integer row_ok;
     integer bad_rows;
     integer phase;
+    integer table_file;
+    string  table_path;
+    string  phase_text;
     reg [31:0] status;
     reg [8*8-1:0] result;
+
+    task table_line;
+        input string line;
+        begin
+            $display("%s", line);
+            if (table_file != 0)
+                $fdisplay(table_file, "%s", line);
+        end
+    endtask
 
     initial begin
         drive_idle;
@@ -320,40 +363,51 @@ module divider_align_tb;
         core_cycles(16);
 
         // Table
-        $display("");
-        $display("pulse  mode      phase  nb phase  sync edge  half rise  nb half  qtr rise  nb qtr  expected  result");
+        // Rows go to the log and, with +table=FILE, are appended to that file.
+        table_file = 0;
+        if ($value$plusargs("table=%s", table_path))
+            table_file = $fopen(table_path, "a");
+        table_line("Phase is the divider count at the sync edge, the clk_core edge at which the registered pulse is high");
+        table_line("(nb: the neighbour's). Edges count rising clk_core edges from the start of the run. Each rise column");
+        table_line("gives the first rise at or after the sync edge, and same from is the first edge from which both");
+        table_line("divided clocks match the neighbour's until the next pulse.");
+        table_line("");
+        table_line("pulse  condition  phase  nb phase  sync edge  block half  block qtr  nb half  nb qtr  same from  result");
         for (p = 0; p < pulse_count; p = p + 1) begin
-            expected = expected_qtr(pulse_mode[p], pulse_phase[p], pulse_edge[p]);
-            row_ok = 1;
+            same_from = (last_differ[p] == NONE) ? pulse_edge[p] : last_differ[p] + 1;
             if (pulse_restarted[p]) begin
                 result = "restart";
             end else begin
-                if (rise_block_qtr[p] != expected)
-                    row_ok = 0;
-                if (rise_neighbour_qtr[p] != expected_qtr(pulse_mode[p], pulse_neighbour_phase[p], pulse_edge[p]))
-                    row_ok = 0;
-                if ((rise_block_half[p] - pulse_edge[p]) % 2 != 0 || rise_block_half[p] - pulse_edge[p] > 4)
-                    row_ok = 0;
-                if (pulse_phase[p] == pulse_neighbour_phase[p] &&
-                    (rise_block_qtr[p] != rise_neighbour_qtr[p] || rise_block_half[p] != rise_neighbour_half[p]))
-                    row_ok = 0;
+                row_ok = rise_block_half[p] == expected_half(pulse_mode[p], pulse_phase[p], pulse_edge[p])
+                      && rise_block_qtr[p] == expected_qtr(pulse_mode[p], pulse_phase[p], pulse_edge[p])
+                      && rise_neighbour_half[p] == expected_half(pulse_mode[p], pulse_neighbour_phase[p], pulse_edge[p])
+                      && rise_neighbour_qtr[p] == expected_qtr(pulse_mode[p], pulse_neighbour_phase[p], pulse_edge[p])
+                      && same_from <= pulse_edge[p] + 4;
                 result = row_ok ? "ok" : "WRONG";
-                if (!row_ok)
+                if (!row_ok) begin
                     bad_rows = bad_rows + 1;
+                    $display("FAIL pulse %0d expects block half %0d qtr %0d, neighbour half %0d qtr %0d, same from at most %0d",
+                             p + 1, expected_half(pulse_mode[p], pulse_phase[p], pulse_edge[p]),
+                             expected_qtr(pulse_mode[p], pulse_phase[p], pulse_edge[p]),
+                             expected_half(pulse_mode[p], pulse_neighbour_phase[p], pulse_edge[p]),
+                             expected_qtr(pulse_mode[p], pulse_neighbour_phase[p], pulse_edge[p]), pulse_edge[p] + 4);
+                end
             end
             if (pulse_phase[p] == NONE)
-                $display("%5d  %-8s  %5s  %8d  %9d  %9d  %7d  %8d  %6d  %8d  %0s", p + 1, mode_name(pulse_mode[p]), "x",
-                         pulse_neighbour_phase[p], pulse_edge[p], rise_block_half[p], rise_neighbour_half[p],
-                         rise_block_qtr[p], rise_neighbour_qtr[p], expected, result);
+                phase_text = "x";
             else
-                $display("%5d  %-8s  %5d  %8d  %9d  %9d  %7d  %8d  %6d  %8d  %0s", p + 1, mode_name(pulse_mode[p]), pulse_phase[p],
-                         pulse_neighbour_phase[p], pulse_edge[p], rise_block_half[p], rise_neighbour_half[p],
-                         rise_block_qtr[p], rise_neighbour_qtr[p], expected, result);
+                phase_text = $sformatf("%0d", pulse_phase[p]);
+            table_line($sformatf("%5d  %-9s  %5s  %8d  %9d  %10d  %9d  %7d  %6d  %9d  %0s", p + 1, mode_name(pulse_mode[p]),
+                                 phase_text, pulse_neighbour_phase[p], pulse_edge[p], rise_block_half[p], rise_block_qtr[p],
+                                 rise_neighbour_half[p], rise_neighbour_qtr[p], same_from, result));
         end
-        $display("");
-        $display("beats taken: %0d before the traffic pulses, %0d during them, STATUS 0x%h", beats_before, beats_during, status);
-        $display("shortened cycles %0d, holds outside a realignment %0d, misaligned cycles %0d, glitches %0d",
-                 shortened, stalled, misaligned, glitches);
+        table_line("");
+        table_line($sformatf("beats taken: %0d before the traffic pulses, %0d during them, STATUS 0x%h",
+                             beats_before, beats_during, status));
+        table_line($sformatf("shortened cycles %0d, holds outside a realignment %0d, misaligned cycles %0d, glitches %0d",
+                             shortened, stalled, misaligned, glitches));
+        if (table_file != 0)
+            $fclose(table_file);
 
         if (bad_rows != 0)
             fail("a divided clock rose on the wrong edge after a pulse");
