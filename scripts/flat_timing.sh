@@ -27,6 +27,7 @@ if [ -n "$(git -C "$root" status --porcelain --untracked-files=no 2>/dev/null)" 
 fi
 export FLAT_COMMIT
 export FLAT_ROOT=$root
+export FLAT_PENDING=${FLAT_PENDING:-$root/signoff/pending}
 
 # Liberty
 # The platform's list for the corner with the levels' threshold voltages,

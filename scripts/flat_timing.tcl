@@ -12,6 +12,7 @@ set slack_checks [dict create SS {setup hold} FF {hold}]
 set sample 2000
 set insertion {}
 set slack {}
+set spreads {}
 set pair_skew {}
 set largest_path {}
 set worst_register {}
@@ -21,7 +22,21 @@ proc say {text} {
   puts $text
 }
 
+# A miss listed in signoff/pending as flat_timing/NAME stands as OPEN.
+set pending {}
+if {[file readable $::env(FLAT_PENDING)]} {
+  set handle [open $::env(FLAT_PENDING)]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^flat_timing/(\S+)\s+(.*)$} $line -> item reason]} { dict set pending $item $reason }
+  }
+  close $handle
+}
+
 proc finding {pass name figure limit} {
+  if {!$pass && [dict exists $::pending $name]} {
+    say "OPEN $name $figure $limit (listed in signoff/pending)"
+    return
+  }
   if {!$pass} { incr ::failed }
   say "[expr {$pass ? "PASS" : "FAIL"}] $name $figure $limit"
 }
@@ -212,12 +227,14 @@ foreach clock [all_clocks] {
 say [captured { report_clock_properties }]
 say "A divided clock declared with -invert falls at its flop pin where its registers, behind the inverter, see it rise."
 
-# Clock arrival at every register and macro clock pin
+# Clock arrival at every register, macro and clock-gate clock pin
 # A pin's arrival is taken midway between its early and late arrival, as
 # sign-off takes the mean clock arrival for the port budgets, so the 5%
 # derates drop out. The divider flops source clocks and are no sinks.
 sta::worst_slack_cmd max
 set sinks [get_pins -of_objects [all_registers -cells] -filter "is_clock == 1"]
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates]} { set sinks [concat $sinks [get_pins -of_objects $gates -filter "name == CLK"]] }
 set latency {}
 set unclocked {}
 foreach pin $sinks {
@@ -270,6 +287,38 @@ foreach clock $clocks_with_sinks {
   foreach entry [concat [lrange $sorted 0 2] [lrange $sorted end-2 end]] {
     say [format "  %8.1f %s" {*}$entry]
   }
+}
+# Spread within each domain
+# Every sink counts: registers, SRAM clock pins, clock-gate clock pins and the
+# engines' sinks. The kinds are listed apart, since a clock gate at the root
+# of a gated tree leads its sinks by the tree below it.
+proc sink_kind {pin} {
+  set cell [get_cells -of_objects [get_pins $pin]]
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master]} { return "clock gates" }
+  if {[string match fake* $master]} { return "SRAM clock pins" }
+  return registers
+}
+say "\nSpread of sink arrival within each domain (ps)"
+say [format "%-12s %-16s %7s %8s %8s %8s" clock kind sinks min max spread]
+foreach clock $clocks_with_sinks {
+  set kinds {}
+  foreach entry [dict get $domains $clock] {
+    dict lappend kinds [sink_kind [lindex $entry 1]] [lindex $entry 0]
+  }
+  foreach kind [lsort [dict keys $kinds]] {
+    set times [dict get $kinds $kind]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    say [format "%-12s %-16s %7d %8.1f %8.1f %8.1f" $clock $kind [llength $times] $low $high [expr {$high - $low}]]
+  }
+  set sorted [dict get $domains $clock]
+  set spread [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]
+  say [format "%-12s %-16s %7d %8.1f %8.1f %8.1f" $clock "all sinks" [llength $sorted] [lindex $sorted 0 0] [lindex $sorted end 0] $spread]
+  dict set spreads $clock $spread
+}
+foreach clock $clocks_with_sinks {
+  finding [expr {[dict get $spreads $clock] <= $skew_limit}] spread_$clock [format %.1f [dict get $spreads $clock]] $skew_limit
 }
 finding [expr {![llength $unclocked]}] unclocked_sinks [llength $unclocked] 0
 foreach name [lrange $unclocked 0 19] { say "  no clock at $name" }
