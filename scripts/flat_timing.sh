@@ -54,7 +54,7 @@ FLAT_CORNER=$corner FLAT_LIBERTY="$libraries" FLAT_REPORT=$folder/report.txt \
 status=$?
 
 # A run that stopped without its verdict has failed.
-grep -E '^(PASS|FAIL) ' "$folder/report.txt" 2>/dev/null
+grep -E '^(PASS|FAIL|OPEN) ' "$folder/report.txt" 2>/dev/null
 if ! tail -n 1 "$folder/report.txt" 2>/dev/null | grep -q '^FLAT TIMING PASS'; then
   tail -n 1 "$folder/report.txt" 2>/dev/null | grep '^FLAT TIMING' || echo "FLAT TIMING FAIL $corner (no verdict, see $folder/sta.log)"
   exit 1

@@ -4,6 +4,7 @@ set corner $::env(FLAT_CORNER)
 set started [clock seconds]
 set report [open $::env(FLAT_REPORT) w]
 set failed 0
+set open 0
 
 # Limits (ps): slack is a minimum, the rest are maxima
 set skew_limit 80
@@ -35,6 +36,7 @@ if {[file readable $::env(FLAT_PENDING)]} {
 proc finding {pass name figure limit} {
   if {!$pass && [dict exists $::pending $name]} {
     say "OPEN $name $figure $limit (listed in signoff/pending)"
+    incr ::open
     return
   }
   if {!$pass} { incr ::failed }
@@ -43,7 +45,7 @@ proc finding {pass name figure limit} {
 
 proc finish {} {
   set seconds [expr {[clock seconds] - $::started}]
-  say "\nFLAT TIMING [expr {$::failed ? "FAIL" : "PASS"}] $::corner ($::failed failed, $seconds s)"
+  say "\nFLAT TIMING [expr {$::failed ? "FAIL" : "PASS"}] $::corner ($::failed failed, $::open open, $seconds s)"
   close $::report
   exit [expr {$::failed ? 1 : 0}]
 }
