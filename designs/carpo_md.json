@@ -85,7 +85,8 @@
       "+test=edge_narrow",
       "+test=axi",
       "+test=malformed",
-      "+test=deep"
+      "+test=deep",
+      "+test=maxbins"
     ]
   },
   "spec": "doc/spec.rst",

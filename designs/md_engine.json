@@ -59,7 +59,13 @@
     "seconds": 40,
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=edge_narrow",
+      "+test=malformed",
+      "+test=deep"
     ]
   },
   "spec": "doc/spec.rst",

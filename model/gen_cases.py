@@ -17,7 +17,8 @@ TOP_DIST = (1 << 28) - 1
 
 class Profile:
     def __init__(self, name, width, height, lam, qp, seed, counts,
-                 deep=False, weights=(20, 25, 30, 25), note=""):
+                 deep=False, weights=(20, 25, 30, 25), full_bins=False,
+                 mix=False, note=""):
         self.name = name
         self.width = width
         self.height = height
@@ -27,11 +28,13 @@ class Profile:
         self.counts = counts
         self.deep = deep
         self.weights = weights
+        self.full_bins = full_bins
+        self.mix = mix
         self.note = note
 
 
 PROFILES = [
-    Profile("workload", 384, 512, 0x0180, 32, 101, (32, 32),
+    Profile("workload", 384, 512, 0x0180, 32, 101, (32, 32), mix=True,
             note="sustained workload, 32 candidates per CU"),
     Profile("latency", 128, 64, 0x0180, 32, 202, (8, 8),
             note="one row of two CTUs on engine 0, 8 candidates per CU"),
@@ -59,7 +62,14 @@ PROFILES = [
     Profile("wide", 2112, 264, 0x0180, 32, 1313, (1, 1),
             note="33 CTUs wide, five rows: line-buffer entries above 127, "
                  "reused under row 4"),
+    Profile("maxbins", 384, 512, 0x0180, 32, 1414, (32, 32), full_bins=True,
+            mix=True,
+            note="the workload's picture with every candidate at the most "
+                 "context-coded bins: 13, or 12 in an 8x8"),
 ]
+
+# A row of maxbins gives each candidate its own motion magnitude.
+FULL_BINS_SPAN = 16383
 
 
 # Candidate contents
@@ -111,13 +121,37 @@ def fill_junk(rng, cand):
         cand.mv_y = rng.randint(-32768, 32767)
 
 
-def make_candidate(rng, scene, profile, row, ctu, cu, target, lam_eff):
+def full_bins_motion(cand, row, index):
+    """AMVP fields that give every context-coded bin of the binarization.
+
+    ref_idx 2 or 3 brings in REF1, and both motion components must differ
+    from every predictor by more than 1 for the four greater flags. The
+    predictors are zero or the motion of another candidate of the same row
+    or of the row above. Magnitudes are 2 apart and unique within a row, and
+    the sign flips from row to row, so no predictor comes within 1.
+    """
+    if index >= FULL_BINS_SPAN:
+        raise RuntimeError("maxbins: more than %d candidates in row %d"
+                           % (FULL_BINS_SPAN, row))
+    sign = 1 if row % 2 == 0 else -1
+    magnitude = 2 + 2 * index
+    cand.mv_x = sign * magnitude
+    cand.mv_y = -sign * magnitude
+
+
+def make_candidate(rng, scene, profile, row, ctu, cu, target, lam_eff,
+                   index):
     depth, x8, y8 = md.CU_TABLE[cu]
     size = 8 >> depth
     cand = md.Candidate(present=1, engine=row % 4, cu=cu)
     cand.type = rng.choices((md.TYPE_SKIP, md.TYPE_MERGE, md.TYPE_AMVP,
                              md.TYPE_INTRA), profile.weights)[0]
-    if cand.type in (md.TYPE_SKIP, md.TYPE_MERGE):
+    if profile.full_bins:
+        cand.type = md.TYPE_AMVP
+        cand.ref_idx = rng.choice((2, 3))
+        cand.mvp_flag = rng.randint(0, 1)
+        full_bins_motion(cand, row, index)
+    elif cand.type in (md.TYPE_SKIP, md.TYPE_MERGE):
         cand.merge_idx = rng.choices(range(5), (40, 25, 15, 10, 10))[0]
     elif cand.type == md.TYPE_INTRA:
         roll = rng.random()
@@ -187,14 +221,16 @@ def generate_rows(rng, profile, picture):
     rows = []
     for row in range(picture.ctu_rows):
         ctus = []
+        index = 0
         for ctu in range(picture.ctu_cols):
             targets = ctu_targets(rng, profile)
             words = []
             for cu in picture.inside_cus(ctu, row):
                 count = rng.randint(*profile.counts)
                 cands = [make_candidate(rng, scene, profile, row, ctu, cu,
-                                        targets[cu], lam_eff)
-                         for _ in range(count)]
+                                        targets[cu], lam_eff, index + number)
+                         for number in range(count)]
+                index += count
                 cands[-1].last = 1
                 words.extend(cand.pack() for cand in cands)
             ctus.append(words)
@@ -345,6 +381,38 @@ def add_malformed(rng, picture, slots):
     return slots, drops
 
 
+# Bin mix
+def code_counting_bins(picture, beats, stats, histogram, full):
+    """Code the picture and count the context-coded bins of every candidate.
+
+    The model binarizes each candidate that it prices exactly once, through
+    md.binarize, so a wrapper around it sees them all. full[0] counts the
+    candidates with the most bins for their depth.
+    """
+    plain = md.binarize
+
+    def counted(cand, depth, hood):
+        bins, bypass, unit = plain(cand, depth, hood)
+        histogram[len(bins)] += 1
+        if len(bins) == (12 if depth == 3 else 13):
+            full[0] += 1
+        return bins, bypass, unit
+
+    md.binarize = counted
+    try:
+        return md.code_picture(picture, beats, stats=stats)
+    finally:
+        md.binarize = plain
+
+
+def mix_text(histogram):
+    total = sum(histogram)
+    mean = sum(bins * count for bins, count in enumerate(histogram)) / total
+    shares = ", ".join("%d: %.1f%%" % (bins, 100.0 * count / total)
+                       for bins, count in enumerate(histogram) if count)
+    return "mean context-coded bins %.2f (%s)" % (mean, shares)
+
+
 # Case files
 def write_case(out_dir, profile, picture, beats, records, stream):
     path = os.path.join(out_dir, profile.name)
@@ -362,6 +430,15 @@ def write_case(out_dir, profile, picture, beats, records, stream):
     md.write_hex(os.path.join(path, "recs.hex"),
                  [record.pack() for record in records], 32, title)
     return config
+
+
+def write_mix(out_dir, profile, histogram):
+    path = os.path.join(out_dir, profile.name, "bins.hex")
+    with open(path, "w") as handle:
+        handle.write("// generated by model/gen_cases.py: %s\n" % profile.name)
+        handle.write("// candidates priced with 0 to 16 context-coded bins\n")
+        for count in histogram:
+            handle.write("%08x\n" % count)
 
 
 def build(profile, out_dir, malformed=False):
@@ -384,7 +461,16 @@ def build(profile, out_dir, malformed=False):
         beats.insert(len(beats) // 3, 0)
     check_stream_order(picture, beats)
     stats = md.Statistics()
-    records, stream = md.code_picture(picture, beats, stats=stats)
+    histogram = [0] * 17
+    full = [0]
+    if profile.mix:
+        records, stream = code_counting_bins(picture, beats, stats,
+                                             histogram, full)
+        if sum(histogram) != stream.taken:
+            raise RuntimeError("%s: %d candidates priced, %d taken"
+                               % (profile.name, sum(histogram), stream.taken))
+    else:
+        records, stream = md.code_picture(picture, beats, stats=stats)
     if stream.drops != expected_drops:
         raise RuntimeError("%s: model drops %d, generator inserted %d"
                            % (profile.name, stream.drops, expected_drops))
@@ -392,11 +478,18 @@ def build(profile, out_dir, malformed=False):
         for record in records:
             if md.CU_TABLE[record.cu][0] < 3 and not record.split:
                 raise RuntimeError("deep: %s is not split" % record.describe())
+    if profile.full_bins and full[0] != stream.taken:
+        raise RuntimeError("maxbins: %d of %d candidates short of the most "
+                           "context-coded bins" % (stream.taken - full[0],
+                                                   stream.taken))
     config = write_case(out_dir, profile, picture, beats, records, stream)
     print("%-10s %4dx%-4d beats %6d records %5d drops %3d taken %6d"
           % (profile.name, picture.width, picture.height, config[4],
              config[5], config[6], config[7]))
     print("           " + stats.text())
+    if profile.mix:
+        write_mix(out_dir, profile, histogram)
+        print("           " + mix_text(histogram))
 
 
 def main(argv=None):

@@ -49,24 +49,35 @@ for the engine).
 Weaknesses of the bench
 -----------------------
 
-The engine's mutant survivors are listed here, as the top's are in the run
-record "Testbench, mutants and the launch-edge fault". None is answered yet.
+The full runs at RTL freeze left the survivors below. The run record
+"Testbench, mutants and the launch-edge fault" (section Survivors of the RTL
+freeze runs and the bin mix) gives the test or the argument for each.
+
+These are now caught, by runs of the top's bench that the engine's
+configuration did not run before:
 
 - ``md_engine_control.v:495``, the ``ctu_ready`` case match in the logic of
-  ``u_control.height`` stuck at 0.
-- ``md_context.v:365``, bit 1 of ``second_value`` stuck at 0 in the
-  initial-state offset of context group 3.
+  ``u_control.height`` stuck at 0 (``edge_narrow``).
 - ``md_engine_control.v:172``, ``row[3]`` stuck at 1 in ``row != 0`` for
-  ``ar_in_line``.
-- ``md_engine_control.v:439``, the binarizer's ``clear`` stuck at 0 and
-  inverted, in the logic of ``cmd_height`` and ``width`` (control draw).
+  ``ar_in_line`` (``edge_narrow``).
+- ``md_engine_control.v:439``, the binarizer's ``clear`` inverted, in the
+  logic of ``width`` (``edge_narrow``).
 - ``md_engine_control.v:418``, ``!job_active`` stuck at 1 in the start of a
-  job (control draw).
+  job (``backpressure``).
 
-The top's full run left two survivors of its control draw:
+These still survive, because no port shows them:
 
+- ``md_context.v:365``, bit 1 of ``second_value`` stuck at 0 in the
+  initial-state offset of context group 3. It changes only state 19, which
+  the engine never reads.
+- ``md_engine_control.v:439``, the binarizer's ``clear`` stuck at 0 in the
+  logic of ``cmd_height``. The value it writes is written again before any
+  walk reads it.
 - ``cm_collector.v:164``, ``fifo0_valid`` stuck at 0 in ``!fifo0_valid``, in
-  the logic of ``collector_idle``.
+  the logic of ``collector_idle``. The engines are never idle while that term
+  alone decides, so the picture ends at the same cycle.
 - ``md_context.v:553``, engine 1's ``update_valid`` stuck at 0 as the
-  condition of ``if (!update_valid)``, in the logic of the context unit's
-  state.
+  condition of ``if (!update_valid)``. The walk ends one cycle early with the
+  same writes and the same records.
+- The engine clock gate's test enable stuck at 0, set aside by the command.
+  Only the scan chains show it.

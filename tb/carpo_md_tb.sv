@@ -1118,7 +1118,7 @@ module carpo_md_tb;
 
   // Mean core cycles per CTU per engine: the time between the records of CU 84
   // of consecutive CTUs of a row, for rows 4 to the last and CTUs 2 to the last.
-  task automatic report_ctu_cycles;
+  task automatic report_ctu_cycles(input string figure, input bit with_window);
     integer y;
     integer x;
     integer samples;
@@ -1153,11 +1153,52 @@ module carpo_md_tb;
       error("no steady-state CTU to measure");
       return;
     end
-    $display("ctu_cycles: mean of %0d gaps between the CU 84 records of consecutive CTUs, rows 4 to %0d, CTUs 2 to %0d; min %0d, max %0d",
-             samples, ctu_rows - 1, ctu_cols - 1, low, high);
-    $display("FIGURE ctu_cycles %0d", (sum + samples / 2) / samples);
-    $display("FIGURE steady_from_ns %0.1f", first_edge * period_ns);
-    $display("FIGURE steady_to_ns %0.1f", last_edge_seen * period_ns);
+    $display("%s: mean of %0d gaps between the CU 84 records of consecutive CTUs, rows 4 to %0d, CTUs 2 to %0d; min %0d, max %0d",
+             figure, samples, ctu_rows - 1, ctu_cols - 1, low, high);
+    $display("FIGURE %s %0d", figure, (sum + samples / 2) / samples);
+    if (with_window) begin
+      $display("FIGURE steady_from_ns %0.1f", first_edge * period_ns);
+      $display("FIGURE steady_to_ns %0.1f", last_edge_seen * period_ns);
+    end
+  endtask
+
+  // Candidates of the case by their count of context-coded bins, as the
+  // reference model priced them (bins.hex). At 2 lanes a candidate holds the
+  // rate lanes for ceil(bins / 2) core cycles.
+  task automatic report_bin_mix(input bit as_figure);
+    reg [31:0] mix [0:16];
+    integer bin_count;
+    integer total;
+    integer weighted;
+    integer lane_cycles;
+    string shares;
+    for (bin_count = 0; bin_count <= 16; bin_count = bin_count + 1) begin
+      mix[bin_count] = 32'd0;
+    end
+    $readmemh({case_root, "/", case_name, "/bins.hex"}, mix);
+    total = 0;
+    weighted = 0;
+    lane_cycles = 0;
+    shares = "";
+    for (bin_count = 0; bin_count <= 16; bin_count = bin_count + 1) begin
+      total = total + mix[bin_count];
+      weighted = weighted + bin_count * mix[bin_count];
+      lane_cycles = lane_cycles + ((bin_count + 1) / 2) * mix[bin_count];
+    end
+    if (total != n_taken) begin
+      error($sformatf("bins.hex of case %s counts %0d candidates, the case sends %0d", case_name, total, n_taken));
+      return;
+    end
+    for (bin_count = 0; bin_count <= 16; bin_count = bin_count + 1) begin
+      if (mix[bin_count] != 0) begin
+        shares = {shares, $sformatf(" %0d:%0.1f%%", bin_count, 100.0 * mix[bin_count] / total)};
+      end
+    end
+    $display("bin mix of %s: %0d candidates, share by context-coded bins%s; mean %0.2f bins, %0.2f core cycles at 2 lanes",
+             case_name, total, shares, 1.0 * weighted / total, 1.0 * lane_cycles / total);
+    if (as_figure) begin
+      $display("FIGURE mean_ctx_bins_per_cand %0.2f", 1.0 * weighted / total);
+    end
   endtask
 
   task automatic run_workload;
@@ -1170,7 +1211,23 @@ module carpo_md_tb;
     service(CMD_FINISH, 0, "");
     note($sformatf("workload: %0d core cycles from START to the end of the picture", core_cycle - start_edge));
     $display("FIGURE cycles %0d", core_cycle - start_edge);
-    report_ctu_cycles();
+    report_ctu_cycles("ctu_cycles", 1'b1);
+    report_bin_mix(1'b1);
+  endtask
+
+  // The workload's picture with every candidate at the most context-coded
+  // bins, so the rate lanes rather than the shared stream set the pace.
+  task automatic run_maxbins;
+    integer start_edge;
+    service(CMD_LOAD, 0, "maxbins");
+    service(CMD_CONFIGURE, 0, "");
+    service(CMD_START, 0, "");
+    start_edge = core_cycle;
+    source_start(0, 0, 0, 1'b0);
+    service(CMD_FINISH, 0, "");
+    note($sformatf("maxbins: %0d core cycles from START to the end of the picture", core_cycle - start_edge));
+    report_ctu_cycles("maxbins_ctu_cycles", 1'b0);
+    report_bin_mix(1'b0);
   endtask
 
   task automatic run_latency;
@@ -1816,6 +1873,8 @@ module carpo_md_tb;
       run_malformed();
     end else if (test_name == "deep") begin
       run_deep();
+    end else if (test_name == "maxbins") begin
+      run_maxbins();
     end else begin
       error($sformatf("unknown test %s", test_name));
     end
