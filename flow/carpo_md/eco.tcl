@@ -27,7 +27,7 @@ set changed_insts {}
 set heads 0
 foreach bterm [$block getBTerms] {
   if {![string match {scan_in*} [$bterm getName]]} continue
-  # Through the input buffer and any wire repeaters to the first SI
+  # Through the input buffer, hold buffers and wire repeaters to the first SI
   set buffer_net [$bterm getNet]
   set flop_pins {}
   for {set hop 0} {$hop < 8 && ![llength $flop_pins]} {incr hop} {
@@ -35,7 +35,7 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$buffer_net getITerms] {
       if {![$iterm isInputSignal]} continue
       if {[[$iterm getMTerm] getName] eq "SI"} { lappend flop_pins $iterm }
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set next [[[$iterm getInst] findITerm Y] getNet] }
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set next [[[$iterm getInst] findITerm Y] getNet] }
     }
     if {![llength $flop_pins]} {
       if {$next eq ""} break
