@@ -18,7 +18,9 @@ carpo_md,synth_cells,13767
 carpo_md,timed_endpoints,13700
 carpo_md,wire_length_um,173616
 md_engine,bench_ctu_cycles,11242
+md_engine,bench_cu_latency_cycles,30
 md_engine,bench_cycles,224750
+md_engine,bench_mean_ctx_bins_per_cand,6.45
 md_engine,bench_steady_from_ns,125276
 md_engine,bench_steady_to_ns,249757
 md_engine,cell_area_um2,3012.2

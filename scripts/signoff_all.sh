@@ -17,14 +17,16 @@ step build_engine   make --no-print-directory engine-eco THREADS="$threads"
 # The top reads only the engine's views, so the engine's signoff run goes on
 # at six jobs while the top is built.
 engine_signoff() {
-    step signoff_engine signoff run signoff/md_engine.toml -j 6
+    step signoff_engine signoff run signoff/md_engine.toml -j 6 --record
 }
 lane engine engine_signoff
 step build_top      make --no-print-directory top-eco THREADS="$threads"
 join_lanes
 
 # Top sign-off beside hand-off and the own checks
-# SIGNOFF OPEN exits 0 with every miss on the pending list.
+# SIGNOFF OPEN exits 0 with every miss on the pending list. Both runs record
+# their figures in runs/signoff.csv, since this run makes the release
+# candidate; git shows what moved.
 own_checks() {
     step handoff        make --no-print-directory handoff THREADS=4
     step checks         make --no-print-directory checks
@@ -36,7 +38,7 @@ own_checks() {
     step levels_faults  make --no-print-directory levels-faults
 }
 lane own own_checks
-step signoff_top    signoff run signoff/carpo_md.toml -j "$threads"
+step signoff_top    signoff run signoff/carpo_md.toml -j "$threads" --record
 join_lanes
 
 # Flat timing reads sign-off's parasitics of both levels.
