@@ -151,12 +151,10 @@ $(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
 	cp $< $@
 
 # Engine ECO
-# A script on a copy of the routed engine, in a build folder of its own. It
-# reads sign-off's extracted parasitics when a full engine run has left them.
+# A script on a copy of the routed engine, in a build folder of its own.
 # ORFS's run target ends in tee, so the written database is the test of success.
 ENGINE_ECO_HOME := $(BUILD)/md_engine_eco
 ENGINE_ECO_RESULTS := $(ENGINE_ECO_HOME)/results/asap7/md_engine/base
-ENGINE_ECO_PARASITICS ?= $(BUILD)/backend/so_full/parasitics
 ORFS_engine_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/backend.mk WORK_HOME=$(ENGINE_ECO_HOME)
 inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl
 previous_engine_eco = $(STAMPS)/engine_final.done
@@ -167,7 +165,6 @@ engine-eco: $(STAMPS)/engine_eco.done
 $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 	rm -rf $(ENGINE_ECO_HOME)/results $(ENGINE_ECO_HOME)/logs $(ENGINE_ECO_HOME)/reports $(ENGINE_ECO_HOME)/objects
 	$(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) \
-	  ECO_PARASITICS=$(wildcard $(ENGINE_ECO_PARASITICS)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/md_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $(ENGINE_ECO_RESULTS)/6_final.def
 	$(ORFS_engine_eco) do-gds

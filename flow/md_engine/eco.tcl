@@ -10,16 +10,13 @@ read_sdc $source/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Sign-off parasitics
-# Wires that the ECO leaves alone keep their extracted values, so the slew
-# reports below match sign-off's on every net except the new ones.
-set parasitics [env_var_or_empty ECO_PARASITICS]
-if {$parasitics ne ""} {
-  read_spef -corner slow $parasitics/SS.spef
-  read_spef -corner fast $parasitics/FF.spef
-} else {
-  estimate_parasitics -placement
-}
+# Parasitics
+# Extracted from the routed wires with the kit's rules, as sign-off extracts
+# them, for the reports below. An estimate from placement leaves insert_buffer
+# with an inconsistent parasitics state (EST-0104), and the sign-off SPEF that
+# the ECO used to read exists only after a full sign-off run.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 proc report_state {stage} {
   puts "ECO $stage"
