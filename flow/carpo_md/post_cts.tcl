@@ -265,22 +265,15 @@ foreach entry $::engine_clock_pins {
 # Flat timing of the first routed top showed the core tree's early leaves
 # (the arbiter's and collector's registers at 227 ps at SS) some 120 ps ahead
 # of the clk_qtr registers they talk to and of the engines' own registers.
-# Every core leaf whose registers or SRAM clock pins sit more than
-# TOP_CLOCK_QTR_LEAD ahead of clk_qtr's mean gets a buffer in front of them,
-# in rounds, which leaves the latest leaves as they are. The divider's count
-# and hold flops and the SRAMs' own leaves are raised too: left out, the
-# snapshot SRAM (239 ps) and div_hold (246 ps) stayed 107 ps ahead of the
-# engines' context SRAMs, the latest clk_core sinks.
-proc divider_flop {name} {
-  return [regexp {^u_clocks\.div_(half|qtr)\$} $name]
-}
-
+# Every core leaf whose registers sit more than TOP_CLOCK_QTR_LEAD ahead of
+# clk_qtr's mean gets a buffer in front of them, in rounds, which leaves the
+# latest leaves as they are.
 proc core_leaves {} {
   set leaves {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies md_engine] clk_core] {
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 70 "no instance pin for [sta::get_full_name $pin]" }
-    if {[divider_flop [[$iterm getInst] getName]]} continue
+    if {[string match u_clocks.div_* [[$iterm getInst] getName]]} continue
     set net [$iterm getNet]
     dict lappend leaves [$net getName] [lindex [dict values $corners] 0]
   }
@@ -288,13 +281,13 @@ proc core_leaves {} {
 }
 
 # Tree cells, clock gates and the divider flops on a leaf stay where they
-# are; registers and SRAM clock pins move behind the delay.
+# are; only the registers move behind the delay.
 proc tree_loads {net} {
   set names {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] || [divider_flop [$inst getName]]} {
+    if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] || [string match u_clocks.div_* [$inst getName]]} {
       lappend names [$inst getName]
     }
   }
