@@ -2,6 +2,8 @@ name,figure,value
 carpo_md,bench_ctu_cycles,11242
 carpo_md,bench_cu_latency_cycles,30
 carpo_md,bench_cycles,224750
+carpo_md,bench_maxbins_ctu_cycles,18148
+carpo_md,bench_mean_ctx_bins_per_cand,6.45
 carpo_md,bench_steady_from_ns,125276
 carpo_md,bench_steady_to_ns,249757
 carpo_md,cell_area_um2,2360.53
