@@ -54,16 +54,8 @@ else
     # Every flop and latch starts at 0, because the gates carry the X of the
     # engines' unreset data flops further than the RTL does and would stop the
     # candidate stream. The divider's start from X is left to the RTL run.
-    platform=$flow_home/platforms/asap7
-    read_cells=""
-    for flavour in RVT LVT SLVT; do
-        for group in AO INVBUF OA SIMPLE SEQ; do
-            library=$(ls $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib* 2> /dev/null | head -1)
-            test -n "$library" || fail "no $group $flavour Liberty in $platform/lib/NLDM"
-            read_cells="$read_cells read_liberty -ignore_miss_func $library;"
-        done
-    done
-    yosys -q -p "$read_cells write_verilog -noattr $build/cells_raw.v" > $build/yosys.log 2>&1 \
+    . scripts/kit_cells.sh
+    kit_cell_models $flow_home/platforms/asap7 $build/cells_raw.v $build/yosys.log \
         || fail "cell models not built (see $build/yosys.log)"
     { echo '`timescale 1ns/1ps'
       sed -E "s/^( *)reg ([A-Za-z0-9_]+);/\1reg \2;\n\1initial \2 = 1'b0;/" $build/cells_raw.v

@@ -55,16 +55,8 @@ masters=$(for level in $traced; do cat $build/$level/masters.txt; done)
 models=$build/models
 rm -rf $models
 mkdir -p $models
-read_cells=""
-for flavour in RVT LVT SLVT; do
-    for group in AO INVBUF OA SIMPLE SEQ; do
-        library=$(ls $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib* 2> /dev/null | head -1)
-        test -n "$library" || fail "no $group $flavour Liberty in $platform/lib/NLDM"
-        read_cells="$read_cells read_liberty -ignore_miss_func $library;"
-    done
-done
-yosys -q -p "$read_cells write_verilog -noattr $models/cells.v" > $models/yosys.log 2>&1 \
-    || fail "cell models not built (see $models/yosys.log)"
+. scripts/kit_cells.sh
+kit_cell_models $platform $models/cells.v $models/yosys.log || fail "cell models not built (see $models/yosys.log)"
 
 # SRAMs are not on the chains, so empty stubs from their Liberty will do.
 sram_masters=$(echo "$masters" | awk '$2 == "BLOCK" && $1 != "md_engine" {print $1}' | sort -u)
