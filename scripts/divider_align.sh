@@ -61,17 +61,8 @@ else
       sed -E "s/^( *)reg ([A-Za-z0-9_]+);/\1reg \2;\n\1initial \2 = 1'b0;/" $build/cells_raw.v
     } > $build/cells.v
 
-    # The clock gate has no function in its Liberty: a latch open while CLK is low
     for gate in $(grep -ohE "^ *ICG[A-Za-z0-9_]+ " "$netlist" "$engine_netlist" | sort -u); do
-        cat >> $build/clock_gates.v << EOF
-module $gate (input CLK, input ENA, input SE, output GCLK);
-    reg open = 1'b0;
-    always @(CLK or ENA or SE)
-        if (!CLK)
-            open = ENA | SE;
-    assign GCLK = CLK & open;
-endmodule
-EOF
+        clock_gate_model $gate $build/clock_gates.v "1'b0"
     done
     touch $build/clock_gates.v
     design="$build/cells.v $build/clock_gates.v $source_root/rtl/macros/*.v $netlist $engine_netlist"

@@ -15,3 +15,19 @@ kit_cell_models() {
     done
     yosys -q -p "$read_cells write_verilog -noattr $output" > "$log" 2>&1
 }
+
+# The clock gate has no function in its Liberty, so it gets a model of its own:
+# a latch open while CLK is low, ANDed with CLK. clock_gate_model CELL OUTPUT
+# [INITIAL] appends it; INITIAL gives the latch a start value.
+clock_gate_model() {
+    local cell=$1 output=$2 start=${3:+ = $3}
+    cat >> "$output" << MODEL
+module $cell (input CLK, input ENA, input SE, output GCLK);
+    reg open$start;
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            open = ENA | SE;
+    assign GCLK = CLK & open;
+endmodule
+MODEL
+}

@@ -70,18 +70,8 @@ if [ -n "$read_srams" ]; then
         || fail "SRAM stubs not built (see $models/yosys.log)"
 fi
 
-# The clock gate has no function in its Liberty, so it gets a model of its
-# own: a latch open while CLK is low, ANDed with CLK.
 for gate in $(echo "$masters" | awk '$1 ~ /^ICG/ {print $1}' | sort -u); do
-    cat >> $models/clock_gates.v << EOF
-module $gate (input CLK, input ENA, input SE, output GCLK);
-    reg open;
-    always @(CLK or ENA or SE)
-        if (!CLK)
-            open = ENA | SE;
-    assign GCLK = CLK & open;
-endmodule
-EOF
+    clock_gate_model $gate $models/clock_gates.v
 done
 touch $models/clock_gates.v
 
