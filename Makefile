@@ -156,15 +156,20 @@ $(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
 ENGINE_ECO_HOME := $(BUILD)/md_engine_eco
 ENGINE_ECO_RESULTS := $(ENGINE_ECO_HOME)/results/asap7/md_engine/base
 ORFS_engine_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/backend.mk WORK_HOME=$(ENGINE_ECO_HOME)
-inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl
+inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl flow/md_engine/eco_parasitics.tcl
 previous_engine_eco = $(STAMPS)/engine_final.done
 $(STAMPS)/engine_eco.sum: $(previous_engine_eco)
 
 .PHONY: engine-eco
 engine-eco: $(STAMPS)/engine_eco.done
 $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
-	rm -rf $(ENGINE_ECO_HOME)/results $(ENGINE_ECO_HOME)/logs $(ENGINE_ECO_HOME)/reports $(ENGINE_ECO_HOME)/objects
-	$(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) \
+	rm -rf $(ENGINE_ECO_HOME)/results $(ENGINE_ECO_HOME)/logs $(ENGINE_ECO_HOME)/reports $(ENGINE_ECO_HOME)/objects \
+	  $(ENGINE_ECO_HOME)/parasitics
+	mkdir -p $(ENGINE_ECO_HOME)/parasitics
+	$(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) ECO_SPEF=$(ENGINE_ECO_HOME)/parasitics/routed.spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/md_engine/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics run
+	test -s $(ENGINE_ECO_HOME)/parasitics/routed.spef
+	$(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) ECO_SPEF=$(ENGINE_ECO_HOME)/parasitics/routed.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/md_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $(ENGINE_ECO_RESULTS)/6_final.def
 	$(ORFS_engine_eco) do-gds

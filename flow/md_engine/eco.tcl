@@ -11,12 +11,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# Extracted from the routed wires with the kit's rules, as sign-off extracts
-# them, for the reports below. An estimate from placement leaves insert_buffer
-# with an inconsistent parasitics state (EST-0104), and the sign-off SPEF that
-# the ECO used to read exists only after a full sign-off run.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted from the routed engine in a session of its own (eco_parasitics.tcl),
+# with the kit's one set of rules for both corners. An estimate from placement
+# leaves insert_buffer with an inconsistent parasitics state (EST-0104).
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 
 proc report_state {stage} {
   puts "ECO $stage"
