@@ -114,8 +114,38 @@ Runs
      - not applicable
      - not applicable
      - carpo_md routed, first full sign-off and flat timing
+   * - top, clock floor over SRAM leaves and divider flops (f1d3e88 and
+       5114fb2, development build), flat timing
+     - GDS; flat timing FAIL (crossing skew SS, hold FF)
+     - +2.2 (SS, flat); +74.0 (top, flow report)
+     - 0
+     - +10.4 SS, -0.4 FF (inside engine 1)
+     - 0
+     - not checked
+     - not checked
+     - clk_core sink spread
+   * - ``make signoff`` from a clean checkout, f1d3e88
+     - stopped at the engine's ECO (EST-0104)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (engine)
+     - not reached
+     - engine identical to the stage-by-stage build
+     - make signoff from a clean checkout
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout,
+       44a3139 (release 1.0)
+     - GDS both levels, SIGNOFF PASS both, flat timing PASS (1 open)
+     - +2.2 engine, +89.5 top (SS); +2.2 flat
+     - 0
+     - +5.6 engine FF, +4.1 top shift FF, +5.2 flat FF
+     - 0
+     - 0 (12,629 and 33,305 stock markers)
+     - 3,012 engine, 2,361 top own
+     - make signoff from a clean checkout; Release 1.0
 
 Other records: "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
 coverage, mutants and the launch-edge fault), "md_engine ECO for slew
-and scan-out port buffers" and "RTL freeze".
+and scan-out port buffers", "RTL freeze", "clk_core sink spread", "make
+signoff from a clean checkout" and "Release 1.0".

@@ -1,0 +1,654 @@
+CARPO-MD integration notes
+==========================
+
+``carpo_md`` is a hard block of 207.36 x 172.80 um in ASAP7. Candidates and
+register accesses enter on the west edge and decision records leave on the
+east edge. Between the two edges lie four ``md_engine`` hard macros (strips of
+127.2 x 41.0 um, all placed R0), two stacked from the south edge and two from
+the north. The chip gives the block a single clock root (``clk_core``,
+900 MHz), the sync pulse, three resets, the test controls, and VDD and VSS on
+M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
+output comes from a register of its clock (CARPO-MD interface).
+
+This is release 1.0 (run record "Release 1.0"). One ``make signoff`` from a
+clean checkout rebuilt both levels, with their ECOs, to the databases of the
+hand-off and signed both off under the release bars (run record "make signoff
+from a clean checkout"). One target stays open: the spread of all ``clk_core``
+sinks (Clock root). The rebuilt databases equal those of the earlier
+stage-by-stage runs, so the figures below name the run that first made them.
+"Final top" and "Final sign-off" are sections of the run record "carpo_md
+routed, first full sign-off and flat timing". The sign-off record is the table
+of figures that ``signoff run --record`` keeps in ``runs/``.
+
+Clock root
+----------
+
+``clk_core`` enters on the west edge on M6 at y = 87.95 um, next to the middle
+of the edge, with ``sync_pulse`` just below it and ``scan_clk`` just above.
+Right behind the pin a clock mux selects ``scan_clk`` in test mode. The two
+divider flops hang on the mux output, and root buffers follow for the core
+tree, the engine trunk and the two divided trees.
+
+The SDC declares ``clk_core`` at the pin with no source latency, so the chip
+balances its tree up to the pin and adds the block's insertion below. The block
+was closed with the pin driven by a BUFx4_ASAP7_75t_R, as were the other
+inputs, and with 33 ps of setup and 8 ps of hold uncertainty on ``clk_core``. A
+weaker root driver or more jitter than that comes out of the margins below.
+
+.. list-table:: Clock arrival from the ``clk_core`` pin, ps
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+     - run
+   * - insertion of ``clk_core``, latest sink
+     - 346.4
+     - 229.0
+     - 350
+     - flat timing, "Final top" and the flat timing excerpts
+   * - insertion of ``clk_half``, latest sink
+     - 292.8
+     - 179.5
+     - 420
+     - same
+   * - insertion of ``clk_qtr``, latest sink
+     - 354.8
+     - 222.7
+     - 420
+     - same
+   * - worst skew on a crossing
+     - 56.6 (``clk_qtr`` to ``clk_core``)
+     - 41.5 (``clk_half`` to ``clk_core``)
+     - 80
+     - same
+   * - worst skew within ``clk_core``, timed paths
+     - 28.3
+     - 25.5
+     - 80
+     - same
+   * - mean arrival at the ``clk_core`` port registers
+     - 322.6
+     - 205.6
+     -
+     - "Final sign-off" (clock check)
+   * - mean arrival at the ``clk_half`` port registers
+     - 288.4
+     - 176.2
+     -
+     - same
+   * - mean arrival at the ``clk_qtr`` port registers
+     - 349.8
+     - 218.2
+     -
+     - same
+   * - ``clk_qtr_out`` at its pin
+     - 353.5
+     - 221.2
+     -
+     - "Final sign-off" (timing tables)
+
+The insertion margin of ``clk_core`` is 3.6 ps at SS. Its latest sinks are the
+clock pins of the engines' context SRAMs, whose load comes from the
+typical-only SRAM view, so that figure is an estimate. Counted over every sink
+(registers, SRAM clock pins, clock-gate pins), ``clk_core`` spreads over
+184.8 ps at SS, because each engine's clock gate sits at the root of the
+engine's tree and leads its sinks by the tree below it. Registers alone
+spread over 96.2 ps and SRAM clock pins over 107.2 ps. The spread stays listed
+as open against the 80 ps limit (run record "clk_core sink spread"), although
+registers that time each other see at most 28.3 ps.
+
+Every register pair of every crossing is listed with its arrivals, skew
+and slack in the crossing reports at SS and FF (runs/reports), 2,885 pairs in
+all. The worst pair of each clock pair is 48.7 / 36.9 ps (``clk_core`` to
+``clk_half``), 53.0 / 16.0 ps (``clk_core`` to ``clk_qtr``), 48.8 / 41.5 ps
+(``clk_half`` to ``clk_core``) and 56.6 / 15.0 ps (``clk_qtr`` to
+``clk_core``) at SS / FF, against 80 ps. No path runs between ``clk_half``
+and ``clk_qtr``.
+
+The SS Liberty view gives ``clk_core`` a clock tree path of at most 306.0 ps,
+which is less than the flat insertion. The chip tree should be balanced
+against the flat figures in the table.
+
+Divided clocks and the sync pulse
+---------------------------------
+
+The divider is a two-bit count on ``clk_core``, and ``clk_half`` and
+``clk_qtr`` both rise on the core edge at which it wraps to 0. ``sync_pulse``
+tells all blocks which edge that is. It is one core cycle wide, in the
+``clk_core`` domain, and has a 500 ps input budget. The chip must launch it
+from a single ``clk_core`` flop and deliver it to each block within that
+budget, so that all blocks sample it on the same edge.
+
+A block whose divider is in phase ignores the pulse. One that is out of phase
+holds its count, and both divided clocks with it, for up to three core cycles
+and then runs in phase. A divided cycle is therefore stretched and never
+shortened, which keeps the ``clk_qtr`` paths safe during realignment. The rule
+and a worked example are in the CARPO-MD specification, section Divider.
+
+The peers on our ports (candidate source, AXI4-Lite manager, decision
+receiver) must divide the same root by the same rule from the same pulse,
+because the candidate and AXI ports are timed against our ``clk_half`` and
+the decision port against our ``clk_qtr``. A decision receiver can use
+``clk_qtr_out`` instead (see Ports).
+
+The divider has no reset. The first pulse must arrive while all three resets
+are asserted, and the divider then loads 0 at once, because a short divided
+cycle does no harm in reset. That pulse is also what takes the count out of X
+in four-state simulation. Without it the divided clocks start in any phase,
+and only a later pulse aligns them, by stretching.
+
+``make check-divider`` runs the block against a neighbour divider with pulses
+at every phase, in reset and in traffic, and fails unless both divided clocks
+rise with the neighbour's after each pulse. ``make check-divider-netlist``
+runs the same bench on the final top netlist with its engines. Each writes a
+table of pulse phase, sync edge and the edge on which each of the four
+dividers next rises, kept in the run reports as the divider alignment tables.
+The RTL run fails as it should on a copy whose hold is shortened, and the
+netlist run on a netlist whose sync pulse is cut. The bench's sync run checks ``clk_qtr_out`` against
+the peers' ``clk_qtr`` at each falling core edge after the first pulse. Both
+pass on the frozen RTL (run record "RTL freeze").
+
+Resets
+------
+
+Each domain has an asynchronous active-low reset, synchronized into that
+domain. It is asserted at once and released two edges of that clock later,
+which is 2, 4 and 8 core cycles for ``rst_core_n``, ``rst_half_n`` and
+``rst_qtr_n``. The reset pins are timed only for the spread of the assertion
+(at most one core period to the synchronizer, no hold check), so the chip may
+drive them from any clock. The worst recovery slack at a synchronizer is
+1,027.6 ps at SS ("Final sign-off").
+
+.. list-table:: Power-up sequence
+   :header-rows: 1
+
+   * - step
+     - chip
+     - block
+   * - 1
+     - Run ``clk_core`` with ``test_mode`` and ``scan_en`` at 0 and assert
+       all three resets.
+     - The synchronizers assert at once, and the ready outputs and
+       ``dec_valid`` fall within a few edges of their clocks (next table).
+   * - 2
+     - Send one ``sync_pulse`` after the resets have reached the divider
+       through their synchronizers (about two core cycles after the pins).
+     - The divider loads 0, and ``clk_half`` and ``clk_qtr`` run in phase with
+       the rest of the chip.
+   * - 3
+     - Release the resets.
+     - Each domain leaves reset two edges of its clock later.
+   * - 4
+     - Wait for the AXI ready outputs, then write LAMBDA, QP, WIDTH, HEIGHT and
+       CTRL.START.
+     - ``cand_ready`` and the AXI ready outputs rise once both ``clk_half``
+       and ``clk_core`` are out of reset.
+   * - 5
+     - Send candidates once the write response to CTRL.START has arrived.
+     - STATUS.BUSY is set for the picture.
+
+A reset of one domain alone is allowed at any time. The table gives what it
+costs and what the chip does next. The full outcomes are in the CARPO-MD
+specification, section Resets.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - what the block loses
+     - ports during the reset
+     - chip afterwards
+   * - ``rst_core_n``
+     - The picture in flight is abandoned and the counters are cleared. AXI
+       registers keep their values, and a record already in the ``clk_qtr``
+       output register is still delivered.
+     - ``cand_ready`` and the AXI ready outputs are low from the fourth
+       ``clk_half`` edge. An AXI transfer taken before that is answered.
+     - Drop the rest of the picture, write CTRL.START and send the new picture
+       after its write response.
+   * - ``rst_half_n``
+     - The port registers, AXI slave and AXI registers return to their reset
+       values, and the core abandons the picture as for ``rst_core_n``. An AXI
+       transfer in progress is lost.
+     - ``cand_ready`` and the AXI ready outputs are low from the second
+       ``clk_half`` edge.
+     - Reset the AXI manager with this domain, write the registers again and
+       restart the picture.
+   * - ``rst_qtr_n``
+     - The record in the output register, if any, is lost. The picture goes on.
+     - ``dec_valid`` is low from the second ``clk_qtr`` edge, and the collector
+       holds the next records.
+     - Nothing, except that the receiver must allow for the one lost record.
+
+The edge counts are those that the testbench checks (CARPO-MD testbench). The
+bench resets each domain alone in mid-traffic, with a transfer on each port
+in the first cycle after the reset ends (Design review, DR4).
+
+``test_mode`` is static. It changes only while every clock is stopped low, and
+the block is reset after it returns to 0. The divider runs on ``scan_clk``
+during shift, so its phase is lost. We therefore follow a scan session with
+the power-up sequence, pulse included.
+
+Ports
+-----
+
+Port budgets are the external delays on the chip's side of each pin. They
+count from the mean arrival of the port's clock at the block's port
+registers (table in Clock root), with a minimum of 0. For example, the
+candidate source launches ``cand_data`` from a ``clk_half`` flop whose clock
+arrives when ours does, 288.4 ps after the ``clk_core`` pin at SS. The data
+must then reach our pin within 890 ps of that edge, and the block uses the
+rest of the 2,222 ps period.
+
+The slack columns give what is left on our side of the pin in the final
+sign-off of ``carpo_md``. They are margin inside the block and do not widen
+the chip's budget.
+
+.. list-table:: Port budgets in func
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - budget (ps)
+     - worst setup slack, SS (ps)
+     - worst hold slack, FF (ps)
+   * - ``cand_valid``, ``cand_data[255:0]`` in
+     - west
+     - ``clk_half``
+     - 890 input
+     - 962.9
+     - 40.8
+   * - ``cand_ready`` out
+     - west
+     - ``clk_half``
+     - 1,000 output
+     - 725.1
+     - 163.9
+   * - ``axi_*`` inputs
+     - west
+     - ``clk_half``
+     - 1,200 input
+     - 662.6
+     - 45.2
+   * - ``axi_*`` outputs
+     - west
+     - ``clk_half``
+     - 1,200 output
+     - 492.4
+     - 133.6
+   * - ``sync_pulse`` in
+     - west
+     - ``clk_core``
+     - 500 input
+     - 278.4
+     - 52.8
+   * - ``rst_core_n``, ``rst_half_n``, ``rst_qtr_n`` in
+     - west
+     - asynchronous
+     - 1,111 to the synchronizer, no hold check
+     - 1,027.6 (recovery)
+     -
+   * - ``scan_in[19:0]`` in, ``scan_out[19:0]`` out
+     - west
+     - ``clk_core``
+     - 370 input and output
+     - 197.0 in, 380.6 out
+     - 45.4 in, 38.9 out
+   * - ``test_mode``, ``scan_en`` in
+     - west
+     - static
+     - held at 0
+     -
+     -
+   * - ``dec_valid``, ``dec_data[127:0]`` out
+     - east
+     - ``clk_qtr``
+     - 2,000 output
+     - 1,799.3
+     - 91.6
+   * - ``dec_ready`` in
+     - east
+     - ``clk_qtr``
+     - 2,000 input
+     - 2,066.1
+     - 37.0
+   * - ``clk_qtr_out`` out
+     - east
+     - ``clk_qtr``, forwarded
+     - none
+     -
+     -
+
+``dec_ready``, ``axi_bready`` and ``axi_rready`` drive the load enable of their
+output register directly, so their budgets cover a fanout inside the block.
+Registering them would take a record or response twice (Design review, DR5).
+
+``clk_qtr_out`` is ``clk_qtr`` from a separate leaf buffer. Its pin sits at
+the south end of the decision pins. It leaves the pin 3.7 ps after the mean
+``clk_qtr`` arrival at the decision registers at SS (353.5 against 349.8 ps)
+and 3.0 ps after it at FF (221.2 against 218.2 ps). A receiver clocked from
+``clk_qtr_out`` can therefore read the decision budgets against the edge at
+that pin, to within a few ps. In shift it carries ``scan_clk``.
+
+Pins
+----
+
+The floorplan script fixes a span of each edge for each group, and the pin
+placer chooses the order inside the span. The pin order file is therefore the
+reference for each pin. ``make handoff`` writes it to
+``build/handoff/carpo_md/carpo_md.pins.csv`` (pin, direction, use, layer, edge,
+x and y in um), and make also copies it to the run reports, where it is kept as
+the ``carpo_md`` pin order. The table gives the spans as built, measured from
+the south-west corner.
+
+.. list-table:: Pin groups of ``carpo_md``
+   :header-rows: 1
+
+   * - edge
+     - y (um)
+     - group
+     - layers
+   * - west
+     - 45.0 to 54.4
+     - AXI4-Lite, 98 pins
+     - M4
+   * - west
+     - 54.4 to 105.2
+     - ``cand_data[255:0]``, then ``cand_valid`` (104.0) and ``cand_ready``
+       (105.2) at the north end
+     - M4, M6
+   * - west
+     - 86.9 to 88.2
+     - ``sync_pulse`` (86.9), ``clk_core`` (88.0), ``scan_clk`` (88.2), among
+       the candidate pins
+     - M6
+   * - west
+     - 118.4 to 172.0
+     - ``rst_qtr_n`` (118.7), ``rst_half_n`` (118.8), ``rst_core_n`` (119.8),
+       ``scan_in[19:0]``, ``scan_out[19:0]``, ``test_mode`` (152.8),
+       ``scan_en`` (166.6)
+     - M4, M6
+   * - east
+     - 65.9 to 111.4
+     - ``dec_data[127:0]``, ``clk_qtr_out`` (66.1), ``dec_ready`` (87.3),
+       ``dec_valid`` (87.7)
+     - M4, M6
+   * - north to south
+     - 0.26 to 172.54
+     - VDD and VSS, 19 straps each
+     - M7
+
+There are no signal pins on the north and south edges. The pins were read from
+the ECO database of the final sign-off.
+
+Power, supply and IR drop
+-------------------------
+
+VDD and VSS come in on 19 M7 straps each, 0.544 um wide, running the full
+height of the core in VSS and VDD pairs every 10.8 um, with centres from
+x = 2.1 um to x = 197.2 um. The chip grid reaches them from M8.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps across the whole die, engines included, and the supply pins
+     - 0.544
+     - 10.8
+
+The engines carry M1 and M2 rails and M5 and M6 straps, with their
+supply pins on M6, and the top's M7 straps drop vias onto them. The SRAMs have
+M4 supply rails, which the M5 straps reach from above.
+
+The specification allows 3% of static drop per rail, shared as 1.5% inside the
+engine and 1.5% at the top, because the two drops add. Each level was analysed
+with its pins at nominal supply.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+     - run
+   * - ``carpo_md``, from its M7 pins
+     - 0.38%
+     - 0.42%
+     - 1.5%
+     - "Final sign-off"
+   * - ``md_engine``, from its M6 pins
+     - 0.61%
+     - 0.74%
+     - 1.5%
+     - full sign-off of the engine's ECO database
+   * - both levels
+     - 0.99%
+     - 1.16%
+     - 3%
+     -
+
+The worst top drop on VSS is at the engine clock root buffer near the west
+edge (x = 1.5 um, y = 87.8 um), and on VDD at a core clock buffer in the east
+strip. Both levels take SRAM power as the specification gives it, so these
+figures are estimates. The chip's drop up to our M7 pins is not part of
+them, and the specification gives it no share of the 3%.
+
+On the sustained workload at TT the block draws 65.4 mW, averaged over the
+whole workload run (final sign-off of ``carpo_md``, sign-off record). Of this,
+57.0 mW is counted in the macros, with each engine at the 11.8 mW of its own
+sign-off run and the two top SRAMs at what their Liberty and the specification
+state. The activity comes from a simulation without cell delays, so glitch
+power is left out. The figure is an estimate because the SRAM power is.
+
+Routing layers
+--------------
+
+Signals use M2 to M7 at the top and M2 to M6 inside the engines. M1 carries
+only rails. The only layer free over the engines is M7, which is vertical, so
+the nets that cross the block from west to east run through the channel
+between engines 1 and 2. The SRAMs block M1 to M4, and the top crosses them on
+M5 and above. Sign-off's routing check found no net above M7.
+
+The abstract obstructs M1 to M7 over the whole outline, so the chip can route
+over the block only on M8 and M9. Signal pins are on M4 and M6 at the west and
+east edges, and supply pins on M7.
+
+Scan and test
+-------------
+
+The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
+673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
+four chains that the interface fixes, balanced to within one flop, so its
+3,083 flops make chains of 770 or 771 (CARPO-MD specification, section
+Implementation targets). Reset synchronizer and divider flops are not on any
+chain.
+
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds
+``clk_core`` low. Every flop, clock gate and SRAM then runs on ``scan_clk``
+(100 MHz, asynchronous to ``clk_core``), which enters beside ``clk_core``. In
+shift all ports have 3,000 ps each way from the mean ``scan_clk`` arrival,
+which is 30% of the scan period. The tester holds the functional pins steady
+and the resets inactive while shifting.
+
+Every scan flop is an SDFH, whose only output inverts, so a chain with an odd
+number of flops returns its data inverted. The scan flush (``make levels``)
+shifts 835 bits through each of the 20 chains of the final netlists and passes
+("Final top"). It prints a table of each chain's length and parity.
+
+.. list-table:: Shift timing, ECO database ("Final sign-off")
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - worst hold slack in shift (ps)
+     - +18.1
+     - +10.3
+     - +4.1
+   * - mean ``scan_clk`` arrival at the port registers (ps)
+     - 317.6
+     - 240.0
+     - 197.8
+
+The worst shift hold is at ``scan_in[17]`` into chain 1 of engine 3. With
+``test_mode`` = 1 and ``scan_en`` = 0 (capture) the functional behaviour is not
+specified, and no test patterns have been generated for the block.
+
+Latency
+-------
+
+The reconstruction stage can schedule against 32 core cycles (35.6 ns). The
+bound runs from the ``clk_half`` edge that takes the beat holding a CU's last
+candidate to the ``clk_qtr`` edge that raises ``dec_valid`` with its record. It
+holds without contention, which means one engine active, ``dec_ready`` high,
+and that engine's candidates at no more than one per 8 core cycles, the rated
+input at ``LANES`` = 2. With contention there is no bound, because records of
+other engines take turns at the collector and a low ``dec_ready`` holds all
+records.
+
+The bench's latency run measures 30 core cycles (sign-off record,
+``bench_cu_latency_cycles``), and ``make check-latency-rated`` measures 26 at
+exactly the rated input. The budget by pipeline step is in the CARPO-MD
+specification, section Latency and throughput.
+
+Throughput rating
+-----------------
+
+At ``LANES`` = 2 a candidate holds the rate lanes for ceil(bins / 2) core
+cycles, where bins counts its context-coded bins. The rated input is one
+16-bin candidate per 8 core cycles per engine, which is 4K60. The binarization
+gives a candidate at most 13 context-coded bins (CARPO-MD specification,
+section Header binarization), so no legal stream reaches 16.
+
+.. list-table:: Core cycles per CTU per engine, steady state (sign-off record)
+   :header-rows: 1
+
+   * - stream
+     - bins per candidate
+     - core cycles per CTU
+     - rating
+   * - sustained workload (bench run ``workload``)
+     - mean 6.45; 2 bins 15.2%, 3 bins 4.9%, 5 bins 43.8%, 6 bins 6.1%,
+       9 to 10 bins 3.1%, 11 bins 12.0%, 12 bins 12.1%, 13 bins 2.8%
+     - 11,242
+     - 4K120 (13,600 with stall margin, 13,838 per CTU time)
+   * - every candidate at the most bins allowed (bench run ``maxbins``)
+     - 12 for 75.3%, 13 for 24.7%
+     - 18,148
+     - 4K60 (27,675 per CTU time), not 4K120
+   * - 16 bins, one candidate per 8 core cycles
+     - 16
+     - about 22,900 by arithmetic, not measured
+     - 4K60
+
+The block therefore holds 4K120 on the workload's mix and 4K60 for any legal
+stream. On the workload the shared candidate stream, one candidate a core
+cycle for four engines, sets the pace rather than the lanes.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their ECO databases,
+those of ``carpo_md`` to ``build/handoff/carpo_md`` and those of the engine to
+``build/handoff/md_engine`` under the same names. The chip needs only the
+``carpo_md`` set, except for a full netlist, which also takes the engine's.
+
+.. list-table:: Views of ``carpo_md``
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - GDS
+     - ``carpo_md.gds``
+     - the final GDS of the top's ECO database, with the engine's GDS from its
+       own ECO database merged in. The SRAMs are empty cells.
+   * - LEF
+     - ``carpo_md.lef``
+     - an abstract of the ECO database, M1 to M7 obstructed over the outline
+   * - Liberty, SS
+     - ``carpo_md_slow.lib``
+     - a timing model written in a session with only the slow libraries loaded
+       (the kit's SS cells, the engine's SS view and the typical-only SRAM
+       views), on parasitics extracted from the routed database
+   * - Liberty, FF
+     - ``carpo_md_fast.lib``
+     - the same in a separate session with the fast libraries
+   * - netlist
+     - ``carpo_md.v``
+     - Verilog of the ECO database without fillers and taps. The engines and
+       SRAMs are cells in it.
+   * - SPEF
+     - ``carpo_md_slow.spef``, ``carpo_md_fast.spef``
+     - extracted in each corner's session with the kit's RC rules. The kit
+       has one set of rules for all corners, so the two files hold the same
+       values, as sign-off found (29.96 pF of wire capacitance at SS, TT and
+       FF).
+   * - SDC, func and shift
+     - ``carpo_md.func.sdc``, ``carpo_md.shift.sdc``
+     - each mode's constraints read on the ECO database in a separate
+       session and written out. The port delays come out as fixed numbers
+       against a register clock pin at the mean arrival.
+   * - pin order
+     - ``carpo_md.pins.csv``
+     - each pin shape with its layer, edge and position (see Pins)
+
+``make handoff`` only checks that each file has been written and is not
+empty. No step reads the views back, and no chip-level timing has been run
+with them. Note that the Liberty views have no timing arcs on the ports of
+``clk_half`` and ``clk_qtr`` (``cand_*``, ``axi_*``, ``dec_*``). They carry
+arcs against ``clk_core`` for ``sync_pulse``, ``rst_core_n`` and most scan
+ports, the clock tree path of ``clk_core``, and arcs of ``clk_qtr_out``
+against itself. OpenSTA's timing model writer makes no arc against a clock
+that is generated inside the block. Until the views carry the missing arcs,
+the chip must time the candidate, AXI and decision interfaces from the budgets
+in Ports or from the netlist with its SPEF and SDC, as the flat timing of the
+levels does. There is no TT Liberty view in the hand-off.
+
+Estimates and open items
+------------------------
+
+The kit's SRAM views are typical only, and the kit has no SRAM layout. These
+figures rest on them, or on the engines' abstract views, and are estimates:
+
+* flat setup slack of +2.2 ps at SS, on the write path into the engines'
+  context SRAM, and the ``clk_core`` insertion of 346.4 ps at that SRAM's clock
+  pins. The SDCs derate SRAM delays by 10% each way to cover the missing
+  corners.
+* the top's sign-off, which times the engines by their Liberty views.
+  Flat timing is the check across the levels.
+* the Liberty views of this hand-off, which were written with the same SRAM
+  and engine views.
+* power (65.4 mW) and both levels' IR drop, which take SRAM power as stated
+  above.
+* DRC and LVS, which see the SRAMs as empty cells.
+
+The latency and throughput figures come from RTL simulation with SRAM models
+that the project wrote, because the kit's models are missing or have wrong
+ports. Sign-off compares their pins with the LEF, not their behaviour with a
+vendor model.
+
+The 184.8 ps spread of all ``clk_core`` sinks stays listed with its figure
+as an open item of sign-off. The missing Liberty arcs on the divided-clock
+ports are open for integration.
