@@ -70,9 +70,10 @@ side by side.
      - ``FLAT TIMING PASS SS (0 failed, 1 open)``, ``FLAT TIMING PASS FF (0
        failed, 1 open)``; the fault case fails as it should
 
-Sign-off's lock check reads ``../shared/lock``, which has no copy beside a
-clone in a cache folder, so it was not applicable there; the limits files in
-the clone are the locked ones (``signoff lock`` in the working copy).
+Sign-off's lock check compares the project with the locked limits kept
+beside the working copy, which a clone in a cache folder does not have, so it
+was not applicable there; ``signoff lock`` in the working copy passes on the
+same limits files.
 
 The engine's routed netlist is byte for byte that of the stage-by-stage
 build, and every figure of both sign-off runs equals the stage-by-stage
