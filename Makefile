@@ -32,7 +32,8 @@ ENGINE_BACK := $(ENGINE_COMMON) flow/md_engine/backend.mk
 inputs_engine_synth = $(ENGINE_COMMON) $(ENGINE_RTL)
 inputs_engine_floorplan = $(ENGINE_COMMON) flow/md_engine/macros.tcl flow/md_engine/pdn.tcl flow/scripts/scan_swap.tcl
 inputs_engine_place = $(ENGINE_COMMON) flow/md_engine/pins.tcl flow/scripts/scan_stitch.tcl
-inputs_engine_cts = $(ENGINE_BACK) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+inputs_engine_cts = $(ENGINE_BACK) flow/md_engine/pre_cts.tcl flow/md_engine/gate_clusters.tcl \
+  flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 inputs_engine_route = $(ENGINE_BACK) flow/md_engine/strap_ends.tcl
 inputs_engine_final = $(ENGINE_BACK)
 inputs_engine_views = flow/md_engine/func.sdc flow/scripts/write_views.tcl

@@ -5,8 +5,21 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # One tree of SLVT BUFx12 from the clock port: RVT buffers gave 350 ps of
 # insertion at SS, over the plan's 300. The SRAM clock pins are taken off
 # before the tree is built and get buffers of their own afterwards.
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/md_engine/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+
+# Clock gates at the leaves (gate_clusters.tcl): one SLVT gate for each 16
+# gated registers at most. The tree is built on the clock port's net alone,
+# so the gates drive their registers without a tree below them. At the tree,
+# with clock wires on M5, the engine's registers spread 16 ps and the gates'
+# clock pins lead them by 20 to 29 ps; with 24 registers a gate, the gates
+# themselves spread 22 ps and the registers 32 ps. An SRAM's own gate is the
+# eight-fold cell. CTS_ARGS replaces the flow's own arguments, so they are
+# repeated here.
+export ENGINE_GATE_CLUSTER = 16
+export ENGINE_GATE_CELL = ICGx4_ASAP7_75t_SL
+export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets clk_core
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/md_engine/strap_ends.tcl

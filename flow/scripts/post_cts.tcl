@@ -36,19 +36,27 @@ if {[info exists ::sram_clock_pins]} {
     }
     if {$leaf eq ""} { utl::error FLW 41 "no leaf of $root_name near $inst_name" }
 
-    # Own buffer, fed like the leaf
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
-    }
+    # Own buffer, fed like the leaf: each input pin on the leaf's net of
+    # that pin, so that a leaf clock gate is copied with its enables
+    # A clock gate as the leaf is copied in SRAM_GATE_CELL where that is set:
+    # two SRAM clock pins load it like some sixty flops.
     set name [string map {. _} $inst_name]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$name]
+    set copy_master [$leaf getMaster]
+    if {[string match ICG* [$copy_master getName]] && [info exists ::env(SRAM_GATE_CELL)]} {
+      set copy_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+    }
+    set buffer [odb::dbInst_create $block $copy_master clkbuf_sram_$name]
     lassign [$leaf getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_sram_$name]
     $net setSigType CLOCK
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
     foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $parent }
       if {[$iterm isOutputSignal]} { $iterm connect $net }
     }
     foreach pin $pins {
