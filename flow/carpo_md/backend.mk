@@ -21,7 +21,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export TOP_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export TOP_CLOCK_CORE_DELAY = 0
-export TOP_CLOCK_QTR_LEAD = 60
+export TOP_CLOCK_ENGINE_DELAY = BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export TOP_CLOCK_QTR_LEAD = 70
+export TOP_CLOCK_FLOOR_SLACK = 3
 
 # Global route
 # A few gcells at the channel's east mouth stay one track over capacity, so

@@ -1,5 +1,5 @@
-# carpo_md ECO on the routed database: hold at the heads of the top's chains
-# and clock slew at the clk_qtr reset synchronizer
+# carpo_md ECO on the routed database: hold at the heads of the top's chains,
+# clock slew at the clk_qtr reset synchronizer, and slew on the extracted wires
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -79,6 +79,25 @@ foreach name {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_ u_rst_sync_qtr.rst_sync_out
   utl::info FLW 83 "$name moved beside [[$leaf getInst] getName]"
 }
 global_connect
+
+# Slew
+# Four pins came out of sign-off's extraction up to 7% over Liberty's slew
+# limit at SS on the top with the engines' gates at their leaves. repair_design
+# runs on the wires extracted in a session of their own (ECO_SPEF), and every
+# cell that it adds or resizes is let move below.
+read_sdc $source/6_final.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+repair_design -slew_margin 5
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+    utl::info FLW 85 "slew: $name ([[$inst getMaster] getName])"
+  }
+}
 
 # Legalise the changed cells only
 set locked {}

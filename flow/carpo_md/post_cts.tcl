@@ -254,6 +254,23 @@ for {set count 0} {$count < $::env(TOP_CLOCK_CORE_DELAY)} {incr count} {
   set net [delay_root $net $::env(TOP_CLOCK_DELAY_CELL) clkdelay_core_$count $keep]
   set keep {}
 }
+
+# Engine clock pins later
+# The engine clocks its registers through clock gates at its leaves, so its
+# sinks sit 105 to 166 ps behind its clock pin at SS (routed engine), some
+# 50 ps nearer than with one gate at its root, and at the tree the engines'
+# pins came at 108 to 115 ps, which put their gates 80 ps ahead of the
+# top's floored registers. Each side's engine net takes the cells of
+# TOP_CLOCK_ENGINE_DELAY in turn behind its buffer; the last one drives the
+# two engine clock pins.
+foreach side {south north} {
+  set net [output_net clkbuf_engine_$side]
+  set count 0
+  foreach cell $::env(TOP_CLOCK_ENGINE_DELAY) {
+    set net [delay_root $net $cell clkdelay_engine_${side}_$count]
+    incr count
+  }
+}
 global_connect
 estimate_parasitics -placement
 report_latency "balanced" [domain_latency]
@@ -265,15 +282,28 @@ foreach entry $::engine_clock_pins {
 # Flat timing of the first routed top showed the core tree's early leaves
 # (the arbiter's and collector's registers at 227 ps at SS) some 120 ps ahead
 # of the clk_qtr registers they talk to and of the engines' own registers.
-# Every core leaf whose registers sit more than TOP_CLOCK_QTR_LEAD ahead of
-# clk_qtr's mean gets a buffer in front of them, in rounds, which leaves the
-# latest leaves as they are.
+# Every core leaf whose registers or SRAM clock pins sit more than
+# TOP_CLOCK_FLOOR_SLACK under the floor, TOP_CLOCK_QTR_LEAD ahead of
+# clk_qtr's mean, gets a buffer in front of them, in rounds, which leaves the
+# latest leaves as they are. The divider's count and hold flops and the SRAMs'
+# own leaves are raised too: left out, the snapshot SRAM (239 ps) and
+# div_hold (246 ps) stayed 107 ps ahead of the engines' context SRAMs. Leaves
+# a few ps under the floor are raised as well: the collector's hand-off
+# flags, 6 ps under it, stayed at 288 ps and came out of routing 92.7 ps ahead
+# of the clk_qtr registers they talk to (run record "clk_core sink spread",
+# attempt 1). The engines' registers now sit 116 to 167 ps behind their
+# clock pins at SS, some 50 ps less than with a gate at their root, so the
+# floor is 70 ps under clk_qtr's mean, not 60.
+proc divider_flop {name} {
+  return [regexp {^u_clocks\.div_(half|qtr)\$} $name]
+}
+
 proc core_leaves {} {
   set leaves {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+  dict for {pin corners} [dict get [::clock_arrival::latencies md_engine] clk_core] {
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 70 "no instance pin for [sta::get_full_name $pin]" }
-    if {[string match u_clocks.div_* [[$iterm getInst] getName]]} continue
+    if {[divider_flop [[$iterm getInst] getName]]} continue
     set net [$iterm getNet]
     dict lappend leaves [$net getName] [lindex [dict values $corners] 0]
   }
@@ -281,13 +311,13 @@ proc core_leaves {} {
 }
 
 # Tree cells, clock gates and the divider flops on a leaf stay where they
-# are; only the registers move behind the delay.
+# are; registers and SRAM clock pins move behind the delay.
 proc tree_loads {net} {
   set names {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] || [string match u_clocks.div_* [$inst getName]]} {
+    if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] || [divider_flop [$inst getName]]} {
       lappend names [$inst getName]
     }
   }
@@ -307,7 +337,7 @@ for {set round 0} {$round < 4} {incr round} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
     set net [$block findNet $net_name]
     set gap [expr {$floor - $mean}]
-    if {$gap < 12} continue
+    if {$gap < $::env(TOP_CLOCK_FLOOR_SLACK)} continue
     set name clkfloor_${round}_$raised
     set keep [tree_loads $net]
     delay_root $net $::env(CTS_BUF_LIST) $name $keep

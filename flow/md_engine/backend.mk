@@ -21,5 +21,9 @@ export ENGINE_GATE_CELL = ICGx4_ASAP7_75t_SL
 export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets clk_core
 
+# Repair after global routing aims 10% under Liberty's slew limit: with
+# none, some 30 pins came out of extraction up to 3% over it.
+export SLEW_MARGIN = 10
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/md_engine/strap_ends.tcl

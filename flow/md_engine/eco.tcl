@@ -32,6 +32,12 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Slew and setup repair on the extracted wires (see Slew below)
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 5
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -47,36 +53,22 @@ proc unlock {name} {
   lappend ::changed_insts $inst
 }
 
-proc driver_of {pin_name} {
-  set net [get_nets -of_objects $pin_name]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  return [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+# Slew and setup
+# Repair after global routing aims under Liberty's limit and at a positive
+# slack, but some pins still come out of extraction a few percent over the
+# limit, and setup at SS within a few ps either side of zero (+5.3 and then
+# -5.2 ps before this ECO for two trees that differed only in the buffering
+# of the clock gates' test enable); which pins and paths moves with every
+# change upstream. repair_design and repair_timing run on the extracted wires
+# before the cells are locked, and every cell that they added or resized is
+# let move here.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    unlock $name
+    puts "ECO slew [$inst getName] ([[$inst getMaster] getName])"
+  }
 }
-
-proc midpoint {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
-  set box [$net getTermBBox]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-}
-
-# Long single-load nets
-# _36270_ (INVx1) and _33957_ (OAI21x1) each drive one pin 70 to 85 um away.
-# A buffer halfway along splits the wire, since OAI21 has no stronger size.
-set slew_fixes {_36271_/C _33959_/A2}
-set index 0
-foreach load_pin $slew_fixes {
-  set net_name [get_full_name [get_nets -of_objects [get_pins $load_pin]]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $load_pin] -location [midpoint $net_name] \
-    -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
-  lappend changed_insts [driver_of [get_pins $load_pin]]
-  puts "ECO buffer [[lindex $changed_insts end] getName] for $load_pin"
-  incr index
-}
-
-# Fanout of 27 at the far end of net2577
-replace_cell place2578 BUFx10_ASAP7_75t_L
-unlock place2578
 
 # Scan-out port buffers
 # The last flop of chains 0 and 2 also feeds logic, so its output port gets

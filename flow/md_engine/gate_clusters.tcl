@@ -137,7 +137,12 @@ global_connect
 utl::info FLW 83 "$count gated registers on $index clock gates of [$master getName], at most $largest each"
 detailed_placement
 
-# The enable and test enable now fan out to every gate.
+# The enable and test enable now fan out to every gate. The flow's SDC holds
+# test_mode at 0, and repair_design leaves a constant net alone (the test
+# enable's net of 235 gates then reached 2.28 ns of slew at SS), so the case
+# is lifted while the nets are buffered.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports test_mode]
+repair_design {*}[expr {[info exists ::env(SLEW_MARGIN)] ? "-slew_margin $::env(SLEW_MARGIN)" : ""}]
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
