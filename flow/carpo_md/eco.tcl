@@ -82,12 +82,15 @@ global_connect
 
 # Slew
 # Four pins came out of sign-off's extraction up to 7% over Liberty's slew
-# limit at SS on the top with the engines' gates at their leaves. repair_design
-# runs on the wires extracted in a session of their own (ECO_SPEF), and every
-# cell that it adds or resizes is let move below.
+# limit at SS on the top with the engines' gates at their leaves, one of them
+# an INVx2 that drives an engine read-data bit to all four engines (42 fF).
+# repair_design does not use read SPEF (with it alone it fell back to wire
+# load models and missed that net), so it runs on parasitics estimated from
+# placement; sign-off's extraction judges the result. Every cell that it adds
+# or resizes is let move below.
 read_sdc $source/6_final.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+estimate_parasitics -placement
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 repair_design -slew_margin 5
