@@ -93,11 +93,14 @@ The insertion margin of ``clk_core`` is 3.6 ps at SS. Its latest sinks are the
 clock pins of the engines' context SRAMs, whose load comes from the
 typical-only SRAM view, so that figure is an estimate. Counted over every sink
 (registers, SRAM clock pins, clock-gate pins), ``clk_core`` spreads over
-184.8 ps at SS, because each engine's clock gate sits at the root of the
-engine's tree and leads its sinks by the tree below it. Registers alone
-spread over 96.2 ps and SRAM clock pins over 107.2 ps. The spread stays listed
-as open against the 80 ps limit (run record "clk_core sink spread"), although
-registers that time each other see at most 28.3 ps.
+184.8 ps at SS in release 1.0, because each engine's clock gate sits at the
+root of the engine's tree and leads its sinks by the tree below it.
+Registers alone spread over 96.2 ps and SRAM clock pins over 107.2 ps, and
+registers that time each other see at most 28.3 ps. The flow on main after
+the release copies each engine's gate to every cluster of 16 gated
+registers; built stage by stage, it spreads ``clk_core`` over 65.4 ps at SS
+and 49.2 ps at FF (run record "clk_core sink spread", attempt 2). Its views
+are not those handed off with release 1.0.
 
 Every register pair of every crossing is listed with its arrivals, skew
 and slack in the crossing reports at SS and FF (runs/reports), 2,885 pairs in

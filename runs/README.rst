@@ -143,6 +143,28 @@ Runs
      - 0 (12,629 and 33,305 stock markers)
      - 3,012 engine, 2,361 top own
      - make signoff from a clean checkout; Release 1.0
+   * - engine, a clock gate for each 16 gated registers (821b973,
+       development build), full sign-off
+     - GDS, SIGNOFF PASS
+     - +6.8 (SS)
+     - 0
+     - +31.3 SS, +7.3 FF
+     - 0
+     - 0 (12,897 stock markers)
+     - 3,043
+     - clk_core sink spread
+   * - top on that engine, floor over every sink kind, two BUFx12 on each
+       side of the engines' trunk (ca4d17e, development build), full sign-off
+       and flat timing
+     - GDS; SIGNOFF FAIL (electrical: 4 slew pins at SS); flat timing PASS
+       at SS and FF, nothing open
+     - +147.1 top, +8.5 flat (SS)
+     - 0
+     - +1.9 top FF, +17.3 SS / +1.9 FF flat
+     - 0
+     - 0 (33,418 stock markers)
+     - 2,373 own, 55.7% flattened
+     - clk_core sink spread
 
 Other records: "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,

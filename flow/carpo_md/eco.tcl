@@ -82,12 +82,12 @@ global_connect
 
 # Slew
 # Four pins came out of sign-off's extraction up to 7% over Liberty's slew
-# limit at SS on the top with the engines' gates at their leaves, one of them
+# limit at SS on the top with the engines' gates at their leaves, the worst
 # an INVx2 that drives an engine read-data bit to all four engines (42 fF).
-# repair_design does not use read SPEF (with it alone it fell back to wire
-# load models and missed that net), so it runs on parasitics estimated from
-# placement; sign-off's extraction judges the result. Every cell that it adds
-# or resizes is let move below.
+# repair_design runs on parasitics estimated from placement, and every cell
+# that it adds or resizes is let move below. Neither this estimate nor wires
+# extracted in a session of their own showed that net over the limit, and
+# sign-off still reads 341 ps there (signoff/pending).
 read_sdc $source/6_final.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

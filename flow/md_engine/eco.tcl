@@ -59,9 +59,12 @@ proc unlock {name} {
 # limit, and setup at SS within a few ps either side of zero (+5.3 and then
 # -5.2 ps before this ECO for two trees that differed only in the buffering
 # of the clock gates' test enable); which pins and paths moves with every
-# change upstream. repair_design and repair_timing run on the extracted wires
-# before the cells are locked, and every cell that they added or resized is
-# let move here.
+# change upstream. repair_design and repair_timing run in this session,
+# which has read the extracted wires (ECO_SPEF), before the cells are locked;
+# repair_design warns that it has no estimated parasitics (EST-0027) and
+# uses wire load models where it needs an estimate, and sign-off judges the
+# result. Every cell that they
+# added or resized is let move here.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
