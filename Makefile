@@ -157,7 +157,7 @@ $(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
 ENGINE_ECO_HOME := $(BUILD)/md_engine_eco
 ENGINE_ECO_RESULTS := $(ENGINE_ECO_HOME)/results/asap7/md_engine/base
 ORFS_engine_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/backend.mk WORK_HOME=$(ENGINE_ECO_HOME)
-inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl flow/md_engine/eco_parasitics.tcl
+inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl flow/scripts/eco_parasitics.tcl
 previous_engine_eco = $(STAMPS)/engine_final.done
 $(STAMPS)/engine_eco.sum: $(previous_engine_eco)
 
@@ -168,7 +168,7 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 	  $(ENGINE_ECO_HOME)/parasitics
 	mkdir -p $(ENGINE_ECO_HOME)/parasitics
 	$(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) ECO_SPEF=$(ENGINE_ECO_HOME)/parasitics/routed.spef \
-	  RUN_SCRIPT=$(CURDIR)/flow/md_engine/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics run
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics run
 	test -s $(ENGINE_ECO_HOME)/parasitics/routed.spef
 	$(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) ECO_SPEF=$(ENGINE_ECO_HOME)/parasitics/routed.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/md_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco run
@@ -183,15 +183,21 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 TOP_ECO_HOME := $(BUILD)/carpo_md_eco
 TOP_ECO_RESULTS := $(TOP_ECO_HOME)/results/asap7/carpo_md/base
 ORFS_top_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/carpo_md/backend.mk WORK_HOME=$(TOP_ECO_HOME)
-inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl
+inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/scripts/eco_parasitics.tcl
 previous_top_eco = $(STAMPS)/top_final.done
 $(STAMPS)/top_eco.sum: $(previous_top_eco)
 
 .PHONY: top-eco
 top-eco: $(STAMPS)/top_eco.done
 $(STAMPS)/top_eco.done: $(STAMPS)/top_eco.sum $(previous_top_eco)
-	rm -rf $(TOP_ECO_HOME)/results $(TOP_ECO_HOME)/logs $(TOP_ECO_HOME)/reports $(TOP_ECO_HOME)/objects
-	$(ORFS_top_eco) ECO_SOURCE=$(TOP_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/carpo_md/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	rm -rf $(TOP_ECO_HOME)/results $(TOP_ECO_HOME)/logs $(TOP_ECO_HOME)/reports $(TOP_ECO_HOME)/objects \
+	  $(TOP_ECO_HOME)/parasitics
+	mkdir -p $(TOP_ECO_HOME)/parasitics
+	$(ORFS_top_eco) ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_HOME)/parasitics/routed.spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics run
+	test -s $(TOP_ECO_HOME)/parasitics/routed.spef
+	$(ORFS_top_eco) ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_HOME)/parasitics/routed.spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/carpo_md/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_top_eco) do-6_report do-gds
 	test -f $(TOP_ECO_RESULTS)/6_final.gds

@@ -10,6 +10,14 @@ read_db $source/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Parasitics
+# Extracted from the routed top in a session of their own (eco_parasitics.tcl)
+# with the rules that sign-off's extraction gives the same slews with. Nets
+# that the edits below make have none.
+read_sdc $source/6_final.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+
 # Incremental round
 # The global router takes only the nets changed after its start, so the
 # edits follow it. Every cell but the new and moved ones stays LOCKED.
@@ -81,26 +89,87 @@ foreach name {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_ u_rst_sync_qtr.rst_sync_out
 global_connect
 
 # Slew
-# Four pins came out of sign-off's extraction up to 7% over Liberty's slew
-# limit at SS on the top with the engines' gates at their leaves, the worst
-# an INVx2 that drives an engine read-data bit to all four engines (42 fF).
-# repair_design runs on parasitics estimated from placement, and every cell
-# that it adds or resizes is let move below. Neither this estimate nor wires
-# extracted in a session of their own showed that net over the limit, and
-# sign-off still reads 341 ps there (signoff/pending).
-read_sdc $source/6_final.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set masters {}
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-repair_design -slew_margin 5
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed_insts $inst
-    utl::info FLW 85 "slew: $name ([[$inst getMaster] getName])"
+# Sign-off read four pins up to 7% over Liberty's slew limit at SS, the worst
+# an INVx2 driving an engine read-data bit to all four engines (42 fF, 341
+# ps), on wires that an estimate from placement puts at 208 ps; repair_design
+# on that estimate left them. Here every net with a pin over 90% of the limit
+# on the extracted wires, the engines' input pins included, gets the next
+# stronger drive of its driver's family until the net is under that target,
+# judged in this session on the same wires; the new cell is let move below.
+# A net that no stronger driver brings under the target is reported, and
+# sign-off judges it.
+set slew_limit 320 ;# ps: max_transition of every cell in the kit's Liberty
+set slew_target [expr {0.9 * $slew_limit}]
+
+# Pins over the target, as a list {pin slew ...}
+proc slew_pins {target} {
+  set found {}
+  foreach pin [get_pins *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $target} { lappend found $pin $slew }
   }
+  return $found
 }
+
+# The same cell at higher drives, weakest first: INVx2_ASAP7_75t_R gives
+# INVx3_ASAP7_75t_R, INVx4_ASAP7_75t_R and so on
+proc stronger_masters {master} {
+  if {![regexp {^(.+?)x(p?)(\d+)f?(_ASAP7_75t_\w+)$} $master -> base p n suffix]} { return {} }
+  set size [expr {$p eq "p" ? "0.$n" : $n}]
+  set found {}
+  foreach cell [get_lib_cells */${base}x*$suffix] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x(p?)(\\d+)f?${suffix}\$" $name -> p2 n2]} continue
+    set size2 [expr {$p2 eq "p" ? "0.$n2" : $n2}]
+    if {$size2 > $size} { lappend found [list $size2 $name] }
+  }
+  return [lmap pair [lsort -real -index 0 $found] { lindex $pair 1 }]
+}
+
+proc net_worst_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+set over [slew_pins $slew_target]
+utl::info FLW 86 "[expr {[llength $over] / 2}] pins over [format %.0f $slew_target] ps before sizing"
+set sized {}
+foreach {pin slew} $over {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  # Port-driven nets follow the SDC's input transition; unloaded tree cells
+  # have no net.
+  if {[llength $driver] != 1} continue
+  set inst [get_cells -of_objects $driver]
+  set name [get_full_name $inst]
+  if {[dict exists $sized $name]} continue
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [get_property $inst ref_name]
+  if {[$db_inst isDoNotTouch]} {
+    utl::warn FLW 87 "$name ($master) is dont_touch: [get_full_name $pin] stays at [format %.1f $slew] ps"
+    continue
+  }
+  set choice ""
+  foreach candidate [stronger_masters $master] {
+    replace_cell $inst $candidate
+    set choice $candidate
+    if {[net_worst_slew $net] <= $slew_target} break
+  }
+  if {$choice eq ""} {
+    utl::warn FLW 88 "$name ($master) has no stronger drive: [get_full_name $pin] stays at [format %.1f $slew] ps"
+    continue
+  }
+  dict set sized $name $choice
+  lappend changed_insts $db_inst
+  utl::info FLW 85 "slew: $name $master -> $choice, [get_full_name $net] [format %.1f $slew] -> [format %.1f [net_worst_slew $net]] ps"
+}
+set left [slew_pins $slew_limit]
+utl::info FLW 89 "[dict size $sized] drivers sized; [expr {[llength $left] / 2}] pins over [format %.0f $slew_limit] ps on the extracted wires"
+foreach {pin slew} $left { utl::warn FLW 90 "over the limit: [get_full_name $pin] [format %.1f $slew] ps" }
 
 # Legalise the changed cells only
 set locked {}

@@ -1,4 +1,4 @@
-# Parasitics of the routed engine for its ECO, in a session of their own
+# Parasitics of a routed level for its ECO, in a session of their own
 # Extraction reorders the wires of the database it runs on, and a detailed
 # route after that breaks, so the ECO reads them from this SPEF instead.
 source $::env(SCRIPTS_DIR)/load.tcl
