@@ -6,19 +6,19 @@ carpo_md,bench_maxbins_ctu_cycles,18148
 carpo_md,bench_mean_ctx_bins_per_cand,6.45
 carpo_md,bench_steady_from_ns,125276
 carpo_md,bench_steady_to_ns,249757
-carpo_md,cell_area_um2,2373.33
+carpo_md,cell_area_um2,2373.43
 carpo_md,core_area_um2,35682.6
 carpo_md,die_area_um2,35831.8
 carpo_md,excepted_endpoints,24
 carpo_md,exceptions,10
-carpo_md,hold_slack_ns,0.001922
+carpo_md,hold_slack_ns,0.002547
 carpo_md,max_delays_ns,1.111
 carpo_md,period_ns,1.111
-carpo_md,power_mw,65.783
-carpo_md,setup_slack_ns,0.147123
+carpo_md,power_mw,65.7826
+carpo_md,setup_slack_ns,0.147126
 carpo_md,synth_cells,13767
 carpo_md,timed_endpoints,13700
-carpo_md,wire_length_um,173429
+carpo_md,wire_length_um,173352
 md_engine,bench_ctu_cycles,11242
 md_engine,bench_cu_latency_cycles,30
 md_engine,bench_cycles,224750
