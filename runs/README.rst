@@ -165,9 +165,19 @@ Runs
      - 0 (33,418 stock markers)
      - 2,373 own, 55.7% flattened
      - clk_core sink spread
+   * - top ECO sizing slew drivers on extracted wires (bbb08ed,
+       development build), full sign-off and flat timing
+     - GDS; SIGNOFF PASS; flat timing PASS at SS and FF, nothing open
+     - +147.1 top, +8.5 flat (SS)
+     - 0
+     - +2.5 top FF, +17.1 SS / +2.5 FF flat
+     - 0
+     - 0 (33,443 stock markers)
+     - 2,373 own
+     - Top ECO for slew on extracted wires
 
 Other records: "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
 coverage, mutants and the launch-edge fault), "md_engine ECO for slew
-and scan-out port buffers", "RTL freeze", "clk_core sink spread", "make
-signoff from a clean checkout" and "Release 1.0".
+and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted
+wires", "make signoff from a clean checkout" and "Release 1.0".
