@@ -175,9 +175,19 @@ Runs
      - 0 (33,443 stock markers)
      - 2,373 own
      - Top ECO for slew on extracted wires
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout,
+       e23f149 (release 1.1)
+     - GDS both levels, SIGNOFF PASS both, flat timing PASS (nothing open)
+     - +6.8 engine, +147.1 top (SS); +8.5 flat
+     - 0
+     - +7.3 engine FF, +2.5 top FF, +2.5 flat FF
+     - 0
+     - 0 (12,897 and 33,443 stock markers)
+     - 3,043 engine, 2,373 top own
+     - make signoff from a clean checkout; Release 1.1
 
 Other records: "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
 coverage, mutants and the launch-edge fault), "md_engine ECO for slew
 and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted
-wires", "make signoff from a clean checkout" and "Release 1.0".
+wires", "make signoff from a clean checkout", "Release 1.0" and "Release 1.1".

@@ -306,3 +306,11 @@ engines' shared read-data nets, or a repair that sees them, is owed), and
 ``make signoff`` from a clean checkout, which has not been run. Release 1.0
 (``44a3139``) still carries the clock structure of ``6138b48``. Hold at FF,
 +1.9 ps flat and at the top, is thinner than in release 1.0.
+
+Both were done after this record: the slew pins by the top ECO of run record
+"Top ECO for slew on extracted wires", and the clean run at ``e23f149``,
+which reproduced the development build after that ECO byte for byte
+(spread of all ``clk_core`` sinks 66.1 ps at SS and 49.7 ps at FF, hold at
+FF +2.5 ps) and gave SIGNOFF PASS at both levels
+(run records "make signoff from a clean checkout", release candidate 1.1,
+and "Release 1.1").
