@@ -10,15 +10,15 @@ the north. The chip gives the block a single clock root (``clk_core``,
 M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
 output comes from a register of its clock (CARPO-MD interface).
 
-This is release 1.0 (run record "Release 1.0"). One ``make signoff`` from a
+This is release 1.1 (run record "Release 1.1"). One ``make signoff`` from a
 clean checkout rebuilt both levels, with their ECOs, to the databases of the
-hand-off and signed both off under the release bars (run record "make signoff
-from a clean checkout"). One target stays open: the spread of all ``clk_core``
-sinks (Clock root). The rebuilt databases equal those of the earlier
-stage-by-stage runs, so the figures below name the run that first made them.
-"Final top" and "Final sign-off" are sections of the run record "carpo_md
-routed, first full sign-off and flat timing". The sign-off record is the table
-of figures that ``signoff run --record`` keeps in ``runs/``.
+hand-off and signed both off under the release bars, with flat timing passing
+at SS and FF and no target open (run record "make signoff from a clean
+checkout", release candidate 1.1). The figures below come from that run:
+"sign-off" is its ``signoff run`` of ``carpo_md`` and "flat timing" its
+``make flat-timing``, whose excerpts and crossing reports are in
+``runs/reports``. The sign-off record is the table of figures that ``signoff
+run --record`` keeps in ``runs/``.
 
 Clock root
 ----------
@@ -44,73 +44,77 @@ weaker root driver or more jitter than that comes out of the margins below.
      - limit
      - run
    * - insertion of ``clk_core``, latest sink
-     - 346.4
-     - 229.0
+     - 335.8
+     - 229.2
      - 350
-     - flat timing, "Final top" and the flat timing excerpts
+     - flat timing
    * - insertion of ``clk_half``, latest sink
-     - 292.8
-     - 179.5
+     - 290.7
+     - 178.3
      - 420
      - same
    * - insertion of ``clk_qtr``, latest sink
-     - 354.8
-     - 222.7
+     - 360.7
+     - 226.6
      - 420
      - same
    * - worst skew on a crossing
-     - 56.6 (``clk_qtr`` to ``clk_core``)
-     - 41.5 (``clk_half`` to ``clk_core``)
+     - 63.7 (``clk_qtr`` to ``clk_core``)
+     - 42.5 (``clk_half`` to ``clk_core``)
      - 80
      - same
    * - worst skew within ``clk_core``, timed paths
-     - 28.3
-     - 25.5
+     - 30.7
+     - 30.5
      - 80
      - same
+   * - spread of all ``clk_core`` sinks
+     - 66.1
+     - 49.7
+     - 80
+     - flat timing
    * - mean arrival at the ``clk_core`` port registers
-     - 322.6
-     - 205.6
+     - 315.6
+     - 203.1
      -
-     - "Final sign-off" (clock check)
+     - sign-off (clock check)
    * - mean arrival at the ``clk_half`` port registers
-     - 288.4
-     - 176.2
+     - 286.4
+     - 175.0
      -
      - same
    * - mean arrival at the ``clk_qtr`` port registers
-     - 349.8
-     - 218.2
+     - 356.4
+     - 222.3
      -
      - same
    * - ``clk_qtr_out`` at its pin
-     - 353.5
-     - 221.2
+     - 359.9
+     - 225.1
      -
-     - "Final sign-off" (timing tables)
+     - sign-off (timing tables)
 
-The insertion margin of ``clk_core`` is 3.6 ps at SS. Its latest sinks are the
-clock pins of the engines' context SRAMs, whose load comes from the
-typical-only SRAM view, so that figure is an estimate. Counted over every sink
-(registers, SRAM clock pins, clock-gate pins), ``clk_core`` spreads over
-184.8 ps at SS in release 1.0, because each engine's clock gate sits at the
-root of the engine's tree and leads its sinks by the tree below it.
-Registers alone spread over 96.2 ps and SRAM clock pins over 107.2 ps, and
-registers that time each other see at most 28.3 ps. The flow on main after
-the release copies each engine's gate to every cluster of 16 gated
-registers; built stage by stage, it spreads ``clk_core`` over 65.4 ps at SS
-and 49.2 ps at FF (run record "clk_core sink spread", attempt 2). Its views
-are not those handed off with release 1.0.
+The insertion margin of ``clk_core`` is 14.2 ps at SS. Its latest sinks are
+the clock pins of the engines' context SRAMs, whose load comes from the
+typical-only SRAM view, so that figure is an estimate. Counted over every
+sink (registers, SRAM clock pins, clock-gate pins, the engines' sinks
+included), ``clk_core`` spreads over 66.1 ps at SS and 49.7 ps at FF:
+registers over 46.0 ps, SRAM clock pins over 32.7 ps and clock gates over
+36.3 ps at SS. Each engine copies its clock gate to every cluster of at most
+16 gated registers, and its earliest sinks are those gates (269.7 ps at SS);
+the top raises its early leaves, its SRAM leaves and the divider's count and
+hold flops to a floor 70 ps under the mean ``clk_qtr`` arrival (run record
+"clk_core sink spread"). In release 1.0 the spread was 184.8 ps at SS.
 
 Every register pair of every crossing is listed with its arrivals, skew
 and slack in the crossing reports at SS and FF (runs/reports), 2,885 pairs in
-all. The worst pair of each clock pair is 48.7 / 36.9 ps (``clk_core`` to
-``clk_half``), 53.0 / 16.0 ps (``clk_core`` to ``clk_qtr``), 48.8 / 41.5 ps
-(``clk_half`` to ``clk_core``) and 56.6 / 15.0 ps (``clk_qtr`` to
+all. The worst pair of each clock pair is 41.2 / 33.4 ps (``clk_core`` to
+``clk_half``), 58.5 / 25.3 ps (``clk_core`` to ``clk_qtr``), 42.3 / 42.5 ps
+(``clk_half`` to ``clk_core``) and 63.7 / 25.0 ps (``clk_qtr`` to
 ``clk_core``) at SS / FF, against 80 ps. No path runs between ``clk_half``
 and ``clk_qtr``.
 
-The SS Liberty view gives ``clk_core`` a clock tree path of at most 306.0 ps,
+The SS Liberty view gives ``clk_core`` a clock tree path of at most 302.7 ps,
 which is less than the flat insertion. The chip tree should be balanced
 against the flat figures in the table.
 
@@ -162,7 +166,7 @@ which is 2, 4 and 8 core cycles for ``rst_core_n``, ``rst_half_n`` and
 ``rst_qtr_n``. The reset pins are timed only for the spread of the assertion
 (at most one core period to the synchronizer, no hold check), so the chip may
 drive them from any clock. The worst recovery slack at a synchronizer is
-1,027.6 ps at SS ("Final sign-off").
+1,011.2 ps at SS (sign-off).
 
 .. list-table:: Power-up sequence
    :header-rows: 1
@@ -241,12 +245,12 @@ Port budgets are the external delays on the chip's side of each pin. They
 count from the mean arrival of the port's clock at the block's port
 registers (table in Clock root), with a minimum of 0. For example, the
 candidate source launches ``cand_data`` from a ``clk_half`` flop whose clock
-arrives when ours does, 288.4 ps after the ``clk_core`` pin at SS. The data
+arrives when ours does, 286.4 ps after the ``clk_core`` pin at SS. The data
 must then reach our pin within 890 ps of that edge, and the block uses the
 rest of the 2,222 ps period.
 
-The slack columns give what is left on our side of the pin in the final
-sign-off of ``carpo_md``. They are margin inside the block and do not widen
+The slack columns give what is left on our side of the pin in the
+sign-off of ``carpo_md`` in release 1.1. They are margin inside the block and do not widen
 the chip's budget.
 
 .. list-table:: Port budgets in func
@@ -262,44 +266,44 @@ the chip's budget.
      - west
      - ``clk_half``
      - 890 input
-     - 962.9
-     - 40.8
+     - 963.4
+     - 39.9
    * - ``cand_ready`` out
      - west
      - ``clk_half``
      - 1,000 output
-     - 725.1
-     - 163.9
+     - 717.2
+     - 166.4
    * - ``axi_*`` inputs
      - west
      - ``clk_half``
      - 1,200 input
-     - 662.6
-     - 45.2
+     - 670.1
+     - 45.1
    * - ``axi_*`` outputs
      - west
      - ``clk_half``
      - 1,200 output
-     - 492.4
-     - 133.6
+     - 491.9
+     - 133.2
    * - ``sync_pulse`` in
      - west
      - ``clk_core``
      - 500 input
-     - 278.4
-     - 52.8
+     - 277.5
+     - 53.7
    * - ``rst_core_n``, ``rst_half_n``, ``rst_qtr_n`` in
      - west
      - asynchronous
      - 1,111 to the synchronizer, no hold check
-     - 1,027.6 (recovery)
+     - 1,011.2 (recovery)
      -
    * - ``scan_in[19:0]`` in, ``scan_out[19:0]`` out
      - west
      - ``clk_core``
      - 370 input and output
-     - 197.0 in, 380.6 out
-     - 45.4 in, 38.9 out
+     - 216.4 in, 368.1 out
+     - 34.4 in, 40.0 out
    * - ``test_mode``, ``scan_en`` in
      - west
      - static
@@ -310,14 +314,14 @@ the chip's budget.
      - east
      - ``clk_qtr``
      - 2,000 output
-     - 1,799.3
-     - 91.6
+     - 1,799.1
+     - 91.5
    * - ``dec_ready`` in
      - east
      - ``clk_qtr``
      - 2,000 input
-     - 2,066.1
-     - 37.0
+     - 2,072.0
+     - 34.1
    * - ``clk_qtr_out`` out
      - east
      - ``clk_qtr``, forwarded
@@ -330,9 +334,9 @@ output register directly, so their budgets cover a fanout inside the block.
 Registering them would take a record or response twice (Design review, DR5).
 
 ``clk_qtr_out`` is ``clk_qtr`` from a separate leaf buffer. Its pin sits at
-the south end of the decision pins. It leaves the pin 3.7 ps after the mean
-``clk_qtr`` arrival at the decision registers at SS (353.5 against 349.8 ps)
-and 3.0 ps after it at FF (221.2 against 218.2 ps). A receiver clocked from
+the south end of the decision pins. It leaves the pin 3.5 ps after the mean
+``clk_qtr`` arrival at the port registers at SS (359.9 against 356.4 ps)
+and 2.8 ps after it at FF (225.1 against 222.3 ps). A receiver clocked from
 ``clk_qtr_out`` can therefore read the decision budgets against the edge at
 that pin, to within a few ps. In shift it carries ``scan_clk``.
 
@@ -435,18 +439,18 @@ with its pins at nominal supply.
      - share
      - run
    * - ``carpo_md``, from its M7 pins
-     - 0.38%
+     - 0.39%
      - 0.42%
      - 1.5%
-     - "Final sign-off"
+     - sign-off
    * - ``md_engine``, from its M6 pins
-     - 0.61%
-     - 0.74%
+     - 0.86%
+     - 1.05%
      - 1.5%
-     - full sign-off of the engine's ECO database
+     - sign-off of ``md_engine`` in release 1.1
    * - both levels
-     - 0.99%
-     - 1.16%
+     - 1.25%
+     - 1.47%
      - 3%
      -
 
@@ -456,9 +460,9 @@ strip. Both levels take SRAM power as the specification gives it, so these
 figures are estimates. The chip's drop up to our M7 pins is not part of
 them, and the specification gives it no share of the 3%.
 
-On the sustained workload at TT the block draws 65.4 mW, averaged over the
-whole workload run (final sign-off of ``carpo_md``, sign-off record). Of this,
-57.0 mW is counted in the macros, with each engine at the 11.8 mW of its own
+On the sustained workload at TT the block draws 65.8 mW, averaged over the
+whole workload run (sign-off of ``carpo_md``, sign-off record). Of this,
+57.3 mW is counted in the macros, with each engine at the 11.9 mW of its own
 sign-off run and the two top SRAMs at what their Liberty and the specification
 state. The activity comes from a simulation without cell delays, so glitch
 power is left out. The figure is an estimate because the SRAM power is.
@@ -496,9 +500,9 @@ and the resets inactive while shifting.
 Every scan flop is an SDFH, whose only output inverts, so a chain with an odd
 number of flops returns its data inverted. The scan flush (``make levels``)
 shifts 835 bits through each of the 20 chains of the final netlists and passes
-("Final top"). It prints a table of each chain's length and parity.
+(release 1.1, step ``levels``). It prints a table of each chain's length and parity.
 
-.. list-table:: Shift timing, ECO database ("Final sign-off")
+.. list-table:: Shift timing, ECO database (sign-off)
    :header-rows: 1
 
    * - figure
@@ -506,15 +510,17 @@ shifts 835 bits through each of the 20 chains of the final netlists and passes
      - TT
      - FF
    * - worst hold slack in shift (ps)
-     - +18.1
-     - +10.3
-     - +4.1
+     - +17.1
+     - +15.8
+     - +2.5
    * - mean ``scan_clk`` arrival at the port registers (ps)
-     - 317.6
-     - 240.0
-     - 197.8
+     - 312.5
+     - 237.2
+     - 196.1
 
-The worst shift hold is at ``scan_in[17]`` into chain 1 of engine 3. With
+The worst shift hold at FF is the memory arbiter's ``line_ce`` register into
+the line-buffer SRAM, a path that func times too; at SS it is a chain step
+inside the distributor's queue. With
 ``test_mode`` = 1 and ``scan_en`` = 0 (capture) the functional behaviour is not
 specified, and no test patterns have been generated for the block.
 
@@ -606,7 +612,7 @@ those of ``carpo_md`` to ``build/handoff/carpo_md`` and those of the engine to
      - ``carpo_md_slow.spef``, ``carpo_md_fast.spef``
      - extracted in each corner's session with the kit's RC rules. The kit
        has one set of rules for all corners, so the two files hold the same
-       values, as sign-off found (29.96 pF of wire capacitance at SS, TT and
+       values, as sign-off found (29.83 pF of wire capacitance at SS, TT and
        FF).
    * - SDC, func and shift
      - ``carpo_md.func.sdc``, ``carpo_md.shift.sdc``
@@ -635,15 +641,18 @@ Estimates and open items
 The kit's SRAM views are typical only, and the kit has no SRAM layout. These
 figures rest on them, or on the engines' abstract views, and are estimates:
 
-* flat setup slack of +2.2 ps at SS, on the write path into the engines'
-  context SRAM, and the ``clk_core`` insertion of 346.4 ps at that SRAM's clock
-  pins. The SDCs derate SRAM delays by 10% each way to cover the missing
-  corners.
+* the ``clk_core`` insertion of 335.8 ps at SS at the clock pins of the
+  engines' context SRAMs, and hold at FF of +2.5 ps, flat and at the top,
+  from the memory arbiter's ``line_ce`` register into the line-buffer SRAM.
+  The SDCs derate SRAM delays by 10% each way to cover the missing corners.
+  Flat setup (+8.5 ps at SS) is limited inside the engines, from a
+  configuration register to the memory port's address register, with no
+  SRAM on the path.
 * the top's sign-off, which times the engines by their Liberty views.
   Flat timing is the check across the levels.
 * the Liberty views of this hand-off, which were written with the same SRAM
   and engine views.
-* power (65.4 mW) and both levels' IR drop, which take SRAM power as stated
+* power (65.8 mW) and both levels' IR drop, which take SRAM power as stated
   above.
 * DRC and LVS, which see the SRAMs as empty cells.
 
@@ -652,6 +661,5 @@ that the project wrote, because the kit's models are missing or have wrong
 ports. Sign-off compares their pins with the LEF, not their behaviour with a
 vendor model.
 
-The 184.8 ps spread of all ``clk_core`` sinks stays listed with its figure
-as an open item of sign-off. The missing Liberty arcs on the divided-clock
-ports are open for integration.
+No target of sign-off is open in release 1.1. The missing Liberty arcs on
+the divided-clock ports are open for integration.
