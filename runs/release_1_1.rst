@@ -21,7 +21,8 @@ wrote in that run (README, table of hand-off views). The crossing reports,
 the divider alignment tables and the top's pin order in runs/reports were
 written by the same run, and the report excerpts and routed pictures come
 from its build folder. The placed pictures and the IR drop maps in
-runs/pictures were not made again and show release 1.0's databases.
+runs/pictures were made from the same build folder afterwards (``make
+pictures pictures-ir``); the engine's placed picture came out unchanged.
 
 What changed since release 1.0
 ------------------------------
