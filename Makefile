@@ -3,7 +3,22 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 BUILD := $(CURDIR)/build
-STAMPS := $(BUILD)/flow/stamps
+
+# Parts: PART=lanes2 is the released block (md_engine, carpo_md), PART=lanes4
+# the speed grade with four rate lanes (md_engine_lanes4, carpo_md_lanes4).
+# Each part has its own flow settings, build folders and stamps; the speed
+# grade's settings are read over the released block's.
+PART ?= lanes2
+ifeq ($(PART),lanes2)
+SUFFIX :=
+else ifeq ($(PART),lanes4)
+SUFFIX := _lanes4
+else
+$(error PART is lanes2 or lanes4, not $(PART))
+endif
+ENGINE := md_engine$(SUFFIX)
+TOP := carpo_md$(SUFFIX)
+STAMPS := $(BUILD)/flow/stamps$(SUFFIX)
 
 .DEFAULT_GOAL := all
 .PHONY: all FORCE
@@ -15,19 +30,23 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
-ORFS_engine = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/config.mk WORK_HOME=$(BUILD)/md_engine
-ORFS_engine_back = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/backend.mk WORK_HOME=$(BUILD)/md_engine
-ORFS_top = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/carpo_md/config.mk WORK_HOME=$(BUILD)/carpo_md
-ORFS_top_back = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/carpo_md/backend.mk WORK_HOME=$(BUILD)/carpo_md
+ORFS_engine = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(ENGINE)/config.mk WORK_HOME=$(BUILD)/$(ENGINE)
+ORFS_engine_back = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(ENGINE)/backend.mk WORK_HOME=$(BUILD)/$(ENGINE)
+ORFS_top = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(BUILD)/$(TOP)
+ORFS_top_back = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/backend.mk WORK_HOME=$(BUILD)/$(TOP)
 
-ENGINE_RESULTS := $(BUILD)/md_engine/results/asap7/md_engine/base
-TOP_RESULTS := $(BUILD)/carpo_md/results/asap7/carpo_md/base
+ENGINE_RESULTS := $(BUILD)/$(ENGINE)/results/asap7/$(ENGINE)/base
+TOP_RESULTS := $(BUILD)/$(TOP)/results/asap7/$(TOP)/base
 
 # Inputs of each stage
 ENGINE_RTL = $(sort $(wildcard rtl/engine/*.v)) rtl/lib/md_clock_gate.v
 TOP_RTL = $(sort $(wildcard rtl/top/*.v) $(wildcard rtl/lib/cm_*.v))
 
-ENGINE_COMMON := flow/md_engine/config.mk flow/md_engine/flow.sdc flow/md_engine/func.sdc
+# The speed grade's own settings (flow/md_engine_lanes4, flow/carpo_md_lanes4)
+# are inputs of every stage of its level.
+PART_ENGINE := $(if $(SUFFIX),$(sort $(wildcard flow/$(ENGINE)/*.mk)))
+PART_TOP := $(if $(SUFFIX),$(sort $(wildcard flow/$(TOP)/*.mk)))
+ENGINE_COMMON := flow/md_engine/config.mk flow/md_engine/flow.sdc flow/md_engine/func.sdc $(PART_ENGINE)
 ENGINE_BACK := $(ENGINE_COMMON) flow/md_engine/backend.mk
 inputs_engine_synth = $(ENGINE_COMMON) $(ENGINE_RTL)
 inputs_engine_floorplan = $(ENGINE_COMMON) flow/md_engine/macros.tcl flow/md_engine/pdn.tcl flow/scripts/scan_swap.tcl
@@ -38,7 +57,7 @@ inputs_engine_route = $(ENGINE_BACK) flow/md_engine/strap_ends.tcl
 inputs_engine_final = $(ENGINE_BACK)
 inputs_engine_views = flow/md_engine/func.sdc flow/scripts/write_views.tcl
 
-TOP_COMMON := flow/carpo_md/config.mk flow/carpo_md/flow.sdc flow/carpo_md/func.sdc
+TOP_COMMON := flow/carpo_md/config.mk flow/carpo_md/flow.sdc flow/carpo_md/func.sdc $(PART_TOP)
 inputs_top_synth = $(TOP_COMMON) $(TOP_RTL)
 inputs_top_floorplan = $(TOP_COMMON) flow/carpo_md/macros.tcl flow/carpo_md/pdn.tcl flow/scripts/scan_swap.tcl
 inputs_top_place = $(TOP_COMMON) flow/carpo_md/pins.tcl flow/scripts/scan_stitch.tcl
@@ -47,7 +66,7 @@ inputs_top_place = $(TOP_COMMON) flow/carpo_md/pins.tcl flow/scripts/scan_stitch
 TOP_BACK := $(TOP_COMMON) flow/carpo_md/backend.mk
 inputs_top_cts = $(TOP_BACK) flow/carpo_md/pre_cts.tcl flow/carpo_md/post_cts.tcl flow/carpo_md/hold.tcl \
   flow/carpo_md/shift.sdc \
-  $(wildcard $(ENGINE_VIEW_HOME)/md_engine*)
+  $(wildcard $(ENGINE_VIEW_HOME)/$(ENGINE)*)
 inputs_top_route = $(TOP_BACK)
 inputs_top_final = $(TOP_BACK) $(wildcard $(ENGINE_ECO_RESULTS)/6_final.gds)
 
@@ -71,7 +90,7 @@ previous_engine_final = $(STAMPS)/engine_route.done
 # CI builds the top's front end from views of the placed engine
 # (ENGINE_VIEW_SOURCE=3_place).
 ENGINE_VIEW_SOURCE ?= eco
-ENGINE_VIEW_HOME := $(BUILD)/md_engine_views
+ENGINE_VIEW_HOME := $(BUILD)/$(ENGINE)_views
 view_stage_3_place = place
 view_stage_4_cts = cts
 view_stage_6_final = final
@@ -146,17 +165,17 @@ $(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
 	    VIEW_TREE_BUILT=$(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),0,1) \
 	    VIEW_ROUTED=$(if $(filter eco 6_final,$(ENGINE_VIEW_SOURCE)),1,0) \
 	    RUN_LOG_NAME_STEM=views_$$corner RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl run || exit 1; \
-	  test -f $(ENGINE_VIEW_HOME)/md_engine_$$corner.lib || exit 1; \
+	  test -f $(ENGINE_VIEW_HOME)/$(ENGINE)_$$corner.lib || exit 1; \
 	done
-	test -f $(ENGINE_VIEW_HOME)/md_engine.lef
+	test -f $(ENGINE_VIEW_HOME)/$(ENGINE).lef
 	cp $< $@
 
 # Engine ECO
 # A script on a copy of the routed engine, in a build folder of its own.
 # ORFS's run target ends in tee, so the written database is the test of success.
-ENGINE_ECO_HOME := $(BUILD)/md_engine_eco
-ENGINE_ECO_RESULTS := $(ENGINE_ECO_HOME)/results/asap7/md_engine/base
-ORFS_engine_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/md_engine/backend.mk WORK_HOME=$(ENGINE_ECO_HOME)
+ENGINE_ECO_HOME := $(BUILD)/$(ENGINE)_eco
+ENGINE_ECO_RESULTS := $(ENGINE_ECO_HOME)/results/asap7/$(ENGINE)/base
+ORFS_engine_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(ENGINE)/backend.mk WORK_HOME=$(ENGINE_ECO_HOME)
 inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl flow/scripts/eco_parasitics.tcl
 previous_engine_eco = $(STAMPS)/engine_final.done
 $(STAMPS)/engine_eco.sum: $(previous_engine_eco)
@@ -180,9 +199,9 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 # A script on a copy of the routed top, in a build folder of its own; the
 # flow's final report and GDS stages then run on its result. Its database is
 # the top's hand-off.
-TOP_ECO_HOME := $(BUILD)/carpo_md_eco
-TOP_ECO_RESULTS := $(TOP_ECO_HOME)/results/asap7/carpo_md/base
-ORFS_top_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/carpo_md/backend.mk WORK_HOME=$(TOP_ECO_HOME)
+TOP_ECO_HOME := $(BUILD)/$(TOP)_eco
+TOP_ECO_RESULTS := $(TOP_ECO_HOME)/results/asap7/$(TOP)/base
+ORFS_top_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/backend.mk WORK_HOME=$(TOP_ECO_HOME)
 inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/scripts/eco_parasitics.tcl
 previous_top_eco = $(STAMPS)/top_final.done
 $(STAMPS)/top_eco.sum: $(previous_top_eco)
@@ -234,7 +253,7 @@ check-floorplan-bad: $(STAMPS)/engine_place.done
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(BUILD)/md_engine $(BUILD)/carpo_md $(STAMPS)
+	rm -rf $(BUILD)/$(ENGINE) $(BUILD)/$(TOP) $(STAMPS)
 
 # Simulation checks and continuous integration
 include mk/checks.mk mk/ci.mk mk/levels.mk mk/handoff.mk mk/flat.mk

@@ -2,7 +2,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Engine GDS
-ENGINE_GDS := $(PROJECT_DIR)/build/md_engine_eco/results/asap7/md_engine/base/6_final.gds
+ENGINE_GDS := $(PROJECT_DIR)/build/$(ENGINE_NAME)_eco/results/asap7/$(ENGINE_NAME)/base/6_final.gds
 
 # Corners
 # From the tree on, the flow repairs at the slow corner alone. With both
@@ -38,4 +38,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The engine's GDS comes from its final run; the fake SRAMs have none. Until
 # that run has written one, the engine is left empty as well.
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_GDS))
-export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fake.*,fake.*|md_engine)
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fake.*,fake.*|$(ENGINE_NAME))

@@ -2,12 +2,15 @@
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-ENGINE_VIEWS := $(PROJECT_DIR)/build/md_engine_views
-export FLOW_DIR
+# The speed grade sets TOP_NAME and ENGINE_NAME before it reads this file.
+TOP_NAME ?= carpo_md
+ENGINE_NAME ?= md_engine
+ENGINE_VIEWS := $(PROJECT_DIR)/build/$(ENGINE_NAME)_views
+export FLOW_DIR ENGINE_NAME
 
 export PLATFORM = asap7
-export DESIGN_NAME = carpo_md
-export DESIGN_NICKNAME = carpo_md
+export DESIGN_NAME = $(TOP_NAME)
+export DESIGN_NICKNAME = $(TOP_NAME)
 
 # Synthesis
 # The engines are black boxes here, timed by their own views.
@@ -27,19 +30,19 @@ export KEEP_CELLS = *clock_buffer*u_cell *clock_mux*u_cell *clock_mux*u_select_i
 
 export SRAM_MACROS = fakeram_256x128 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
-                         $(ENGINE_VIEWS)/md_engine.lef
+                         $(ENGINE_VIEWS)/$(ENGINE_NAME).lef
 export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
-                         $(ENGINE_VIEWS)/md_engine_slow.lib
+                         $(ENGINE_VIEWS)/$(ENGINE_NAME)_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Corners for repair: the kit's slow and fast lists, macros in both
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
                         $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
-                        $(ENGINE_VIEWS)/md_engine_slow.lib
+                        $(ENGINE_VIEWS)/$(ENGINE_NAME)_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
-                        $(ENGINE_VIEWS)/md_engine_fast.lib
+                        $(ENGINE_VIEWS)/$(ENGINE_NAME)_fast.lib
 
 # Floorplan: 640 rows tall (four engines and a channel of 30 rows) and 1.2
 # times as wide; the core is inset by two sites and one row

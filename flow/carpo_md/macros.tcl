@@ -38,9 +38,9 @@ proc on_track_up {y} { return [expr {ceil($y / 0.192 - 1e-6) * 0.192}] }
 proc on_track_down {y} { return [expr {floor($y / 0.192 + 1e-6) * 0.192}] }
 
 # Engines
-set engines [instances_of md_engine]
-if {[llength $engines] != 4} { utl::error FLW 40 "expected four md_engine instances, found [llength $engines]" }
-lassign [master_size md_engine] engine_width engine_height
+set engines [instances_of $::env(ENGINE_NAME)]
+if {[llength $engines] != 4} { utl::error FLW 40 "expected four $::env(ENGINE_NAME) instances, found [llength $engines]" }
+lassign [master_size $::env(ENGINE_NAME)] engine_width engine_height
 set engine_x [on_site [expr {$core_x + $west_strip}]]
 set south [on_track_up $core_y]
 set north [on_track_down [expr {$core_top - $engine_height}]]

@@ -34,7 +34,7 @@ proc block_masters {pattern} {
 
 # Engines
 # Their supply pins are M6 straps; the M7 straps above drop vias onto them.
-define_pdn_grid -name engines -voltage_domains CORE -macro -cells [block_masters md_engine] \
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells [block_masters $::env(ENGINE_NAME)] \
   -halo {0 0 0 0} -grid_over_boundary
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 

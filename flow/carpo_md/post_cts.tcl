@@ -300,7 +300,7 @@ proc divider_flop {name} {
 
 proc core_leaves {} {
   set leaves {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies md_engine] clk_core] {
+  dict for {pin corners} [dict get [::clock_arrival::latencies $::env(ENGINE_NAME)] clk_core] {
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 70 "no instance pin for [sta::get_full_name $pin]" }
     if {[divider_flop [[$iterm getInst] getName]]} continue

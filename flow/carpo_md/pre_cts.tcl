@@ -103,7 +103,7 @@ foreach name {u_clocks.u_half_clock_buffer.u_cell u_clocks.u_qtr_clock_buffer.u_
 # off the tree here and get a short trunk of their own from the root after it.
 set ::engine_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "md_engine"} continue
+  if {[[$inst getMaster] getName] ne $::env(ENGINE_NAME)} continue
   set iterm [$inst findITerm clk_core]
   lappend ::engine_clock_pins [list [$inst getName] clk_core]
   $iterm disconnect

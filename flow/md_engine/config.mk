@@ -4,9 +4,12 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export FLOW_DIR
 
+# The speed grade sets ENGINE_NAME before it reads this file.
+ENGINE_NAME ?= md_engine
+export ENGINE_NAME
 export PLATFORM = asap7
-export DESIGN_NAME = md_engine
-export DESIGN_NICKNAME = md_engine
+export DESIGN_NAME = $(ENGINE_NAME)
+export DESIGN_NICKNAME = $(ENGINE_NAME)
 
 # Synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/engine/*.v)) \

@@ -32,7 +32,7 @@ if {$::env(VIEW_ROUTED)} {
 if {$tree_built} { set_propagated_clock [all_clocks] }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name md_engine_$corner $output/md_engine_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $output/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $output/md_engine.lef
+  write_abstract_lef -bloat_occupied_layers $output/$::env(DESIGN_NAME).lef
 }

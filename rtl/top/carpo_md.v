@@ -1,8 +1,8 @@
-// CARPO-MD top level: clocks and resets, candidate receive and distribution,
-// AXI4-Lite registers and picture control, the wavefront scheduler, the
-// shared-memory arbiter with its two SRAMs, the decision collector and output
-// register, and the four CTU engines.
-module carpo_md (
+// CARPO-MD top level: clocks, resets, candidate receive and distribution, AXI4-Lite registers, picture control, the wavefront scheduler, the shared-memory arbiter with its two SRAMs, the decision collector and output register, and the four CTU engines. The defines CARPO_MD and CARPO_ENGINE name this module and the engines' (defaults carpo_md and md_engine).
+`ifndef CARPO_ENGINE
+`define CARPO_ENGINE md_engine
+`endif
+module `ifdef CARPO_MD `CARPO_MD `else carpo_md `endif (
     input          clk_core,
     input          scan_clk,
     input          rst_core_n,
@@ -354,7 +354,7 @@ module carpo_md (
     assign scan_out[3:0] = 4'd0;
 
     // CTU engines
-    md_engine u_engine0 (
+    `CARPO_ENGINE u_engine0 (
         .clk_core   (core_clock),
         .rst_core_n (core_rst_n),
         .test_mode  (test_mode),
@@ -396,7 +396,7 @@ module carpo_md (
         .rec_ready  (engine_rec_ready[0])
     );
 
-    md_engine u_engine1 (
+    `CARPO_ENGINE u_engine1 (
         .clk_core   (core_clock),
         .rst_core_n (core_rst_n),
         .test_mode  (test_mode),
@@ -438,7 +438,7 @@ module carpo_md (
         .rec_ready  (engine_rec_ready[1])
     );
 
-    md_engine u_engine2 (
+    `CARPO_ENGINE u_engine2 (
         .clk_core   (core_clock),
         .rst_core_n (core_rst_n),
         .test_mode  (test_mode),
@@ -480,7 +480,7 @@ module carpo_md (
         .rec_ready  (engine_rec_ready[2])
     );
 
-    md_engine u_engine3 (
+    `CARPO_ENGINE u_engine3 (
         .clk_core   (core_clock),
         .rst_core_n (core_rst_n),
         .test_mode  (test_mode),
