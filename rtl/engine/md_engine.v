@@ -1,8 +1,8 @@
-// CTU engine of CARPO-MD, hardened once and placed four times. The input register, FIFO
-// write side and the credit, drop and snapshot pulses run on the free-running clk_core; the rest
-// runs on the gated clock, forced open for reset, picture start and abort. The define CARPO_LANES
-// sets LANES (default 2) and CARPO_ENGINE the module's name (default md_engine): the speed grade.
-module `ifdef CARPO_ENGINE `CARPO_ENGINE `else md_engine `endif #(
+`ifdef CARPO_ENGINE
+module `CARPO_ENGINE #(
+`else
+// CTU engine, hardened once and placed four times. CARPO_ENGINE names the speed grade's.
+module md_engine #( `endif
     parameter LANES = `ifdef CARPO_LANES `CARPO_LANES `else 2 `endif
 ) (
     input          clk_core,
