@@ -719,11 +719,27 @@ one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles at every
    * - behind the previous candidate in the engine
      - up to 3
    * - total
-     - 24
+     - 23
 
-At 2 lanes the rate stage takes 9 cycles and the wait behind the previous
-candidate 7, so 32; at 6 lanes 22. The bench's latency run measured 30, 22 and
-18 core cycles at 2, 4 and 6 lanes (see the run records). ``LANES`` is 2 in this implementation (see
+The wait for ``clk_qtr`` can reach 4 cycles because the collector changes its
+hand-off register only on the core edge just before a ``clk_qtr`` edge, and
+the output register takes the record one cycle later, at that ``clk_qtr``
+edge. A record that settles on a hand-off edge is taken at the next one, four
+cycles later. At 2 lanes the rate stage takes 9 cycles and the wait behind the
+previous candidate 7, so 31. At 6 lanes they take 4 and 2, so 21.
+
+The bench's latency run offers a CU's candidates only once the engine has
+drained the CU before, and measured 30, 22 and 18 core cycles at 2, 4 and 6
+lanes. At exactly the rated input (a beat of two candidates every
+``2 * ceil(16 / LANES)`` core cycles, without waiting) a last candidate can
+queue behind several others. The engine takes no candidate while it fetches a new CU's
+neighbours, nor at a CTU start while it reads the units above from the line
+buffer (about 20 core cycles), and at the rated input it works off that backlog
+only slowly. At 4 lanes the worst record is the first CU of a CTU. The same run
+at that input (``make check-latency-rated``) measured 26, 30 and 32 core cycles
+at 2, 4 and 6 lanes. At 4 lanes that is a margin of 2 under the bound, so a
+register added to close the lanes' adder tree, which costs one cycle, still
+fits. The released block is built at 2 lanes and its speed grade at 4 (see
 Sizing).
 
 A candidate occupies the rate lanes for ``ceil(bins / LANES)`` core cycles,
@@ -739,3 +755,99 @@ late, so a picture takes 542 CTU times. 4K120 leaves 7.5 million core cycles
 per picture, 13,838 per CTU time, and the goal is 13,600 core cycles per CTU
 per engine (10,880 plus 25%) in the sustained workload. The 8x8s and the
 parents that wait for their predecessor's settle cost about 6 cycles each.
+
+Throughput measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench measures throughput on two pictures of 1,024 x 512 pixels
+(16 x 8 CTUs) with 32 candidates per CU. The sustained workload mixes the four
+candidate types as the reference model's case generator does (6.46
+context-coded bins per candidate on average), and the most-bins picture makes
+every candidate AMVP with 13 context-coded bins, 12 in an 8x8. For each CTU of
+rows 4 to 7 and CTUs 2 to 15 the bench takes the gap between the CU 84 records
+of that CTU and the one before it, and prints the mean of these 56 gaps as
+``FIGURE ctu_cycles`` (workload) and ``FIGURE maxbins_ctu_cycles``
+(most bins).
+
+The picture must make the shared stream the limit, as a 4K row does. The stream
+carries one candidate per core cycle, so with four rows in flight each engine
+gets one candidate per 4 core cycles, which is exactly what a 4-lane engine
+needs for a 13-bin candidate. With three rows in flight it gets one per 3 and
+the stream never limits. That was the case on the earlier picture of 6 x 8
+CTUs, where the 4-lane part read 8,289 and 9,994, below the stream's 10,880.
+
+We count time in CTU times and let every CTU take one. Row ``r`` below 4 starts
+at ``2r`` and ends at ``2r + 16``. Row ``r + 4`` needs its engine, free at
+``2r + 16``, and CTU 1 of row ``r + 3``, done at ``2r + 8``, so the engines set
+its start, and rows 4 to 7 run from 16, 18, 20 and 22 to 32, 34, 36 and 38.
+All four engines are busy from 6 to 32. In a picture less than 8 CTUs wide the
+wavefront sets every start instead (row ``r`` at ``2r``), and since a row lasts
+``W`` CTU times, only ``W / 2`` rows are in flight. The window of row ``r``
+runs from its CTU 2 to its end, and the last gaps of rows 5 to 7 fall after 32,
+when rows 4 to 6 finish one after another:
+
+.. list-table:: Gaps of the window by rows in flight
+   :header-rows: 1
+
+   * - row
+     - window (CTU times)
+     - four
+     - three
+     - two
+     - one
+   * - 4
+     - 18 to 32
+     - 14
+     - 0
+     - 0
+     - 0
+   * - 5
+     - 20 to 34
+     - 12
+     - 2
+     - 0
+     - 0
+   * - 6
+     - 22 to 36
+     - 10
+     - 2
+     - 2
+     - 0
+   * - 7
+     - 24 to 38
+     - 8
+     - 2
+     - 2
+     - 2
+
+So 44 of the 56 gaps are measured with all four engines in flight. The other
+12 are shorter, since the stream no longer limits them, and they pull the mean
+down. A wider picture only dilutes them, because the 12 remain, and it costs
+simulation time. At 16 x 8 CTUs all runs of the bench together take about 15
+seconds of simulation, within the 40 that sign-off allows.
+
+.. list-table:: Throughput on RTL, core cycles per CTU per engine
+   :header-rows: 1
+
+   * - part
+     - ``ctu_cycles``
+     - workload, four rows in flight (44 gaps)
+     - ``maxbins_ctu_cycles``
+     - most bins, four rows in flight (44 gaps)
+   * - ``carpo_md`` (2 lanes)
+     - 11,833
+     - 12,001
+     - 18,142
+     - 18,153
+   * - ``carpo_md_lanes4`` (4 lanes)
+     - 10,535
+     - 11,224
+     - 11,096
+     - 11,410
+
+The means over the 44 gaps come from the records that the bench prints with
+``+trace``. At 4 lanes both pictures are held by the stream with four rows in
+flight, at 10,880 plus 344 and 530 cycles of stalls. At 2 lanes the most-bins
+picture is held by the lanes (7 core cycles for 13 bins), which is why the
+released block is rated 4K60 for such candidates, and the workload stays
+within 13,600.

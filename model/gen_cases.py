@@ -34,8 +34,9 @@ class Profile:
 
 
 PROFILES = [
-    Profile("workload", 384, 512, 0x0180, 32, 101, (32, 32), mix=True,
-            note="sustained workload, 32 candidates per CU"),
+    Profile("workload", 1024, 512, 0x0180, 32, 101, (32, 32), mix=True,
+            note="sustained workload, 16 x 8 CTUs with four rows in flight, "
+                 "32 candidates per CU"),
     Profile("latency", 128, 64, 0x0180, 32, 202, (8, 8),
             note="one row of two CTUs on engine 0, 8 candidates per CU"),
     Profile("edge", 200, 136, 0x0140, 30, 303, (1, 4),
@@ -62,13 +63,13 @@ PROFILES = [
     Profile("wide", 2112, 264, 0x0180, 32, 1313, (1, 1),
             note="33 CTUs wide, five rows: line-buffer entries above 127, "
                  "reused under row 4"),
-    Profile("maxbins", 384, 512, 0x0180, 32, 1414, (32, 32), full_bins=True,
+    Profile("maxbins", 1024, 512, 0x0180, 32, 1414, (32, 32), full_bins=True,
             mix=True,
             note="the workload's picture with every candidate at the most "
                  "context-coded bins: 13, or 12 in an 8x8"),
 ]
 
-# A row of maxbins gives each candidate its own motion magnitude.
+# Motion magnitudes of maxbins repeat after this many candidates of a row.
 FULL_BINS_SPAN = 16383
 
 
@@ -126,15 +127,13 @@ def full_bins_motion(cand, row, index):
 
     ref_idx 2 or 3 brings in REF1, and both motion components must differ
     from every predictor by more than 1 for the four greater flags. The
-    predictors are zero or the motion of another candidate of the same row
-    or of the row above. Magnitudes are 2 apart and unique within a row, and
-    the sign flips from row to row, so no predictor comes within 1.
+    predictors are zero or the motion of a unit of the same CTU, of the CTU
+    to its left or of the row above. Magnitudes are 2 apart and unique over
+    any FULL_BINS_SPAN candidates of a row, which covers two CTUs, and the
+    sign flips from row to row, so no predictor comes within 1.
     """
-    if index >= FULL_BINS_SPAN:
-        raise RuntimeError("maxbins: more than %d candidates in row %d"
-                           % (FULL_BINS_SPAN, row))
     sign = 1 if row % 2 == 0 else -1
-    magnitude = 2 + 2 * index
+    magnitude = 2 + 2 * (index % FULL_BINS_SPAN)
     cand.mv_x = sign * magnitude
     cand.mv_y = -sign * magnitude
 
