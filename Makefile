@@ -223,31 +223,33 @@ $(STAMPS)/top_eco.done: $(STAMPS)/top_eco.sum $(previous_top_eco)
 	cp $< $@
 
 # Floorplan and scan check
+# The speed grade's levels are held to the released levels' targets.
 CHECK = openroad -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl
+CHECK_ENGINE_LEVEL = CHECK_LEVEL=$(ENGINE) CHECK_TARGETS=md_engine CHECK_CONFIG=flow/$(ENGINE)/config.mk
 .PHONY: check-floorplan check-floorplan-engine check-floorplan-top check-floorplan-bad
 check-floorplan: check-floorplan-engine check-floorplan-top check-floorplan-bad
 
 check-floorplan-engine: $(STAMPS)/engine_place.done
-	CHECK_LEVEL=md_engine CHECK_ODB=$(ENGINE_RESULTS)/3_place.odb \
-	CHECK_CONFIG=flow/md_engine/config.mk $(CHECK)
+	$(CHECK_ENGINE_LEVEL) CHECK_ODB=$(ENGINE_RESULTS)/3_place.odb $(CHECK)
 
 check-floorplan-top: $(STAMPS)/top_place.done
-	CHECK_LEVEL=carpo_md CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_ENGINE_ODB=$(ENGINE_RESULTS)/3_place.odb \
-	CHECK_CONFIG=flow/carpo_md/config.mk $(CHECK)
+	CHECK_LEVEL=$(TOP) CHECK_TARGETS=carpo_md CHECK_ENGINE=$(ENGINE) CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
+	CHECK_ENGINE_ODB=$(ENGINE_RESULTS)/3_place.odb CHECK_CONFIG=flow/$(TOP)/config.mk $(CHECK)
 
 # The broken floorplan must fail, and with each expected failure.
 BAD_CASE := tests/cases/floorplan_bad
+BAD_BUILD := $(BUILD)/flow/floorplan_bad$(SUFFIX)
 check-floorplan-bad: $(STAMPS)/engine_place.done
-	@mkdir -p $(BUILD)/flow/floorplan_bad
-	BAD_IN=$(ENGINE_RESULTS)/3_place.odb BAD_OUT=$(BUILD)/flow/floorplan_bad/3_place.odb \
-	  openroad -exit -no_init $(BAD_CASE)/edits.tcl > $(BUILD)/flow/floorplan_bad/edits.log 2>&1
-	CHECK_LEVEL=md_engine CHECK_ODB=$(BUILD)/flow/floorplan_bad/3_place.odb CHECK_PENDING=/dev/null \
-	  CHECK_CONFIG=flow/md_engine/config.mk $(CHECK) > $(BUILD)/flow/floorplan_bad/check.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/flow/floorplan_bad/check.log; \
+	@mkdir -p $(BAD_BUILD)
+	BAD_IN=$(ENGINE_RESULTS)/3_place.odb BAD_OUT=$(BAD_BUILD)/3_place.odb \
+	  openroad -exit -no_init $(BAD_CASE)/edits.tcl > $(BAD_BUILD)/edits.log 2>&1
+	$(CHECK_ENGINE_LEVEL) CHECK_ODB=$(BAD_BUILD)/3_place.odb CHECK_PENDING=/dev/null \
+	  $(CHECK) > $(BAD_BUILD)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(BAD_BUILD)/check.log; \
 	  test $$status -ne 0 || { echo "the broken floorplan passed"; exit 1; }
 	@while read name; do \
 	  pattern=$$(echo "$$name" | sed 's/\*/[^ ]*/g'); \
-	  grep -q "^FAIL $$pattern " $(BUILD)/flow/floorplan_bad/check.log || { echo "no FAIL for $$name"; exit 1; }; \
+	  grep -q "^FAIL $$pattern " $(BAD_BUILD)/check.log || { echo "no FAIL for $$name"; exit 1; }; \
 	done < $(BAD_CASE)/expected_failures
 	@echo "broken floorplan rejected as expected"
 

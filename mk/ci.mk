@@ -3,7 +3,10 @@
 ci:
 	@scripts/ci.sh
 
-# Full sign-off from a clean checkout; takes hours
-.PHONY: signoff
+# Full sign-off of a part from a clean checkout; takes hours
+.PHONY: signoff signoff-lanes4
 signoff:
-	@scripts/signoff_all.sh
+	@PART=$(PART) scripts/signoff_all.sh
+
+signoff-lanes4:
+	@PART=lanes4 scripts/signoff_all.sh

@@ -1,10 +1,11 @@
-# Flat timing across the levels: carpo_md with its four engines, SS and FF
+# Flat timing across the levels: the top with its four engines, SS and FF
 
 # Inputs are taken from TOP_NETLIST, ENGINE_NETLIST, TOP_SPEF_SS, TOP_SPEF_FF,
 # ENGINE_SPEF_SS, ENGINE_SPEF_FF and SDC when given, else the final products.
-FLAT_BUILD := $(BUILD)/flat
+FLAT_BUILD := $(BUILD)/flat$(SUFFIX)
 FLAT_CORNERS := SS FF
-FLAT_TIMING = FLAT_BUILD=$(FLAT_BUILD) THREADS=4 FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh
+FLAT_TIMING = $(PART_ENV) FLAT_TARGET="make $(PART_ARGUMENT)flat-timing" FLAT_BUILD=$(FLAT_BUILD) THREADS=4 \
+  FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh
 
 .PHONY: flat-timing flat-timing-fault
 # Every corner runs, each in its own session, before the target fails. The
@@ -15,7 +16,7 @@ flat-timing:
 	for corner in $(FLAT_CORNERS); do \
 	  $(FLAT_TIMING) $$corner || status=1; \
 	  if [ -s $(FLAT_BUILD)/$$corner/crossings.txt ]; then \
-	    cp $(FLAT_BUILD)/$$corner/crossings.txt $(FLAT_REPORTS)/carpo_md_crossings_$$corner.txt; \
+	    cp $(FLAT_BUILD)/$$corner/crossings.txt $(FLAT_REPORTS)/$(TOP)_crossings_$$corner.txt; \
 	  else echo "no crossing list at $$corner"; status=1; fi; \
 	done; \
 	exit $$status
@@ -28,9 +29,9 @@ flat-timing-fault:
 	@folder=$(FLAT_BUILD)/faults/$(FLAT_FAULT); \
 	rm -rf $$folder; mkdir -p $$folder; \
 	test -f $(FLAT_FAULT_IN) || { echo "$(FLAT_FAULT_IN) not found"; exit 1; }; \
-	FAULT_IN=$(FLAT_FAULT_IN) FAULT_OUT=$$folder/carpo_md.v \
+	FAULT_IN=$(FLAT_FAULT_IN) FAULT_OUT=$$folder/$(TOP).v \
 	  tclsh tests/faults/$(FLAT_FAULT).tcl > $$folder/edit.log 2>&1 || { echo "$(FLAT_FAULT): edit failed"; cat $$folder/edit.log; exit 1; }; \
-	TOP_NETLIST=$$folder/carpo_md.v FLAT_BUILD=$$folder THREADS=4 FLOW_HOME=$(FLOW_HOME) \
+	$(PART_ENV) TOP_NETLIST=$$folder/$(TOP).v FLAT_BUILD=$$folder THREADS=4 FLOW_HOME=$(FLOW_HOME) \
 	  scripts/flat_timing.sh SS > $$folder/check.log 2>&1; \
 	status=$$?; report=$$folder/SS/report.txt; \
 	if [ $$status -eq 0 ]; then echo "flat timing passed with $(FLAT_FAULT)"; exit 1; fi; \

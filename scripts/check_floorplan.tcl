@@ -1,9 +1,13 @@
 # Floorplan and scan targets held against a placed database and the flow's settings
 #   CHECK_LEVEL=md_engine|carpo_md CHECK_ODB=placed.odb CHECK_CONFIG=flow/LEVEL/config.mk \
 #   [CHECK_ENGINE_ODB=engine.odb] openroad -exit -no_init scripts/check_floorplan.tcl
+# The speed grade's levels take the targets of the released level named by
+# CHECK_TARGETS, with CHECK_ENGINE as the engine's name.
 # Anything that can't be found fails; the exit status counts the failures.
 
 set level $::env(CHECK_LEVEL)
+set kind [expr {[info exists ::env(CHECK_TARGETS)] ? $::env(CHECK_TARGETS) : $level}]
+set engine_master [expr {[info exists ::env(CHECK_ENGINE)] ? $::env(CHECK_ENGINE) : "md_engine"}]
 set failures 0
 
 # A miss listed in signoff/pending as floorplan/LEVEL/ITEM (ITEM may hold *)
@@ -39,12 +43,14 @@ proc judge {ok name text} { if {$ok} { pass $name $text } else { fail $name $tex
 
 # Targets
 # Utilization is of the core, macros included; the top's counts each engine
-# with its own cells and SRAMs (flattened).
+# with its own cells and SRAMs (flattened). The engine's chains are full: each
+# holds SCAN_MAX_LENGTH flops or one less.
 set targets {
   md_engine {
     utilization {0.60 0.72}
     layers {M2 M6}
     supply_layer M6
+    full_chains 1
     west {clk_core rst_core_n test_mode scan_en scan_in* scan_out* engine_id* clk_en gate_ok
           wait_go pic_* cfg_* cand_* drop row_* ctu_* snap_* go}
     east {rec_* mem_*}
@@ -63,25 +69,38 @@ set targets {
     channel {7 10}
   }
 }
-if {![dict exists $targets $level]} {
-  puts "FAIL level                  no targets for '$level'"
+if {![dict exists $targets $kind]} {
+  puts "FAIL level                  no targets for '$kind'"
   exit 1
 }
-set target [dict get $targets $level]
+set target [dict get $targets $kind]
 
-# Flow settings, read from the level's config.mk
-proc read_settings {path} {
+# Flow settings
+# make reads the level's config.mk as the flow does, with the files it
+# includes, and prints each setting with its origin.
+set setting_names {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                   SCAN_CHAINS SCAN_MAX_LENGTH SCAN_SKIP SCAN_SYNC_FIRST}
+proc read_settings {path names} {
+  if {![file readable $path]} {
+    puts "FAIL setting                $path not found"
+    exit 1
+  }
+  set printer "settings:\n\t@:"
+  foreach name $names { append printer "\$(info $name|\$(origin $name)|\$($name))" }
+  if {[catch {exec env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -s -f $path -f - settings \
+                << "$printer\n" 2>@1} output]} {
+    puts "FAIL setting                $path not read by make: $output"
+    exit 1
+  }
   set settings {}
-  set file [open $path]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-      dict set settings $name $value
+  foreach line [split $output \n] {
+    if {[regexp {^(\w+)\|([^|]+)\|(.*)$} $line -> name origin value] && $origin ne "undefined"} {
+      dict set settings $name [string trim $value]
     }
   }
-  close $file
   return $settings
 }
-set settings [read_settings $::env(CHECK_CONFIG)]
+set settings [read_settings $::env(CHECK_CONFIG) $setting_names]
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} {
@@ -134,8 +153,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 if {![llength $macros]} { fail macros "no macro in the database" }
-set engines [lmap inst $macros {expr {[[$inst getMaster] getName] eq "md_engine" ? $inst : [continue]}}]
-set srams [lmap inst $macros {expr {[[$inst getMaster] getName] ne "md_engine" ? $inst : [continue]}}]
+set engines [lmap inst $macros {expr {[[$inst getMaster] getName] eq $engine_master ? $inst : [continue]}}]
+set srams [lmap inst $macros {expr {[[$inst getMaster] getName] ne $engine_master ? $inst : [continue]}}]
 
 # Placement state
 set unplaced 0
@@ -147,7 +166,7 @@ judge [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
 # Utilization
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 lassign [cell_areas $block] cells macro_area
-if {$level eq "carpo_md"} {
+if {$kind eq "carpo_md"} {
   set engine_area 0.0
   if {![info exists ::env(CHECK_ENGINE_ODB)] || ![file exists $::env(CHECK_ENGINE_ODB)]} {
     fail utilization "the engine's database is needed for the flattened figure"
@@ -249,7 +268,7 @@ foreach sram $srams {
   judge [expr {$toward && $boundary > 0}] orientation \
     [format "%s %s: pins face %s, %.1f um from the core edge, logic %s" [$sram getName] [$sram getOrient] \
        $pin_side [um $boundary] [expr {$toward ? "on that side" : "behind the macro"}]]
-  if {$level eq "carpo_md" && [llength $engines]} {
+  if {$kind eq "carpo_md" && [llength $engines]} {
     set engine_east [tcl::mathfunc::max {*}[lmap engine $engines {[$engine getBBox] xMax}]]
     judge [expr {$pin_side eq "west" && [$box xMin] >= $engine_east}] east_strip_sram \
       "[$sram getName] east of the engines, pins towards them"
@@ -323,9 +342,9 @@ foreach edge {west east} {
 }
 
 # Engines, strips and channel
-if {$level eq "carpo_md"} {
+if {$kind eq "carpo_md"} {
   if {[llength $engines] != 4} {
-    fail engines "[llength $engines] md_engine instances"
+    fail engines "[llength $engines] $engine_master instances"
   } else {
     set by_height [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $engines]
     set boxes [lmap engine $by_height {$engine getBBox}]
@@ -492,6 +511,10 @@ if {[llength $lengths]} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   judge [expr {$longest - $shortest <= 1}] scan_balance "chains of $shortest to $longest flops"
+  if {[dict exists $target full_chains] && $max_length ne ""} {
+    judge [expr {$shortest >= $max_length - 1 && $longest <= $max_length}] scan_lengths \
+      "[llength $lengths] chains of $shortest to $longest flops, [tcl::mathop::+ {*}$lengths] in all (SCAN_MAX_LENGTH $max_length)"
+  }
 }
 
 set stray [lmap {name used} $scan_flops {expr {$used ? [continue] : $name}}]

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
+rm -f "$out"/lane_*.txt
 . scripts/steps.sh
 
 # A signoff run passes when it exits 0 and its verdict is PARTIAL or PASS.
@@ -27,8 +28,20 @@ TOP_SYNTH=build/carpo_md/results/asap7/carpo_md/base/1_2_yosys.v
 
 step model          python3 model/test_model.py
 step cases          cases_match
+
+# The speed grade's design and bench beside the released block's function
+# checks. They read only the RTL and the cases, and take about a minute.
+speed_grade() {
+    step function_top_lanes4    signoff_step run signoff/carpo_md_lanes4.toml --only lock,design,bench -j 4 \
+        --out "$out/function_carpo_md_lanes4"
+    step function_engine_lanes4 signoff_step run signoff/md_engine_lanes4.toml --only design,bench -j 4 \
+        --out "$out/function_md_engine_lanes4"
+}
+lane lanes4 speed_grade
 step function_top   signoff_step run signoff/carpo_md.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/function_carpo_md"
 step function_engine signoff_step run signoff/md_engine.toml --only lock,design,bench,coverage -j 8 --out "$out/function_md_engine"
+join_lanes
+
 step engine_place   make --no-print-directory engine-place
 step early_engine   signoff_step run signoff/md_engine.toml --early "$ENGINE_PLACED" -j 8 --out "$out/early_md_engine"
 step top_synth      make --no-print-directory top-synth ENGINE_VIEW_SOURCE=3_place

@@ -1,10 +1,13 @@
 #!/bin/bash
-# Divider alignment of carpo_md against a neighbour divider after sync pulses at every phase
+# Divider alignment of the top against a neighbour divider after sync pulses at every phase
 #   [DIVIDER_NETLIST=top.v DIVIDER_ENGINE_NETLIST=engine.v] [DIVIDER_TABLE=file] scripts/divider_align.sh
 # Without DIVIDER_NETLIST the RTL is run. CHECK_ROOT names another copy of the
-# project to take the RTL from, CHECK_BUILD the build folder.
+# project to take the RTL from, CHECK_BUILD the build folder. TOP_LEVEL,
+# ENGINE_LEVEL and RTL_DEFINES select the part (scripts/part.sh).
 set -u
 cd "$(dirname "$0")/.."
+. scripts/part.sh
+commit=$(scripts/run_commit.sh)
 
 source_root=${CHECK_ROOT:-.}
 netlist=${DIVIDER_NETLIST:-}
@@ -23,6 +26,8 @@ fail() {
     exit 1
 }
 
+problem=$(part_problem)
+test -z "$problem" || fail "$problem"
 for tool in iverilog vvp timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
@@ -41,14 +46,14 @@ if [ -z "$netlist" ]; then
     test -f tests/models/asap7_cells.v || fail "tests/models/asap7_cells.v missing"
     design="tests/models/asap7_cells.v $source_root/rtl/lib/*.v $source_root/rtl/engine/*.v $source_root/rtl/top/*.v
             $source_root/rtl/macros/*.v"
-    netlist_name="none (RTL)"
+    netlist_name="none (RTL${rtl_defines:+ with $rtl_defines})"
 else
     command -v yosys > /dev/null || fail "yosys not found"
     for file in "$netlist" "$engine_netlist"; do
         test -n "$file" -a -f "$file" || fail "netlist '$file' not found"
     done
-    grep -q "^module carpo_md" "$netlist" || fail "$netlist holds no carpo_md"
-    grep -q "^module md_engine" "$engine_netlist" || fail "$engine_netlist holds no md_engine"
+    grep -q "^module $top_level\b" "$netlist" || fail "$netlist holds no $top_level"
+    grep -q "^module $engine_level\b" "$engine_netlist" || fail "$engine_netlist holds no $engine_level"
 
     # Cell models from the kit's typical Liberty, every threshold flavour.
     # Every flop and latch starts at 0, because the gates carry the X of the
@@ -66,17 +71,15 @@ else
     done
     touch $build/clock_gates.v
     design="$build/cells.v $build/clock_gates.v $source_root/rtl/macros/*.v $netlist $engine_netlist"
-    netlist_name="$netlist with $engine_netlist"
+    netlist_name="$(relative_path "$netlist") with $(relative_path "$engine_netlist")"
 fi
 
 # Table header
-commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)
-test -n "$(git status --porcelain --untracked-files=no 2> /dev/null)" && commit="$commit with uncommitted changes"
 echo "Divider alignment table written by make $target, netlist $netlist_name, commit $commit" > $table
 echo "" >> $table
 
 # Build
-iverilog -g2012 -I tests/benches -DCASE_DIR=\"$source_root/tests/cases/small\" -s divider_align_tb -o $build/bench.vvp \
+iverilog -g2012 -I tests/benches $rtl_defines -DCASE_DIR=\"$source_root/tests/cases/small\" -s divider_align_tb -o $build/bench.vvp \
     tests/benches/divider_align_tb.v tests/benches/divider_model.v $design \
     > $build/build.log 2>&1 || { tail -20 $build/build.log; fail "build failed (see $build/build.log)"; }
 

@@ -1,9 +1,13 @@
 #!/bin/bash
-# Flat timing of carpo_md and its engines at one corner: flat_timing.sh SS|FF
+# Flat timing of the top and its engines at one corner: flat_timing.sh SS|FF
+# TOP_LEVEL and ENGINE_LEVEL select the part (scripts/part.sh).
 set -u
 
 corner=${1:?usage: flat_timing.sh SS|FF}
 root=$(cd "$(dirname "$0")/.." && pwd)
+. "$root/scripts/part.sh"
+FLAT_COMMIT=$("$root/scripts/run_commit.sh")
+export FLAT_COMMIT
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 folder=${FLAT_BUILD:-$root/build/flat}/$corner
 
@@ -16,26 +20,24 @@ esac
 # Final products by default
 top_spef=TOP_SPEF_$corner
 engine_spef=ENGINE_SPEF_$corner
-export TOP_NETLIST=${TOP_NETLIST:-$root/build/carpo_md_eco/results/asap7/carpo_md/base/6_final.v}
-export ENGINE_NETLIST=${ENGINE_NETLIST:-$root/build/md_engine_eco/results/asap7/md_engine/base/6_final.v}
-export TOP_SPEF=${!top_spef:-$root/build/signoff/carpo_md/parasitics/$corner.spef}
-export ENGINE_SPEF=${!engine_spef:-$root/build/signoff/md_engine/parasitics/$corner.spef}
+export TOP_NETLIST=${TOP_NETLIST:-$root/build/${top_level}_eco/results/asap7/$top_level/base/6_final.v}
+export ENGINE_NETLIST=${ENGINE_NETLIST:-$root/build/${engine_level}_eco/results/asap7/$engine_level/base/6_final.v}
+export TOP_SPEF=${!top_spef:-$root/build/signoff/$top_level/parasitics/$corner.spef}
+export ENGINE_SPEF=${!engine_spef:-$root/build/signoff/$engine_level/parasitics/$corner.spef}
 export SDC=${SDC:-$root/flow/carpo_md/func.sdc}
-FLAT_COMMIT=$(git -C "$root" rev-parse --short HEAD 2>/dev/null) || FLAT_COMMIT=unknown
-if [ -n "$(git -C "$root" status --porcelain --untracked-files=no 2>/dev/null)" ]; then
-  FLAT_COMMIT="$FLAT_COMMIT with uncommitted changes"
-fi
-export FLAT_COMMIT
+export FLAT_TOP=$top_level FLAT_ENGINE=$engine_level
+export FLAT_TARGET=${FLAT_TARGET:-make flat-timing}
 export FLAT_ROOT=$root
+export FLAT_BUILD_LINK=$(readlink -f "$root/build")
 export FLAT_PENDING=${FLAT_PENDING:-$root/signoff/pending}
 
 # Liberty
 # The platform's list for the corner with the levels' threshold voltages,
 # and the SRAM views that each level's flow reads.
 libraries=$(make --no-print-directory -s -f - <<EOF
-include $root/flow/md_engine/config.mk
+include $root/flow/$engine_level/config.mk
 engine_macros := \$(SRAM_MACROS)
-include $root/flow/carpo_md/config.mk
+include $root/flow/$top_level/config.mk
 PLATFORM_DIR := $flow_home/platforms/asap7
 include \$(PLATFORM_DIR)/config.mk
 all:

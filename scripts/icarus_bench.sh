@@ -1,10 +1,12 @@
 #!/bin/bash
-# Builds and runs one of the project's Icarus benches on carpo_md's RTL.
+# Builds and runs one of the project's Icarus benches on the top's RTL.
 #   scripts/icarus_bench.sh NAME BENCH_TOP PASS_LINE
 # CHECK_ROOT names another copy of the project to check (default: this checkout),
 # CHECK_BUILD the build folder. The run log is left in the build folder as run.log.
+# TOP_LEVEL and RTL_DEFINES select the part (scripts/part.sh).
 set -u
 cd "$(dirname "$0")/.."
+. scripts/part.sh
 
 name=$1
 top=$2
@@ -17,6 +19,8 @@ fail() {
     exit 1
 }
 
+problem=$(part_problem)
+test -z "$problem" || fail "$problem"
 for tool in iverilog vvp timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
@@ -29,7 +33,7 @@ rm -rf $build
 mkdir -p $build
 
 # Build
-iverilog -g2012 -I tests/benches -DCASE_DIR=\"$source_root/tests/cases/small\" -s $top -o $build/bench.vvp \
+iverilog -g2012 -I tests/benches $rtl_defines -DCASE_DIR=\"$source_root/tests/cases/small\" -s $top -o $build/bench.vvp \
     tests/benches/$top.v tests/benches/divider_model.v tests/models/asap7_cells.v \
     $source_root/rtl/lib/*.v $source_root/rtl/engine/*.v $source_root/rtl/top/*.v $source_root/rtl/macros/*.v \
     > $build/build.log 2>&1 || { tail -20 $build/build.log; fail "build failed (see $build/build.log)"; }

@@ -1,8 +1,11 @@
 #!/bin/bash
 # Latency run of the top-level testbench at LANES = 2, 4 and 6 (Verilator)
 # CHECK_ROOT names another copy of the project to check (default: this checkout).
+# TOP_LEVEL and RTL_DEFINES select the part (scripts/part.sh); LANES is set by
+# the define CARPO_LANES in each run.
 set -u
 cd "$(dirname "$0")/.."
+. scripts/part.sh
 
 source_root=${CHECK_ROOT:-.}
 build_root=${CHECK_BUILD:-build/checks}
@@ -13,13 +16,19 @@ fail() {
     exit 1
 }
 
+problem=$(part_problem)
+test -z "$problem" || fail "$problem"
 for tool in verilator timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
+adapter=$(bench_adapter)
 for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v \
-            $source_root/tests/cases/latency/cfg.hex; do
+            $source_root/tests/cases/latency/cfg.hex $adapter; do
     test -f $file || fail "$file missing"
 done
+# Without the define every run would be at the default of 2 lanes.
+grep -q '`CARPO_LANES' $source_root/rtl/engine/md_engine.v || fail "md_engine does not read CARPO_LANES"
+defines=$(name_defines)
 
 failed=0
 table=""
@@ -28,17 +37,13 @@ for lanes in 2 4 6; do
     build=$build_root/lanes$lanes
     rm -rf $build
     mkdir -p $build
-    cp -r $source_root/rtl $build/rtl
-
-    # Only md_engine's default changes
-    sed -i -E "s/parameter LANES = [0-9]+/parameter LANES = $lanes/" $build/rtl/engine/md_engine.v
-    test "$(grep -c "parameter LANES = $lanes\$" $build/rtl/engine/md_engine.v)" = 1 || fail "LANES default not found in md_engine"
-    test "$(diff -r $source_root/rtl $build/rtl | grep -c '^>')" -le 1 || fail "the LANES edit changed more than one line"
 
     # Build
     if ! timeout 100 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $threads \
-            -I$build/rtl/top -I$build/rtl/engine -I$build/rtl/lib --Mdir $build/obj --top-module carpo_md_tb -o bench \
-            $source_root/tb/carpo_md_tb.sv $build/rtl/*/*.v tests/models/asap7_cells.v > $build/build.log 2>&1; then
+            $defines -DCARPO_LANES=$lanes \
+            -I$source_root/rtl/top -I$source_root/rtl/engine -I$source_root/rtl/lib --Mdir $build/obj \
+            --top-module carpo_md_tb -o bench \
+            $source_root/tb/carpo_md_tb.sv $adapter $source_root/rtl/*/*.v tests/models/asap7_cells.v > $build/build.log 2>&1; then
         tail -20 $build/build.log
         fail "build at LANES = $lanes failed (see $build/build.log)"
     fi

@@ -3,9 +3,11 @@
 # candidates every 2 * ceil(16 / LANES) core cycles), without waiting for the
 # engine's queue to drain. A miss listed in signoff/pending as
 # latency_rated_backlog is reported as OPEN; a listed row with no miss, or a run
-# that cannot be judged, fails.
+# that cannot be judged, fails. TOP_LEVEL and RTL_DEFINES select the part
+# (scripts/part.sh); LANES is set by the define CARPO_LANES in each run.
 set -u
 cd "$(dirname "$0")/.."
+. scripts/part.sh
 
 source_root=${CHECK_ROOT:-.}
 build_root=${CHECK_BUILD:-build/checks/latency_rated}
@@ -16,9 +18,18 @@ fail() {
     exit 1
 }
 
+problem=$(part_problem)
+test -z "$problem" || fail "$problem"
 for tool in verilator timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
+adapter=$(bench_adapter)
+for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v $adapter; do
+    test -f $file || fail "$file missing"
+done
+# Without the define every run would be at the default of 2 lanes.
+grep -q '`CARPO_LANES' $source_root/rtl/engine/md_engine.v || fail "md_engine does not read CARPO_LANES"
+defines=$(name_defines)
 
 missed=""
 for lanes in 2 4 6; do
@@ -26,12 +37,11 @@ for lanes in 2 4 6; do
     build=$build_root/lanes$lanes
     rm -rf $build
     mkdir -p $build
-    cp -r $source_root/rtl $build/rtl
-    sed -i -E "s/parameter LANES = [0-9]+/parameter LANES = $lanes/" $build/rtl/engine/md_engine.v
-    test "$(grep -c "parameter LANES = $lanes\$" $build/rtl/engine/md_engine.v)" = 1 || fail "LANES default not found"
     if ! timeout 200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-            -I$build/rtl/top -I$build/rtl/engine -I$build/rtl/lib --Mdir $build/obj --top-module carpo_md_tb -o bench \
-            $source_root/tb/carpo_md_tb.sv $build/rtl/*/*.v tests/models/asap7_cells.v > $build/build.log 2>&1; then
+            $defines -DCARPO_LANES=$lanes \
+            -I$source_root/rtl/top -I$source_root/rtl/engine -I$source_root/rtl/lib --Mdir $build/obj \
+            --top-module carpo_md_tb -o bench \
+            $source_root/tb/carpo_md_tb.sv $adapter $source_root/rtl/*/*.v tests/models/asap7_cells.v > $build/build.log 2>&1; then
         tail -20 $build/build.log
         fail "build at LANES = $lanes failed (see $build/build.log)"
     fi

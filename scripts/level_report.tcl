@@ -1,6 +1,10 @@
-# SLVT share and flattened utilization over md_engine and carpo_md
-#   LEVEL_ENGINE_ODB=engine.odb LEVEL_TOP_ODB=top.odb openroad -exit -no_init scripts/level_report.tcl
+# SLVT share and flattened utilization over the engine and the top
+#   LEVEL_ENGINE_ODB=engine.odb LEVEL_TOP_ODB=top.odb [LEVEL_ENGINE=md_engine LEVEL_TOP=carpo_md] \
+#   openroad -exit -no_init scripts/level_report.tcl
 # The exit status counts the failures.
+
+set engine_level [expr {[info exists ::env(LEVEL_ENGINE)] ? $::env(LEVEL_ENGINE) : "md_engine"}]
+set top_level [expr {[info exists ::env(LEVEL_TOP)] ? $::env(LEVEL_TOP) : "carpo_md"}]
 
 # Limits of the CARPO-MD specification
 set slvt_limit 0.28
@@ -48,7 +52,7 @@ proc survey {block} {
     set name [$master getName]
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
-      if {$name eq "md_engine"} {
+      if {$name eq $::engine_level} {
         dict incr result engines
       } else {
         dict set result sram_area [expr {[dict get $result sram_area] + $area}]
@@ -67,14 +71,14 @@ proc survey {block} {
   return $result
 }
 
-set engine_block [load_block LEVEL_ENGINE_ODB md_engine]
-set top_block [load_block LEVEL_TOP_ODB carpo_md]
+set engine_block [load_block LEVEL_ENGINE_ODB $engine_level]
+set top_block [load_block LEVEL_TOP_ODB $top_level]
 set engine [survey $engine_block]
 set top [survey $top_block]
 set copies [dict get $top engines]
 
-judge [expr {$copies > 0}] engines "$copies md_engine instances in carpo_md"
-foreach level {md_engine carpo_md} counts [list $engine $top] {
+judge [expr {$copies > 0}] engines "$copies $engine_level instances in $top_level"
+foreach level [list $engine_level $top_level] counts [list $engine $top] {
   judge [expr {[dict get $counts cells] > 0}] cells_$level "[dict get $counts cells] standard cells"
   judge [expr {[dict get $counts other] == 0}] flavour_$level "[dict get $counts other] cells of no known threshold flavour"
 }
@@ -92,9 +96,9 @@ foreach key {R L SL cells} {
   dict set all $key [expr {[dict get $top $key] + $copies * [dict get $engine $key]}]
 }
 puts [format "%-28s %8s %8s %8s %8s %7s" level cells RVT LVT SLVT SLVT]
-share_row md_engine $engine
-share_row carpo_md $top
-set share [share_row "carpo_md + $copies x md_engine" $all]
+share_row $engine_level $engine
+share_row $top_level $top
+set share [share_row "$top_level + $copies x $engine_level" $all]
 judge [expr {[dict get $all cells] > 0 && $share <= $slvt_limit}] slvt_share \
   [format "%.1f%% of %d cells over all levels (at most %.0f%%)" [expr {100 * $share}] [dict get $all cells] [expr {100 * $slvt_limit}]]
 
@@ -104,8 +108,8 @@ set core [$top_block getCoreArea]
 set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 set cell_area [expr {[dict get $top cell_area] + $copies * [dict get $engine cell_area]}]
 set sram_area [expr {[dict get $top sram_area] + $copies * [dict get $engine sram_area]}]
-puts [format "standard cells %.1f um2 (carpo_md %.1f, md_engine %.1f each), SRAMs %.1f um2, top core %.1f um2" \
-  $cell_area [dict get $top cell_area] [dict get $engine cell_area] $sram_area $core_area]
+puts [format "standard cells %.1f um2 (%s %.1f, %s %.1f each), SRAMs %.1f um2, top core %.1f um2" \
+  $cell_area $top_level [dict get $top cell_area] $engine_level [dict get $engine cell_area] $sram_area $core_area]
 set utilization [expr {$core_area > 0 ? ($cell_area + $sram_area) / $core_area : 0.0}]
 lassign $utilization_range low high
 judge [expr {$core_area > 0 && $utilization >= $low && $utilization <= $high}] utilization \

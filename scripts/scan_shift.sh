@@ -1,16 +1,18 @@
 #!/bin/bash
-# Scan flush through every chain of md_engine alone and of carpo_md with its four engines
+# Scan flush through every chain of the engine alone and of the top with its four engines
 #   SCAN_ENGINE_ODB=... SCAN_TOP_ODB=... [SCAN_LEVELS="md_engine carpo_md"] scripts/scan_shift.sh
 # The databases default to the final ones. SCAN_BUILD names the build folder.
+# ENGINE_LEVEL and TOP_LEVEL select the part (scripts/part.sh).
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
+. scripts/part.sh
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 platform=$flow_home/platforms/asap7
-engine_odb=${SCAN_ENGINE_ODB:-build/md_engine_eco/results/asap7/md_engine/base/6_final.odb}
-top_odb=${SCAN_TOP_ODB:-build/carpo_md_eco/results/asap7/carpo_md/base/6_final.odb}
-levels=${SCAN_LEVELS:-md_engine carpo_md}
+engine_odb=${SCAN_ENGINE_ODB:-build/${engine_level}_eco/results/asap7/$engine_level/base/6_final.odb}
+top_odb=${SCAN_TOP_ODB:-build/${top_level}_eco/results/asap7/$top_level/base/6_final.odb}
+levels=${SCAN_LEVELS:-$engine_level $top_level}
 build=${SCAN_BUILD:-build/scan}
 threads=${THREADS:-4}
 margin=64
@@ -26,9 +28,13 @@ done
 for file in "$engine_odb" tests/benches/scan_flush_tb.v scripts/scan_shift.tcl; do
     test -f "$file" || fail "$file not found"
 done
-case " $levels " in
-    *" carpo_md "*) test -f "$top_odb" || fail "$top_odb not found" ;;
-esac
+for level in $levels; do
+    case $level in
+        $engine_level) ;;
+        $top_level) test -f "$top_odb" || fail "$top_odb not found" ;;
+        *) fail "$level is neither $engine_level nor $top_level" ;;
+    esac
+done
 mkdir -p $build
 build=$(cd $build && pwd)
 
@@ -39,15 +45,15 @@ trace() {
     rm -rf $build/$level
     mkdir -p $build/$level
     local engine_chains=""
-    test $level = carpo_md && engine_chains=$build/md_engine/chains.txt
+    test $level = $top_level && engine_chains=$build/$engine_level/chains.txt
     SCAN_LEVEL=$level SCAN_ODB=$odb SCAN_OUT=$build/$level SCAN_ENGINE_CHAINS=$engine_chains \
         openroad -exit -no_init scripts/scan_shift.tcl > $build/$level/trace.log 2>&1
     test $? -eq 0 -a -s $build/$level/chains.hex || { tail -5 $build/$level/trace.log; fail "$level: no netlist or chain table (see $build/$level/trace.log)"; }
 }
-trace md_engine "$engine_odb"
-traced=md_engine
+trace $engine_level "$engine_odb"
+traced=$engine_level
 case " $levels " in
-    *" carpo_md "*) trace carpo_md "$top_odb"; traced="$traced carpo_md" ;;
+    *" $top_level "*) trace $top_level "$top_odb"; traced="$traced $top_level" ;;
 esac
 masters=$(for level in $traced; do cat $build/$level/masters.txt; done)
 
@@ -59,7 +65,7 @@ mkdir -p $models
 kit_cell_models $platform $models/cells.v $models/yosys.log || fail "cell models not built (see $models/yosys.log)"
 
 # SRAMs are not on the chains, so empty stubs from their Liberty will do.
-sram_masters=$(echo "$masters" | awk '$2 == "BLOCK" && $1 != "md_engine" {print $1}' | sort -u)
+sram_masters=$(echo "$masters" | awk -v engine=$engine_level '$2 == "BLOCK" && $1 != engine {print $1}' | sort -u)
 read_srams=""
 for sram in $sram_masters; do
     test -f $platform/lib/NLDM/$sram.lib || fail "no Liberty for $sram"
@@ -85,18 +91,26 @@ flush() {
     local stream_bits=$((longest + margin))
     local netlists=$folder/netlist.v
 
-    if [ $level = md_engine ]; then
+    # Four chains in the engine, and the top's own four with the engines' 16
+    local expected=4
+    test $level = $top_level && expected=20
+    if [ $chains -ne $expected ]; then
+        echo "FAIL scan_shift $level: $chains chains traced, not $expected"
+        return 1
+    fi
+
+    if [ $level = $engine_level ]; then
         cat > $folder/dut.v << EOF
 module scan_flush_dut (input scan_clk, input test_mode, input scan_en, input [$((chains - 1)):0] scan_in, output [$((chains - 1)):0] scan_out);
-    md_engine u_level (.clk_core(scan_clk), .rst_core_n(1'b1), .test_mode(test_mode), .scan_en(scan_en),
+    $engine_level u_level (.clk_core(scan_clk), .rst_core_n(1'b1), .test_mode(test_mode), .scan_en(scan_en),
         .scan_in(scan_in), .scan_out(scan_out));
 endmodule
 EOF
     else
-        netlists="$netlists $build/md_engine/netlist.v"
+        netlists="$netlists $build/$engine_level/netlist.v"
         cat > $folder/dut.v << EOF
 module scan_flush_dut (input scan_clk, input test_mode, input scan_en, input [$((chains - 1)):0] scan_in, output [$((chains - 1)):0] scan_out);
-    carpo_md u_level (.clk_core(1'b0), .scan_clk(scan_clk), .rst_core_n(1'b1), .rst_half_n(1'b1), .rst_qtr_n(1'b1),
+    $top_level u_level (.clk_core(1'b0), .scan_clk(scan_clk), .rst_core_n(1'b1), .rst_half_n(1'b1), .rst_qtr_n(1'b1),
         .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out));
 endmodule
 EOF

@@ -35,7 +35,12 @@
     reg          dec_ready;
     wire         clk_qtr_out;
 
+    // The speed grade's top is compiled under its own name.
+`ifdef CARPO_MD
+    `CARPO_MD dut (
+`else
     carpo_md dut (
+`endif
         .clk_core    (clk_core),
         .scan_clk    (scan_clk),
         .rst_core_n  (rst_core_n),

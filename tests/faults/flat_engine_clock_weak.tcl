@@ -3,7 +3,7 @@ set source [open $::env(FAULT_IN)]
 set text [read $source]
 close $source
 
-if {![regexp {md_engine\s+u_engine0\s*\(([^;]*)\);} $text -> ports] ||
+if {![regexp {md_engine\S*\s+u_engine0\s*\(([^;]*)\);} $text -> ports] ||
     ![regexp {\.clk_core\(\s*(\S+)\s*\)} $ports -> net]} {
   error "no clock connection on u_engine0"
 }
