@@ -6,7 +6,9 @@ concrete cases through it. Each finding below comes with its failing case. The
 plan and the specification were corrected for each, and the last column names
 the test or run that covers it. DR10 to DR15 came from a second reading of the
 plan, and DR16 from a change of the architecture during the work (the receive
-queue moved into ``clk_core``), which was reviewed the same way.
+queue moved into ``clk_core``), which was reviewed the same way. SG1 to SG4
+concern the four-lane speed grade (``md_engine_lanes4`` and
+``carpo_md_lanes4``), added after release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,56 @@ queue moved into ``clk_core``), which was reviewed the same way.
        register, which changes the plan's receive step.
      - the bench with every top flop given a clock-to-output delay (same
        records as zero delay), and the four-state and divider checks
+   * - SG1
+     - Throughput was measured on 6 x 8 CTU pictures, where each row is two
+       CTUs behind the one above and a row lasts 6 CTU times, so at most three
+       rows are in flight and each busy engine gets a candidate every 3 core
+       cycles. The shared stream never limits there. The 4-lane part read
+       9,994 on the most-bins picture and would have passed with a stream of
+       0.8 candidates per cycle, where a 4K row needs one.
+     - high
+     - The workload and most-bins pictures are 1,024 x 512 (16 x 8 CTUs). The
+       bench's window (rows 4 to 7, CTUs 2 to 15) then has 44 of its 56 gaps
+       with four engines in flight, derived in the specification under
+       Throughput measurement. The two-lane block is measured again on them.
+     - bench runs ``workload`` and ``maxbins`` of both parts, with the goals
+       on ``bench_ctu_cycles`` and ``bench_maxbins_ctu_cycles``
+   * - SG2
+     - ``carpo_md`` instantiated ``md_engine`` with its default ``LANES`` of 2,
+       and the testbench overrides no parameter, so a four-lane build could be
+       neither synthesized nor simulated without changing the released
+       block. An engine cell target alone would pass a two-lane engine.
+     - high
+     - ``LANES`` and the module names of the engine and the top come from the
+       defines ``CARPO_LANES``, ``CARPO_ENGINE`` and ``CARPO_MD``, which only
+       the speed grade's design files and flow settings set. The defaults sit
+       on the lines and columns that synthesis records, so the two-lane
+       netlists keep every source position. The engine's limits of the speed
+       grade carry the most-bins throughput goal, and its bench runs that
+       case.
+     - both levels' synthesized two-lane netlists, made from a checkout at
+       the release's path, are byte for byte those of release 1.1; sign-off
+       of ``md_engine_lanes4`` with ``bench_maxbins_ctu_cycles``
+   * - SG3
+     - Four lanes add flops, so the engine's four chains grow past the 771
+       that the released flow allows, and the floorplan and scan check would
+       fail them.
+     - medium
+     - The speed grade's chain length follows from its own flop count:
+       3,095 flops after synthesis (12 more than two lanes, where the plan
+       estimated 16), so chains of 774 or 773.
+     - floorplan and scan check and scan flush on the speed grade's databases
+   * - SG4
+     - The latency margin at 4 lanes was quoted from the paced latency run (22
+       cycles), while at the rated input of one candidate per 4 core cycles
+       the RTL measured 30, two under the bound. The 4-lane budget tables
+       disagreed (23 and 24 cycles).
+     - medium
+     - The specification quotes 30 at the rated input with its margin of 2.
+       Its budget table sums to 23, the plan's total. The wait for the
+       ``clk_qtr`` edge is up to 4 core cycles, since the collector loads its
+       hand-off register on the core edge before a ``clk_qtr`` edge and the
+       output register takes it at that edge, so the plan's entry of 3 for
+       that wait is one short of its own total.
+     - ``make check-latency-rated`` and the bench's ``latency`` run on the
+       speed grade
