@@ -19,7 +19,7 @@
   "inc": [],
   "defines": {
     "CARPO_LANES": "4",
-    "CARPO_ENGINE": "md_engine_lanes4"
+    "CARPO_LANES4": "1"
   },
   "clocks": [
     {

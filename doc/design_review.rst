@@ -199,11 +199,13 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        neither synthesized nor simulated without changing the released
        block. An engine cell target alone would pass a two-lane engine.
      - high
-     - ``LANES`` and the module names of the engine and the top come from the
-       defines ``CARPO_LANES``, ``CARPO_ENGINE`` and ``CARPO_MD``, which only
-       the speed grade's design files and flow settings set. The defaults sit
-       on the lines and columns that synthesis records, so the two-lane
-       netlists keep every source position. The engine's limits of the speed
+     - ``LANES`` comes from the define ``CARPO_LANES`` (default 2), and
+       ``CARPO_LANES4`` selects the module headers ``md_engine_lanes4`` and
+       ``carpo_md_lanes4``. Only the speed grade's design files and flow
+       settings set them. Each part's header is written out in full, since
+       sign-off finds a design's modules by their text, and the released
+       headers sit on the lines and columns that synthesis records, so the
+       two-lane netlists keep every source position. The engine's limits of the speed
        grade carry the most-bins throughput goal, and its bench runs that
        case.
      - both levels' synthesized two-lane netlists, made from a checkout at

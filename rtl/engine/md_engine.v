@@ -1,7 +1,7 @@
-`ifdef CARPO_ENGINE
-module `CARPO_ENGINE #(
+// CTU engine, hardened once and placed four times. CARPO_LANES4 names the speed grade's.
+`ifdef CARPO_LANES4
+module md_engine_lanes4 #(
 `else
-// CTU engine, hardened once and placed four times. CARPO_ENGINE names the speed grade's.
 module md_engine #( `endif
     parameter LANES = `ifdef CARPO_LANES `CARPO_LANES `else 2 `endif
 ) (

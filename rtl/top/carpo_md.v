@@ -1,8 +1,8 @@
-// CARPO-MD top level: clocks, resets, candidate receive and distribution, AXI4-Lite registers, picture control, the wavefront scheduler, the shared-memory arbiter with its two SRAMs, the decision collector and output register, and the four CTU engines. The defines CARPO_MD and CARPO_ENGINE name this module and the engines' (defaults carpo_md and md_engine).
-`ifndef CARPO_ENGINE
-`define CARPO_ENGINE md_engine
-`endif
-module `ifdef CARPO_MD `CARPO_MD `else carpo_md `endif (
+`ifdef CARPO_LANES4  // CARPO-MD top level; CARPO_LANES4 names the speed grade and its engines
+`define CARPO_ENGINE md_engine_lanes4
+module carpo_md_lanes4 (
+`else `define CARPO_ENGINE md_engine
+module carpo_md ( `endif
     input          clk_core,
     input          scan_clk,
     input          rst_core_n,

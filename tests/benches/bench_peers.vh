@@ -36,8 +36,8 @@
     wire         clk_qtr_out;
 
     // The speed grade's top is compiled under its own name.
-`ifdef CARPO_MD
-    `CARPO_MD dut (
+`ifdef CARPO_LANES4
+    carpo_md_lanes4 dut (
 `else
     carpo_md dut (
 `endif
