@@ -188,6 +188,40 @@ mutants fail in the short runs rather than in a full workload. Both runs ended
 ``SIGNOFF PARTIAL`` with lock, design, bench and mutants passed, the top's
 bench 16 of 16 and the engine's 10 of 10.
 
+Mutants of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade is the same RTL with ``CARPO_LANES=4`` and ``CARPO_LANES4``,
+so the command draws the same mutants by their text. On the 16 x 8 CTU
+pictures, ``signoff run signoff/carpo_md.toml --only design,bench,mutants``
+and the same for ``carpo_md_lanes4`` (commit ``6b569c7``, each with its own
+output folder) gave:
+
+.. list-table:: Top-level draws on the 16 x 8 CTU pictures
+   :header-rows: 1
+
+   * - draw
+     - ``carpo_md``
+     - ``carpo_md_lanes4``
+   * - all
+     - 30 of 30
+     - 29 of 30 (survivor 27)
+   * - control
+     - 18 of 20 (survivors 94 and 100)
+     - 18 of 20 (survivors 94 and 100)
+
+Survivor 27 (``cm_clock_buffer.v:7``, ``div_half`` inverted at the input of
+the ``clk_half`` clock buffer) moves ``clk_half`` by one core cycle against
+the divider's count, so every crossing into and out of ``clk_half`` sees the
+other phase. At two lanes the latency run catches it (34 core cycles against
+the bound of 32). At four lanes that run reads 22 cycles with the mutant as
+without it (mean 19 over 170 records), and every record of every run is
+unchanged, so no run of the bench decides on it. It needs a check of the
+``clk_half`` phase at a port (for example ``cand_ready`` rising only on the
+divider's count 0) or a latency bound tighter than 32 at four lanes. The
+testbench is held unchanged during the speed-grade work, so the survivor is
+listed in ``signoff/pending`` until the test can be added.
+
 Bin mix and the rating at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
