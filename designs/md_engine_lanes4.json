@@ -52,6 +52,7 @@
       "rtl/top/cm_mem_arbiter.v",
       "rtl/top/cm_picture.v",
       "rtl/top/cm_scheduler.v",
+      "tests/benches/carpo_md_lanes4_adapter.v",
       "tb/carpo_md_tb.sv"
     ],
     "inc": [
@@ -61,7 +62,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_engine0",
+    "instance": "dut.u_lanes4.u_engine0",
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -74,15 +74,26 @@ foreach inst [$block getInsts] {
 }
 
 # Scan-out port buffers
-# The last flop of chains 0 and 2 also feeds logic, so its output port gets
-# a buffer of its own next to the pin. insert_buffer takes no port as a
-# load, so the port is moved to a new net by hand.
+# A chain whose output port shares its net with logic (the last flop also
+# feeds logic) gets a buffer of its own next to the pin. That is chains 0 and
+# 2 of the released engine and chain 1 at four lanes. insert_buffer takes no
+# port as a load, so the port is moved to a new net by hand.
 set core [$block getCoreArea]
 set units [$block getDbUnitsPerMicron]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-foreach chain {0 2} {
+foreach chain {0 1 2 3} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set flop_net [$port getNet]
+  set shared 0
+  foreach iterm [$flop_net getITerms] {
+    if {![string match BUFx* [[[$iterm getInst] getMaster] getName]]} { set shared 1 }
+  }
+  if {!$shared} continue
+
+  # A net that keeps the port's name would be written as the port itself.
+  if {[$flop_net getName] eq [$port getName]} {
+    $flop_net rename scan_out_flop_$chain
+  }
   set port_net [odb::dbNet_create $block scan_out_net_$chain]
   $port disconnect
   $port connect $port_net
@@ -96,6 +107,7 @@ foreach chain {0 2} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend changed_insts $buffer
+  puts "ECO scan-out buffer on chain $chain"
 }
 
 foreach inst $changed_insts {
