@@ -550,30 +550,38 @@ cycles, where bins counts its context-coded bins. The rated input is one
 gives a candidate at most 13 context-coded bins (CARPO-MD specification,
 section Header binarization), so no legal stream reaches 16.
 
-.. list-table:: Core cycles per CTU per engine, steady state (sign-off record)
+The bench measures on pictures of 16 x 8 CTUs, on which all four engines are
+in flight for 44 of the 56 CTU gaps that it averages, so the shared candidate
+stream limits as it does in a 4K row (CARPO-MD specification, section
+Throughput measurement). Release 1.1 was measured on 6 x 8 CTU pictures, on
+which the stream never limits (11,242 and 18,148).
+
+.. list-table:: Core cycles per CTU per engine, steady state (bench on RTL)
    :header-rows: 1
 
    * - stream
      - bins per candidate
-     - core cycles per CTU
-     - rating
+     - ``carpo_md`` (2 lanes)
+     - ``carpo_md_lanes4`` (4 lanes)
    * - sustained workload (bench run ``workload``)
-     - mean 6.45; 2 bins 15.2%, 3 bins 4.9%, 5 bins 43.8%, 6 bins 6.1%,
-       9 to 10 bins 3.1%, 11 bins 12.0%, 12 bins 12.1%, 13 bins 2.8%
-     - 11,242
-     - 4K120 (13,600 with stall margin, 13,838 per CTU time)
+     - mean 6.46; 2 bins 15.1%, 3 bins 4.9%, 5 bins 43.8%, 6 bins 6.2%,
+       9 to 10 bins 3.2%, 11 bins 11.9%, 12 bins 12.2%, 13 bins 2.8%
+     - 11,833, so 4K120 (13,600 with stall margin, 13,838 per CTU time)
+     - 10,535, so 4K120
    * - every candidate at the most bins allowed (bench run ``maxbins``)
      - 12 for 75.3%, 13 for 24.7%
-     - 18,148
-     - 4K60 (27,675 per CTU time), not 4K120
-   * - 16 bins, one candidate per 8 core cycles
+     - 18,142, so 4K60 (27,675 per CTU time), not 4K120
+     - 11,096, so 4K120
+   * - 16 bins, one candidate per ``ceil(16 / LANES)`` core cycles
      - 16
-     - about 22,900 by arithmetic, not measured
-     - 4K60
+     - about 22,900 by arithmetic, not measured, 4K60
+     - 10,880 plus the stream's stalls by arithmetic (one candidate a core
+       cycle for four engines), not measured
 
-The block therefore holds 4K120 on the workload's mix and 4K60 for any legal
-stream. On the workload the shared candidate stream, one candidate a core
-cycle for four engines, sets the pace rather than the lanes.
+The released block therefore holds 4K120 on the workload's mix and 4K60 for
+any legal stream, and the speed grade holds 4K120 for any legal stream. At
+four lanes both pictures are held by the stream with four rows in flight,
+about 10,880 plus 350 to 530 cycles of stalls per CTU.
 
 Hand-off views
 --------------
