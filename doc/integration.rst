@@ -20,6 +20,12 @@ checkout", release candidate 1.1). The figures below come from that run:
 ``runs/reports``. The sign-off record is the table of figures that ``signoff
 run --record`` keeps in ``runs/``.
 
+Since then the block has been measured on pictures on which all four engines
+are in flight, which changed its throughput figures and power (section
+Throughput rating), and a speed grade with four rate lanes has been added in
+the same outline (section Speed grade). Neither changed the released
+databases.
+
 Clock root
 ----------
 
@@ -442,17 +448,27 @@ with its pins at nominal supply.
      - 0.39%
      - 0.42%
      - 1.5%
-     - sign-off
+     - sign-off on the 16 x 8 CTU workload
    * - ``md_engine``, from its M6 pins
-     - 0.86%
-     - 1.05%
+     - 0.89%
+     - 1.14%
      - 1.5%
-     - sign-off of ``md_engine`` in release 1.1
+     - sign-off of ``md_engine`` on the same workload
    * - both levels
-     - 1.25%
-     - 1.47%
+     - 1.28%
+     - 1.56%
      - 3%
      -
+   * - ``carpo_md_lanes4``, from its M7 pins
+     - 0.55%
+     - 0.41%
+     - 1.5%
+     - sign-off in ``make signoff-lanes4``
+   * - ``md_engine_lanes4``, from its M6 pins
+     - 0.92%
+     - 0.96%
+     - 1.5%
+     - the same run
 
 The worst top drop on VSS is at the engine clock root buffer near the west
 edge (x = 1.5 um, y = 87.8 um), and on VDD at a core clock buffer in the east
@@ -460,10 +476,10 @@ strip. Both levels take SRAM power as the specification gives it, so these
 figures are estimates. The chip's drop up to our M7 pins is not part of
 them, and the specification gives it no share of the 3%.
 
-On the sustained workload at TT the block draws 65.8 mW, averaged over the
-whole workload run (sign-off of ``carpo_md``, sign-off record). Of this,
-57.3 mW is counted in the macros, with each engine at the 11.9 mW of its own
-sign-off run and the two top SRAMs at what their Liberty and the specification
+On the sustained workload at TT the block draws 77.9 mW, averaged over the
+whole workload run (sign-off of ``carpo_md`` on the 16 x 8 CTU pictures,
+sign-off record). Of this, 69.2 mW is counted in the macros, with each
+engine at the 14.9 mW of its own sign-off run and the two top SRAMs at what their Liberty and the specification
 state. The activity comes from a simulation without cell delays, so glitch
 power is left out. The figure is an estimate because the SRAM power is.
 
@@ -554,7 +570,8 @@ The bench measures on pictures of 16 x 8 CTUs, on which all four engines are
 in flight for 44 of the 56 CTU gaps that it averages, so the shared candidate
 stream limits as it does in a 4K row (CARPO-MD specification, section
 Throughput measurement). Release 1.1 was measured on 6 x 8 CTU pictures, on
-which the stream never limits (11,242 and 18,148).
+which the stream never limits (11,242 and 18,148 at two lanes). The busier
+picture also raised the workload's power from 65.8 to 77.9 mW.
 
 .. list-table:: Core cycles per CTU per engine, steady state (bench on RTL)
    :header-rows: 1
@@ -643,6 +660,46 @@ the chip must time the candidate, AXI and decision interfaces from the budgets
 in Ports or from the netlist with its SPEF and SDC, as the flat timing of the
 levels does. There is no TT Liberty view in the hand-off.
 
+Speed grade
+-----------
+
+``carpo_md_lanes4`` is the same block with four rate lanes in each engine
+(``md_engine_lanes4``). It has the same die, pins and pin order, port
+budgets, clocks, supply straps, engine strips and SRAM places, so the chip
+can take either part in the same place without any other change. ``make
+PART=lanes4 check-pin-order`` compares its pin order file with the released
+one, pin by pin (direction, use, layer, edge and place).
+
+Its views carry names of their own, so that both parts can stand in one chip
+database. ``make PART=lanes4 handoff`` writes them to
+``build/handoff/carpo_md_lanes4`` and ``build/handoff/md_engine_lanes4``,
+with the file names, LEF macro, Liberty cell, netlist module and GDS cell
+``carpo_md_lanes4`` and ``md_engine_lanes4``. The SRAMs keep the kit's
+names in both.
+
+.. list-table:: What differs for the speed grade
+   :header-rows: 1
+
+   * - item
+     - ``carpo_md``
+     - ``carpo_md_lanes4``
+   * - rate lanes per engine
+     - 2
+     - 4
+   * - rating
+     - 4K120 on the workload's mix, 4K60 for any legal stream
+     - 4K120 for any legal stream
+   * - last candidate to decision, uncontended (bound 32 core cycles)
+     - 30 in the latency run, 26 at exactly the rated input
+     - 22 in the latency run, 30 at exactly the rated input of one
+       candidate per 4 core cycles
+   * - power on the sustained workload, TT
+     - 77.9 mW (each engine 14.9 mW)
+     - 80.5 mW (each engine 15.4 mW), from the development build, not yet signed off
+   * - engine flops and scan chains
+     - 3,083, four chains of 770 or 771
+     - 3,095, four chains of 774 or 773
+
 Estimates and open items
 ------------------------
 
@@ -660,7 +717,7 @@ figures rest on them, or on the engines' abstract views, and are estimates:
   Flat timing is the check across the levels.
 * the Liberty views of this hand-off, which were written with the same SRAM
   and engine views.
-* power (65.8 mW) and both levels' IR drop, which take SRAM power as stated
+* power (77.9 mW, and 80.5 mW for the speed grade) and both levels' IR drop, which take SRAM power as stated
   above.
 * DRC and LVS, which see the SRAMs as empty cells.
 

@@ -186,7 +186,31 @@ Runs
      - 3,043 engine, 2,373 top own
      - make signoff from a clean checkout; Release 1.1
 
-Other records: "First synthesis and the choice of LANES" (cell counts and
+   * - speed grade, ``make signoff-lanes4`` (b698a66, development build)
+     - GDS both levels; SIGNOFF PASS md_engine_lanes4, SIGNOFF FAIL
+       carpo_md_lanes4 (slew, one shift hold path, gate simulation of the
+       synthesized netlist); pin order FAIL; flat timing FAIL at SS
+       (``clk_core`` spread 91.4 ps, insertion 351.7 ps), PASS at FF
+     - +6.9 engine, +40.5 top (SS); +6.8 flat
+     - 0
+     - +10.0 engine FF, -3.2 top shift FF, +4.0 flat FF
+     - 0
+     - 0 (13,724 and 32,911 stock markers)
+     - 3,094 engine, 2,407 top own, 56.4% flattened
+     - Four-lane speed grade
+   * - released block on the 16 x 8 CTU pictures, ``signoff run --record``
+       of both levels (b698a66, development build with release 1.1's
+       databases)
+     - SIGNOFF PASS md_engine (27) and carpo_md (30)
+     - +6.8 engine, +147.1 top (SS)
+     - 0
+     - +7.3 engine FF, +2.5 top FF
+     - 0
+     - 0 (12,897 and 33,443 stock markers)
+     - 3,043 engine, 2,373 top own
+     - Four-lane speed grade
+
+Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
 coverage, mutants and the launch-edge fault), "md_engine ECO for slew
 and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted

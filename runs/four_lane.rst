@@ -1,0 +1,261 @@
+Four-lane speed grade
+=====================
+
+The speed grade is the released RTL with four rate lanes in each engine,
+built as the levels ``md_engine_lanes4`` and ``carpo_md_lanes4`` in the
+released block's outline, pins and budgets. ``make signoff-lanes4`` builds
+it in folders of its own (``build/md_engine_lanes4``, ``build/carpo_md_lanes4``
+and their ``_eco`` and ``_views`` folders), and ``make signoff`` still builds
+the released block.
+
+What changed
+------------
+
+- RTL. ``LANES`` comes from the define ``CARPO_LANES`` (default 2), and
+  ``CARPO_LANES4`` selects the module headers ``md_engine_lanes4`` and
+  ``carpo_md_lanes4``, with the engines instantiated under that name. Only
+  the speed grade's design files (``designs/*_lanes4.json``) and flow settings
+  (``flow/md_engine_lanes4``, ``flow/carpo_md_lanes4``) set them. Each header
+  is written out in full, since sign-off finds a design's modules, and renames
+  its top for the mutants, by their text. A first form that built the names
+  from macros left every mutant of the top unapplied (0 of 30 caught in CI).
+  The released headers keep their lines and columns, so that the source
+  positions that synthesis records do not move.
+- The testbench instantiates ``carpo_md``, so the speed grade's top stands in
+  it through an adapter of that name (``tests/benches``), as
+  ``dut.u_lanes4``. Both speed-grade levels are tested there.
+- Workload and most-bins pictures of 16 x 8 CTUs, with all four engines in
+  flight for 44 of the 56 gaps that the bench averages (CARPO-MD
+  specification, Throughput measurement).
+- Flow. The speed grade reads the released settings with its own names and
+  defines. Its engine has 3,095 flops after synthesis, 12 more than two lanes
+  (the plan estimated 16), so its four chains hold 774 or 773::
+
+     [INFO FLW-0023] scan: 3095 flops in 4 chains of at most 774
+
+- Engine ECO. The scan-out port buffers were placed on chains 0 and 2 by
+  number, which fitted the released engine. At four lanes the chain ends
+  differ. The first ECO buffered chains 0 and 2, whose nets there still
+  carried the ports' names, and the netlist then wrote each as the port
+  itself, so sign-off failed equivalence (17 registers of the binarizer),
+  structure (two loops) and electrical (``scan_out[1]`` meets logic
+  unbuffered). The ECO now buffers every scan-out port whose net also carries
+  logic and renames a net that keeps its port's name. The released engine
+  still gets chains 0 and 2, and its ECO database came out byte for byte as
+  in release 1.1 (netlist and DEF, rerun from the development build's routed
+  engine). At four lanes it buffers chain 1::
+
+     ECO scan-out buffer on chain 1
+
+- Own checks and make entries follow ``PART`` (``lanes2`` or ``lanes4``), with
+  their own build folders and report names. The floorplan and scan check
+  holds each engine's chains to its own ``SCAN_MAX_LENGTH``, and a pin-order
+  check compares the speed grade's pin order with the released one.
+
+Both synthesized netlists of the released block are byte for byte those of
+release 1.1. We synthesized them from a checkout at the release run's path,
+since the netlists record absolute source paths, with ``md_engine.v`` and
+``carpo_md.v`` as committed here (sha256 ``1e1c4737...`` for the engine,
+``fd6a9e3c...`` for the top).
+
+Engine
+------
+
+The engine's floorplan was kept. Placement reached 69.1% of the core against
+68.1% at two lanes, global routing had no overflow (M2 at 59.5% of its
+tracks against 58.3%), and timing closed with the released flow, so nothing
+gave a cause to change it. The worst paths at placement run from the FIFO's
+read position into the binarizer's stage registers, not through the rate
+lanes' adder tree:
+
+.. code-block:: text
+
+   u_binarizer.stage_info[47]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_R) 1036.56  989.78   46.78 (MET)
+
+.. list-table:: Engine setup slack at SS through the flow (ps)
+   :header-rows: 1
+
+   * - stage
+     - ``md_engine``
+     - ``md_engine_lanes4``
+   * - detailed placement
+     - +83.1
+     - +46.8
+   * - after the tree and its repair
+     - +64.7
+     - +28.1
+   * - global route, after repair
+     - +8.4
+     - +2.3 (from -39.8)
+   * - final report
+     - -5.2
+     - -5.0
+   * - ECO on extracted wires, before and after its repair
+     - -5.2 and +5.7
+     - -5.0 and +6.2
+
+Top
+---
+
+The top was built with the released settings and the speed grade's engine
+views. Placement met timing with more margin than at two lanes, and the
+tree and global routing came out close to the released top:
+
+.. list-table:: Top setup slack at SS through the flow (ps)
+   :header-rows: 1
+
+   * - stage
+     - ``carpo_md``
+     - ``carpo_md_lanes4``
+   * - detailed placement
+     - +194.6
+     - +225.1
+   * - after the tree
+     - -53.1
+     - +109.3
+   * - global route
+     - +69.0
+     - +43.1
+
+The top's ECO sized more slew drivers than at two lanes (51 against 28),
+all on the extracted wires, with none left over the limit::
+
+   [INFO FLW-0086] 178 pins over 288 ps before sizing
+   [INFO FLW-0089] 51 drivers sized; 0 pins over 320 ps on the extracted wires
+
+Pin order
+---------
+
+The pin-order check of ``make signoff-lanes4`` at ``b698a66`` failed:
+
+.. code-block:: text
+
+   PIN ORDER FAIL: 508 of 537 pins differ between runs/reports/carpo_md_lanes4_pins.csv and runs/reports/carpo_md_pins.csv
+
+Every pin kept its side and its group's span, which the floorplan script
+fixes, but the pin placer orders the pins inside each span by the
+placement, and four lanes change the placement. A drop-in needs every pin
+at its released place, so the speed grade's top now places each signal pin
+from the released pin order (``flow/carpo_md_lanes4/pins.tcl``) and leaves
+the pin placer nothing to place. The placer drew the released M6 pins 69 nm
+long where ``place_pin`` draws 70 nm, so the script draws each M6 shape again
+from the die edge. On the speed grade's own database before pin placement
+(``3_1_place_gp_skip_io.odb`` of that run), every one of the 535 signal pin
+shapes then equals release 1.1's, layer and box. The top built in that run,
+and every figure below that comes from it, has the pin placer's order.
+
+Results
+-------
+
+``make signoff-lanes4`` at ``b698a66`` (``THREADS=8``, development build,
+``build/`` reused) passed 13 of its 16 steps. It failed ``signoff_top``
+(SIGNOFF FAIL carpo_md_lanes4, 27 passed; failed: gatesim, slack,
+electrical), ``pin_order`` and ``flat_timing`` at SS:
+
+.. code-block:: text
+
+   SIGNOFF PASS md_engine_lanes4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL carpo_md_lanes4 (not signed off): 27 passed; failed: gatesim, slack, electrical; not applicable: frozen, antenna, rebuilt, record
+   FAIL spread_clk_core 91.4 80
+   FAIL insertion_clk_core 351.7 350
+   FLAT TIMING PASS FF (0 failed, 0 open, 121 s)
+
+The released block's figures come from ``signoff run --record`` of both
+levels on the development build at ``b698a66``, whose databases are those
+of release 1.1, and from release 1.1's flat timing where the databases
+decide.
+
+.. list-table:: The two parts side by side
+   :header-rows: 1
+
+   * - figure
+     - ``carpo_md`` (2 lanes)
+     - ``carpo_md_lanes4`` (4 lanes)
+   * - cells per engine (placed, and logic without the flow's buffers)
+     - 22,139 and 19,864
+     - 22,547 and 20,228
+   * - flops per engine
+     - 3,083
+     - 3,095
+   * - engine utilization, placed and final
+     - 68.1% and 71.2%
+     - 69.1% and 72.2%
+   * - flat utilization of the top's core, placed and final
+     - 52.8% and 55.7%
+     - 53.4% and 56.4%
+   * - engine setup / hold at SS
+     - +6.8 / +31.3 ps
+     - +6.9 / +31.7 ps
+   * - engine setup / hold at FF
+     - +305.6 / +7.3 ps
+     - +292.5 / +10.0 ps
+   * - top setup at SS, hold at FF (func, shift)
+     - +147.1, +2.5 and +2.5 ps
+     - +40.5, +4.0 and -3.2 ps
+   * - flat setup at SS, hold at SS and FF
+     - +8.5, +17.1 and +2.5 ps
+     - +6.8, +17.3 and +4.0 ps
+   * - spread of all ``clk_core`` sinks, SS / FF (80)
+     - 66.1 / 49.7 ps
+     - 91.4 / 64.9 ps
+   * - worst crossing skew, SS / FF (80)
+     - 63.7 / 42.5 ps (2,885 pairs)
+     - 68.5 / 49.6 ps (2,908 pairs)
+   * - insertion at SS, ``clk_core`` / ``clk_half`` / ``clk_qtr``
+     - 335.8 / 290.7 / 360.7 ps
+     - 351.7 / 294.1 / 382.4 ps
+   * - engine clock skew at its pin (sign-off)
+     - 40.6 ps
+     - 56.9 ps
+   * - latency, latency run and rated input (bound 32)
+     - 30 and 26 core cycles
+     - 22 and 30 core cycles
+   * - ``bench_ctu_cycles`` (workload)
+     - 11,833
+     - 10,535
+   * - ``bench_maxbins_ctu_cycles`` (most bins, goal 13,600 at four lanes)
+     - 18,142
+     - 11,096
+   * - power on the workload, TT (engine)
+     - 77.9 mW (14.9 mW)
+     - 80.5 mW (15.4 mW)
+   * - IR drop, worst rail, engine / top
+     - 1.14% / 0.42%
+     - 0.96% / 0.55%
+   * - SLVT share of all cells
+     - 10.6% of 105,740
+     - 10.5% of 107,599
+   * - scan flush
+     - 4 + 20 chains
+     - 4 + 20 chains, 838 bits each
+
+What is open
+------------
+
+The speed grade is not signed off. Each miss stands in ``signoff/pending``
+with its figure and cause:
+
+- Flat ``clk_core`` spread 91.4 ps and insertion 351.7 ps at SS. The
+  earliest sink is an engine clock gate's pin at 260.3 ps and the latest are
+  engine 3's gated context registers at 351.7 ps. The engine's own clock
+  skew rose from 40.6 to 56.9 ps at four lanes, and the top's engine trunk is
+  still balanced for the released engine. The next step is the engine's gate
+  clusters, read from its clock tree report, not the top.
+- Slew at the top: 5 pins over 320 ps at SS and 36 at FF. The top's ECO
+  sizes drivers on the slow corner alone, and the worst FF pins hang on a
+  BUFx24 that has no stronger drive (its warnings FLW-0088), so their load
+  must be split.
+- One shift hold path at FF (-3.2 ps).
+- The top's backpressure run fails on the synthesized netlist from every
+  start, while it passes on the RTL and on the final netlist. Its cause was
+  not found in this run.
+- The pins of that build are off their released places (section Pin order).
+  The fix is committed and was checked on a trial placement, but the top
+  has not been built again with it.
+- Survivor 27 of the top's mutants (run record "Testbench, mutants and the
+  launch-edge fault").
+
+Not run: ``make signoff`` of either part from a clean checkout, and so no
+release 1.2. The released block was not rebuilt in this work, because its
+synthesized netlists and its engine's ECO database came out byte for byte as
+in release 1.1.
