@@ -247,8 +247,14 @@ with its figure and cause:
   must be split.
 - One shift hold path at FF (-3.2 ps).
 - The top's backpressure run fails on the synthesized netlist from every
-  start, while it passes on the RTL and on the final netlist. Its cause was
-  not found in this run.
+  start, while it passes on the RTL and on the final netlist. The bench holds
+  its sink at the end of the picture and expects records waiting inside. It
+  reaches that point at core cycle 18,113 on the RTL with 6 records waiting,
+  18,047 on the final netlist with 2, and about 17,380 on the synthesized
+  netlist with none. The three simulations without delays run the picture
+  at different speeds, most likely where the buffers of the divided clocks
+  race the core clock at the crossings (the race of design review DR16), and
+  four lanes leave fewer records inside at the end. This was not proven.
 - The pins of that build are off their released places (section Pin order).
   The fix is committed and was checked on a trial placement, but the top
   has not been built again with it.
