@@ -261,6 +261,11 @@ with its figure and cause:
 - Survivor 27 of the top's mutants (run record "Testbench, mutants and the
   launch-edge fault").
 
+CI (``.ci/run`` in a clean clone of ``010c0d4`` with an empty ``HOME``)
+passed 14 of 14 steps in 1,360 s, against 1,348 s before this work. The
+speed grade's design and bench checks run beside the released block's
+function checks and took 32 s each.
+
 Not run: ``make signoff`` of either part from a clean checkout, and so no
 release 1.2. The released block was not rebuilt in this work, because its
 synthesized netlists and its engine's ECO database came out byte for byte as
