@@ -1,6 +1,9 @@
 # carpo_md ECO on the routed database: hold at the heads of the top's chains,
 # clock slew at the clk_qtr reset synchronizer, and slew on the extracted wires
 source $::env(SCRIPTS_DIR)/load.tcl
+# The back end repairs at the slow corner alone. A part can have the ECO
+# judge slew at more corners (TOP_ECO_CORNERS).
+if {[env_var_exists_and_non_empty TOP_ECO_CORNERS]} { set ::env(CORNERS) $::env(TOP_ECO_CORNERS) }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source $::env(ECO_SOURCE)
@@ -16,7 +19,11 @@ set block [ord::get_db_block]
 # that the edits below make have none.
 read_sdc $source/6_final.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+if {[llength $::env(CORNERS)] > 1} {
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
+} else {
+  read_spef $::env(ECO_SPEF)
+}
 
 # Incremental round
 # The global router takes only the nets changed after its start, so the
@@ -85,6 +92,42 @@ foreach name {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_ u_rst_sync_qtr.rst_sync_out
   $flop setPlacementStatus PLACED
   lappend changed_insts $flop
   utl::info FLW 83 "$name moved beside [[$leaf getInst] getName]"
+}
+
+# The buffer that insert_buffer made for a load, whose name gets a number
+proc inserted_driver {load} {
+  return [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+}
+
+# The moved flops leave their inverter and their output's loads where they
+# were. At four lanes the leaf sits 120 um east of them, and sign-off read
+# 388 ps of slew at the second flop's D and 335 ps at its output (SS).
+# Where TOP_SYNC_BUFFER names a cell, the inverter between the flops moves
+# with them, and the output gets that buffer beside the flop.
+if {[env_var_exists_and_non_empty TOP_SYNC_BUFFER]} {
+  set out [$block findInst {u_rst_sync_qtr.rst_sync_out$_DFF_PN0_}]
+  lassign [$out getLocation] x y
+  set between [[[$out findITerm D] getNet] getFirstOutput]
+  if {$between ne "NULL" && [[$between getInst] getName] ne {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_}} {
+    set inverter [$between getInst]
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    lappend changed_insts $inverter
+    utl::info FLW 95 "[$inverter getName] moved beside the synchronizer"
+  }
+  set output [[$out findITerm QN] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $::env(TOP_SYNC_BUFFER) -net [sta::find_net [$output getName]] -load_pins $loads \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name eco_sync_buffer
+  set buffer [inserted_driver [lindex $loads 0]]
+  lappend changed_insts $buffer
+  utl::info FLW 96 "[$buffer getName] ($::env(TOP_SYNC_BUFFER)) drives [llength $loads] loads of [$output getName]"
 }
 global_connect
 
@@ -167,6 +210,65 @@ foreach {pin slew} $over {
   lappend changed_insts $db_inst
   utl::info FLW 85 "slew: $name $master -> $choice, [get_full_name $net] [format %.1f $slew] -> [format %.1f [net_worst_slew $net]] ps"
 }
+# Split loads
+# Where a net stays over the target at its driver's strongest drive (a
+# BUFx24 with 130 load pins read 346 ps at FF), and TOP_SPLIT_BUFFER names a
+# cell, its loads are cut along the net's longer side into groups of at most
+# 40. The group nearest the driver stays on it, and each other group gets
+# that buffer at its centre.
+if {[env_var_exists_and_non_empty TOP_SPLIT_BUFFER]} {
+  set units [$block getDbUnitsPerMicron]
+  set split_nets {}
+  foreach {pin slew} [slew_pins $slew_target] {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net -filter "direction==output"]] != 1} continue
+    set key [get_full_name $net]
+    if {![dict exists $split_nets $key] || [dict get $split_nets $key] < $slew} { dict set split_nets $key $slew }
+  }
+
+  set splits 0
+  dict for {key slew} $split_nets {
+    set net [sta::find_net $key]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - dx dy
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set db_load [sta::sta_to_db_pin $load]
+      if {$db_load eq "NULL"} continue
+      lassign [$db_load getAvgXY] - lx ly
+      lappend loads [list $lx $ly $load]
+    }
+    set count [llength $loads]
+    if {$count < 8} continue
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set loads [lsort -real -index $axis $loads]
+    set groups [expr {max(2, ($count + 39) / 40)}]
+
+    set parts {}
+    for {set i 0} {$i < $groups} {incr i} {
+      set part [lrange $loads [expr {$i * $count / $groups}] [expr {($i + 1) * $count / $groups - 1}]]
+      set cx [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $part { lindex $load 0 }]]] / [llength $part]}]
+      set cy [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]]] / [llength $part]}]
+      lappend parts [list [expr {abs($cx - $dx) + abs($cy - $dy)}] $cx $cy $part]
+    }
+    set parts [lsort -real -index 0 $parts]
+    foreach entry [lrange $parts 1 end] {
+      lassign $entry - cx cy part
+      set pins [lmap load $part { lindex $load 2 }]
+      insert_buffer -buffer_cell $::env(TOP_SPLIT_BUFFER) -net $net -load_pins $pins \
+        -location [list [expr {$cx / $units}] [expr {$cy / $units}]] -buffer_name eco_split_$splits
+      set buffer [inserted_driver [lindex $pins 0]]
+      lappend changed_insts $buffer
+      utl::info FLW 97 [format "split: %s drives %d of the %d loads of %s (%.1f ps)" [$buffer getName] \
+        [llength $part] $count $key $slew]
+      incr splits
+    }
+  }
+}
+
 set left [slew_pins $slew_limit]
 utl::info FLW 89 "[dict size $sized] drivers sized; [expr {[llength $left] / 2}] pins over [format %.0f $slew_limit] ps on the extracted wires"
 foreach {pin slew} $left { utl::warn FLW 90 "over the limit: [get_full_name $pin] [format %.1f $slew] ps" }

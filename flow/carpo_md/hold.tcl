@@ -24,7 +24,11 @@ report_worst_slack -min
 report_worst_slack -max
 
 # Repair
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+set margin $::env(HOLD_SLACK_MARGIN)
+if {[file tail $::env(HOLD_SDC)] eq "shift.sdc" && [env_var_exists_and_non_empty SHIFT_HOLD_MARGIN]} {
+  set margin $::env(SHIFT_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $margin -max_buffer_percent 20 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

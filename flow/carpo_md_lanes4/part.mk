@@ -6,3 +6,15 @@ export VERILOG_DEFINES = -DCARPO_LANES=4 -DCARPO_LANES4
 # Pins where the released block has them, read from its pin order
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/carpo_md_lanes4/pins.tcl
 export RELEASED_PINS = $(PROJECT_DIR)/runs/reports/carpo_md_pins.csv
+
+# Slew at the fast corner too, where 36 pins read over the limit at sign-off
+# (loads of a BUFx24 that has no stronger drive, so the far half of such a
+# net gets a buffer of its own), and a buffer for the clk_qtr reset
+# synchronizer's output, whose flops the ECO moves 120 um from their loads
+export TOP_ECO_CORNERS = slow fast
+export TOP_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_SYNC_BUFFER = BUFx4_ASAP7_75t_R
+
+# Shift hold came out of routing 12 ps under the sessions' estimate (-3.2 ps
+# at FF on one chain link), so shift is repaired with more margin.
+export SHIFT_HOLD_MARGIN = 25

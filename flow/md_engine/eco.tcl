@@ -1,4 +1,4 @@
-# md_engine ECO on the routed database: slew drivers and scan-out buffers
+# md_engine ECO on the routed database: clock gate balance where the part asks for it, slew drivers and scan-out buffers
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -32,11 +32,20 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Clock gate balance, where the part asks for it
+set ::balance_nets {}
+if {[env_var_exists_and_non_empty ENGINE_GATE_BALANCE]} {
+  source $::env(FLOW_DIR)/md_engine/gate_balance.tcl
+}
+
 # Slew and setup repair on the extracted wires (see Slew below)
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 5
+if {[llength $::balance_nets]} {
+  repair_timing -hold -hold_margin 5
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -136,6 +145,11 @@ foreach inst $changed_insts {
     if {[lsearch -exact $changed_nets $net] < 0} {
       lappend changed_nets $net
     }
+  }
+}
+foreach net $::balance_nets {
+  if {[lsearch -exact $changed_nets $net] < 0} {
+    lappend changed_nets $net
   }
 }
 foreach net $changed_nets {

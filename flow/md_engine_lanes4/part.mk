@@ -5,3 +5,9 @@ export VERILOG_DEFINES = -DCARPO_LANES=4 -DCARPO_LANES4
 
 # Four lanes add 12 flops (3,095 in all), so the four chains hold 774 or 773.
 export SCAN_MAX_LENGTH = 774
+
+# The routed engine's leaf clock gates spread 54 ps at SS (136 to 190 ps),
+# where the released engine's spread 31, and flat timing then missed the
+# spread of clk_core's sinks. The ECO moves every gate more than 8 ps from
+# the median to a nearby leaf net (gate_balance.tcl).
+export ENGINE_GATE_BALANCE = 8
