@@ -222,6 +222,34 @@ divider's count 0) or a latency bound tighter than 32 at four lanes. The
 testbench is held unchanged during the speed-grade work, so the survivor is
 listed in ``signoff/pending`` until the test can be added.
 
+Shared random state of the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The backpressure run with seed 3 fails on the speed grade's synthesized top
+netlist, from every start of sign-off's gate-level simulation::
+
+   ERROR at 19308.1 ns, core cycle 17379, case small: no record waits inside the block at the end of the picture
+
+The netlist is not at fault. Three processes of the testbench, the candidate
+source, the decision sink and the AXI manager, run on the falling edge of
+``clk_core`` and draw from one random state. The language leaves their order
+open, and each Verilator model picks its own: on the RTL the sink draws
+first, on the synthesized netlist last, and the final netlist has a third
+order. From core cycle 43 on, the models therefore get different
+``dec_ready``, ``axi_bready`` and ``axi_rready`` patterns. We checked this
+with two diagnostic copies of the bench, kept out of the repository. One
+logs every draw and reproduces both outcomes. The other gives each process
+a random state of its own. With that copy, the RTL and both netlists agree
+on every port and on 92 flops at the clock crossings for all 18,069 core
+edges, and all three pass.
+
+The check itself is marginal at four lanes. The bench starts holding its
+sink up to 130 cycles after the last beat, and the block drains that beat's
+records in about 84. The locked bench fails it on the RTL for seeds 5, 6, 8,
+13 and 16 of 1 to 16 at four lanes, and for seed 16 at two lanes. It needs a
+random state per process, or a hold that starts at the last beat, once the
+testbench may change. Until then the miss is listed in ``signoff/pending``.
+
 Bin mix and the rating at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

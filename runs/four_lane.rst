@@ -229,6 +229,90 @@ decide.
      - 4 + 20 chains
      - 4 + 20 chains, 838 bits each
 
+Second attempt at closure
+-------------------------
+
+Each fix below is set only in the speed grade's part files, and the shared
+scripts skip it where the setting is absent, so the released block builds
+exactly as before. Each was tried on the routed databases of the run above
+(commit ``0e1a2e4``), in build folders of its own.
+
+Engine clock. The tree builder groups the engine's leaf clock gates four to
+a buffer on estimated wires. On the routed engine, one gate hung on a
+third-level buffer and five leaf buffers came out late, the worst with 14 ps
+of wire from its parent. With the signoff SPEF at SS, the gates' clock pins
+spread from 136.1 to 190.3 ps, and a gate's registers follow it one gate
+delay later:
+
+.. code-block:: text
+
+   136.1 u_gate.u_icg_leaf93 ('clkbuf_3_0__f_clk_core', 'BUFx12_ASAP7_75t_SL') n=9 regs 162.0..162.5
+   190.3 u_gate.u_icg_leaf173 ('clkbuf_leaf_51_clk_core', 'BUFx12_ASAP7_75t_SL') n=12 regs 218.4..218.9
+
+Changing the tree builder's clustering (``-macro_clustering_max_diameter 20``,
+``-balance_levels``) gave a tree identical to the first. The engine's ECO now
+moves each gate more than 8 ps from the gates' median arrival to a nearby
+leaf net whose arrival, with the routed wire per um, comes closer to it
+(``flow/md_engine/gate_balance.tcl``). It moved 16 gates::
+
+   [INFO FLW-0092] 233 clock gates from 145.7 to 204.0 ps at SS, median 172.1; 58 leaf nets, 0.24 ps/um
+   [INFO FLW-0094] 16 clock gates moved
+
+.. list-table:: Engine clock sinks at SS, wires extracted with the kit's rules (ps)
+   :header-rows: 1
+
+   * - sinks
+     - before the ECO
+     - after
+   * - clock gates' pins
+     - 136.2 to 190.5
+     - 153.5 to 174.7
+   * - gated registers
+     - 162.1 to 219.1
+     - 174.8 to 199.0
+   * - all sinks, spread
+     - 82.9
+     - 51.6
+
+Top slew. The top's back end sets ``CORNERS = slow``, so its ECO judged slew
+at SS alone. Read at SS and FF, the same ECO sees the FF pins that sign-off
+failed, 345.9 ps on loads of ``place1737``, a BUFx24 with 130 load pins. Its
+loads are now cut along the net into groups of at most 40, and each group
+but the one nearest the driver gets a BUFx12f at its centre::
+
+   [INFO FLW-0097] split: eco_split_04988 drives 32 of the 130 loads of net1735 (345.9 ps)
+
+The ECO moved the ``clk_qtr`` reset synchronizer's flops next to their clock
+leaf, which at four lanes lies 120 um east of their inverter and their
+output's loads. The inverter now moves with them, and their output gets a
+BUFx4 beside the flop.
+
+Shift hold. Routing took 12 ps from the shift sessions' estimate (+9.3 ps
+after repair, -3.2 ps at sign-off), so the speed grade repairs shift hold
+with 25 ps of margin where func keeps 10.
+
+On the trial databases, flat timing passed at both corners, and a top-only
+analysis on its extracted wires found no pin over the slew limit at SS or
+FF (func hold at FF +3.96 ps, as before):
+
+.. code-block:: text
+
+   PASS spread_clk_core 65.4 80
+   PASS insertion_clk_core 343.3 350
+   PASS setup_wns 12.6 0
+   PASS hold_wns 17.3 0
+   FLAT TIMING PASS SS (0 failed, 0 open, 143 s)
+   FLAT TIMING PASS FF (0 failed, 0 open, 134 s)
+
+The trial top was the earlier build with its pin placer's order and the
+earlier engine views, so these figures are only a guide. The release run
+below rebuilds both levels from committed files.
+
+Gate-level backpressure run. The failure on the synthesized netlist comes
+from the testbench's shared random state, not from the netlist (run record
+"Testbench, mutants and the launch-edge fault", Shared random state of the
+testbench). The testbench is held unchanged, so the miss stays listed.
+
 What is open
 ------------
 
