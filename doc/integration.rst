@@ -10,7 +10,13 @@ the north. The chip gives the block a single clock root (``clk_core``,
 M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
 output comes from a register of its clock (CARPO-MD interface).
 
-This is release 1.1 (run record "Release 1.1"). One ``make signoff`` from a
+This is release 1.2 (run record "Release 1.2"). For ``carpo_md`` it equals
+release 1.1: its release run rebuilt its netlists and databases byte for byte
+as release 1.1's and signed both levels off with every figure unchanged. The
+speed grade ``carpo_md_lanes4`` is not signed off in release 1.2 (section
+Speed grade).
+
+In release 1.1 (run record "Release 1.1"), one ``make signoff`` from a
 clean checkout rebuilt both levels, with their ECOs, to the databases of the
 hand-off and signed both off under the release bars, with flat timing passing
 at SS and FF and no target open (run record "make signoff from a clean
@@ -677,6 +683,12 @@ with the file names, LEF macro, Liberty cell, netlist module and GDS cell
 ``carpo_md_lanes4`` and ``md_engine_lanes4``. The SRAMs keep the kit's
 names in both.
 
+In release 1.2 the speed grade's engine is signed off (SIGNOFF PASS
+md_engine_lanes4 under the release bars), and its top is not: the top has no
+finished sign-off run on the release build, and its backpressure run on the
+synthesized netlist fails in the testbench, which is held unchanged. Take it
+into a chip only as an early view until it is signed off.
+
 .. list-table:: What differs for the speed grade
    :header-rows: 1
 
@@ -726,5 +738,5 @@ that the project wrote, because the kit's models are missing or have wrong
 ports. Sign-off compares their pins with the LEF, not their behaviour with a
 vendor model.
 
-No target of sign-off is open in release 1.1. The missing Liberty arcs on
+No target of sign-off of ``carpo_md`` is open in release 1.2. The missing Liberty arcs on
 the divided-clock ports are open for integration.

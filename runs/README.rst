@@ -209,9 +209,33 @@ Runs
      - 0 (12,897 and 33,443 stock markers)
      - 3,043 engine, 2,373 top own
      - Four-lane speed grade
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone,
+       0e1a2e4 (release 1.2, released block)
+     - GDS both levels, SIGNOFF PASS both, 14 of 14 steps, flat timing PASS
+       (nothing open); netlists and databases as release 1.1's
+     - +6.8 engine, +147.1 top (SS); +8.5 flat
+     - 0
+     - +7.3 engine FF, +2.5 top FF, +2.5 flat FF
+     - 0
+     - 0
+     - 3,043 engine, 2,373 top own
+     - Release 1.2
+   * - ``make signoff-lanes4 SIGNOFF_FLAGS="--release --record"`` from a
+       clean clone, 0e1a2e4 (release 1.2, speed grade), then ``signoff run
+       --release`` of the engine by hand
+     - GDS both levels; 12 of 16 steps (both sign-off steps stopped on the
+       combined flags, flat timing had no parasitics); SIGNOFF PASS
+       md_engine_lanes4 by hand; the top's sign-off did not finish
+     - +18.2 engine (SS)
+     - 0
+     - +0.55 engine FF
+     - 0
+     - 0 (engine)
+     - 3,097 engine
+     - Release 1.2
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
 coverage, mutants and the launch-edge fault), "md_engine ECO for slew
 and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted
-wires", "make signoff from a clean checkout", "Release 1.0" and "Release 1.1".
+wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1" and "Release 1.2".

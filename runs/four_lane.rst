@@ -316,32 +316,24 @@ testbench). The testbench is held unchanged, so the miss stays listed.
 What is open
 ------------
 
-The speed grade is not signed off. Each miss stands in ``signoff/pending``
-with its figure and cause:
+The speed grade is not signed off. The release runs at ``0e1a2e4`` (run
+record "Release 1.2") rebuilt both levels from a clean clone: the engine
+gave SIGNOFF PASS md_engine_lanes4 under the release bars, and the top's
+pins passed the pin-order check against the released order, but the top's
+sign-off did not finish, so no sign-off run has judged the fixes above.
+Each item stands in ``signoff/pending`` with its figure and cause:
 
-- Flat ``clk_core`` spread 91.4 ps and insertion 351.7 ps at SS. The
-  earliest sink is an engine clock gate's pin at 260.3 ps and the latest are
-  engine 3's gated context registers at 351.7 ps. The engine's own clock
-  skew rose from 40.6 to 56.9 ps at four lanes, and the top's engine trunk is
-  still balanced for the released engine. The next step is the engine's gate
-  clusters, read from its clock tree report, not the top.
-- Slew at the top: 5 pins over 320 ps at SS and 36 at FF. The top's ECO
-  sizes drivers on the slow corner alone, and the worst FF pins hang on a
-  BUFx24 that has no stronger drive (its warnings FLW-0088), so their load
-  must be split.
-- One shift hold path at FF (-3.2 ps).
+- Flat ``clk_core`` spread and insertion at SS, 91.4 and 351.7 ps in the run
+  above; 65.4 and 343.3 ps on the trial databases with the engine's
+  clock-gate balancing.
+- Slew at the top, 5 pins over 320 ps at SS and 36 at FF in the run above;
+  none on the trial databases or in the release build's ECO.
+- One shift hold path at FF, -3.2 ps in the run above; the release build
+  ended its shift repair at +24.3 and +25.5 ps.
 - The top's backpressure run fails on the synthesized netlist from every
-  start, while it passes on the RTL and on the final netlist. The bench holds
-  its sink at the end of the picture and expects records waiting inside. It
-  reaches that point at core cycle 18,113 on the RTL with 6 records waiting,
-  18,047 on the final netlist with 2, and about 17,380 on the synthesized
-  netlist with none. The three simulations without delays run the picture
-  at different speeds, most likely where the buffers of the divided clocks
-  race the core clock at the crossings (the race of design review DR16), and
-  four lanes leave fewer records inside at the end. This was not proven.
-- The pins of that build are off their released places (section Pin order).
-  The fix is committed and was checked on a trial placement, but the top
-  has not been built again with it.
+  start, because the testbench's processes share one random state (section
+  Second attempt at closure). The synthesized netlist did not change, so
+  this stays until the testbench may change.
 - Survivor 27 of the top's mutants (run record "Testbench, mutants and the
   launch-edge fault").
 
@@ -350,7 +342,7 @@ passed 14 of 14 steps in 1,360 s, against 1,348 s before this work. The
 speed grade's design and bench checks run beside the released block's
 function checks and took 32 s each.
 
-Not run: ``make signoff`` of either part from a clean checkout, and so no
-release 1.2. The released block was not rebuilt in this work, because its
-synthesized netlists and its engine's ECO database came out byte for byte as
-in release 1.1.
+The released block was not rebuilt during the development of the speed
+grade, because its synthesized netlists and its engine's ECO database came
+out byte for byte as in release 1.1; the release run of ``0e1a2e4`` rebuilt
+it and confirmed that (run record "Release 1.2").
