@@ -26,19 +26,19 @@ carpo_md_lanes4,bench_maxbins_ctu_cycles,11096
 carpo_md_lanes4,bench_mean_ctx_bins_per_cand,6.46
 carpo_md_lanes4,bench_steady_from_ns,200700
 carpo_md_lanes4,bench_steady_to_ns,426655
-carpo_md_lanes4,cell_area_um2,2407.39
+carpo_md_lanes4,cell_area_um2,2495.54
 carpo_md_lanes4,core_area_um2,35682.6
 carpo_md_lanes4,die_area_um2,35831.8
 carpo_md_lanes4,excepted_endpoints,24
 carpo_md_lanes4,exceptions,10
-carpo_md_lanes4,hold_slack_ns,-0.003162
+carpo_md_lanes4,hold_slack_ns,0.015737
 carpo_md_lanes4,max_delays_ns,1.111
 carpo_md_lanes4,period_ns,1.111
-carpo_md_lanes4,power_mw,80.5407
-carpo_md_lanes4,setup_slack_ns,0.040489
+carpo_md_lanes4,power_mw,80.3746
+carpo_md_lanes4,setup_slack_ns,0.060655
 carpo_md_lanes4,synth_cells,13767
 carpo_md_lanes4,timed_endpoints,13700
-carpo_md_lanes4,wire_length_um,175231
+carpo_md_lanes4,wire_length_um,175723
 md_engine,bench_ctu_cycles,11833
 md_engine,bench_cu_latency_cycles,30
 md_engine,bench_cycles,445246

@@ -99,21 +99,29 @@ proc inserted_driver {load} {
   return [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
 }
 
-# The moved flops leave their inverter and their output's loads where they
-# were. At four lanes the leaf sits 120 um east of them, and sign-off read
-# 388 ps of slew at the second flop's D and 335 ps at its output (SS).
-# Where TOP_SYNC_BUFFER names a cell, the inverter between the flops moves
-# with them, and the output gets that buffer beside the flop.
+# The moved flops leave the cells between them and their output's loads
+# where they were. At four lanes the leaf sits 120 um east of them, and
+# sign-off read 388 ps of slew at the second flop's D and 335 ps at its
+# output (SS). Where TOP_SYNC_BUFFER names a cell, every cell between the
+# flops moves with them (the inverter, and a hold buffer that sign-off found
+# left 135 um west of it, 558 ps at the inverter's input), and the output gets
+# that buffer beside the flop.
 if {[env_var_exists_and_non_empty TOP_SYNC_BUFFER]} {
+  set meta [$block findInst {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_}]
   set out [$block findInst {u_rst_sync_qtr.rst_sync_out$_DFF_PN0_}]
   lassign [$out getLocation] x y
-  set between [[[$out findITerm D] getNet] getFirstOutput]
-  if {$between ne "NULL" && [[$between getInst] getName] ne {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_}} {
-    set inverter [$between getInst]
-    $inverter setLocation $x $y
-    $inverter setPlacementStatus PLACED
-    lappend changed_insts $inverter
-    utl::info FLW 95 "[$inverter getName] moved beside the synchronizer"
+  set driver [[[$out findITerm D] getNet] getFirstOutput]
+  for {set hop 0} {[[$driver getInst] getName] ne [$meta getName]} {incr hop} {
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    if {$hop >= 8 || $input eq "NULL"} {
+      utl::error FLW 98 "[$cell getName] between the clk_qtr synchronizer's flops is no buffer or inverter"
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend changed_insts $cell
+    utl::info FLW 95 "[$cell getName] moved beside the synchronizer"
+    set driver [[$input getNet] getFirstOutput]
   }
   set output [[$out findITerm QN] getNet]
   set loads {}
@@ -266,6 +274,76 @@ if {[env_var_exists_and_non_empty TOP_SPLIT_BUFFER]} {
         [llength $part] $count $key $slew]
       incr splits
     }
+  }
+}
+
+# Clock slew
+# Sign-off judges registers' clock pins at the typical corner (60 ps). At
+# four lanes a clk_qtr leaf BUFx12 reached 60.1 ps there, on 90 um of wire to
+# three flops of the decision port; the wire holds most of it, and a BUFx24
+# read 56.6 ps. Where TOP_CLOCK_SLEW_TARGET is set (ps at the corner
+# TOP_CLOCK_SLEW_CORNER), the driver of each net with a register clock pin
+# over it gets the next stronger drive until the net is under it, and keeps
+# the strongest if none is.
+proc corner_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+    utl::error FLW 99 "unread slew of [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+proc clock_net_slew {net corner} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {[lsearch -exact $::clock_pins [get_full_name $pin]] < 0} continue
+    set worst [expr {max($worst, [corner_slew $pin $corner])}]
+  }
+  return $worst
+}
+
+if {[env_var_exists_and_non_empty TOP_CLOCK_SLEW_TARGET]} {
+  set clock_corner $::env(TOP_CLOCK_SLEW_CORNER)
+  set clock_target $::env(TOP_CLOCK_SLEW_TARGET)
+  # Macros' clock pins are not judged, and the nets of cells moved above have
+  # no parasitics for their new places.
+  set ::clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [lsearch -exact $changed_insts $inst] >= 0} continue
+    lappend ::clock_pins [get_full_name $pin]
+  }
+  set clock_nets {}
+  foreach name $::clock_pins {
+    set pin [get_pins $name]
+    if {[corner_slew $pin $clock_corner] > $clock_target} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {[lsearch -exact $clock_nets $net] < 0} { lappend clock_nets $net }
+    }
+  }
+  utl::info FLW 100 "[llength $clock_nets] clock nets with a register clock pin over $clock_target ps at $clock_corner"
+  foreach key $clock_nets {
+    set net [get_nets $key]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set before [clock_net_slew $net $clock_corner]
+    set choice ""
+    foreach candidate [stronger_masters $master] {
+      replace_cell $inst $candidate
+      set choice $candidate
+      if {[clock_net_slew $net $clock_corner] <= $clock_target} break
+    }
+    if {$choice eq ""} {
+      utl::warn FLW 101 "[get_full_name $inst] ($master) has no stronger drive: $key stays at [format %.1f $before] ps"
+      continue
+    }
+    lappend changed_insts [sta::sta_to_db_inst $inst]
+    utl::info FLW 102 [format "clock slew: %s %s -> %s, %s %.1f -> %.1f ps at %s" [get_full_name $inst] $master \
+      $choice $key $before [clock_net_slew $net $clock_corner] $clock_corner]
   }
 }
 
