@@ -64,15 +64,15 @@ md_engine_lanes4,bench_maxbins_ctu_cycles,11096
 md_engine_lanes4,bench_mean_ctx_bins_per_cand,6.46
 md_engine_lanes4,bench_steady_from_ns,200700
 md_engine_lanes4,bench_steady_to_ns,426655
-md_engine_lanes4,cell_area_um2,3093.76
+md_engine_lanes4,cell_area_um2,3097.23
 md_engine_lanes4,core_area_um2,5143.82
 md_engine_lanes4,die_area_um2,5221.27
 md_engine_lanes4,excepted_endpoints,0
 md_engine_lanes4,exceptions,4
-md_engine_lanes4,hold_slack_ns,0.010014
+md_engine_lanes4,hold_slack_ns,0.00055
 md_engine_lanes4,period_ns,1.111
-md_engine_lanes4,power_mw,15.403
-md_engine_lanes4,setup_slack_ns,0.006867
+md_engine_lanes4,power_mw,15.4232
+md_engine_lanes4,setup_slack_ns,0.018207
 md_engine_lanes4,synth_cells,21992
-md_engine_lanes4,timed_endpoints,13714
-md_engine_lanes4,wire_length_um,123264
+md_engine_lanes4,timed_endpoints,13726
+md_engine_lanes4,wire_length_um,123839
