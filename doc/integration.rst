@@ -11,10 +11,9 @@ M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
 output comes from a register of its clock (CARPO-MD interface).
 
 This is release 1.2 (run record "Release 1.2"). For ``carpo_md`` it equals
-release 1.1: its release run rebuilt its netlists and databases byte for byte
-as release 1.1's and signed both levels off with every figure unchanged. The
-speed grade ``carpo_md_lanes4`` is not signed off in release 1.2 (section
-Speed grade).
+release 1.1: its release run signed both levels off with every figure of
+release 1.1. The speed grade ``carpo_md_lanes4`` is not signed off in
+release 1.2 (section Speed grade).
 
 In release 1.1 (run record "Release 1.1"), one ``make signoff`` from a
 clean checkout rebuilt both levels, with their ECOs, to the databases of the
@@ -684,10 +683,12 @@ with the file names, LEF macro, Liberty cell, netlist module and GDS cell
 names in both.
 
 In release 1.2 the speed grade's engine is signed off (SIGNOFF PASS
-md_engine_lanes4 under the release bars), and its top is not: the top has no
-finished sign-off run on the release build, and its backpressure run on the
-synthesized netlist fails in the testbench, which is held unchanged. Take it
-into a chip only as an early view until it is signed off.
+md_engine_lanes4 under the release bars), and its top is not. The top's
+release run passed every check of sign-off but one, flat timing at SS and
+FF, and every own check. The failing check is the backpressure run on the
+synthesized netlist, which fails in the testbench, and the testbench is held
+unchanged. Take the speed grade into a chip only as an early view until it is
+signed off.
 
 .. list-table:: What differs for the speed grade
    :header-rows: 1
@@ -707,7 +708,7 @@ into a chip only as an early view until it is signed off.
        candidate per 4 core cycles
    * - power on the sustained workload, TT
      - 77.9 mW (each engine 14.9 mW)
-     - 80.5 mW (each engine 15.4 mW), from the development build, not yet signed off
+     - 80.4 mW (each engine 15.4 mW)
    * - engine flops and scan chains
      - 3,083, four chains of 770 or 771
      - 3,095, four chains of 774 or 773
@@ -729,7 +730,7 @@ figures rest on them, or on the engines' abstract views, and are estimates:
   Flat timing is the check across the levels.
 * the Liberty views of this hand-off, which were written with the same SRAM
   and engine views.
-* power (77.9 mW, and 80.5 mW for the speed grade) and both levels' IR drop, which take SRAM power as stated
+* power (77.9 mW, and 80.4 mW for the speed grade) and both levels' IR drop, which take SRAM power as stated
   above.
 * DRC and LVS, which see the SRAMs as empty cells.
 

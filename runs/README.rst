@@ -233,6 +233,43 @@ Runs
      - 0 (engine)
      - 3,097 engine
      - Release 1.2
+   * - ``make signoff-lanes4 SIGNOFF_FLAGS=--release`` from a clean clone,
+       c823505 (code of 0e1a2e4)
+     - GDS both levels, 15 of 16 steps; SIGNOFF PASS md_engine_lanes4 (28);
+       carpo_md_lanes4 failed slew (3 pins, worst 557.8 ps SS), clock slew
+       (60.08 ps TT), record and the listed gate-level miss; flat timing PASS
+     - +18.2 engine, +61.8 top (SS); +21.9 flat
+     - 0
+     - +0.55 engine FF, +15.7 top FF, +0.5 flat FF
+     - 0
+     - 0
+     - 3,097 engine, 2,495 top own
+     - Four-lane speed grade
+   * - top ECO of 7912d8e rerun on that build, then ``signoff run --record``
+       of the top and ``make PART=lanes4 flat-timing``
+     - SIGNOFF FAIL carpo_md_lanes4 only on the pending slew row that no
+       longer failed (row then removed), gate-level miss open; flat timing
+       PASS
+     - +60.7 top (SS); +21.9 flat
+     - 0
+     - +15.7 top FF, +0.5 flat FF
+     - 0
+     - 0
+     - 2,496 top own
+     - Four-lane speed grade
+   * - ``make signoff`` and ``make signoff-lanes4``,
+       ``SIGNOFF_FLAGS=--release``, clean clones of 7912d8e (release 1.2)
+     - released block 14 of 14, SIGNOFF PASS md_engine and carpo_md; speed
+       grade 15 of 16, SIGNOFF PASS md_engine_lanes4, carpo_md_lanes4 failed
+       only gate-level simulation (listed); flat timing PASS for both
+     - two lanes +6.8 engine, +147.1 top, +8.5 flat; four lanes +18.2,
+       +60.7, +21.9 (SS)
+     - 0
+     - two lanes +7.3, +2.5, +2.5; four lanes +0.55, +15.7, +0.5 (FF)
+     - 0
+     - 0
+     - two lanes 3,043 and 2,373; four lanes 3,097 and 2,496
+     - Release 1.2
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,

@@ -160,10 +160,9 @@ electrical), ``pin_order`` and ``flat_timing`` at SS:
    FAIL insertion_clk_core 351.7 350
    FLAT TIMING PASS FF (0 failed, 0 open, 121 s)
 
-The released block's figures come from ``signoff run --record`` of both
-levels on the development build at ``b698a66``, whose databases are those
-of release 1.1, and from release 1.1's flat timing where the databases
-decide.
+The table below gives the figures of the release runs at ``7912d8e`` (run
+record "Release 1.2") for both parts. The released block's figures are those
+of release 1.1, since its databases came out byte for byte the same.
 
 .. list-table:: The two parts side by side
    :header-rows: 1
@@ -173,40 +172,40 @@ decide.
      - ``carpo_md_lanes4`` (4 lanes)
    * - cells per engine (placed, and logic without the flow's buffers)
      - 22,139 and 19,864
-     - 22,547 and 20,228
+     - 22,567 and 20,228
    * - flops per engine
      - 3,083
      - 3,095
    * - engine utilization, placed and final
      - 68.1% and 71.2%
-     - 69.1% and 72.2%
+     - 69.1% and 72.3%
    * - flat utilization of the top's core, placed and final
      - 52.8% and 55.7%
-     - 53.4% and 56.4%
+     - 53.4% and 56.7%
    * - engine setup / hold at SS
      - +6.8 / +31.3 ps
-     - +6.9 / +31.7 ps
+     - +18.2 / +32.7 ps
    * - engine setup / hold at FF
      - +305.6 / +7.3 ps
-     - +292.5 / +10.0 ps
+     - +288.9 / +0.55 ps
    * - top setup at SS, hold at FF (func, shift)
      - +147.1, +2.5 and +2.5 ps
-     - +40.5, +4.0 and -3.2 ps
+     - +60.7, +15.7 and +15.7 ps
    * - flat setup at SS, hold at SS and FF
      - +8.5, +17.1 and +2.5 ps
-     - +6.8, +17.3 and +4.0 ps
+     - +21.9, +32.7 and +0.5 ps
    * - spread of all ``clk_core`` sinks, SS / FF (80)
      - 66.1 / 49.7 ps
-     - 91.4 / 64.9 ps
+     - 62.0 / 38.8 ps
    * - worst crossing skew, SS / FF (80)
      - 63.7 / 42.5 ps (2,885 pairs)
-     - 68.5 / 49.6 ps (2,908 pairs)
+     - 46.5 / 35.5 ps (2,896 pairs)
    * - insertion at SS, ``clk_core`` / ``clk_half`` / ``clk_qtr``
      - 335.8 / 290.7 / 360.7 ps
-     - 351.7 / 294.1 / 382.4 ps
+     - 335.9 / 295.2 / 364.9 ps
    * - engine clock skew at its pin (sign-off)
      - 40.6 ps
-     - 56.9 ps
+     - 24.5 ps
    * - latency, latency run and rated input (bound 32)
      - 30 and 26 core cycles
      - 22 and 30 core cycles
@@ -218,13 +217,13 @@ decide.
      - 11,096
    * - power on the workload, TT (engine)
      - 77.9 mW (14.9 mW)
-     - 80.5 mW (15.4 mW)
+     - 80.4 mW (15.4 mW)
    * - IR drop, worst rail, engine / top
      - 1.14% / 0.42%
-     - 0.96% / 0.55%
+     - 0.80% / 0.48%
    * - SLVT share of all cells
      - 10.6% of 105,740
-     - 10.5% of 107,599
+     - 10.4% of 108,601
    * - scan flush
      - 4 + 20 chains
      - 4 + 20 chains, 838 bits each
@@ -313,27 +312,98 @@ from the testbench's shared random state, not from the netlist (run record
 "Testbench, mutants and the launch-edge fault", Shared random state of the
 testbench). The testbench is held unchanged, so the miss stays listed.
 
+Third attempt at closure
+------------------------
+
+``THREADS=8 SIGNOFF_FLAGS=--release make signoff-lanes4`` from a clean clone
+of ``c823505`` (the code of ``0e1a2e4``) passed 15 of its 16 steps. It was
+the first sign-off run on a release build of the top. The engine gave SIGNOFF
+PASS md_engine_lanes4 (28 passed), and flat timing passed at both corners,
+which closes the clock spread and insertion of the second attempt:
+
+.. code-block:: text
+
+   PASS spread_clk_core 61.1 80
+   PASS insertion_clk_core 335.0 350
+   PASS setup_wns 21.9 0
+   PASS hold_wns 31.2 0
+   FLAT TIMING PASS SS (0 failed, 0 open, 57 s)
+   FLAT TIMING PASS FF (0 failed, 0 open)
+
+Shift hold held too (+15.7 ps at FF, where the pending row expected a miss).
+The top's sign-off failed on slew, clock slew and the record's cell area
+(2,495.3 um2 against 2,407.4 recorded at ``b698a66``, outside the
+record's band of 48.1), besides the listed
+gate-level miss:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst _23844_/A 0.5578 ns (at most 0.32), hold5275/Y 0.5377 ns (at most 0.32)
+   fail slew/func/TT: 60.081 ps (at most 60), u_dec_out.out_left$_SDFF_PN0_/CLK; 1 of 2701 pins over
+
+Both were left by the ECO. In this build, hold repair had put an HB4
+(``hold5275``) between the ``clk_qtr`` reset synchronizer's first flop and
+its inverter. The ECO moved the flops and the inverter 135 um east to their
+clock leaf and left the hold buffer behind, so it drove the inverter across
+that distance. Its slews were judged on the wires from before the move, so
+the ECO did not see them. It now walks back from the second flop's D to the
+first flop and moves every buffer and inverter on the way.
+
+The clock pin belongs to one of three decision-port flops that a ``clk_qtr``
+leaf BUFx12 drives over 90 um of wire. Sign-off judges clock slew at the
+typical corner, which the ECO did not load. Most of the slew is in the wire,
+so a stronger driver helps only a little (TT, on the routed wires):
+
+.. list-table:: Slew at ``u_dec_out.out_left`` CLK, TT, by leaf driver
+   :header-rows: 1
+
+   * - driver
+     - slew
+     - arrival
+   * - BUFx12 (built)
+     - 60.1 ps
+     - 297.3 ps
+   * - BUFx16f
+     - 57.3 ps
+     - 293.1 ps
+   * - BUFx24
+     - 56.6 ps
+     - 296.0 ps
+
+The speed grade's ECO now also loads the typical corner, with the engine's
+typical view, and gives the driver of every net with a standard register's
+clock pin over 54 ps there (90% of the limit, as for data slew) the next
+stronger drive until the net is under it, or its strongest. Macros' clock
+pins and the moved synchronizer's net are left out, since sign-off does not
+judge the first and the second has no wires yet. Rerun on the same routed
+top, the ECO reported::
+
+   [INFO FLW-0095] _23844_ moved beside the synchronizer
+   [INFO FLW-0095] hold5275 moved beside the synchronizer
+   [INFO FLW-0100] 1 clock nets with a register clock pin over 54 ps at typ
+   [INFO FLW-0102] clock slew: clkbuf_4_1_0_clkbuf_root_qtr_net BUFx12_ASAP7_75t_SL -> BUFx24_ASAP7_75t_SL, clknet_4_1_0_clkbuf_root_qtr_net 60.1 -> 56.6 ps at typ
+
+and sign-off of that top then passed electrical and clocks, with only the
+listed gate-level miss open (setup +60.7 ps at SS, hold +15.7 ps at FF).
+Flat timing of it passed at SS with a ``clk_core`` spread of 62.0 ps and
+insertion of 335.9 ps. Both fixes are set in the speed grade's part file
+only (``TOP_CLOCK_SLEW_TARGET``, and ``TOP_SYNC_BUFFER`` as before), so the
+released block builds as before. The release run of the fixed commit is in
+the run record "Release 1.2".
+
 What is open
 ------------
 
-The speed grade is not signed off. The release runs at ``0e1a2e4`` (run
-record "Release 1.2") rebuilt both levels from a clean clone: the engine
-gave SIGNOFF PASS md_engine_lanes4 under the release bars, and the top's
-pins passed the pin-order check against the released order, but the top's
-sign-off did not finish, so no sign-off run has judged the fixes above.
-Each item stands in ``signoff/pending`` with its figure and cause:
+The release run of ``7912d8e`` (run record "Release 1.2") rebuilt both
+levels from a clean clone and passed 15 of its 16 steps. The engine gave
+SIGNOFF PASS md_engine_lanes4, flat timing passed at SS and FF with nothing
+open, and every own check passed. The top's sign-off passed 29 checks and
+failed only the gate-level simulation, so the speed grade is not signed off.
+Two items stay in ``signoff/pending``:
 
-- Flat ``clk_core`` spread and insertion at SS, 91.4 and 351.7 ps in the run
-  above; 65.4 and 343.3 ps on the trial databases with the engine's
-  clock-gate balancing.
-- Slew at the top, 5 pins over 320 ps at SS and 36 at FF in the run above;
-  none on the trial databases or in the release build's ECO.
-- One shift hold path at FF, -3.2 ps in the run above; the release build
-  ended its shift repair at +24.3 and +25.5 ps.
 - The top's backpressure run fails on the synthesized netlist from every
   start, because the testbench's processes share one random state (section
-  Second attempt at closure). The synthesized netlist did not change, so
-  this stays until the testbench may change.
+  Second attempt at closure). This stays until the testbench may change.
 - Survivor 27 of the top's mutants (run record "Testbench, mutants and the
   launch-edge fault").
 
@@ -344,5 +414,5 @@ function checks and took 32 s each.
 
 The released block was not rebuilt during the development of the speed
 grade, because its synthesized netlists and its engine's ECO database came
-out byte for byte as in release 1.1; the release run of ``0e1a2e4`` rebuilt
-it and confirmed that (run record "Release 1.2").
+out byte for byte as in release 1.1; the release runs of ``0e1a2e4`` and
+``7912d8e`` rebuilt it and confirmed that (run record "Release 1.2").
