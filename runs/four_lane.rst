@@ -410,7 +410,10 @@ Two items stay in ``signoff/pending``:
 CI (``.ci/run`` in a clean clone of ``010c0d4`` with an empty ``HOME``)
 passed 14 of 14 steps in 1,360 s, against 1,348 s before this work. The
 speed grade's design and bench checks run beside the released block's
-function checks and took 32 s each.
+function checks and took 32 s each. In a clean clone of ``13b95b2`` (the
+release commit with its reports), on the 15-core machine of the release
+runs, CI passed 14 of 14 steps in 773 s, the speed grade's checks in 19 s
+each.
 
 The released block was not rebuilt during the development of the speed
 grade, because its synthesized netlists and its engine's ECO database came

@@ -91,6 +91,9 @@ of 15 cores.
      - 1 h 34 min
      - 1 h 36 min
 
+CI (``.ci/run`` with an empty ``HOME``) passed 14 of 14 steps in 773 s in a
+clean clone of ``13b95b2``, which adds only the release runs' reports.
+
 Every figure of both runs equals its row in runs/signoff.csv. The
 released block's figures are those of release 1.1 (README, targets table),
 and the run wrote its crossing reports, divider tables and pin order again,
