@@ -358,7 +358,7 @@ The header contexts are states 0 to 23, words 0 to 2.
      - 154
    * - 10
      - ``PREV_INTRA``
-     - 155
+     - 154
    * - 11
      - ``CHROMA``
      - 152

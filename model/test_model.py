@@ -247,6 +247,18 @@ def test_pricing_after_walk():
     assert first[2].rate == 9 + 6
 
 
+def test_intra_flag_initialization():
+    # prev_intra_luma_pred_flag starts from 154 (pStateIdx 0, MPS 1) at every
+    # QP, so intra_dir 10, outside the MPM list 0, 1, 26, pays LPS 32 for it.
+    for qp in (0, 15, 30, 45):
+        assert md.init_state(md.INIT_VALUES[md.PREV_INTRA], qp) == 0x01
+    picture = md.Picture(8, 8, 0x100, 0)
+    word = md.Candidate(present=1, engine=0, cu=0, type=md.TYPE_INTRA,
+                        intra_dir=10, dist=100, last=1).pack()
+    records, _ = md.code_picture(picture, [md.pack_beat(word, 0)])
+    assert (records[0].rate, records[0].cost) == (365, 282)
+
+
 def test_saturation():
     assert md.sat32(0xFFFFFFFF) == 0xFFFFFFFF
     assert md.sat32(0x100000000 + 5) == 0xFFFFFFFF

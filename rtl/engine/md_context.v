@@ -310,7 +310,7 @@ module md_context (
                 5'd6:    init_value = 8'd110;
                 5'd7:    init_value = 8'd122;
                 5'd8:    init_value = 8'd149;
-                5'd10:   init_value = 8'd155;
+                5'd10:   init_value = 8'd154;
                 5'd11:   init_value = 8'd152;
                 5'd12:   init_value = 8'd79;
                 5'd13:   init_value = 8'd153;
