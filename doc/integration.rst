@@ -235,7 +235,8 @@ specification, section Resets.
      - Reset the AXI manager with this domain, write the registers again and
        restart the picture.
    * - ``rst_qtr_n``
-     - The record in the output register, if any, is lost. The picture goes on.
+     - The record in the output register, if any, is lost unless it is taken
+       at the ``clk_qtr`` edge that clears the register. The picture goes on.
      - ``dec_valid`` is low from the second ``clk_qtr`` edge, and the collector
        holds the next records.
      - Nothing, except that the receiver must allow for the one lost record.

@@ -196,17 +196,20 @@ order rules are in the specification (Candidates). Note these cases:
 * A full engine FIFO holds the distributor, and so the stream to every engine.
   ``cand_ready`` falls when the receive queue is full.
 * While no picture is active, beats are taken and discarded.
+* ``cand_valid`` may fall before its beat is taken.
 * While ``clk_core`` or ``clk_half`` is in reset, ``cand_ready`` is low.
 
 AXI4-Lite slave
 ---------------
 
 The slave has one transaction of each direction in flight. ``axi_awready`` and
-``axi_wready`` rise together, for one cycle, when both ``axi_awvalid`` and
-``axi_wvalid`` are high and no write response is waiting. The write response
-follows on the next edge. ``axi_arready`` rises for one cycle when
-``axi_arvalid`` is high and no read data is waiting; the data follows on the
-next edge. ``axi_bvalid`` and ``axi_rvalid`` stay high until taken. Every
+``axi_wready`` rise together, for one cycle, at the second ``clk_half`` edge at
+which both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response
+is waiting, and ``axi_bvalid`` rises at the edge that takes the write.
+``axi_arready`` rises for one cycle at the second edge at which
+``axi_arvalid`` is high and no read data is waiting, and ``axi_rvalid`` rises
+with the data at the edge that takes the read. ``axi_bvalid`` and
+``axi_rvalid`` stay high until taken. Every
 response is OKAY (0). ``axi_wstrb`` selects the bytes written. Ready outputs
 are low while ``clk_half`` or ``clk_core`` is in reset; a transfer accepted
 before that is answered.
@@ -230,7 +233,8 @@ before that is answered.
      - 0
      - bit 0 BUSY (picture active), bit 1 DONE (last picture ended),
        bit 2 ERR (a candidate was dropped), bit 3 CFG_ERR (the last START was
-       refused). START clears bits 1 to 3.
+       refused). START clears bits 1 to 3. A refused START clears DONE and
+       ERR, sets CFG_ERR and leaves the counters as they are.
    * - 0x08
      - LAMBDA
      - RW
@@ -260,7 +264,10 @@ before that is answered.
      - REC_COUNT
      - R
      - 0
-     - records that left the decision port in this picture
+     - records that left the decision port in this picture. A record of a
+       picture abandoned by a reset of ``clk_core`` that leaves the output
+       register afterwards is counted too, in the new picture's count if START
+       comes first.
    * - 0x20
      - ERR_COUNT
      - R
@@ -272,9 +279,11 @@ before that is answered.
      - 0x434D4401
      - block identifier
 
-Other offsets read 0 and ignore writes. The counters restart at START and
-stop at 0xFFFFFFFF. They are kept in ``clk_core`` and keep their value through
-a reset of ``clk_half``; a reset of ``clk_core`` clears them.
+Other offsets, and every address that is not a multiple of 4, read 0 and
+ignore writes. The counters restart at START and stop at 0xFFFFFFFF. They are
+kept in ``clk_core`` and keep their value through a reset of ``clk_half``; a
+reset of ``clk_core`` clears them. A reset of ``clk_core`` also clears STATUS,
+and a reset of ``clk_half`` clears only its BUSY bit.
 
 Where requests meet:
 
@@ -286,7 +295,9 @@ Where requests meet:
 * START while BUSY is ignored. START with WIDTH above 3,840, HEIGHT above
   4,096, or WIDTH or HEIGHT 0, is refused and sets CFG_ERR.
 * START is seen by the core domain two core cycles after the write is taken.
-  Candidates may follow once the write response has been received.
+  Candidates may follow once the write response has been received. A STATUS
+  or counter read issued after the START write response sees the new picture
+  (BUSY set, DONE, ERR and CFG_ERR clear, counters 0).
 
 Decision port
 -------------
@@ -295,7 +306,9 @@ A record is taken at a ``clk_qtr`` edge with ``dec_valid`` and ``dec_ready``
 both high. ``dec_ready`` loads the output register directly, so each record is
 taken exactly once. Records of one engine leave in CU order, and the order
 between engines is free (round robin among engines with records waiting).
-A reset of ``clk_qtr`` alone loses only the record in the output register.
+On a reset of ``clk_qtr`` alone, the record in the output register is lost
+unless it is taken at the ``clk_qtr`` edge that clears the register. No other
+record is lost.
 
 Engine ports
 ------------

@@ -137,7 +137,8 @@ synchronizer (``core_in_reset_half``).
        with this domain. The core domain sees the reset through a synchronizer
        (``half_in_reset_core``) and abandons the picture as for ``rst_core_n``.
    * - ``rst_qtr_n``
-     - The output register is cleared, so the record in it (if any) is lost,
+     - The output register is cleared, so the record in it (if any) is lost
+       unless it is taken at the ``clk_qtr`` edge that clears the register,
        and ``dec_valid`` is low. The collector holds its hand-off while
        ``clk_qtr`` is in reset (seen through ``qtr_in_reset_core``), so no
        further record is lost. The picture continues.
@@ -525,7 +526,8 @@ is strictly lower, so ties keep the earlier one. At the CU's last candidate:
 * A crossing CU settles when its last in-picture child settles, is split by
   rule, and its cost is ``sat32(sum of its in-picture children's costs)``.
 
-``sat32`` saturates at 0xFFFFFFFF. A ``J`` is below 2^29, so the split cost of
+``sat32`` saturates at 0xFFFFFFFF. A ``J`` is below 2^30 (at most about 537.5
+million), so the split cost of
 an inside CU never saturates, but the sum of a crossing CU can (a 56 x 56
 corner holds up to 19 inside CUs). The CTU settles with its 64x64 CU.
 
