@@ -144,8 +144,13 @@ synchronizer (``core_in_reset_half``).
 
 After ``rst_core_n`` or ``rst_half_n`` the sender must drop the rest of the old
 picture. Candidates that arrive while no picture is active are accepted and
-discarded, so a stale candidate never enters a new picture. New candidates may
-be sent once the write response to CTRL.START has been received.
+discarded, so a stale candidate never enters a new picture. The picture state
+is judged once for each beat, on the core edge that copies it from the port
+registers. A beat taken at or before the ``clk_half`` edge that takes the
+CTRL.START write is discarded whole. A beat taken while the picture is active
+belongs to it whole, so the picture does not end before both slots have been
+passed on or dropped, and an abandoned picture discards the whole beat. New
+candidates may be sent once the write response to CTRL.START has been received.
 
 Data flow
 ---------
@@ -623,7 +628,10 @@ on the free-running clock. A gated engine is woken when its wait ends and
 takes two core cycles to resume.
 
 The picture ends (STATUS.BUSY falls, STATUS.DONE rises) when every row has
-settled and every record has left the output register.
+settled, every beat of the picture has left the receive queue, every engine
+FIFO is empty and every record has left the output register. A candidate that
+arrives for an engine with no row left is therefore dropped and counted while
+the picture is still busy.
 
 Shared memories
 ---------------

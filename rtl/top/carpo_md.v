@@ -218,6 +218,7 @@ module carpo_md ( `endif
     wire        sent;
     wire        dist_dropped;
     wire        record_left;
+    wire        distributor_idle;
     wire        engines_idle;
     wire        collector_idle;
     wire [3:0]  fifo_empty;
@@ -238,6 +239,7 @@ module carpo_md ( `endif
         .dist_dropped      (dist_dropped),
         .engine_drop       (engine_drop),
         .record_left       (record_left),
+        .distributor_idle  (distributor_idle),
         .engines_idle      (engines_idle),
         .collector_idle    (collector_idle),
         .busy              (busy),
@@ -271,6 +273,7 @@ module carpo_md ( `endif
         .bus_valid      (engine_cand_valid),
         .bus_data       (engine_cand_data),
         .fifo_empty     (fifo_empty),
+        .idle           (distributor_idle),
         .sent           (sent),
         .dropped        (dist_dropped)
     );

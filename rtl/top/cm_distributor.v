@@ -1,11 +1,12 @@
 // Candidate distributor on clk_core. Every beat accepted at the candidate port
 // is copied from the clk_half port registers into a three-beat queue on the
 // core edge after that clk_half edge, and the two slots of the head beat go out
-// on consecutive core cycles over one bus with a valid bit per engine. Each
-// engine has four credits, one per FIFO entry; a slot for an engine without
-// credit holds the whole stream. The range checks are made here on the slot
-// being sent, so that nothing but the queue's load enable sits between the
-// port registers and the queue.
+// on consecutive core cycles over one bus with a valid bit per engine. A beat
+// belongs to the picture that is active when it is copied, and a beat copied
+// while none is active is discarded whole. Each engine has four credits, one
+// per FIFO entry; a slot for an engine without credit holds the whole stream.
+// The range checks are made here on the slot being sent, so that nothing but
+// the queue's load enable sits between the port registers and the queue.
 module cm_distributor (
     input              clk,
     input              rst_n,
@@ -25,11 +26,13 @@ module cm_distributor (
     output reg [127:0] bus_data,
 
     output     [3:0]   fifo_empty,
+    output             idle,
     output reg         sent,
     output reg         dropped
 );
 
     reg [255:0] queue_data [0:2];
+    reg [2:0]   queue_live;
     reg [1:0]   queue_count;
     reg [1:0]   write_index;
     reg [1:0]   read_index;
@@ -39,6 +42,7 @@ module cm_distributor (
 
     // Current slot
     wire         beat_valid = (queue_count != 2'd0);
+    wire         beat_live  = queue_live[read_index];
     wire [255:0] beat_data  = queue_data[read_index];
     wire [127:0] candidate  = beat_slot ? beat_data[255:128] : beat_data[127:0];
     wire [1:0]   target     = candidate[2:1];
@@ -58,13 +62,14 @@ module cm_distributor (
     wire good = candidate[0] && !malformed;
     wire bad  = candidate[0] && malformed;
 
-    wire send      = beat_valid && pic_active && good && has_credit;
-    wire drop      = beat_valid && pic_active && bad;
-    wire slot_done = beat_valid && (!pic_active || !good || has_credit);
+    wire send      = beat_valid && beat_live && good && has_credit;
+    wire drop      = beat_valid && beat_live && bad;
+    wire slot_done = beat_valid && (!beat_live || !good || has_credit);
     wire beat_done = slot_done && beat_slot;
 
     // Queue
     wire       write      = phase_half_q && in_valid && in_ready;
+    wire       write_live = write && pic_active;
     wire [1:0] count_next = queue_count + {1'b0, write} - {1'b0, beat_done};
 
     always @(posedge clk) begin
@@ -93,8 +98,22 @@ module cm_distributor (
                 if (write && write_index == entry)
                     queue_data[entry] <= in_data;
             end
+
+            // Picture state, judged once for the whole beat
+            always @(posedge clk) begin
+                if (!rst_n || clear)
+                    queue_live[entry] <= 1'b0;
+                else if (write && write_index == entry)
+                    queue_live[entry] <= pic_active;
+                else if (beat_done && read_index == entry)
+                    queue_live[entry] <= 1'b0;
+            end
         end
     endgenerate
+
+    // The picture may end only when no beat of it is left here, including one
+    // being copied at this edge.
+    assign idle = (queue_live == 3'd0) && !write_live;
 
     // Room towards clk_half
     // Room is set only while the queue has an entry free for one more beat

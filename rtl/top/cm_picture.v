@@ -23,6 +23,7 @@ module cm_picture (
     input             dist_dropped,
     input      [3:0]  engine_drop,
     input             record_left,
+    input             distributor_idle,
     input             engines_idle,
     input             collector_idle,
 
@@ -98,7 +99,7 @@ module cm_picture (
     // Picture state
     assign settle = (settle_count != 3'd0);
 
-    wire finish_ready = busy && !settle && engines_idle && collector_idle;
+    wire finish_ready = busy && !settle && distributor_idle && engines_idle && collector_idle;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -40,7 +40,9 @@ module cm_scheduler (
     // CTU columns of the picture
     wire [6:0] ctu_cols = cfg_w8[8:3] + {6'd0, (cfg_w8[2:0] != 3'd0)};
 
-    assign engines_idle = (row_valid_q == 4'd0) && (gate_ok_q == 4'hF);
+    // An engine with no row left still drops what its FIFO holds, and each
+    // drop must be counted while the picture is busy.
+    assign engines_idle = (row_valid_q == 4'd0) && (gate_ok_q == 4'hF) && (fifo_empty == 4'hF);
 
     genvar engine;
     generate
