@@ -20,13 +20,17 @@ module cm_dec_out (
         if (!rst_n) begin
             dec_valid  <= 1'b0;
             out_loaded <= 1'b0;
-            out_left   <= 1'b0;
         end else begin
             out_loaded <= load;
-            out_left   <= dec_valid && dec_ready;
             if (load)
                 dec_valid <= hand_valid;
         end
+    end
+
+    // A record taken at the edge where the reset clears the register has left
+    // all the same.
+    always @(posedge clk) begin
+        out_left <= dec_valid && dec_ready;
     end
 
     always @(posedge clk) begin
