@@ -172,11 +172,13 @@ Resets
 ------
 
 Each domain has an asynchronous active-low reset, synchronized into that
-domain. It is asserted at once and released two edges of that clock later,
-which is 2, 4 and 8 core cycles for ``rst_core_n``, ``rst_half_n`` and
-``rst_qtr_n``. The reset pins are timed only for the spread of the assertion
-(at most one core period to the synchronizer, no hold check), so the chip may
-drive them from any clock. The worst recovery slack at a synchronizer is
+domain. The synchronizer asserts at once, and the domain's logic takes the
+reset at the next edge of its clock through one plain register stage, so every
+flop sees the assertion timed to its own clock. The domain leaves reset three
+edges of its clock after the release, which is 3, 6 and 12 core cycles for
+``rst_core_n``, ``rst_half_n`` and ``rst_qtr_n``. The reset pins are timed only
+for the spread of the assertion (at most one core period to the synchronizers,
+no hold check), so the chip may drive them from any clock. The worst recovery slack at a synchronizer is
 1,011.2 ps at SS (sign-off).
 
 .. list-table:: Power-up sequence
@@ -197,7 +199,7 @@ drive them from any clock. The worst recovery slack at a synchronizer is
        the rest of the chip.
    * - 3
      - Release the resets.
-     - Each domain leaves reset two edges of its clock later.
+     - Each domain leaves reset three edges of its clock later.
    * - 4
      - Wait for the AXI ready outputs, then write LAMBDA, QP, WIDTH, HEIGHT and
        CTRL.START.
@@ -222,7 +224,7 @@ specification, section Resets.
      - The picture in flight is abandoned and the counters are cleared. AXI
        registers keep their values, and a record already in the ``clk_qtr``
        output register is still delivered.
-     - ``cand_ready`` and the AXI ready outputs are low from the fourth
+     - ``cand_ready`` and the AXI ready outputs are low from the fifth
        ``clk_half`` edge. An AXI transfer taken before that is answered.
      - Drop the rest of the picture, write CTRL.START and send the new picture
        after its write response.
@@ -230,17 +232,20 @@ specification, section Resets.
      - The port registers, AXI slave and AXI registers return to their reset
        values, and the core abandons the picture as for ``rst_core_n``. An AXI
        transfer in progress is lost.
-     - ``cand_ready`` and the AXI ready outputs are low from the second
+     - ``cand_ready`` and the AXI ready outputs are low from the third
        ``clk_half`` edge.
      - Reset the AXI manager with this domain, write the registers again and
        restart the picture.
    * - ``rst_qtr_n``
-     - The record in the output register, if any, is lost. The picture goes on.
-     - ``dec_valid`` is low from the second ``clk_qtr`` edge, and the collector
+     - The record in the output register, if any, is lost, unless it is taken
+       at the edge where the reset clears the register. The picture goes on.
+     - ``dec_valid`` is low from the third ``clk_qtr`` edge, and the collector
        holds the next records.
      - Nothing, except that the receiver must allow for the one lost record.
 
-The edge counts are those that the testbench checks (CARPO-MD testbench). The
+An edge counts here when its reset pin was low just before it, so the first
+such edge is the one at which the register stage takes the assertion. The
+edge counts are those that the testbench checks (CARPO-MD testbench). The
 bench resets each domain alone in mid-traffic, with a transfer on each port
 in the first cycle after the reset ends (Design review, DR4).
 

@@ -295,7 +295,10 @@ A record is taken at a ``clk_qtr`` edge with ``dec_valid`` and ``dec_ready``
 both high. ``dec_ready`` loads the output register directly, so each record is
 taken exactly once. Records of one engine leave in CU order, and the order
 between engines is free (round robin among engines with records waiting).
-A reset of ``clk_qtr`` alone loses only the record in the output register.
+A reset of ``clk_qtr`` alone loses only the record in the output register. It
+clears the register at the second ``clk_qtr`` edge after the assertion, so
+``dec_valid`` is low from the third. A record taken at the edge where the reset
+clears the register has left the port and counts in REC_COUNT.
 
 Engine ports
 ------------
@@ -319,7 +322,8 @@ engine's ``clk_core`` pin carries ``scan_clk``.
    * - ``rst_core_n``
      - in
      - 1
-     - synchronous reset, active low, registered once inside
+     - synchronous reset, active low, from the top's timed core reset,
+       registered once more inside
    * - ``test_mode``, ``scan_en``
      - in
      - 1

@@ -107,9 +107,16 @@ Resets
 Each functional domain has an asynchronous active-low reset (``rst_core_n``,
 ``rst_half_n``, ``rst_qtr_n``). Each is synchronized into its own domain by a
 two-flop synchronizer (asserted at once, released after two edges of that
-clock). Functional flops use synchronous resets from the synchronizer outputs,
-so every functional flop can become a scan flop. The engines take the top's
-synchronized core reset through one register stage.
+clock) and one plain register stage behind it. Functional flops use
+synchronous resets from that stage, so every functional flop can become a scan
+flop and sees the reset change only at an edge of its own clock. The
+asynchronous assertion reaches only the synchronizers: the two flops of each,
+the stage behind them, and the two-flop synchronizers through which the core
+sees the other resets (``half_in_reset_core`` and ``qtr_in_reset_core``, fed
+ahead of the stage because the divided clocks do not run before the first sync
+pulse). A domain's logic is therefore held in reset from the second edge of its
+clock that follows the assertion, and leaves it three edges after the release.
+The engines register the top's core reset once more.
 
 Ready outputs (``cand_ready``, ``axi_awready``, ``axi_wready``,
 ``axi_arready``) are ``clk_half`` flops. They fall at a ``clk_half`` edge, never
@@ -138,9 +145,12 @@ synchronizer (``core_in_reset_half``).
        (``half_in_reset_core``) and abandons the picture as for ``rst_core_n``.
    * - ``rst_qtr_n``
      - The output register is cleared, so the record in it (if any) is lost,
-       and ``dec_valid`` is low. The collector holds its hand-off while
-       ``clk_qtr`` is in reset (seen through ``qtr_in_reset_core``), so no
-       further record is lost. The picture continues.
+       and ``dec_valid`` is low. A record taken at the edge at which the reset
+       clears the register has left the port and is counted in REC_COUNT. The
+       collector loads no new record into its hand-off while ``clk_qtr`` is in
+       reset (seen through ``qtr_in_reset_core``), and a record in the hand-off
+       stays there until the output register reports that it loaded it, so no
+       further record is lost or sent twice. The picture continues.
 
 After ``rst_core_n`` or ``rst_half_n`` the sender must drop the rest of the old
 picture. Candidates that arrive while no picture is active are accepted and

@@ -58,10 +58,13 @@ set_output_delay {*}$scan -max $port_budget $held_out
 set_output_delay {*}$scan -min 0 $held_out
 
 # Resets
-# Each reset is asynchronous and meets only its domain's reset synchronizer,
-# which releases it two edges later. We bound the spread of the assertion to
-# one core period instead of a setup check, and a signal that no clock
-# launches has no hold check.
+# Each reset pin clears its domain's two-flop synchronizer at once. From
+# there the assertion reaches only the plain stage behind it and the two-flop
+# synchronizers that show the clk_half and clk_qtr resets to clk_core, so
+# every functional flop takes a reset launched by its own clock and timed as
+# an ordinary path. We bound the spread of the assertion to one core period
+# instead of a setup check, and a signal that no clock launches has no hold
+# check.
 set resets [get_ports {rst_core_n rst_half_n rst_qtr_n}]
 set_max_delay -ignore_clock_latency 1111 -from $resets
 set_false_path -hold -from $resets

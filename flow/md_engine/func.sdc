@@ -41,8 +41,8 @@ set_input_delay {*}$core -min 0 $candidate_in
 set_output_delay {*}$core -max $port_budget $candidate_out
 set_output_delay {*}$core -min 0 $candidate_out
 
-# rst_core_n comes from the top's core reset synchronizer and is registered
-# once inside, so it is an ordinary synchronous input here.
+# rst_core_n comes from the timed stage of the top's core reset synchronizer
+# and is registered once inside, so it is an ordinary synchronous input here.
 set control_in [get_ports {rst_core_n engine_id[*] clk_en pic_start pic_abort cfg_* go snap_avail}]
 set status_out [get_ports {gate_ok wait_go row_idx[*] row_valid ctu_next[*] ctu_done[*] snap_done}]
 set_input_delay {*}$core -max $port_budget $control_in

@@ -53,6 +53,8 @@ module carpo_md ( `endif
     wire core_rst_n;
     wire half_rst_n;
     wire qtr_rst_n;
+    wire half_rst_early_n;
+    wire qtr_rst_early_n;
     wire core_in_reset_half;
     wire core_reset_export;
     wire half_in_reset_core;
@@ -78,24 +80,30 @@ module carpo_md ( `endif
 
     // Resets
     cm_reset_sync u_rst_sync_core (
-        .clk        (core_clock),
-        .rst_n      (rst_core_n),
-        .rst_n_sync (core_rst_n)
+        .clk         (core_clock),
+        .rst_n       (rst_core_n),
+        .rst_n_sync  (),
+        .rst_n_timed (core_rst_n)
     );
 
     cm_reset_sync u_rst_sync_half (
-        .clk        (clk_half),
-        .rst_n      (rst_half_n),
-        .rst_n_sync (half_rst_n)
+        .clk         (clk_half),
+        .rst_n       (rst_half_n),
+        .rst_n_sync  (half_rst_early_n),
+        .rst_n_timed (half_rst_n)
     );
 
     cm_reset_sync u_rst_sync_qtr (
-        .clk        (clk_qtr),
-        .rst_n      (rst_qtr_n),
-        .rst_n_sync (qtr_rst_n)
+        .clk         (clk_qtr),
+        .rst_n       (rst_qtr_n),
+        .rst_n_sync  (qtr_rst_early_n),
+        .rst_n_timed (qtr_rst_n)
     );
 
     // Each domain's reset as seen by the others
+    // The clk_half and clk_qtr resets are taken ahead of their timed stage,
+    // because the divided clocks do not run before the first sync pulse and
+    // the divider must see all three resets to take that pulse.
     cm_sync u_core_in_reset_half (
         .clk (clk_half),
         .d   (core_reset_export),
@@ -104,13 +112,13 @@ module carpo_md ( `endif
 
     cm_sync u_half_in_reset_core (
         .clk (core_clock),
-        .d   (!half_rst_n),
+        .d   (!half_rst_early_n),
         .q   (half_in_reset_core)
     );
 
     cm_sync u_qtr_in_reset_core (
         .clk (core_clock),
-        .d   (!qtr_rst_n),
+        .d   (!qtr_rst_early_n),
         .q   (qtr_in_reset_core)
     );
 
@@ -327,6 +335,7 @@ module carpo_md ( `endif
         .clk            (core_clock),
         .rst_n          (core_rst_n),
         .clear          (half_in_reset_core),
+        .qtr_in_reset   (qtr_in_reset_core),
         .phase_qtr_q    (phase_qtr_q),
         .qtr_launch     (qtr_launch),
         .rec_valid      (engine_rec_valid),

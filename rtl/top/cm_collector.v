@@ -4,12 +4,13 @@
 // through a two-entry FIFO into the hand-off register that the clk_qtr output
 // register reads; an empty FIFO is bypassed. The hand-off changes only on the
 // core edge just before a clk_qtr edge (qtr_launch), and is freed when the
-// output register reports that it loaded, which it never does while clk_qtr is
-// in reset.
+// output register reports that it loaded. While clk_qtr is in reset the
+// hand-off takes no new record, and the output register reports no load.
 module cm_collector (
     input              clk,
     input              rst_n,
     input              clear,
+    input              qtr_in_reset,
 
     input              phase_qtr_q,
     input              qtr_launch,
@@ -76,13 +77,16 @@ module cm_collector (
 
     wire flush     = flush_pending || !rst_n || clear;
     wire hand_free = !hand_valid || loaded_seen;
-    wire hand_load = qtr_launch && hand_free && !flush;
+    wire hand_hold = flush || qtr_in_reset;
+    wire hand_load = qtr_launch && hand_free && !hand_hold;
     wire from_fifo = hand_load && fifo0_valid;
     wire bypass    = hand_load && !fifo0_valid && take;
     wire enqueue   = take && !bypass;
 
+    // A record that the output register loaded just before its reset is
+    // still freed, or it would be delivered again after the reset.
     always @(posedge clk) begin
-        if (qtr_launch && flush)
+        if (qtr_launch && (flush || (hand_free && qtr_in_reset)))
             hand_valid <= 1'b0;
         else if (hand_load)
             hand_valid <= fifo0_valid || take;
