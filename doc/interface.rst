@@ -307,8 +307,10 @@ both high. ``dec_ready`` loads the output register directly, so each record is
 taken exactly once. Records of one engine leave in CU order, and the order
 between engines is free (round robin among engines with records waiting).
 On a reset of ``clk_qtr`` alone, the record in the output register is lost
-unless it is taken at the ``clk_qtr`` edge that clears the register. No other
-record is lost.
+unless it is taken at the ``clk_qtr`` edge that clears the register, and it
+then counts in REC_COUNT. No other record is lost. The reset clears the
+register at the second ``clk_qtr`` edge after the assertion, so ``dec_valid``
+is low from the third.
 
 Engine ports
 ------------
@@ -332,7 +334,8 @@ engine's ``clk_core`` pin carries ``scan_clk``.
    * - ``rst_core_n``
      - in
      - 1
-     - synchronous reset, active low, registered once inside
+     - synchronous reset, active low, from the top's timed core reset,
+       registered once more inside
    * - ``test_mode``, ``scan_en``
      - in
      - 1
