@@ -18,7 +18,7 @@ TOP_DIST = (1 << 28) - 1
 class Profile:
     def __init__(self, name, width, height, lam, qp, seed, counts,
                  deep=False, weights=(20, 25, 30, 25), full_bins=False,
-                 mix=False, note=""):
+                 mix=False, whole_beats=False, note=""):
         self.name = name
         self.width = width
         self.height = height
@@ -30,6 +30,7 @@ class Profile:
         self.weights = weights
         self.full_bins = full_bins
         self.mix = mix
+        self.whole_beats = whole_beats
         self.note = note
 
 
@@ -67,6 +68,16 @@ PROFILES = [
             mix=True,
             note="the workload's picture with every candidate at the most "
                  "context-coded bins: 13, or 12 in an 8x8"),
+    Profile("latency_maxbins", 64, 64, 0x0180, 32, 1515, (32, 32),
+            full_bins=True, mix=True,
+            note="one CTU on engine 0, 32 candidates per CU, each at the "
+                 "most context-coded bins"),
+    Profile("latency_single", 64, 64, 0x0180, 32, 1616, (1, 1),
+            note="one CTU on engine 0, one candidate per CU"),
+    Profile("latency_ctu", 256, 64, 0x0180, 32, 1717, (1, 2),
+            whole_beats=True,
+            note="one row of four CTUs on engine 0, one or two candidates "
+                 "per CU, every CU starting a beat"),
 ]
 
 # Motion magnitudes of maxbins repeat after this many candidates of a row.
@@ -304,6 +315,16 @@ def check_stream_order(picture, beats):
                                % (row, ctu, above[0], above[1]))
 
 
+def whole_beats(slots):
+    """Start every CU in slot 0 of a beat, padding with an empty slot."""
+    padded = []
+    for word in slots:
+        padded.append(word)
+        if md.Candidate.unpack(word).last and len(padded) % 2:
+            padded.append(0)
+    return padded
+
+
 def to_beats(slots):
     if len(slots) % 2:
         slots = slots + [0]
@@ -446,6 +467,8 @@ def build(profile, out_dir, malformed=False):
                          profile.qp)
     rows = generate_rows(rng, profile, picture)
     slots = interleave(picture, rows)
+    if profile.whole_beats:
+        slots = whole_beats(slots)
     expected_drops = 0
     if malformed:
         profile = Profile("malformed", profile.width, profile.height,
@@ -478,9 +501,10 @@ def build(profile, out_dir, malformed=False):
             if md.CU_TABLE[record.cu][0] < 3 and not record.split:
                 raise RuntimeError("deep: %s is not split" % record.describe())
     if profile.full_bins and full[0] != stream.taken:
-        raise RuntimeError("maxbins: %d of %d candidates short of the most "
-                           "context-coded bins" % (stream.taken - full[0],
-                                                   stream.taken))
+        raise RuntimeError("%s: %d of %d candidates short of the most "
+                           "context-coded bins"
+                           % (profile.name, stream.taken - full[0],
+                              stream.taken))
     config = write_case(out_dir, profile, picture, beats, records, stream)
     print("%-10s %4dx%-4d beats %6d records %5d drops %3d taken %6d"
           % (profile.name, picture.width, picture.height, config[4],

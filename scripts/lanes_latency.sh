@@ -23,7 +23,8 @@ for tool in verilator timeout; do
 done
 adapter=$(bench_adapter)
 for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v \
-            $source_root/tests/cases/latency/cfg.hex $adapter; do
+            $source_root/tests/cases/latency/cfg.hex $source_root/tests/cases/latency_maxbins/cfg.hex \
+            $source_root/tests/cases/latency_single/cfg.hex $source_root/tests/cases/latency_ctu/cfg.hex $adapter; do
     test -f $file || fail "$file missing"
 done
 # Without the define every run would be at the default of 2 lanes.
@@ -51,7 +52,14 @@ for lanes in 2 4 6; do
     # Run
     timeout 60 $build/obj/bench +test=latency +period_ns=1.111 +cases=$source_root/tests/cases > $build/run.log 2>&1
     status=$?
-    grep -E "^(ERROR|BENCH|FIGURE|cu_latency)" $build/run.log | head -8 | sed "s/^/  LANES $lanes: /"
+    grep -E "^(ERROR|BENCH|cu_latency)" $build/run.log | head -12 | sed "s/^/  LANES $lanes: /"
+    figures=""
+    for name in cu_latency_mixed_cycles cu_latency_maxbins_cycles cu_latency_single_cycles \
+                cu_latency_ctu_start_cycles; do
+        figure=$(awk -v name=$name '$1 == "FIGURE" && $2 == name { print $3 }' $build/run.log)
+        [[ "$figure" =~ ^[0-9]+$ ]] || { figure="missing"; failed=1; }
+        figures="$figures$(printf '%9s' $figure)"
+    done
     figure=$(awk '$1 == "FIGURE" && $2 == "cu_latency_cycles" { print $3 }' $build/run.log)
     verdict=$(grep -Eo "^BENCH (PASS|FAIL)" $build/run.log | awk '{ print $2 }')
     if [ $status -eq 124 ]; then
@@ -66,11 +74,14 @@ for lanes in 2 4 6; do
         failed=1
     fi
     test "$verdict" = PASS || failed=1
-    table="$table$(printf '%5s  %21s  %s' $lanes "$figure" "$verdict")"$'\n'
+    table="$table$(printf '%5s %s %8s  %s' $lanes "$figures" "$figure" "$verdict")"$'\n'
 done
 
 echo
-echo "LANES  cu_latency_cycles max  bench"
+echo "Worst latency in core cycles (bound 32) of each input: the latency case, most-bins CUs,"
+echo "one candidate per CU and CTU starts after short CUs, then the worst of all"
+echo
+printf '%5s %9s %9s %9s %9s %8s  %s\n' LANES mixed maxbins single ctu_start worst bench
 printf '%s' "$table"
 echo
 

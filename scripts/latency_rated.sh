@@ -1,7 +1,8 @@
 #!/bin/bash
 # The latency run at exactly the rated input of each LANES value (a beat of two
 # candidates every 2 * ceil(16 / LANES) core cycles), without waiting for the
-# engine's queue to drain. A miss listed in signoff/pending as
+# engine's queue to drain, for the latency case and the run's short-CU,
+# most-bins and CTU-start inputs. A miss listed in signoff/pending as
 # latency_rated_backlog is reported as OPEN; a listed row with no miss, or a run
 # that cannot be judged, fails. TOP_LEVEL and RTL_DEFINES select the part
 # (scripts/part.sh); LANES is set by the define CARPO_LANES in each run.
@@ -24,7 +25,9 @@ for tool in verilator timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
 adapter=$(bench_adapter)
-for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v $adapter; do
+for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v $adapter \
+            $source_root/tests/cases/latency/cfg.hex $source_root/tests/cases/latency_maxbins/cfg.hex \
+            $source_root/tests/cases/latency_single/cfg.hex $source_root/tests/cases/latency_ctu/cfg.hex; do
     test -f $file || fail "$file missing"
 done
 # Without the define every run would be at the default of 2 lanes.
@@ -47,9 +50,14 @@ for lanes in 2 4 6; do
     fi
     timeout 60 $build/obj/bench +test=latency +rated=$pace +max_errors=100000 +cases=$source_root/tests/cases +period_ns=1.111 > $build/run.log 2>&1
     test $? -eq 124 && fail "time-out at LANES = $lanes"
-    figure=$(awk '$1 == "FIGURE" && $2 == "cu_latency_cycles" { print $3 }' $build/run.log)
-    [[ "$figure" =~ ^[0-9]+$ ]] || fail "no cu_latency_cycles figure at LANES = $lanes"
-    echo "LANES $lanes, a beat every $pace core cycles: cu_latency_cycles $figure (bound 32)"
+    line="LANES $lanes, a beat every $pace core cycles:"
+    for name in cu_latency_mixed_cycles cu_latency_maxbins_cycles cu_latency_single_cycles \
+                cu_latency_ctu_start_cycles cu_latency_cycles; do
+        figure=$(awk -v name=$name '$1 == "FIGURE" && $2 == name { print $3 }' $build/run.log)
+        [[ "$figure" =~ ^[0-9]+$ ]] || fail "no $name figure at LANES = $lanes"
+        line="$line $name $figure"
+    done
+    echo "$line (bound 32)"
     if [ "$figure" -gt 32 ] || ! grep -q "^BENCH PASS" $build/run.log; then
         missed="$missed $lanes"
     fi

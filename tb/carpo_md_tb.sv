@@ -8,6 +8,15 @@ module carpo_md_tb;
   localparam integer MAX_CTU_ROWS = 64;
   localparam integer MAX_CTU_COLS = 64;
   localparam integer LATENCY_BOUND = 32;
+
+  // Rated input of one engine: a beat of two candidates every
+  // 2 * ceil(16 / LANES) core cycles
+`ifdef CARPO_LANES
+  localparam integer LANES = `CARPO_LANES;
+`else
+  localparam integer LANES = 2;
+`endif
+  localparam integer RATED_BEAT_CYCLES = 2 * ((16 + LANES - 1) / LANES);
   localparam [31:0] ARMED = 32'h5a17_c0de;
 
   localparam [7:0] REG_CTRL = 8'h00;
@@ -212,6 +221,8 @@ module carpo_md_tb;
   integer latency_max;
   integer latency_sum;
   integer latency_count;
+  integer latency_misses;
+  integer latency_worst;
   integer ctu_done_edge [0:MAX_CTU_ROWS-1][0:MAX_CTU_COLS-1];
 
   // Candidate source
@@ -460,9 +471,14 @@ module carpo_md_tb;
         if (latency > latency_max) begin
           latency_max = latency;
         end
+        // Only the first miss of a picture is an error, so that every input
+        // of the run still reports its figure.
         if (latency > LATENCY_BOUND) begin
-          error($sformatf("latency %0d core cycles (bound %0d) from the clk_half edge at cycle %0d to %s", latency,
-                          LATENCY_BOUND, at_edge - latency, record_text(rec)));
+          latency_misses = latency_misses + 1;
+          if (latency_misses == 1) begin
+            error($sformatf("latency %0d core cycles (bound %0d) from the clk_half edge at cycle %0d to %s", latency,
+                            LATENCY_BOUND, at_edge - latency, record_text(rec)));
+          end
         end
       end
     end
@@ -1230,36 +1246,56 @@ module carpo_md_tb;
     report_bin_mix(1'b0);
   endtask
 
-  task automatic run_latency;
+  // One latency input: the case's picture on engine 0 with dec_ready high,
+  // each record's latency measured, its worst printed as a figure.
+  task automatic latency_picture(input string name, input string figure, input integer pace, input integer pace_last,
+                                 input bit gate);
     integer start_edge;
-    integer rated_pace;
-    service(CMD_LOAD, 0, "latency");
+    service(CMD_LOAD, 0, name);
     service(CMD_CONFIGURE, 0, "");
     service(CMD_START, 0, "");
     latency_on = 1'b1;
     latency_max = 0;
     latency_sum = 0;
     latency_count = 0;
+    latency_misses = 0;
     start_edge = core_cycle;
-    // +rated=N offers a beat (two candidates) every N core cycles without
-    // waiting for the engine to drain. The rated input of an engine is one
-    // candidate per ceil(16 / LANES) core cycles, so N = 16 at 2 lanes and 8
-    // at 4.
-    if ($value$plusargs("rated=%d", rated_pace)) begin
-      source_start(0, rated_pace, rated_pace, 1'b0);
-    end else begin
-      source_start(0, 8, 16, 1'b1);
-    end
+    source_start(0, pace, pace_last, gate);
     service(CMD_FINISH, 0, "");
     latency_on = 1'b0;
     if (latency_count != n_records) begin
       error($sformatf("latency measured for %0d of %0d records", latency_count, n_records));
     end
     if (latency_count > 0) begin
-      $display("cu_latency_cycles: %0d records, mean %0d, max %0d core cycles; candidates one per %0d core cycles on average",
-               latency_count, latency_sum / latency_count, latency_max, (core_cycle - start_edge) / n_taken);
-      $display("FIGURE cu_latency_cycles %0d", latency_max);
+      $display("%s: %0d records, mean %0d, max %0d core cycles, %0d over %0d; candidates one per %0d core cycles on average",
+               figure, latency_count, latency_sum / latency_count, latency_max, latency_misses, LATENCY_BOUND,
+               (core_cycle - start_edge) / n_taken);
+      $display("FIGURE %s %0d", figure, latency_max);
     end
+    if (latency_max > latency_worst) begin
+      latency_worst = latency_max;
+    end
+  endtask
+
+  // The latency case is offered so that the engine has no queue when a last
+  // candidate arrives, or with +rated=N at a beat every N core cycles. The
+  // other inputs run at the rated input (or N). Their CUs are short or full of
+  // most-bins candidates, and the CTU start case offers each CU only once the
+  // record of the CU before has been taken.
+  task automatic run_latency;
+    integer rated_pace;
+    latency_worst = 0;
+    if ($value$plusargs("rated=%d", rated_pace)) begin
+      latency_picture("latency", "cu_latency_mixed_cycles", rated_pace, rated_pace, 1'b0);
+    end else begin
+      rated_pace = RATED_BEAT_CYCLES;
+      latency_picture("latency", "cu_latency_mixed_cycles", 8, 16, 1'b1);
+    end
+    note($sformatf("rated input at %0d lanes: a beat every %0d core cycles", LANES, rated_pace));
+    latency_picture("latency_maxbins", "cu_latency_maxbins_cycles", rated_pace, rated_pace, 1'b0);
+    latency_picture("latency_single", "cu_latency_single_cycles", rated_pace, rated_pace, 1'b0);
+    latency_picture("latency_ctu", "cu_latency_ctu_start_cycles", rated_pace, rated_pace, 1'b1);
+    $display("FIGURE cu_latency_cycles %0d", latency_worst);
   endtask
 
   task automatic run_backpressure;
@@ -1781,6 +1817,8 @@ module carpo_md_tb;
     latency_max = 0;
     latency_sum = 0;
     latency_count = 0;
+    latency_misses = 0;
+    latency_worst = 0;
     src_on = 1'b0;
     src_probe = 1'b0;
     src_done = 1'b0;
