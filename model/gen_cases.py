@@ -68,6 +68,9 @@ PROFILES = [
             mix=True,
             note="the workload's picture with every candidate at the most "
                  "context-coded bins: 13, or 12 in an 8x8"),
+    Profile("edge80", 80, 56, 0x0180, 32, 1818, (1, 4),
+            note="one row of two CTUs, CTU 1 two units wide and the row seven "
+                 "units high"),
     Profile("latency_maxbins", 64, 64, 0x0180, 32, 1515, (32, 32),
             full_bins=True, mix=True,
             note="one CTU on engine 0, 32 candidates per CU, each at the "
@@ -515,6 +518,30 @@ def build(profile, out_dir, malformed=False):
         print("           " + mix_text(histogram))
 
 
+# One intra candidate per picture
+INTRA_INIT_QPS = (0, 15, 30, 45)
+
+
+def build_intra_init(qp, out_dir):
+    """An 8x8 picture whose one candidate prices prev_intra_luma_pred_flag
+    straight from its initialized context (intra_dir 10 is outside the MPM
+    list 0, 1, 26)."""
+    profile = Profile("intra_qp%d" % qp, 8, 8, 0x0100, qp, 0, (1, 1),
+                      note="one 8x8 intra candidate, intra_dir 10, dist 100, "
+                           "resid_bits 0")
+    picture = md.Picture(profile.width, profile.height, profile.lam, qp)
+    word = md.Candidate(present=1, engine=0, cu=0, type=md.TYPE_INTRA,
+                        intra_dir=10, dist=100, resid_bits=0, last=1).pack()
+    beats = to_beats([word])
+    stats = md.Statistics()
+    records, stream = md.code_picture(picture, beats, stats=stats)
+    config = write_case(out_dir, profile, picture, beats, records, stream)
+    print("%-10s %4dx%-4d beats %6d records %5d drops %3d taken %6d"
+          % (profile.name, picture.width, picture.height, config[4],
+             config[5], config[6], config[7]))
+    print("           " + "; ".join(record.describe() for record in records))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the CARPO-MD test "
                                      "cases.")
@@ -523,13 +550,18 @@ def main(argv=None):
     parser.add_argument("names", nargs="*",
                         help="cases to write (default: all)")
     args = parser.parse_args(argv)
-    names = args.names or [profile.name for profile in PROFILES] + ["malformed"]
+    intra_names = ["intra_qp%d" % qp for qp in INTRA_INIT_QPS]
+    names = args.names or ([profile.name for profile in PROFILES]
+                           + ["malformed"] + intra_names)
     for profile in PROFILES:
         if profile.name in names:
             build(profile, args.out)
     if "malformed" in names:
         small = next(profile for profile in PROFILES if profile.name == "small")
         build(small, args.out, malformed=True)
+    for qp in INTRA_INIT_QPS:
+        if "intra_qp%d" % qp in names:
+            build_intra_init(qp, args.out)
     return 0
 
 

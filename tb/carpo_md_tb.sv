@@ -19,6 +19,13 @@ module carpo_md_tb;
   localparam integer RATED_BEAT_CYCLES = 2 * ((16 + LANES - 1) / LANES);
   localparam [31:0] ARMED = 32'h5a17_c0de;
 
+  // Edge of a reset, counted from its first, from which the ports behind it
+  // must stand still: the ready outputs for clk_core and clk_half, dec_valid
+  // for clk_qtr
+  localparam integer CORE_RESET_READY_EDGE = 4;
+  localparam integer HALF_RESET_READY_EDGE = 2;
+  localparam integer QTR_RESET_VALID_EDGE = 2;
+
   localparam [7:0] REG_CTRL = 8'h00;
   localparam [7:0] REG_STATUS = 8'h04;
   localparam [7:0] REG_LAMBDA = 8'h08;
@@ -238,6 +245,10 @@ module carpo_md_tb;
   reg src_gate;
   integer src_last_accept;
   integer beats_taken;
+  integer src_tail_gap;
+  reg stale_on;
+  reg [255:0] stale_beat;
+  integer start_write_edge;
 
   // Decision sink
   reg sink_hold;
@@ -505,7 +516,7 @@ module carpo_md_tb;
     end
 
     // no port takes a transfer while the logic behind it is in reset
-    if (clock_check_on && (core_low_edges >= 4 || half_low_edges >= 2 || core_released || half_released)) begin
+    if (clock_check_on && (core_low_edges >= CORE_RESET_READY_EDGE || half_low_edges >= HALF_RESET_READY_EDGE || core_released || half_released)) begin
       if (cand_ready || axi_awready || axi_wready || axi_arready) begin
         error($sformatf("ready output high in reset (cand %0d aw %0d w %0d ar %0d, core reset for %0d edges, half for %0d)",
                         cand_ready, axi_awready, axi_wready, axi_arready, core_low_edges, half_low_edges));
@@ -587,6 +598,9 @@ module carpo_md_tb;
     if (axi_awvalid && axi_awready) begin
       aw_count = aw_count + 1;
       aw_edge = at_edge;
+      if (axi_awaddr == REG_CTRL && axi_wdata[0] && axi_wstrb[0]) begin
+        start_write_edge = at_edge;
+      end
     end
     if (axi_wvalid && axi_wready) begin
       w_count = w_count + 1;
@@ -605,7 +619,7 @@ module carpo_md_tb;
     if (x_check_on && $isunknown(dec_valid)) begin
       error("unknown value on dec_valid");
     end
-    if (clock_check_on && (qtr_low_edges >= 2 || qtr_released) && dec_valid) begin
+    if (clock_check_on && (qtr_low_edges >= QTR_RESET_VALID_EDGE || qtr_released) && dec_valid) begin
       error($sformatf("dec_valid high while clk_qtr is in reset (%0d edges)", qtr_low_edges));
     end
     if (dec_wait && rst_qtr_n && qtr_port_prev && (!dec_valid || dec_data !== dec_held)) begin
@@ -703,9 +717,19 @@ module carpo_md_tb;
         cand_data = beats[src_ptr];
         src_probe = 1'b0;
       end
+      if (stale_on) begin
+        cand_valid = 1'b0;
+        if (start_write_edge < 0) begin
+          cand_valid = 1'b1;
+          cand_data = stale_beat;
+        end else begin
+          stale_on = 1'b0;
+        end
+      end
       if (src_on && !cand_valid && src_ptr < src_end) begin
         if (!(src_gap > 0 && chance(src_gap)) &&
-            (core_cycle + 1 - src_last_accept >= (closes_cu(beats[src_ptr]) ? src_pace_last : src_pace)) &&
+            (core_cycle + 1 - src_last_accept >= ((src_ptr >= n_beats) ? src_tail_gap :
+                                                  closes_cu(beats[src_ptr]) ? src_pace_last : src_pace)) &&
             !(src_gate && gate_closed())) begin
           cand_valid = 1'b1;
           cand_data = beats[src_ptr];
@@ -724,6 +748,7 @@ module carpo_md_tb;
     src_pace = pace;
     src_pace_last = pace_last;
     src_gate = gate;
+    src_tail_gap = 0;
     src_taken = 1'b0;
     src_done = 1'b0;
     beats_taken = 0;
@@ -1385,6 +1410,7 @@ module carpo_md_tb;
       if (records_lost > 1) begin
         error($sformatf("%0d records lost in the clk_qtr reset", records_lost));
       end
+      run_qtr_reset_takes();
       return;
     end
 
@@ -1413,6 +1439,41 @@ module carpo_md_tb;
 
     // A new picture, fully checked.
     run_picture("small", 0, 0);
+  endtask
+
+  // Resets of clk_qtr alone, each asserted 0 to 3 core cycles after a record
+  // is loaded into the output register and held for 3 or 12. dec_ready stays
+  // high, so the record is taken at the next clk_qtr edge, where the reset
+  // clears the register. No record may be lost, and REC_COUNT must count
+  // every record taken.
+  task automatic run_qtr_reset_takes;
+    integer resets;
+    integer delay;
+    integer hold;
+    service(CMD_LOAD, 0, "latency_single");
+    service(CMD_CONFIGURE, 0, "");
+    service(CMD_START, 0, "");
+    sink_percent = 100;
+    source_start(0, 0, 0, 1'b0);
+    resets = 0;
+    while (resets < 8 && records_ok < n_records - 4) begin
+      wait_qtr_pre();
+      @(negedge clk_core);
+      if (dec_valid && dec_ready && records_ok >= 4 * resets + 2) begin
+        delay = resets % 4;
+        hold = (resets < 4) ? 3 : 12;
+        repeat (delay) @(negedge clk_core);
+        rst_qtr_n = 1'b0;
+        repeat (hold) @(negedge clk_core);
+        rst_qtr_n = 1'b1;
+        resets = resets + 1;
+      end
+    end
+    note($sformatf("%0d clk_qtr resets asserted while a record was taken", resets));
+    if (resets < 8) begin
+      error($sformatf("only %0d of 8 clk_qtr resets placed", resets));
+    end
+    service(CMD_FINISH, 0, "");
   endtask
 
   // Test mode
@@ -1707,9 +1768,35 @@ module carpo_md_tb;
     service(CMD_START, 0, "");
     source_start(0, 0, 0, 1'b0);
     service(CMD_FINISH, 0, "");
+
+    // Third picture: stale beats back to back up to and including the edge
+    // that takes the START write. Each holds a cheap skip candidate for
+    // engine 0, CU 0 in both slots, the one in slot 1 closing the CU.
+    stale_beat = {128'h401, 128'h1};
+    start_write_edge = -1;
+    beats_taken = 0;
+    stale_on = 1'b1;
+    while (beats_taken < 8) begin
+      @(negedge clk_core);
+    end
+    axi_write(REG_CTRL, 32'h1);
+    scoreboard_start();
+    expect_reg(REG_CAND_COUNT, 32'd0, "CAND_COUNT right after the START write, stale beats taken up to its edge");
+    if (stale_on || src_last_accept != start_write_edge) begin
+      error($sformatf("START write taken at edge %0d, last stale beat at edge %0d", start_write_edge, src_last_accept));
+    end else begin
+      note($sformatf("%0d stale beats taken, the last at edge %0d with the START write", beats_taken,
+                     start_write_edge));
+    end
+    source_start(0, 0, 0, 1'b0);
+    service(CMD_FINISH, 0, "");
   endtask
 
   task automatic run_edge_narrow;
+    run_picture("intra_qp0", 0, 0);
+    run_picture("intra_qp15", 0, 0);
+    run_picture("intra_qp30", 0, 0);
+    run_picture("intra_qp45", 0, 0);
     run_picture("edge", 0, 0);
     run_picture("narrow", 0, END_HOLD);
     run_picture("twowide", 0, 0);
@@ -1721,11 +1808,54 @@ module carpo_md_tb;
     run_picture("wide", 0, 0);
   endtask
 
+  // One more beat after a one-row picture's last, with a skip candidate for
+  // engine 0, CU 0, which has no row left and must drop it. It is taken gap
+  // core cycles after the last beat, or with gap -1 while the picture's last
+  // record waits in the output register.
+  task automatic run_tail_beat(input string name, input integer gap);
+    service(CMD_LOAD, 0, name);
+    service(CMD_CONFIGURE, 0, "");
+    service(CMD_START, 0, "");
+    beats[n_beats] = {128'h0, 128'h401};
+    n_taken = n_taken + 1;
+    n_drops = n_drops + 1;
+    if (gap >= 0) begin
+      source_start(0, 0, 0, 1'b0);
+      src_tail_gap = gap;
+      src_end = n_beats + 1;
+    end else begin
+      sink_keep_last = 1'b1;
+      source_start(0, 0, 0, 1'b0);
+      while (!(records_ok + 1 >= n_records && dec_valid && src_done)) begin
+        @(negedge clk_core);
+      end
+      wait_cycles(40);
+      src_done = 1'b0;
+      src_end = n_beats + 1;
+      while (!src_done) begin
+        @(negedge clk_core);
+      end
+      wait_cycles(40);
+      sink_keep_last = 1'b0;
+    end
+    service(CMD_FINISH, 0, "");
+    note($sformatf("case %s with a candidate for engine 0 %s", name,
+                   (gap < 0) ? "while the last record waited" : $sformatf("%0d core cycles after the last beat", gap)));
+  endtask
+
   task automatic run_malformed;
     run_picture("malformed", 0, 0);
     if (n_drops == 0) begin
       error("the malformed case expects no drops");
     end
+    run_tail_beat("latency", 0);
+    run_tail_beat("latency", 24);
+    run_tail_beat("latency", 60);
+    run_tail_beat("latency", -1);
+    run_tail_beat("edge80", 0);
+    run_tail_beat("edge80", 24);
+    run_tail_beat("edge80", 60);
+    run_tail_beat("edge80", -1);
   endtask
 
   // The deep case twice: at full rate, then with gaps in the stream and a
@@ -1831,6 +1961,10 @@ module carpo_md_tb;
     src_gate = 1'b0;
     src_last_accept = 0;
     beats_taken = 0;
+    src_tail_gap = 0;
+    stale_on = 1'b0;
+    stale_beat = 256'h0;
+    start_write_edge = -1;
     sink_hold = 1'b1;
     sink_keep_last = 1'b0;
     sink_percent = 100;
