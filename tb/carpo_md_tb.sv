@@ -22,9 +22,9 @@ module carpo_md_tb;
   // Edge of a reset, counted from its first, from which the ports behind it
   // must stand still: the ready outputs for clk_core and clk_half, dec_valid
   // for clk_qtr
-  localparam integer CORE_RESET_READY_EDGE = 4;
-  localparam integer HALF_RESET_READY_EDGE = 2;
-  localparam integer QTR_RESET_VALID_EDGE = 2;
+  localparam integer CORE_RESET_READY_EDGE = 5;
+  localparam integer HALF_RESET_READY_EDGE = 3;
+  localparam integer QTR_RESET_VALID_EDGE = 3;
 
   localparam [7:0] REG_CTRL = 8'h00;
   localparam [7:0] REG_STATUS = 8'h04;
