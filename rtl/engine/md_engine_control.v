@@ -383,6 +383,11 @@ module md_engine_control (
     wire [5:0] sibling_z = cu_z + ((depth == 2'd3) ? 6'd1 : ((depth == 2'd2) ? 6'd4 : 6'd16));
     wire [5:0] parent_z  = (depth == 2'd3) ? {cu_z[5:2], 2'd0} : ((depth == 2'd2) ? {cu_z[5:4], 4'd0} : 6'd0);
 
+    // The write-back takes a bottom unit from the job while the job covers it,
+    // so that a CTU that settles unsplit need not wait for its 64 unit writes.
+    wire write_back_covered = covered({half, 3'd7, step[2:0]}, job_active, job_origin, job_mask);
+    reg  write_back_forward;
+
     // shared-memory jobs: prefetch reads and write-back
     assign mem_want         = (state == S_PRE) || (state == S_WB) || (state == S_WBDONE);
     assign mem_load         = ((state == S_PRE) && mem_own && mem_free && (step[3:0] != prefetch_total)) ||
@@ -390,7 +395,7 @@ module md_engine_control (
     assign mem_load_address = {ctu_x, 3'd0} + {5'd0, step[3:0]};
     assign mem_load_write   = (state == S_WB);
     assign mem_load_last    = (state == S_PRE) || step[0];
-    assign mem_load_data    = map_data;
+    assign mem_load_data    = write_back_forward ? job_unit : map_data;
 
     // gating: only with nothing in flight and nothing started at this edge
     reg waiting;
@@ -554,7 +559,8 @@ module md_engine_control (
 
                 S_WB: begin
                     if (!phase) begin
-                        if (mem_own && !job_active)
+                        write_back_forward <= job_active;
+                        if (mem_own && (!job_active || write_back_covered))
                             phase <= 1'b1;
                     end else if (mem_free) begin
                         phase <= 1'b0;
