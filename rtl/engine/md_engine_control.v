@@ -3,7 +3,7 @@
 // units above a CTU, steps through the 85 CUs in post-order (fetching the
 // neighbours of each inside CU, settling crossing CUs by rule and skipping
 // outside ones), writes the mode map as CUs settle and writes the bottom units
-// back to the line buffer when the CTU has settled.
+// back to the line buffer while the next CTU starts.
 module md_engine_control (
     input              clk,
     input              clear,
@@ -112,7 +112,6 @@ module md_engine_control (
     reg [5:0] cu_z;
     reg       cu_open;
     reg [5:0] step;
-    reg       phase;
     reg [3:0] received;
 
     assign row_idx = row[5:0];
@@ -144,11 +143,11 @@ module md_engine_control (
     // scheduler inputs are trusted two cycles after row_idx or ctu_next move
     wire trusted   = (stable == 2'd2);
     wire row_ready = use_init || (trusted && snap_avail);
-    wire ctu_ready = trusted && go && pricing_ready && !cmd_valid;
+    wire ctu_ready = trusted && go && !cmd_valid;
 
     // candidate intake
     wire head_match = head_valid && (head[9:3] == cu_index);
-    wire accept     = (state == S_OPEN) && head_match && bin_ready;
+    wire accept     = (state == S_OPEN) && head_match && bin_ready && pricing_ready;
     wire drop_now   = head_valid && (((state == S_OPEN) && !head_match) || (state == S_IDLE) || (state == S_DONE));
 
     assign pop       = accept || drop_now;
@@ -182,6 +181,14 @@ module md_engine_control (
         if (state == S_PRE && mem_rvalid)
             above_unit[received] <= {mem_rdata[43:10], mem_rdata[3:0]};
     end
+
+    // line-buffer write-back state
+    reg        write_back_active;
+    reg        write_back_half;
+    reg [5:0]  write_back_column;
+    reg [3:0]  write_back_step;
+    reg        write_back_phase;
+    reg        write_back_forward;
 
     // mode-map write job
     // A settled CU that wins writes its units in the background, so that the
@@ -222,7 +229,7 @@ module md_engine_control (
     reg         map_write;
     reg  [6:0]  map_address;
 
-    assign walk_map_grant = walk_map_request && !map_block && !job_active;
+    assign walk_map_grant = walk_map_request && !map_block && !job_active && !write_back_active;
 
     always @(*) begin
         map_enable  = walk_map_grant;
@@ -235,9 +242,9 @@ module md_engine_control (
             map_enable  = 1'b1;
             map_write   = 1'b1;
             map_address = job_address;
-        end else if (state == S_WB) begin
-            map_enable  = !phase && mem_own;
-            map_address = {half, 3'd7, step[2:0]};
+        end else if (write_back_active) begin
+            map_enable  = write_back_map_read;
+            map_address = {write_back_half, 3'd7, write_back_step[2:0]};
         end
     end
 
@@ -383,18 +390,49 @@ module md_engine_control (
     wire [5:0] sibling_z = cu_z + ((depth == 2'd3) ? 6'd1 : ((depth == 2'd2) ? 6'd4 : 6'd16));
     wire [5:0] parent_z  = (depth == 2'd3) ? {cu_z[5:2], 2'd0} : ((depth == 2'd2) ? {cu_z[5:4], 4'd0} : 6'd0);
 
-    // The write-back takes a bottom unit from the job while the job covers it,
-    // so that a CTU that settles unsplit need not wait for its 64 unit writes.
-    wire write_back_covered = covered({half, 3'd7, step[2:0]}, job_active, job_origin, job_mask);
-    reg  write_back_forward;
+    // line-buffer write-back
+    // The bottom units of a settled CTU are written back while the next CTU
+    // starts, so ctu_done counts the CTU only when the last one has gone. A
+    // unit comes from the job while the job covers it, and no new line-buffer
+    // entry is begun while the prefetch has reads to issue.
+    wire write_back_start  = (state == S_WB) && !write_back_active;
+    wire write_back_yield  = (state == S_PRE) && !write_back_step[0];
+    wire write_back_covered = covered({write_back_half, 3'd7, write_back_step[2:0]}, job_active, job_origin, job_mask);
+    wire write_back_map_read = !write_back_phase && !write_back_step[3] && mem_own && !write_back_yield;
+    wire write_back_read   = write_back_active && write_back_map_read && !fetch_read && (!job_active || write_back_covered);
+    wire write_back_load   = write_back_active && write_back_phase && mem_free;
+    wire write_back_finish = write_back_active && write_back_step[3] && mem_free;
+    wire prefetch_load     = (state == S_PRE) && mem_own && mem_free && (step[3:0] != prefetch_total) &&
+                             !(write_back_active && (write_back_step[0] || write_back_phase));
+
+    always @(posedge clk) begin
+        if (clear || start) begin
+            write_back_active <= 1'b0;
+            write_back_phase  <= 1'b0;
+        end else if (write_back_start) begin
+            write_back_active <= 1'b1;
+            write_back_half   <= half;
+            write_back_column <= ctu_x;
+            write_back_step   <= 4'd0;
+            write_back_phase  <= 1'b0;
+        end else if (write_back_finish) begin
+            write_back_active <= 1'b0;
+        end else if (write_back_read) begin
+            write_back_phase   <= 1'b1;
+            write_back_forward <= job_active;
+        end else if (write_back_phase) begin
+            write_back_phase <= 1'b0;
+            if (mem_free)
+                write_back_step <= write_back_step + 4'd1;
+        end
+    end
 
     // shared-memory jobs: prefetch reads and write-back
-    assign mem_want         = (state == S_PRE) || (state == S_WB) || (state == S_WBDONE);
-    assign mem_load         = ((state == S_PRE) && mem_own && mem_free && (step[3:0] != prefetch_total)) ||
-                              ((state == S_WB) && phase && mem_free);
-    assign mem_load_address = {ctu_x, 3'd0} + {5'd0, step[3:0]};
-    assign mem_load_write   = (state == S_WB);
-    assign mem_load_last    = (state == S_PRE) || step[0];
+    assign mem_want         = (state == S_PRE) || write_back_active;
+    assign mem_load         = prefetch_load || write_back_load;
+    assign mem_load_address = write_back_phase ? {write_back_column, write_back_step[2:0]} : {ctu_x, 3'd0} + {5'd0, step[3:0]};
+    assign mem_load_write   = write_back_phase;
+    assign mem_load_last    = !write_back_phase || write_back_step[0];
     assign mem_load_data    = write_back_forward ? job_unit : map_data;
 
     // gating: only with nothing in flight and nothing started at this edge
@@ -415,7 +453,7 @@ module md_engine_control (
         if (clear)
             gate_ok <= 1'b0;
         else
-            gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active;
+            gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active && !write_back_active;
     end
 
     // a CU moves on at its settle, or once the job before it has finished
@@ -470,6 +508,8 @@ module md_engine_control (
                 stable <= stable + 2'd1;
             if (drop_now)
                 drop_toggle <= !drop_toggle;
+            if (write_back_finish)
+                ctu_done <= ctu_done + 6'd1;
             if (cmd_ack)
                 cmd_valid <= 1'b0;
 
@@ -514,7 +554,7 @@ module md_engine_control (
                 end
 
                 S_PRE: begin
-                    if (mem_load)
+                    if (prefetch_load)
                         step <= step + 6'd1;
                     if (mem_rvalid)
                         received <= received + 4'd1;
@@ -558,28 +598,19 @@ module md_engine_control (
                 end
 
                 S_WB: begin
-                    if (!phase) begin
-                        write_back_forward <= job_active;
-                        if (mem_own && (!job_active || write_back_covered))
-                            phase <= 1'b1;
-                    end else if (mem_free) begin
-                        phase <= 1'b0;
-                        step  <= step + 6'd1;
-                        if (step == 6'd7)
-                            state <= S_WBDONE;
-                    end
-                end
-
-                S_WBDONE: begin
-                    if (mem_free) begin
-                        ctu_done <= ctu_done + 6'd1;
+                    if (!write_back_active) begin
                         if (last_ctu) begin
-                            state <= S_ROWEND;
+                            state <= S_WBDONE;
                         end else begin
                             wait_go <= 1'b1;
                             state   <= S_CTUWAIT;
                         end
                     end
+                end
+
+                S_WBDONE: begin
+                    if (!write_back_active)
+                        state <= S_ROWEND;
                 end
 
                 S_ROWEND: begin
@@ -599,7 +630,6 @@ module md_engine_control (
 
             if (advance) begin
                 step <= 6'd0;
-                phase <= 1'b0;
                 if (cu_index == 7'd84) begin
                     cmd_valid  <= 1'b1;
                     cmd_row    <= 1'b0;
