@@ -193,19 +193,41 @@ module md_engine_control (
     // mode-map write job
     // A settled CU that wins writes its units in the background, so that the
     // next fetch need not wait. Fetch reads go first and see the job's unit
-    // wherever the job covers them.
+    // wherever the job covers them. Later reads only see a CU's bottom row
+    // and right column (neighbour fetches, write-back) and its first unit
+    // (update walk), so the job writes those alone, bottom row first.
     reg        job_active;
     reg [63:0] job_unit;
     reg [6:0]  job_origin;
     reg [1:0]  job_depth;
-    reg [5:0]  job_count;
+    reg [3:0]  job_count;
+    reg [6:0]  job_address;
 
-    wire [3:0] job_size  = 4'd8 >> job_depth;
-    wire [2:0] job_mask  = 3'b111 << (2'd3 - job_depth);
-    wire [5:0] job_row   = job_count >> (2'd3 - job_depth);
-    wire [2:0] job_x     = job_count[2:0] & (job_size[2:0] - 3'd1);
-    wire [5:0] job_last  = (job_depth == 2'd3) ? 6'd0 : ((job_depth == 2'd2) ? 6'd3 : ((job_depth == 2'd1) ? 6'd15 : 6'd63));
-    wire [6:0] job_address = {job_origin[6], job_origin[5:3] + job_row[2:0], job_origin[2:0] + job_x};
+    wire [2:0] job_mask = 3'b111 << (2'd3 - job_depth);
+    wire [3:0] job_last = (job_depth == 2'd3) ? 4'd0 : ((job_depth == 2'd2) ? 4'd3 : ((job_depth == 2'd1) ? 4'd7 : 4'd15));
+
+    function [6:0] job_place;
+        input [6:0] origin;
+        input [1:0] level;
+        input [3:0] count;
+        reg   [4:0] size;
+        reg   [2:0] x;
+        reg   [2:0] y;
+        begin
+            size = 5'd8 >> level;
+            if ({1'b0, count} < size) begin
+                x = count[2:0];
+                y = size[2:0] - 3'd1;
+            end else if ({1'b0, count} < {size[3:0], 1'b0} - 5'd1) begin
+                x = size[2:0] - 3'd1;
+                y = count[2:0] - size[2:0];
+            end else begin
+                x = 3'd0;
+                y = 3'd0;
+            end
+            job_place = {origin[6], origin[5:3] + y, origin[2:0] + x};
+        end
+    endfunction
 
     function covered;
         input [6:0] address;
@@ -468,10 +490,12 @@ module md_engine_control (
             job_active <= 1'b1;
             job_unit   <= unit;
             job_origin <= {half, unit_y, unit_x};
-            job_depth  <= depth;
-            job_count  <= 6'd0;
+            job_depth   <= depth;
+            job_count   <= 4'd0;
+            job_address <= job_place({half, unit_y, unit_x}, depth, 4'd0);
         end else if (job_write) begin
-            job_count <= job_count + 6'd1;
+            job_count   <= job_count + 4'd1;
+            job_address <= job_place(job_origin, job_depth, job_count + 4'd1);
             if (job_count == job_last)
                 job_active <= 1'b0;
         end
