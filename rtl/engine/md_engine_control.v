@@ -190,6 +190,9 @@ module md_engine_control (
     reg        write_back_phase;
     reg        write_back_forward;
 
+    wire write_back_yield    = (state == S_PRE) && !write_back_step[0];
+    wire write_back_map_read = !write_back_phase && !write_back_step[3] && mem_own && !write_back_yield;
+
     // mode-map write job
     // A settled CU that wins writes its units in the background, so that the
     // next fetch need not wait. Fetch reads go first and see the job's unit
@@ -418,9 +421,7 @@ module md_engine_control (
     // unit comes from the job while the job covers it, and no new line-buffer
     // entry is begun while the prefetch has reads to issue.
     wire write_back_start  = (state == S_WB) && !write_back_active;
-    wire write_back_yield  = (state == S_PRE) && !write_back_step[0];
     wire write_back_covered = covered({write_back_half, 3'd7, write_back_step[2:0]}, job_active, job_origin, job_mask);
-    wire write_back_map_read = !write_back_phase && !write_back_step[3] && mem_own && !write_back_yield;
     wire write_back_read   = write_back_active && write_back_map_read && !fetch_read && (!job_active || write_back_covered);
     wire write_back_load   = write_back_active && write_back_phase && mem_free;
     wire write_back_finish = write_back_active && write_back_step[3] && mem_free;
