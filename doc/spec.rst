@@ -425,8 +425,8 @@ Neighbours
 ----------
 
 Each engine keeps a mode map of 8x8 units for the current and the previous
-CTU, and the line buffer keeps the bottom units of the row above. A unit holds
-the mode of the CU covering it as decided so far.
+CTU, and the line buffer keeps the bottom units of the row above. A unit that
+is read holds the mode of the CU covering it as decided so far.
 
 .. list-table:: Unit layout (64 bits, mode map word and line-buffer half)
    :header-rows: 1
@@ -467,7 +467,12 @@ Units written as CUs settle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * An 8x8 CU writes its unit with its best candidate.
-* A larger CU whose own best candidate wins writes all of its units with it.
+* A larger CU whose own best candidate wins writes it into its bottom row, its
+  right column and its first unit, 16 units for a 64x64. Only those units are
+  read later, because a neighbour always lies in the bottom row or right column
+  of an earlier CU, the write-back reads the CTU's bottom row and the update
+  walk reads the first unit of each final CU. The other units keep older
+  modes.
 * A CU that is split (by choice or by rule) writes nothing, so its units keep
   the modes of its children.
 
@@ -730,25 +735,67 @@ edge. A record that settles on a hand-off edge is taken at the next one, four
 cycles later. At 2 lanes the rate stage takes 9 cycles and the wait behind the
 previous candidate 7, so 31. At 6 lanes they take 4 and 2, so 21.
 
-The bench's latency run offers a CU's candidates only once the engine has
-drained the CU before, and measured 30, 22 and 18 core cycles at 2, 4 and 6
-lanes. At exactly the rated input (a beat of two candidates every
-``2 * ceil(16 / LANES)`` core cycles, without waiting) a last candidate can
-queue behind several others. The engine takes no candidate while it fetches a new CU's
-neighbours, nor at a CTU start while it reads the units above from the line
-buffer (about 20 core cycles), and at the rated input it works off that backlog
-only slowly. At 4 lanes the worst record is the first CU of a CTU. The same run
-at that input (``make check-latency-rated``) measured 26, 30 and 32 core cycles
-at 2, 4 and 6 lanes. At 4 lanes that is a margin of 2 under the bound, so a
-register added to close the lanes' adder tree, which costs one cycle, still
-fits. The released block is built at 2 lanes and its speed grade at 4 (see
-Sizing).
+A CU's last candidate can also wait behind the CU before it, because the
+engine takes no candidate between two CUs. After a settle the next CU's
+neighbour fetch takes 5 core cycles, and a CTU start 2 more. The line-buffer
+write-back of the settled CTU runs beside the next CTU, and the context copy
+overlaps its first fetch, so only its first candidate waits for the copy.
+Below row 0 a CTU start also reads the 9 units above from the line buffer,
+about 20 core cycles. A candidate occupies the rate lanes for
+``ceil(bins / LANES)`` core cycles, at least one, where ``bins`` counts its
+context-coded bins. At the rated input the engine makes up the time between
+CUs only from the lane cycles that its candidates leave unused.
 
-A candidate occupies the rate lanes for ``ceil(bins / LANES)`` core cycles,
-at least one, where ``bins`` counts its context-coded bins. So a skip candidate
-takes one cycle and the longest AMVP candidate four at 4 lanes, and an engine
-can work off a backlog while its input runs at the rated one candidate per 4
-core cycles.
+The bench's latency run plays four pictures on one engine with ``dec_ready``
+high (see the testbench notes). ``make check-lanes`` plays it at 2, 4 and 6
+lanes, and ``make check-latency-rated`` plays it again with the first picture
+at exactly the rated input too (a beat of two candidates every
+``2 * ceil(16 / LANES)`` core cycles).
+
+.. list-table:: Worst latency in core cycles
+   :header-rows: 1
+
+   * - picture and input
+     - 2 lanes
+     - 4 lanes
+     - 6 lanes
+   * - 8 candidates per CU of the ordinary mix, a CU offered once the one
+       before has its record
+     - 30
+     - 22
+     - 18
+   * - the same at exactly the rated input
+     - 26
+     - 26
+     - 28
+   * - 32 candidates per CU, each at 13 context-coded bins (12 in an 8x8),
+       at exactly the rated input
+     - 28
+     - 50
+     - 36
+   * - one candidate per CU, at exactly the rated input
+     - 162
+     - 140
+     - 130
+   * - one or two candidates per CU over four CTUs, a CU offered once the one
+       before has its record
+     - 26
+     - 22
+     - 18
+
+The bound is missed in two of these cases. With 13 bins a candidate takes all
+of its 4 rated core cycles at 4 lanes and all 3 at 6, so the engine never makes
+up the time between CUs. After the 8x8s, which leave one cycle per candidate,
+the parents follow each other without spare cycles. A 32x32 gets its record 40
+core cycles after its last beat at 4 lanes and CU 84 50, and the worst at 6
+lanes is 36. At 2 lanes such a candidate leaves one of its 8 cycles, and the
+bound holds. With one candidate per CU every CU takes the whole serial time
+of fetch, binarize, rate, cost and settle, so candidates are taken one per 15,
+13 and 13 core cycles on average at 2, 4 and 6 lanes against 8, 4 and 3 rated,
+and the queue grows until ``cand_ready`` holds the sender. Three of every four
+8x8s have the CU settled just before them as their left or above-right
+neighbour, so that time cannot overlap. The released block is built at 2
+lanes and its speed grade at 4 (see Sizing).
 
 Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
 (4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
