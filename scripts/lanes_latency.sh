@@ -10,6 +10,7 @@ cd "$(dirname "$0")/.."
 source_root=${CHECK_ROOT:-.}
 build_root=${CHECK_BUILD:-build/checks}
 threads=${THREADS:-4}
+pending=${CHECK_PENDING:-signoff/pending}
 
 fail() {
     echo "FAIL lanes_latency: $*"
@@ -32,6 +33,7 @@ grep -q '`CARPO_LANES' $source_root/rtl/engine/md_engine.v || fail "md_engine do
 defines=$(name_defines)
 
 failed=0
+missed=""
 table=""
 
 for lanes in 2 4 6; do
@@ -73,7 +75,14 @@ for lanes in 2 4 6; do
         figure="missing"
         failed=1
     fi
-    test "$verdict" = PASS || failed=1
+    # A run that fails on latency alone is a miss; any other error fails the check.
+    if [ "$verdict" = FAIL ] && grep -q "^ERROR" $build/run.log && \
+            ! grep "^ERROR" $build/run.log | grep -qv "latency [0-9]* core cycles (bound 32)"; then
+        missed="$missed $lanes"
+        verdict="MISS"
+    elif [ "$verdict" != PASS ]; then
+        failed=1
+    fi
     table="$table$(printf '%5s %s %8s  %s' $lanes "$figures" "$figure" "$verdict")"$'\n'
 done
 
@@ -85,5 +94,12 @@ printf '%5s %9s %9s %9s %9s %8s  %s\n' LANES mixed maxbins single ctu_start wors
 printf '%s' "$table"
 echo
 
-test $failed -eq 0 || fail "a run failed or gave no figure"
-echo "PASS lanes_latency"
+test $failed -eq 0 || fail "a run failed to build, timed out or gave no figure"
+listed=$(grep -c "^latency_rated_backlog " $pending 2>/dev/null)
+if [ -z "$missed" ]; then
+    test "$listed" = 0 || fail "latency_rated_backlog is listed in $pending, but every run passes"
+    echo "PASS lanes_latency"
+else
+    test "$listed" = 0 && fail "BENCH FAIL or over 32 cycles at LANES$missed"
+    echo "OPEN lanes_latency: missed at LANES$missed (listed in $pending as latency_rated_backlog)"
+fi

@@ -58,8 +58,15 @@ for lanes in 2 4 6; do
         line="$line $name $figure"
     done
     echo "$line (bound 32)"
-    if [ "$figure" -gt 32 ] || ! grep -q "^BENCH PASS" $build/run.log; then
+    # A run that fails on latency alone is a miss; any other error fails the check.
+    if grep -q "^BENCH PASS" $build/run.log; then
+        test "$figure" -gt 32 && fail "BENCH PASS with cu_latency_cycles $figure at LANES = $lanes"
+    elif grep -q "^ERROR" $build/run.log && \
+            ! grep "^ERROR" $build/run.log | grep -qv "latency [0-9]* core cycles (bound 32)"; then
         missed="$missed $lanes"
+    else
+        grep "^ERROR" $build/run.log | head -3
+        fail "BENCH FAIL at LANES = $lanes on more than latency"
     fi
 done
 

@@ -376,10 +376,7 @@ foreach net $changed_nets {
 }
 global_route -end_incremental
 
-# Detailed route, fill and supplies
-set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$route_args
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
 foreach net $changed_nets {
   if {[$net getWire] eq "NULL"} { utl::error FLW 84 "[$net getName] is not routed" }
 }

@@ -162,12 +162,7 @@ global_route -end_incremental
 
 report_state placed
 
-# Detailed route
-set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
