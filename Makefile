@@ -177,7 +177,7 @@ $(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
 ENGINE_ECO_HOME := $(BUILD)/$(ENGINE)_eco
 ENGINE_ECO_RESULTS := $(ENGINE_ECO_HOME)/results/asap7/$(ENGINE)/base
 ORFS_engine_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(ENGINE)/backend.mk WORK_HOME=$(ENGINE_ECO_HOME)
-inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl flow/md_engine/gate_balance.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl
+inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl flow/md_engine/gate_balance.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl scripts/eco_session.sh
 previous_engine_eco = $(STAMPS)/engine_final.done
 $(STAMPS)/engine_eco.sum: $(previous_engine_eco)
 
@@ -190,7 +190,8 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 	$(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) ECO_SPEF=$(ENGINE_ECO_HOME)/parasitics/routed.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics run
 	test -s $(ENGINE_ECO_HOME)/parasitics/routed.spef
-	$(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) ECO_SPEF=$(ENGINE_ECO_HOME)/parasitics/routed.spef \
+	scripts/eco_session.sh $(ENGINE_ECO_HOME)/logs/asap7/$(ENGINE)/base/6_eco.log $(ENGINE_ECO_HOME)/reroute_pins.txt \
+	  $(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) ECO_SPEF=$(ENGINE_ECO_HOME)/parasitics/routed.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/md_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $(ENGINE_ECO_RESULTS)/6_final.def
 	$(ORFS_engine_eco) do-gds
@@ -203,7 +204,7 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 TOP_ECO_HOME := $(BUILD)/$(TOP)_eco
 TOP_ECO_RESULTS := $(TOP_ECO_HOME)/results/asap7/$(TOP)/base
 ORFS_top_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/backend.mk WORK_HOME=$(TOP_ECO_HOME)
-inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl
+inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl scripts/eco_session.sh
 previous_top_eco = $(STAMPS)/top_final.done
 $(STAMPS)/top_eco.sum: $(previous_top_eco)
 
@@ -216,7 +217,8 @@ $(STAMPS)/top_eco.done: $(STAMPS)/top_eco.sum $(previous_top_eco)
 	$(ORFS_top_eco) ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_HOME)/parasitics/routed.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics run
 	test -s $(TOP_ECO_HOME)/parasitics/routed.spef
-	$(ORFS_top_eco) ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_HOME)/parasitics/routed.spef \
+	scripts/eco_session.sh $(TOP_ECO_HOME)/logs/asap7/$(TOP)/base/6_eco.log $(TOP_ECO_HOME)/reroute_pins.txt \
+	  $(ORFS_top_eco) ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_HOME)/parasitics/routed.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/carpo_md/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_top_eco) do-6_report do-gds
