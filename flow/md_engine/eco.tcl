@@ -82,6 +82,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Drivers over the limit on extracted wires
+# repair_design estimates the nets it repairs with wire load models, so a
+# long net can stay over the limit. A BUFx5 driving 14 loads 100 um away read
+# 328 ps at SS in sign-off.
+source $::env(FLOW_DIR)/scripts/slew_sizing.tcl
+
 # Scan-out port buffers
 # A chain whose output port shares its net with logic (the last flop also
 # feeds logic) gets a buffer of its own next to the pin. That is chains 0 and
