@@ -64,7 +64,7 @@ check-latency-rated:
 # Each check must fail on a copy of the project with its deliberate bug.
 CHECK_FAULTS := fourstate:divider_no_reset_load:FOURSTATE_FAIL \
                 divider_align:divider_short_stretch:DIVIDER_FAIL \
-                lanes_latency:latency_bad_record:BENCH_FAIL \
+                lanes_latency:latency_bad_record:failed_on_more_than_latency \
                 latency_rated:latency_bad_record:FAIL
 
 check-faults:

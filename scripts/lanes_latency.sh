@@ -6,6 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 . scripts/part.sh
+. scripts/latency_verdict.sh
 
 source_root=${CHECK_ROOT:-.}
 build_root=${CHECK_BUILD:-build/checks}
@@ -75,9 +76,7 @@ for lanes in 2 4 6; do
         figure="missing"
         failed=1
     fi
-    # A run that fails on latency alone is a miss; any other error fails the check.
-    if [ "$verdict" = FAIL ] && grep -q "^ERROR" $build/run.log && \
-            ! grep "^ERROR" $build/run.log | grep -qv "latency [0-9]* core cycles (bound 32)"; then
+    if [ "$verdict" = FAIL ] && latency_only_errors $build/run.log; then
         missed="$missed $lanes"
         verdict="MISS"
     elif [ "$verdict" != PASS ]; then
@@ -94,12 +93,5 @@ printf '%5s %9s %9s %9s %9s %8s  %s\n' LANES mixed maxbins single ctu_start wors
 printf '%s' "$table"
 echo
 
-test $failed -eq 0 || fail "a run failed to build, timed out or gave no figure"
-listed=$(grep -c "^latency_rated_backlog " $pending 2>/dev/null)
-if [ -z "$missed" ]; then
-    test "$listed" = 0 || fail "latency_rated_backlog is listed in $pending, but every run passes"
-    echo "PASS lanes_latency"
-else
-    test "$listed" = 0 && fail "BENCH FAIL or over 32 cycles at LANES$missed"
-    echo "OPEN lanes_latency: missed at LANES$missed (listed in $pending as latency_rated_backlog)"
-fi
+test $failed -eq 0 || fail "a run failed on more than latency, timed out or gave no figure"
+latency_verdict lanes_latency "$missed" $pending

@@ -94,7 +94,7 @@ says = "DIVIDER FAIL"
 name = "latency_bad_record"
 patch = "tests/faults/latency_bad_record.patch"
 command = "make PART=lanes4 check-lanes"
-says = "BENCH FAIL"
+says = "failed on more than latency"
 
 # The hardened engine, by its views from the engine's own run. The timing views may
 # be taken from another folder with -D engine_views=PATH.

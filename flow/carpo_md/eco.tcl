@@ -137,6 +137,33 @@ if {[env_var_exists_and_non_empty TOP_SYNC_BUFFER]} {
   lappend changed_insts $buffer
   utl::info FLW 96 "[$buffer getName] ($::env(TOP_SYNC_BUFFER)) drives [llength $loads] loads of [$output getName]"
 }
+# Engine record-valid outputs
+# Each engine's rec_valid selects in the collector's record logic, some 42 fF
+# of wire and gates. Flat timing read -42.8 ps at SS from engine 0's rec_valid
+# into the collector FIFO, with 281 ps of slew out of the engine's output
+# BUFx2, while the top timed with the engine's view read +141.7 ps. A BUFx12f
+# beside each engine's pin takes the loads, so the engine drives a stub.
+set units [$block getDbUnitsPerMicron]
+foreach engine {0 1 2 3} {
+  set iterm [[$block findInst u_engine$engine] findITerm rec_valid]
+  if {$iterm eq "NULL"} { utl::error FLW 122 "u_engine$engine has no rec_valid pin" }
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [sta::find_net [$net getName]] -load_pins $loads \
+    -location [list $x $y] -buffer_name eco_rec_valid_$engine
+  set buffer [inserted_driver [lindex $loads 0]]
+  lappend changed_insts $buffer
+  utl::info FLW 123 "[$buffer getName] drives [llength $loads] loads of u_engine$engine/rec_valid"
+}
+
 global_connect
 
 # Slew
