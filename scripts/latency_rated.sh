@@ -9,6 +9,7 @@
 set -u
 cd "$(dirname "$0")/.."
 . scripts/part.sh
+. scripts/latency_verdict.sh
 
 source_root=${CHECK_ROOT:-.}
 build_root=${CHECK_BUILD:-build/checks/latency_rated}
@@ -58,11 +59,9 @@ for lanes in 2 4 6; do
         line="$line $name $figure"
     done
     echo "$line (bound 32)"
-    # A run that fails on latency alone is a miss; any other error fails the check.
     if grep -q "^BENCH PASS" $build/run.log; then
         test "$figure" -gt 32 && fail "BENCH PASS with cu_latency_cycles $figure at LANES = $lanes"
-    elif grep -q "^ERROR" $build/run.log && \
-            ! grep "^ERROR" $build/run.log | grep -qv "latency [0-9]* core cycles (bound 32)"; then
+    elif latency_only_errors $build/run.log; then
         missed="$missed $lanes"
     else
         grep "^ERROR" $build/run.log | head -3
@@ -70,11 +69,4 @@ for lanes in 2 4 6; do
     fi
 done
 
-listed=$(grep -c "^latency_rated_backlog " $pending 2>/dev/null)
-if [ -z "$missed" ]; then
-    test "$listed" = 0 || fail "latency_rated_backlog is listed in $pending, but the bound holds"
-    echo "PASS latency_rated"
-else
-    test "$listed" = 0 && fail "BENCH FAIL or over 32 cycles at the rated input at LANES$missed"
-    echo "OPEN latency_rated: missed at LANES$missed (listed in $pending as latency_rated_backlog)"
-fi
+latency_verdict latency_rated "$missed" $pending
