@@ -179,7 +179,8 @@ source $::env(FLOW_DIR)/scripts/slew_sizing.tcl
 # BUFx24 with 130 load pins read 346 ps at FF), and TOP_SPLIT_BUFFER names a
 # cell, its loads are cut along the net's longer side into groups of at most
 # 40. The group nearest the driver stays on it, and each other group gets
-# that buffer at its centre.
+# that buffer at its centre. A dont_touch load (the clock mux's test_mode
+# pin) stays on the driver, since insert_buffer refuses it (RSZ-3006).
 if {[env_var_exists_and_non_empty TOP_SPLIT_BUFFER]} {
   set units [$block getDbUnitsPerMicron]
   set split_nets {}
@@ -198,7 +199,7 @@ if {[env_var_exists_and_non_empty TOP_SPLIT_BUFFER]} {
     set loads {}
     foreach load [get_pins -of_objects $net -filter "direction==input"] {
       set db_load [sta::sta_to_db_pin $load]
-      if {$db_load eq "NULL"} continue
+      if {$db_load eq "NULL" || [[$db_load getInst] isDoNotTouch]} continue
       lassign [$db_load getAvgXY] - lx ly
       lappend loads [list $lx $ly $load]
     }
