@@ -177,8 +177,7 @@ $(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
 ENGINE_ECO_HOME := $(BUILD)/$(ENGINE)_eco
 ENGINE_ECO_RESULTS := $(ENGINE_ECO_HOME)/results/asap7/$(ENGINE)/base
 ORFS_engine_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(ENGINE)/backend.mk WORK_HOME=$(ENGINE_ECO_HOME)
-ENGINE_ECO_SETTINGS := $(wildcard flow/$(ENGINE)/eco_settings.tcl)
-inputs_engine_eco = $(ENGINE_BACK) $(ENGINE_ECO_SETTINGS) flow/md_engine/eco.tcl flow/md_engine/gate_balance.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl scripts/eco_session.sh
+inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl flow/md_engine/gate_balance.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl scripts/eco_session.sh
 previous_engine_eco = $(STAMPS)/engine_final.done
 $(STAMPS)/engine_eco.sum: $(previous_engine_eco)
 
@@ -193,7 +192,6 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 	test -s $(ENGINE_ECO_HOME)/parasitics/routed.spef
 	scripts/eco_session.sh $(ENGINE_ECO_HOME)/logs/asap7/$(ENGINE)/base/6_eco.log $(ENGINE_ECO_HOME)/reroute_pins.txt \
 	  $(ORFS_engine_eco) ECO_SOURCE=$(ENGINE_RESULTS) ECO_SPEF=$(ENGINE_ECO_HOME)/parasitics/routed.spef \
-	  $(if $(ENGINE_ECO_SETTINGS),ENGINE_ECO_SETTINGS=$(CURDIR)/$(ENGINE_ECO_SETTINGS)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/md_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	test -f $(ENGINE_ECO_RESULTS)/6_final.def
 	$(ORFS_engine_eco) do-gds

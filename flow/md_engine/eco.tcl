@@ -41,15 +41,10 @@ if {[env_var_exists_and_non_empty ENGINE_GATE_BALANCE]} {
 # Slew and setup repair on the extracted wires (see Slew below)
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-# A part's ECO settings (ENGINE_ECO_SETTINGS) may keep setup repair from
-# removing buffers and set the margin of hold repair after the gate balance.
-set eco_keep_buffers 0
-set eco_hold_margin 5
-if {[env_var_exists_and_non_empty ENGINE_ECO_SETTINGS]} { source $::env(ENGINE_ECO_SETTINGS) }
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 5 {*}[expr {$eco_keep_buffers ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -setup_margin 5
 if {[llength $::balance_nets]} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin 5
 }
 
 set locked {}
