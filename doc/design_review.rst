@@ -158,13 +158,16 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        a CU's last candidate waits behind a growing backlog and misses 32
        cycles.
      - medium
-     - A candidate now takes ``ceil(bins / LANES)`` cycles, and a CU opens 5
-       cycles after its predecessor settles, whatever its size, so the engine
-       works off the backlog. At exactly the rated input of each ``LANES``
-       value (one candidate per ``ceil(16 / LANES)`` core cycles) the worst
-       record took 26, 30 and 32 core cycles at 2, 4 and 6 lanes.
-     - bench run ``latency``; ``make check-latency-rated`` (the same run at the
-       rated input of 2, 4 and 6 lanes, without waiting for the queue)
+     - Open. A candidate takes ``ceil(bins / LANES)`` cycles, a CU opens 5
+       cycles after its predecessor settles, the line-buffer write-back runs
+       beside the next CTU and the mode-map job writes only the units read
+       later, so the engine works off a backlog where its candidates leave
+       lane cycles unused. It cannot where they leave none. At exactly the
+       rated input the worst record takes 162 and 140 core cycles at 2 and 4
+       lanes with one candidate per CU, and 50 at 4 lanes with 32 most-bins
+       candidates per CU. Both misses are listed as open items.
+     - bench run ``latency``; ``make check-lanes check-latency-rated`` (the
+       run at 2, 4 and 6 lanes, and at the rated input)
    * - DR16
      - The core logic raised the pop, export and hand-off registers on the core
        edge that also raises ``clk_half`` or ``clk_qtr``. In silicon the
@@ -212,13 +215,13 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        the release's path, are byte for byte those of release 1.1; sign-off
        of ``md_engine_lanes4`` with ``bench_maxbins_ctu_cycles``
    * - SG3
-     - Four lanes add flops, so the engine's four chains grow past the 771
-       that the released flow allows, and the floorplan and scan check would
-       fail them.
+     - Four lanes add flops, so the engine's four chains grow past the
+       length that the released flow allows, and the floorplan and scan
+       check would fail them.
      - medium
      - The speed grade's chain length follows from its own flop count:
-       3,095 flops after synthesis (12 more than two lanes, where the plan
-       estimated 16), so chains of 774 or 773.
+       3,112 flops after synthesis (12 more than two lanes, where the plan
+       estimated 16), so chains of 778.
      - floorplan and scan check and scan flush on the speed grade's databases
    * - SG4
      - The latency margin at 4 lanes was quoted from the paced latency run (22
@@ -226,8 +229,10 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        the RTL measured 30, two under the bound. The 4-lane budget tables
        disagreed (23 and 24 cycles).
      - medium
-     - The specification quotes 30 at the rated input with its margin of 2.
-       Its budget table sums to 23, the plan's total. The wait for the
+     - Open for the inputs of DR15. On the ordinary mix at exactly the rated
+       input the RTL measures 26 at 4 lanes, with most-bins candidates 50
+       and with one candidate per CU 140, so no margin can be quoted there.
+       The specification's budget table sums to 23, the plan's total. The wait for the
        ``clk_qtr`` edge is up to 4 core cycles, since the collector loads its
        hand-off register on the core edge before a ``clk_qtr`` edge and the
        output register takes it at that edge, so the plan's entry of 3 for

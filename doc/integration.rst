@@ -10,26 +10,24 @@ the north. The chip gives the block a single clock root (``clk_core``,
 M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
 output comes from a register of its clock (CARPO-MD interface).
 
-This is release 1.2 (run record "Release 1.2"). For ``carpo_md`` it equals
-release 1.1: its release run signed both levels off with every figure of
-release 1.1. The speed grade ``carpo_md_lanes4`` is not signed off in
-release 1.2 (section Speed grade).
+The RTL of this hand-off repairs six faults of release 1.2 (run record
+"RTL repairs and latency at the rated input"), and both parts were laid out
+again (``make signoff`` at ``ff8bf83``, ``make signoff-lanes4`` at
+``f270cd4``). Neither part is signed off: the latency bound is missed at the
+rated input (section Latency), and the speed grade has layout misses of its
+own (section Speed grade). Take this hand-off as an early view until it is
+signed off. Release 1.2 (``7912d8e``) is the last signed-off hand-off of
+``carpo_md``, with the six faults.
 
-In release 1.1 (run record "Release 1.1"), one ``make signoff`` from a
-clean checkout rebuilt both levels, with their ECOs, to the databases of the
-hand-off and signed both off under the release bars, with flat timing passing
-at SS and FF and no target open (run record "make signoff from a clean
-checkout", release candidate 1.1). The figures below come from that run:
-"sign-off" is its ``signoff run`` of ``carpo_md`` and "flat timing" its
-``make flat-timing``, whose excerpts and crossing reports are in
-``runs/reports``. The sign-off record is the table of figures that ``signoff
-run --record`` keeps in ``runs/``.
-
-Since then the block has been measured on pictures on which all four engines
-are in flight, which changed its throughput figures and power (section
-Throughput rating), and a speed grade with four rate lanes has been added in
-the same outline (section Speed grade). Neither changed the released
-databases.
+The clock, timing and power figures in the tables below are those of the
+signed-off release 1.1 databases, which release 1.2 kept for ``carpo_md``
+(run records "make signoff from a clean checkout" and "Release 1.1"): "sign-off"
+is that run's ``signoff run`` of ``carpo_md`` and "flat timing" its ``make
+flat-timing``. The figures of the new layout are in the README's targets
+tables, and its crossing reports in ``runs/reports``. The reset table, the
+Latency section and the speed grade's table give the repaired RTL. The
+sign-off record is the table of figures that ``signoff run --record`` keeps
+in ``runs/``.
 
 Clock root
 ----------
@@ -512,7 +510,7 @@ Scan and test
 The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
 673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,083 flops make chains of 770 or 771 (CARPO-MD specification, section
+3,100 flops make chains of 775 (CARPO-MD specification, section
 Implementation targets). Reset synchronizer and divider flops are not on any
 chain.
 
@@ -553,18 +551,23 @@ specified, and no test patterns have been generated for the block.
 Latency
 -------
 
-The reconstruction stage can schedule against 32 core cycles (35.6 ns). The
-bound runs from the ``clk_half`` edge that takes the beat holding a CU's last
-candidate to the ``clk_qtr`` edge that raises ``dec_valid`` with its record. It
-holds without contention, which means one engine active, ``dec_ready`` high,
-and that engine's candidates at no more than one per 8 core cycles, the rated
-input at ``LANES`` = 2. With contention there is no bound, because records of
-other engines take turns at the collector and a low ``dec_ready`` holds all
-records.
+The requirement is 32 core cycles (35.6 ns) from the ``clk_half`` edge that
+takes the beat holding a CU's last candidate to the ``clk_qtr`` edge that
+raises ``dec_valid`` with its record, without contention. That means one
+engine active, ``dec_ready`` high, and that engine's candidates at no more
+than its rated input, one per 8 core cycles at ``LANES`` = 2 and one per 4 at
+``LANES`` = 4. With contention there is no bound, because records of other
+engines take turns at the collector and a low ``dec_ready`` holds all records.
 
-The bench's latency run measures 30 core cycles (sign-off record,
-``bench_cu_latency_cycles``), and ``make check-latency-rated`` measures 26 at
-exactly the rated input. The budget by pipeline step is in the CARPO-MD
+The block does not hold the bound for every such input, so the reconstruction
+stage cannot schedule against 32 core cycles yet. At exactly the rated input,
+a stream of CUs with one candidate each builds a backlog in the engine, and
+its records reach 162 core cycles at 2 lanes and 140 at 4. At 4 lanes, CUs of
+32 candidates at the most context-coded bins reach 50. Both misses are open
+items. On the ordinary mix of candidate types the worst record takes 30 core
+cycles at 2 lanes (26 at exactly the rated input), and at CTU starts after
+CUs of one or two candidates, each CU offered once the one before has its
+record, 26. The figures per input and the cause are in the CARPO-MD
 specification, section Latency and throughput.
 
 Throughput rating
@@ -687,13 +690,14 @@ with the file names, LEF macro, Liberty cell, netlist module and GDS cell
 ``carpo_md_lanes4`` and ``md_engine_lanes4``. The SRAMs keep the kit's
 names in both.
 
-In release 1.2 the speed grade's engine is signed off (SIGNOFF PASS
-md_engine_lanes4 under the release bars), and its top is not. The top's
-release run passed every check of sign-off but one, flat timing at SS and
-FF, and every own check. The failing check is the backpressure run on the
-synthesized netlist, which fails in the testbench, and the testbench is held
-unchanged. Take the speed grade into a chip only as an early view until it is
-signed off.
+The speed grade is not signed off. Besides the latency misses, its layout
+at ``f270cd4`` misses hold at FF by 1.9 ps inside each engine and lacks
+``scan_in[1]``'s port buffer in the engine, and at the top the ``test_mode``
+net reaches 338 ps of slew at the core clock mux, one ``clk_qtr`` clock pin
+62.3 ps at TT, and flat timing a ``clk_core`` sink spread of 89.5 ps and a
+``clk_qtr`` to ``clk_core`` skew of 108.1 ps at SS. Each is listed with its
+cause in ``signoff/pending``. Take the speed grade into a chip only as an
+early view until it is signed off.
 
 .. list-table:: What differs for the speed grade
    :header-rows: 1
@@ -708,15 +712,16 @@ signed off.
      - 4K120 on the workload's mix, 4K60 for any legal stream
      - 4K120 for any legal stream
    * - last candidate to decision, uncontended (bound 32 core cycles)
-     - 30 in the latency run, 26 at exactly the rated input
-     - 22 in the latency run, 30 at exactly the rated input of one
-       candidate per 4 core cycles
+     - missed at the rated input: 162 with one candidate per CU; 30 on the
+       ordinary mix (26 at exactly the rated input), 28 with most-bins CUs
+     - missed at the rated input: 140 with one candidate per CU and 50 with
+       most-bins CUs; 22 on the ordinary mix (26 at exactly the rated input)
    * - power on the sustained workload, TT
-     - 77.9 mW (each engine 14.9 mW)
-     - 80.4 mW (each engine 15.4 mW)
+     - 78.1 mW (each engine 14.9 mW)
+     - 80.9 mW (each engine 15.5 mW)
    * - engine flops and scan chains
-     - 3,083, four chains of 770 or 771
-     - 3,095, four chains of 774 or 773
+     - 3,100, four chains of 775
+     - 3,112, four chains of 778
 
 Estimates and open items
 ------------------------
@@ -744,5 +749,5 @@ that the project wrote, because the kit's models are missing or have wrong
 ports. Sign-off compares their pins with the LEF, not their behaviour with a
 vendor model.
 
-No target of sign-off of ``carpo_md`` is open in release 1.2. The missing Liberty arcs on
+No target of sign-off of ``carpo_md`` was open in release 1.2. The missing Liberty arcs on
 the divided-clock ports are open for integration.

@@ -679,7 +679,7 @@ Every functional flop is a scan flop on a chain, except the reset
 synchronizers and the divider flops, and no chain ends on a synchronizer's
 first stage. The top has four chains of at most 700 flops. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,083 flops make chains of 770 or 771.
+3,100 flops make chains of 775.
 
 The area follows from the placed cell areas (run records). An engine holds
 2,881 um2 of standard cells and 595 um2 of SRAM (8.36 x 28.0 and 16.72 x
@@ -716,7 +716,10 @@ beat holding a CU's last candidate to the ``clk_qtr`` edge that raises
 ``dec_valid`` with its record. Without contention (one engine active,
 ``dec_ready`` high, its candidates offered at no more than its rated input of
 one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles at every
-``LANES`` from 2 to 6.
+``LANES`` from 2 to 6. The engine misses it at the rated input with one
+candidate per CU at every ``LANES``, and with the most context-coded bins at
+4 and 6 lanes (see the table below). Both misses are open items of the
+design.
 
 .. list-table:: Latency budget at 4 lanes, core cycles
    :header-rows: 1
@@ -758,8 +761,8 @@ engine takes no candidate between two CUs. After a settle the next CU's
 neighbour fetch takes 5 core cycles, and a CTU start 2 more. The line-buffer
 write-back of the settled CTU runs beside the next CTU, and the context copy
 overlaps its first fetch, so only its first candidate waits for the copy.
-Below row 0 a CTU start also reads the 9 units above from the line buffer,
-about 20 core cycles. A candidate occupies the rate lanes for
+Below row 0 a CTU start also reads the 9 units above from the line buffer
+first, and no run measures that start with one engine alone. A candidate occupies the rate lanes for
 ``ceil(bins / LANES)`` core cycles, at least one, where ``bins`` counts its
 context-coded bins. At the rated input the engine makes up the time between
 CUs only from the lane cycles that its candidates leave unused.

@@ -1,0 +1,143 @@
+RTL repairs and latency at the rated input
+==========================================
+
+Six faults of the RTL broke a rule of HEVC, of the specification or of the
+interface on legal input. Both parts share the RTL, so each repair applies to
+both. Each item got a test in the testbench that fails on the RTL before the
+repair, except the reset timing, which no zero-delay simulation can show.
+
+.. list-table:: Repairs and their tests
+   :header-rows: 1
+
+   * - fault
+     - repair
+     - test, and what it gave before the repair
+   * - ``PREV_INTRA`` initialized from 155; H.265 gives 154 for a P slice
+       (9.3.2.2), so an intra candidate from an initialized row paid 51 for
+       the flag's bin 0 instead of 32
+     - the header-context table, ``init_value`` and the model's
+       ``INIT_VALUES`` say 154; every case regenerated
+     - 10 of 12 sign-off runs on the regenerated cases (record mismatches);
+       four 8 x 8 intra pictures in ``edge_narrow``: R 384, cost 292 for R
+       365, cost 282 at QP 0
+   * - a beat taken at the ``clk_half`` edge of the START write entered the
+       new picture, slot by slot
+     - the distributor judges the picture state once per beat, when it
+       copies the beat in, and the picture ends only with no beat of it left
+       in the queue
+     - ``axi``, third picture: CAND_COUNT 1 right after the START response,
+       then record mismatches on engine 0
+   * - REC_COUNT missed a record taken at the ``clk_qtr`` edge where the
+       reset clears the output register
+     - ``out_left`` follows ``dec_valid && dec_ready`` at every edge
+     - ``reset_qtr``, eight resets 0 to 3 core cycles after a load: REC_COUNT
+       0x4d for 0x55 records taken
+   * - a candidate left in an engine FIFO at a picture's end was counted in
+       CAND_COUNT but not dropped while BUSY
+     - the picture ends only with every engine FIFO empty, so the drop is
+       counted in ERR_COUNT and sets STATUS.ERR
+     - ``malformed``, one more candidate 0, 24 or 60 core cycles after the
+       last beat or during a held record, on 128 x 64 and 80 x 56:
+       ERR_COUNT 0 and STATUS 0x2 in all eight
+   * - synchronously reset flops took their synchronizer's asynchronous
+       assertion untimed, so a reset could double, lose or mix a record
+     - each reset synchronizer has a plain register stage, whose timed
+       output resets every functional flop; the collector takes no record
+       into its hand-off while ``qtr_in_reset_core`` is high
+     - no simulation test; the timed reset paths are covered by sign-off's
+       setup and hold at SS and FF, and power-up by ``make check-fourstate``
+
+The timed stage moves the reset edge counts by one: the ready outputs are
+low from the fifth ``clk_half`` edge of a core reset and from the third of a
+``clk_half`` reset, and ``dec_valid`` from the third ``clk_qtr`` edge of a
+``clk_qtr`` reset.
+
+Latency at the rated input
+--------------------------
+
+The latency run used to offer a CU's candidates only once the engine had
+drained the CU before, and the rated-input check played the ordinary mix,
+which leaves lane cycles free in every CU. Three inputs were added to the
+latency run of both parts and to both latency checks: 32 most-bins AMVP
+candidates per CU at exactly the rated input, one candidate per CU at the
+rated input, and a row of four CTUs of one or two candidates per CU, each CU
+offered once the one before has its record.
+
+Three repairs in the engine's control followed traces of these inputs:
+
+1. The line-buffer write-back takes a bottom unit from the mode-map job
+   that covers it, instead of waiting for the job. After an unsplit CU 84
+   it had waited 64 of its 80 core cycles.
+2. The write-back runs beside the next CTU, and a CTU starts without waiting
+   for the pricing copy, which only holds back its first candidate.
+3. The mode-map job writes only the units that are read later (a CU's bottom
+   row, right column and first unit), 16 in place of 64 for a 64x64.
+
+.. list-table:: Worst latency in core cycles (bound 32), bench latency run
+   :header-rows: 1
+
+   * - input
+     - 2 lanes before
+     - 2 lanes after 1, 2, 3
+     - 4 lanes before
+     - 4 lanes after 1, 2, 3
+   * - most-bins CUs, rated input
+     - 28
+     - 28, 28, 28
+     - 50
+     - 50, 50, 50
+   * - one candidate per CU, rated input
+     - 164
+     - 164, 164, 162
+     - 144
+     - 144, 144, 140
+   * - CTU starts after short CUs
+     - 94
+     - 42, 54, 26
+     - 94
+     - 46, 54, 22
+   * - ordinary mix, paced / rated
+     - 30 / 26
+     - 30 / 26
+     - 22 / 30
+     - 22 / 26
+
+The CTU starts now meet the bound. Two inputs still miss it, and both are
+listed as ``latency_rated_backlog``. With one candidate per CU, each CU's
+fetch, binarize, rate, cost and settle run in series behind the settle of
+the CU before, so the engine takes one candidate per 15 core cycles at 2
+lanes and 13 at 4 against 8 and 4 rated. At 4 lanes a 13-bin candidate takes
+all 4 of its rated cycles, so the roughly 15 idle lane cycles between CUs
+are never made up, and they add up over CUs 82 to 84 to 50. A repair would
+let a parent's candidates into the pipeline before its last child settles,
+which needs the CU's context carried through the binarizer and settle
+stages. That was not attempted.
+
+Throughput moved little: 11,810 core cycles per CTU on the workload and
+18,106 with most bins at 2 lanes (11,833 and 18,142 before), 10,514 and
+11,073 at 4 lanes.
+
+What was not run: a CTU start below row 0 with one engine alone, where the
+engine also reads 9 units above from the line buffer, and CU pairs whose
+last candidates share one beat. No project run offers either. A trial case
+of the second kind, outside the project's runs, went over the bound at 2
+lanes, so it is a known weakness of the latency runs.
+
+Sign-off while the latency run fails
+------------------------------------
+
+Sign-off refuses coverage and mutants while any run fails with no mutant
+on, and its gate-level simulation repeats the failing latency run, so
+neither part can be signed off while the latency misses stand. The locked
+list of open items allows rows for the bench's latency run as
+``*:bench:test=latency*``, but sign-off names the item ``run/test=latency``,
+so the row carries that name with a reason starting ``tool:``.
+
+On a copy of ``4c0f3b9`` whose latency run leaves out the two missing
+inputs, ``signoff run --only design,bench,coverage,mutants -j 4`` on
+``carpo_md`` passed all four: lines 99.53% and branches 98.51%, mutants 30 of
+30 and 18 of 20 in control logic. The survivors are 94
+(``cm_collector.fifo0_valid`` stuck at 0 in ``collector_idle``) and 101
+(``md_context.update_valid`` stuck at 0), which no run decides on. That copy
+is a measurement only, and sign-off of the committed bench cannot give these
+figures.
