@@ -60,8 +60,8 @@ inputs_engine_views = flow/md_engine/func.sdc flow/scripts/write_views.tcl
 TOP_COMMON := flow/carpo_md/config.mk flow/carpo_md/flow.sdc flow/carpo_md/func.sdc $(PART_TOP)
 inputs_top_synth = $(TOP_COMMON) $(TOP_RTL)
 inputs_top_floorplan = $(TOP_COMMON) flow/carpo_md/macros.tcl flow/carpo_md/pdn.tcl flow/scripts/scan_swap.tcl
-inputs_top_place = $(TOP_COMMON) flow/carpo_md/pins.tcl flow/scripts/scan_stitch.tcl \
-  $(if $(SUFFIX),flow/$(TOP)/pins.tcl runs/reports/carpo_md_pins.csv)
+inputs_top_place = $(TOP_COMMON) flow/scripts/released_pins.tcl flow/carpo_md/released_pins.csv \
+  flow/scripts/scan_stitch.tcl
 # The top's back end reads the engine's views, and its final stage the GDS
 # of the engine's ECO database.
 TOP_BACK := $(TOP_COMMON) flow/carpo_md/backend.mk

@@ -61,7 +61,9 @@ export MAX_ROUTING_LAYER = M7
 # Pins and scan
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/carpo_md/pins.tcl
+# Pins stay where release 1.2 has them (flow/scripts/released_pins.tcl).
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/released_pins.tcl
+export RELEASED_PINS = $(FLOW_DIR)/carpo_md/released_pins.csv
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # A longer chain than the plan's bound is stitched all the same, and failed

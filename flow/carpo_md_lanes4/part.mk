@@ -3,10 +3,6 @@
 # The module and its engines take the speed grade's names.
 export VERILOG_DEFINES = -DCARPO_LANES=4 -DCARPO_LANES4
 
-# Pins where the released block has them, read from its pin order
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/carpo_md_lanes4/pins.tcl
-export RELEASED_PINS = $(PROJECT_DIR)/runs/reports/carpo_md_pins.csv
-
 # Slew at the fast corner too, where 36 pins read over the limit at sign-off
 # (loads of a BUFx24 that has no stronger drive, so the far half of such a
 # net gets a buffer of its own), and a buffer for the clk_qtr reset

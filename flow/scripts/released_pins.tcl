@@ -1,8 +1,8 @@
-# carpo_md_lanes4 pins: every signal pin where the released block has it
-# The speed grade must drop into the released block's place, but the pin
-# placer orders each span by the placement, which four lanes change. So every
-# pin is placed from the released pin order, and the pin placer finds none
-# left to place.
+# Top pins: every signal pin where release 1.2 has it
+# Both parts must keep the released pins, but the pin placer orders each span
+# by the placement, which the RTL and four lanes change. So every pin is
+# placed from the released pin order (RELEASED_PINS), and the pin placer
+# finds none left to place.
 set released [open $::env(RELEASED_PINS)]
 set placed 0
 while {[gets $released line] >= 0} {
