@@ -270,9 +270,22 @@ Runs
      - 0
      - two lanes 3,043 and 2,373; four lanes 3,097 and 2,496
      - Release 1.2
+   * - ``make signoff-lanes4`` on the repaired RTL, clean clone of
+       f270cd4 (stages rerun after flow fixes in the same clone)
+     - SIGNOFF FAIL md_engine_lanes4 and carpo_md_lanes4 (latency run, and
+       listed layout misses); flat timing FAIL (spread 89.5 ps, crossing
+       skew 108.1 ps at SS, hold -2.0 ps at FF)
+     - +8.4 engine, +126.3 top, +18.5 flat (SS)
+     - 0
+     - -1.9 engine, +5.3 top, -2.0 flat (FF)
+     - 0
+     - 0
+     - 3,157 and 2,493
+     - RTL repairs and latency at the rated input
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
 coverage, mutants and the launch-edge fault), "md_engine ECO for slew
 and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted
-wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1" and "Release 1.2".
+wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Release 1.2" and "RTL repairs and latency at the
+rated input".

@@ -141,3 +141,86 @@ inputs, ``signoff run --only design,bench,coverage,mutants -j 4`` on
 (``md_context.update_valid`` stuck at 0), which no run decides on. That copy
 is a measurement only, and sign-off of the committed bench cannot give these
 figures.
+
+Layout runs
+-----------
+
+Both parts were laid out again in clean clones with ``build/`` on an empty
+folder, on 15 cores, side by side. Each run was stopped when a stage failed,
+the flow was fixed, and the run was started again in the same clone, where
+only the stages whose inputs changed ran again. The fixes:
+
+* ECO detailed route: the engine ECO stopped twice on DRT-1231 (a pin
+  without access point) on nets it never touched, at ``412d594`` and
+  ``4c0f3b9``. A retry in the same session held at 238 violations for 60
+  iterations, the count at the stop. ``scripts/eco_session.sh`` now runs the
+  session again with the stopped pin's cell listed, and the new session
+  routes that cell's nets from scratch; the speed grade's engine then routed
+  clean.
+* Engine slew: sign-off of ``md_engine`` read 11 pins up to 328.3 ps at SS
+  (limit 320), all on a BUFx5 driving 14 loads 100 um away, which the ECO's
+  ``repair_design`` (wire load estimates) left. The top's sizing on
+  extracted wires now runs in the engine ECO too (BUFx24, 306.5 ps).
+* Flat timing of the released block read -42.8 ps at SS from engine 0's
+  ``rec_valid`` into the collector FIFO, 281 ps of slew out of the engine's
+  output BUFx2, where the top timed with the engine's view read +141.7 ps.
+  The top ECO puts a BUFx12f beside each engine's ``rec_valid`` pin; flat
+  setup is now +9.0 ps.
+* The speed grade's top ECO stopped with RSZ-3006 when it split the loads
+  of ``test_mode``, one of which is the dont_touch clock mux; such loads now
+  stay on the driver.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - run
+   * - ``md_engine``
+     - SIGNOFF FAIL, 22 passed; failed coverage, mutants, gatesim; bench
+       open
+     - ``make signoff`` at ``ff8bf83``
+   * - ``carpo_md``
+     - SIGNOFF FAIL, 23 passed; failed coverage, mutants, gatesim, levels,
+       goals; bench open. Flat timing PASS at SS and FF
+     - same
+   * - ``md_engine_lanes4``
+     - SIGNOFF FAIL, 21 passed; failed coverage, mutants, gatesim, slack,
+       electrical; bench open
+     - ``make signoff-lanes4`` at ``f270cd4``
+   * - ``carpo_md_lanes4``
+     - SIGNOFF FAIL, 21 passed; failed coverage, mutants, gatesim, clocks,
+       electrical, levels, goals; bench open. Flat timing FAIL: ``clk_core``
+       spread 89.5 ps and ``clk_qtr`` to ``clk_core`` skew 108.1 ps at SS,
+       hold -2.0 ps at FF
+     - same
+
+.. code-block:: text
+
+   SIGNOFF FAIL md_engine (not signed off): 22 passed; failed: coverage, mutants, gatesim; open: bench
+   SIGNOFF FAIL carpo_md (not signed off): 23 passed; failed: coverage, mutants, gatesim, levels, goals; open: bench
+   FLAT TIMING PASS SS (0 failed, 0 open, 45 s)
+   FLAT TIMING PASS FF (0 failed, 0 open, 44 s)
+   SIGNOFF FAIL md_engine_lanes4 (not signed off): 21 passed; failed: coverage, mutants, gatesim, slack, electrical; open: bench
+   SIGNOFF FAIL carpo_md_lanes4 (not signed off): 21 passed; failed: coverage, mutants, gatesim, clocks, electrical, levels, goals; open: bench
+   FLAT TIMING FAIL SS (3 failed, 0 open, 47 s)
+   FLAT TIMING FAIL FF (1 failed, 0 open, 47 s)
+
+The timed reset stage of item 6 shows in the top's worst setup path, from
+``u_rst_sync_core.rst_sync_timed`` into the collector (+140.9 ps at SS).
+
+The speed grade's remaining misses are each listed with its cause. In the
+engine, the ECO's setup repair removed ``scan_in[1]``'s port buffer, and its
+hold repair at a margin of 5 ps left two scan inputs that the route then
+took to -1.9 ps at FF. At the top, ``test_mode`` runs from its port to the
+clock mux and all four engines, and since the mux cells are dont_touch
+neither repair nor the ECO buffers it (338 ps at the mux at SS); and
+``u_dec_out.out_left``, a flop of its own since the REC_COUNT repair, sits
+far from its ``clk_qtr`` leaf (62.3 ps of clock slew at TT, and the 108.1 ps
+crossing skew). No run has tried a fix for these yet.
+
+Both floorplan and scan checks failed on the chain limits of the RTL
+before the repairs (771 and 774 flops for 775 and 778). The limits follow
+the repaired RTL at ``e7167cb``, and ``scripts/check_floorplan.tcl`` run at
+that commit on the same placed databases passed for both levels of both
+parts, with the broken floorplan case failing as expected.
