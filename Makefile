@@ -65,7 +65,7 @@ inputs_top_place = $(TOP_COMMON) flow/scripts/released_pins.tcl flow/carpo_md/re
 # The top's back end reads the engine's views, and its final stage the GDS
 # of the engine's ECO database.
 TOP_BACK := $(TOP_COMMON) flow/carpo_md/backend.mk
-inputs_top_cts = $(TOP_BACK) flow/carpo_md/pre_cts.tcl flow/carpo_md/post_cts.tcl flow/carpo_md/hold.tcl \
+inputs_top_cts = $(TOP_BACK) flow/carpo_md/pre_cts.tcl flow/carpo_md/post_cts.tcl flow/carpo_md/clock_floor.tcl flow/carpo_md/hold.tcl \
   flow/carpo_md/shift.sdc \
   $(wildcard $(ENGINE_VIEW_HOME)/$(ENGINE)*)
 inputs_top_route = $(TOP_BACK)
@@ -204,7 +204,7 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 TOP_ECO_HOME := $(BUILD)/$(TOP)_eco
 TOP_ECO_RESULTS := $(TOP_ECO_HOME)/results/asap7/$(TOP)/base
 ORFS_top_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/backend.mk WORK_HOME=$(TOP_ECO_HOME)
-inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl scripts/eco_session.sh
+inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/carpo_md/clock_floor.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl scripts/eco_session.sh
 previous_top_eco = $(STAMPS)/top_final.done
 $(STAMPS)/top_eco.sum: $(previous_top_eco)
 

@@ -84,45 +84,50 @@ if {$heads != 4} { utl::error FLW 81 "expected four top chain heads behind input
 # port, while their clk_qtr leaf serves the decision registers in the east.
 # The 97 um of clock wire gave their clock pins 89 ps of slew at TT (limit
 # 60). They move next to their leaf buffer.
-foreach name {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_ u_rst_sync_qtr.rst_sync_out$_DFF_PN0_} {
-  set flop [$block findInst $name]
+proc beside_leaf {name} {
+  set flop [[ord::get_db_block] findInst $name]
   if {$flop eq "NULL"} { utl::error FLW 82 "no $name" }
   set leaf [[[$flop findITerm CLK] getNet] getFirstOutput]
   $flop setLocation {*}[[$leaf getInst] getLocation]
   $flop setPlacementStatus PLACED
-  lappend changed_insts $flop
+  lappend ::changed_insts $flop
   utl::info FLW 83 "$name moved beside [[$leaf getInst] getName]"
+  return $flop
 }
+
+beside_leaf {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_}
+beside_leaf {u_rst_sync_qtr.rst_sync_out$_DFF_PN0_}
 
 # The buffer that insert_buffer made for a load, whose name gets a number
 proc inserted_driver {load} {
   return [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
 }
 
-# The moved flops leave the cells between them and their output's loads
-# where they were. At four lanes the leaf sits 120 um east of them, and
-# sign-off read 388 ps of slew at the second flop's D and 335 ps at its
-# output (SS). Where TOP_SYNC_BUFFER names a cell, every cell between the
-# flops moves with them (the inverter, and a hold buffer that sign-off found
-# left 135 um west of it, 558 ps at the inverter's input), and the output gets
-# that buffer beside the flop.
-if {[env_var_exists_and_non_empty TOP_SYNC_BUFFER]} {
-  set meta [$block findInst {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_}]
-  set out [$block findInst {u_rst_sync_qtr.rst_sync_out$_DFF_PN0_}]
-  lassign [$out getLocation] x y
-  set driver [[[$out findITerm D] getNet] getFirstOutput]
-  for {set hop 0} {[[$driver getInst] getName] ne [$meta getName]} {incr hop} {
-    set cell [$driver getInst]
-    set input [$cell findITerm A]
-    if {$hop >= 8 || $input eq "NULL"} {
-      utl::error FLW 98 "[$cell getName] between the clk_qtr synchronizer's flops is no buffer or inverter"
-    }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    lappend changed_insts $cell
-    utl::info FLW 95 "[$cell getName] moved beside the synchronizer"
-    set driver [[$input getNet] getFirstOutput]
+# The moved flops leave the cells between them where they were, so every
+# cell between the flops moves with them (an inverter, and at four lanes a
+# hold buffer that sign-off found 135 um west of it, 558 ps at the inverter's
+# input). Left behind at two lanes, the inverter read 425 ps at its input at
+# SS. At four lanes the leaf sits 120 um east of the output's loads, and
+# sign-off read 335 ps at the second flop's output, so where TOP_SYNC_BUFFER
+# names a cell the output gets that buffer beside the flop.
+set meta [$block findInst {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_}]
+set out [$block findInst {u_rst_sync_qtr.rst_sync_out$_DFF_PN0_}]
+lassign [$out getLocation] x y
+set driver [[[$out findITerm D] getNet] getFirstOutput]
+for {set hop 0} {[[$driver getInst] getName] ne [$meta getName]} {incr hop} {
+  set cell [$driver getInst]
+  set input [$cell findITerm A]
+  if {$hop >= 8 || $input eq "NULL"} {
+    utl::error FLW 98 "[$cell getName] between the clk_qtr synchronizer's flops is no buffer or inverter"
   }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend changed_insts $cell
+  utl::info FLW 95 "[$cell getName] moved beside the synchronizer"
+  set driver [[$input getNet] getFirstOutput]
+}
+
+if {[env_var_exists_and_non_empty TOP_SYNC_BUFFER]} {
   set output [[$out findITerm QN] getNet]
   set loads {}
   foreach iterm [$output getITerms] {
@@ -137,13 +142,109 @@ if {[env_var_exists_and_non_empty TOP_SYNC_BUFFER]} {
   lappend changed_insts $buffer
   utl::info FLW 96 "[$buffer getName] ($::env(TOP_SYNC_BUFFER)) drives [llength $loads] loads of [$output getName]"
 }
+
+# Record-left flop
+# out_left has had no reset since REC_COUNT's repair, and the placer put it
+# 47 um (two lanes) and 80 um (four lanes) west of its clk_qtr leaf, towards
+# the collector register that reads it. At four lanes its clock pin read
+# 62.3 ps at TT (limit 60), and flat timing read 108.1 ps of skew into that
+# register (limit 80). It moves beside its leaf. Its output then crosses to
+# the collector, where a hold buffer ahead of the loads keeps shift hold:
+# scan_clk reaches the collector's leaf some 110 ps after the flop's, and
+# sign-off read -12.2 ps at FF there at two lanes before the move. The
+# crossing has over 400 ps of setup to spare at SS. A scan link from the flop
+# stays on its output.
+set flop [beside_leaf {u_dec_out.out_left$_DFF_P_}]
+set output [[$flop findITerm QN] getNet]
+set loads {}
+set xs {}
+set ys {}
+foreach iterm [$output getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+  lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  lassign [$iterm getAvgXY] - x y
+  lappend xs $x
+  lappend ys $y
+}
+if {![llength $loads]} { utl::error FLW 125 "out_left drives no load" }
+set units [$block getDbUnitsPerMicron]
+set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $units}]
+set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
+insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -net [sta::find_net [$output getName]] -load_pins $loads \
+  -location [list $x $y] -buffer_name eco_left_hold
+set buffer [inserted_driver [lindex $loads 0]]
+lappend changed_insts $buffer
+utl::info FLW 126 "[$buffer getName] ahead of [llength $loads] loads of out_left"
+
+# Test-mode tree
+# test_mode runs from its port buffer to the three clock muxes and to all
+# four engines along the west edge, some 135 um of wire. At four lanes
+# sign-off read 338 ps of slew at SS at the muxes and up to 472 ps at the
+# engines' pins, with the port buffer at its strongest drive. Each engine's
+# pin gets a buffer beside it, and one beside the muxes takes them and every
+# engine buffer but the one nearest the port. The mux cells are dont_touch,
+# which insert_buffer refuses in a load (RSZ-3006), so that is lifted for the
+# insertion and set again.
+set port_buffer [$block findInst port_buffer_test_mode]
+if {$port_buffer eq "NULL"} { utl::error FLW 127 "no port_buffer_test_mode" }
+set net [[$port_buffer findITerm Y] getNet]
+lassign [[$port_buffer findITerm Y] getAvgXY] - px py
+set engine_pins {}
+set mux_pins {}
+foreach iterm [$net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] - x y
+  if {[[$inst getMaster] isBlock]} {
+    lappend engine_pins [list [expr {abs($x - $px) + abs($y - $py)}] $x $y $iterm]
+  } elseif {[$inst isDoNotTouch]} {
+    lappend mux_pins [list $x $y $iterm]
+  }
+}
+if {[llength $engine_pins] != 4 || ![llength $mux_pins]} {
+  utl::error FLW 128 "test_mode reaches [llength $engine_pins] engines and [llength $mux_pins] clock mux pins"
+}
+
+set hub_loads {}
+foreach entry [lsort -real -index 0 $engine_pins] {
+  lassign $entry distance x y iterm
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set name eco_test_mode_[[$iterm getInst] getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net [$net getName]] -load_pins [list $pin] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $name
+  set buffer [inserted_driver $pin]
+  lappend changed_insts $buffer
+  if {$distance != [lindex [lsort -real -index 0 $engine_pins] 0 0]} {
+    lappend hub_loads [sta::find_pin [$buffer getName]/A]
+  }
+}
+
+set mux_cells {}
+set xs {}
+set ys {}
+foreach entry $mux_pins {
+  lassign $entry x y iterm
+  lappend xs $x
+  lappend ys $y
+  lappend hub_loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[lsearch -exact $mux_cells [$iterm getInst]] < 0} { lappend mux_cells [$iterm getInst] }
+}
+foreach cell $mux_cells { $cell setDoNotTouch 0 }
+set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $units}]
+set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net [$net getName]] -load_pins $hub_loads \
+  -location [list $x $y] -buffer_name eco_test_mode_hub
+set buffer [inserted_driver [lindex $hub_loads end]]
+lappend changed_insts $buffer
+foreach cell $mux_cells { $cell setDoNotTouch 1 }
+utl::info FLW 129 "test_mode: four engine buffers, and [$buffer getName] for [llength $mux_pins] mux pins and three of them"
+
 # Engine record-valid outputs
 # Each engine's rec_valid selects in the collector's record logic, some 42 fF
 # of wire and gates. Flat timing read -42.8 ps at SS from engine 0's rec_valid
 # into the collector FIFO, with 281 ps of slew out of the engine's output
 # BUFx2, while the top timed with the engine's view read +141.7 ps. A BUFx12f
 # beside each engine's pin takes the loads, so the engine drives a stub.
-set units [$block getDbUnitsPerMicron]
 foreach engine {0 1 2 3} {
   set iterm [[$block findInst u_engine$engine] findITerm rec_valid]
   if {$iterm eq "NULL"} { utl::error FLW 122 "u_engine$engine has no rec_valid pin" }
@@ -166,6 +267,36 @@ foreach engine {0 1 2 3} {
 
 global_connect
 
+# Core floor on the extracted wires
+# The tree step raises early core leaves on estimated wires. At four lanes
+# routing left the line SRAM's clock pin at 253.8 ps at SS, and the registers
+# that take the qtr_in_reset_core and out_left crossings at 270 ps, 44 and
+# 28 ps under the floor of 298 ps. Flat timing read a clk_core spread of
+# 89.5 ps and 108.1 ps of skew from clk_qtr into them (limit 80 for both).
+# Where TOP_ECO_FLOOR_SLACK is set, every leaf more than that under the floor,
+# measured here on the extracted wires, is raised as in the tree step.
+if {[env_var_exists_and_non_empty TOP_ECO_FLOOR_SLACK]} {
+  source /opt/signoff/sdc.tcl
+  source $::env(FLOW_DIR)/carpo_md/clock_floor.tcl
+  lassign [::clock_arrival::measure clk_qtr] - - qtr_means
+  set floor [expr {[dict get $qtr_means slow] * 1e12 - $::env(TOP_CLOCK_QTR_LEAD)}]
+  set raised 0
+  dict for {net_name times} [core_leaves slow] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    set gap [expr {$floor - $mean}]
+    if {$gap < $::env(TOP_ECO_FLOOR_SLACK)} continue
+    set net [$block findNet $net_name]
+    raise_leaf $net eco_floor_$raised $gap
+    foreach name [list eco_floor_$raised eco_floor_${raised}_delay] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} { lappend changed_insts $inst }
+    }
+    utl::info FLW 130 [format "core floor: %s from %.1f ps, %.1f ps under %.1f" $net_name $mean $gap $floor]
+    incr raised
+  }
+  utl::info FLW 131 "$raised core leaves raised on the extracted wires"
+}
+
 # Slew
 # Sign-off read four pins up to 7% over Liberty's slew limit at SS, the worst
 # an INVx2 driving an engine read-data bit to all four engines (42 fF, 341
@@ -182,7 +313,6 @@ source $::env(FLOW_DIR)/scripts/slew_sizing.tcl
 # that buffer at its centre. A dont_touch load (the clock mux's test_mode
 # pin) stays on the driver, since insert_buffer refuses it (RSZ-3006).
 if {[env_var_exists_and_non_empty TOP_SPLIT_BUFFER]} {
-  set units [$block getDbUnitsPerMicron]
   set split_nets {}
   foreach {pin slew} [slew_pins $slew_target] {
     set net [get_nets -of_objects $pin]

@@ -1,5 +1,6 @@
 # carpo_md, after the clock tree: SRAM and divider clocks, balance, repair
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/carpo_md/clock_floor.tcl
 set dbu [$block getDbUnitsPerMicron]
 
 proc output_net {inst_name} {
@@ -212,34 +213,6 @@ proc report_latency {label latency} {
   }
 }
 
-# Delay at a tree root
-# A buffer between the root net's driver and every load but those listed.
-proc delay_root {net master_name name {keep {}}} {
-  set block [ord::get_db_block]
-  set driver [$net getFirstOutput]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $buffer setLocation {*}[[$driver getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  set delayed [odb::dbNet_create $block ${name}_net]
-  $delayed setSigType CLOCK
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} { lappend loads $iterm }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { $bterm disconnect; $bterm connect $delayed }
-  }
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} { $iterm connect $net }
-    if {[$iterm isOutputSignal]} { $iterm connect $delayed }
-  }
-  return $delayed
-}
-
 # Balance the divided trees against clk_core
 # The divided trees start a divider delay behind clk_core, and clk_core can
 # take TOP_CLOCK_CORE_DELAY buffers at its root, below the divider flops, to
@@ -294,58 +267,16 @@ foreach entry $::engine_clock_pins {
 # attempt 1). The engines' registers now sit 116 to 167 ps behind their
 # clock pins at SS, some 50 ps less than with a gate at their root, so the
 # floor is 70 ps under clk_qtr's mean, not 60.
-proc divider_flop {name} {
-  return [regexp {^u_clocks\.div_(half|qtr)\$} $name]
-}
-
-proc core_leaves {} {
-  set leaves {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies $::env(ENGINE_NAME)] clk_core] {
-    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-    if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 70 "no instance pin for [sta::get_full_name $pin]" }
-    if {[divider_flop [[$iterm getInst] getName]]} continue
-    set net [$iterm getNet]
-    dict lappend leaves [$net getName] [lindex [dict values $corners] 0]
-  }
-  return $leaves
-}
-
-# Tree cells, clock gates and the divider flops on a leaf stay where they
-# are; registers and SRAM clock pins move behind the delay.
-proc tree_loads {net} {
-  set names {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] || [divider_flop [$inst getName]]} {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
-}
-
 set qtr_mean [lindex [dict get [domain_latency] clk_qtr slow] 1]
 set floor [expr {$qtr_mean - $::env(TOP_CLOCK_QTR_LEAD)}]
 utl::info FLW 68 [format "core leaves raised to %.0f ps at SS, clk_qtr mean %.0f ps" $floor $qtr_mean]
-# Each delay is a tree buffer that drives the leaf's registers, behind a hold
-# buffer sized to the rest of the gap (about 25, 38, 53 and 70 ps at SS for
-# HB1 to HB4).
-set hold_buffers {15 HB1xp67_ASAP7_75t_R 32 HB2xp67_ASAP7_75t_R 46 HB3xp67_ASAP7_75t_R 62 HB4xp67_ASAP7_75t_R}
 for {set round 0} {$round < 4} {incr round} {
   set raised 0
   dict for {net_name times} [core_leaves] {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
-    set net [$block findNet $net_name]
     set gap [expr {$floor - $mean}]
     if {$gap < $::env(TOP_CLOCK_FLOOR_SLACK)} continue
-    set name clkfloor_${round}_$raised
-    set keep [tree_loads $net]
-    delay_root $net $::env(CTS_BUF_LIST) $name $keep
-    set delay ""
-    foreach {least master} $hold_buffers {
-      if {$gap - 12 >= $least} { set delay $master }
-    }
-    if {$delay ne ""} { delay_root $net $delay ${name}_delay $keep }
+    raise_leaf [$block findNet $net_name] clkfloor_${round}_$raised $gap
     incr raised
   }
   global_connect

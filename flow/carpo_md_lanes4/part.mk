@@ -11,6 +11,10 @@ export TOP_ECO_CORNERS = slow fast typ
 export TOP_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_SYNC_BUFFER = BUFx4_ASAP7_75t_R
 
+# Core floor again on the routed wires, where the line SRAM's clock pin and
+# the registers of two clk_qtr crossings came 28 to 44 ps under it
+export TOP_ECO_FLOOR_SLACK = 15
+
 # Clock slew at the typical corner, where sign-off judges it: a clk_qtr leaf
 # read 60.1 ps there (limit 60) on 90 um of wire to the decision port's flops.
 export TOP_CLOCK_SLEW_CORNER = typ

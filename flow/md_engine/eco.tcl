@@ -43,8 +43,10 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 5
+# A margin of 5 ps left two scan inputs at -1.9 ps at FF after routing at
+# four lanes.
 if {[llength $::balance_nets]} {
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 10
 }
 
 set locked {}
@@ -123,6 +125,30 @@ foreach chain {0 1 2 3} {
   $buffer setPlacementStatus PLACED
   lappend changed_insts $buffer
   puts "ECO scan-out buffer on chain $chain"
+}
+
+# Scan-in port buffers
+# The flow buffers no scan input, and a chain's head gets a buffer only where
+# hold repair puts one. At four lanes scan_in[1] met its first flop bare. Each
+# scan input whose net meets anything but a buffer gets one beside its pin.
+foreach chain {0 1 2 3} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $loads]} continue
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  insert_buffer -buffer_cell [$port_buffer getName] -net [sta::find_net [$net getName]] -load_pins $loads \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name scan_in_buffer_$chain
+  set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+  lappend changed_insts $buffer
+  puts "ECO scan-in buffer on chain $chain"
 }
 
 foreach inst $changed_insts {

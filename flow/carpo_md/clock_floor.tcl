@@ -1,0 +1,72 @@
+# Clock delays of the top's tree, shared by the tree step and the ECO
+
+# Delay at a tree root
+# A buffer between the root net's driver and every load but those listed.
+proc delay_root {net master_name name {keep {}}} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $delayed setSigType CLOCK
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { $bterm disconnect; $bterm connect $delayed }
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $net }
+    if {[$iterm isOutputSignal]} { $iterm connect $delayed }
+  }
+  return $delayed
+}
+
+proc divider_flop {name} {
+  return [regexp {^u_clocks\.div_(half|qtr)\$} $name]
+}
+
+proc core_leaves {{corner slow}} {
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $::env(ENGINE_NAME)] clk_core] {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 70 "no instance pin for [sta::get_full_name $pin]" }
+    if {[divider_flop [[$iterm getInst] getName]]} continue
+    set net [$iterm getNet]
+    dict lappend leaves [$net getName] [dict get $corners $corner]
+  }
+  return $leaves
+}
+
+# Tree cells, clock gates and the divider flops on a leaf stay where they
+# are; registers and SRAM clock pins move behind the delay.
+proc tree_loads {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]] || [divider_flop [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# A leaf raised by a gap (ps at SS) gets a tree buffer that drives its
+# registers, behind a hold buffer sized to the rest of the gap (about 25, 38,
+# 53 and 70 ps at SS for HB1 to HB4).
+proc raise_leaf {net name gap} {
+  set keep [tree_loads $net]
+  delay_root $net $::env(CTS_BUF_LIST) $name $keep
+  set delay ""
+  foreach {least master} {15 HB1xp67_ASAP7_75t_R 32 HB2xp67_ASAP7_75t_R 46 HB3xp67_ASAP7_75t_R 62 HB4xp67_ASAP7_75t_R} {
+    if {$gap - 12 >= $least} { set delay $master }
+  }
+  if {$delay ne ""} { delay_root $net $delay ${name}_delay $keep }
+}
