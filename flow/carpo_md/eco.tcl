@@ -25,6 +25,31 @@ if {[llength $::env(CORNERS)] > 1} {
   read_spef $::env(ECO_SPEF)
 }
 
+# Core floor on the extracted wires
+# The tree step raises early core leaves on estimated wires. At four lanes
+# routing left the line SRAM's clock pin at 253.8 ps at SS, and the registers
+# that take the qtr_in_reset_core and out_left crossings at 270 ps, 44 and
+# 28 ps under the floor of 298 ps. Flat timing read a clk_core spread of
+# 89.5 ps and 108.1 ps of skew from clk_qtr into them (limit 80 for both).
+# Where TOP_ECO_FLOOR_SLACK is set, every leaf more than that under the floor
+# is raised as in the tree step. The arrivals are measured ahead of the
+# incremental global route, which put clk_qtr's mean 36 ps early.
+set floor_leaves {}
+if {[env_var_exists_and_non_empty TOP_ECO_FLOOR_SLACK]} {
+  source /opt/signoff/sdc.tcl
+  source $::env(FLOW_DIR)/carpo_md/clock_floor.tcl
+  lassign [::clock_arrival::measure clk_qtr] - - qtr_means
+  set floor [expr {[dict get $qtr_means slow] * 1e12 - $::env(TOP_CLOCK_QTR_LEAD)}]
+  utl::info FLW 132 [format "core floor %.1f ps at SS on the extracted wires" $floor]
+  dict for {net_name times} [core_leaves slow] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    set gap [expr {$floor - $mean}]
+    if {$gap < $::env(TOP_ECO_FLOOR_SLACK)} continue
+    dict set floor_leaves $net_name $gap
+    utl::info FLW 130 [format "core floor: %s from %.1f ps, %.1f ps under it" $net_name $mean $gap]
+  }
+}
+
 # Incremental round
 # The global router takes only the nets changed after its start, so the
 # edits follow it. Every cell but the new and moved ones stays LOCKED.
@@ -33,38 +58,16 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set changed_insts {}
 
-# Core floor on the extracted wires
-# The tree step raises early core leaves on estimated wires. At four lanes
-# routing left the line SRAM's clock pin at 253.8 ps at SS, and the registers
-# that take the qtr_in_reset_core and out_left crossings at 270 ps, 44 and
-# 28 ps under the floor of 298 ps. Flat timing read a clk_core spread of
-# 89.5 ps and 108.1 ps of skew from clk_qtr into them (limit 80 for both).
-# Where TOP_ECO_FLOOR_SLACK is set, every leaf more than that under the floor,
-# measured here on the extracted wires, is raised as in the tree step. It
-# runs ahead of every insert_buffer, after which the arrivals rest on
-# estimated wires, as at the tree step.
-if {[env_var_exists_and_non_empty TOP_ECO_FLOOR_SLACK]} {
-  source /opt/signoff/sdc.tcl
-  source $::env(FLOW_DIR)/carpo_md/clock_floor.tcl
-  lassign [::clock_arrival::measure clk_qtr] - - qtr_means
-  set floor [expr {[dict get $qtr_means slow] * 1e12 - $::env(TOP_CLOCK_QTR_LEAD)}]
-  utl::info FLW 132 [format "core floor %.1f ps at SS on the extracted wires" $floor]
-  set raised 0
-  dict for {net_name times} [core_leaves slow] {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
-    set gap [expr {$floor - $mean}]
-    if {$gap < $::env(TOP_ECO_FLOOR_SLACK)} continue
-    set net [$block findNet $net_name]
-    raise_leaf $net eco_floor_$raised $gap
-    foreach name [list eco_floor_$raised eco_floor_${raised}_delay] {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} { lappend changed_insts $inst }
-    }
-    utl::info FLW 130 [format "core floor: %s from %.1f ps, %.1f ps under %.1f" $net_name $mean $gap $floor]
-    incr raised
+set raised 0
+dict for {net_name gap} $floor_leaves {
+  raise_leaf [$block findNet $net_name] eco_floor_$raised $gap
+  foreach name [list eco_floor_$raised eco_floor_${raised}_delay] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { lappend changed_insts $inst }
   }
-  utl::info FLW 131 "$raised core leaves raised on the extracted wires"
+  incr raised
 }
+utl::info FLW 131 "$raised core leaves raised"
 
 # Chain heads
 # Sign-off found shift hold at TT 45 ps short from scan_in[1] and scan_in[3]:
