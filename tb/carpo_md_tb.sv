@@ -958,7 +958,10 @@ module carpo_md_tb;
           error($sformatf("CAND_COUNT %0d during the picture (before %0d, at most %0d)", value, seen, n_taken));
         end
         seen = value;
-        wait_cycles(100);
+        // Stop waiting at the last beat, so that hold_end finds records inside.
+        for (e = 0; e < 100 && !src_done; e = e + 1) begin
+          wait_cycles(1);
+        end
       end else begin
         wait_cycles(16);
       end
