@@ -131,6 +131,9 @@ module md_binarizer #(
     reg [15:0] stage_resid;
     reg        stage_first;
     reg        stage_last;
+    reg [1:0]  stage_depth;
+    reg [1:0]  stage_split_inc;
+    reg [1:0]  stage_skip_inc;
 
     assign ready = !stage_valid || out_take;
 
@@ -152,6 +155,9 @@ module md_binarizer #(
             stage_resid      <= cand_resid;
             stage_first      <= first;
             stage_last       <= cand_last;
+            stage_depth      <= depth;
+            stage_split_inc  <= split_inc;
+            stage_skip_inc   <= skip_inc;
         end
     end
 
@@ -177,7 +183,7 @@ module md_binarizer #(
     wire       g1x     = stage_info[49];
     wire       g1y     = stage_info[50];
     wire       prev_q  = stage_info[51];
-    wire       split_present = (depth != 2'd3);
+    wire       split_present = (stage_depth != 2'd3);
 
     wire [5:0] bypass_x = g0x ? {1'b0, top_bit(stage_abs_x), 1'b1} : 6'd0;
     wire [5:0] bypass_y = g0y ? {1'b0, top_bit(stage_abs_y), 1'b1} : 6'd0;
@@ -194,8 +200,8 @@ module md_binarizer #(
     assign out_base = {({10'd0, bypass} + {1'b0, stage_resid}), 5'd0};
 
     // second stage: context-coded bins
-    wire [6:0] bin_split = {1'b1, SPLIT + {3'd0, split_inc}, 1'b0};
-    wire [6:0] bin_skip  = {1'b1, SKIP + {3'd0, skip_inc}, (type_q == 2'd0)};
+    wire [6:0] bin_split = {1'b1, SPLIT + {3'd0, stage_split_inc}, 1'b0};
+    wire [6:0] bin_skip  = {1'b1, SKIP + {3'd0, stage_skip_inc}, (type_q == 2'd0)};
     wire [6:0] bin_merge = {1'b1, MERGE_IDX, (merge_q != 3'd0)};
     wire [6:0] bin_pred  = {1'b1, PRED_MODE, (type_q == 2'd3)};
     wire [6:0] bin_part  = {1'b1, PART_MODE, 1'b1};

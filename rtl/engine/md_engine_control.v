@@ -43,6 +43,9 @@ module md_engine_control (
     output     [6:0]   ctu_y,
     output reg [14:0]  penalty,
     output             rule_settle,
+    output     [1:0]   settle_depth,
+    output     [1:0]   settle_skip_inc,
+    output     [6:0]   settle_cu,
     input              settled,
     input              settled_write,
     input      [63:0]  unit,
@@ -94,12 +97,11 @@ module md_engine_control (
     localparam S_FETCH   = 4'd6;
     localparam S_OPEN    = 4'd7;
     localparam S_DRAIN   = 4'd8;
-    localparam S_MAPW    = 4'd9;
-    localparam S_NEXT    = 4'd10;
-    localparam S_WB      = 4'd11;
-    localparam S_WBDONE  = 4'd12;
-    localparam S_ROWEND  = 4'd13;
-    localparam S_DONE    = 4'd14;
+    localparam S_NEXT    = 4'd9;
+    localparam S_WB      = 4'd10;
+    localparam S_WBDONE  = 4'd11;
+    localparam S_ROWEND  = 4'd12;
+    localparam S_DONE    = 4'd13;
 
     reg [3:0] state;
     reg [6:0] row;
@@ -145,17 +147,30 @@ module md_engine_control (
     wire row_ready = use_init || (trusted && snap_avail);
     wire ctu_ready = trusted && go && !cmd_valid;
 
+    // CU closed by its last candidate, still in the pipeline
+    reg        closing;
+    reg [1:0]  closing_depth;
+    reg [1:0]  closing_split_inc;
+    reg [1:0]  closing_skip_inc;
+    reg [6:0]  closing_cu;
+    reg [6:0]  closing_origin;
+    reg        job_queued;
+
     // candidate intake
+    // A last candidate waits until the CU before has settled, its record has
+    // left and its job has started, so that one CU at a time is closing.
     wire head_match = head_valid && (head[9:3] == cu_index);
-    wire accept     = (state == S_OPEN) && head_match && bin_ready && pricing_ready;
+    wire last_ok    = !closing && !rec_valid && !job_queued;
+    wire accept     = (state == S_OPEN) && head_match && bin_ready && pricing_ready && (!head[10] || last_ok);
+    wire close_now  = accept && head[10];
     wire drop_now   = head_valid && (((state == S_OPEN) && !head_match) || (state == S_IDLE) || (state == S_DONE));
 
     assign pop       = accept || drop_now;
     assign bin_load  = accept;
     assign bin_first = !cu_open;
 
-    // crossing CUs settle by rule here
-    assign rule_settle = (state == S_CU) && corner_in && !whole_in && !rec_valid;
+    // crossing CUs settle by rule here, once their last child has settled
+    assign rule_settle = (state == S_CU) && corner_in && !whole_in && !rec_valid && !closing && !job_queued;
 
     // neighbour sources
     wire [2:0] left_x     = unit_x - 3'd1;
@@ -383,8 +398,8 @@ module md_engine_control (
     assign split_node  = (depth == 2'd0) ? 5'd0 :
                          ((depth == 2'd1) ? 5'd1 + {3'd0, cu_z[5:4]} : 5'd5 + {1'b0, cu_z[5:2]});
 
-    // split penalty, refreshed every cycle from the current split_inc
-    wire [7:0] split_state = pricing[8 * split_inc +: 8];
+    // split penalty of the closing CU
+    wire [7:0] split_state = pricing[8 * closing_split_inc +: 8];
     wire [7:0] split_rate;
     reg  [7:0] split_rate_q;
 
@@ -414,6 +429,33 @@ module md_engine_control (
 
     wire [5:0] sibling_z = cu_z + ((depth == 2'd3) ? 6'd1 : ((depth == 2'd2) ? 6'd4 : 6'd16));
     wire [5:0] parent_z  = (depth == 2'd3) ? {cu_z[5:2], 2'd0} : ((depth == 2'd2) ? {cu_z[5:4], 4'd0} : 6'd0);
+
+    // A parent's neighbours lie outside it, so no child can change them. The
+    // parent is fetched as soon as its last child has closed.
+    wire early = close_now && (depth != 2'd0) && (child_position == 2'd3);
+
+    always @(posedge clk) begin
+        if (clear || start)
+            closing <= 1'b0;
+        else if (close_now)
+            closing <= 1'b1;
+        else if (settled)
+            closing <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (close_now) begin
+            closing_depth     <= depth;
+            closing_split_inc <= split_inc;
+            closing_skip_inc  <= skip_inc;
+            closing_cu        <= cu_index;
+            closing_origin    <= {half, unit_y, unit_x};
+        end
+    end
+
+    assign settle_depth    = closing ? closing_depth : depth;
+    assign settle_skip_inc = closing_skip_inc;
+    assign settle_cu       = closing ? closing_cu : cu_index;
 
     // line-buffer write-back
     // The bottom units of a settled CTU are written back while the next CTU
@@ -476,24 +518,55 @@ module md_engine_control (
         if (clear)
             gate_ok <= 1'b0;
         else
-            gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active && !write_back_active;
+            gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active && !write_back_active &&
+                       !closing && !job_queued;
     end
 
-    // a CU moves on at its settle, or once the job before it has finished
-    wire settle_seen = (state == S_DRAIN) && settled;
-    wire job_start   = (settle_seen && settled_write && !job_active) || ((state == S_MAPW) && !job_active);
-    wire advance     = (state == S_NEXT) || (settle_seen && !(settled_write && job_active)) || job_start;
+    // mode-map jobs
+    // A winning CU that settles while a job is still writing queues its own.
+    // The queue keeps the unit, because the parent's candidates may reach the
+    // settle stage before the job starts.
+    wire       job_settle = settled && settled_write;
+    wire       job_start  = (job_settle || job_queued) && !job_active;
+    reg [63:0] queued_unit;
+    reg [6:0]  queued_origin;
+    reg [1:0]  queued_depth;
+
+    wire [63:0] start_unit   = job_queued ? queued_unit : unit;
+    wire [6:0]  start_origin = job_queued ? queued_origin : closing_origin;
+    wire [1:0]  start_depth  = job_queued ? queued_depth : closing_depth;
+
+    always @(posedge clk) begin
+        if (clear || start)
+            job_queued <= 1'b0;
+        else if (job_settle && job_active)
+            job_queued <= 1'b1;
+        else if (!job_active)
+            job_queued <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (job_settle) begin
+            queued_unit   <= unit;
+            queued_origin <= closing_origin;
+            queued_depth  <= closing_depth;
+        end
+    end
+
+    // a CU moves on once the CU before has settled and its job has started
+    wire drain_done = (state == S_DRAIN) && (settled ? !(settled_write && job_active) : (!closing && !(job_queued && job_active)));
+    wire advance    = (state == S_NEXT) || drain_done || early;
 
     always @(posedge clk) begin
         if (clear || start) begin
             job_active <= 1'b0;
         end else if (job_start) begin
-            job_active <= 1'b1;
-            job_unit   <= unit;
-            job_origin <= {half, unit_y, unit_x};
-            job_depth   <= depth;
+            job_active  <= 1'b1;
+            job_unit    <= start_unit;
+            job_origin  <= start_origin;
+            job_depth   <= start_depth;
             job_count   <= 4'd0;
-            job_address <= job_place({half, unit_y, unit_x}, depth, 4'd0);
+            job_address <= job_place(start_origin, start_depth, 4'd0);
         end else if (job_write) begin
             job_count   <= job_count + 4'd1;
             job_address <= job_place(job_origin, job_depth, job_count + 4'd1);
@@ -589,10 +662,10 @@ module md_engine_control (
 
                 S_CU: begin
                     step <= 6'd1;
-                    if (!corner_in)
+                    if (!corner_in || rule_settle)
                         state <= S_NEXT;
-                    else if (!rec_valid)
-                        state <= whole_in ? S_FETCH : S_NEXT;
+                    else if (whole_in && !rec_valid)
+                        state <= S_FETCH;
                 end
 
                 S_FETCH: begin
@@ -615,11 +688,6 @@ module md_engine_control (
                             state   <= S_DRAIN;
                         end
                     end
-                end
-
-                S_DRAIN: begin
-                    if (settled && settled_write && job_active)
-                        state <= S_MAPW;
                 end
 
                 S_WB: begin
