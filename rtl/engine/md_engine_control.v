@@ -154,13 +154,13 @@ module md_engine_control (
     reg [1:0]  closing_skip_inc;
     reg [6:0]  closing_cu;
     reg [6:0]  closing_origin;
-    reg        job_queued;
+    reg        job_pending;
 
     // candidate intake
-    // A last candidate waits until the CU before has settled, its record has
-    // left and its job has started, so that one CU at a time is closing.
+    // A last candidate waits until the CU before has settled and its record
+    // has left, so that one CU at a time is closing.
     wire head_match = head_valid && (head[9:3] == cu_index);
-    wire last_ok    = !closing && !rec_valid && !job_queued;
+    wire last_ok    = !closing && !rec_valid;
     wire accept     = (state == S_OPEN) && head_match && bin_ready && pricing_ready && (!head[10] || last_ok);
     wire close_now  = accept && head[10];
     wire drop_now   = head_valid && (((state == S_OPEN) && !head_match) || (state == S_IDLE) || (state == S_DONE));
@@ -170,7 +170,7 @@ module md_engine_control (
     assign bin_first = !cu_open;
 
     // crossing CUs settle by rule here, once their last child has settled
-    assign rule_settle = (state == S_CU) && corner_in && !whole_in && !rec_valid && !closing && !job_queued;
+    assign rule_settle = (state == S_CU) && corner_in && !whole_in && !rec_valid && !closing;
 
     // neighbour sources
     wire [2:0] left_x     = unit_x - 3'd1;
@@ -430,9 +430,11 @@ module md_engine_control (
     wire [5:0] sibling_z = cu_z + ((depth == 2'd3) ? 6'd1 : ((depth == 2'd2) ? 6'd4 : 6'd16));
     wire [5:0] parent_z  = (depth == 2'd3) ? {cu_z[5:2], 2'd0} : ((depth == 2'd2) ? {cu_z[5:4], 4'd0} : 6'd0);
 
-    // A parent's neighbours lie outside it, so no child can change them. The
-    // parent is fetched as soon as its last child has closed.
-    wire early = close_now && (depth != 2'd0) && (child_position == 2'd3);
+    // A parent's neighbours lie outside it, so no child can change them, and
+    // the parent is fetched as soon as its last child has closed. Not while a
+    // job is writing, because the child's job could then not start at its
+    // settle, and the parent's candidates would overwrite its unit.
+    wire early = close_now && (depth != 2'd0) && (child_position == 2'd3) && !job_active;
 
     always @(posedge clk) begin
         if (clear || start)
@@ -519,42 +521,27 @@ module md_engine_control (
             gate_ok <= 1'b0;
         else
             gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active && !write_back_active &&
-                       !closing && !job_queued;
+                       !closing;
     end
 
     // mode-map jobs
-    // A winning CU that settles while a job is still writing queues its own.
-    // The queue keeps the unit, because the parent's candidates may reach the
-    // settle stage before the job starts.
-    wire       job_settle = settled && settled_write;
-    wire       job_start  = (job_settle || job_queued) && !job_active;
-    reg [63:0] queued_unit;
-    reg [6:0]  queued_origin;
-    reg [1:0]  queued_depth;
-
-    wire [63:0] start_unit   = job_queued ? queued_unit : unit;
-    wire [6:0]  start_origin = job_queued ? queued_origin : closing_origin;
-    wire [1:0]  start_depth  = job_queued ? queued_depth : closing_depth;
+    // A winning CU whose settle meets a job still writing holds its own until
+    // that one has finished. This happens only in S_DRAIN, where no candidate
+    // follows that could change the settled unit.
+    wire job_settle = settled && settled_write;
+    wire job_start  = (job_settle || job_pending) && !job_active;
 
     always @(posedge clk) begin
         if (clear || start)
-            job_queued <= 1'b0;
+            job_pending <= 1'b0;
         else if (job_settle && job_active)
-            job_queued <= 1'b1;
+            job_pending <= 1'b1;
         else if (!job_active)
-            job_queued <= 1'b0;
-    end
-
-    always @(posedge clk) begin
-        if (job_settle) begin
-            queued_unit   <= unit;
-            queued_origin <= closing_origin;
-            queued_depth  <= closing_depth;
-        end
+            job_pending <= 1'b0;
     end
 
     // a CU moves on once the CU before has settled and its job has started
-    wire drain_done = (state == S_DRAIN) && (settled ? !(settled_write && job_active) : (!closing && !(job_queued && job_active)));
+    wire drain_done = (state == S_DRAIN) && (settled ? !(settled_write && job_active) : (!closing && !(job_pending && job_active)));
     wire advance    = (state == S_NEXT) || drain_done || early;
 
     always @(posedge clk) begin
@@ -562,11 +549,11 @@ module md_engine_control (
             job_active <= 1'b0;
         end else if (job_start) begin
             job_active  <= 1'b1;
-            job_unit    <= start_unit;
-            job_origin  <= start_origin;
-            job_depth   <= start_depth;
+            job_unit    <= unit;
+            job_origin  <= closing_origin;
+            job_depth   <= closing_depth;
             job_count   <= 4'd0;
-            job_address <= job_place(start_origin, start_depth, 4'd0);
+            job_address <= job_place(closing_origin, closing_depth, 4'd0);
         end else if (job_write) begin
             job_count   <= job_count + 4'd1;
             job_address <= job_place(job_origin, job_depth, job_count + 4'd1);
