@@ -510,8 +510,12 @@ availability at the CU's first candidate are:
   at picture column ``8 * ctu_x + x8 + n``, available when ``ctu_y`` > 0 and
   that column is inside the picture.
 
-A CU's neighbour fetch happens after the previous CU in post-order has settled
-and its units are written, so "decided so far" is exact.
+A CU's neighbour fetch happens after every earlier CU that can cover one of
+its neighbours has settled, and a unit still being written is read from the
+write in flight, so "decided so far" is exact. For an 8x8 CU, or the first
+8x8 of a subtree, that is the CU just before it in post-order. A parent's
+neighbours lie outside it, while its last child lies inside, so a parent is
+fetched as soon as its last child's last candidate has been taken.
 
 Derived values:
 
@@ -679,7 +683,7 @@ Every functional flop is a scan flop on a chain, except the reset
 synchronizers and the divider flops, and no chain ends on a synchronizer's
 first stage. The top has four chains of at most 700 flops. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,100 flops make chains of 775.
+3,127 flops make chains of 782.
 
 The area follows from the placed cell areas (run records). An engine holds
 2,881 um2 of standard cells and 595 um2 of SRAM (8.36 x 28.0 and 16.72 x
@@ -717,9 +721,8 @@ beat holding a CU's last candidate to the ``clk_qtr`` edge that raises
 ``dec_ready`` high, its candidates offered at no more than its rated input of
 one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles at every
 ``LANES`` from 2 to 6. The engine misses it at the rated input with one
-candidate per CU at every ``LANES``, and with the most context-coded bins at
-4 and 6 lanes (see the table below). Both misses are open items of the
-design.
+candidate per CU at every ``LANES`` (see the table below), which is an open
+item of the design.
 
 .. list-table:: Latency budget at 4 lanes, core cycles
    :header-rows: 1
@@ -756,9 +759,16 @@ edge. A record that settles on a hand-off edge is taken at the next one, four
 cycles later. At 2 lanes the rate stage takes 9 cycles and the wait behind the
 previous candidate 7, so 31. At 6 lanes they take 4 and 2, so 21.
 
-A CU's last candidate can also wait behind the CU before it, because the
-engine takes no candidate between two CUs. After a settle the next CU's
-neighbour fetch takes 5 core cycles, and a CTU start 2 more. The line-buffer
+A CU's candidates can also wait behind the CU before it. The neighbour fetch
+takes 5 core cycles from the hand-over to the CU's first candidate. An 8x8 CU,
+and the first 8x8 of a subtree, is handed over when the CU before has settled,
+because that CU can be its left, above or above-right neighbour. A parent is
+handed over when its last child's last candidate is taken, unless a mode-map
+write is still running then, so its fetch and its candidates follow the
+child's candidates through the pipeline. A last candidate is held until the
+CU before has settled and its record has left the engine, because the settle
+stage keeps one CU's children sum and the engine one record. A CTU start
+adds 2 core cycles. The line-buffer
 write-back of the settled CTU runs beside the next CTU, and the context copy
 overlaps its first fetch, so only its first candidate waits for the copy.
 Below row 0 a CTU start also reads the 9 units above from the line buffer

@@ -156,9 +156,9 @@ module md_engine #( `endif
     wire [6:0]   ctu_y;
     wire [14:0]  penalty;
     wire         rule_settle;
-    wire [1:0]   settle_depth;
-    wire [1:0]   settle_skip_inc;
-    wire [6:0]   settle_cu;
+    wire [1:0]   closing_depth;
+    wire [1:0]   closing_skip_inc;
+    wire [6:0]   closing_cu;
     wire         settled;
     wire         settled_write;
     wire [63:0]  unit;
@@ -233,9 +233,9 @@ module md_engine #( `endif
         .ctu_y            (ctu_y),
         .penalty          (penalty),
         .rule_settle      (rule_settle),
-        .settle_depth     (settle_depth),
-        .settle_skip_inc  (settle_skip_inc),
-        .settle_cu        (settle_cu),
+        .closing_depth    (closing_depth),
+        .closing_skip_inc (closing_skip_inc),
+        .closing_cu       (closing_cu),
         .settled          (settled),
         .settled_write    (settled_write),
         .unit             (unit),
@@ -368,9 +368,11 @@ module md_engine #( `endif
         .in_info       (cost_info),
         .in_first      (cost_first),
         .in_last       (cost_last),
-        .depth         (settle_depth),
-        .skip_inc      (settle_skip_inc),
-        .cu            (settle_cu),
+        .depth         (closing_depth),
+        .skip_inc      (closing_skip_inc),
+        .cu            (closing_cu),
+        .rule_depth    (depth),
+        .rule_cu       (cu),
         .engine        (engine_id),
         .ctu_x         (ctu_x),
         .ctu_y         (ctu_y),

@@ -43,9 +43,9 @@ module md_engine_control (
     output     [6:0]   ctu_y,
     output reg [14:0]  penalty,
     output             rule_settle,
-    output     [1:0]   settle_depth,
-    output     [1:0]   settle_skip_inc,
-    output     [6:0]   settle_cu,
+    output reg [1:0]   closing_depth,
+    output reg [1:0]   closing_skip_inc,
+    output reg [6:0]   closing_cu,
     input              settled,
     input              settled_write,
     input      [63:0]  unit,
@@ -149,10 +149,7 @@ module md_engine_control (
 
     // CU closed by its last candidate, still in the pipeline
     reg        closing;
-    reg [1:0]  closing_depth;
     reg [1:0]  closing_split_inc;
-    reg [1:0]  closing_skip_inc;
-    reg [6:0]  closing_cu;
     reg [6:0]  closing_origin;
     reg        job_pending;
 
@@ -454,10 +451,6 @@ module md_engine_control (
             closing_origin    <= {half, unit_y, unit_x};
         end
     end
-
-    assign settle_depth    = closing ? closing_depth : depth;
-    assign settle_skip_inc = closing_skip_inc;
-    assign settle_cu       = closing ? closing_cu : cu_index;
 
     // line-buffer write-back
     // The bottom units of a settled CTU are written back while the next CTU

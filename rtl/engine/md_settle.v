@@ -1,7 +1,9 @@
 // Best-candidate keep and quad-tree settle. Each CU keeps its cheapest
 // candidate; at its last candidate it settles against the sum of its
 // children's costs plus the split penalty and the record is built in the same
-// cycle. The child sums are kept per depth and updated a cycle later.
+// cycle. The child sums are kept per depth and updated a cycle later. The
+// settling CU's depth and index come from the engine control's closing CU, a
+// crossing CU's from its current CU.
 module md_settle (
     input              clk,
     input              clear,
@@ -16,6 +18,8 @@ module md_settle (
     input      [1:0]   depth,
     input      [1:0]   skip_inc,
     input      [6:0]   cu,
+    input      [1:0]   rule_depth,
+    input      [6:0]   rule_cu,
     input      [1:0]   engine,
     input      [5:0]   ctu_x,
     input      [6:0]   ctu_y,
@@ -45,6 +49,7 @@ module md_settle (
     reg [31:0] child_sum [0:2];
     reg [31:0] split_cost;
     wire [31:0] child_current = (depth == 2'd3) ? 32'd0 : child_sum[depth];
+    wire [31:0] rule_current  = (rule_depth == 2'd3) ? 32'd0 : child_sum[rule_depth];
 
     always @(posedge clk) begin
         split_cost <= add_saturated(child_current, {17'd0, penalty});
@@ -89,8 +94,8 @@ module md_settle (
     end
 
     always @(posedge clk) begin
-        done_cost  <= rule_settle ? child_current : settle_cost;
-        done_depth <= depth;
+        done_cost  <= rule_settle ? rule_current : settle_cost;
+        done_depth <= rule_settle ? rule_depth : depth;
     end
 
     always @(posedge clk) begin
@@ -133,8 +138,8 @@ module md_settle (
                          chosen_info[45], chosen_info[41:40], chosen_info[7:2], chosen_info[44:42],
                          chosen_info[1:0], 1'b0, split, ctu_y, ctu_x, engine, cu};
         end else if (rule_settle) begin
-            rec_data <= {4'd0, 22'd0, child_current, 32'd0, 1'b0, 2'd0, 6'd0, 3'd0,
-                         2'd0, 1'b1, 1'b1, ctu_y, ctu_x, engine, cu};
+            rec_data <= {4'd0, 22'd0, rule_current, 32'd0, 1'b0, 2'd0, 6'd0, 3'd0,
+                         2'd0, 1'b1, 1'b1, ctu_y, ctu_x, engine, rule_cu};
         end
     end
 
