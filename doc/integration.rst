@@ -510,7 +510,7 @@ Scan and test
 The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
 673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,100 flops make chains of 775 (CARPO-MD specification, section
+3,129 flops make chains of 783 (CARPO-MD specification, section
 Implementation targets). Reset synchronizer and divider flops are not on any
 chain.
 
@@ -562,13 +562,13 @@ engines take turns at the collector and a low ``dec_ready`` holds all records.
 The block does not hold the bound for every such input, so the reconstruction
 stage cannot schedule against 32 core cycles yet. At exactly the rated input,
 a stream of CUs with one candidate each builds a backlog in the engine, and
-its records reach 162 core cycles at 2 lanes and 140 at 4. At 4 lanes, CUs of
-32 candidates at the most context-coded bins reach 50. Both misses are open
-items. On the ordinary mix of candidate types the worst record takes 30 core
-cycles at 2 lanes (26 at exactly the rated input), and at CTU starts after
-CUs of one or two candidates, each CU offered once the one before has its
-record, 26. The figures per input and the cause are in the CARPO-MD
-specification, section Latency and throughput.
+its records reach 154 core cycles at 2 lanes and 134 at 4. This miss is an
+open item. CUs of 32 candidates at the most context-coded bins take at most 28
+core cycles at 2 lanes and 20 at 4. On the ordinary mix of candidate types the
+worst record takes 30 core cycles at 2 lanes (26 at exactly the rated input),
+and at CTU starts after CUs of one or two candidates, each CU offered once the
+one before has its record, 26. The figures per input and the cause are in the
+CARPO-MD specification, section Latency and throughput.
 
 Throughput rating
 -----------------
@@ -596,12 +596,12 @@ picture also raised the workload's power from 65.8 to 77.9 mW.
    * - sustained workload (bench run ``workload``)
      - mean 6.46; 2 bins 15.1%, 3 bins 4.9%, 5 bins 43.8%, 6 bins 6.2%,
        9 to 10 bins 3.2%, 11 bins 11.9%, 12 bins 12.2%, 13 bins 2.8%
-     - 11,833, so 4K120 (13,600 with stall margin, 13,838 per CTU time)
-     - 10,535, so 4K120
+     - 11,585, so 4K120 (13,600 with stall margin, 13,838 per CTU time)
+     - 10,439, so 4K120
    * - every candidate at the most bins allowed (bench run ``maxbins``)
      - 12 for 75.3%, 13 for 24.7%
-     - 18,142, so 4K60 (27,675 per CTU time), not 4K120
-     - 11,096, so 4K120
+     - 17,854, so 4K60 (27,675 per CTU time), not 4K120
+     - 10,847, so 4K120
    * - 16 bins, one candidate per ``ceil(16 / LANES)`` core cycles
      - 16
      - about 22,900 by arithmetic, not measured, 4K60
@@ -611,7 +611,7 @@ picture also raised the workload's power from 65.8 to 77.9 mW.
 The released block therefore holds 4K120 on the workload's mix and 4K60 for
 any legal stream, and the speed grade holds 4K120 for any legal stream. At
 four lanes both pictures are held by the stream with four rows in flight,
-about 10,880 plus 350 to 530 cycles of stalls per CTU.
+about 10,880 plus 280 to 290 cycles of stalls per CTU.
 
 Hand-off views
 --------------
@@ -712,16 +712,16 @@ early view until it is signed off.
      - 4K120 on the workload's mix, 4K60 for any legal stream
      - 4K120 for any legal stream
    * - last candidate to decision, uncontended (bound 32 core cycles)
-     - missed at the rated input: 162 with one candidate per CU; 30 on the
+     - missed at the rated input: 154 with one candidate per CU; 30 on the
        ordinary mix (26 at exactly the rated input), 28 with most-bins CUs
-     - missed at the rated input: 140 with one candidate per CU and 50 with
-       most-bins CUs; 22 on the ordinary mix (26 at exactly the rated input)
+     - missed at the rated input: 134 with one candidate per CU; 22 on the
+       ordinary mix (22 at exactly the rated input), 20 with most-bins CUs
    * - power on the sustained workload, TT
      - 78.1 mW (each engine 14.9 mW)
      - 80.9 mW (each engine 15.5 mW)
    * - engine flops and scan chains
-     - 3,100, four chains of 775
-     - 3,112, four chains of 778
+     - 3,129, four chains of 783
+     - 3,141, four chains of 786
 
 Estimates and open items
 ------------------------

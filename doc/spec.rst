@@ -512,10 +512,10 @@ availability at the CU's first candidate are:
 
 A CU's neighbour fetch happens after every earlier CU that can cover one of
 its neighbours has settled, and a unit still being written is read from the
-write in flight, so "decided so far" is exact. For an 8x8 CU, or the first
-8x8 of a subtree, that is the CU just before it in post-order. A parent's
-neighbours lie outside it, while its last child lies inside, so a parent is
-fetched as soon as its last child's last candidate has been taken.
+write in flight, so "decided so far" is exact. An 8x8 CU is fetched once the
+CU just before it in post-order has settled. A parent's neighbours lie
+outside it, while its last child lies inside, so a parent is fetched as soon
+as its last child's last candidate has been taken.
 
 Derived values:
 
@@ -643,10 +643,10 @@ row, when ``c + 1`` is past it), and, for ``c`` = 0, the snapshot it needs is in
 its staging half. Rows go to engines 0, 1, 2, 3 in turn.
 
 An engine waiting on a dependency, an empty FIFO or a full collector is clock
-gated, but only with no CU open and its update walk, mode-map writes,
-line-buffer prefetch and write-back, snapshot write and staging load idle. Its FIFO write side and its ports stay
-on the free-running clock. A gated engine is woken when its wait ends and
-takes two core cycles to resume.
+gated, but only with no CU open or settling and its update walk, mode-map
+writes, line-buffer prefetch and write-back, snapshot write and staging load
+idle. Its FIFO write side and its ports stay on the free-running clock. A gated
+engine is woken when its wait ends and takes two core cycles to resume.
 
 The picture ends (STATUS.BUSY falls, STATUS.DONE rises) when every row has
 settled, every beat of the picture has left the receive queue, every engine
@@ -683,7 +683,7 @@ Every functional flop is a scan flop on a chain, except the reset
 synchronizers and the divider flops, and no chain ends on a synchronizer's
 first stage. The top has four chains of at most 700 flops. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,127 flops make chains of 782.
+3,129 flops make chains of 783.
 
 The area follows from the placed cell areas (run records). An engine holds
 2,881 um2 of standard cells and 595 um2 of SRAM (8.36 x 28.0 and 16.72 x
@@ -760,22 +760,21 @@ cycles later. At 2 lanes the rate stage takes 9 cycles and the wait behind the
 previous candidate 7, so 31. At 6 lanes they take 4 and 2, so 21.
 
 A CU's candidates can also wait behind the CU before it. The neighbour fetch
-takes 5 core cycles from the hand-over to the CU's first candidate. An 8x8 CU,
-and the first 8x8 of a subtree, is handed over when the CU before has settled,
-because that CU can be its left, above or above-right neighbour. A parent is
-handed over when its last child's last candidate is taken, unless a mode-map
-write is still running then, so its fetch and its candidates follow the
-child's candidates through the pipeline. A last candidate is held until the
-CU before has settled and its record has left the engine, because the settle
-stage keeps one CU's children sum and the engine one record. A CTU start
-adds 2 core cycles. The line-buffer
-write-back of the settled CTU runs beside the next CTU, and the context copy
-overlaps its first fetch, so only its first candidate waits for the copy.
-Below row 0 a CTU start also reads the 9 units above from the line buffer
-first, and no run measures that start with one engine alone. A candidate occupies the rate lanes for
+takes 5 core cycles from the hand-over to the CU's first candidate. An 8x8 CU
+is handed over when the CU before has settled, because that CU can be its left,
+above or above-right neighbour. A parent is handed over when its last child's
+last candidate is taken, unless a mode-map write is still running then, so its
+fetch and its candidates follow the child's candidates through the pipeline. A
+last candidate is held until the CU before has settled and its record has left
+the engine, because the settle stage keeps one CU's children sum and the engine
+one record. A CTU start adds 2 core cycles. The line-buffer write-back of the
+settled CTU runs beside the next CTU, and the context copy overlaps its first
+fetch, so only its first candidate waits for the copy. Below row 0 a CTU start
+also reads the 9 units above from the line buffer first, and no run measures
+that start with one engine alone. A candidate occupies the rate lanes for
 ``ceil(bins / LANES)`` core cycles, at least one, where ``bins`` counts its
-context-coded bins. At the rated input the engine makes up the time between
-CUs only from the lane cycles that its candidates leave unused.
+context-coded bins. At the rated input the engine makes up the time between CUs
+only from the lane cycles that its candidates leave unused.
 
 The bench's latency run plays four pictures on one engine with ``dec_ready``
 high (see the testbench notes). ``make check-lanes`` plays it at 2, 4 and 6
@@ -797,44 +796,46 @@ at exactly the rated input too (a beat of two candidates every
      - 18
    * - the same at exactly the rated input
      - 26
-     - 26
-     - 28
+     - 22
+     - 20
    * - 32 candidates per CU, each at 13 context-coded bins (12 in an 8x8),
        at exactly the rated input
      - 28
-     - 50
-     - 36
+     - 20
+     - 18
    * - one candidate per CU, at exactly the rated input
-     - 162
-     - 140
-     - 130
+     - 154
+     - 134
+     - 124
    * - one or two candidates per CU over four CTUs, a CU offered once the one
        before has its record
      - 26
      - 22
      - 18
 
-The bound is missed in two of these cases. With 13 bins a candidate takes all
-of its 4 rated core cycles at 4 lanes and all 3 at 6, so the engine never makes
-up the time between CUs. After the 8x8s, which leave one cycle per candidate,
-the parents follow each other without spare cycles. A 32x32 gets its record 40
-core cycles after its last beat at 4 lanes and CU 84 50, and the worst at 6
-lanes is 36. At 2 lanes such a candidate leaves one of its 8 cycles, and the
-bound holds. With one candidate per CU every CU takes the whole serial time
-of fetch, binarize, rate, cost and settle, so candidates are taken one per 15,
-13 and 13 core cycles on average at 2, 4 and 6 lanes against 8, 4 and 3 rated,
-and the queue grows until ``cand_ready`` holds the sender. Three of every four
-8x8s have the CU settled just before them as their left or above-right
-neighbour, so that time cannot overlap. The released block is built at 2
-lanes and its speed grade at 4 (see Sizing).
+The bound is missed in one of these cases. With one candidate per CU an 8x8 CU
+waits for the whole serial time of fetch, binarize, rate, cost and settle of
+the CU before it, which is its left, above or above-right neighbour in most
+cases, and a parent waits for its last child to settle before its own last
+candidate. Candidates are then taken one per 14, 13 and 12 core cycles on
+average at 2, 4 and 6 lanes against 8, 4 and 3 rated, and the queue grows until
+``cand_ready`` holds the sender. At 4 lanes such input also fills the decision
+port, which carries one record per ``clk_qtr`` cycle (4 core cycles), and at 6
+lanes it exceeds it. A CU that crosses the picture edge adds a record that no
+candidate pays for. With the most bins a candidate takes all of its 4 rated
+core cycles at 4 lanes and all 3 at 6. The parents at the end of each quad tree
+follow their last child's candidates without a gap, and the 8x8s leave one lane
+cycle per candidate, which makes up the fetch before each 8x8. The released
+block is built at 2 lanes and its speed grade at 4 (see Sizing).
 
 Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
 (4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
 4K is 60 x 34 CTUs. Engine 1 codes 9 rows (540 CTUs) and starts two CTU times
 late, so a picture takes 542 CTU times. 4K120 leaves 7.5 million core cycles
 per picture, 13,838 per CTU time, and the goal is 13,600 core cycles per CTU
-per engine (10,880 plus 25%) in the sustained workload. The 8x8s and the
-parents that wait for their predecessor's settle cost about 6 cycles each.
+per engine (10,880 plus 25%) in the sustained workload. The 8x8s that wait
+for their predecessor's settle cost about 6 cycles each. A parent is fetched
+behind its last child's candidates and costs nothing.
 
 Throughput measurement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -915,19 +916,19 @@ seconds of simulation, within the 40 that sign-off allows.
      - ``maxbins_ctu_cycles``
      - most bins, four rows in flight (44 gaps)
    * - ``carpo_md`` (2 lanes)
-     - 11,833
-     - 12,001
-     - 18,142
-     - 18,153
+     - 11,585
+     - 11,764
+     - 17,854
+     - 17,867
    * - ``carpo_md_lanes4`` (4 lanes)
-     - 10,535
-     - 11,224
-     - 11,096
-     - 11,410
+     - 10,439
+     - 11,162
+     - 10,847
+     - 11,172
 
 The means over the 44 gaps come from the records that the bench prints with
 ``+trace``. At 4 lanes both pictures are held by the stream with four rows in
-flight, at 10,880 plus 344 and 530 cycles of stalls. At 2 lanes the most-bins
+flight, at 10,880 plus 282 and 292 cycles of stalls. At 2 lanes the most-bins
 picture is held by the lanes (7 core cycles for 13 bins), which is why the
 released block is rated 4K60 for such candidates, and the workload stays
 within 13,600.

@@ -282,6 +282,16 @@ Runs
      - 0
      - 3,157 and 2,493
      - RTL repairs and latency at the rated input
+   * - engine, parents handed over at their last child (``make
+       engine-place``, 90136a3)
+     - detailed placement
+     - +19.6
+     - 0
+     - not timed (no tree)
+     - not routed
+     - not routed
+     - 3,509 with SRAMs (68%)
+     - RTL repairs and latency at the rated input
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,

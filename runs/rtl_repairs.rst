@@ -123,6 +123,153 @@ last candidates share one beat. No project run offers either. A trial case
 of the second kind, outside the project's runs, went over the bound at 2
 lanes, so it is a known weakness of the latency runs.
 
+Parents handed over at their last child
+---------------------------------------
+
+With the most-bins input at 4 lanes the rate lanes stood idle for about 15
+core cycles at every change of CU, as found above. The engine control took
+the next CU's first candidate only after the CU before had settled and the
+next CU's neighbours had been fetched, and at the end of each quad tree the
+parents follow one another with no spare lane cycles to make that up. Before a
+parent the wait is not needed. A parent's neighbours lie outside it and its
+last child lies inside, so nothing the child decides can change them.
+
+The control now hands over to the parent at the edge that takes the last
+child's last candidate. The parent's fetch then runs while the child is
+still in the lanes and the cost stage, and the parent's candidates follow
+the child's through the pipeline. Because the control has moved on, the
+last candidate latches its CU's depth, split and skip increments, index and
+position into closing registers, which feed the settle stage, the split
+penalty and the CU's mode-map job. The binarizer's stage registers keep the
+depth and increments of the candidate they hold. A crossing CU still
+settles from the current CU. Three rules keep the settle exact:
+
+* a last candidate is taken only once the CU before has settled and its
+  record has left the engine, so one CU settles at a time against an
+  up-to-date children sum, and a record is never overwritten;
+* a crossing parent settles by rule only once its last child has settled;
+* the hand-over is skipped while a mode-map job is writing. Then the child's
+  job always starts at its settle, and a job that does meet a busy one waits
+  in the drain state, where no candidate follows that could change the
+  settled unit.
+
+A first version queued such a job with its unit (66 flops); with the third
+rule the queue is not needed, and the single-candidate input lost 2 core
+cycles at 4 lanes (132 to 134). Placement of that version put the worst
+setup path from ``u_control.depth`` through the select between the closing
+and the current depth into ``u_settle.split_cost`` (+10.8 ps), so the settle
+stage now reads the closing registers directly and has its own inputs for a
+crossing CU.
+
+.. code-block:: text
+
+   before  cu_latency_maxbins_cycles: 85 records, mean 22, max 50 core cycles, 5 over 32; candidates one per 4 core cycles on average
+   after   cu_latency_maxbins_cycles: 85 records, mean 20, max 20 core cycles, 0 over 32; candidates one per 4 core cycles on average
+
+.. list-table:: Worst latency in core cycles (bound 32), before and after
+   :header-rows: 1
+
+   * - input
+     - 2 lanes
+     - 4 lanes
+     - 6 lanes
+   * - most-bins CUs, rated input
+     - 28, 28
+     - 50, 20
+     - 36, 18
+   * - one candidate per CU, rated input
+     - 162, 154
+     - 140, 134
+     - 130, 124
+   * - CTU starts after short CUs
+     - 26, 26
+     - 22, 22
+     - 18, 18
+   * - ordinary mix, paced / rated
+     - 30 / 26, 30 / 26
+     - 22 / 26, 22 / 22
+     - 18 / 28, 18 / 20
+
+The figures come from the bench's latency run on both parts and from ``make
+check-lanes check-latency-rated`` for both parts. The CU records matched
+the reference model in every run of both parts.
+
+Throughput gained a little, because the parents no longer wait for the
+fetch:
+
+.. list-table:: Core cycles per CTU per engine, before and after
+   :header-rows: 1
+
+   * - part
+     - ``ctu_cycles``
+     - four rows in flight (44 gaps)
+     - ``maxbins_ctu_cycles``
+     - four rows in flight (44 gaps)
+   * - ``carpo_md``
+     - 11,810, 11,585
+     - 11,984, 11,764
+     - 18,106, 17,854
+     - 18,118, 17,867
+   * - ``carpo_md_lanes4``
+     - 10,514, 10,439
+     - 11,208, 11,162
+     - 11,073, 10,847
+     - 11,392, 11,172
+
+The engine gains 29 flops, 3,129 at 2 lanes and 3,141 at 4 after
+synthesis, so its chains grow to 783 and 786 and the flow's chain limits
+follow. The engine's placement (``make engine-place`` at ``90136a3``)
+closes with its worst setup path in the cost stage's adder, which this
+change does not touch, and the floorplan check passes with the new chains:
+
+.. code-block:: text
+
+   detailed place report_worst_slack
+   worst slack max 19.57
+   Startpoint: u_cost.product_low[20]$_DFFE_PP_
+   Endpoint: u_cost.out_cost[28]$_DFFE_PP_
+   PASS scan_lengths           4 chains of 782 to 783 flops, 3129 in all (SCAN_MAX_LENGTH 783)
+   FLOORPLAN CHECK PASSED
+
+The testbench's backpressure run changed too. It polled CAND_COUNT every 100
+core cycles and stopped the decision sink only after the poll that saw the
+last beat go. With the faster engine at 4 lanes every record had left by
+then, and the run failed on "no record waits inside the block at the end of
+the picture" with 5 errors, where 2 records had waited before the change.
+The poll now stops waiting at the last beat, and 6 records wait inside.
+
+One input still misses the bound, and it stays listed as
+``latency_rated_backlog``. With one candidate per CU an 8x8 CU still waits
+for the CU before it to settle, which is its left, above or above-right
+neighbour in most cases. The engine takes one candidate per 14 core cycles
+at 2 lanes and 13 at 4 on average, against 8 and 4 rated.
+Breaking that dependency needs more than one CU between intake and settle:
+
+* the next CU's neighbour fetch before the CU before has settled, with that
+  CU's unit forwarded from the binarizer's stage for a lone 8x8 candidate
+  and from the settle stage otherwise;
+* each candidate's CU context carried through the lanes and the cost stage,
+  a children sum that a parent can use one or two cycles after its last
+  child's settle, and room for more than one record in the engine, since
+  nothing after the lanes can stall and the collector may hold
+  ``rec_ready`` low.
+
+Even then the first 8x8 after a parent waits for the parent's settle, which
+needs the parent's own cost, 6 to 10 core cycles after its candidate is
+taken at 4 lanes. At 4 lanes the decision port leaves no margin either. It
+carries one record per ``clk_qtr`` cycle, which is one per 4 core cycles and
+equal to the rated input of CUs with one candidate each, so a record that
+falls behind is never made up. A CU that crosses the picture edge adds a record that no candidate
+pays for. A single-row picture 72 pixels wide, for example, has 93
+candidates and 100 records per row with one candidate per CU, so at 4 lanes
+its records fall 28 core cycles behind the rated input whatever the engine
+does. The bound's conditions at 4 and 6 lanes need a decision for such
+input.
+
+What was not run: the full design's gate-level simulation, coverage and
+mutants (sign-off refuses the last two while the latency run fails), and no
+layout beyond the engine's placement.
+
 Sign-off while the latency run fails
 ------------------------------------
 
