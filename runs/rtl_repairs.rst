@@ -231,6 +231,38 @@ change does not touch, and the floorplan check passes with the new chains:
    PASS scan_lengths           4 chains of 782 to 783 flops, 3129 in all (SCAN_MAX_LENGTH 783)
    FLOORPLAN CHECK PASSED
 
+The same placement of the RTL before the change (``d6d8cf5``, in a copy of
+the tree) gave +40.9 ps, from the FIFO's read position into the binarizer's
+stage. The hold on a last candidate lengthens the intake, and the settle
+reads the closing registers. Worst setup at placement into the registers
+that these paths reach, in ps:
+
+.. list-table:: Setup slack at placement, before and after (SS, 1,111 ps)
+   :header-rows: 1
+
+   * - endpoints
+     - ``d6d8cf5``
+     - ``90136a3``
+   * - ``u_binarizer.stage_info`` (from the FIFO's read position)
+     - +40.9
+     - +21.1
+   * - ``u_fifo.read_position``
+     - +94.6
+     - +53.7
+   * - ``u_settle.split_cost``
+     - +131.2
+     - +61.5
+   * - ``u_settle.rec_data``
+     - +137.2
+     - +115.8
+   * - whole engine
+     - +40.9
+     - +19.6 (``u_cost.out_cost``)
+
+The intake path lost about 20 ps and stays above the engine's worst. No
+clock tree, route or sign-off timing was run on the new RTL, so these are
+ideal-clock figures.
+
 The testbench's backpressure run changed too. It polled CAND_COUNT every 100
 core cycles and stopped the decision sink only after the poll that saw the
 last beat go. With the faster engine at 4 lanes every record had left by

@@ -533,7 +533,7 @@ module md_engine_control (
             job_pending <= 1'b0;
     end
 
-    // a CU moves on once the CU before has settled and its job has started
+    // hand-over after the settle and its job start, or early to a parent
     wire drain_done = (state == S_DRAIN) && (settled ? !(settled_write && job_active) : (!closing && !(job_pending && job_active)));
     wire advance    = (state == S_NEXT) || drain_done || early;
 
