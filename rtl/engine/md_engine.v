@@ -156,6 +156,9 @@ module md_engine #( `endif
     wire [6:0]   ctu_y;
     wire [14:0]  penalty;
     wire         rule_settle;
+    wire [1:0]   closing_depth;
+    wire [1:0]   closing_skip_inc;
+    wire [6:0]   closing_cu;
     wire         settled;
     wire         settled_write;
     wire [63:0]  unit;
@@ -229,7 +232,10 @@ module md_engine #( `endif
         .ctu_x            (ctu_x),
         .ctu_y            (ctu_y),
         .penalty          (penalty),
-        .rule_settle            (rule_settle),
+        .rule_settle      (rule_settle),
+        .closing_depth    (closing_depth),
+        .closing_skip_inc (closing_skip_inc),
+        .closing_cu       (closing_cu),
         .settled          (settled),
         .settled_write    (settled_write),
         .unit             (unit),
@@ -362,14 +368,16 @@ module md_engine #( `endif
         .in_info       (cost_info),
         .in_first      (cost_first),
         .in_last       (cost_last),
-        .depth         (depth),
-        .skip_inc      (skip_inc),
-        .cu            (cu),
+        .depth         (closing_depth),
+        .skip_inc      (closing_skip_inc),
+        .cu            (closing_cu),
+        .rule_depth    (depth),
+        .rule_cu       (cu),
         .engine        (engine_id),
         .ctu_x         (ctu_x),
         .ctu_y         (ctu_y),
         .penalty       (penalty),
-        .rule_settle         (rule_settle),
+        .rule_settle   (rule_settle),
         .settled       (settled),
         .settled_write (settled_write),
         .unit          (unit),
