@@ -11,3 +11,9 @@ export SCAN_MAX_LENGTH = 786
 # spread of clk_core's sinks. The ECO moves every gate more than 8 ps from
 # the median to a nearby leaf net (gate_balance.tcl).
 export ENGINE_GATE_BALANCE = 8
+
+# Placement spread wider than the released engine's: at 0.74, global routing
+# of the engine with the parent hand-over stopped with 59 gcells one track
+# over, M6, M4 and M2 beside the context SRAM's pins (71% utilization after
+# placement, 70% before the change).
+export PLACE_DENSITY = 0.70
