@@ -70,3 +70,20 @@ proc raise_leaf {net name gap} {
   }
   if {$delay ne ""} { delay_root $net $delay ${name}_delay $keep }
 }
+
+# Leaves more than slack under the floor, TOP_CLOCK_QTR_LEAD ahead of
+# clk_qtr's mean at SS, with their gaps in ps
+proc leaves_under_floor {slack} {
+  lassign [::clock_arrival::measure clk_qtr] - - qtr_means
+  set floor [expr {[dict get $qtr_means slow] * 1e12 - $::env(TOP_CLOCK_QTR_LEAD)}]
+  utl::info FLW 132 [format "core floor %.1f ps at SS" $floor]
+  set found {}
+  dict for {net_name times} [core_leaves slow] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    set gap [expr {$floor - $mean}]
+    if {$gap < $slack} continue
+    dict set found $net_name $gap
+    utl::info FLW 130 [format "core floor: %s from %.1f ps, %.1f ps under it" $net_name $mean $gap]
+  }
+  return $found
+}

@@ -32,22 +32,14 @@ if {[llength $::env(CORNERS)] > 1} {
 # 28 ps under the floor of 298 ps. Flat timing read a clk_core spread of
 # 89.5 ps and 108.1 ps of skew from clk_qtr into them (limit 80 for both).
 # Where TOP_ECO_FLOOR_SLACK is set, every leaf more than that under the floor
-# is raised as in the tree step. The arrivals are measured ahead of the
-# incremental global route, which put clk_qtr's mean 36 ps early.
+# is raised as in the tree step. The parasitics session measures them with
+# the slow corner alone and lists each leaf with its gap.
 set floor_leaves {}
 if {[env_var_exists_and_non_empty TOP_ECO_FLOOR_SLACK]} {
-  source /opt/signoff/sdc.tcl
   source $::env(FLOW_DIR)/carpo_md/clock_floor.tcl
-  lassign [::clock_arrival::measure clk_qtr] - - qtr_means
-  set floor [expr {[dict get $qtr_means slow] * 1e12 - $::env(TOP_CLOCK_QTR_LEAD)}]
-  utl::info FLW 132 [format "core floor %.1f ps at SS on the extracted wires" $floor]
-  dict for {net_name times} [core_leaves slow] {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
-    set gap [expr {$floor - $mean}]
-    if {$gap < $::env(TOP_ECO_FLOOR_SLACK)} continue
-    dict set floor_leaves $net_name $gap
-    utl::info FLW 130 [format "core floor: %s from %.1f ps, %.1f ps under it" $net_name $mean $gap]
-  }
+  set file [open $::env(ECO_SPEF).floor]
+  set floor_leaves [read $file]
+  close $file
 }
 
 # Incremental round
@@ -177,6 +169,25 @@ if {[env_var_exists_and_non_empty TOP_SYNC_BUFFER]} {
   set buffer [inserted_driver [lindex $loads 0]]
   lappend changed_insts $buffer
   utl::info FLW 96 "[$buffer getName] ($::env(TOP_SYNC_BUFFER)) drives [llength $loads] loads of [$output getName]"
+
+  # The flops' reset pins then sit as far from rst_qtr_n's port buffer,
+  # where sign-off read 347 ps at SS, so they get the same buffer beside them
+  # and another halfway to the port buffer.
+  set reset_net [[$meta findITerm RESETN] getNet]
+  set driver [$reset_net getFirstOutput]
+  if {$driver eq "NULL"} { utl::error FLW 133 "[$reset_net getName] has no driving cell" }
+  lassign [$driver getAvgXY] - dx dy
+  set pins [list [sta::find_pin [$meta getName]/RESETN] [sta::find_pin [$out getName]/RESETN]]
+  set units [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(TOP_SYNC_BUFFER) -net [sta::find_net [$reset_net getName]] -load_pins $pins \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_reset_near
+  set near [inserted_driver [lindex $pins 0]]
+  set pin [sta::find_pin [$near getName]/A]
+  insert_buffer -buffer_cell $::env(TOP_SYNC_BUFFER) -net [sta::find_net [$reset_net getName]] -load_pins [list $pin] \
+    -location [list [expr {($x + $dx) / 2.0 / $units}] [expr {($y + $dy) / 2.0 / $units}]] -buffer_name eco_reset_middle
+  set middle [inserted_driver $pin]
+  lappend changed_insts $near $middle
+  utl::info FLW 134 "[$near getName] and [$middle getName] on [$reset_net getName] to the synchronizer's reset pins"
 }
 
 # Record-left flop
