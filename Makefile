@@ -44,7 +44,7 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.v) $(wildcard rtl/lib/cm_*.v))
 
 # The speed grade's own settings (flow/md_engine_lanes4, flow/carpo_md_lanes4)
 # are inputs of every stage of its level.
-PART_ENGINE := $(if $(SUFFIX),$(sort $(wildcard flow/$(ENGINE)/*.mk)))
+PART_ENGINE := $(if $(SUFFIX),$(sort $(wildcard flow/$(ENGINE)/*.mk flow/$(ENGINE)/*.tcl)))
 PART_TOP := $(if $(SUFFIX),$(sort $(wildcard flow/$(TOP)/*.mk)))
 ENGINE_COMMON := flow/md_engine/config.mk flow/md_engine/flow.sdc flow/md_engine/func.sdc $(PART_ENGINE)
 ENGINE_BACK := $(ENGINE_COMMON) flow/md_engine/backend.mk

@@ -12,8 +12,9 @@ export SCAN_MAX_LENGTH = 786
 # the median to a nearby leaf net (gate_balance.tcl).
 export ENGINE_GATE_BALANCE = 8
 
-# Placement spread wider than the released engine's: at 0.74, global routing
-# of the engine with the parent hand-over stopped with 59 gcells one track
-# over, M6, M4 and M2 beside the context SRAM's pins (71% utilization after
-# placement, 70% before the change).
-export PLACE_DENSITY = 0.70
+
+# Global routing at a layer adjustment of 0.20 for the platform's 0.25: the
+# engine with the parent hand-over stopped with 59 gcells one track over
+# (M6 38, M4 14, M2 7) beside the context SRAM's pins. Its placement density
+# cannot go lower, since the placer raises any target under 0.77 to 0.77.
+export FASTROUTE_TCL := $(PART_DIR)fastroute.tcl
