@@ -31,15 +31,24 @@ if {[llength $::env(CORNERS)] > 1} {
 # that take the qtr_in_reset_core and out_left crossings at 270 ps, 44 and
 # 28 ps under the floor of 298 ps. Flat timing read a clk_core spread of
 # 89.5 ps and 108.1 ps of skew from clk_qtr into them (limit 80 for both).
-# Where TOP_ECO_FLOOR_SLACK is set, every leaf more than that under the floor
-# is raised as in the tree step. The parasitics session measures them with
-# the slow corner alone and lists each leaf with its gap.
-set floor_leaves {}
-if {[env_var_exists_and_non_empty TOP_ECO_FLOOR_SLACK]} {
-  source $::env(FLOW_DIR)/carpo_md/clock_floor.tcl
+# Every leaf more than TOP_ECO_FLOOR_SLACK (15 ps unless the part sets it)
+# under the floor is raised as in the tree step. The floor is measured with
+# the slow corner alone, since with several corners loaded a divided clock's
+# latency mixes them (clk_qtr's mean read 37 ps early with three). Where the
+# part loads more corners here, the parasitics session measures and lists
+# the leaves. At two lanes, with the floor left to the tree step, flat
+# timing read 88.5 ps of skew from the clk_qtr reset synchronizer into
+# qtr_in_reset_core's first flop, at 275 ps.
+source $::env(FLOW_DIR)/carpo_md/clock_floor.tcl
+if {[file exists $::env(ECO_SPEF).floor]} {
   set file [open $::env(ECO_SPEF).floor]
   set floor_leaves [read $file]
   close $file
+} elseif {[llength $::env(CORNERS)] == 1} {
+  source /opt/signoff/sdc.tcl
+  set floor_leaves [leaves_under_floor [expr {[env_var_exists_and_non_empty TOP_ECO_FLOOR_SLACK] ? $::env(TOP_ECO_FLOOR_SLACK) : 15}]]
+} else {
+  utl::error FLW 135 "the core floor needs a measure with one corner loaded"
 }
 
 # Incremental round
