@@ -292,6 +292,21 @@ Runs
      - not routed
      - 3,509 with SRAMs (68%)
      - RTL repairs and latency at the rated input
+   * - ``make signoff`` and ``make signoff-lanes4`` with the ECO repairs,
+       a0ce07c (RTL before the parent hand-over, in the clones of the runs
+       above)
+     - released block SIGNOFF FAIL on the latency-related checks only, flat
+       timing PASS; speed grade SIGNOFF FAIL on those and on the reset pins'
+       slew (347.5 ps), flat timing FAIL (spread 85.7 ps, crossing skew
+       91.4 ps at SS)
+     - two lanes +7.4 engine, +106.2 top, +9.0 flat; four lanes +8.4,
+       +130.5, +18.4 (SS)
+     - 0
+     - two lanes +9.0, +4.9, +4.9; four lanes +3.6, +14.5, +3.8 (FF)
+     - 0
+     - 0
+     - two lanes 3,041 and 2,369; four lanes 3,159 and 2,493
+     - RTL repairs and latency at the rated input
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,

@@ -403,3 +403,44 @@ before the repairs (771 and 774 flops for 775 and 778). The limits follow
 the repaired RTL at ``e7167cb``, and ``scripts/check_floorplan.tcl`` run at
 that commit on the same placed databases passed for both levels of both
 parts, with the broken floorplan case failing as expected.
+
+ECO repairs of the layout misses
+--------------------------------
+
+The layout runs above left misses in both parts, each traced to a cell that
+the top ECO moves or to a net that no repair reaches. The fixes went into
+the two ECO scripts, and both parts were laid out again at ``a0ce07c``
+(the RTL before the parent hand-over) to judge them, in the same clones:
+
+* The top ECO moves the ``clk_qtr`` reset synchronizer's flops beside their
+  leaf, but left the inverter between them 100 um away at two lanes
+  (424.7 ps at its input at SS). Every cell between the flops now moves with
+  them in both parts.
+* ``u_dec_out.out_left`` has had no reset since the REC_COUNT repair, and
+  the placer put it far from its ``clk_qtr`` leaf, towards the collector
+  (62.3 ps of clock slew at TT at four lanes). It now moves beside its leaf,
+  and an HB3 ahead of its collector loads keeps shift hold, which sign-off
+  had read at -12.2 ps at FF at two lanes.
+* ``test_mode`` runs from its port buffer to the three clock muxes and all
+  four engines. The ECO now gives each engine pin a buffer and puts one
+  beside the muxes for them and three of the engine buffers.
+* ``scan_in[1]`` of the four-lane engine never had a port buffer: the flow
+  buffers no scan input, and the other three got one only from hold repair.
+  The record above blamed the ECO's setup repair, which removed nothing. The
+  engine ECO now buffers every scan input that meets anything but a buffer,
+  and repairs hold at a margin of 10 ps instead of 5.
+
+At ``a0ce07c`` these misses were gone. ``carpo_md`` failed only the
+latency-related checks (23 passed), with flat timing passing, and both
+four-lane levels passed every check under the rows of these misses, so the
+rows were removed. Two new misses came up at four lanes. The moved
+synchronizer's reset pins read 347.5 ps at SS, 120 um from ``rst_qtr_n``'s
+port buffer, and flat timing still read a ``clk_core`` spread of 85.7 ps and
+91.4 ps of skew from ``clk_qtr``, into registers at 272.6 ps and the line
+SRAM at 256.4 ps. The ECO's core floor had raised none of them. It measured
+``clk_qtr``'s mean with three corners loaded, which read 331.7 ps against
+368.4 ps with the slow corner alone, because a divided clock's latency then
+mixes the corners. The floor is now measured with one corner (in the
+parasitics session where the part loads three), and the reset pins get a
+buffer beside the flops and one halfway to the port buffer. On a trial ECO
+of that database the floor read 298.4 ps and seven leaves were raised.
