@@ -19,25 +19,25 @@ carpo_md,setup_slack_ns,0.147126
 carpo_md,synth_cells,13767
 carpo_md,timed_endpoints,13700
 carpo_md,wire_length_um,173352
-carpo_md_lanes4,bench_ctu_cycles,10514
-carpo_md_lanes4,bench_cycles,382966
-carpo_md_lanes4,bench_maxbins_ctu_cycles,11073
+carpo_md_lanes4,bench_ctu_cycles,10439
+carpo_md_lanes4,bench_cycles,379502
+carpo_md_lanes4,bench_maxbins_ctu_cycles,10847
 carpo_md_lanes4,bench_mean_ctx_bins_per_cand,6.46
-carpo_md_lanes4,bench_steady_from_ns,200109
-carpo_md_lanes4,bench_steady_to_ns,425535
-carpo_md_lanes4,cell_area_um2,2493.18
+carpo_md_lanes4,bench_steady_from_ns,198234
+carpo_md_lanes4,bench_steady_to_ns,421687
+carpo_md_lanes4,cell_area_um2,2494.04
 carpo_md_lanes4,core_area_um2,35682.6
 carpo_md_lanes4,die_area_um2,35831.8
 carpo_md_lanes4,excepted_endpoints,24
 carpo_md_lanes4,exceptions,10
-carpo_md_lanes4,hold_slack_ns,0.001347
+carpo_md_lanes4,hold_slack_ns,0.017557
 carpo_md_lanes4,max_delays_ns,1.111
 carpo_md_lanes4,period_ns,1.111
-carpo_md_lanes4,power_mw,80.8937
-carpo_md_lanes4,setup_slack_ns,0.126257
+carpo_md_lanes4,power_mw,80.9706
+carpo_md_lanes4,setup_slack_ns,0.052816
 carpo_md_lanes4,synth_cells,13625
 carpo_md_lanes4,timed_endpoints,13718
-carpo_md_lanes4,wire_length_um,178455
+carpo_md_lanes4,wire_length_um,176008
 md_engine,bench_ctu_cycles,11833
 md_engine,bench_cu_latency_cycles,30
 md_engine,bench_cycles,445246
@@ -56,21 +56,21 @@ md_engine,setup_slack_ns,0.0068
 md_engine,synth_cells,21527
 md_engine,timed_endpoints,13662
 md_engine,wire_length_um,119249
-md_engine_lanes4,bench_ctu_cycles,10514
-md_engine_lanes4,bench_cycles,382966
-md_engine_lanes4,bench_maxbins_ctu_cycles,11073
+md_engine_lanes4,bench_ctu_cycles,10439
+md_engine_lanes4,bench_cycles,379502
+md_engine_lanes4,bench_maxbins_ctu_cycles,10847
 md_engine_lanes4,bench_mean_ctx_bins_per_cand,6.46
-md_engine_lanes4,bench_steady_from_ns,200109
-md_engine_lanes4,bench_steady_to_ns,425535
-md_engine_lanes4,cell_area_um2,3156.51
+md_engine_lanes4,bench_steady_from_ns,198234
+md_engine_lanes4,bench_steady_to_ns,421687
+md_engine_lanes4,cell_area_um2,3194.54
 md_engine_lanes4,core_area_um2,5143.82
 md_engine_lanes4,die_area_um2,5221.27
 md_engine_lanes4,excepted_endpoints,0
 md_engine_lanes4,exceptions,4
-md_engine_lanes4,hold_slack_ns,-0.001934
+md_engine_lanes4,hold_slack_ns,0.003919
 md_engine_lanes4,period_ns,1.111
-md_engine_lanes4,power_mw,15.5126
-md_engine_lanes4,setup_slack_ns,0.008384
-md_engine_lanes4,synth_cells,22603
-md_engine_lanes4,timed_endpoints,13770
-md_engine_lanes4,wire_length_um,126609
+md_engine_lanes4,power_mw,15.5691
+md_engine_lanes4,setup_slack_ns,0.002863
+md_engine_lanes4,synth_cells,22702
+md_engine_lanes4,timed_endpoints,13882
+md_engine_lanes4,wire_length_um,137562
