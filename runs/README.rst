@@ -307,6 +307,19 @@ Runs
      - 0
      - two lanes 3,041 and 2,369; four lanes 3,159 and 2,493
      - RTL repairs and latency at the rated input
+   * - ``make signoff`` at 305e3c3 and ``make signoff-lanes4`` at e0dcd53,
+       parents handed over at their last child, clean clones
+     - released block SIGNOFF FAIL on the latency-related checks only; speed
+       grade SIGNOFF OPEN on the listed latency rows; flat timing PASS for
+       both
+     - two lanes +10.0 engine, +31.8 top, +15.1 flat; four lanes +2.9,
+       +52.8, +2.9 (SS)
+     - 0
+     - two lanes +4.6, +1.3, +1.3; four lanes +3.9, +17.6, +3.9 (FF)
+     - 0
+     - 0
+     - two lanes 3,045 and 2,374; four lanes 3,195 and 2,494
+     - RTL repairs and latency at the rated input
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,

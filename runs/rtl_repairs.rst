@@ -444,3 +444,73 @@ mixes the corners. The floor is now measured with one corner (in the
 parasitics session where the part loads three), and the reset pins get a
 buffer beside the flops and one halfway to the port buffer. On a trial ECO
 of that database the floor read 298.4 ps and seven leaves were raised.
+
+Layout of the parent hand-over
+------------------------------
+
+Both parts were then laid out from clean clones with the parent hand-over
+and the ECO repairs, at 7 threads each. Two stages failed first:
+
+* Global routing of the four-lane engine stopped with 59 gcells one track
+  over (M6 38, M4 14, M2 7), beside the context SRAM's pins, at 71%
+  utilization after placement (70% before the change). A placement density
+  of 0.70 changed nothing, because the placer raises any target under 0.77
+  to 0.77 (GPL-0302). The part now routes globally at a layer adjustment of
+  0.20 for the platform's 0.25 (``flow/md_engine_lanes4/fastroute.tcl``),
+  and detailed routing closed clean.
+* Flat timing of the released block at ``79fd6eb`` read 88.7 ps and 88.5 ps
+  of skew at SS (limit 80) between ``clk_qtr`` and qtr_in_reset_core's
+  first flop, on a core leaf at 275.3 ps. The ECO's core floor, until then
+  set only at four lanes, now runs at both. At ``305e3c3`` it raised two
+  leaves 21.9 and 17.4 ps under a floor of 292.9 ps, and the worst crossing
+  skew fell to 78.5 ps.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup SS / hold FF (ps)
+     - run
+   * - ``md_engine``
+     - SIGNOFF FAIL, 22 passed; failed coverage, mutants, gatesim (latency
+       run)
+     - +10.0 / +4.6
+     - ``make signoff`` at ``305e3c3``
+   * - ``carpo_md``
+     - SIGNOFF FAIL, 23 passed; failed coverage, mutants, gatesim, levels,
+       goals (latency run). Flat timing PASS: +15.1 / +1.3, spread 68.2 ps,
+       crossing skew 78.5 ps
+     - +31.8 / +1.3
+     - same
+   * - ``md_engine_lanes4``
+     - SIGNOFF OPEN, 23 passed; open only on the listed latency rows
+     - +2.9 / +3.9
+     - ``make signoff-lanes4`` at ``e0dcd53``
+   * - ``carpo_md_lanes4``
+     - SIGNOFF OPEN, 23 passed; open only on the listed latency rows. Flat
+       timing PASS: +2.9 / +3.9, spread 76.6 ps, crossing skew 54.9 ps
+     - +52.8 / +17.6
+     - same
+
+.. code-block:: text
+
+   SIGNOFF FAIL md_engine (not signed off): 22 passed; failed: coverage, mutants, gatesim; open: bench
+   SIGNOFF FAIL carpo_md (not signed off): 23 passed; failed: coverage, mutants, gatesim, levels, goals; open: bench
+   FLAT TIMING PASS SS (0 failed, 0 open, 46 s)
+   FLAT TIMING PASS FF (0 failed, 0 open, 45 s)
+   SIGNOFF OPEN md_engine_lanes4 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN carpo_md_lanes4 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, levels, goals
+   FLAT TIMING PASS SS (0 failed, 0 open, 48 s)
+   FLAT TIMING PASS FF (0 failed, 0 open, 49 s)
+
+The four-lane ECO found no leaf 15 ps under its floor (285.5 ps) on the new
+layout, and its reset buffers held the synchronizer's reset pins under the
+limit (worst slew at the top 287.1 ps). The backpressure run, which had
+failed on the four-lane netlists, passed on both. The testbench still draws
+its three peers from one random state on the same edge, so another
+simulation model may order them differently. Every own check passed in
+both runs, and ``make ci`` in a clean clone of ``e0dcd53`` passed 14 of 14.
+
+What was not run: coverage and mutants, which sign-off refuses while the
+latency run fails, and gate-level simulation with delays.
