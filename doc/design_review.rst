@@ -163,9 +163,10 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        beside the next CTU and the mode-map job writes only the units read
        later, so the engine works off a backlog where its candidates leave
        lane cycles unused. It cannot where they leave none. At exactly the
-       rated input the worst record takes 162 and 140 core cycles at 2 and 4
-       lanes with one candidate per CU, and 50 at 4 lanes with 32 most-bins
-       candidates per CU. Both misses are listed as open items.
+       rated input the worst record takes 154 and 134 core cycles at 2 and 4
+       lanes with one candidate per CU, listed as an open item. A parent is
+       now fetched behind its last child's candidates, so 32 most-bins
+       candidates per CU at 4 lanes take 20 (50 before).
      - bench run ``latency``; ``make check-lanes check-latency-rated`` (the
        run at 2, 4 and 6 lanes, and at the rated input)
    * - DR16
@@ -220,8 +221,8 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        check would fail them.
      - medium
      - The speed grade's chain length follows from its own flop count:
-       3,112 flops after synthesis (12 more than two lanes, where the plan
-       estimated 16), so chains of 778.
+       3,141 flops after synthesis (12 more than two lanes, where the plan
+       estimated 16), so chains of 786.
      - floorplan and scan check and scan flush on the speed grade's databases
    * - SG4
      - The latency margin at 4 lanes was quoted from the paced latency run (22

@@ -10,14 +10,16 @@ the north. The chip gives the block a single clock root (``clk_core``,
 M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
 output comes from a register of its clock (CARPO-MD interface).
 
-The RTL of this hand-off repairs six faults of release 1.2 (run record
-"RTL repairs and latency at the rated input"), and both parts were laid out
-again (``make signoff`` at ``ff8bf83``, ``make signoff-lanes4`` at
-``f270cd4``). Neither part is signed off: the latency bound is missed at the
-rated input (section Latency), and the speed grade has layout misses of its
-own (section Speed grade). Take this hand-off as an early view until it is
-signed off. Release 1.2 (``7912d8e``) is the last signed-off hand-off of
-``carpo_md``, with the six faults.
+The RTL of this hand-off repairs six faults of release 1.2, and the engine
+fetches a parent CU behind its last child's candidates (run record "RTL
+repairs and latency at the rated input"). Both parts were laid out again
+(``make signoff`` at ``305e3c3``, ``make signoff-lanes4`` at ``e0dcd53``).
+Neither part is signed off, because the latency bound is missed at the rated
+input with one candidate per CU (section Latency). Every other check of both
+parts passed, apart from the sign-off checks that repeat the latency run.
+Take this hand-off as an early view until it is signed off. Release 1.2
+(``7912d8e``) is the last signed-off hand-off of ``carpo_md``, with the six
+faults.
 
 The clock, timing and power figures in the tables below are those of the
 signed-off release 1.1 databases, which release 1.2 kept for ``carpo_md``
@@ -690,14 +692,9 @@ with the file names, LEF macro, Liberty cell, netlist module and GDS cell
 ``carpo_md_lanes4`` and ``md_engine_lanes4``. The SRAMs keep the kit's
 names in both.
 
-The speed grade is not signed off. Besides the latency misses, its layout
-at ``f270cd4`` misses hold at FF by 1.9 ps inside each engine and lacks
-``scan_in[1]``'s port buffer in the engine, and at the top the ``test_mode``
-net reaches 338 ps of slew at the core clock mux, one ``clk_qtr`` clock pin
-62.3 ps at TT, and flat timing a ``clk_core`` sink spread of 89.5 ps and a
-``clk_qtr`` to ``clk_core`` skew of 108.1 ps at SS. Each is listed with its
-cause in ``signoff/pending``. Take the speed grade into a chip only as an
-early view until it is signed off.
+The speed grade is not signed off, for the same latency miss. Its layout at
+``e0dcd53`` passed every other check, flat timing included. Take it into a
+chip only as an early view until it is signed off.
 
 .. list-table:: What differs for the speed grade
    :header-rows: 1
