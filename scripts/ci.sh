@@ -30,18 +30,16 @@ step model          python3 model/test_model.py
 step cases          cases_match
 
 # The speed grade's design and bench beside the released block's function
-# checks. They read only the RTL and the cases, and take about a minute.
+# checks. They read only the RTL and the cases, and take a few minutes.
 speed_grade() {
-    step function_top_lanes4    signoff_step run signoff/carpo_md_lanes4.toml --only lock,design,bench -j 4 \
+    step function_top_lanes4    signoff_step run signoff/carpo_md_lanes4.toml --only lock,design,bench,coverage,mutants -j 4 \
         --out "$out/function_carpo_md_lanes4"
-    step function_engine_lanes4 signoff_step run signoff/md_engine_lanes4.toml --only design,bench -j 4 \
+    step function_engine_lanes4 signoff_step run signoff/md_engine_lanes4.toml --only design,bench,coverage,mutants -j 4 \
         --out "$out/function_md_engine_lanes4"
 }
 lane lanes4 speed_grade
-# Sign-off refuses coverage and mutants while a run fails with no mutant on,
-# so they stay out of CI until the listed latency run passes.
-step function_top   signoff_step run signoff/carpo_md.toml --only lock,design,bench -j 8 --out "$out/function_carpo_md"
-step function_engine signoff_step run signoff/md_engine.toml --only lock,design,bench -j 8 --out "$out/function_md_engine"
+step function_top   signoff_step run signoff/carpo_md.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/function_carpo_md"
+step function_engine signoff_step run signoff/md_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/function_md_engine"
 join_lanes
 
 step engine_place   make --no-print-directory engine-place
