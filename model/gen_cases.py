@@ -18,7 +18,9 @@ TOP_DIST = (1 << 28) - 1
 class Profile:
     def __init__(self, name, width, height, lam, qp, seed, counts,
                  deep=False, weights=(20, 25, 30, 25), full_bins=False,
-                 mix=False, whole_beats=False, note=""):
+                 mix=False, whole_beats=False, row_counts=None,
+                 rows_in_turn=False, one_per_beat=False, spacing=None,
+                 note=""):
         self.name = name
         self.width = width
         self.height = height
@@ -31,6 +33,10 @@ class Profile:
         self.full_bins = full_bins
         self.mix = mix
         self.whole_beats = whole_beats
+        self.row_counts = row_counts or {}
+        self.rows_in_turn = rows_in_turn
+        self.one_per_beat = one_per_beat
+        self.spacing = spacing
         self.note = note
 
 
@@ -81,6 +87,42 @@ PROFILES = [
             whole_beats=True,
             note="one row of four CTUs on engine 0, one or two candidates "
                  "per CU, every CU starting a beat"),
+    Profile("latency_bottom8", 256, 8, 0x0180, 32, 1919, (1, 2),
+            whole_beats=True,
+            note="one row of four CTUs on engine 0, one unit high, one or two "
+                 "candidates per CU, every CU starting a beat"),
+    Profile("latency_bottom32", 256, 32, 0x0180, 32, 2020, (1, 2),
+            whole_beats=True,
+            note="one row of four CTUs on engine 0, four units high, one or "
+                 "two candidates per CU, every CU starting a beat"),
+    Profile("latency_bottom40", 256, 40, 0x0180, 32, 2121, (1, 2),
+            whole_beats=True,
+            note="one row of four CTUs on engine 0, five units high, one or "
+                 "two candidates per CU, every CU starting a beat"),
+    Profile("latency_right144", 144, 64, 0x0180, 32, 2222, (1, 2),
+            whole_beats=True,
+            note="one row of three CTUs on engine 0, the last two units wide, "
+                 "one or two candidates per CU, every CU starting a beat"),
+    Profile("latency_right280", 280, 64, 0x0180, 32, 2323, (1, 2),
+            whole_beats=True,
+            note="one row of five CTUs on engine 0, the last three units "
+                 "wide, one or two candidates per CU, every CU starting a "
+                 "beat"),
+    Profile("latency_rows", 256, 128, 0x0180, 32, 2424, (1, 2),
+            row_counts={0: (8, 8)}, rows_in_turn=True, whole_beats=True,
+            note="two rows of four CTUs sent one after the other, row 0 with "
+                 "8 candidates per CU, row 1 with one or two, every CU "
+                 "starting a beat"),
+    Profile("latency_spaced_single", 64, 64, 0x0180, 32, 2525, (1, 1),
+            one_per_beat=True, spacing=(1, 4),
+            note="one CTU on engine 0, one candidate per CU and per beat, "
+                 "each beat one to four rated times after the one before "
+                 "(pace.hex)"),
+    Profile("latency_spaced", 64, 64, 0x0180, 32, 2626, (2, 4),
+            one_per_beat=True, spacing=(1, 4),
+            note="one CTU on engine 0, two to four candidates per CU, one "
+                 "candidate per beat, each beat one to four rated times after "
+                 "the one before (pace.hex)"),
 ]
 
 # Motion magnitudes of maxbins repeat after this many candidates of a row.
@@ -238,8 +280,9 @@ def generate_rows(rng, profile, picture):
         for ctu in range(picture.ctu_cols):
             targets = ctu_targets(rng, profile)
             words = []
+            counts = profile.row_counts.get(row, profile.counts)
             for cu in picture.inside_cus(ctu, row):
-                count = rng.randint(*profile.counts)
+                count = rng.randint(*counts)
                 cands = [make_candidate(rng, scene, profile, row, ctu, cu,
                                         targets[cu], lam_eff, index + number)
                          for number in range(count)]
@@ -285,6 +328,11 @@ def interleave(picture, rows):
     return stream
 
 
+def in_turn(rows):
+    """Every row's candidates before the next row's."""
+    return [word for ctus in rows for words in ctus for word in words]
+
+
 def check_stream_order(picture, beats):
     """Raise if a CTU starts before the row above has sent the CTU it needs."""
     plans = [picture.engine_plan(engine) for engine in range(4)]
@@ -325,6 +373,14 @@ def whole_beats(slots):
         padded.append(word)
         if md.Candidate.unpack(word).last and len(padded) % 2:
             padded.append(0)
+    return padded
+
+
+def one_per_beat(slots):
+    """One candidate in slot 0 of each beat, slot 1 empty."""
+    padded = []
+    for word in slots:
+        padded.extend((word, 0))
     return padded
 
 
@@ -455,6 +511,16 @@ def write_case(out_dir, profile, picture, beats, records, stream):
     return config
 
 
+def write_spacing(out_dir, profile, spacing):
+    path = os.path.join(out_dir, profile.name, "pace.hex")
+    with open(path, "w") as handle:
+        handle.write("// generated by model/gen_cases.py: %s\n" % profile.name)
+        handle.write("// rated candidate times from the beat before to each "
+                     "beat\n")
+        for count in spacing:
+            handle.write("%02x\n" % count)
+
+
 def write_mix(out_dir, profile, histogram):
     path = os.path.join(out_dir, profile.name, "bins.hex")
     with open(path, "w") as handle:
@@ -469,9 +535,14 @@ def build(profile, out_dir, malformed=False):
     picture = md.Picture(profile.width, profile.height, profile.lam,
                          profile.qp)
     rows = generate_rows(rng, profile, picture)
-    slots = interleave(picture, rows)
+    if profile.rows_in_turn:
+        slots = in_turn(rows)
+    else:
+        slots = interleave(picture, rows)
     if profile.whole_beats:
         slots = whole_beats(slots)
+    if profile.one_per_beat:
+        slots = one_per_beat(slots)
     expected_drops = 0
     if malformed:
         profile = Profile("malformed", profile.width, profile.height,
@@ -516,6 +587,11 @@ def build(profile, out_dir, malformed=False):
     if profile.mix:
         write_mix(out_dir, profile, histogram)
         print("           " + mix_text(histogram))
+    if profile.spacing:
+        spacing = [rng.randint(*profile.spacing) for _ in beats]
+        write_spacing(out_dir, profile, spacing)
+        print("           spacing of %d beats, mean %.2f rated times"
+              % (len(spacing), sum(spacing) / len(spacing)))
 
 
 # One intra candidate per picture

@@ -1,5 +1,6 @@
 #!/bin/bash
 # Latency run of the top-level testbench at LANES = 2, 4 and 6 (Verilator)
+# Every input of the run must print its figure, or the check fails.
 # CHECK_ROOT names another copy of the project to check (default: this checkout).
 # TOP_LEVEL and RTL_DEFINES select the part (scripts/part.sh); LANES is set by
 # the define CARPO_LANES in each run.
@@ -24,18 +25,29 @@ for tool in verilator timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
 adapter=$(bench_adapter)
-for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v \
-            $source_root/tests/cases/latency/cfg.hex $source_root/tests/cases/latency_maxbins/cfg.hex \
-            $source_root/tests/cases/latency_single/cfg.hex $source_root/tests/cases/latency_ctu/cfg.hex $adapter; do
+
+# Inputs of the latency run and their figures
+cases="latency latency_maxbins latency_single latency_ctu latency_bottom8 latency_bottom32 latency_bottom40
+       latency_right144 latency_right280 latency_rows latency_spaced_single latency_spaced"
+names="mixed maxbins single ctu_start bottom8 bottom32 bottom40 right144 right280 rows spaced_single spaced"
+
+for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v $adapter; do
     test -f $file || fail "$file missing"
 done
+for case in $cases; do
+    test -f $source_root/tests/cases/$case/cfg.hex || fail "$source_root/tests/cases/$case/cfg.hex missing"
+done
+test -f $source_root/tests/cases/latency_spaced/pace.hex || fail "$source_root/tests/cases/latency_spaced/pace.hex missing"
+test -f $source_root/tests/cases/latency_spaced_single/pace.hex ||
+    fail "$source_root/tests/cases/latency_spaced_single/pace.hex missing"
 # Without the define every run would be at the default of 2 lanes.
 grep -q '`CARPO_LANES' $source_root/rtl/engine/md_engine.v || fail "md_engine does not read CARPO_LANES"
 defines=$(name_defines)
 
 failed=0
 missed=""
-table=""
+declare -A figures
+verdicts=""
 
 for lanes in 2 4 6; do
     build=$build_root/lanes$lanes
@@ -55,13 +67,12 @@ for lanes in 2 4 6; do
     # Run
     timeout 60 $build/obj/bench +test=latency +period_ns=1.111 +cases=$source_root/tests/cases > $build/run.log 2>&1
     status=$?
-    grep -E "^(ERROR|BENCH|cu_latency)" $build/run.log | head -12 | sed "s/^/  LANES $lanes: /"
-    figures=""
-    for name in cu_latency_mixed_cycles cu_latency_maxbins_cycles cu_latency_single_cycles \
-                cu_latency_ctu_start_cycles; do
-        figure=$(awk -v name=$name '$1 == "FIGURE" && $2 == name { print $3 }' $build/run.log)
+    grep -E "^(ERROR|BENCH|cu_latency_[a-z0-9_]+_cycles: [0-9]+ records)" $build/run.log | head -40 |
+        sed "s/^/  LANES $lanes: /"
+    for name in $names; do
+        figure=$(awk -v name=cu_latency_${name}_cycles '$1 == "FIGURE" && $2 == name { print $3 }' $build/run.log)
         [[ "$figure" =~ ^[0-9]+$ ]] || { figure="missing"; failed=1; }
-        figures="$figures$(printf '%9s' $figure)"
+        figures[$name,$lanes]=$figure
     done
     figure=$(awk '$1 == "FIGURE" && $2 == "cu_latency_cycles" { print $3 }' $build/run.log)
     verdict=$(grep -Eo "^BENCH (PASS|FAIL)" $build/run.log | awk '{ print $2 }')
@@ -82,15 +93,18 @@ for lanes in 2 4 6; do
     elif [ "$verdict" != PASS ]; then
         failed=1
     fi
-    table="$table$(printf '%5s %s %8s  %s' $lanes "$figures" "$figure" "$verdict")"$'\n'
+    figures[worst,$lanes]=$figure
+    figures[bench,$lanes]=$verdict
 done
 
+# Table by input
 echo
-echo "Worst latency in core cycles (bound 32) of each input: the latency case, most-bins CUs,"
-echo "one candidate per CU and CTU starts after short CUs, then the worst of all"
+echo "Worst latency in core cycles (bound 32) of each input of the latency run, then the worst of all"
 echo
-printf '%5s %9s %9s %9s %9s %8s  %s\n' LANES mixed maxbins single ctu_start worst bench
-printf '%s' "$table"
+printf '%-14s %9s %9s %9s\n' input "LANES 2" "LANES 4" "LANES 6"
+for name in $names worst bench; do
+    printf '%-14s %9s %9s %9s\n' $name "${figures[$name,2]}" "${figures[$name,4]}" "${figures[$name,6]}"
+done
 echo
 
 test $failed -eq 0 || fail "a run failed on more than latency, timed out or gave no figure"

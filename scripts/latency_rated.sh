@@ -1,11 +1,12 @@
 #!/bin/bash
-# The latency run at exactly the rated input of each LANES value (a beat of two
-# candidates every 2 * ceil(16 / LANES) core cycles), without waiting for the
-# engine's queue to drain, for the latency case and the run's short-CU,
-# most-bins and CTU-start inputs. A miss listed in signoff/pending as
-# latency_rated_backlog is reported as OPEN; a listed row with no miss, or a run
-# that cannot be judged, fails. TOP_LEVEL and RTL_DEFINES select the part
-# (scripts/part.sh); LANES is set by the define CARPO_LANES in each run.
+# The latency run with its first picture also at exactly the rated input of
+# each LANES value (a beat of two candidates every 2 * ceil(16 / LANES) core
+# cycles), without waiting for the engine's queue to drain. The other inputs
+# play as in the bench's own run. A miss listed in signoff/pending as
+# latency_rated_backlog is reported as OPEN. A listed row with no miss, an
+# input without its figure, or a run that cannot be judged fails the check.
+# TOP_LEVEL and RTL_DEFINES select the part (scripts/part.sh), and LANES is
+# set by the define CARPO_LANES in each run.
 set -u
 cd "$(dirname "$0")/.."
 . scripts/part.sh
@@ -26,10 +27,17 @@ for tool in verilator timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
 adapter=$(bench_adapter)
-for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v $adapter \
-            $source_root/tests/cases/latency/cfg.hex $source_root/tests/cases/latency_maxbins/cfg.hex \
-            $source_root/tests/cases/latency_single/cfg.hex $source_root/tests/cases/latency_ctu/cfg.hex; do
+
+# Inputs of the latency run and their figures
+cases="latency latency_maxbins latency_single latency_ctu latency_bottom8 latency_bottom32 latency_bottom40
+       latency_right144 latency_right280 latency_rows latency_spaced_single latency_spaced"
+names="mixed maxbins single ctu_start bottom8 bottom32 bottom40 right144 right280 rows spaced_single spaced"
+
+for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v $adapter; do
     test -f $file || fail "$file missing"
+done
+for case in $cases; do
+    test -f $source_root/tests/cases/$case/cfg.hex || fail "$source_root/tests/cases/$case/cfg.hex missing"
 done
 # Without the define every run would be at the default of 2 lanes.
 grep -q '`CARPO_LANES' $source_root/rtl/engine/md_engine.v || fail "md_engine does not read CARPO_LANES"
@@ -51,14 +59,13 @@ for lanes in 2 4 6; do
     fi
     timeout 60 $build/obj/bench +test=latency +rated=$pace +max_errors=100000 +cases=$source_root/tests/cases +period_ns=1.111 > $build/run.log 2>&1
     test $? -eq 124 && fail "time-out at LANES = $lanes"
-    line="LANES $lanes, a beat every $pace core cycles:"
-    for name in cu_latency_mixed_cycles cu_latency_maxbins_cycles cu_latency_single_cycles \
-                cu_latency_ctu_start_cycles cu_latency_cycles; do
-        figure=$(awk -v name=$name '$1 == "FIGURE" && $2 == name { print $3 }' $build/run.log)
-        [[ "$figure" =~ ^[0-9]+$ ]] || fail "no $name figure at LANES = $lanes"
-        line="$line $name $figure"
+    echo "LANES $lanes, a beat every $pace core cycles (bound 32):"
+    for name in $names ""; do
+        key=cu_latency_${name:+${name}_}cycles
+        figure=$(awk -v name=$key '$1 == "FIGURE" && $2 == name { print $3 }' $build/run.log)
+        [[ "$figure" =~ ^[0-9]+$ ]] || fail "no $key figure at LANES = $lanes"
+        printf '  %-32s %4s\n' $key $figure
     done
-    echo "$line (bound 32)"
     if grep -q "^BENCH PASS" $build/run.log; then
         test "$figure" -gt 32 && fail "BENCH PASS with cu_latency_cycles $figure at LANES = $lanes"
     elif latency_only_errors $build/run.log; then

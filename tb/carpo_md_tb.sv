@@ -8,6 +8,7 @@ module carpo_md_tb;
   localparam integer MAX_CTU_ROWS = 64;
   localparam integer MAX_CTU_COLS = 64;
   localparam integer LATENCY_BOUND = 32;
+  localparam integer ROW_PAUSE_CYCLES = 600;
 
   // Rated input of one engine: a beat of two candidates every
   // 2 * ceil(16 / LANES) core cycles
@@ -223,6 +224,8 @@ module carpo_md_tb;
   reg latency_on;
   integer last_edge [0:3][0:MAX_RECORDS-1];
   reg [6:0] last_cu [0:3][0:MAX_RECORDS-1];
+  integer last_cands [0:3][0:MAX_RECORDS-1];
+  integer open_cands [0:3];
   integer last_push [0:3];
   integer last_pop [0:3];
   integer latency_max;
@@ -230,6 +233,14 @@ module carpo_md_tb;
   integer latency_count;
   integer latency_misses;
   integer latency_worst;
+  integer latency_expected;
+  reg [127:0] latency_max_record;
+  integer latency_max_cands;
+  integer latency_ctu_max [0:MAX_CTU_ROWS-1][0:MAX_CTU_COLS-1];
+  reg [6:0] latency_ctu_max_cu [0:MAX_CTU_ROWS-1][0:MAX_CTU_COLS-1];
+  integer latency_single_max;
+  integer latency_multi_max;
+  integer record_taken_edge;
   integer ctu_done_edge [0:MAX_CTU_ROWS-1][0:MAX_CTU_COLS-1];
 
   // Candidate source
@@ -243,6 +254,11 @@ module carpo_md_tb;
   integer src_pace;
   integer src_pace_last;
   reg src_gate;
+  integer src_gate_from;
+  reg src_spaced;
+  reg [7:0] beat_spacing [0:MAX_BEATS-1];
+  integer src_pause_beat;
+  integer src_pause_engine;
   integer src_last_accept;
   integer beats_taken;
   integer src_tail_gap;
@@ -332,6 +348,16 @@ module carpo_md_tb;
       if (error_count >= max_errors) begin
         finish_run();
       end
+    end
+  endtask
+
+  // A latency miss is an error that does not stop the run at max_errors,
+  // because each picture reports only its first and every input must still
+  // print its figure.
+  task automatic latency_error(input string text);
+    if (!finished) begin
+      error_count = error_count + 1;
+      $display("ERROR at %0.1f ns, core cycle %0d, case %s: %s", $realtime, core_cycle, case_name, text);
     end
   endtask
 
@@ -476,19 +502,30 @@ module carpo_md_tb;
           error($sformatf("record for cu %0d raised while cu %0d was the oldest closed CU: %s", rec[6:0],
                           last_cu[e][last_pop[e]], record_text(rec)));
         end
-        last_pop[e] = last_pop[e] + 1;
         latency_count = latency_count + 1;
         latency_sum = latency_sum + latency;
         if (latency > latency_max) begin
           latency_max = latency;
+          latency_max_record = rec;
+          latency_max_cands = last_cands[e][last_pop[e]];
         end
+        if (y < MAX_CTU_ROWS && x < MAX_CTU_COLS && latency > latency_ctu_max[y][x]) begin
+          latency_ctu_max[y][x] = latency;
+          latency_ctu_max_cu[y][x] = rec[6:0];
+        end
+        if (last_cands[e][last_pop[e]] == 1) begin
+          latency_single_max = (latency > latency_single_max) ? latency : latency_single_max;
+        end else begin
+          latency_multi_max = (latency > latency_multi_max) ? latency : latency_multi_max;
+        end
+        last_pop[e] = last_pop[e] + 1;
         // Only the first miss of a picture is an error, so that every input
         // of the run still reports its figure.
         if (latency > LATENCY_BOUND) begin
           latency_misses = latency_misses + 1;
           if (latency_misses == 1) begin
-            error($sformatf("latency %0d core cycles (bound %0d) from the clk_half edge at cycle %0d to %s", latency,
-                            LATENCY_BOUND, at_edge - latency, record_text(rec)));
+            latency_error($sformatf("latency %0d core cycles (bound %0d) from the clk_half edge at cycle %0d to %s",
+                                    latency, LATENCY_BOUND, at_edge - latency, record_text(rec)));
           end
         end
       end
@@ -541,9 +578,14 @@ module carpo_md_tb;
       progress_edge = at_edge;
       for (slot = 0; slot < 2; slot = slot + 1) begin
         cand = cand_data[128 * slot +: 128];
+        if (cand[0]) begin
+          open_cands[cand[2:1]] = open_cands[cand[2:1]] + 1;
+        end
         if (cand[0] && cand[10] && last_push[cand[2:1]] < MAX_RECORDS) begin
           last_edge[cand[2:1]][last_push[cand[2:1]]] = at_edge;
           last_cu[cand[2:1]][last_push[cand[2:1]]] = cand[9:3];
+          last_cands[cand[2:1]][last_push[cand[2:1]]] = open_cands[cand[2:1]];
+          open_cands[cand[2:1]] = 0;
           last_push[cand[2:1]] = last_push[cand[2:1]] + 1;
         end
       end
@@ -633,6 +675,7 @@ module carpo_md_tb;
         note($sformatf("record taken at edge %0d: %s", at_edge, record_text(dec_data)));
       end
       progress_edge = at_edge;
+      record_taken_edge = at_edge;
       record_taken(dec_data);
     end
     dec_wait = dec_valid && !dec_ready;
@@ -687,12 +730,36 @@ module carpo_md_tb;
   end
 
   // Candidate source
-  // In the latency run every beat waits until each CU closed so far has its
-  // record out, and a beat that closes a CU also waits src_pace_last cycles
-  // after the one before, so the engine has no queue when a last candidate
-  // arrives.
+  // In the latency run every beat from src_gate_from on waits until each CU
+  // closed so far has its record out, and a beat that closes a CU also waits
+  // src_pace_last cycles after the one before, so the engine has no queue
+  // when a last candidate arrives.
   function automatic bit closes_cu(input [255:0] beat);
     closes_cu = (beat[0] && beat[10]) || (beat[128] && beat[138]);
+  endfunction
+
+  function automatic integer beat_pace(input integer index);
+    if (index >= n_beats) begin
+      beat_pace = src_tail_gap;
+    end else if (src_spaced) begin
+      beat_pace = src_pace * beat_spacing[index];
+    end else if (closes_cu(beats[index])) begin
+      beat_pace = src_pace_last;
+    end else begin
+      beat_pace = src_pace;
+    end
+  endfunction
+
+  // The beat at src_pause_beat waits until every other engine has sent all
+  // of its records and ROW_PAUSE_CYCLES have passed since the last was taken.
+  function automatic bit pause_over;
+    integer e;
+    pause_over = (core_cycle + 1 - record_taken_edge >= ROW_PAUSE_CYCLES);
+    for (e = 0; e < 4; e = e + 1) begin
+      if (e != src_pause_engine && exp_next[e] < exp_count[e]) begin
+        pause_over = 1'b0;
+      end
+    end
   endfunction
 
   function automatic bit gate_closed;
@@ -728,9 +795,9 @@ module carpo_md_tb;
       end
       if (src_on && !cand_valid && src_ptr < src_end) begin
         if (!(src_gap > 0 && chance(src_gap)) &&
-            (core_cycle + 1 - src_last_accept >= ((src_ptr >= n_beats) ? src_tail_gap :
-                                                  closes_cu(beats[src_ptr]) ? src_pace_last : src_pace)) &&
-            !(src_gate && gate_closed())) begin
+            (core_cycle + 1 - src_last_accept >= beat_pace(src_ptr)) &&
+            !(src_gate && src_ptr >= src_gate_from && gate_closed()) &&
+            !(src_ptr == src_pause_beat && !pause_over())) begin
           cand_valid = 1'b1;
           cand_data = beats[src_ptr];
         end
@@ -748,6 +815,10 @@ module carpo_md_tb;
     src_pace = pace;
     src_pace_last = pace_last;
     src_gate = gate;
+    src_gate_from = 0;
+    src_spaced = 1'b0;
+    src_pause_beat = -1;
+    src_pause_engine = -1;
     src_tail_gap = 0;
     src_taken = 1'b0;
     src_done = 1'b0;
@@ -913,6 +984,7 @@ module carpo_md_tb;
       exp_next[e] = 0;
       last_push[e] = 0;
       last_pop[e] = 0;
+      open_cands[e] = 0;
     end
     for (y = 0; y < ctu_rows && y < MAX_CTU_ROWS; y = y + 1) begin
       for (x = 0; x < ctu_cols && x < MAX_CTU_COLS; x = x + 1) begin
@@ -1274,30 +1346,108 @@ module carpo_md_tb;
     report_bin_mix(1'b0);
   endtask
 
-  // One latency input: the case's picture on engine 0 with dec_ready high,
-  // each record's latency measured, its worst printed as a figure.
+  // Ways of offering a latency input
+  localparam integer OFFER_RATED = 0;
+  localparam integer OFFER_GATED = 1;
+  localparam integer OFFER_SPACED = 2;
+  localparam integer OFFER_ROW_PAUSE = 4;
+
+  // One latency input: the case's picture with dec_ready high, each record's
+  // latency measured, its worst printed as a figure. OFFER_GATED offers
+  // each beat only once every closed CU has its record out. OFFER_SPACED
+  // spaces beat i by pace.hex entry i times pace. OFFER_ROW_PAUSE holds the
+  // first beat of the second engine's row until the rows before have ended
+  // and ROW_PAUSE_CYCLES have passed, and gates every beat from there.
   task automatic latency_picture(input string name, input string figure, input integer pace, input integer pace_last,
-                                 input bit gate);
+                                 input integer offer);
     integer start_edge;
+    integer i;
+    integer y;
+    integer x;
+    integer pause_beat;
+    string ctu_text;
+    reg [127:0] r;
     service(CMD_LOAD, 0, name);
     service(CMD_CONFIGURE, 0, "");
     service(CMD_START, 0, "");
+    latency_expected = 0;
+    for (i = 0; i < n_records; i = i + 1) begin
+      r = recs[i];
+      if (!r[23]) begin
+        latency_expected = latency_expected + 1;
+      end
+    end
+    if (offer & OFFER_SPACED) begin
+      for (i = 0; i < n_beats; i = i + 1) begin
+        beat_spacing[i] = 8'd0;
+      end
+      $readmemh({case_root, "/", name, "/pace.hex"}, beat_spacing, 0, n_beats - 1);
+      for (i = 0; i < n_beats; i = i + 1) begin
+        if (beat_spacing[i] == 8'd0) begin
+          error($sformatf("pace.hex of case %s gives no spacing for beat %0d", name, i));
+          finish_run();
+        end
+      end
+    end
+    pause_beat = -1;
+    if (offer & OFFER_ROW_PAUSE) begin
+      for (i = 1; i < n_beats && pause_beat < 0; i = i + 1) begin
+        if (beats[i][0] && beats[i][2:1] != beats[0][2:1]) begin
+          pause_beat = i;
+        end
+      end
+      if (pause_beat < 0) begin
+        error($sformatf("case %s has no second row to hold back", name));
+        finish_run();
+      end
+    end
     latency_on = 1'b1;
     latency_max = 0;
     latency_sum = 0;
     latency_count = 0;
     latency_misses = 0;
+    latency_max_record = 128'h0;
+    latency_max_cands = 0;
+    latency_single_max = 0;
+    latency_multi_max = 0;
+    for (y = 0; y < ctu_rows && y < MAX_CTU_ROWS; y = y + 1) begin
+      for (x = 0; x < ctu_cols && x < MAX_CTU_COLS; x = x + 1) begin
+        latency_ctu_max[y][x] = 0;
+        latency_ctu_max_cu[y][x] = 7'd0;
+      end
+    end
     start_edge = core_cycle;
-    source_start(0, pace, pace_last, gate);
+    source_start(0, pace, pace_last, (offer & (OFFER_GATED | OFFER_ROW_PAUSE)) != 0);
+    src_spaced = (offer & OFFER_SPACED) != 0;
+    if (pause_beat >= 0) begin
+      src_pause_beat = pause_beat;
+      src_pause_engine = beats[pause_beat][2:1];
+      src_gate_from = (offer & OFFER_GATED) ? 0 : pause_beat;
+    end
     service(CMD_FINISH, 0, "");
     latency_on = 1'b0;
-    if (latency_count != n_records) begin
-      error($sformatf("latency measured for %0d of %0d records", latency_count, n_records));
+    if (latency_count != latency_expected) begin
+      error($sformatf("latency measured for %0d of %0d records with candidates", latency_count, latency_expected));
     end
     if (latency_count > 0) begin
-      $display("%s: %0d records, mean %0d, max %0d core cycles, %0d over %0d; candidates one per %0d core cycles on average",
-               figure, latency_count, latency_sum / latency_count, latency_max, latency_misses, LATENCY_BOUND,
+      $display("%s: %0d records, mean %0d, max %0d core cycles (cu %0d of ctu (%0d,%0d), %0d candidates), %0d over %0d; candidates one per %0d core cycles on average",
+               figure, latency_count, latency_sum / latency_count, latency_max, latency_max_record[6:0],
+               latency_max_record[14:9], latency_max_record[21:15], latency_max_cands, latency_misses, LATENCY_BOUND,
                (core_cycle - start_edge) / n_taken);
+      if (ctu_rows * ctu_cols > 1) begin
+        ctu_text = "";
+        for (y = 0; y < ctu_rows && y < MAX_CTU_ROWS; y = y + 1) begin
+          for (x = 0; x < ctu_cols && x < MAX_CTU_COLS; x = x + 1) begin
+            ctu_text = {ctu_text, $sformatf(" (%0d,%0d) %0d at cu %0d", x, y, latency_ctu_max[y][x],
+                                            latency_ctu_max_cu[y][x])};
+          end
+        end
+        $display("%s: worst by CTU%s", figure, ctu_text);
+      end
+      if (latency_single_max > 0 && latency_multi_max > 0) begin
+        $display("%s: worst CU of one candidate %0d, of two or more %0d", figure, latency_single_max,
+                 latency_multi_max);
+      end
       $display("FIGURE %s %0d", figure, latency_max);
     end
     if (latency_max > latency_worst) begin
@@ -1308,21 +1458,33 @@ module carpo_md_tb;
   // The latency case is offered so that the engine has no queue when a last
   // candidate arrives, or with +rated=N at a beat every N core cycles. The
   // other inputs run at the rated input (or N). Their CUs are short or full of
-  // most-bins candidates, and the CTU start case offers each CU only once the
-  // record of the CU before has been taken.
+  // most-bins candidates. The CTU start and edge pictures offer each CU only
+  // once the record of the CU before has been taken. The two-row picture sends
+  // row 0 at the rated input and row 1 alone, CU by CU, well after row 0 has
+  // ended. The spaced picture offers one candidate per beat, one to four
+  // candidate times (half the beat pace) after the one before.
   task automatic run_latency;
     integer rated_pace;
     latency_worst = 0;
     if ($value$plusargs("rated=%d", rated_pace)) begin
-      latency_picture("latency", "cu_latency_mixed_cycles", rated_pace, rated_pace, 1'b0);
+      latency_picture("latency", "cu_latency_mixed_cycles", rated_pace, rated_pace, OFFER_RATED);
     end else begin
       rated_pace = RATED_BEAT_CYCLES;
-      latency_picture("latency", "cu_latency_mixed_cycles", 8, 16, 1'b1);
+      latency_picture("latency", "cu_latency_mixed_cycles", 8, 16, OFFER_GATED);
     end
     note($sformatf("rated input at %0d lanes: a beat every %0d core cycles", LANES, rated_pace));
-    latency_picture("latency_maxbins", "cu_latency_maxbins_cycles", rated_pace, rated_pace, 1'b0);
-    latency_picture("latency_single", "cu_latency_single_cycles", rated_pace, rated_pace, 1'b0);
-    latency_picture("latency_ctu", "cu_latency_ctu_start_cycles", rated_pace, rated_pace, 1'b1);
+    latency_picture("latency_maxbins", "cu_latency_maxbins_cycles", rated_pace, rated_pace, OFFER_RATED);
+    latency_picture("latency_single", "cu_latency_single_cycles", rated_pace, rated_pace, OFFER_RATED);
+    latency_picture("latency_ctu", "cu_latency_ctu_start_cycles", rated_pace, rated_pace, OFFER_GATED);
+    latency_picture("latency_bottom8", "cu_latency_bottom8_cycles", rated_pace, rated_pace, OFFER_GATED);
+    latency_picture("latency_bottom32", "cu_latency_bottom32_cycles", rated_pace, rated_pace, OFFER_GATED);
+    latency_picture("latency_bottom40", "cu_latency_bottom40_cycles", rated_pace, rated_pace, OFFER_GATED);
+    latency_picture("latency_right144", "cu_latency_right144_cycles", rated_pace, rated_pace, OFFER_GATED);
+    latency_picture("latency_right280", "cu_latency_right280_cycles", rated_pace, rated_pace, OFFER_GATED);
+    latency_picture("latency_rows", "cu_latency_rows_cycles", rated_pace, rated_pace, OFFER_ROW_PAUSE);
+    latency_picture("latency_spaced_single", "cu_latency_spaced_single_cycles", rated_pace / 2, rated_pace / 2,
+                    OFFER_SPACED);
+    latency_picture("latency_spaced", "cu_latency_spaced_cycles", rated_pace / 2, rated_pace / 2, OFFER_SPACED);
     $display("FIGURE cu_latency_cycles %0d", latency_worst);
   endtask
 
@@ -1938,6 +2100,7 @@ module carpo_md_tb;
       exp_next[e] = 0;
       last_push[e] = 0;
       last_pop[e] = 0;
+      open_cands[e] = 0;
     end
     sb_mode = SB_IDLE;
     sb_allowance = 0;
@@ -1952,6 +2115,12 @@ module carpo_md_tb;
     latency_count = 0;
     latency_misses = 0;
     latency_worst = 0;
+    latency_expected = 0;
+    latency_max_record = 128'h0;
+    latency_max_cands = 0;
+    latency_single_max = 0;
+    latency_multi_max = 0;
+    record_taken_edge = 0;
     src_on = 1'b0;
     src_probe = 1'b0;
     src_done = 1'b0;
@@ -1962,6 +2131,10 @@ module carpo_md_tb;
     src_pace = 0;
     src_pace_last = 0;
     src_gate = 1'b0;
+    src_gate_from = 0;
+    src_spaced = 1'b0;
+    src_pause_beat = -1;
+    src_pause_engine = -1;
     src_last_accept = 0;
     beats_taken = 0;
     src_tail_gap = 0;
