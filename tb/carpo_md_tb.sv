@@ -216,6 +216,7 @@ module carpo_md_tb;
   integer sb_allowance;
   integer sb_loss_allowed;
   integer records_ok;
+  integer records_wrong;
   integer records_lost;
   integer records_after_abandon;
   integer records_taken;
@@ -351,9 +352,7 @@ module carpo_md_tb;
     end
   endtask
 
-  // A latency miss is an error that does not stop the run at max_errors,
-  // because each picture reports only its first and every input must still
-  // print its figure.
+  // Latency misses
   task automatic latency_error(input string text);
     if (!finished) begin
       error_count = error_count + 1;
@@ -479,6 +478,7 @@ module carpo_md_tb;
     error($sformatf("engine %0d record %0d of %0d (case record %0d) mismatch\n    expected %s\n    seen     %s", e, k,
                     exp_count[e], exp_list[e][k], record_text(recs[exp_list[e][k]]), record_text(rec)));
     exp_next[e] = k + 1;
+    records_wrong = records_wrong + 1;
   endtask
 
   // A record was raised on the port at the clk_qtr edge numbered at_edge.
@@ -519,8 +519,8 @@ module carpo_md_tb;
           latency_multi_max = (latency > latency_multi_max) ? latency : latency_multi_max;
         end
         last_pop[e] = last_pop[e] + 1;
-        // Only the first miss of a picture is an error, so that every input
-        // of the run still reports its figure.
+        // Only the first miss of a picture is an error, and it does not stop
+        // the run at max_errors, so that every input still reports its figure.
         if (latency > LATENCY_BOUND) begin
           latency_misses = latency_misses + 1;
           if (latency_misses == 1) begin
@@ -835,7 +835,7 @@ module carpo_md_tb;
   // Decision sink
   always @(negedge clk_core) begin
     if (armed == ARMED && qtr_edge_next) begin
-      if (sink_hold || (sink_keep_last && records_ok + records_lost + sb_loss_allowed + 1 >= n_records)) begin
+      if (sink_hold || (sink_keep_last && records_ok + records_wrong + records_lost + sb_loss_allowed + 1 >= n_records)) begin
         dec_ready = 1'b0;
       end else if (sink_percent >= 100) begin
         dec_ready = 1'b1;
@@ -866,7 +866,7 @@ module carpo_md_tb;
   // The picture ends only once its last record has been taken at the port.
   task automatic status_read(input [31:0] value);
     integer pending;
-    pending = n_records - (records_ok + records_lost + sb_loss_allowed);
+    pending = n_records - (records_ok + records_wrong + records_lost + sb_loss_allowed);
     if (sb_mode == SB_PICTURE && pending > 0 && (!value[0] || value[1])) begin
       error($sformatf("STATUS reads 0x%08h with %0d records of the picture still to come", value, pending));
     end
@@ -992,6 +992,7 @@ module carpo_md_tb;
       end
     end
     records_ok = 0;
+    records_wrong = 0;
     records_lost = 0;
     records_after_abandon = 0;
     sb_loss_allowed = 0;
@@ -1041,7 +1042,7 @@ module carpo_md_tb;
     if (hold_end) begin
       sink_hold = 1'b1;
       wait_cycles(800);
-      waiting = n_records - (records_ok + records_lost + sb_loss_allowed);
+      waiting = n_records - (records_ok + records_wrong + records_lost + sb_loss_allowed);
       if (waiting <= 0) begin
         error("no record waits inside the block at the end of the picture");
       end
@@ -1054,7 +1055,7 @@ module carpo_md_tb;
       end
       sink_keep_last = 1'b1;
       sink_hold = 1'b0;
-      while (!(records_ok + records_lost + sb_loss_allowed + 1 >= n_records && dec_valid)) begin
+      while (!(records_ok + records_wrong + records_lost + sb_loss_allowed + 1 >= n_records && dec_valid)) begin
         wait_cycles(1);
       end
       wait_cycles(200);
@@ -1069,7 +1070,7 @@ module carpo_md_tb;
                      waiting));
       sink_keep_last = 1'b0;
     end else begin
-      while (records_ok + records_lost + sb_loss_allowed < n_records) begin
+      while (records_ok + records_wrong + records_lost + sb_loss_allowed < n_records) begin
         wait_cycles(16);
       end
     end
@@ -2106,6 +2107,7 @@ module carpo_md_tb;
     sb_allowance = 0;
     sb_loss_allowed = 0;
     records_ok = 0;
+    records_wrong = 0;
     records_lost = 0;
     records_after_abandon = 0;
     records_taken = 0;
