@@ -767,14 +767,16 @@ last candidate is taken, unless a mode-map write is still running then, so its
 fetch and its candidates follow the child's candidates through the pipeline. A
 last candidate is held until the CU before has settled and its record has left
 the engine, because the settle stage keeps one CU's children sum and the engine
-one record. A CTU start adds 2 core cycles. The line-buffer write-back of the
-settled CTU runs beside the next CTU, and the context copy overlaps its first
-fetch, so only its first candidate waits for the copy. Below row 0 a CTU start
-also reads the 9 units above from the line buffer first, and no run measures
-that start with one engine alone. A candidate occupies the rate lanes for
-``ceil(bins / LANES)`` core cycles, at least one, where ``bins`` counts its
-context-coded bins. At the rated input the engine makes up the time between CUs
-only from the lane cycles that its candidates leave unused.
+one record. Between inside CUs the engine takes one core cycle to step over a
+whole outside subtree, and one to settle a crossing CU by rule once the record
+before it has left the engine. A CTU start adds 2 core cycles. The line-buffer
+write-back of the settled CTU runs beside the next CTU, and the context copy
+overlaps its first fetch, so only its first candidate waits for the copy. Below
+row 0 a CTU start also reads the 9 units above from the line buffer first, and
+no run measures that start with one engine alone. A candidate occupies the rate
+lanes for ``ceil(bins / LANES)`` core cycles, at least one, where ``bins``
+counts its context-coded bins. At the rated input the engine makes up the time
+between CUs only from the lane cycles that its candidates leave unused.
 
 The bench's latency run plays four pictures on one engine with ``dec_ready``
 high (see the testbench notes). ``make check-lanes`` plays it at 2, 4 and 6

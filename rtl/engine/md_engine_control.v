@@ -97,11 +97,10 @@ module md_engine_control (
     localparam S_FETCH   = 4'd6;
     localparam S_OPEN    = 4'd7;
     localparam S_DRAIN   = 4'd8;
-    localparam S_NEXT    = 4'd9;
-    localparam S_WB      = 4'd10;
-    localparam S_WBDONE  = 4'd11;
-    localparam S_ROWEND  = 4'd12;
-    localparam S_DONE    = 4'd13;
+    localparam S_WB      = 4'd9;
+    localparam S_WBDONE  = 4'd10;
+    localparam S_ROWEND  = 4'd11;
+    localparam S_DONE    = 4'd12;
 
     reg [3:0] state;
     reg [6:0] row;
@@ -424,6 +423,19 @@ module md_engine_control (
         endcase
     end
 
+    // successor of an outside subtree
+    // An outside CU is only entered as the first 8x8 of a sibling subtree,
+    // because an outside parent shares its corner with its first child. Every
+    // CU of that subtree is outside, so the step goes straight to the CU after
+    // the subtree's root, in the same cycle.
+    wire       outside_32       = (cu_z[3:0] == 4'd0);
+    wire       outside_16       = (cu_z[1:0] == 2'd0);
+    wire [6:0] outside_index    = cu_index + (outside_32 ? 7'd21 : (outside_16 ? 7'd5 : 7'd1));
+    wire [1:0] outside_depth    = outside_32 ? 2'd1 : (outside_16 ? 2'd2 : 2'd3);
+    wire [1:0] outside_position = outside_32 ? cu_z[5:4] : (outside_16 ? cu_z[3:2] : cu_z[1:0]);
+    wire [5:0] outside_sibling  = cu_z + (outside_32 ? 6'd16 : (outside_16 ? 6'd4 : 6'd1));
+    wire [5:0] outside_parent   = outside_32 ? 6'd0 : (outside_16 ? {cu_z[5:4], 4'd0} : {cu_z[5:2], 2'd0});
+
     wire [5:0] sibling_z = cu_z + ((depth == 2'd3) ? 6'd1 : ((depth == 2'd2) ? 6'd4 : 6'd16));
     wire [5:0] parent_z  = (depth == 2'd3) ? {cu_z[5:2], 2'd0} : ((depth == 2'd2) ? {cu_z[5:4], 4'd0} : 6'd0);
 
@@ -535,7 +547,7 @@ module md_engine_control (
 
     // hand-over after the settle and its job start, or early to a parent
     wire drain_done = (state == S_DRAIN) && (settled ? !(settled_write && job_active) : (!closing && !(job_pending && job_active)));
-    wire advance    = (state == S_NEXT) || drain_done || early;
+    wire advance    = drain_done || early || rule_settle;
 
     always @(posedge clk) begin
         if (clear || start) begin
@@ -642,10 +654,19 @@ module md_engine_control (
 
                 S_CU: begin
                     step <= 6'd1;
-                    if (!corner_in || rule_settle)
-                        state <= S_NEXT;
-                    else if (whole_in && !rec_valid)
+                    if (!corner_in) begin
+                        step     <= 6'd0;
+                        cu_index <= outside_index;
+                        if (outside_position != 2'd3) begin
+                            cu_z  <= outside_sibling;
+                            depth <= 2'd3;
+                        end else begin
+                            cu_z  <= outside_parent;
+                            depth <= outside_depth - 2'd1;
+                        end
+                    end else if (whole_in && !rec_valid) begin
                         state <= S_FETCH;
+                    end
                 end
 
                 S_FETCH: begin
