@@ -646,7 +646,11 @@ An engine waiting on a dependency, an empty FIFO or a full collector is clock
 gated, but only with no CU open or settling and its update walk, mode-map
 writes, line-buffer prefetch and write-back, snapshot write and staging load
 idle. Its FIFO write side and its ports stay on the free-running clock. A gated
-engine is woken when its wait ends and takes two core cycles to resume.
+engine is woken when its wait ends and takes two core cycles to resume. Its
+wait on the scheduler ends when it may start its next CTU, or at a row start
+when the snapshot it needs has been written, even if its FIFO is empty. It then
+loads the row's context set, reads the units above the CTU and fetches the
+first CU's neighbours before the first candidate arrives.
 
 The picture ends (STATUS.BUSY falls, STATUS.DONE rises) when every row has
 settled, every beat of the picture has left the receive queue, every engine
@@ -658,11 +662,11 @@ Shared memories
 ---------------
 
 Each engine has one 64-bit port to the top's round-robin arbiter. The line
-buffer (256 x 128) holds two units per entry, 480 units for 3,840 pixels in
-240 entries: picture column ``u`` is entry ``u / 2``, half ``u mod 2`` (bits
-63:0 for even). An engine reads the 9 units above its CTU (columns
-``8 * ctu_x`` to ``8 * ctu_x + 8``, the last only when inside the picture) at
-CTU start and writes its 8 bottom units, as pairs, after the CTU settles. The
+buffer (256 x 128) holds two units per entry, 480 units for 3,840 pixels in 240
+entries: picture column ``u`` is entry ``u / 2``, half ``u mod 2`` (bits 63:0
+for even). An engine reads the 9 units above its CTU (columns ``8 * ctu_x`` to
+``8 * ctu_x + 8``, the last only when inside the picture) before the CTU's
+first fetch and writes its 8 bottom units, as pairs, after the CTU settles. The
 snapshot SRAM (64 x 256) holds eight slots of 8 words; context word ``w`` of a
 slot is in bits ``64 * (w mod 4) + 63`` down to ``64 * (w mod 4)`` of snapshot
 word ``8 * slot + w / 4``.
@@ -683,7 +687,7 @@ Every functional flop is a scan flop on a chain, except the reset
 synchronizers and the divider flops, and no chain ends on a synchronizer's
 first stage. The top has four chains of at most 700 flops. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,129 flops make chains of 783.
+3,134 flops make chains of 784.
 
 The area follows from the placed cell areas (run records). An engine holds
 2,881 um2 of standard cells and 595 um2 of SRAM (8.36 x 28.0 and 16.72 x
@@ -772,11 +776,12 @@ whole outside subtree, and one to settle a crossing CU by rule once the record
 before it has left the engine. A CTU start adds 2 core cycles. The line-buffer
 write-back of the settled CTU runs beside the next CTU, and the context copy
 overlaps its first fetch, so only its first candidate waits for the copy. Below
-row 0 a CTU start also reads the 9 units above from the line buffer first, and
-no run measures that start with one engine alone. A candidate occupies the rate
-lanes for ``ceil(bins / LANES)`` core cycles, at least one, where ``bins``
-counts its context-coded bins. At the rated input the engine makes up the time
-between CUs only from the lane cycles that its candidates leave unused.
+row 0 the 9 units above the next CTU are read from the line buffer once CU 84
+has fetched its neighbours and the scheduler lets the next CTU start, so the
+reads overlap CU 84 and its settle. A candidate occupies the rate lanes for
+``ceil(bins / LANES)`` core cycles, at least one, where ``bins`` counts its
+context-coded bins. At the rated input the engine makes up the time between CUs
+only from the lane cycles that its candidates leave unused.
 
 The bench's latency run plays four pictures on one engine with ``dec_ready``
 high (see the testbench notes). ``make check-lanes`` plays it at 2, 4 and 6

@@ -113,7 +113,10 @@ module md_engine_control (
     reg [5:0] cu_z;
     reg       cu_open;
     reg [5:0] step;
+    reg [3:0] issued;
     reg [3:0] received;
+    reg       prefetch_permit;
+    reg       prefetch_ninth;
 
     assign row_idx = row[5:0];
     assign cu      = cu_index;
@@ -137,14 +140,45 @@ module md_engine_control (
     wire [3:0] next_width  = (width_left[8:3] != 6'd0) ? 4'd8 : width_left[3:0];
     wire [3:0] row_height  = (height_left[9:3] != 7'd0) ? 4'd8 : height_left[3:0];
 
-    // picture column right of the CTU, fetched only inside the picture
-    wire [8:0] column_after = {ctu_x, 3'd0} + 9'd8;
-    wire [3:0] prefetch_total = (column_after < cfg_w8) ? 4'd9 : 4'd8;
-
     // scheduler inputs are trusted two cycles after row_idx or ctu_next move
     wire trusted   = (stable == 2'd2);
     wire row_ready = use_init || (trusted && snap_avail);
     wire ctu_ready = trusted && go && !cmd_valid;
+
+    // line-buffer prefetch
+    // The units above the next CTU are read as soon as the scheduler lets that
+    // CTU start and the last fetch of this CTU that reads the units above it
+    // is over, so that the next CTU's first CU need not wait for the reads.
+    // Once begun, the prefetch runs until its last unit is in.
+    function [6:0] last_top_cu;
+        input [3:0] cu_width;
+        input [3:0] cu_height;
+        begin
+            case (cu_width)
+                4'd8:    last_top_cu = (cu_height == 4'd8) ? 7'd84 : ((cu_height >= 4'd4) ? 7'd41 : ((cu_height >= 4'd2) ? 7'd30 : 7'd27));
+                4'd7:    last_top_cu = 7'd26;
+                4'd6:    last_top_cu = (cu_height >= 4'd2) ? 7'd25 : 7'd22;
+                4'd5:    last_top_cu = 7'd21;
+                4'd4:    last_top_cu = (cu_height >= 4'd4) ? 7'd20 : ((cu_height >= 4'd2) ? 7'd9 : 7'd6);
+                4'd3:    last_top_cu = 7'd5;
+                4'd2:    last_top_cu = (cu_height >= 4'd2) ? 7'd4 : 7'd1;
+                default: last_top_cu = 7'd0;
+            endcase
+        end
+    endfunction
+
+    wire [6:0] last_top    = last_top_cu(width, height);
+    wire       in_cu_walk  = (state == S_CU) || (state == S_FETCH) || (state == S_OPEN) || (state == S_DRAIN);
+    wire       top_fetched = in_cu_walk && ((cu_index > last_top) ||
+                             ((cu_index == last_top) && ((state == S_OPEN) || (state == S_DRAIN))));
+    wire       prefetch_window = top_fetched || (state == S_WB) || (state == S_CTUWAIT);
+    wire       prefetch_early  = prefetch_window && (row != 7'd0) && (ctu_next != cols) && trusted && go;
+    wire [5:0] prefetch_ctu    = (state == S_PRE) ? ctu_x : ctu_next;
+
+    // The ninth unit, right of the CTU, is read only inside the picture.
+    wire [3:0] prefetch_total = prefetch_ninth ? 4'd9 : 4'd8;
+    wire       prefetch_done  = (received == prefetch_total);
+    wire       prefetch_run   = ((state == S_PRE) || prefetch_permit || (issued != 4'd0)) && !prefetch_done;
 
     // CU closed by its last candidate, still in the pipeline
     reg        closing;
@@ -189,7 +223,7 @@ module md_engine_control (
     reg [37:0] above_unit [0:8];
 
     always @(posedge clk) begin
-        if (state == S_PRE && mem_rvalid)
+        if (prefetch_run && mem_rvalid)
             above_unit[received] <= {mem_rdata[43:10], mem_rdata[3:0]};
     end
 
@@ -201,7 +235,7 @@ module md_engine_control (
     reg        write_back_phase;
     reg        write_back_forward;
 
-    wire write_back_yield    = (state == S_PRE) && !write_back_step[0];
+    wire write_back_yield    = prefetch_run && !write_back_step[0];
     wire write_back_map_read = !write_back_phase && !write_back_step[3] && mem_own && !write_back_yield;
 
     // mode-map write job
@@ -474,7 +508,7 @@ module md_engine_control (
     wire write_back_read   = write_back_active && write_back_map_read && !fetch_read && (!job_active || write_back_covered);
     wire write_back_load   = write_back_active && write_back_phase && mem_free;
     wire write_back_finish = write_back_active && write_back_step[3] && mem_free;
-    wire prefetch_load     = (state == S_PRE) && mem_own && mem_free && (step[3:0] != prefetch_total) &&
+    wire prefetch_load     = prefetch_run && mem_own && mem_free && (issued != prefetch_total) &&
                              !(write_back_active && (write_back_step[0] || write_back_phase));
 
     always @(posedge clk) begin
@@ -499,10 +533,38 @@ module md_engine_control (
         end
     end
 
+    // The count of the next CTU is held from the edge that starts it, since
+    // ctu_next then moves on.
+    wire prefetch_hold = (state == S_PRE) || ((state == S_CTUWAIT) && ctu_ready);
+
+    always @(posedge clk) begin
+        if (!prefetch_hold)
+            prefetch_ninth <= ({ctu_next, 3'd0} + 9'd8 < cfg_w8);
+    end
+
+    // prefetch counts, cleared when the CTU takes the units into use
+    // The last unit can come in at the edge that enters S_PRE.
+    wire prefetch_last    = (state == S_PRE) && (prefetch_done || (mem_rvalid && (received == prefetch_total - 4'd1)));
+    wire prefetch_consume = ((state == S_CTUWAIT) && ctu_ready && prefetch_done) || prefetch_last;
+
+    always @(posedge clk) begin
+        if (clear || start || prefetch_consume) begin
+            issued          <= 4'd0;
+            received        <= 4'd0;
+            prefetch_permit <= 1'b0;
+        end else begin
+            prefetch_permit <= prefetch_early;
+            if (prefetch_load)
+                issued <= issued + 4'd1;
+            if (prefetch_run && mem_rvalid)
+                received <= received + 4'd1;
+        end
+    end
+
     // shared-memory jobs: prefetch reads and write-back
-    assign mem_want         = (state == S_PRE) || write_back_active;
+    assign mem_want         = prefetch_run || write_back_active;
     assign mem_load         = prefetch_load || write_back_load;
-    assign mem_load_address = write_back_phase ? {write_back_column, write_back_step[2:0]} : {ctu_x, 3'd0} + {5'd0, step[3:0]};
+    assign mem_load_address = write_back_phase ? {write_back_column, write_back_step[2:0]} : {prefetch_ctu, 3'd0} + {5'd0, issued};
     assign mem_load_write   = write_back_phase;
     assign mem_load_last    = !write_back_phase || write_back_step[0];
     assign mem_load_data    = write_back_forward ? job_unit : map_data;
@@ -526,7 +588,7 @@ module md_engine_control (
             gate_ok <= 1'b0;
         else
             gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active && !write_back_active &&
-                       !closing;
+                       !closing && !prefetch_run && !(prefetch_early && !prefetch_done);
     end
 
     // mode-map jobs
@@ -638,17 +700,12 @@ module md_engine_control (
                         cu_z     <= 6'd0;
                         depth    <= 2'd3;
                         step     <= 6'd0;
-                        received <= 4'd0;
-                        state    <= (row != 7'd0) ? S_PRE : S_CU;
+                        state    <= ((row != 7'd0) && !prefetch_done) ? S_PRE : S_CU;
                     end
                 end
 
                 S_PRE: begin
-                    if (prefetch_load)
-                        step <= step + 6'd1;
-                    if (mem_rvalid)
-                        received <= received + 4'd1;
-                    if (mem_rvalid && received == prefetch_total - 4'd1)
+                    if (prefetch_last)
                         state <= S_CU;
                 end
 

@@ -100,8 +100,12 @@ module cm_scheduler (
                           && snap_valid[ABOVE] && (snap_row[ABOVE] >= row_above);
 
             // Clock enable
+            // A gated engine is woken when its wait ends, even with its FIFO
+            // empty, so that its row and CTU setup run ahead of the candidates.
+            // At a row start (ctu_next 0, no go wait) it waits for the snapshot.
+            wire row_wait_over = (next_q[engine] == 6'd0) && snap_avail[engine];
             wire nothing_to_do = gate_ok_q[engine]
-                              && (fifo_empty[engine] || (wait_go_q[engine] && !go[engine]));
+                              && (wait_go_q[engine] ? !go[engine] : (fifo_empty[engine] && !row_wait_over));
 
             always @(posedge clk) begin
                 if (!rst_n || clear) begin
