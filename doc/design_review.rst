@@ -160,13 +160,18 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
      - medium
      - Open. A candidate takes ``ceil(bins / LANES)`` cycles, a CU opens 5
        cycles after its predecessor settles, the line-buffer write-back runs
-       beside the next CTU and the mode-map job writes only the units read
-       later, so the engine works off a backlog where its candidates leave
-       lane cycles unused. It cannot where they leave none. At exactly the
-       rated input the worst record takes 154 and 134 core cycles at 2 and 4
-       lanes with one candidate per CU, listed as an open item. A parent is
-       now fetched behind its last child's candidates, so 32 most-bins
-       candidates per CU at 4 lanes take 20 (50 before).
+       beside the next CTU, the units above the next CTU are read while the
+       CTU finishes, the engine steps over a whole outside subtree in one
+       cycle and a gated engine wakes when its wait ends, so the engine works
+       off a backlog where its candidates leave lane cycles unused. It cannot
+       where they leave none. With one candidate per CU the worst record
+       takes 154 and 134 core cycles at 2 and 4 lanes at exactly the rated
+       input, and 42 and 92 spaced one to four rated times apart. A picture
+       one unit high takes 46 at 4 lanes, where CTU 3's context copy waits
+       behind CTU 1's snapshot. All three are listed as open items. Every
+       other input of the latency run holds the bound, 32 most-bins
+       candidates per CU at 4 lanes at 20 (50 before parents were fetched
+       behind their last child).
      - bench run ``latency``; ``make check-lanes check-latency-rated`` (the
        run at 2, 4 and 6 lanes, and at the rated input)
    * - DR16
@@ -231,8 +236,10 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        disagreed (23 and 24 cycles).
      - medium
      - Open for the inputs of DR15. On the ordinary mix at exactly the rated
-       input the RTL measures 26 at 4 lanes, with most-bins candidates 50
-       and with one candidate per CU 140, so no margin can be quoted there.
+       input the RTL measures 22 at 4 lanes and most-bins candidates 20, but
+       one candidate per CU reaches 134 at that input, 92 spaced one to four
+       rated times apart and 46 in a picture one unit high, so no margin can
+       be quoted there.
        The specification's budget table sums to 23, the plan's total. The wait for the
        ``clk_qtr`` edge is up to 4 core cycles, since the collector loads its
        hand-off register on the core edge before a ``clk_qtr`` edge and the

@@ -724,9 +724,8 @@ beat holding a CU's last candidate to the ``clk_qtr`` edge that raises
 ``dec_valid`` with its record. Without contention (one engine active,
 ``dec_ready`` high, its candidates offered at no more than its rated input of
 one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles at every
-``LANES`` from 2 to 6. The engine misses it at the rated input with one
-candidate per CU at every ``LANES`` (see the table below), which is an open
-item of the design.
+``LANES`` from 2 to 6. The engine misses it for three of the inputs in the
+table below, which are open items of the design.
 
 .. list-table:: Latency budget at 4 lanes, core cycles
    :header-rows: 1
@@ -783,11 +782,13 @@ reads overlap CU 84 and its settle. A candidate occupies the rate lanes for
 context-coded bins. At the rated input the engine makes up the time between CUs
 only from the lane cycles that its candidates leave unused.
 
-The bench's latency run plays four pictures on one engine with ``dec_ready``
-high (see the testbench notes). ``make check-lanes`` plays it at 2, 4 and 6
-lanes, and ``make check-latency-rated`` plays it again with the first picture
-at exactly the rated input too (a beat of two candidates every
-``2 * ceil(16 / LANES)`` core cycles).
+The bench's latency run plays twelve inputs, each on one engine with
+``dec_ready`` high (see the testbench notes). ``make check-lanes`` plays it at
+2, 4 and 6 lanes, and ``make check-latency-rated`` plays it again with the
+first picture at exactly the rated input too (a beat of two candidates every
+``2 * ceil(16 / LANES)`` core cycles). A CU offered "after its predecessor"
+below gets its candidates only once the record of the CU before it has been
+taken.
 
 .. list-table:: Worst latency in core cycles
    :header-rows: 1
@@ -796,8 +797,8 @@ at exactly the rated input too (a beat of two candidates every
      - 2 lanes
      - 4 lanes
      - 6 lanes
-   * - 8 candidates per CU of the ordinary mix, a CU offered once the one
-       before has its record
+   * - 128 x 64, 8 candidates per CU of the ordinary mix, after its
+       predecessor
      - 30
      - 22
      - 18
@@ -805,31 +806,62 @@ at exactly the rated input too (a beat of two candidates every
      - 26
      - 22
      - 20
-   * - 32 candidates per CU, each at 13 context-coded bins (12 in an 8x8),
-       at exactly the rated input
+   * - 64 x 64, 32 candidates per CU, each at 13 context-coded bins (12 in an
+       8x8), at exactly the rated input
      - 28
      - 20
      - 18
-   * - one candidate per CU, at exactly the rated input
-     - 154
-     - 134
-     - 124
-   * - one or two candidates per CU over four CTUs, a CU offered once the one
-       before has its record
+   * - 64 x 64, one candidate per CU, at exactly the rated input
+     - **154**
+     - **134**
+     - **124**
+   * - 64 x 64, one candidate per CU, each one to four rated times after the
+       one before
+     - **42**
+     - **92**
+     - **86**
+   * - 64 x 64, two to four candidates per CU, spaced the same way
+     - 20
+     - 24
+     - 22
+   * - 256 x 64, one or two candidates per CU, after its predecessor
      - 26
      - 22
      - 18
+   * - 256 x 8, the same
+     - 30
+     - **46**
+     - **66**
+   * - 256 x 32 and 256 x 40, the same
+     - 26
+     - 22
+     - 18
+   * - 144 x 64 and 280 x 64 (the last CTU crosses the right edge), the same
+     - 26
+     - 22
+     - 18
+   * - 256 x 128, row 0 at the rated input with 8 candidates per CU, row 1 on
+       engine 1 alone once row 0 has ended, after its predecessor
+     - 28
+     - 22
+     - 22
 
-The bound is missed in one of these cases. With one candidate per CU an 8x8 CU
-waits for the whole serial time of fetch, binarize, rate, cost and settle of
-the CU before it, which is its left, above or above-right neighbour in most
-cases, and a parent waits for its last child to settle before its own last
-candidate. Candidates are then taken one per 14, 13 and 12 core cycles on
+The bound is missed in the three cases in bold. With one candidate per CU an
+8x8 CU waits for the whole serial time of fetch, binarize, rate, cost and
+settle of the CU before it, which is its left, above or above-right neighbour
+in most cases, and a parent waits for its last child to settle before its own
+last candidate. Candidates are then taken one per 14, 13 and 12 core cycles on
 average at 2, 4 and 6 lanes against 8, 4 and 3 rated, and the queue grows until
-``cand_ready`` holds the sender. At 4 lanes such input also fills the decision
-port, which carries one record per ``clk_qtr`` cycle (4 core cycles), and at 6
-lanes it exceeds it. A CU that crosses the picture edge adds a record that no
-candidate pays for. With the most bins a candidate takes all of its 4 rated
+``cand_ready`` holds the sender. Spaced one to four rated times apart, such CUs
+build the same queue wherever short gaps follow each other. At 4 lanes one
+candidate per CU at the rated input also fills the decision port, which carries
+one record per ``clk_qtr`` cycle (4 core cycles), and at 6 lanes it exceeds it.
+A CU that crosses the picture edge adds a record that no candidate pays for.
+So at 6 lanes, and at 4 lanes in a picture with crossing CUs, records would
+pile up at the port for that input whatever the engine did. In a picture one
+unit high the CTUs end sooner than the update walk and snapshot write of CTU 1,
+so at 4 and 6 lanes the context copy of CTU 3 waits behind them and its first
+CU misses the bound. With the most bins a candidate takes all of its 4 rated
 core cycles at 4 lanes and all 3 at 6. The parents at the end of each quad tree
 follow their last child's candidates without a gap, and the 8x8s leave one lane
 cycle per candidate, which makes up the fetch before each 8x8. The released
