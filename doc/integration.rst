@@ -10,24 +10,25 @@ the north. The chip gives the block a single clock root (``clk_core``,
 M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
 output comes from a register of its clock (CARPO-MD interface).
 
-The RTL of this hand-off repairs six faults of release 1.2, and the engine
-fetches a parent CU behind its last child's candidates (run record "RTL
-repairs and latency at the rated input"). Both parts were laid out again
-(``make signoff`` at ``305e3c3``, ``make signoff-lanes4`` at ``e0dcd53``).
-Neither part is signed off, because the latency bound is missed at the rated
-input with one candidate per CU (section Latency). Every other check of both
-parts passed, apart from the sign-off checks that repeat the latency run.
-Take this hand-off as an early view until it is signed off. Release 1.2
-(``7912d8e``) is the last signed-off hand-off of ``carpo_md``, with the six
-faults.
+The RTL of this hand-off repairs six faults of release 1.2, fetches a
+parent CU behind its last child's candidates, steps over outside CUs in one
+cycle, wakes a gated engine when its wait ends and reads the units above the
+next CTU early (run records "RTL repairs and latency at the rated input" and
+"Latency at picture edges and row starts"). Neither part is signed off. The
+latency bound is missed for three inputs (section Latency), and the layout
+of this RTL (``make signoff`` at ``019521f``) failed timing at the top,
+because the tree step's hold repair delayed both divided clocks at their
+dividers. Take this hand-off as an early view until a layout of it is signed
+off. Release 1.2 (``7912d8e``) is the last signed-off hand-off of
+``carpo_md``, with the six faults.
 
 The clock, timing and power figures in the tables below are those of the
 signed-off release 1.1 databases, which release 1.2 kept for ``carpo_md``
 (run records "make signoff from a clean checkout" and "Release 1.1"): "sign-off"
 is that run's ``signoff run`` of ``carpo_md`` and "flat timing" its ``make
-flat-timing``. The figures of the new layout are in the README's targets
-tables, and its crossing reports in ``runs/reports``. The reset table, the
-Latency section and the speed grade's table give the repaired RTL. The
+flat-timing``. The figures of the latest layouts are in the README's targets
+tables. The reset table, the Latency section and the speed grade's table
+give the repaired RTL. The
 sign-off record is the table of figures that ``signoff run --record`` keeps
 in ``runs/``.
 
@@ -512,7 +513,7 @@ Scan and test
 The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
 673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,129 flops make chains of 783 (CARPO-MD specification, section
+3,134 flops make chains of 784 (CARPO-MD specification, section
 Implementation targets). Reset synchronizer and divider flops are not on any
 chain.
 
@@ -703,9 +704,13 @@ with the file names, LEF macro, Liberty cell, netlist module and GDS cell
 ``carpo_md_lanes4`` and ``md_engine_lanes4``. The SRAMs keep the kit's
 names in both.
 
-The speed grade is not signed off, for the same latency miss. Its layout at
-``e0dcd53`` passed every other check, flat timing included. Take it into a
-chip only as an early view until it is signed off.
+The speed grade is not signed off, for the same latency misses. Its layout
+at ``e0dcd53``, with the RTL before the latency repairs, passed every other
+check, flat timing included. In the layout of this RTL (``make
+signoff-lanes4`` at ``019521f``) the engine failed slew at TT and FF on one
+net, and the top's tree step began with the same hold misses at the phase
+flops that delayed the divided clocks at two lanes. Take it into a chip only
+as an early view until it is signed off.
 
 .. list-table:: What differs for the speed grade
    :header-rows: 1
@@ -720,16 +725,18 @@ chip only as an early view until it is signed off.
      - 4K120 on the workload's mix, 4K60 for any legal stream
      - 4K120 for any legal stream
    * - last candidate to decision, uncontended (bound 32 core cycles)
-     - missed at the rated input: 154 with one candidate per CU; 30 on the
-       ordinary mix (26 at exactly the rated input), 28 with most-bins CUs
-     - missed at the rated input: 134 with one candidate per CU; 22 on the
+     - missed with one candidate per CU: 154 at the rated input, 42 spaced
+       one to four rated times apart; 30 on the ordinary mix (26 at exactly
+       the rated input), 28 with most-bins CUs, 30 in a picture 8 high
+     - missed with one candidate per CU: 134 at the rated input, 92 spaced
+       one to four rated times apart, and 46 in a picture 8 high; 22 on the
        ordinary mix (22 at exactly the rated input), 20 with most-bins CUs
    * - power on the sustained workload, TT
      - 78.1 mW (each engine 14.9 mW)
      - 80.9 mW (each engine 15.5 mW)
    * - engine flops and scan chains
-     - 3,129, four chains of 783
-     - 3,141, four chains of 786
+     - 3,134, four chains of 784
+     - 3,146, four chains of 787
 
 Estimates and open items
 ------------------------

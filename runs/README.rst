@@ -320,10 +320,23 @@ Runs
      - 0
      - two lanes 3,045 and 2,374; four lanes 3,195 and 2,494
      - RTL repairs and latency at the rated input
+   * - ``make signoff`` and ``make signoff-lanes4`` at 019521f, outside
+       subtrees stepped over, wake and early prefetch, clean clones
+     - released block: engine SIGNOFF OPEN on the listed latency rows, top
+       SIGNOFF FAIL on slack (hold cells on the dividers' outputs), flat
+       timing stopped; speed grade: engine SIGNOFF FAIL on slew at TT and FF
+       (one net, now listed), top built to GDS
+     - two lanes +9.5 engine, -480.9 top (SS); four lanes +9.6 engine
+     - top -243,900 (781 endpoints)
+     - two lanes +1.6 engine, -103.4 top (FF); four lanes +6.3 engine
+     - 0
+     - 0
+     - two lanes 3,108 and 2,415; four lanes 3,195
+     - Latency at picture edges and row starts
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
 coverage, mutants and the launch-edge fault), "md_engine ECO for slew
 and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted
-wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Release 1.2" and "RTL repairs and latency at the
-rated input".
+wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Release 1.2", "RTL repairs and latency at the
+rated input" and "Latency at picture edges and row starts".

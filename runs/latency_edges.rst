@@ -111,3 +111,78 @@ The bench's malformed run relies on the picture still being busy 60 core
 cycles after its last beat, which holds only because CTU 1's walk and
 snapshot keep it busy. Throughput moved by less than 0.2%: 11,567 and 17,852
 core cycles per CTU at 2 lanes, 10,420 and 10,823 at 4.
+
+Layout
+------
+
+Both parts were laid out from a clean ``build/`` at ``019521f``, side by
+side on 15 cores at seven threads each (``THREADS=7 make signoff`` and
+``THREADS=7 make signoff-lanes4``).
+
+.. list-table:: Sign-off of the engines at ``019521f``
+   :header-rows: 1
+
+   * - figure
+     - ``md_engine``
+     - ``md_engine_lanes4``
+   * - verdict
+     - SIGNOFF OPEN, 22 passed
+     - SIGNOFF FAIL, 22 passed (electrical)
+   * - setup at SS / hold at FF
+     - +9.5 / +1.6 ps
+     - +9.6 / +6.3 ps
+   * - flops, chains
+     - 3,134, chains of 784
+     - 3,146, chains of 787
+   * - cell area, utilization
+     - 3,108 um2, 72.5%
+     - 3,195 um2, 74.2%
+   * - IR drop, worst rail
+     - 0.77%
+     - 1.19%
+   * - power on the workload, TT
+     - 15.05 mW
+     - 15.58 mW
+   * - throughput, workload / most bins
+     - 11,567 / 17,852
+     - 10,420 / 10,823
+
+The routed engine read -20.9 ps at the flow's report and the ECO took it to
++6.8 ps with 12 resized cells. At four lanes the ECO's detailed route
+stopped twice on DRT-1231 (scan inputs of ``u_fifo`` flops) and passed at
+the third attempt. Its slew check then failed at TT and FF, though not at
+SS::
+
+    fail slew/func/FF: 44 pins over; worst _28462_/A 0.3557 ns (at most 0.32)
+    fail slew/func/TT: 18 pins over; worst _28462_/A 0.3261 ns (at most 0.32)
+
+Every one of the 44 pins is a NOR2x1 input on ``net2616``, which the
+placement repair gave a single BUFx24 (``place2617``) for 96 loads. The
+engine ECO reports and repairs slew at the slow corner only, so it left the
+net alone. The miss is listed as ``md_engine_lanes4:electrical``.
+
+The top of the released block failed slack at sign-off::
+
+    fail setup/func/SS: -0.48087 ns, u_cand_rx.in_ready$_DFF_P_/QN to u_distributor.queue_data[0][246]$_DFFE_PP_/D; 781 of 6666 endpoints miss
+    fail hold/func/FF: -0.10338 ns, u_picture.err_count_export[24]$_SDFFCE_PN0P_/QN to u_axi_regs.err_count_shadow[24]$_DFF_P_/D; 242 of 6666 endpoints miss
+    fail hold/shift/FF: -0.009131 ns, scan_in[18] to u_engine3/scan_in[2]; 2 of 6666 endpoints miss
+
+The launch clock of the worst setup path runs from ``u_clocks.div_half``
+through nine hold cells (``hold2975``, ``hold2254``, ``hold2976`` and six
+BUFx2) before the ``clk_half`` buffer, 445 ps at SS and 200 ps at FF. The
+tree step's hold repair put them there (``4_1_cts.log``)::
+
+    [INFO RSZ-0046] Found 419 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -189.717 | -7428.589 | u_clocks.phase_half_q$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 388 hold buffers.
+
+The phase flops sit on raised core leaves, about 277 ps at SS, while the
+divider flops hang on the clock mux at 36 ps, so their hold missed by up to
+190 ps, and repair buffered the divider's output net, which also roots the
+divided tree. The four-lane top's tree step shows the same start (-211.6 ps
+at ``phase_half_q``). The flow's files of the top are those of ``305e3c3``,
+whose layout passed, so which leaves the floor raises decides whether the
+phase flops miss. The next layout must keep the divider outputs out of hold
+repair (dont_touch on those nets) and meet the phase flops' hold on their own
+inputs. Until then the routed top of ``305e3c3`` stays the released block's
+best database.
