@@ -708,8 +708,8 @@ The speed grade is not signed off, for the same latency misses. Its layout
 at ``e0dcd53``, with the RTL before the latency repairs, passed every other
 check, flat timing included. In the layout of this RTL (``make
 signoff-lanes4`` at ``019521f``) the engine failed slew at TT and FF on one
-net, and the top's tree step began with the same hold misses at the phase
-flops that delayed the divided clocks at two lanes. Take it into a chip only
+net, and the top failed setup and hold from the same hold cells on the
+divider outputs as at two lanes. Take it into a chip only
 as an early view until it is signed off.
 
 .. list-table:: What differs for the speed grade

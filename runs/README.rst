@@ -325,10 +325,11 @@ Runs
      - released block: engine SIGNOFF OPEN on the listed latency rows, top
        SIGNOFF FAIL on slack (hold cells on the dividers' outputs), flat
        timing stopped; speed grade: engine SIGNOFF FAIL on slew at TT and FF
-       (one net, now listed), top built to GDS
-     - two lanes +9.5 engine, -480.9 top (SS); four lanes +9.6 engine
-     - top -243,900 (781 endpoints)
-     - two lanes +1.6 engine, -103.4 top (FF); four lanes +6.3 engine
+       (one net, now listed), top failed slack the same way (DRC not ended)
+     - two lanes +9.5 engine, -480.9 top (SS); four lanes +9.6 engine,
+       -555.5 top
+     - tops -243,900 and -324,300 (781 and 903 endpoints)
+     - two lanes +1.6 engine, -103.4 top (FF); four lanes +6.3, -92.9
      - 0
      - 0
      - two lanes 3,108 and 2,415; four lanes 3,195

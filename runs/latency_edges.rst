@@ -179,8 +179,10 @@ tree step's hold repair put them there (``4_1_cts.log``)::
 The phase flops sit on raised core leaves, about 277 ps at SS, while the
 divider flops hang on the clock mux at 36 ps, so their hold missed by up to
 190 ps, and repair buffered the divider's output net, which also roots the
-divided tree. The four-lane top's tree step shows the same start (-211.6 ps
-at ``phase_half_q``). The flow's files of the top are those of ``305e3c3``,
+divided tree. The four-lane top's tree step began the same way (-211.6 ps at
+``phase_half_q``), and its sign-off failed slack alike (setup -555.5 ps at
+SS, hold -92.9 ps at FF); its DRC and flat timing had not ended when this
+record was written. The flow's files of the top are those of ``305e3c3``,
 whose layout passed, so which leaves the floor raises decides whether the
 phase flops miss. The next layout must keep the divider outputs out of hold
 repair (dont_touch on those nets) and meet the phase flops' hold on their own
