@@ -3,7 +3,9 @@
 // the pricing registers, walk the final quad tree of a settled CTU (one
 // read-modify-write a cycle, bypassing the word written in the cycle before),
 // write the snapshot, and fill the staging set from a snapshot or from the
-// QP initialization before it becomes the working set.
+// QP initialization before it becomes the working set. A walk changes only
+// words 0 to 2, so in the last row, where no row loads the snapshot, a later
+// copy and walk may run between its remaining words.
 module md_context (
     input              clk,
     input              clear,
@@ -19,6 +21,7 @@ module md_context (
     input              cmd_parity,
     input      [3:0]   cmd_width,
     input      [3:0]   cmd_height,
+    input              snap_unused,
     output             cmd_ack,
     output             busy,
     output reg         pricing_ready,
@@ -36,6 +39,7 @@ module md_context (
     input      [63:0]  map_data,
 
     output             mem_want,
+    input              mem_control_want,
     input              mem_own,
     input              mem_free,
     output             mem_load,
@@ -62,6 +66,7 @@ module md_context (
 
     reg [2:0] state;
     reg [5:0] step;
+    reg [5:0] beat;
     reg       work_half;
     reg       flag_walk;
     reg       flag_snap;
@@ -89,7 +94,23 @@ module md_context (
         .write_mask    (write_mask)
     );
 
-    assign cmd_ack = (state == ST_IDLE) && cmd_valid;
+    // snapshot beats
+    // Each beat is read one cycle before it goes to the port, and the next
+    // beat is read in the cycle that it goes, so a burst takes four cycles.
+    // Between bursts the snapshot lets the control's line-buffer work have
+    // the port, and an unused snapshot gives way to a waiting command from
+    // its second burst on. No beat of the next burst is read ahead while
+    // either waits.
+    reg  snap_held;
+    wire snap_issue   = (state == ST_SNAP) && snap_held && mem_free;
+    wire snap_between = (state == ST_SNAP) && !snap_held && (beat[1:0] == 2'd0) && !beat[5];
+    wire snap_yield   = snap_between && cmd_valid && snap_unused && (beat[4:2] != 3'd0);
+    wire snap_pause   = snap_between && mem_control_want;
+    wire snap_stop    = (beat[1:0] == 2'd3) && ((cmd_valid && snap_unused) || mem_control_want || (beat[4:2] == 3'd7));
+    wire snap_read    = (state == ST_SNAP) && mem_own &&
+                        (snap_held ? (mem_free && !snap_stop) : (!beat[5] && !snap_yield && !snap_pause));
+
+    assign cmd_ack = ((state == ST_IDLE) || snap_yield) && cmd_valid;
     assign busy    = (state != ST_IDLE);
 
     // saved split_inc of every node with children, one bank per CTU parity
@@ -376,14 +397,11 @@ module md_context (
     wire [5:0] init_item = step - 6'd1;
 
     // SRAM ports
-    reg snap_load_phase;
-    reg [5:0] received;
-
     always @(*) begin
         read_enable   = 1'b0;
         read_address  = {work_half, 5'd0};
         write_enable  = 1'b0;
-        write_address = {~work_half, received[4:0]};
+        write_address = {~work_half, step[4:0]};
         write_data    = mem_rdata;
         write_mask    = {64{1'b1}};
         case (state)
@@ -400,8 +418,8 @@ module md_context (
                 write_mask    = update_mask;
             end
             ST_SNAP: begin
-                read_enable  = !snap_load_phase && mem_own && (step != 6'd32);
-                read_address = {work_half, step[4:0]};
+                read_enable  = snap_read;
+                read_address = {work_half, beat[4:0] + {4'd0, snap_held}};
             end
             ST_LOAD: begin
                 write_enable = mem_rvalid;
@@ -421,14 +439,13 @@ module md_context (
     end
 
     // shared-memory beats
-    wire issue_read = (state == ST_LOAD) && mem_own && mem_free && (step != 6'd32);
-    wire issue_snap = (state == ST_SNAP) && snap_load_phase && mem_free;
+    wire issue_read = (state == ST_LOAD) && mem_own && mem_free && !beat[5];
 
-    assign mem_want         = (state == ST_SNAP) || (state == ST_LOAD);
-    assign mem_load         = issue_read || issue_snap;
-    assign mem_load_address = {1'b0, slot, step[4:0]};
+    assign mem_want         = ((state == ST_SNAP) && !snap_pause) || (state == ST_LOAD);
+    assign mem_load         = issue_read || snap_issue;
+    assign mem_load_address = {1'b0, slot, beat[4:0]};
     assign mem_load_write   = (state == ST_SNAP);
-    assign mem_load_last    = (state == ST_LOAD) || (step[1:0] == 2'd3);
+    assign mem_load_last    = (state == ST_LOAD) || (beat[1:0] == 2'd3);
     assign mem_load_data    = read_data;
 
     // map reads of the walk
@@ -463,31 +480,9 @@ module md_context (
             snap_done <= 1'b0;
             case (state)
                 ST_IDLE: begin
-                    step <= 6'd0;
-                    if (cmd_valid) begin
-                        flag_walk <= cmd_walk;
-                        flag_snap <= cmd_snap;
-                        slot      <= cmd_slot;
-                        parity    <= cmd_parity;
-                        width     <= cmd_width;
-                        height    <= cmd_height;
-                        walk_depth  <= 2'd0;
-                        walk_z      <= 6'd0;
-                        unit_loaded <= 1'b0;
-                        phase       <= PH_NODE;
-                        snap_load_phase <= 1'b0;
-                        received    <= 6'd0;
-                        if (cmd_row || cmd_copy)
-                            pricing_ready <= 1'b0;
-                        if (cmd_row)
-                            state <= cmd_init ? ST_INIT : ST_LOAD;
-                        else if (cmd_copy)
-                            state <= ST_COPY;
-                        else if (cmd_walk)
-                            state <= ST_WALK;
-                        else if (cmd_snap)
-                            state <= ST_SNAP;
-                    end
+                    step      <= 6'd0;
+                    beat      <= 6'd0;
+                    snap_held <= 1'b0;
                 end
 
                 ST_COPY: begin
@@ -559,26 +554,21 @@ module md_context (
                 end
 
                 ST_SNAP: begin
-                    if (step == 6'd32) begin
-                        if (mem_free) begin
-                            snap_done   <= 1'b1;
-                            state       <= ST_IDLE;
-                        end
-                    end else if (!snap_load_phase) begin
-                        if (mem_own)
-                            snap_load_phase <= 1'b1;
-                    end else if (mem_free) begin
-                        snap_load_phase <= 1'b0;
-                        step            <= step + 6'd1;
+                    snap_held <= snap_read || (snap_held && !snap_issue);
+                    if (snap_issue)
+                        beat <= beat + 6'd1;
+                    if (beat[5] && mem_free) begin
+                        snap_done <= 1'b1;
+                        state     <= ST_IDLE;
                     end
                 end
 
                 ST_LOAD: begin
                     if (issue_read)
-                        step <= step + 6'd1;
+                        beat <= beat + 6'd1;
                     if (mem_rvalid) begin
-                        received <= received + 6'd1;
-                        if (received == 6'd31) begin
+                        step <= step + 6'd1;
+                        if (step == 6'd31) begin
                             work_half <= !work_half;
                             step      <= 6'd0;
                             state     <= ST_COPY;
@@ -597,6 +587,32 @@ module md_context (
                     end
                 end
             endcase
+
+            // command taken when idle, or between snapshot words
+            // A snapshot that gives way resumes after the command's copy and
+            // walk, at the word where it stopped.
+            if (cmd_ack) begin
+                flag_walk   <= cmd_walk;
+                flag_snap   <= cmd_snap || (state == ST_SNAP);
+                slot        <= cmd_slot;
+                parity      <= cmd_parity;
+                width       <= cmd_width;
+                height      <= cmd_height;
+                walk_depth  <= 2'd0;
+                walk_z      <= 6'd0;
+                unit_loaded <= 1'b0;
+                phase       <= PH_NODE;
+                if (cmd_row || cmd_copy)
+                    pricing_ready <= 1'b0;
+                if (cmd_row)
+                    state <= cmd_init ? ST_INIT : ST_LOAD;
+                else if (cmd_copy)
+                    state <= ST_COPY;
+                else if (cmd_walk)
+                    state <= ST_WALK;
+                else if (cmd_snap)
+                    state <= ST_SNAP;
+            end
         end
     end
 

@@ -173,6 +173,7 @@ module md_engine #( `endif
     wire         cmd_parity;
     wire [3:0]   cmd_width;
     wire [3:0]   cmd_height;
+    wire         last_row;
     wire         cmd_ack;
     wire         context_busy;
     wire         pricing_ready;
@@ -251,6 +252,7 @@ module md_engine #( `endif
         .cmd_parity       (cmd_parity),
         .cmd_width        (cmd_width),
         .cmd_height       (cmd_height),
+        .last_row         (last_row),
         .cmd_ack          (cmd_ack),
         .context_busy     (context_busy),
         .pricing_ready    (pricing_ready),
@@ -401,6 +403,7 @@ module md_engine #( `endif
         .cmd_parity       (cmd_parity),
         .cmd_width        (cmd_width),
         .cmd_height       (cmd_height),
+        .snap_unused      (last_row),
         .cmd_ack          (cmd_ack),
         .busy             (context_busy),
         .pricing_ready    (pricing_ready),
@@ -415,6 +418,7 @@ module md_engine #( `endif
         .map_grant        (walk_map_grant),
         .map_data         (map_data),
         .mem_want         (context_want),
+        .mem_control_want (control_want),
         .mem_own          (context_own),
         .mem_free         (mem_free),
         .mem_load         (context_load),

@@ -63,6 +63,7 @@ module md_engine_control (
     output reg         cmd_parity,
     output reg [3:0]   cmd_width,
     output reg [3:0]   cmd_height,
+    output reg         last_row,
     input              cmd_ack,
     input              context_busy,
     input              pricing_ready,
@@ -121,6 +122,8 @@ module md_engine_control (
     assign row_idx = row[5:0];
     assign cu      = cu_index;
     assign ctu_y   = row;
+
+    wire [6:0] picture_rows = cfg_h8[9:3] + {6'd0, (cfg_h8[2:0] != 3'd0)};
 
     wire half      = ctu_x[0];
     wire last_ctu  = (ctu_x == cols - 6'd1);
@@ -645,9 +648,10 @@ module md_engine_control (
             drop_toggle <= 1'b0;
         end else if (start) begin
             cols      <= cfg_w8[8:3] + {5'd0, (cfg_w8[2:0] != 3'd0)};
-            rows      <= cfg_h8[9:3] + {6'd0, (cfg_h8[2:0] != 3'd0)};
+            rows      <= picture_rows;
             row       <= {5'd0, engine_id};
-            row_valid <= ({5'd0, engine_id} < cfg_h8[9:3] + {6'd0, (cfg_h8[2:0] != 3'd0)});
+            row_valid <= ({5'd0, engine_id} < picture_rows);
+            last_row  <= ({5'd0, engine_id} + 7'd1 == picture_rows);
             ctu_next  <= 6'd0;
             ctu_done  <= 6'd0;
             stable    <= 2'd0;
@@ -768,6 +772,7 @@ module md_engine_control (
                     if (!cmd_valid && !context_busy) begin
                         row       <= row + 7'd4;
                         row_valid <= (row + 7'd4 < rows);
+                        last_row  <= (row + 7'd5 == rows);
                         ctu_next  <= 6'd0;
                         ctu_done  <= 6'd0;
                         stable    <= 2'd0;
