@@ -463,4 +463,5 @@ the rest of a burst. A line-buffer write is a burst of two beats (even column,
 then odd), which the arbiter packs into one entry. A snapshot write is a burst
 of four beats (words ``4k`` to ``4k + 3``), packed into one snapshot word. A
 read is one beat, answered with ``mem_rvalid`` a fixed number of cycles later.
-The order between engines is free.
+An engine can send its line-buffer bursts between the bursts of its own
+snapshot write. The order between engines is free.

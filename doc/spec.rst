@@ -614,6 +614,8 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   walk of CTU ``c - 1`` and any snapshot write have finished, copies words 0 to
   2 into the pricing set for CTU ``c + 1``, and only then starts the walk of
   CTU ``c``. The copy therefore never mixes two states, whatever the stalls.
+  In the last row of the picture the copy and walk need not wait for the whole
+  snapshot write (see Snapshots).
 * **Update walk.** The walk visits the final quad tree of the CTU in coding
   order (pre-order, children in Z order). An outside node is skipped. A
   crossing node applies no bin and visits its children. An inside node of depth
@@ -630,6 +632,14 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   is written to slot ``r mod 8`` of the snapshot SRAM. The engine of row
   ``r + 1`` loads that slot into its staging half. Row 0, and every row of a
   picture one CTU wide, starts from the initialization for QP instead.
+  The write is eight bursts of four words, one word per core cycle, about 40
+  core cycles in all. Between bursts the engine's line-buffer prefetch and
+  write-back take the shared-memory port first. In the last row of the
+  picture no row loads the snapshot, so from the second burst on a waiting
+  copy and walk of a later CTU go first, and the write resumes after them.
+  The first burst holds words 0 to 3 and a walk changes only the header
+  contexts (words 0 to 2), so the slot receives the same set either way. The
+  row, and so the picture, ends only once the snapshot has been written.
 * **Row start.** The staging half becomes the working half only after the
   previous row's walks and snapshot write have finished and the staging half
   is loaded.
@@ -724,7 +734,7 @@ beat holding a CU's last candidate to the ``clk_qtr`` edge that raises
 ``dec_valid`` with its record. Without contention (one engine active,
 ``dec_ready`` high, its candidates offered at no more than its rated input of
 one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles at every
-``LANES`` from 2 to 6. The engine misses it for three of the inputs in the
+``LANES`` from 2 to 6. The engine misses it for two of the inputs in the
 table below, which are open items of the design.
 
 .. list-table:: Latency budget at 4 lanes, core cycles
@@ -774,10 +784,13 @@ one record. Between inside CUs the engine takes one core cycle to step over a
 whole outside subtree, and one to settle a crossing CU by rule once the record
 before it has left the engine. A CTU start adds 2 core cycles. The line-buffer
 write-back of the settled CTU runs beside the next CTU, and the context copy
-overlaps its first fetch, so only its first candidate waits for the copy. Below
-row 0 the 9 units above the next CTU are read from the line buffer once CU 84
-has fetched its neighbours and the scheduler lets the next CTU start, so the
-reads overlap CU 84 and its settle. A candidate occupies the rate lanes for
+overlaps its first fetch, so only its first candidate waits for the copy. The
+copy also waits for the walk of the CTU before the settled one, which in a row
+one unit high takes most of a CTU's time, but in the last row it does not wait
+for the snapshot write of CTU 1 beyond its first burst. Below row 0 the 9 units
+above the next CTU are read from the line buffer once CU 84 has fetched its
+neighbours and the scheduler lets the next CTU start, so the reads overlap CU
+84 and its settle. A candidate occupies the rate lanes for
 ``ceil(bins / LANES)`` core cycles, at least one, where ``bins`` counts its
 context-coded bins. At the rated input the engine makes up the time between CUs
 only from the lane cycles that its candidates leave unused.
@@ -829,9 +842,9 @@ taken.
      - 22
      - 18
    * - 256 x 8, the same
-     - 30
-     - **46**
-     - **66**
+     - 26
+     - 22
+     - 22
    * - 256 x 32 and 256 x 40, the same
      - 26
      - 22
@@ -846,26 +859,24 @@ taken.
      - 22
      - 22
 
-The bound is missed in the three cases in bold. With one candidate per CU an
-8x8 CU waits for the whole serial time of fetch, binarize, rate, cost and
-settle of the CU before it, which is its left, above or above-right neighbour
-in most cases, and a parent waits for its last child to settle before its own
-last candidate. Candidates are then taken one per 14, 13 and 12 core cycles on
+The bound is missed in the two cases in bold. With one candidate per CU an 8x8
+CU waits for the whole serial time of fetch, binarize, rate, cost and settle of
+the CU before it, which is its left, above or above-right neighbour in most
+cases, and a parent waits for its last child to settle before its own last
+candidate. Candidates are then taken one per 14, 13 and 12 core cycles on
 average at 2, 4 and 6 lanes against 8, 4 and 3 rated, and the queue grows until
 ``cand_ready`` holds the sender. Spaced one to four rated times apart, such CUs
 build the same queue wherever short gaps follow each other. At 4 lanes one
 candidate per CU at the rated input also fills the decision port, which carries
 one record per ``clk_qtr`` cycle (4 core cycles), and at 6 lanes it exceeds it.
-A CU that crosses the picture edge adds a record that no candidate pays for.
-So at 6 lanes, and at 4 lanes in a picture with crossing CUs, records would
-pile up at the port for that input whatever the engine did. In a picture one
-unit high the CTUs end sooner than the update walk and snapshot write of CTU 1,
-so at 4 and 6 lanes the context copy of CTU 3 waits behind them and its first
-CU misses the bound. With the most bins a candidate takes all of its 4 rated
-core cycles at 4 lanes and all 3 at 6. The parents at the end of each quad tree
-follow their last child's candidates without a gap, and the 8x8s leave one lane
-cycle per candidate, which makes up the fetch before each 8x8. The released
-block is built at 2 lanes and its speed grade at 4 (see Sizing).
+A CU that crosses the picture edge adds a record that no candidate pays for. So
+at 6 lanes, and at 4 lanes in a picture with crossing CUs, records would pile
+up at the port for that input whatever the engine did. With the most bins a
+candidate takes all of its 4 rated core cycles at 4 lanes and all 3 at 6. The
+parents at the end of each quad tree follow their last child's candidates
+without a gap, and the 8x8s leave one lane cycle per candidate, which makes up
+the fetch before each 8x8. The released block is built at 2 lanes and its speed
+grade at 4 (see Sizing).
 
 Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
 (4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
