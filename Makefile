@@ -177,7 +177,7 @@ $(STAMPS)/engine_views.done: $(STAMPS)/engine_views.sum $(previous_engine_views)
 ENGINE_ECO_HOME := $(BUILD)/$(ENGINE)_eco
 ENGINE_ECO_RESULTS := $(ENGINE_ECO_HOME)/results/asap7/$(ENGINE)/base
 ORFS_engine_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(ENGINE)/backend.mk WORK_HOME=$(ENGINE_ECO_HOME)
-inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl flow/md_engine/gate_balance.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl scripts/eco_session.sh
+inputs_engine_eco = $(ENGINE_BACK) flow/md_engine/eco.tcl flow/md_engine/gate_balance.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl flow/scripts/slew_split.tcl scripts/eco_session.sh
 previous_engine_eco = $(STAMPS)/engine_final.done
 $(STAMPS)/engine_eco.sum: $(previous_engine_eco)
 
@@ -204,7 +204,7 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 TOP_ECO_HOME := $(BUILD)/$(TOP)_eco
 TOP_ECO_RESULTS := $(TOP_ECO_HOME)/results/asap7/$(TOP)/base
 ORFS_top_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/backend.mk WORK_HOME=$(TOP_ECO_HOME)
-inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/carpo_md/clock_floor.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl scripts/eco_session.sh
+inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/carpo_md/clock_floor.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl flow/scripts/slew_split.tcl scripts/eco_session.sh
 previous_top_eco = $(STAMPS)/top_final.done
 $(STAMPS)/top_eco.sum: $(previous_top_eco)
 

@@ -87,3 +87,43 @@ proc leaves_under_floor {slack} {
   }
   return $found
 }
+
+# Divider outputs out of repair
+# Each divider flop's output net, and the inverter's net behind it, carry
+# both the divided clock's root (up to the kept clock buffer) and data into
+# the phase flops and launch enables on raised core leaves. Hold repair of
+# that data buffered the divider's own output net and so delayed clk_half
+# and clk_qtr by 200 to 445 ps at SS (run record "hold cells on the divider
+# outputs"). The nets are marked dont_touch in the database, so the tree
+# step, the hold sessions and the ECO buffer each such path behind its gate.
+proc protect_divider_nets {} {
+  set block [ord::get_db_block]
+  set protected 0
+  set seen {}
+  foreach inst [$block getInsts] {
+    if {![divider_flop [$inst getName]]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[$net getSigType] ne "SIGNAL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      $net setDoNotTouch 1
+      incr protected
+      utl::info FLW 136 "[$net getName] from [$inst getName] is dont_touch"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![regexp {^(INV|BUF)} [[$load getMaster] getName]] || [$load isDoNotTouch]} continue
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  if {$protected == 0} { utl::error FLW 137 "no divider output net found" }
+  return $protected
+}

@@ -24,6 +24,8 @@ report_worst_slack -min
 report_worst_slack -max
 
 # Repair
+source $::env(FLOW_DIR)/carpo_md/clock_floor.tcl
+protect_divider_nets
 set margin $::env(HOLD_SLACK_MARGIN)
 if {[file tail $::env(HOLD_SDC)] eq "shift.sdc" && [env_var_exists_and_non_empty SHIFT_HOLD_MARGIN]} {
   set margin $::env(SHIFT_HOLD_MARGIN)

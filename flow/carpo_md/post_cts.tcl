@@ -288,6 +288,7 @@ report_latency "floored" [domain_latency]
 detailed_placement
 
 # Repair
+protect_divider_nets
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
 detailed_placement

@@ -27,3 +27,9 @@ export SLEW_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/md_engine/strap_ends.tcl
+
+# ECO on the routed engine: slew judged at every corner that sign-off
+# judges, and nets that their driver's strongest drive leaves over the
+# target split behind buffers of this cell (flow/scripts/slew_split.tcl)
+export ENGINE_ECO_CORNERS = slow fast typ
+export ENGINE_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L

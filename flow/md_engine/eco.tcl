@@ -1,5 +1,10 @@
 # md_engine ECO on the routed database: clock gate balance where the part asks for it, slew drivers and scan-out buffers
 source $::env(SCRIPTS_DIR)/load.tcl
+# The back end repairs at the slow and fast corners. The ECO judges slew at
+# the corners of ENGINE_ECO_CORNERS where that is set: at four lanes one
+# net's loads read 326.1 ps at TT and 355.7 ps at FF in sign-off, while SS
+# read 314.1 ps, under the 320 ps limit.
+if {[env_var_exists_and_non_empty ENGINE_ECO_CORNERS]} { set ::env(CORNERS) $::env(ENGINE_ECO_CORNERS) }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set source $::env(ECO_SOURCE)
@@ -14,12 +19,14 @@ set_propagated_clock [all_clocks]
 # Extracted from the routed engine in a session of its own (eco_parasitics.tcl),
 # with the kit's one set of rules for both corners. An estimate from placement
 # leaves insert_buffer with an inconsistent parasitics state (EST-0104).
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
 
 proc report_state {stage} {
   puts "ECO $stage"
-  report_check_types -max_slew -max_capacitance -violators -corner slow
+  foreach corner $::env(CORNERS) {
+    puts "ECO $stage, corner $corner"
+    report_check_types -max_slew -max_capacitance -violators -corner $corner
+  }
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -89,6 +96,10 @@ foreach inst [$block getInsts] {
 # long net can stay over the limit. A BUFx5 driving 14 loads 100 um away read
 # 328 ps at SS in sign-off.
 source $::env(FLOW_DIR)/scripts/slew_sizing.tcl
+if {[env_var_exists_and_non_empty ENGINE_SPLIT_BUFFER]} {
+  set split_buffer $::env(ENGINE_SPLIT_BUFFER)
+  source $::env(FLOW_DIR)/scripts/slew_split.tcl
+}
 
 # Scan-out port buffers
 # A chain whose output port shares its net with logic (the last flop also
