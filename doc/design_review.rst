@@ -166,9 +166,11 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        off a backlog where its candidates leave lane cycles unused. It cannot
        where they leave none. With one candidate per CU the worst record
        takes 154 and 134 core cycles at 2 and 4 lanes at exactly the rated
-       input, and 42 and 92 spaced one to four rated times apart. A picture
-       one unit high takes 46 at 4 lanes, where CTU 3's context copy waits
-       behind CTU 1's snapshot. All three are listed as open items. Every
+       input, and 42 and 92 spaced one to four rated times apart. Both are
+       listed as open items. The snapshot is written a word a cycle and gives
+       way between its bursts to line-buffer work and, in the last row, to the
+       next CTU's context copy and walk, so a picture one unit high holds the
+       bound (26 and 22). Every
        other input of the latency run holds the bound, 32 most-bins
        candidates per CU at 4 lanes at 20 (50 before parents were fetched
        behind their last child).
@@ -237,9 +239,8 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
      - medium
      - Open for the inputs of DR15. On the ordinary mix at exactly the rated
        input the RTL measures 22 at 4 lanes and most-bins candidates 20, but
-       one candidate per CU reaches 134 at that input, 92 spaced one to four
-       rated times apart and 46 in a picture one unit high, so no margin can
-       be quoted there.
+       one candidate per CU reaches 134 at that input and 92 spaced one to
+       four rated times apart, so no margin can be quoted there.
        The specification's budget table sums to 23, the plan's total. The wait for the
        ``clk_qtr`` edge is up to 4 core cycles, since the collector loads its
        hand-off register on the core edge before a ``clk_qtr`` edge and the

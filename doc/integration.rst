@@ -563,23 +563,20 @@ than its rated input, one per 8 core cycles at ``LANES`` = 2 and one per 4 at
 engines take turns at the collector and a low ``dec_ready`` holds all records.
 
 The block does not hold the bound for every such input, so the reconstruction
-stage cannot schedule against 32 core cycles yet. Three inputs miss it, and
+stage cannot schedule against 32 core cycles yet. Two inputs miss it, and
 each is an open item:
 
 - CUs of one candidate each at exactly the rated input build a backlog in the
   engine, and their records reach 154 core cycles at 2 lanes and 134 at 4.
 - CUs of one candidate each, spaced one to four rated times apart, reach 42
   at 2 lanes and 92 at 4.
-- In a picture one unit (8 pixels) high, at 4 lanes, the first CU of the
-  fourth CTU takes 46, because its context copy waits behind the snapshot of
-  CTU 1.
 
 The bench measures these inputs within the bound at both widths: CUs of 32
 candidates at the most context-coded bins (28 core cycles at 2 lanes, 20 at
 4), the ordinary mix of candidate types (30 and 22), CUs of two to four
 candidates spaced as above (20 and 24), and CUs of one or two candidates,
 each offered once the one before has its record, at CTU starts (26 and 22),
-in pictures 32 and 40 high (26 and 22), in pictures whose last CTU crosses
+in pictures 8, 32 and 40 high (26 and 22), in pictures whose last CTU crosses
 the right edge (26 and 22) and in a second row started on an idle engine
 (28 and 22). No run measures any other input, so none is claimed. The figures per input and the
 causes are in the CARPO-MD specification, section Latency and throughput.
