@@ -24,6 +24,14 @@ export TOP_CLOCK_CORE_DELAY = 0
 export TOP_CLOCK_ENGINE_DELAY = BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export TOP_CLOCK_QTR_LEAD = 70
 export TOP_CLOCK_FLOOR_SLACK = 3
+# The divider flops hang on the clock mux, some 190 ps at SS ahead of the
+# raised core leaves that take their data, so that data runs behind about
+# 190 ps of delay cells of its own (protect_divider_nets in clock_floor.tcl).
+export TOP_DIVIDER_DATA_DELAY = HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+# Shift hold came out of routing 12 to 24 ps under the sessions' estimate
+# (-3.2 ps at FF on one chain link at four lanes, -14.0 ps into the
+# collector's out_valid_seen at two), so shift is repaired with more margin.
+export SHIFT_HOLD_MARGIN = 25
 
 # Global route
 # A few gcells at the channel's east mouth stay one track over capacity, so
@@ -39,3 +47,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # that run has written one, the engine is left empty as well.
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_GDS))
 export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fake.*,fake.*|$(ENGINE_NAME))
+
+# ECO
+# Slew is judged at every corner that sign-off judges. Nets of a BUFx24 that
+# has no stronger drive read up to 378 ps at FF (released top, 64 pins) and
+# 346 ps (four lanes), so such a net's far loads get buffers of their own.
+# The core floor is measured again on the routed wires, where at four lanes
+# the line SRAM's clock pin and the registers of two clk_qtr crossings came
+# 28 to 44 ps under it.
+export TOP_ECO_CORNERS = slow fast typ
+export TOP_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_ECO_FLOOR_SLACK = 15
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                       $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+                       $(ENGINE_VIEWS)/$(ENGINE_NAME)_typ.lib

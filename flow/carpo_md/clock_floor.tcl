@@ -93,13 +93,21 @@ proc leaves_under_floor {slack} {
 # both the divided clock's root (up to the kept clock buffer) and data into
 # the phase flops and launch enables on raised core leaves. Hold repair of
 # that data buffered the divider's own output net and so delayed clk_half
-# and clk_qtr by 200 to 445 ps at SS (run record "hold cells on the divider
-# outputs"). The nets are marked dont_touch in the database, so the tree
-# step, the hold sessions and the ECO buffer each such path behind its gate.
+# and clk_qtr by 200 to 445 ps at SS (run record "Latency at picture edges
+# and row starts", section Layout). With those nets dont_touch alone, repair
+# put the delay next to the capturing registers instead, on logic that the
+# count flops' setup paths share, and the four-lane top then missed setup by
+# 55 ps at SS (run record "Divider outputs out of hold repair"). So the data
+# loads of each such net move behind a chain of TOP_DIVIDER_DATA_DELAY cells
+# of their own, which makes up the divider flops' lead over the raised
+# leaves on a branch that no other path uses, and the nets that remain are
+# marked dont_touch in the database for the tree step, the hold sessions and
+# the ECO.
 proc protect_divider_nets {} {
   set block [ord::get_db_block]
   set protected 0
   set seen {}
+  set chains 0
   foreach inst [$block getInsts] {
     if {![divider_flop [$inst getName]]} continue
     set nets {}
@@ -111,17 +119,50 @@ proc protect_divider_nets {} {
       set nets [lrange $nets 1 end]
       if {[$net getSigType] ne "SIGNAL" || [dict exists $seen [$net getName]]} continue
       dict set seen [$net getName] 1
-      $net setDoNotTouch 1
-      incr protected
-      utl::info FLW 136 "[$net getName] from [$inst getName] is dont_touch"
+
+      # Clock path and data loads
+      set data {}
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {![regexp {^(INV|BUF)} [[$load getMaster] getName]] || [$load isDoNotTouch]} continue
-        foreach output [$load getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        if {[string match divider_data_* [$load getName]] || [$load isDoNotTouch]} continue
+        if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          }
+        } else {
+          lappend data $iterm
         }
       }
+
+      # Delay chain for the data loads
+      if {[llength $data]} {
+        set location [[[$net getFirstOutput] getInst] getLocation]
+        set input $net
+        set index 0
+        foreach master_name $::env(TOP_DIVIDER_DATA_DELAY) {
+          set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] divider_data_${chains}_$index]
+          $cell setLocation {*}$location
+          $cell setPlacementStatus PLACED
+          set output [odb::dbNet_create $block divider_data_${chains}_${index}_net]
+          foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $input }
+            if {[$iterm isOutputSignal]} { $iterm connect $output }
+          }
+          set input $output
+          incr index
+        }
+        foreach iterm $data {
+          $iterm disconnect
+          $iterm connect $input
+        }
+        utl::info FLW 138 "[llength $data] data loads of [$net getName] behind [llength $::env(TOP_DIVIDER_DATA_DELAY)] delay cells"
+        incr chains
+      }
+
+      $net setDoNotTouch 1
+      incr protected
+      utl::info FLW 136 "[$net getName] from [$inst getName] is dont_touch"
     }
   }
   if {$protected == 0} { utl::error FLW 137 "no divider output net found" }

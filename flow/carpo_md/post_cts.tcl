@@ -289,6 +289,7 @@ detailed_placement
 
 # Repair
 protect_divider_nets
+global_connect
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
