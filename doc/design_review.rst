@@ -228,7 +228,7 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        check would fail them.
      - medium
      - The speed grade's chain length follows from its own flop count:
-       3,146 flops after synthesis (12 more than two lanes, where the plan
+       3,147 flops after synthesis (12 more than two lanes, where the plan
        estimated 16), so chains of 787.
      - floorplan and scan check and scan flush on the speed grade's databases
    * - SG4

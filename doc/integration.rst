@@ -12,15 +12,17 @@ output comes from a register of its clock (CARPO-MD interface).
 
 The RTL of this hand-off repairs six faults of release 1.2, fetches a
 parent CU behind its last child's candidates, steps over outside CUs in one
-cycle, wakes a gated engine when its wait ends and reads the units above the
-next CTU early (run records "RTL repairs and latency at the rated input" and
-"Latency at picture edges and row starts"). Neither part is signed off. The
-latency bound is missed for three inputs (section Latency), and the layout
-of this RTL (``make signoff`` at ``019521f``) failed timing at the top,
-because the tree step's hold repair delayed both divided clocks at their
-dividers. Take this hand-off as an early view until a layout of it is signed
-off. Release 1.2 (``7912d8e``) is the last signed-off hand-off of
-``carpo_md``, with the six faults.
+cycle, wakes a gated engine when its wait ends, reads the units above the
+next CTU early and writes the snapshot a word a cycle (run records "RTL
+repairs and latency at the rated input", "Latency at picture edges and row
+starts" and "Divider outputs out of hold repair"). Neither part is signed
+off. The latency bound is missed for two inputs (section Latency), and the
+layout of this RTL (``make signoff`` and ``make signoff-lanes4`` at
+``bf72c5d``) missed the tops' setup by 31.4 and 55.1 ps at SS, on paths from
+the divider's count flops through hold cells that the repair of the
+divider's data put on shared logic. Take this hand-off as an early view
+until a layout of it is signed off. Release 1.2 (``7912d8e``) is the last
+signed-off hand-off of ``carpo_md``, with the six faults.
 
 The clock, timing and power figures in the tables below are those of the
 signed-off release 1.1 databases, which release 1.2 kept for ``carpo_md``
@@ -513,7 +515,7 @@ Scan and test
 The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
 673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,134 flops make chains of 784 (CARPO-MD specification, section
+3,135 flops make chains of 784 (CARPO-MD specification, section
 Implementation targets). Reset synchronizer and divider flops are not on any
 chain.
 
@@ -704,9 +706,9 @@ names in both.
 The speed grade is not signed off, for the same latency misses. Its layout
 at ``e0dcd53``, with the RTL before the latency repairs, passed every other
 check, flat timing included. In the layout of this RTL (``make
-signoff-lanes4`` at ``019521f``) the engine failed slew at TT and FF on one
-net, and the top failed setup and hold from the same hold cells on the
-divider outputs as at two lanes. Take it into a chip only
+signoff-lanes4`` at ``bf72c5d``) the engine is open only on the latency
+rows, and the top missed setup by 55.1 ps and hold by 2.9 ps at SS. Take it
+into a chip only
 as an early view until it is signed off.
 
 .. list-table:: What differs for the speed grade
@@ -732,8 +734,8 @@ as an early view until it is signed off.
      - 78.1 mW (each engine 14.9 mW)
      - 80.9 mW (each engine 15.5 mW)
    * - engine flops and scan chains
-     - 3,134, four chains of 784
-     - 3,146, four chains of 787
+     - 3,135, four chains of 784
+     - 3,147, four chains of 787
 
 Estimates and open items
 ------------------------

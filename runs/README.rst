@@ -334,10 +334,26 @@ Runs
      - 0
      - two lanes 3,108 and 2,415; four lanes 3,195
      - Latency at picture edges and row starts
+   * - ``make signoff`` and ``make signoff-lanes4`` at bf72c5d, snapshot
+       repair, divider outputs dont_touch, engine slew at every corner,
+       clean clones
+     - engines SIGNOFF OPEN on the listed latency rows (four lanes after the
+       stale slew row went, at cf1afc5); tops SIGNOFF FAIL on slack, the
+       released top on slew too; flat timing FAIL
+     - two lanes +6.4 engine, -31.4 top (SS); four lanes +18.8 engine,
+       -55.1 top
+     - tops -31.4 and -132.2 (1 and 33 endpoints)
+     - two lanes +8.8 engine, -14.0 top (FF, shift); four lanes +6.9
+       engine, -2.9 top (SS)
+     - 0
+     - 0
+     - two lanes 3,143 and 2,395; four lanes 3,190 and 2,496
+     - Divider outputs out of hold repair
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
 coverage, mutants and the launch-edge fault), "md_engine ECO for slew
 and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted
 wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Release 1.2", "RTL repairs and latency at the
-rated input" and "Latency at picture edges and row starts".
+rated input", "Latency at picture edges and row starts" and "Divider outputs
+out of hold repair".
