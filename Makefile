@@ -74,10 +74,11 @@ inputs_top_final = $(TOP_BACK) $(wildcard $(ENGINE_ECO_RESULTS)/6_final.gds)
 # Content stamps
 # A stage's .sum holds the hashes of its inputs and of the stage before it.
 # It is rewritten only when that content changes, so make reruns a stage on a
-# changed input and never on a touched one.
+# changed input and never on a touched one. A stage's settings that live in
+# this file (settings_STAGE) go into its .sum as well.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(inputs_$*) $(previous_$*) > $@.new
+	@{ sha256sum $(inputs_$*) $(previous_$*); echo '$(settings_$*)'; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -132,8 +133,12 @@ $(foreach stage,route final,$(eval $(call orfs_stage,top,$(stage),_back)))
 # Top clock tree
 # The flow repairs the top at the slow corner only. Sessions of their own
 # then repair hold at the fast corner with the flow's SDC, and in shift at
-# both corners, before routing.
-TOP_HOLD_SESSIONS := flow:fast shift:slow shift:fast
+# both corners, before routing. A last session at the slow corner with the
+# flow's SDC catches what the others' moves undid: at four lanes, chain links
+# from clk_core registers into clk_half ones came out of routing 2.9 ps under
+# func hold at SS.
+TOP_HOLD_SESSIONS := flow:fast shift:slow shift:fast flow:slow
+settings_top_cts = TOP_HOLD_SESSIONS=$(TOP_HOLD_SESSIONS)
 .PHONY: top-cts
 top-cts: $(STAMPS)/top_cts.done
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.sum $(previous_top_cts)
