@@ -125,6 +125,42 @@ PROFILES = [
                  "the one before (pace.hex)"),
 ]
 
+# Most-bins CUs of a fixed size, in whole beats at exactly the rated input
+FIXED_COUNTS = (2, 3, 4, 6, 8, 12, 16)
+for count in FIXED_COUNTS:
+    PROFILES.append(Profile(
+        "latency_fixed%d_64" % count, 64, 64, 0x0180, 32, 2700 + count,
+        (count, count), full_bins=True, mix=True, whole_beats=True,
+        spacing=(1, 1),
+        note="one CTU on engine 0, %d most-bins candidates per CU in whole "
+             "beats, each beat its own rated time after the one before "
+             "(pace.hex)" % count))
+    PROFILES.append(Profile(
+        "latency_fixed%d_256x8" % count, 256, 8, 0x0180, 32, 2800 + count,
+        (count, count), full_bins=True, mix=True, whole_beats=True,
+        spacing=(1, 1),
+        note="one row of four CTUs on engine 0, one unit high, %d most-bins "
+             "candidates per CU in whole beats, each beat its own rated time "
+             "after the one before (pace.hex)" % count))
+
+PROFILES += [
+    Profile("latency_spaced1_256x8", 256, 8, 0x0180, 32, 2929, (1, 1),
+            full_bins=True, mix=True, whole_beats=True, spacing=(1, 4),
+            note="one row of four CTUs on engine 0, one unit high, one "
+                 "most-bins candidate per CU and per beat, each beat one to "
+                 "four rated times after the one before (pace.hex)"),
+    Profile("latency_spaced2_256x8", 256, 8, 0x0180, 32, 3030, (2, 2),
+            full_bins=True, mix=True, whole_beats=True, spacing=(1, 4),
+            note="one row of four CTUs on engine 0, one unit high, two "
+                 "most-bins candidates per CU in one beat, each beat one to "
+                 "four rated times after the one before (pace.hex)"),
+    Profile("latency_spaced_pairs_64", 64, 64, 0x0180, 32, 3131, (2, 4),
+            full_bins=True, mix=True, whole_beats=True, spacing=(1, 4),
+            note="one CTU on engine 0, two to four most-bins candidates per "
+                 "CU in whole beats, each beat one to four rated times after "
+                 "the one before (pace.hex)"),
+]
+
 # Motion magnitudes of maxbins repeat after this many candidates of a row.
 FULL_BINS_SPAN = 16383
 
@@ -384,6 +420,11 @@ def one_per_beat(slots):
     return padded
 
 
+def present_count(beat):
+    return sum(md.Candidate.unpack(word).present
+               for word in md.unpack_beat(beat))
+
+
 def to_beats(slots):
     if len(slots) % 2:
         slots = slots + [0]
@@ -587,10 +628,12 @@ def build(profile, out_dir, malformed=False):
     if profile.mix:
         write_mix(out_dir, profile, histogram)
         print("           " + mix_text(histogram))
+    # A beat's rated time is one candidate time for each candidate in it.
     if profile.spacing:
-        spacing = [rng.randint(*profile.spacing) for _ in beats]
+        spacing = [present_count(beat) * rng.randint(*profile.spacing)
+                   for beat in beats]
         write_spacing(out_dir, profile, spacing)
-        print("           spacing of %d beats, mean %.2f rated times"
+        print("           spacing of %d beats, mean %.2f candidate times"
               % (len(spacing), sum(spacing) / len(spacing)))
 
 
