@@ -28,18 +28,26 @@ adapter=$(bench_adapter)
 
 # Inputs of the latency run and their figures
 cases="latency latency_maxbins latency_single latency_ctu latency_bottom8 latency_bottom32 latency_bottom40
-       latency_right144 latency_right280 latency_rows latency_spaced_single latency_spaced"
-names="mixed maxbins single ctu_start bottom8 bottom32 bottom40 right144 right280 rows spaced_single spaced"
+       latency_right144 latency_right280 latency_rows latency_spaced_single latency_spaced
+       latency_fixed2_64 latency_fixed2_256x8 latency_fixed3_64 latency_fixed3_256x8 latency_fixed4_64
+       latency_fixed4_256x8 latency_fixed6_64 latency_fixed6_256x8 latency_fixed8_64 latency_fixed8_256x8
+       latency_fixed12_64 latency_fixed12_256x8 latency_fixed16_64 latency_fixed16_256x8
+       latency_spaced1_256x8 latency_spaced2_256x8 latency_spaced_pairs_64"
+names="mixed maxbins single ctu_start bottom8 bottom32 bottom40 right144 right280 rows spaced_single spaced
+       fixed2_64 fixed2_256x8 fixed3_64 fixed3_256x8 fixed4_64 fixed4_256x8 fixed6_64 fixed6_256x8
+       fixed8_64 fixed8_256x8 fixed12_64 fixed12_256x8 fixed16_64 fixed16_256x8
+       spaced1_256x8 spaced2_256x8 spaced_pairs_64"
 
 for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v $adapter; do
     test -f $file || fail "$file missing"
 done
 for case in $cases; do
     test -f $source_root/tests/cases/$case/cfg.hex || fail "$source_root/tests/cases/$case/cfg.hex missing"
+    case $case in
+        latency_spaced* | latency_fixed*)
+            test -f $source_root/tests/cases/$case/pace.hex || fail "$source_root/tests/cases/$case/pace.hex missing" ;;
+    esac
 done
-test -f $source_root/tests/cases/latency_spaced/pace.hex || fail "$source_root/tests/cases/latency_spaced/pace.hex missing"
-test -f $source_root/tests/cases/latency_spaced_single/pace.hex ||
-    fail "$source_root/tests/cases/latency_spaced_single/pace.hex missing"
 # Without the define every run would be at the default of 2 lanes.
 grep -q '`CARPO_LANES' $source_root/rtl/engine/md_engine.v || fail "md_engine does not read CARPO_LANES"
 defines=$(name_defines)
@@ -67,7 +75,7 @@ for lanes in 2 4 6; do
     # Run
     timeout 60 $build/obj/bench +test=latency +period_ns=1.111 +cases=$source_root/tests/cases > $build/run.log 2>&1
     status=$?
-    grep -E "^(ERROR|BENCH|cu_latency_[a-z0-9_]+_cycles: [0-9]+ records)" $build/run.log | head -40 |
+    grep -E "^(ERROR|BENCH|cu_latency_[a-z0-9_]+_cycles: [0-9]+ records)" $build/run.log | head -60 |
         sed "s/^/  LANES $lanes: /"
     for name in $names; do
         figure=$(awk -v name=cu_latency_${name}_cycles '$1 == "FIGURE" && $2 == name { print $3 }' $build/run.log)
@@ -101,9 +109,9 @@ done
 echo
 echo "Worst latency in core cycles (bound 32) of each input of the latency run, then the worst of all"
 echo
-printf '%-14s %9s %9s %9s\n' input "LANES 2" "LANES 4" "LANES 6"
+printf '%-16s %9s %9s %9s\n' input "LANES 2" "LANES 4" "LANES 6"
 for name in $names worst bench; do
-    printf '%-14s %9s %9s %9s\n' $name "${figures[$name,2]}" "${figures[$name,4]}" "${figures[$name,6]}"
+    printf '%-16s %9s %9s %9s\n' $name "${figures[$name,2]}" "${figures[$name,4]}" "${figures[$name,6]}"
 done
 echo
 

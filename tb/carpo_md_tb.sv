@@ -1462,10 +1462,18 @@ module carpo_md_tb;
   // most-bins candidates. The CTU start and edge pictures offer each CU only
   // once the record of the CU before has been taken. The two-row picture sends
   // row 0 at the rated input and row 1 alone, CU by CU, well after row 0 has
-  // ended. The spaced picture offers one candidate per beat, one to four
-  // candidate times (half the beat pace) after the one before.
+  // ended. The spaced pictures offer one candidate per beat, one to four
+  // candidate times (half the beat pace) after the one before. The fixed
+  // pictures hold CUs of 2 to 16 most-bins candidates in whole beats, each
+  // beat offered exactly its candidates' rated time after the one before,
+  // in a 64 x 64 and a 256 x 8 picture. The last three spaced pictures hold
+  // one, two or two to four most-bins candidates per CU in whole beats, each
+  // beat one to four times its rated time after the one before.
   task automatic run_latency;
     integer rated_pace;
+    integer counts [0:6];
+    integer i;
+    string name;
     latency_worst = 0;
     if ($value$plusargs("rated=%d", rated_pace)) begin
       latency_picture("latency", "cu_latency_mixed_cycles", rated_pace, rated_pace, OFFER_RATED);
@@ -1486,6 +1494,29 @@ module carpo_md_tb;
     latency_picture("latency_spaced_single", "cu_latency_spaced_single_cycles", rated_pace / 2, rated_pace / 2,
                     OFFER_SPACED);
     latency_picture("latency_spaced", "cu_latency_spaced_cycles", rated_pace / 2, rated_pace / 2, OFFER_SPACED);
+
+    // Fixed CU sizes
+    counts = '{2, 3, 4, 6, 8, 12, 16};
+    for (i = 0; i < 14; i = i + 1) begin
+      if (i % 2) begin
+        name = $sformatf("fixed%0d_256x8", counts[i / 2]);
+      end else begin
+        name = $sformatf("fixed%0d_64", counts[i / 2]);
+      end
+      latency_picture({"latency_", name}, {"cu_latency_", name, "_cycles"}, rated_pace / 2, rated_pace / 2,
+                      OFFER_SPACED);
+    end
+
+    // Spaced most-bins CUs
+    for (i = 0; i < 3; i = i + 1) begin
+      case (i)
+        0: name = "spaced1_256x8";
+        1: name = "spaced2_256x8";
+        default: name = "spaced_pairs_64";
+      endcase
+      latency_picture({"latency_", name}, {"cu_latency_", name, "_cycles"}, rated_pace / 2, rated_pace / 2,
+                      OFFER_SPACED);
+    end
     $display("FIGURE cu_latency_cycles %0d", latency_worst);
   endtask
 
