@@ -164,16 +164,21 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        CTU finishes, the engine steps over a whole outside subtree in one
        cycle and a gated engine wakes when its wait ends, so the engine works
        off a backlog where its candidates leave lane cycles unused. It cannot
-       where they leave none. With one candidate per CU the worst record
-       takes 154 and 134 core cycles at 2 and 4 lanes at exactly the rated
-       input, and 42 and 92 spaced one to four rated times apart. Both are
-       listed as open items. The snapshot is written a word a cycle and gives
+       where they leave none, so CUs of few candidates miss the bound. At
+       exactly the rated input, most-bins CUs of up to 4 candidates miss it
+       at 2 lanes and up to 8 at 4 in a 64 x 64 picture (up to 6 and 12 in a
+       256 x 8 picture), worst 154 and 134 core cycles with one candidate
+       per CU and 154 at both widths with two per CU in 256 x 8. Spaced one
+       to four rated times apart, CUs of one to four candidates miss it at
+       both widths, worst 160 and 184 with one most-bins candidate per CU in
+       256 x 8. The miss is listed as an open item. The snapshot is written a word a cycle and gives
        way between its bursts to line-buffer work and, in the last row, to the
        next CTU's context copy and walk, so a picture one unit high holds the
-       bound (26 and 22). Every
-       other input of the latency run holds the bound, 32 most-bins
-       candidates per CU at 4 lanes at 20 (50 before parents were fetched
-       behind their last child).
+       bound with one or two candidates per CU offered after their
+       predecessor (26 and 22). Most-bins CUs of 6 or more candidates at 2
+       lanes and 12 or more at 4 hold it at the rated input in 64 x 64, 32
+       most-bins candidates per CU at 4 lanes at 20 (50 before parents were
+       fetched behind their last child).
      - bench run ``latency``; ``make check-lanes check-latency-rated`` (the
        run at 2, 4 and 6 lanes, and at the rated input)
    * - DR16
@@ -238,9 +243,12 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        disagreed (23 and 24 cycles).
      - medium
      - Open for the inputs of DR15. On the ordinary mix at exactly the rated
-       input the RTL measures 22 at 4 lanes and most-bins candidates 20, but
-       one candidate per CU reaches 134 at that input and 92 spaced one to
-       four rated times apart, so no margin can be quoted there.
+       input the RTL measures 22 at 4 lanes and CUs of 32 most-bins
+       candidates 20, but most-bins CUs of up to 8 candidates miss the bound
+       at that input in 64 x 64 (up to 12 in 256 x 8, worst 154 with two per
+       CU), one candidate per CU of the ordinary mix reaches 134, and spaced
+       one to four rated times apart CUs of one to four candidates reach up
+       to 184, so no margin can be quoted for CUs of few candidates.
        The specification's budget table sums to 23, the plan's total. The wait for the
        ``clk_qtr`` edge is up to 4 core cycles, since the collector loads its
        hand-off register on the core edge before a ``clk_qtr`` edge and the

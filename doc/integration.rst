@@ -16,7 +16,8 @@ cycle, wakes a gated engine when its wait ends, reads the units above the
 next CTU early and writes the snapshot a word a cycle (run records "RTL
 repairs and latency at the rated input", "Latency at picture edges and row
 starts" and "Divider outputs out of hold repair"). Neither part is signed
-off. The latency bound is missed for two inputs (section Latency), and the
+off. The latency bound is missed for CUs of few candidates (section
+Latency), and the
 layout of this RTL (``make signoff`` and ``make signoff-lanes4`` at
 ``bf72c5d``) missed the tops' setup by 31.4 and 55.1 ps at SS, on paths from
 the divider's count flops through hold cells that the repair of the
@@ -565,23 +566,29 @@ than its rated input, one per 8 core cycles at ``LANES`` = 2 and one per 4 at
 engines take turns at the collector and a low ``dec_ready`` holds all records.
 
 The block does not hold the bound for every such input, so the reconstruction
-stage cannot schedule against 32 core cycles yet. Two inputs miss it, and
-each is an open item:
+stage cannot schedule against 32 core cycles yet. CUs of few candidates miss
+it, at and below the rated input, and the miss is an open item:
 
-- CUs of one candidate each at exactly the rated input build a backlog in the
-  engine, and their records reach 154 core cycles at 2 lanes and 134 at 4.
-- CUs of one candidate each, spaced one to four rated times apart, reach 42
-  at 2 lanes and 92 at 4.
+- At exactly the rated input, CUs of the most context-coded bins miss it up
+  to 4 candidates per CU at 2 lanes and up to 8 at 4 in a 64 x 64 picture,
+  and up to 6 and 12 in a picture one unit high. One candidate per CU of the
+  ordinary mix reaches 154 core cycles at 2 lanes and 134 at 4, and two
+  most-bins candidates per CU in a 256 x 8 picture 154 at both.
+- Spaced one to four rated times apart, CUs of one to four candidates miss it
+  at both widths. One most-bins candidate per CU in a 256 x 8 picture
+  reaches 160 core cycles at 2 lanes and 184 at 4.
 
-The bench measures these inputs within the bound at both widths: CUs of 32
-candidates at the most context-coded bins (28 core cycles at 2 lanes, 20 at
-4), the ordinary mix of candidate types (30 and 22), CUs of two to four
-candidates spaced as above (20 and 24), and CUs of one or two candidates,
-each offered once the one before has its record, at CTU starts (26 and 22),
-in pictures 8, 32 and 40 high (26 and 22), in pictures whose last CTU crosses
-the right edge (26 and 22) and in a second row started on an idle engine
-(28 and 22). No run measures any other input, so none is claimed. The figures per input and the
-causes are in the CARPO-MD specification, section Latency and throughput.
+The bench measures these inputs within the bound: CUs of 6 or more most-bins
+candidates at 2 lanes and 12 or more at 4 in a 64 x 64 picture at the rated
+input (8 and 16 in 256 x 8), CUs of 32 such candidates (28 core cycles at 2
+lanes, 20 at 4), the ordinary mix of candidate types (30 and 22), CUs of two
+to four candidates of the ordinary mix, one per beat, spaced as above (20
+and 24), and CUs of one or two candidates, each offered once the one before
+has its record, at CTU starts (26 and 22), in pictures 8, 32 and 40 high (26
+and 22), in pictures whose last CTU crosses the right edge (26 and 22) and
+in a second row started on an idle engine (28 and 22). No run measures any
+other input, so none is claimed. The figures per input and the cause are in
+the CARPO-MD specification, section Latency and throughput.
 
 Throughput rating
 -----------------
@@ -724,12 +731,16 @@ as an early view until it is signed off.
      - 4K120 on the workload's mix, 4K60 for any legal stream
      - 4K120 for any legal stream
    * - last candidate to decision, uncontended (bound 32 core cycles)
-     - missed with one candidate per CU: 154 at the rated input, 42 spaced
+     - missed by CUs of few candidates: up to 4 most-bins candidates per CU
+       at the rated input in 64 x 64 (up to 6 in 256 x 8, 154 with two) and
+       154 with one candidate per CU of the ordinary mix; up to 160 spaced
        one to four rated times apart; 30 on the ordinary mix (26 at exactly
-       the rated input), 28 with most-bins CUs, 30 in a picture 8 high
-     - missed with one candidate per CU: 134 at the rated input, 92 spaced
-       one to four rated times apart, and 46 in a picture 8 high; 22 on the
-       ordinary mix (22 at exactly the rated input), 20 with most-bins CUs
+       the rated input), 28 with CUs of 32 most-bins candidates
+     - missed by CUs of few candidates: up to 8 most-bins candidates per CU
+       at the rated input in 64 x 64 (up to 12 in 256 x 8, 154 with two) and
+       134 with one candidate per CU of the ordinary mix; up to 184 spaced
+       one to four rated times apart; 22 on the ordinary mix (22 at exactly
+       the rated input), 20 with CUs of 32 most-bins candidates
    * - power on the sustained workload, TT
      - 78.1 mW (each engine 14.9 mW)
      - 80.9 mW (each engine 15.5 mW)

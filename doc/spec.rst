@@ -734,8 +734,9 @@ beat holding a CU's last candidate to the ``clk_qtr`` edge that raises
 ``dec_valid`` with its record. Without contention (one engine active,
 ``dec_ready`` high, its candidates offered at no more than its rated input of
 one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles at every
-``LANES`` from 2 to 6. The engine misses it for two of the inputs in the
-table below, which are open items of the design.
+``LANES`` from 2 to 6. The engine misses it for CUs of few candidates, at
+and below the rated input, at every ``LANES`` (the bold figures in the tables
+below). These misses are open items of the design.
 
 .. list-table:: Latency budget at 4 lanes, core cycles
    :header-rows: 1
@@ -795,7 +796,7 @@ neighbours and the scheduler lets the next CTU start, so the reads overlap CU
 context-coded bins. At the rated input the engine makes up the time between CUs
 only from the lane cycles that its candidates leave unused.
 
-The bench's latency run plays twelve inputs, each on one engine with
+The bench's latency run plays 29 inputs, each on one engine with
 ``dec_ready`` high (see the testbench notes). ``make check-lanes`` plays it at
 2, 4 and 6 lanes, and ``make check-latency-rated`` plays it again with the
 first picture at exactly the rated input too (a beat of two candidates every
@@ -859,24 +860,102 @@ taken.
      - 22
      - 22
 
-The bound is missed in the two cases in bold. With one candidate per CU an 8x8
-CU waits for the whole serial time of fetch, binarize, rate, cost and settle of
-the CU before it, which is its left, above or above-right neighbour in most
-cases, and a parent waits for its last child to settle before its own last
-candidate. Candidates are then taken one per 14, 13 and 12 core cycles on
-average at 2, 4 and 6 lanes against 8, 4 and 3 rated, and the queue grows until
-``cand_ready`` holds the sender. Spaced one to four rated times apart, such CUs
-build the same queue wherever short gaps follow each other. At 4 lanes one
-candidate per CU at the rated input also fills the decision port, which carries
-one record per ``clk_qtr`` cycle (4 core cycles), and at 6 lanes it exceeds it.
-A CU that crosses the picture edge adds a record that no candidate pays for. So
-at 6 lanes, and at 4 lanes in a picture with crossing CUs, records would pile
-up at the port for that input whatever the engine did. With the most bins a
-candidate takes all of its 4 rated core cycles at 4 lanes and all 3 at 6. The
-parents at the end of each quad tree follow their last child's candidates
-without a gap, and the 8x8s leave one lane cycle per candidate, which makes up
-the fetch before each 8x8. The released block is built at 2 lanes and its speed
-grade at 4 (see Sizing).
+The other 17 inputs hold CUs of a fixed number of candidates, every one an
+AMVP candidate with the most context-coded bins (13, 12 in an 8x8), in beats
+of two and a last beat of one when the number is odd. At exactly the rated
+input a beat of two follows the beat before it by ``2 * ceil(16 / LANES)``
+core cycles and a beat of one by ``ceil(16 / LANES)``. Spaced, each beat
+follows by one to four times that, at random.
+
+.. list-table:: Worst latency in core cycles of most-bins CUs at exactly the rated input, 64 x 64 / 256 x 8
+   :header-rows: 1
+
+   * - candidates per CU
+     - 2 lanes
+     - 4 lanes
+     - 6 lanes
+   * - 1 (ordinary mix, 64 x 64 only)
+     - **154**
+     - **134**
+     - **124**
+   * - 2
+     - **126** / **154**
+     - **94** / **154**
+     - **82** / **144**
+   * - 3
+     - **78** / **90**
+     - **54** / **102**
+     - **46** / **92**
+   * - 4
+     - **78** / **106**
+     - **60** / **72**
+     - **48** / **98**
+   * - 6
+     - 26 / **76**
+     - **48** / **58**
+     - **36** / **50**
+   * - 8
+     - 26 / 32
+     - **40** / **52**
+     - 32 / **40**
+   * - 12
+     - 26 / 24
+     - 22 / **38**
+     - 20 / 26
+   * - 16
+     - 26 / 24
+     - 22 / 24
+     - 20 / 18
+
+.. list-table:: Worst latency in core cycles of most-bins CUs spaced one to four rated times apart
+   :header-rows: 1
+
+   * - picture and candidates per CU
+     - 2 lanes
+     - 4 lanes
+     - 6 lanes
+   * - 256 x 8, one
+     - **160**
+     - **184**
+     - **196**
+   * - 256 x 8, two in one beat
+     - **52**
+     - **130**
+     - **134**
+   * - 64 x 64, two to four, in pairs
+     - **38**
+     - **38**
+     - **34**
+
+So the bound is missed, at exactly the rated input, by most-bins CUs of up to
+4 candidates at 2 lanes, up to 8 at 4 lanes and up to 6 at 6 lanes in a
+64 x 64 picture, and of up to 6, 12 and 8 in a picture one unit high. Spaced
+one to four rated times apart, CUs of one to four candidates miss it at every
+``LANES``. The worst figures are 160, 184 and 196 core cycles at 2, 4 and 6
+lanes. No input that the latency run does not play is claimed to hold the
+bound.
+
+The cause is the serial time between short CUs. An 8x8 CU waits for the whole
+fetch, binarize, rate, cost and settle of the CU before it, which is its left,
+above or above-right neighbour in most cases, and a parent waits for its last
+child to settle before its own last candidate. That is about 14, 13 and 12
+core cycles a CU at 2, 4 and 6 lanes, against 8, 4 and 3 rated per candidate.
+The engine makes it up only from lane cycles that its candidates leave unused.
+A most-bins candidate takes all of its 4 rated core cycles at 4 lanes and all
+3 at 6, and an 8x8 candidate leaves one, so a CU of a few candidates cannot
+make it up and the queue grows until ``cand_ready`` holds the sender. Spaced
+inputs build the same queue wherever short gaps follow each other. In a
+picture one unit high each CTU also waits at its start for the context copy
+behind the walk of the CTU before it, and has only eight inside CUs to make
+that up, so the first CU of a CTU is the worst there (CU 0 of CTU 2 or 3 with
+two candidates per CU). At 4 lanes one candidate per CU at the rated input
+also fills the decision port, which carries one record per ``clk_qtr`` cycle
+(4 core cycles), and at 6 lanes it exceeds it. A CU that crosses the picture
+edge adds a record that no candidate pays for. So at 6 lanes, and at 4 lanes
+in a picture with crossing CUs, records would pile up at the port for that
+input whatever the engine did. From two candidates per CU on, the port has
+room to spare, so the port does not explain those misses. The released block
+is built at 2 lanes and its speed grade at 4 (see Sizing).
 
 Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
 (4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
