@@ -28,17 +28,8 @@ for tool in verilator timeout; do
 done
 adapter=$(bench_adapter)
 
-# Inputs of the latency run and their figures
-cases="latency latency_maxbins latency_single latency_ctu latency_bottom8 latency_bottom32 latency_bottom40
-       latency_right144 latency_right280 latency_rows latency_spaced_single latency_spaced
-       latency_fixed2_64 latency_fixed2_256x8 latency_fixed3_64 latency_fixed3_256x8 latency_fixed4_64
-       latency_fixed4_256x8 latency_fixed6_64 latency_fixed6_256x8 latency_fixed8_64 latency_fixed8_256x8
-       latency_fixed12_64 latency_fixed12_256x8 latency_fixed16_64 latency_fixed16_256x8
-       latency_spaced1_256x8 latency_spaced2_256x8 latency_spaced_pairs_64"
-names="mixed maxbins single ctu_start bottom8 bottom32 bottom40 right144 right280 rows spaced_single spaced
-       fixed2_64 fixed2_256x8 fixed3_64 fixed3_256x8 fixed4_64 fixed4_256x8 fixed6_64 fixed6_256x8
-       fixed8_64 fixed8_256x8 fixed12_64 fixed12_256x8 fixed16_64 fixed16_256x8
-       spaced1_256x8 spaced2_256x8 spaced_pairs_64"
+cases=$latency_cases
+names=$latency_names
 
 for file in $source_root/tb/carpo_md_tb.sv $source_root/rtl/engine/md_engine.v tests/models/asap7_cells.v $adapter; do
     test -f $file || fail "$file missing"
