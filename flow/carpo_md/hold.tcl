@@ -30,6 +30,52 @@ set margin $::env(HOLD_SLACK_MARGIN)
 if {[file tail $::env(HOLD_SDC)] eq "shift.sdc" && [env_var_exists_and_non_empty SHIFT_HOLD_MARGIN]} {
   set margin $::env(SHIFT_HOLD_MARGIN)
 }
+
+# Chain links
+# Repair puts a link's hold delay at the driver, in front of its functional
+# loads as well: at 2 lanes three HB4 cells from u_cand_rx.in_valid to a
+# clk_core SI pin also delayed the distributor's enable, and func setup at SS
+# fell to -70 ps. A link that shares its net and misses the margin first gets
+# a delay cell of its own in front of its SI pin, so the repair that follows
+# delays the link alone.
+if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+  set shared 0
+  set isolated 0
+  set index 0
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+    set net [$si getNet]
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $si} { incr others }
+    }
+    if {!$others} continue
+    incr shared
+    set pin [sta::find_pin "[$inst getName]/SI"]
+    if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 140 "no timing pin for [$inst getName]/SI" }
+    if {[get_property $pin slack_min] >= $margin} continue
+
+    while {[$block findInst chain_link_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $delay_master chain_link_$index]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set link [odb::dbNet_create $block chain_link_${index}_net]
+    $si disconnect
+    $si connect $link
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $net }
+      if {[$iterm isOutputSignal]} { $iterm connect $link }
+    }
+    incr isolated
+  }
+  global_connect
+  estimate_parasitics -placement
+  utl::info FLW 141 "$isolated of $shared shared chain links under $margin ps behind a delay cell of their own"
+  report_worst_slack -min
+}
 repair_timing -hold -hold_margin $margin -max_buffer_percent 20 -verbose
 detailed_placement
 check_placement -verbose
