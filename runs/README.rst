@@ -355,5 +355,5 @@ the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
 coverage, mutants and the launch-edge fault), "md_engine ECO for slew
 and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted
 wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Release 1.2", "RTL repairs and latency at the
-rated input", "Latency at picture edges and row starts" and "Divider outputs
-out of hold repair".
+rated input", "Latency at picture edges and row starts", "Divider outputs
+out of hold repair" and "Latency of few-candidate CUs".
