@@ -349,6 +349,22 @@ Runs
      - 0
      - two lanes 3,143 and 2,395; four lanes 3,190 and 2,496
      - Divider outputs out of hold repair
+   * - ``make signoff`` at bbf9232 (chain links apart from functional
+       loads) and ``make signoff-lanes4`` at aaa9758, divider data behind
+       delay cells, clean clones
+     - engines SIGNOFF OPEN on the listed latency rows; released top
+       SIGNOFF OPEN on the latency rows alone; four-lane top SIGNOFF FAIL
+       on func hold; flat timing FAIL on ``clk_core`` spread (and hold at
+       four lanes)
+     - two lanes +6.4 engine, +53.6 top (SS); four lanes +18.8 engine,
+       +39.6 top
+     - 0
+     - two lanes +8.8 engine, +0.4 top (FF); four lanes +6.9 engine, -5.8
+       top (SS)
+     - 0
+     - 0
+     - two lanes 3,143 and 2,521; four lanes 3,190 and 2,493
+     - Chain links apart from functional loads
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
@@ -356,4 +372,5 @@ coverage, mutants and the launch-edge fault), "md_engine ECO for slew
 and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted
 wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Release 1.2", "RTL repairs and latency at the
 rated input", "Latency at picture edges and row starts", "Divider outputs
-out of hold repair" and "Latency of few-candidate CUs".
+out of hold repair", "Latency of few-candidate CUs" and "Chain links apart
+from functional loads".

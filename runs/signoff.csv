@@ -5,38 +5,38 @@ carpo_md,bench_maxbins_ctu_cycles,17849
 carpo_md,bench_mean_ctx_bins_per_cand,6.46
 carpo_md,bench_steady_from_ns,228590
 carpo_md,bench_steady_to_ns,483440
-carpo_md,cell_area_um2,2395.38
+carpo_md,cell_area_um2,2520.65
 carpo_md,core_area_um2,35682.6
 carpo_md,die_area_um2,35831.8
 carpo_md,excepted_endpoints,24
 carpo_md,exceptions,10
-carpo_md,hold_slack_ns,-0.013959
+carpo_md,hold_slack_ns,0.00041
 carpo_md,max_delays_ns,1.111
 carpo_md,period_ns,1.111
-carpo_md,power_mw,79.3429
-carpo_md,setup_slack_ns,-0.031381
+carpo_md,power_mw,79.5045
+carpo_md,setup_slack_ns,0.053574
 carpo_md,synth_cells,13644
 carpo_md,timed_endpoints,13718
-carpo_md,wire_length_um,198418
+carpo_md,wire_length_um,201094
 carpo_md_lanes4,bench_ctu_cycles,10417
 carpo_md_lanes4,bench_cycles,378982
 carpo_md_lanes4,bench_maxbins_ctu_cycles,10821
 carpo_md_lanes4,bench_mean_ctx_bins_per_cand,6.46
 carpo_md_lanes4,bench_steady_from_ns,198131
 carpo_md_lanes4,bench_steady_to_ns,421105
-carpo_md_lanes4,cell_area_um2,2495.96
+carpo_md_lanes4,cell_area_um2,2492.76
 carpo_md_lanes4,core_area_um2,35682.6
 carpo_md_lanes4,die_area_um2,35831.8
 carpo_md_lanes4,excepted_endpoints,24
 carpo_md_lanes4,exceptions,10
-carpo_md_lanes4,hold_slack_ns,-0.00288
+carpo_md_lanes4,hold_slack_ns,-0.00583
 carpo_md_lanes4,max_delays_ns,1.111
 carpo_md_lanes4,period_ns,1.111
-carpo_md_lanes4,power_mw,81.2917
-carpo_md_lanes4,setup_slack_ns,-0.055127
+carpo_md_lanes4,power_mw,81.2614
+carpo_md_lanes4,setup_slack_ns,0.039611
 carpo_md_lanes4,synth_cells,13644
 carpo_md_lanes4,timed_endpoints,13718
-carpo_md_lanes4,wire_length_um,177865
+carpo_md_lanes4,wire_length_um,177579
 md_engine,bench_ctu_cycles,11565
 md_engine,bench_cycles,435086
 md_engine,bench_mean_ctx_bins_per_cand,6.46
