@@ -22,7 +22,11 @@ export TOP_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export TOP_CLOCK_CORE_DELAY = 0
 export TOP_CLOCK_ENGINE_DELAY = BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export TOP_CLOCK_QTR_LEAD = 70
+# The core floor stands TOP_CLOCK_QTR_LEAD under clk_qtr's mean. At 70 the
+# routed tops' earliest core registers came at 264.9 and 250.8 ps at SS in
+# flat timing, against the engines' latest sinks at 363 and 336 ps (spread
+# limit 80), so the floor stands 55 under it.
+export TOP_CLOCK_QTR_LEAD = 55
 export TOP_CLOCK_FLOOR_SLACK = 3
 # The divider flops hang on the clock mux, some 190 ps at SS ahead of the
 # raised core leaves that take their data, so that data runs behind about
@@ -32,6 +36,10 @@ export TOP_DIVIDER_DATA_DELAY = HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB3xp67_
 # (-3.2 ps at FF on one chain link at four lanes, -14.0 ps into the
 # collector's out_valid_seen at two), so shift is repaired with more margin.
 export SHIFT_HOLD_MARGIN = 25
+# Chain links crossing from clk_core into clk_half are timed in func too and
+# lost 17.6 ps from the sessions' estimate to routing at four lanes, so the
+# sessions other than shift give every SI pin this margin (hold.tcl).
+export LINK_HOLD_MARGIN = 30
 
 # Global route
 # A few gcells at the channel's east mouth stay one track over capacity, so
@@ -57,7 +65,9 @@ export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fake.*,fake.*|$(ENGINE_NAME))
 # 28 to 44 ps under it.
 export TOP_ECO_CORNERS = slow fast typ
 export TOP_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
-export TOP_ECO_FLOOR_SLACK = 15
+# Leaves up to 15 ps under the routed floor were left, which put the four-lane
+# top's earliest core register 5.8 ps under it: 8 ps is left now.
+export TOP_ECO_FLOOR_SLACK = 8
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) \
                        $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
                        $(ENGINE_VIEWS)/$(ENGINE_NAME)_typ.lib

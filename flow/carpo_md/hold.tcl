@@ -77,6 +77,52 @@ if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
   report_worst_slack -min
 }
 repair_timing -hold -hold_margin $margin -max_buffer_percent 20 -verbose
+
+# Chain links in func
+# A chain link that crosses from clk_core into clk_half is timed in func as
+# well, against the divided clock's later arrival. At four lanes ten links
+# from u_picture's export registers into u_axi_regs' shadow registers left
+# the last session at SS 11.8 ps over on estimated wires and came out of
+# routing at -5.8 ps at SS (make signoff-lanes4 at aaa9758). A chain link
+# serves only shift, where setup has over 5 ns to spare, so in the sessions
+# other than shift every SI pin under LINK_HOLD_MARGIN gets a delay cell of
+# its own in front of it, round by round, until none is left under it.
+if {[file tail $::env(HOLD_SDC)] ne "shift.sdc" && [env_var_exists_and_non_empty LINK_HOLD_MARGIN]} {
+  set link_margin $::env(LINK_HOLD_MARGIN)
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+  set index 0
+  for {set round 0} {$round < 4} {incr round} {
+    set short {}
+    foreach inst [$block getInsts] {
+      set si [$inst findITerm SI]
+      if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+      set pin [sta::find_pin "[$inst getName]/SI"]
+      if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 142 "no timing pin for [$inst getName]/SI" }
+      if {[get_property $pin slack_min] < $link_margin} { lappend short $inst }
+    }
+    utl::info FLW 143 "round $round: [llength $short] chain links under $link_margin ps"
+    if {![llength $short]} break
+    if {$round == 3} { utl::error FLW 144 "[llength $short] chain links still under $link_margin ps after three rounds" }
+    foreach inst $short {
+      set si [$inst findITerm SI]
+      set net [$si getNet]
+      while {[$block findInst func_link_$index] ne "NULL"} { incr index }
+      set buffer [odb::dbInst_create $block $delay_master func_link_$index]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set link [odb::dbNet_create $block func_link_${index}_net]
+      $si disconnect
+      $si connect $link
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isOutputSignal]} { $iterm connect $link }
+      }
+    }
+    global_connect
+    estimate_parasitics -placement
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

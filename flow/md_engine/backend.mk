@@ -33,3 +33,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/md_engine/strap_ends.tcl
 # target split behind buffers of this cell (flow/scripts/slew_split.tcl)
 export ENGINE_ECO_CORNERS = slow fast typ
 export ENGINE_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+# On the routed wires some leaf buffers come out late, and a gate's registers
+# follow its clock pin one gate delay later. The ECO moves every gate more
+# than 8 ps from the median to a nearby leaf net (gate_balance.tcl). At four
+# lanes the routed gates spread 54 ps at SS before it (136 to 190 ps). The
+# released engine ran without it at bbf9232: one gate at 332 ps flat against
+# a median of about 280, its registers up to 363 ps, and flat timing read a
+# clk_core spread of 98.5 ps and an insertion of 363.3 ps (limits 80 and 350).
+export ENGINE_GATE_BALANCE = 8

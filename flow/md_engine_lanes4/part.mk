@@ -6,13 +6,6 @@ export VERILOG_DEFINES = -DCARPO_LANES=4 -DCARPO_LANES4
 # Four lanes add 12 flops (3,146 in all), so the four chains hold 787.
 export SCAN_MAX_LENGTH = 787
 
-# The routed engine's leaf clock gates spread 54 ps at SS (136 to 190 ps),
-# where the released engine's spread 31, and flat timing then missed the
-# spread of clk_core's sinks. The ECO moves every gate more than 8 ps from
-# the median to a nearby leaf net (gate_balance.tcl).
-export ENGINE_GATE_BALANCE = 8
-
-
 # Global routing at a layer adjustment of 0.20 for the platform's 0.25: the
 # engine with the parent hand-over stopped with 59 gcells one track over
 # (M6 38, M4 14, M2 7) beside the context SRAM's pins. Its placement density
