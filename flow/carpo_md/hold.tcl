@@ -31,6 +31,25 @@ if {[file tail $::env(HOLD_SDC)] eq "shift.sdc" && [env_var_exists_and_non_empty
   set margin $::env(SHIFT_HOLD_MARGIN)
 }
 
+# An HB1 of its own in front of a flop's SI pin, named PREFIX_N
+proc delay_link {inst prefix} {
+  set block [ord::get_db_block]
+  set si [$inst findITerm SI]
+  set net [$si getNet]
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] ${prefix}_$index]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set link [odb::dbNet_create $block ${prefix}_${index}_net]
+  $si disconnect
+  $si connect $link
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $net }
+    if {[$iterm isOutputSignal]} { $iterm connect $link }
+  }
+}
+
 # Chain links
 # Repair puts a link's hold delay at the driver, in front of its functional
 # loads as well: at 2 lanes three HB4 cells from u_cand_rx.in_valid to a
@@ -40,10 +59,8 @@ if {[file tail $::env(HOLD_SDC)] eq "shift.sdc" && [env_var_exists_and_non_empty
 # delays the link alone.
 if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
   set block [ord::get_db_block]
-  set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
   set shared 0
   set isolated 0
-  set index 0
   foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
     if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
@@ -58,17 +75,7 @@ if {[file tail $::env(HOLD_SDC)] eq "shift.sdc"} {
     if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 140 "no timing pin for [$inst getName]/SI" }
     if {[get_property $pin slack_min] >= $margin} continue
 
-    while {[$block findInst chain_link_$index] ne "NULL"} { incr index }
-    set buffer [odb::dbInst_create $block $delay_master chain_link_$index]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set link [odb::dbNet_create $block chain_link_${index}_net]
-    $si disconnect
-    $si connect $link
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $net }
-      if {[$iterm isOutputSignal]} { $iterm connect $link }
-    }
+    delay_link $inst chain_link
     incr isolated
   }
   global_connect
@@ -90,8 +97,6 @@ repair_timing -hold -hold_margin $margin -max_buffer_percent 20 -verbose
 if {[file tail $::env(HOLD_SDC)] ne "shift.sdc" && [env_var_exists_and_non_empty LINK_HOLD_MARGIN]} {
   set link_margin $::env(LINK_HOLD_MARGIN)
   set block [ord::get_db_block]
-  set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
-  set index 0
   for {set round 0} {$round < 4} {incr round} {
     set short {}
     foreach inst [$block getInsts] {
@@ -104,21 +109,7 @@ if {[file tail $::env(HOLD_SDC)] ne "shift.sdc" && [env_var_exists_and_non_empty
     utl::info FLW 143 "round $round: [llength $short] chain links under $link_margin ps"
     if {![llength $short]} break
     if {$round == 3} { utl::error FLW 144 "[llength $short] chain links still under $link_margin ps after three rounds" }
-    foreach inst $short {
-      set si [$inst findITerm SI]
-      set net [$si getNet]
-      while {[$block findInst func_link_$index] ne "NULL"} { incr index }
-      set buffer [odb::dbInst_create $block $delay_master func_link_$index]
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
-      set link [odb::dbNet_create $block func_link_${index}_net]
-      $si disconnect
-      $si connect $link
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $net }
-        if {[$iterm isOutputSignal]} { $iterm connect $link }
-      }
-    }
+    foreach inst $short { delay_link $inst func_link }
     global_connect
     estimate_parasitics -placement
   }
