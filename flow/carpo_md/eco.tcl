@@ -413,6 +413,32 @@ utl::info FLW 89 "[dict size $sized] drivers sized; [expr {[llength $left] / 2}]
 foreach {pin slew} $left { utl::warn FLW 90 "over the limit: [get_full_name $pin] [format %.1f $slew] ps" }
 
 # Legalise the changed cells only
+# Setup on the extracted wires
+# The logic cells of each path under 10 ps go from RVT or LVT to SLVT. The
+# flavors share footprint and pins, so the wires stay. Hold delay cells keep
+# their flavor. At four lanes at 231e94b two paths from u_cand_rx.in_ready
+# into the distributor missed setup at SS by 0.8 ps in sign-off. The same
+# swap on that routed top, read with sign-off's SS parasitics, put 19 cells
+# into SLVT and left the worst setup path at +31.5 ps.
+set setup_margin 10
+set swapped 0
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|HB)} $master] || ![regexp {_75t_[RL]$} $master]} continue
+    set faster [get_lib_cells -quiet */[regsub {_75t_[RL]$} $master _75t_SL]]
+    if {![llength $faster]} continue
+    replace_cell $inst [lindex $faster 0]
+    utl::info FLW 145 "setup: [get_full_name $inst] $master -> [get_property [lindex $faster 0] name]"
+    incr swapped
+  }
+}
+utl::info FLW 146 "$swapped cells to SLVT on paths under $setup_margin ps"
+report_worst_slack -max
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
