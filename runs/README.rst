@@ -365,6 +365,21 @@ Runs
      - 0
      - two lanes 3,143 and 2,521; four lanes 3,190 and 2,493
      - Chain links apart from functional loads
+   * - ``make signoff`` at 231e94b and ``make signoff-lanes4`` at 231e94b
+       with the four-lane top's ECO of c42a4d6 (core floor, gate balance,
+       chain links in func), clean clones
+     - engines SIGNOFF OPEN on the listed latency rows; released top
+       SIGNOFF FAIL on func hold at FF; four-lane top SIGNOFF OPEN on the latency rows alone;
+       flat timing FAIL at FF on hold at two lanes, PASS at four
+     - two lanes +6.6 engine, +9.5 top (SS); four lanes +18.8 engine,
+       +34.7 top
+     - 0
+     - two lanes +3.1 engine, -2.5 top (FF); four lanes +6.9 engine,
+       +9.6 top (FF)
+     - 0
+     - 0
+     - two lanes 3,145 and 2,582; four lanes 3,190 and 2,555
+     - Core floor, gate balance and chain links in func
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
@@ -372,5 +387,6 @@ coverage, mutants and the launch-edge fault), "md_engine ECO for slew
 and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for slew on extracted
 wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Release 1.2", "RTL repairs and latency at the
 rated input", "Latency at picture edges and row starts", "Divider outputs
-out of hold repair", "Latency of few-candidate CUs" and "Chain links apart
-from functional loads".
+out of hold repair", "Latency of few-candidate CUs", "Chain links apart
+from functional loads" and "Core floor, gate balance and chain links in
+func".

@@ -24,19 +24,19 @@ carpo_md_lanes4,bench_maxbins_ctu_cycles,10821
 carpo_md_lanes4,bench_mean_ctx_bins_per_cand,6.46
 carpo_md_lanes4,bench_steady_from_ns,198131
 carpo_md_lanes4,bench_steady_to_ns,421105
-carpo_md_lanes4,cell_area_um2,2492.76
+carpo_md_lanes4,cell_area_um2,2555.28
 carpo_md_lanes4,core_area_um2,35682.6
 carpo_md_lanes4,die_area_um2,35831.8
 carpo_md_lanes4,excepted_endpoints,24
 carpo_md_lanes4,exceptions,10
-carpo_md_lanes4,hold_slack_ns,-0.00583
+carpo_md_lanes4,hold_slack_ns,0.009642
 carpo_md_lanes4,max_delays_ns,1.111
 carpo_md_lanes4,period_ns,1.111
-carpo_md_lanes4,power_mw,81.2614
-carpo_md_lanes4,setup_slack_ns,0.039611
+carpo_md_lanes4,power_mw,81.2739
+carpo_md_lanes4,setup_slack_ns,0.034662
 carpo_md_lanes4,synth_cells,13644
 carpo_md_lanes4,timed_endpoints,13718
-carpo_md_lanes4,wire_length_um,177579
+carpo_md_lanes4,wire_length_um,181911
 md_engine,bench_ctu_cycles,11565
 md_engine,bench_cycles,435086
 md_engine,bench_mean_ctx_bins_per_cand,6.46
