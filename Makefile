@@ -205,11 +205,12 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 # Top ECO
 # A script on a copy of the routed top, in a build folder of its own; the
 # flow's final report and GDS stages then run on its result. Its database is
-# the top's hand-off.
+# the top's hand-off. The delay cells for func hold at the fast corner are
+# chosen in a session with that corner alone (eco_hold.tcl).
 TOP_ECO_HOME := $(BUILD)/$(TOP)_eco
 TOP_ECO_RESULTS := $(TOP_ECO_HOME)/results/asap7/$(TOP)/base
 ORFS_top_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/backend.mk WORK_HOME=$(TOP_ECO_HOME)
-inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/carpo_md/clock_floor.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl flow/scripts/slew_split.tcl scripts/eco_session.sh
+inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/carpo_md/clock_floor.tcl flow/carpo_md/func.sdc flow/scripts/eco_hold.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl flow/scripts/slew_split.tcl scripts/eco_session.sh
 previous_top_eco = $(STAMPS)/top_final.done
 $(STAMPS)/top_eco.sum: $(previous_top_eco)
 
@@ -222,6 +223,10 @@ $(STAMPS)/top_eco.done: $(STAMPS)/top_eco.sum $(previous_top_eco)
 	$(ORFS_top_eco) ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_HOME)/parasitics/routed.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics run
 	test -s $(TOP_ECO_HOME)/parasitics/routed.spef
+	$(ORFS_top_eco) ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_HOME)/parasitics/routed.spef \
+	  ECO_HOLD_SDC=$(CURDIR)/flow/carpo_md/func.sdc RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_hold run
+	test -f $(TOP_ECO_HOME)/parasitics/routed.spef.hold
 	scripts/eco_session.sh $(TOP_ECO_HOME)/logs/asap7/$(TOP)/base/6_eco.log $(TOP_ECO_HOME)/reroute_pins.txt \
 	  $(ORFS_top_eco) ECO_SOURCE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_HOME)/parasitics/routed.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/carpo_md/eco.tcl RUN_LOG_NAME_STEM=6_eco run

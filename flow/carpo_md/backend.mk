@@ -68,6 +68,13 @@ export TOP_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 # Leaves up to 15 ps under the routed floor were left, which put the four-lane
 # top's earliest core register 5.8 ps under it: 8 ps is left now.
 export TOP_ECO_FLOOR_SLACK = 8
+# Func hold at FF is repaired again on the extracted wires. The released top
+# came out of routing at -2.5 ps at FF on 11 crossings from u_picture's
+# export registers into u_axi_regs' shadow registers, which the sessions
+# before routing had left over their 10 ps margin on estimated wires.
+export TOP_ECO_HOLD_MARGIN = 10
+# Endpoints with less setup slack than this at SS get no delay cell.
+export TOP_ECO_HOLD_SETUP = 60
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) \
                        $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
                        $(ENGINE_VIEWS)/$(ENGINE_NAME)_typ.lib

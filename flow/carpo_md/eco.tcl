@@ -321,7 +321,66 @@ foreach engine {0 1 2 3} {
   utl::info FLW 123 "[$buffer getName] drives [llength $loads] loads of u_engine$engine/rec_valid"
 }
 
+# Func hold at the fast corner
+# The cells were chosen in a session with the fast corner alone
+# (eco_hold.tcl). Each goes beside its endpoint's cell, unless setup there
+# has less than TOP_ECO_HOLD_SETUP at SS.
+if {![file readable $::env(ECO_SPEF).hold]} { utl::error FLW 153 "no hold list $::env(ECO_SPEF).hold" }
+set file [open $::env(ECO_SPEF).hold]
+set hold_lines [split [string trim [read $file]] "\n"]
+close $file
+set hold_setup $::env(TOP_ECO_HOLD_SETUP)
+set hold_cells 0
+foreach line $hold_lines {
+  if {$line eq ""} continue
+  if {[llength $line] != 4} { utl::error FLW 154 "unread hold list line: $line" }
+  lassign $line name master before after
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 155 "no pin $name" }
+  set setup [get_property $pin slack_max]
+  if {$setup < $hold_setup} {
+    utl::warn FLW 156 [format "%s: hold %.1f ps at FF left, setup %.1f ps at SS" $name $before $setup]
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+  insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_hold_$hold_cells
+  set buffer [inserted_driver $pin]
+  lappend changed_insts $buffer
+  utl::info FLW 157 [format "hold: %s %s ahead of %s, %.1f -> %.1f ps at FF, setup %.1f -> %.1f ps at SS" \
+    [$buffer getName] $master $name $before $after $setup [get_property $pin slack_max]]
+  incr hold_cells
+}
+utl::info FLW 158 "$hold_cells delay cells for func hold at the fast corner"
+
 global_connect
+
+# Setup on the extracted wires
+# The logic cells of each path under 10 ps go from RVT or LVT to SLVT. The
+# flavors share footprint and pins, so the wires stay. Hold delay cells keep
+# their flavor. At four lanes at 231e94b two paths from u_cand_rx.in_ready
+# into the distributor missed setup at SS by 0.8 ps in sign-off. The same
+# swap on that routed top, read with sign-off's SS parasitics, put 19 cells
+# into SLVT and left the worst setup path at +31.5 ps. The swap comes ahead
+# of the slew sizing, so that the sizing judges the cells that stay.
+set setup_margin 10
+set swapped 0
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|HB)} $master] || ![regexp {_75t_[RL]$} $master]} continue
+    set faster [get_lib_cells -quiet */[regsub {_75t_[RL]$} $master _75t_SL]]
+    if {![llength $faster]} continue
+    replace_cell $inst [lindex $faster 0]
+    utl::info FLW 145 "setup: [get_full_name $inst] $master -> [get_property [lindex $faster 0] name]"
+    incr swapped
+  }
+}
+utl::info FLW 146 "$swapped cells to SLVT on paths under $setup_margin ps"
+report_worst_slack -max
 
 # Slew
 # Sign-off read four pins up to 7% over Liberty's slew limit at SS, the worst
@@ -413,32 +472,6 @@ utl::info FLW 89 "[dict size $sized] drivers sized; [expr {[llength $left] / 2}]
 foreach {pin slew} $left { utl::warn FLW 90 "over the limit: [get_full_name $pin] [format %.1f $slew] ps" }
 
 # Legalise the changed cells only
-# Setup on the extracted wires
-# The logic cells of each path under 10 ps go from RVT or LVT to SLVT. The
-# flavors share footprint and pins, so the wires stay. Hold delay cells keep
-# their flavor. At four lanes at 231e94b two paths from u_cand_rx.in_ready
-# into the distributor missed setup at SS by 0.8 ps in sign-off. The same
-# swap on that routed top, read with sign-off's SS parasitics, put 19 cells
-# into SLVT and left the worst setup path at +31.5 ps.
-set setup_margin 10
-set swapped 0
-foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} continue
-    set inst [get_cells -of_objects $pin]
-    set master [get_property $inst ref_name]
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|HB)} $master] || ![regexp {_75t_[RL]$} $master]} continue
-    set faster [get_lib_cells -quiet */[regsub {_75t_[RL]$} $master _75t_SL]]
-    if {![llength $faster]} continue
-    replace_cell $inst [lindex $faster 0]
-    utl::info FLW 145 "setup: [get_full_name $inst] $master -> [get_property [lindex $faster 0] name]"
-    incr swapped
-  }
-}
-utl::info FLW 146 "$swapped cells to SLVT on paths under $setup_margin ps"
-report_worst_slack -max
-
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
