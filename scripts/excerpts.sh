@@ -11,9 +11,13 @@ flat=$(relative_path "${FLAT_BUILD:-build/flat}")
 out=runs/reports
 mkdir -p "$out"
 
-first_path() {
-    # The first path of an OpenSTA report, up to its slack line
-    awk '/^Startpoint/{found=1} found{print} found&&/slack/{exit}' "$1"
+worst_path() {
+    # The path of least slack in an OpenSTA report, which lists its path
+    # groups one after the other
+    awk '/^Startpoint/{path=""; inside=1}
+         inside{path=path $0 "\n"}
+         inside&&/slack \(/{inside=0; if (best=="" || $1+0 < least) {least=$1+0; best=path}}
+         END{if (best=="") exit 1; printf "%s", best}' "$1"
 }
 
 excerpt() {
@@ -24,9 +28,9 @@ excerpt() {
 }
 
 for level in $engine_level $top_level; do
-    excerpt build/signoff/$level/timing/func/SS/setup.rpt ${level}_setup_func_SS.txt first_path
-    excerpt build/signoff/$level/timing/func/FF/hold.rpt ${level}_hold_func_FF.txt first_path
-    excerpt build/signoff/$level/timing/shift/TT/hold.rpt ${level}_hold_shift_TT.txt first_path
+    excerpt build/signoff/$level/timing/func/SS/setup.rpt ${level}_setup_func_SS.txt worst_path
+    excerpt build/signoff/$level/timing/func/FF/hold.rpt ${level}_hold_func_FF.txt worst_path
+    excerpt build/signoff/$level/timing/shift/TT/hold.rpt ${level}_hold_shift_TT.txt worst_path
 done
 
 # The released block's flat excerpts keep their names.

@@ -343,7 +343,7 @@ foreach line $hold_lines {
     continue
   }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-  insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+  insert_buffer -buffer_cell $master -load_pins [list $pin] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_hold_$hold_cells
   set buffer [inserted_driver $pin]
   lappend changed_insts $buffer

@@ -47,7 +47,7 @@ foreach entry $short {
   lassign $entry pin before
   set name [get_full_name $pin]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-  insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_hold_trial_$index
   set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
   foreach master $delay_cells {
