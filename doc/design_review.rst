@@ -167,8 +167,9 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        where they leave none, so CUs of few candidates miss the bound. At
        exactly the rated input, most-bins CUs of up to 4 candidates miss it
        at 2 lanes and up to 8 at 4 in a 64 x 64 picture (up to 6 and 12 in a
-       256 x 8 picture), worst 154 and 134 core cycles with one candidate
-       per CU and 154 at both widths with two per CU in 256 x 8. Spaced one
+       256 x 8 picture), worst 194 and 184 core cycles with one most-bins
+       candidate per CU in 256 x 8 and 154 at both widths with two, and 154
+       and 134 with one candidate per CU of the ordinary mix. Spaced one
        to four rated times apart, CUs of one to four candidates miss it at
        both widths, worst 160 and 184 with one most-bins candidate per CU in
        256 x 8. The miss is listed as an open item. The snapshot is written a word a cycle and gives

@@ -573,9 +573,11 @@ it, at and below the rated input, and the miss is an open item:
 
 - At exactly the rated input, CUs of the most context-coded bins miss it up
   to 4 candidates per CU at 2 lanes and up to 8 at 4 in a 64 x 64 picture,
-  and up to 6 and 12 in a picture one unit high. One candidate per CU of the
-  ordinary mix reaches 154 core cycles at 2 lanes and 134 at 4, and two
-  most-bins candidates per CU in a 256 x 8 picture 154 at both.
+  and up to 6 and 12 in a picture one unit high. One most-bins candidate
+  per CU in a 256 x 8 picture reaches 194 core cycles at 2 lanes and 184 at
+  4, the worst of all inputs. Two per CU reach 154 at both widths, and one
+  candidate per CU of the ordinary mix in a 64 x 64 picture reaches 154 and
+  134.
 - Spaced one to four rated times apart, CUs of one to four candidates miss it
   at both widths. One most-bins candidate per CU in a 256 x 8 picture
   reaches 160 core cycles at 2 lanes and 184 at 4.
@@ -735,15 +737,17 @@ off.
      - 4K120 for any legal stream
    * - last candidate to decision, uncontended (bound 32 core cycles)
      - missed by CUs of few candidates: up to 4 most-bins candidates per CU
-       at the rated input in 64 x 64 (up to 6 in 256 x 8, 154 with two) and
-       154 with one candidate per CU of the ordinary mix; up to 160 spaced
-       one to four rated times apart; 30 on the ordinary mix (26 at exactly
-       the rated input), 28 with CUs of 32 most-bins candidates
+       at the rated input in 64 x 64 (up to 6 in 256 x 8, 194 with one and
+       154 with two) and 154 with one candidate per CU of the ordinary mix;
+       up to 160 spaced one to four rated times apart; 30 on the ordinary
+       mix (26 at exactly the rated input), 28 with CUs of 32 most-bins
+       candidates
      - missed by CUs of few candidates: up to 8 most-bins candidates per CU
-       at the rated input in 64 x 64 (up to 12 in 256 x 8, 154 with two) and
-       134 with one candidate per CU of the ordinary mix; up to 184 spaced
-       one to four rated times apart; 22 on the ordinary mix (22 at exactly
-       the rated input), 20 with CUs of 32 most-bins candidates
+       at the rated input in 64 x 64 (up to 12 in 256 x 8, 184 with one and
+       154 with two) and 134 with one candidate per CU of the ordinary mix;
+       up to 184 spaced one to four rated times apart; 22 on the ordinary
+       mix (22 at exactly the rated input), 20 with CUs of 32 most-bins
+       candidates
    * - power on the sustained workload, TT
      - 78.1 mW (each engine 14.9 mW)
      - 80.9 mW (each engine 15.5 mW)

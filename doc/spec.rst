@@ -796,7 +796,7 @@ neighbours and the scheduler lets the next CTU start, so the reads overlap CU
 context-coded bins. At the rated input the engine makes up the time between CUs
 only from the lane cycles that its candidates leave unused.
 
-The bench's latency run plays 29 inputs, each on one engine with
+The bench's latency run plays 30 inputs, each on one engine with
 ``dec_ready`` high (see the testbench notes). ``make check-lanes`` plays it at
 2, 4 and 6 lanes, and ``make check-latency-rated`` plays it again with the
 first picture at exactly the rated input too (a beat of two candidates every
@@ -860,7 +860,7 @@ taken.
      - 22
      - 22
 
-The other 17 inputs hold CUs of a fixed number of candidates, every one an
+The other 18 inputs hold CUs of a fixed number of candidates, every one an
 AMVP candidate with the most context-coded bins (13, 12 in an 8x8), in beats
 of two and a last beat of one when the number is odd. At exactly the rated
 input a beat of two follows the beat before it by ``2 * ceil(16 / LANES)``
@@ -874,10 +874,10 @@ follows by one to four times that, at random.
      - 2 lanes
      - 4 lanes
      - 6 lanes
-   * - 1 (ordinary mix, 64 x 64 only)
-     - **154**
-     - **134**
-     - **124**
+   * - 1 (of the ordinary mix in 64 x 64, most-bins in 256 x 8)
+     - **154** / **194**
+     - **134** / **184**
+     - **124** / **196**
    * - 2
      - **126** / **154**
      - **94** / **154**
@@ -931,9 +931,11 @@ So the bound is missed, at exactly the rated input, by most-bins CUs of up to
 4 candidates at 2 lanes, up to 8 at 4 lanes and up to 6 at 6 lanes in a
 64 x 64 picture, and of up to 6, 12 and 8 in a picture one unit high. Spaced
 one to four rated times apart, CUs of one to four candidates miss it at every
-``LANES``. The worst figures are 160, 184 and 196 core cycles at 2, 4 and 6
-lanes. No input that the latency run does not play is claimed to hold the
-bound.
+``LANES``. The worst figures are 194, 184 and 196 core cycles at 2, 4 and 6
+lanes, each with one most-bins candidate per CU in a 256 x 8 picture at
+exactly the rated input. At 4 and 6 lanes the spaced input of that shape
+reaches the same figures. No input that the latency run does not play is
+claimed to hold the bound.
 
 The cause is the serial time between short CUs. An 8x8 CU waits for the whole
 fetch, binarize, rate, cost and settle of the CU before it, which is its left,

@@ -159,6 +159,11 @@ PROFILES += [
             note="one CTU on engine 0, two to four most-bins candidates per "
                  "CU in whole beats, each beat one to four rated times after "
                  "the one before (pace.hex)"),
+    Profile("latency_single_256x8", 256, 8, 0x0180, 32, 3232, (1, 1),
+            full_bins=True, mix=True, whole_beats=True, spacing=(1, 1),
+            note="one row of four CTUs on engine 0, one unit high, one "
+                 "most-bins candidate per CU and per beat, each beat its own "
+                 "rated time after the one before (pace.hex)"),
 ]
 
 # Motion magnitudes of maxbins repeat after this many candidates of a row.

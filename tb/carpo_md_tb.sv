@@ -1466,9 +1466,11 @@ module carpo_md_tb;
   // candidate times (half the beat pace) after the one before. The fixed
   // pictures hold CUs of 2 to 16 most-bins candidates in whole beats, each
   // beat offered exactly its candidates' rated time after the one before,
-  // in a 64 x 64 and a 256 x 8 picture. The last three spaced pictures hold
+  // in a 64 x 64 and a 256 x 8 picture. The next three spaced pictures hold
   // one, two or two to four most-bins candidates per CU in whole beats, each
-  // beat one to four times its rated time after the one before.
+  // beat one to four times its rated time after the one before. The last
+  // picture offers one most-bins candidate per CU and per beat of a 256 x 8
+  // picture at exactly the rated input.
   task automatic run_latency;
     integer rated_pace;
     integer counts [0:6];
@@ -1517,6 +1519,10 @@ module carpo_md_tb;
       latency_picture({"latency_", name}, {"cu_latency_", name, "_cycles"}, rated_pace / 2, rated_pace / 2,
                       OFFER_SPACED);
     end
+
+    // One most-bins candidate per CU at the rated input
+    latency_picture("latency_single_256x8", "cu_latency_single_256x8_cycles", rated_pace / 2, rated_pace / 2,
+                    OFFER_SPACED);
     $display("FIGURE cu_latency_cycles %0d", latency_worst);
   endtask
 
