@@ -144,9 +144,10 @@ proc inserted_driver {load} {
 # cell between the flops moves with them (an inverter, and at four lanes a
 # hold buffer that sign-off found 135 um west of it, 558 ps at the inverter's
 # input). Left behind at two lanes, the inverter read 425 ps at its input at
-# SS. At four lanes the leaf sits 120 um east of the output's loads, and
-# sign-off read 335 ps at the second flop's output, so where TOP_SYNC_BUFFER
-# names a cell the output gets that buffer beside the flop.
+# SS. The leaf can sit far from the output's loads: 120 um east of them at
+# four lanes, where sign-off read 335 ps at the second flop's output, and
+# 73 to 91 um at two lanes at 82c695d, where it read 349 ps at two of the
+# loads. The output gets a BUFx4 beside the flop.
 set meta [$block findInst {u_rst_sync_qtr.rst_sync_meta$_DFF_PN0_}]
 set out [$block findInst {u_rst_sync_qtr.rst_sync_out$_DFF_PN0_}]
 lassign [$out getLocation] x y
@@ -164,40 +165,39 @@ for {set hop 0} {[[$driver getInst] getName] ne [$meta getName]} {incr hop} {
   set driver [[$input getNet] getFirstOutput]
 }
 
-if {[env_var_exists_and_non_empty TOP_SYNC_BUFFER]} {
-  set output [[$out findITerm QN] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
+set sync_buffer BUFx4_ASAP7_75t_R
+set units [$block getDbUnitsPerMicron]
+set output [[$out findITerm QN] getNet]
+set loads {}
+foreach iterm [$output getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
-  insert_buffer -buffer_cell $::env(TOP_SYNC_BUFFER) -net [sta::find_net [$output getName]] -load_pins $loads \
-    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-    -buffer_name eco_sync_buffer
-  set buffer [inserted_driver [lindex $loads 0]]
-  lappend changed_insts $buffer
-  utl::info FLW 96 "[$buffer getName] ($::env(TOP_SYNC_BUFFER)) drives [llength $loads] loads of [$output getName]"
-
-  # The flops' reset pins then sit as far from rst_qtr_n's port buffer,
-  # where sign-off read 347 ps at SS, so they get the same buffer beside them
-  # and another halfway to the port buffer.
-  set reset_net [[$meta findITerm RESETN] getNet]
-  set driver [$reset_net getFirstOutput]
-  if {$driver eq "NULL"} { utl::error FLW 133 "[$reset_net getName] has no driving cell" }
-  lassign [$driver getAvgXY] - dx dy
-  set pins [list [sta::find_pin [$meta getName]/RESETN] [sta::find_pin [$out getName]/RESETN]]
-  set units [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $::env(TOP_SYNC_BUFFER) -net [sta::find_net [$reset_net getName]] -load_pins $pins \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_reset_near
-  set near [inserted_driver [lindex $pins 0]]
-  set pin [sta::find_pin [$near getName]/A]
-  insert_buffer -buffer_cell $::env(TOP_SYNC_BUFFER) -net [sta::find_net [$reset_net getName]] -load_pins [list $pin] \
-    -location [list [expr {($x + $dx) / 2.0 / $units}] [expr {($y + $dy) / 2.0 / $units}]] -buffer_name eco_reset_middle
-  set middle [inserted_driver $pin]
-  lappend changed_insts $near $middle
-  utl::info FLW 134 "[$near getName] and [$middle getName] on [$reset_net getName] to the synchronizer's reset pins"
 }
+insert_buffer -buffer_cell $sync_buffer -net [sta::find_net [$output getName]] -load_pins $loads \
+  -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+  -buffer_name eco_sync_buffer
+set buffer [inserted_driver [lindex $loads 0]]
+lappend changed_insts $buffer
+utl::info FLW 96 "[$buffer getName] ($sync_buffer) drives [llength $loads] loads of [$output getName]"
+
+# The flops' reset pins then sit as far from rst_qtr_n's port buffer,
+# where sign-off read 347 ps at SS, so they get the same buffer beside them
+# and another halfway to the port buffer.
+set reset_net [[$meta findITerm RESETN] getNet]
+set driver [$reset_net getFirstOutput]
+if {$driver eq "NULL"} { utl::error FLW 133 "[$reset_net getName] has no driving cell" }
+lassign [$driver getAvgXY] - dx dy
+set pins [list [sta::find_pin [$meta getName]/RESETN] [sta::find_pin [$out getName]/RESETN]]
+insert_buffer -buffer_cell $sync_buffer -net [sta::find_net [$reset_net getName]] -load_pins $pins \
+  -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_reset_near
+set near [inserted_driver [lindex $pins 0]]
+set pin [sta::find_pin [$near getName]/A]
+insert_buffer -buffer_cell $sync_buffer -net [sta::find_net [$reset_net getName]] -load_pins [list $pin] \
+  -location [list [expr {($x + $dx) / 2.0 / $units}] [expr {($y + $dy) / 2.0 / $units}]] -buffer_name eco_reset_middle
+set middle [inserted_driver $pin]
+lappend changed_insts $near $middle
+utl::info FLW 134 "[$near getName] and [$middle getName] on [$reset_net getName] to the synchronizer's reset pins"
 
 # Record-left flop
 # out_left has had no reset since REC_COUNT's repair, and the placer put it
@@ -223,7 +223,6 @@ foreach iterm [$output getITerms] {
   lappend ys $y
 }
 if {![llength $loads]} { utl::error FLW 125 "out_left drives no load" }
-set units [$block getDbUnitsPerMicron]
 set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $units}]
 set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
 insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -net [sta::find_net [$output getName]] -load_pins $loads \

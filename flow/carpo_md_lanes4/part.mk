@@ -3,10 +3,6 @@
 # The module and its engines take the speed grade's names.
 export VERILOG_DEFINES = -DCARPO_LANES=4 -DCARPO_LANES4
 
-# A buffer for the clk_qtr reset synchronizer's output, whose flops the ECO
-# moves 120 um from their loads
-export TOP_SYNC_BUFFER = BUFx4_ASAP7_75t_R
-
 # Clock slew at the typical corner, where sign-off judges it: a clk_qtr leaf
 # read 60.1 ps there (limit 60) on 90 um of wire to the decision port's flops.
 export TOP_CLOCK_SLEW_CORNER = typ
