@@ -17,14 +17,12 @@ next CTU early and writes the snapshot a word a cycle (run records "RTL
 repairs and latency at the rated input", "Latency at picture edges and row
 starts" and "Divider outputs out of hold repair"). Neither part is signed
 off. The latency bound is missed for CUs of few candidates (section
-Latency). In the layout of this RTL (``make signoff`` at ``231e94b``, run
-record "Core floor, gate balance and chain links in func") ``carpo_md``
-passed every sign-off check but those of the latency run and func hold at
-FF, which it missed by 2.5 ps on 11 paths from ``clk_core`` export
-registers into the AXI shadow registers (setup +9.5 ps at SS). Flat timing
-passed at SS, ``clk_core``'s spread (72.2 ps) and insertion (341.5 ps)
-included, and missed the same hold paths at FF. Take this hand-off as an
-early view until a layout of it is signed off. Release 1.2 (``7912d8e``) is the last
+Latency). In the layout of this RTL (``make signoff`` at ``83a554e``, run
+record "Hold and slew on the top's extracted wires") ``carpo_md`` passed
+every sign-off check but those of the latency run, with setup +80.6 ps at
+SS and hold +15.0 ps at FF. Flat timing passed at both corners,
+``clk_core``'s spread (72.2 ps) and insertion (341.5 ps) included. Take
+this hand-off as an early view until a layout of it is signed off. Release 1.2 (``7912d8e``) is the last
 signed-off hand-off of ``carpo_md``, with the six faults.
 
 The clock, timing and power figures in the tables below are those of the
@@ -717,7 +715,7 @@ names in both.
 The speed grade is not signed off, for the same latency misses. Its layout
 at ``e0dcd53``, with the RTL before the latency repairs, passed every other
 check, flat timing included. In the layout of this RTL (``make
-signoff-lanes4`` at ``231e94b``, with the top's ECO of ``c42a4d6``) both
+signoff-lanes4`` at ``83a554e``) both
 levels are open only on the latency rows: the top passed setup (+34.7 ps at
 SS), hold (+9.6 ps at FF) and every other check, and flat timing passed at
 both corners. Take it into a chip only as an early view until it is signed

@@ -380,6 +380,21 @@ Runs
      - 0
      - two lanes 3,145 and 2,582; four lanes 3,190 and 2,555
      - Core floor, gate balance and chain links in func
+   * - ``make signoff`` (eight threads) and ``THREADS=7 make
+       signoff-lanes4`` at 83a554e (top ECO: func hold at FF on the
+       extracted wires, reset synchronizer buffered in both parts), clean
+       clones
+     - engines and tops SIGNOFF OPEN on the listed latency rows alone;
+       flat timing PASS at both corners in both parts
+     - two lanes +6.6 engine, +80.6 top (SS); four lanes +18.8 engine,
+       +34.7 top
+     - 0
+     - two lanes +3.1 engine, +15.0 top (FF); four lanes +6.9 engine,
+       +9.6 top (FF)
+     - 0
+     - 0
+     - two lanes 3,145 and 2,589; four lanes 3,190 and 2,555
+     - Hold and slew on the top's extracted wires
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
@@ -388,5 +403,5 @@ and scan-out port buffers", "RTL freeze", "clk_core sink spread", "Top ECO for s
 wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Release 1.2", "RTL repairs and latency at the
 rated input", "Latency at picture edges and row starts", "Divider outputs
 out of hold repair", "Latency of few-candidate CUs", "Chain links apart
-from functional loads" and "Core floor, gate balance and chain links in
-func".
+from functional loads", "Core floor, gate balance and chain links in
+func" and "Hold and slew on the top's extracted wires".

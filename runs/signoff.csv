@@ -5,19 +5,19 @@ carpo_md,bench_maxbins_ctu_cycles,17849
 carpo_md,bench_mean_ctx_bins_per_cand,6.46
 carpo_md,bench_steady_from_ns,228590
 carpo_md,bench_steady_to_ns,483440
-carpo_md,cell_area_um2,2581.64
+carpo_md,cell_area_um2,2588.88
 carpo_md,core_area_um2,35682.6
 carpo_md,die_area_um2,35831.8
 carpo_md,excepted_endpoints,24
 carpo_md,exceptions,10
-carpo_md,hold_slack_ns,-0.00253
+carpo_md,hold_slack_ns,0.015021
 carpo_md,max_delays_ns,1.111
 carpo_md,period_ns,1.111
-carpo_md,power_mw,79.1005
-carpo_md,setup_slack_ns,0.009453
+carpo_md,power_mw,79.1047
+carpo_md,setup_slack_ns,0.080582
 carpo_md,synth_cells,13644
 carpo_md,timed_endpoints,13718
-carpo_md,wire_length_um,203107
+carpo_md,wire_length_um,203207
 carpo_md_lanes4,bench_ctu_cycles,10417
 carpo_md_lanes4,bench_cycles,378982
 carpo_md_lanes4,bench_maxbins_ctu_cycles,10821
