@@ -214,13 +214,34 @@ Survivor 27 (``cm_clock_buffer.v:7``, ``div_half`` inverted at the input of
 the ``clk_half`` clock buffer) moves ``clk_half`` by one core cycle against
 the divider's count, so every crossing into and out of ``clk_half`` sees the
 other phase. At two lanes the latency run catches it (34 core cycles against
-the bound of 32). At four lanes that run reads 22 cycles with the mutant as
-without it (mean 19 over 170 records), and every record of every run is
-unchanged, so no run of the bench decides on it. It needs a check of the
-``clk_half`` phase at a port (for example ``cand_ready`` rising only on the
-divider's count 0) or a latency bound tighter than 32 at four lanes. The
-testbench is held unchanged during the speed-grade work, so the survivor is
-listed in ``signoff/pending`` until the test can be added.
+the bound of 32). At four lanes that run read 22 cycles with the mutant as
+without it (mean 19 over 170 records), and every record of every run was
+unchanged, so no run of the bench decided on it.
+
+The testbench now checks the phase of ``clk_half`` at the ports (CARPO-MD
+testbench, section How it works). ``cand_ready`` and every AXI output may
+change only on a core edge at which the peers' ``clk_half`` rises, and they
+are compared at every falling core edge after reset with their values at the
+one before. Sign-off refuses mutants while the listed latency run fails, so
+the survivor was applied by hand: a copy of ``cm_clock_gen.v`` in the build
+folder with ``div_half`` inverted at the input of ``u_half_clock_buffer``,
+and copies of both tops' sign-off configurations that name it and leave out
+the latency run. ``signoff run ... --only bench`` on those copies failed all
+eleven runs at both widths, each on five errors of the new check. The
+four-lane workload run printed::
+
+   ERROR at 45.6 ns, core cycle 41, case workload: clk_half output changed off a clk_half edge (cand aw w b ar r 100000 to 111000, resp 0000 to 0000, rdata 00000000 to 00000000)
+   ERROR at 47.8 ns, core cycle 43, case workload: clk_half output changed off a clk_half edge (cand aw w b ar r 111000 to 100100, resp 0000 to 0000, rdata 00000000 to 00000000)
+   ERROR at 50.0 ns, core cycle 45, case workload: clk_half output changed off a clk_half edge (cand aw w b ar r 100100 to 100000, resp 0000 to 0000, rdata 00000000 to 00000000)
+   ERROR at 54.4 ns, core cycle 49, case workload: clk_half output changed off a clk_half edge (cand aw w b ar r 100000 to 111000, resp 0000 to 0000, rdata 00000000 to 00000000)
+   ERROR at 56.7 ns, core cycle 51, case workload: clk_half output changed off a clk_half edge (cand aw w b ar r 111000 to 100100, resp 0000 to 0000, rdata 00000000 to 00000000)
+   BENCH FAIL: test workload, 5 errors
+
+The first error is an AXI write, whose ``axi_awready`` and ``axi_wready``
+rise one core cycle after the peers' ``clk_half`` edge. The two-lane runs
+printed the same lines. On the unchanged RTL the bench runs of all four
+levels stay open on the listed latency run alone, with no error from the new
+check, so the survivor's row has left ``signoff/pending``.
 
 Shared random state of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

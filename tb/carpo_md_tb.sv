@@ -180,6 +180,7 @@ module carpo_md_tb;
   wire peer_qtr = !peer_count[1];
 
   always @(posedge clk_core) begin
+    peer_half_rose <= half_edge_next;
     if (!test_mode) begin
       peer_sync_q <= sync_pulse;
       peer_count <= peer_next;
@@ -305,6 +306,8 @@ module carpo_md_tb;
   integer qtr_rise_peer;
   reg clk_qtr_out_prev;
   reg peer_qtr_prev;
+  reg peer_half_rose;
+  reg [41:0] half_outputs_prev;
 
   // Utility tasks
   function automatic [31:0] random_word;
@@ -726,6 +729,24 @@ module carpo_md_tb;
         error($sformatf("clk_qtr_out %0d, expected %0d (test_mode %0d, scan_clk %0d, peer count %0d)", clk_qtr_out,
                         qtr_expected, test_mode, scan_clk, peer_count));
       end
+    end
+  end
+
+  // clk_half phase at the ports
+  // Every clk_half output may change only on a core edge at which the peers'
+  // clk_half rises. A clk_half one core cycle off that phase leaves every
+  // record intact at four lanes, so only the ports' timing shows it.
+  wire [41:0] half_outputs = {cand_ready, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid,
+                              axi_bresp, axi_rresp, axi_rdata};
+
+  always @(negedge clk_core) begin
+    if (armed == ARMED && !finished) begin
+      if (x_check_on && !peer_half_rose && half_outputs !== half_outputs_prev) begin
+        error($sformatf("clk_half output changed off a clk_half edge (cand aw w b ar r %b to %b, resp %b to %b, rdata %h to %h)",
+                        half_outputs_prev[41:36], half_outputs[41:36], half_outputs_prev[35:32], half_outputs[35:32],
+                        half_outputs_prev[31:0], half_outputs[31:0]));
+      end
+      half_outputs_prev = half_outputs;
     end
   end
 
@@ -2225,6 +2246,8 @@ module carpo_md_tb;
     qtr_rise_peer = -1;
     clk_qtr_out_prev = 1'b0;
     peer_qtr_prev = 1'b0;
+    peer_half_rose = 1'b0;
+    half_outputs_prev = 42'h0;
     svc_posted = 0;
     svc_done = 0;
     svc_cmd = 0;
