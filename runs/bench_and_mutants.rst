@@ -241,7 +241,11 @@ The first error is an AXI write, whose ``axi_awready`` and ``axi_wready``
 rise one core cycle after the peers' ``clk_half`` edge. The two-lane runs
 printed the same lines. On the unchanged RTL the bench runs of all four
 levels stay open on the listed latency run alone, with no error from the new
-check, so the survivor's row has left ``signoff/pending``.
+check, so the survivor's row has left ``signoff/pending``. Sign-off's
+gate-level simulation with the check (``signoff run ... --only gatesim`` on
+the synthesized and final netlists of ``make signoff`` and ``make
+signoff-lanes4`` at ``83a554e``) left all four levels open on the listed
+latency run alone, with the same error counts as on RTL.
 
 Shared random state of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
