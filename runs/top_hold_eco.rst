@@ -127,4 +127,9 @@ and utilization 57.5% and 57.9%. IR drop was 0.44% and 0.66% on the worst
 rail, and DRC showed only the stock block's classes (32,718 and 34,048
 lines of markers).
 
+A third run, ``THREADS=7 make signoff`` from a clean clone of ``1f4b5c2``
+(the same flow, records only since), gave the released part the same
+figures at every level, 14 of 14 own steps passing, so the result does not
+rest on the thread count.
+
 Not run: gate-level simulation with delays, and chip-level timing.
