@@ -18,9 +18,9 @@ TOP_DIST = (1 << 28) - 1
 class Profile:
     def __init__(self, name, width, height, lam, qp, seed, counts,
                  deep=False, weights=(20, 25, 30, 25), full_bins=False,
-                 mix=False, whole_beats=False, row_counts=None,
-                 rows_in_turn=False, one_per_beat=False, spacing=None,
-                 note=""):
+                 full_bins_share=0.0, mix=False, whole_beats=False,
+                 row_counts=None, rows_in_turn=False, one_per_beat=False,
+                 spacing=None, note=""):
         self.name = name
         self.width = width
         self.height = height
@@ -31,6 +31,7 @@ class Profile:
         self.deep = deep
         self.weights = weights
         self.full_bins = full_bins
+        self.full_bins_share = full_bins_share
         self.mix = mix
         self.whole_beats = whole_beats
         self.row_counts = row_counts or {}
@@ -164,6 +165,13 @@ PROFILES += [
             note="one row of four CTUs on engine 0, one unit high, one "
                  "most-bins candidate per CU and per beat, each beat its own "
                  "rated time after the one before (pace.hex)"),
+    Profile("latency_spaced_mix_64", 64, 64, 0x0180, 32, 3366, (2, 4),
+            full_bins_share=1 / 3, mix=True, whole_beats=True,
+            spacing=(1, 4),
+            note="one CTU on engine 0, two to four candidates per CU, each "
+                 "CU of the ordinary mix or, one time in three, of most-bins "
+                 "candidates, in whole beats, each beat one to four rated "
+                 "times after the one before (pace.hex)"),
 ]
 
 # Motion magnitudes of maxbins repeat after this many candidates of a row.
@@ -236,13 +244,13 @@ def full_bins_motion(cand, row, index):
 
 
 def make_candidate(rng, scene, profile, row, ctu, cu, target, lam_eff,
-                   index):
+                   index, full_bins):
     depth, x8, y8 = md.CU_TABLE[cu]
     size = 8 >> depth
     cand = md.Candidate(present=1, engine=row % 4, cu=cu)
     cand.type = rng.choices((md.TYPE_SKIP, md.TYPE_MERGE, md.TYPE_AMVP,
                              md.TYPE_INTRA), profile.weights)[0]
-    if profile.full_bins:
+    if full_bins:
         cand.type = md.TYPE_AMVP
         cand.ref_idx = rng.choice((2, 3))
         cand.mvp_flag = rng.randint(0, 1)
@@ -310,8 +318,11 @@ def ctu_targets(rng, profile):
     return own
 
 
-def generate_rows(rng, profile, picture):
-    """Candidate words per row and CTU, in CU order."""
+def generate_rows(rng, profile, picture, most_bins):
+    """Candidate words per row and CTU, in CU order.
+
+    The words of most-bins candidates are appended to the list most_bins.
+    """
     scene = Scene(rng, picture)
     lam_eff = picture.lam / 16.0
     rows = []
@@ -324,12 +335,18 @@ def generate_rows(rng, profile, picture):
             counts = profile.row_counts.get(row, profile.counts)
             for cu in picture.inside_cus(ctu, row):
                 count = rng.randint(*counts)
+                full_bins = profile.full_bins
+                if profile.full_bins_share:
+                    full_bins = rng.random() < profile.full_bins_share
                 cands = [make_candidate(rng, scene, profile, row, ctu, cu,
-                                        targets[cu], lam_eff, index + number)
+                                        targets[cu], lam_eff, index + number,
+                                        full_bins)
                          for number in range(count)]
                 index += count
                 cands[-1].last = 1
                 words.extend(cand.pack() for cand in cands)
+                if full_bins:
+                    most_bins.extend(words[-count:])
             ctus.append(words)
         rows.append(ctus)
     return rows
@@ -507,19 +524,21 @@ def add_malformed(rng, picture, slots):
 
 
 # Bin mix
-def code_counting_bins(picture, beats, stats, histogram, full):
+def code_counting_bins(picture, beats, stats, histogram, full, most_bins):
     """Code the picture and count the context-coded bins of every candidate.
 
     The model binarizes each candidate that it prices exactly once, through
     md.binarize, so a wrapper around it sees them all. full[0] counts the
-    candidates with the most bins for their depth.
+    candidates among most_bins that got the most bins for their depth.
     """
     plain = md.binarize
+    wanted = set(most_bins)
 
     def counted(cand, depth, hood):
         bins, bypass, unit = plain(cand, depth, hood)
         histogram[len(bins)] += 1
-        if len(bins) == (12 if depth == 3 else 13):
+        if (len(bins) == (12 if depth == 3 else 13)
+                and cand.pack() in wanted):
             full[0] += 1
         return bins, bypass, unit
 
@@ -580,7 +599,8 @@ def build(profile, out_dir, malformed=False):
     rng = random.Random(profile.seed)
     picture = md.Picture(profile.width, profile.height, profile.lam,
                          profile.qp)
-    rows = generate_rows(rng, profile, picture)
+    most_bins = []
+    rows = generate_rows(rng, profile, picture, most_bins)
     if profile.rows_in_turn:
         slots = in_turn(rows)
     else:
@@ -607,7 +627,7 @@ def build(profile, out_dir, malformed=False):
     full = [0]
     if profile.mix:
         records, stream = code_counting_bins(picture, beats, stats,
-                                             histogram, full)
+                                             histogram, full, most_bins)
         if sum(histogram) != stream.taken:
             raise RuntimeError("%s: %d candidates priced, %d taken"
                                % (profile.name, sum(histogram), stream.taken))
@@ -620,11 +640,11 @@ def build(profile, out_dir, malformed=False):
         for record in records:
             if md.CU_TABLE[record.cu][0] < 3 and not record.split:
                 raise RuntimeError("deep: %s is not split" % record.describe())
-    if profile.full_bins and full[0] != stream.taken:
+    if most_bins and full[0] != len(most_bins):
         raise RuntimeError("%s: %d of %d candidates short of the most "
                            "context-coded bins"
-                           % (profile.name, stream.taken - full[0],
-                              stream.taken))
+                           % (profile.name, len(most_bins) - full[0],
+                              len(most_bins)))
     config = write_case(out_dir, profile, picture, beats, records, stream)
     print("%-10s %4dx%-4d beats %6d records %5d drops %3d taken %6d"
           % (profile.name, picture.width, picture.height, config[4],
