@@ -1489,9 +1489,11 @@ module carpo_md_tb;
   // beat offered exactly its candidates' rated time after the one before,
   // in a 64 x 64 and a 256 x 8 picture. The next three spaced pictures hold
   // one, two or two to four most-bins candidates per CU in whole beats, each
-  // beat one to four times its rated time after the one before. The last
-  // picture offers one most-bins candidate per CU and per beat of a 256 x 8
-  // picture at exactly the rated input.
+  // beat one to four times its rated time after the one before. Then one
+  // most-bins candidate per CU and per beat of a 256 x 8 picture comes at
+  // exactly the rated input, and last a 64 x 64 picture of the ordinary mix
+  // with some most-bins CUs, in whole beats spaced as the spaced pictures.
+  // New inputs go at the end, so the inputs before them keep their timing.
   task automatic run_latency;
     integer rated_pace;
     integer counts [0:6];
@@ -1543,6 +1545,10 @@ module carpo_md_tb;
 
     // One most-bins candidate per CU at the rated input
     latency_picture("latency_single_256x8", "cu_latency_single_256x8_cycles", rated_pace / 2, rated_pace / 2,
+                    OFFER_SPACED);
+
+    // Spaced CUs of the ordinary mix and of most bins
+    latency_picture("latency_spaced_mix_64", "cu_latency_spaced_mix_64_cycles", rated_pace / 2, rated_pace / 2,
                     OFFER_SPACED);
     $display("FIGURE cu_latency_cycles %0d", latency_worst);
   endtask
