@@ -1547,6 +1547,15 @@ module carpo_md_tb;
     $display("FIGURE cu_latency_cycles %0d", latency_worst);
   endtask
 
+  // The one row of a picture one unit high is also its last, so the snapshot
+  // written after CTU 1 must give way to the command at the end of CTU 2. If
+  // that command waits instead, CU 0 of CTU 3 comes about 50 core cycles late
+  // with every record intact, and only the bound catches it.
+  task automatic run_last_row;
+    latency_picture("latency_last_row_256x8", "cu_latency_last_row_cycles", RATED_BEAT_CYCLES, RATED_BEAT_CYCLES,
+                    OFFER_GATED);
+  endtask
+
   task automatic run_backpressure;
     sink_percent = 55;
     axi_ready_percent = 40;
@@ -2265,6 +2274,8 @@ module carpo_md_tb;
       run_workload();
     end else if (test_name == "latency") begin
       run_latency();
+    end else if (test_name == "last_row") begin
+      run_last_row();
     end else if (test_name == "backpressure") begin
       run_backpressure();
     end else if (test_name == "reset_core") begin
