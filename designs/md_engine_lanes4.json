@@ -66,6 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=last_row",
       "+test=backpressure +seed=3",
       "+test=reset_core +seed=4",
       "+test=edge_narrow",
