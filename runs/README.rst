@@ -404,4 +404,5 @@ wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Rel
 rated input", "Latency at picture edges and row starts", "Divider outputs
 out of hold repair", "Latency of few-candidate CUs", "Chain links apart
 from functional loads", "Core floor, gate balance and chain links in
-func" and "Hold and slew on the top's extracted wires".
+func", "Hold and slew on the top's extracted wires" and "The last-row fault
+and the last_row run".
