@@ -10,10 +10,10 @@ module md_rate #(
 
     input              in_valid,
     output             in_take,
-    input      [111:0] in_bins,
-    input      [3:0]   in_groups,
+    input      [48:0]  in_bins,
+    input      [2:0]   in_groups,
     input      [21:0]  in_base,
-    input      [79:0]  in_info,
+    input      [74:0]  in_info,
     input              in_first,
     input              in_last,
 
@@ -21,22 +21,22 @@ module md_rate #(
 
     output reg         out_valid,
     output reg [21:0]  out_rate,
-    output reg [79:0]  out_info,
+    output reg [74:0]  out_info,
     output reg         out_first,
     output reg         out_last
 );
 
     // lane register
     reg         lane_valid;
-    reg [111:0] lane_bins;
-    reg [3:0]   lane_groups;
+    reg [48:0]  lane_bins;
+    reg [2:0]   lane_groups;
     reg         lane_start;
     reg [21:0]  lane_base;
-    reg [79:0]  lane_info;
+    reg [74:0]  lane_info;
     reg         lane_first;
     reg         lane_last;
 
-    wire lane_final = (lane_groups == 4'd1);
+    wire lane_final = (lane_groups == 3'd1);
 
     assign in_take = in_valid && (!lane_valid || lane_final);
 
@@ -60,7 +60,7 @@ module md_rate #(
             lane_last   <= in_last;
         end else begin
             lane_bins   <= lane_bins >> (7 * LANES);
-            lane_groups <= lane_groups - 4'd1;
+            lane_groups <= lane_groups - 3'd1;
             lane_start  <= 1'b0;
         end
     end
@@ -129,7 +129,7 @@ module md_rate #(
 
     // The next candidate can reach the lane register at the edge that takes
     // this one's last group, so its fields move on with the sums.
-    reg [79:0] sum_info;
+    reg [74:0] sum_info;
     reg        sum_first;
     reg        sum_last;
 
