@@ -291,8 +291,9 @@ module md_engine #( `endif
 
     // candidate pipeline
     // No more candidates are between the intake and the neighbour stage than
-    // its queue holds while it waits for a CU's neighbours.
-    localparam QUEUE = 3;
+    // its queue holds while it waits for a CU's neighbours. At two lanes two
+    // cover the CU loop; at four the next CU's third candidate must be in it.
+    localparam QUEUE = (LANES > 2) ? 3 : 2;
 
     wire         neighbour_take;
     wire         neighbour_busy;

@@ -1,11 +1,11 @@
 // Neighbour-dependent part of a candidate's rate. Candidates leave the rate
-// lanes with the rate of their own bins into a two-entry queue, and a CU's
+// lanes with the rate of their own bins into a short queue, and a CU's
 // candidates are taken from it once the engine control has loaded that CU's
 // neighbour values. The first stage resolves the merge and AMVP predictors,
-// the motion difference and the MPM match; the second prices the split and
-// skip flags, the motion-difference flags and the MPM flag, and adds their
-// bypass bins. So only these two stages lie between one CU's settle and the
-// next CU's cost, while the lanes work ahead on the next CU.
+// the motion difference and the MPM match and prices the split and skip
+// flags; the second prices the motion-difference flags and the MPM flag and
+// adds their bypass bins. So only these two stages lie between one CU's
+// settle and the next CU's cost, while the lanes work ahead on the next CU.
 module md_neighbour_rate #(
     parameter DEPTH = 3
 ) (
@@ -156,6 +156,60 @@ module md_neighbour_rate #(
     assign info[51]    = is_intra & in_mpm;
     assign info[79:52] = head[74:47];
 
+    // split and skip flags of the CU
+    wire [7:0] skip_cost;
+    wire [7:0] split_cost;
+
+    md_bin_cost u_skip (
+        .state (pricing[8 * (SKIP + {3'd0, skip_inc}) +: 8]),
+        .bin   (is_skip),
+        .cost  (skip_cost)
+    );
+
+    md_bin_cost u_split (
+        .state (pricing[8 * (SPLIT + {3'd0, split_inc}) +: 8]),
+        .bin   (1'b0),
+        .cost  (split_cost)
+    );
+
+    // The flags below have one context each, so their costs stay the same
+    // through a CTU and are held in registers for the second stage.
+    wire [7:0] gr0_cost [0:1];
+    wire [7:0] gr1_cost [0:1];
+    wire [7:0] prev_cost [0:1];
+    reg  [7:0] gr0_cost_q [0:1];
+    reg  [7:0] gr1_cost_q [0:1];
+    reg  [7:0] prev_cost_q [0:1];
+
+    genvar b;
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : g_flag
+            md_bin_cost u_gr0 (
+                .state (pricing[8 * MVD_GR0 +: 8]),
+                .bin   (b[0]),
+                .cost  (gr0_cost[b])
+            );
+
+            md_bin_cost u_gr1 (
+                .state (pricing[8 * MVD_GR1 +: 8]),
+                .bin   (b[0]),
+                .cost  (gr1_cost[b])
+            );
+
+            md_bin_cost u_prev (
+                .state (pricing[8 * PREV_INTRA +: 8]),
+                .bin   (b[0]),
+                .cost  (prev_cost[b])
+            );
+
+            always @(posedge clk) begin
+                gr0_cost_q[b]  <= gr0_cost[b];
+                gr1_cost_q[b]  <= gr1_cost[b];
+                prev_cost_q[b] <= prev_cost[b];
+            end
+        end
+    endgenerate
+
     // first stage
     reg        stage_valid;
     reg [79:0] stage_info;
@@ -165,9 +219,7 @@ module md_neighbour_rate #(
     reg [2:0]  stage_mpm_bypass;
     reg        stage_first;
     reg        stage_last;
-    reg        stage_split;
-    reg [1:0]  stage_split_inc;
-    reg [1:0]  stage_skip_inc;
+    reg [8:0]  stage_flags_cost;
 
     always @(posedge clk) begin
         if (clear)
@@ -187,9 +239,7 @@ module md_neighbour_rate #(
             stage_mpm_bypass <= mpm_bypass;
             stage_first      <= queue_first[read_slot];
             stage_last       <= head_last;
-            stage_split      <= (depth != 2'd3);
-            stage_split_inc  <= split_inc;
-            stage_skip_inc   <= skip_inc;
+            stage_flags_cost <= {1'b0, skip_cost} + ((depth != 2'd3) ? {1'b0, split_cost} : 9'd0);
         end
     end
 
@@ -227,52 +277,12 @@ module md_neighbour_rate #(
     end
 
     // second stage: context-coded bins
-    wire [7:0] skip_cost;
-    wire [7:0] split_cost;
-    wire [7:0] flag_cost;
-    wire [7:0] gr0_y_cost;
-    wire [7:0] gr1_x_cost;
-    wire [7:0] gr1_y_cost;
+    wire [7:0] flag_cost  = amvp_q ? gr0_cost_q[g0x] : prev_cost_q[prev_q];
+    wire [7:0] gr0_y_cost = gr0_cost_q[g0y];
+    wire [7:0] gr1_x_cost = gr1_cost_q[g1x];
+    wire [7:0] gr1_y_cost = gr1_cost_q[g1y];
 
-    md_bin_cost u_skip (
-        .state (pricing[8 * (SKIP + {3'd0, stage_skip_inc}) +: 8]),
-        .bin   (type_q == 2'd0),
-        .cost  (skip_cost)
-    );
-
-    md_bin_cost u_split (
-        .state (pricing[8 * (SPLIT + {3'd0, stage_split_inc}) +: 8]),
-        .bin   (1'b0),
-        .cost  (split_cost)
-    );
-
-    // the first motion-difference flag, or the MPM flag of an intra candidate
-    md_bin_cost u_flag (
-        .state (amvp_q ? pricing[8 * MVD_GR0 +: 8] : pricing[8 * PREV_INTRA +: 8]),
-        .bin   (amvp_q ? g0x : prev_q),
-        .cost  (flag_cost)
-    );
-
-    md_bin_cost u_gr0_y (
-        .state (pricing[8 * MVD_GR0 +: 8]),
-        .bin   (g0y),
-        .cost  (gr0_y_cost)
-    );
-
-    md_bin_cost u_gr1_x (
-        .state (pricing[8 * MVD_GR1 +: 8]),
-        .bin   (g1x),
-        .cost  (gr1_x_cost)
-    );
-
-    md_bin_cost u_gr1_y (
-        .state (pricing[8 * MVD_GR1 +: 8]),
-        .bin   (g1y),
-        .cost  (gr1_y_cost)
-    );
-
-    wire [10:0] bins_cost = {3'd0, skip_cost} +
-                            (stage_split ? {3'd0, split_cost} : 11'd0) +
+    wire [10:0] bins_cost = {2'd0, stage_flags_cost} +
                             ((amvp_q | intra_q) ? {3'd0, flag_cost} : 11'd0) +
                             (amvp_q ? {3'd0, gr0_y_cost} : 11'd0) +
                             ((amvp_q & g0x) ? {3'd0, gr1_x_cost} : 11'd0) +
