@@ -1,28 +1,19 @@
-// Candidate binarization of the bins that do not depend on the neighbours.
-// The candidate's fields are registered, then its own context-coded bins are
-// listed, packed so that the rate lanes take LANES bins a cycle, and its
-// residual bits and own bypass bins form the base rate. The bins that follow
-// from the neighbours are priced later, in md_neighbour_rate.
+// Candidate binarization of the bins that do not depend on the neighbours,
+// from the head of the engine FIFO into the rate lanes. The candidate's own
+// context-coded bins are listed, packed so that the lanes take LANES bins a
+// cycle, and its residual bits and own bypass bins form the base rate. The
+// bins that follow from the neighbours are priced later, in
+// md_neighbour_rate.
 module md_binarizer #(
     parameter LANES = 4
 ) (
-    input              clk,
-    input              clear,
-
-    input              load,
     input      [127:0] candidate,
-    input              first,
     input      [1:0]   depth,
-    output             ready,
 
-    output             out_valid,
-    input              out_take,
     output reg [48:0]  out_bins,
     output reg [2:0]   out_groups,
     output     [21:0]  out_base,
-    output     [74:0]  out_fields,
-    output             out_first,
-    output             out_last
+    output     [74:0]  out_fields
 );
 
     localparam MERGE_FLAG = 5'd6;
@@ -49,41 +40,15 @@ module md_binarizer #(
     assign fields[46]    = (candidate[100:85] != 16'd0);
     assign fields[74:47] = candidate[84:57];
 
-    // first stage
-    reg        stage_valid;
-    reg [74:0] stage_fields;
-    reg [15:0] stage_resid;
-    reg        stage_first;
-    reg        stage_last;
-    reg        stage_leaf;
+    wire [15:0] resid = candidate[100:85];
+    wire        leaf  = (depth == 2'd3);
 
-    assign ready = !stage_valid || out_take;
-
-    always @(posedge clk) begin
-        if (clear)
-            stage_valid <= 1'b0;
-        else if (load)
-            stage_valid <= 1'b1;
-        else if (out_take)
-            stage_valid <= 1'b0;
-    end
-
-    always @(posedge clk) begin
-        if (load) begin
-            stage_fields <= fields;
-            stage_resid  <= candidate[100:85];
-            stage_first  <= first;
-            stage_last   <= candidate[10];
-            stage_leaf   <= (depth == 2'd3);
-        end
-    end
-
-    // second stage: own bypass bins and base rate
-    wire [1:0] type_q  = stage_fields[1:0];
-    wire [2:0] merge_q = stage_fields[4:2];
-    wire [1:0] ref_q   = stage_fields[12:11];
-    wire       mvp_q   = stage_fields[13];
-    wire       cbf_q   = stage_fields[46];
+    // own bypass bins and base rate
+    wire [1:0] type_q  = fields[1:0];
+    wire [2:0] merge_q = fields[4:2];
+    wire [1:0] ref_q   = fields[12:11];
+    wire       mvp_q   = fields[13];
+    wire       cbf_q   = fields[46];
     reg  [1:0] bypass;
 
     always @(*) begin
@@ -94,9 +59,9 @@ module md_binarizer #(
         endcase
     end
 
-    assign out_base = {({15'd0, bypass} + {1'b0, stage_resid}), 5'd0};
+    assign out_base = {({15'd0, bypass} + {1'b0, resid}), 5'd0};
 
-    // second stage: own context-coded bins
+    // own context-coded bins
     wire [6:0] bin_merge = {1'b1, MERGE_IDX, (merge_q != 3'd0)};
     wire [6:0] bin_pred  = {1'b1, PRED_MODE, (type_q == 2'd3)};
     wire [6:0] bin_part  = {1'b1, PART_MODE, 1'b1};
@@ -130,8 +95,8 @@ module md_binarizer #(
             default: begin
                 out_bins[6:0]   = bin_pred;
                 out_bins[13:7]  = {1'b1, CHROMA, 1'b0};
-                out_bins[20:14] = stage_leaf ? bin_part : 7'd0;
-                bin_count       = stage_leaf ? 3'd3 : 3'd2;
+                out_bins[20:14] = leaf ? bin_part : 7'd0;
+                bin_count       = leaf ? 3'd3 : 3'd2;
             end
         endcase
     end
@@ -146,9 +111,6 @@ module md_binarizer #(
                 out_groups = out_groups + 3'd1;
     end
 
-    assign out_valid  = stage_valid;
-    assign out_fields = stage_fields;
-    assign out_first  = stage_first;
-    assign out_last   = stage_last;
+    assign out_fields = fields;
 
 endmodule

@@ -309,33 +309,20 @@ module md_engine #( `endif
             in_flight <= in_flight + {2'd0, bin_load} - {2'd0, neighbour_take};
     end
 
-    wire         bin_valid;
-    wire         bin_take;
     wire [48:0]  bin_slots;
     wire [2:0]   bin_groups;
     wire [21:0]  bin_base;
     wire [74:0]  bin_fields;
-    wire         bin_is_first;
-    wire         bin_is_last;
 
     md_binarizer #(
         .LANES (LANES)
     ) u_binarizer (
-        .clk        (gclk),
-        .clear      (clear),
-        .load       (bin_load),
         .candidate  ({27'd0, fifo_head, 3'd0}),
-        .first      (bin_first),
         .depth      (depth),
-        .ready      (bin_ready),
-        .out_valid  (bin_valid),
-        .out_take   (bin_take),
         .out_bins   (bin_slots),
         .out_groups (bin_groups),
         .out_base   (bin_base),
-        .out_fields (bin_fields),
-        .out_first  (bin_is_first),
-        .out_last   (bin_is_last)
+        .out_fields (bin_fields)
     );
 
     wire        lane_valid;
@@ -349,14 +336,14 @@ module md_engine #( `endif
     ) u_rate (
         .clk       (gclk),
         .clear     (clear),
-        .in_valid  (bin_valid),
-        .in_take   (bin_take),
+        .in_valid  (bin_load),
+        .in_ready  (bin_ready),
         .in_bins   (bin_slots),
         .in_groups (bin_groups),
         .in_base   (bin_base),
         .in_info   (bin_fields),
-        .in_first  (bin_is_first),
-        .in_last   (bin_is_last),
+        .in_first  (bin_first),
+        .in_last   (fifo_head[10]),
         .pricing   (pricing),
         .out_valid (lane_valid),
         .out_rate  (lane_rate),

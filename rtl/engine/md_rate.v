@@ -1,7 +1,7 @@
 // Rate estimate. A candidate sits in the lane register for one cycle per
 // group of LANES bins, shifting down a group each cycle; every lane prices
 // one bin from the pricing set, and the adder stage sums the lanes onto the
-// base rate until the last group.
+// base rate. The candidate leaves with the sum of its last group.
 module md_rate #(
     parameter LANES = 4
 ) (
@@ -9,7 +9,7 @@ module md_rate #(
     input              clear,
 
     input              in_valid,
-    output             in_take,
+    output             in_ready,
     input      [48:0]  in_bins,
     input      [2:0]   in_groups,
     input      [21:0]  in_base,
@@ -19,11 +19,11 @@ module md_rate #(
 
     input      [191:0] pricing,
 
-    output reg         out_valid,
-    output reg [21:0]  out_rate,
-    output reg [74:0]  out_info,
-    output reg         out_first,
-    output reg         out_last
+    output             out_valid,
+    output     [21:0]  out_rate,
+    output     [74:0]  out_info,
+    output             out_first,
+    output             out_last
 );
 
     // lane register
@@ -38,7 +38,8 @@ module md_rate #(
 
     wire lane_final = (lane_groups == 3'd1);
 
-    assign in_take = in_valid && (!lane_valid || lane_final);
+    assign in_ready = !lane_valid || lane_final;
+    wire   in_take  = in_valid && in_ready;
 
     always @(posedge clk) begin
         if (clear)
@@ -115,16 +116,12 @@ module md_rate #(
             group_sum = group_sum + {3'd0, sum_cost[8*k +: 8]};
     end
 
-    always @(posedge clk) begin
-        if (clear)
-            out_valid <= 1'b0;
-        else
-            out_valid <= sum_valid && sum_final;
-    end
+    reg  [21:0] partial;
+    wire [21:0] total = (sum_start ? sum_base : partial) + {11'd0, group_sum};
 
     always @(posedge clk) begin
         if (sum_valid)
-            out_rate <= (sum_start ? sum_base : out_rate) + {11'd0, group_sum};
+            partial <= total;
     end
 
     // The next candidate can reach the lane register at the edge that takes
@@ -141,12 +138,10 @@ module md_rate #(
         end
     end
 
-    always @(posedge clk) begin
-        if (sum_valid && sum_final) begin
-            out_info  <= sum_info;
-            out_first <= sum_first;
-            out_last  <= sum_last;
-        end
-    end
+    assign out_valid = sum_valid && sum_final;
+    assign out_rate  = total;
+    assign out_info  = sum_info;
+    assign out_first = sum_first;
+    assign out_last  = sum_last;
 
 endmodule
