@@ -172,6 +172,21 @@ PROFILES += [
                  "CU of the ordinary mix or, one time in three, of most-bins "
                  "candidates, in whole beats, each beat one to four rated "
                  "times after the one before (pace.hex)"),
+    Profile("latency_single_mix_256x8", 256, 8, 0x0180, 32, 56, (1, 1),
+            mix=True, whole_beats=True, spacing=(1, 1),
+            note="one row of four CTUs on engine 0, one unit high, one "
+                 "candidate of the ordinary mix per CU and per beat, each beat "
+                 "its own rated time after the one before (pace.hex)"),
+    Profile("latency_single_mix_256x64", 256, 64, 0x0180, 32, 42, (1, 1),
+            mix=True, whole_beats=True, spacing=(1, 1),
+            note="one row of four full CTUs on engine 0, one candidate of the "
+                 "ordinary mix per CU and per beat, each beat its own rated "
+                 "time after the one before (pace.hex)"),
+    Profile("latency_pairs_mix_256x8", 256, 8, 0x0180, 32, 44, (1, 2),
+            mix=True, whole_beats=True, spacing=(1, 1),
+            note="one row of four CTUs on engine 0, one unit high, one or two "
+                 "candidates of the ordinary mix per CU in whole beats, each "
+                 "beat its own rated time after the one before (pace.hex)"),
 ]
 
 # Motion magnitudes of maxbins repeat after this many candidates of a row.
