@@ -750,10 +750,12 @@ Latency is counted in core cycles from the ``clk_half`` edge that accepts the
 beat holding a CU's last candidate to the ``clk_qtr`` edge that raises
 ``dec_valid`` with its record. Without contention (one engine active,
 ``dec_ready`` high, its candidates offered at no more than its rated input of
-one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles. It is
-held at the built widths, 2 and 4 lanes, for every input within the rates of
-the decision port and of the update walk (below), with one open miss at
-4 lanes.
+one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles. Some
+inputs need more time for their records or their update walks than their
+candidates give, and no engine can hold the bound for them (below). Of the
+others, CUs of one or two candidates at exactly the rated input still miss
+it where CTUs are short or a 64x64 CU wins, and at 4 lanes in a 64 x 64
+picture. These misses are open items of the design.
 
 .. list-table:: Latency budget of a most-bins candidate, core cycles
    :header-rows: 1
@@ -833,27 +835,43 @@ Contexts across CTUs and rows). Some inputs need more time for their records
 or walks than their candidates give, so no engine can hold the bound for
 them, and the bench reports them without judging them:
 
-* One candidate per CU in a 256 x 8 picture (one row of CTUs one unit high).
-  Each CTU has 8 inside 8x8 CUs, whose walk applies up to 96 bins (12 for an
-  AMVP candidate with the most bins), and 15 records (the 8 CUs and their 7
-  crossing parents). At the rated input the 8 candidates of a CTU take 64
-  core cycles at 2 lanes and 32 at 4, so the walk falls behind at both
-  widths, and at 4 lanes the port too (60 core cycles of records).
-* At 4 lanes, two or three most-bins candidates per CU in that picture (64
-  and 96 core cycles a CTU against 96 of walk plus the CTU's last settle),
-  and one per CU spaced one to four rated times apart (80 on average).
+* One most-bins candidate per CU in a 256 x 8 picture (one row of CTUs one
+  unit high). Each CTU has 8 inside 8x8 CUs, whose walk applies 96 bins (12
+  for an AMVP candidate with the most bins), and 15 records (the 8 CUs and
+  their 7 crossing parents). At the rated input the 8 candidates of a CTU
+  take 64 core cycles at 2 lanes, so the walk falls behind.
+* At 4 lanes, CUs of one candidate, or of one or two (12 a CTU on average),
+  in that picture, whose CTUs take 32 to 48 core cycles at the rated input
+  against the 60 of their records at the port; two or three most-bins
+  candidates per CU there (64 and 96 core cycles a CTU against 96 of walk
+  plus the CTU's last settle); and one most-bins candidate per CU spaced one
+  to four rated times apart (80 on average).
 * At 6 lanes, which is not built, also four per CU in that picture (96), and
   one per CU of a 64 x 64 picture at the rated input, whose 85 records need
   340 core cycles against the input's 255.
 
-One miss remains at 4 lanes. With one candidate per CU in a 64 x 64 picture
-at exactly the rated input, each of the 85 CUs gets 4 core cycles, while the
-loop from one settle to the next takes 6 wherever a CU's neighbour lies in
-the CU before, so the queue grows until ``cand_ready`` holds the sender
-(82 core cycles). The port needs exactly the input's 340 core cycles for the
-85 records here, so even a shorter loop would leave no cycle to spare.
+Three causes of misses remain:
 
-The bench's latency run plays 31 inputs, each on one engine with
+* In a row of short CTUs (a picture one unit high, of one or two candidates
+  of the ordinary mix per CU), a CTU's update walk applies fewer bins than
+  the next CTU's candidates take core cycles, but takes longer: between two
+  final CUs it steps over outside and crossing nodes one a cycle, it waits
+  for the mode map behind the next CTU's fetches and mode-map writes, and the
+  copy for the CTU after next also waits for the first burst of a snapshot.
+  That CTU then starts late. One candidate per CU of the ordinary mix in a
+  256 x 8 picture reads 82 core cycles at 2 lanes, and one or two per CU 40.
+* A winning 64x64 CU writes 16 units to the mode map. In a row of full CTUs
+  of one candidate per CU that write is still running when the next CTU's
+  first CU settles, whose own write then waits, and the second CU's
+  neighbour values wait for it (34 core cycles at 2 lanes in 256 x 64).
+* At 4 lanes, with one candidate per CU at exactly the rated input, each CU
+  gets 4 core cycles, while the loop from one settle to the next takes 6
+  wherever a CU's neighbour lies in the CU before, so the queue grows until
+  ``cand_ready`` holds the sender (82 core cycles in 64 x 64, 76 in
+  256 x 64). The port needs exactly the input's 340 core cycles for a CTU's
+  85 records here, so even a shorter loop would leave no cycle to spare.
+
+The bench's latency run plays 34 inputs, each on one engine with
 ``dec_ready`` high (see the testbench notes). ``make check-lanes`` plays it at
 2, 4 and 6 lanes, and ``make check-latency-rated`` plays it again with the
 first picture at exactly the rated input too (a beat of two candidates every
@@ -915,6 +933,19 @@ on the RTL of this release.
      - 24
      - 20
      - 18
+   * - 256 x 8, one candidate per CU of the ordinary mix, at exactly the
+       rated input
+     - **82**
+     - *98*
+     - *98*
+   * - 256 x 8, one or two candidates per CU of the ordinary mix, the same
+     - **40**
+     - *88*
+     - *90*
+   * - 256 x 64, one candidate per CU of the ordinary mix, the same
+     - **34**
+     - **76**
+     - *76*
 
 The other 18 inputs hold CUs of a fixed number of candidates, every one an
 AMVP candidate with the most context-coded bins (13, 12 in an 8x8), in beats
@@ -983,11 +1014,13 @@ follows by one to four times that, at random.
      - 18
      - 20
 
-So at 2 lanes every judged input holds the bound, the worst at 28 core
-cycles, and at 4 lanes every one but one candidate per CU in 64 x 64, the
-next worst at 32. At 6 lanes the loop of 6 core cycles meets CUs of two
-candidates at 6, and those miss. The released block is built at 2 lanes and
-its speed grade at 4 (see Sizing).
+So at 2 lanes every judged input of most-bins CUs holds the bound, and CUs
+of the ordinary mix of one or two candidates miss it in rows of short CTUs
+and after a winning 64x64 CU (worst 82 core cycles). At 4 lanes CUs of one
+candidate miss it too (worst 82), and most-bins CUs of two or more hold it
+where their walks keep up (worst 32). At 6 lanes the loop of 6 core cycles
+meets CUs of two candidates at 6, and those miss. The released block is
+built at 2 lanes and its speed grade at 4 (see Sizing).
 
 Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
 (4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
