@@ -110,11 +110,53 @@ throughput), which the bench now reports without judging them.
      - 196 → **50**
 
 The other inputs (edge pictures, rows, the ordinary mix) moved from 22 to
-30 to 18 to 24. At 2 lanes the latency run passes. At 4 lanes one candidate
-per CU in a 64 x 64 picture still misses: each CU gets 4 core cycles and
-the loop takes 6 wherever a CU's neighbour lies in the CU before. That row
-stays in ``signoff/pending`` (``latency_rated_backlog``). The 6-lane part is
-not built.
+30 to 18 to 24. At 4 lanes one candidate per CU in a 64 x 64 picture still
+misses: each CU gets 4 core cycles and the loop takes 6 wherever a CU's
+neighbour lies in the CU before. The 6-lane part is not built.
+
+Review
+------
+
+The change was reviewed as the requirements ask for a change of the
+architecture, by working cases through it against the specification, and
+about 2,000 random pictures at 2 and 4 lanes matched the model record for
+record. The review found three inputs of the ordinary mix at exactly the
+rated input that miss the bound at 2 lanes, which the latency run did not
+play, and the run now plays them (``latency_single_mix_256x8``,
+``latency_pairs_mix_256x8``, ``latency_single_mix_256x64``):
+
+.. list-table:: ``make check-lanes``, RTL at ``fc3a650``
+   :header-rows: 1
+
+   * - input
+     - 2 lanes
+     - 4 lanes
+     - 6 lanes
+   * - 256 x 8, one candidate per CU
+     - **82**
+     - *98*
+     - *98*
+   * - 256 x 8, one or two per CU
+     - **40**
+     - *88*
+     - *90*
+   * - 256 x 64, one per CU
+     - **34**
+     - **76**
+     - *76*
+
+In the 256 x 8 pictures a CTU's walk applies 47 to 59 bins, fewer than the
+next CTU's candidates take core cycles, but takes 72 to 86: the finder steps
+over outside and crossing nodes one a cycle, the walk waits for the mode map
+behind the next CTU's fetches and writes, and the copy for the CTU after
+next waits for the snapshot's first burst. In 256 x 64 the 16-unit write of
+CTU 0's winning 64x64 CU (settled at core cycle 797) is still running when
+CU 0 of CTU 1 settles (811), whose write then waits, and CU 1's neighbour
+values wait with it until 823. The latency rows of the released part are
+listed again. The review's proposals, none of them made yet: a snapshot
+that gives way to a copy at any burst, a finder that descends through
+crossing nodes at once, walk reads ahead of the other half's writes, and a
+second waiting entry for mode-map writes.
 
 Throughput
 ----------
