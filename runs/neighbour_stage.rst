@@ -226,3 +226,11 @@ survivors of the engine's draw were worked through by hand:
 
 No test can catch them, so none was added. The two redundant terms are kept
 as interlocks.
+
+The top's draw at ``e2fd2ac`` left four survivors too: 17 (the lane count
+of an intra candidate taken as an AMVP one, which changes only timing), 90
+(``!intake_done`` stuck at 1 in ``accept``), 95 (``!prefetch_done`` stuck at
+0 in ``gate_ok``, timing only) and 98 (``fifo0_valid`` stuck at 0 in the
+collector's ``collector_idle``). Since the review's three inputs were added
+the latency run fails again at both widths, and sign-off refuses coverage
+and mutants until it passes.
