@@ -769,9 +769,9 @@ picture. These misses are open items of the design.
    * - distribute (first or second slot)
      - 1 or 2
      - 1 or 2
-   * - engine input and FIFO
-     - 2
-     - 2
+   * - engine input, FIFO and intake
+     - 3
+     - 3
    * - rate lanes (7 own bins)
      - 4
      - 2
@@ -797,8 +797,8 @@ picture. These misses are open items of the design.
      - up to 3
      - up to 1
    * - total
-     - 23
-     - 19
+     - 24
+     - 20
 
 The wait for ``clk_qtr`` can reach 4 cycles because the collector changes its
 hand-off register only on the core edge just before a ``clk_qtr`` edge, and
