@@ -328,7 +328,8 @@ to NS5 are its findings.
        and the engine's flops and chains.
      - medium
      - The documents were rewritten from the runs of the changed RTL. The
-       budget table gives the steps of one candidate; the waits are
+       budget table counts the engine's input register, FIFO write and
+       intake as three core cycles, 24 and 20 in all, and the waits are
        described below it.
      - the run record "Latency repair: the neighbour stage"
    * - NS5
