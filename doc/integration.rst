@@ -18,8 +18,8 @@ edges and row starts" and "Divider outputs out of hold repair"). Its engine
 also prices a CU's candidates while the preceding CU is still in the
 pipeline, and adds the bins that depend on the neighbours in a stage of
 their own behind the rate lanes (section Engine pipeline). Neither part is
-signed off. The released part holds the latency bound on every input that
-the bench judges, and the speed grade misses it on one (section Latency).
+signed off. Both parts still miss the latency bound for some CUs of one or
+two candidates at exactly the rated input (section Latency).
 
 The last layouts (``make signoff`` and ``make signoff-lanes4`` at
 ``83a554e``, run record "Hold and slew on the top's extracted wires") have
@@ -620,11 +620,11 @@ and 32 at 4. The testbench reports such inputs and does not judge them. The
 CARPO-MD specification works out each of them in section Latency and
 throughput.
 
-The bench's latency run plays 31 inputs, each on one engine with
+The bench's latency run plays 34 inputs, each on one engine with
 ``dec_ready`` high (CARPO-MD testbench, section Latency). The table gives
 the figures that decide the verdict.
 
-.. list-table:: Worst latency in core cycles (``make check-lanes`` on the RTL at ``e2fd2ac``)
+.. list-table:: Worst latency in core cycles (``make check-lanes`` on the RTL at ``fc3a650``)
    :header-rows: 1
 
    * - input
@@ -634,6 +634,16 @@ the figures that decide the verdict.
        input
      - 26
      - **82**, missed
+   * - 256 x 8, one candidate per CU of the ordinary mix, at exactly the
+       rated input
+     - **82**, missed
+     - 98, not judged
+   * - 256 x 8, one or two candidates per CU of the ordinary mix, the same
+     - **40**, missed
+     - 88, not judged
+   * - 256 x 64, one candidate per CU of the ordinary mix, the same
+     - **34**, missed
+     - **76**, missed
    * - every other judged input, worst
      - 28
      - 32
@@ -649,20 +659,24 @@ the figures that decide the verdict.
      - 26
      - 108, not judged
 
-At 2 lanes every judged input holds the bound, the worst at 28 core cycles.
-At 4 lanes every judged input but one holds it. In the 64 x 64 picture of
-one candidate per CU each of the 85 CUs gets 4 core cycles, while the loop
-from one settle to the next takes 6 wherever a neighbour of the CU lies in
-the CU before. The queue therefore grows until ``cand_ready`` holds the
-sender, and 77 of the 85 records take more than 32 core cycles. The port
-needs all 340 core cycles of that input for the 85 records, so a shorter
-loop alone would leave no cycle to spare. This miss is an open item
-(``latency_rated_backlog``).
+At 2 lanes most-bins CUs hold the bound on every judged input, the worst at
+28 core cycles, but CUs of one or two candidates of the ordinary mix miss it
+in rows of short CTUs (82 core cycles with one per CU in 256 x 8) and after a
+winning 64x64 CU (34 in 256 x 64). There a CTU's update walk steps over
+outside and crossing nodes and waits for the mode map, so it takes longer
+than the next CTU even where it applies fewer bins, and a 64x64's 16-unit
+mode-map write holds the next CTU's second CU. At 4 lanes CUs of one
+candidate also miss it in full CTUs: each of the 85 CUs gets 4 core cycles,
+while the loop from one settle to the next takes 6 wherever a neighbour of
+the CU lies in the CU before, so the queue grows until ``cand_ready`` holds
+the sender (82 core cycles in 64 x 64). The port needs all 340 core cycles
+of that input for the 85 records, so a shorter loop alone would leave no
+cycle to spare. These misses are open items (``latency_rated_backlog``).
 
-The reconstruction stage can therefore schedule against 32 core cycles with
-the released part, for inputs within the rated input and the two rates
-above. With the speed grade it must allow for the miss. The run's inputs are
-the evidence, and no other input is claimed.
+The reconstruction stage can schedule against 32 core cycles only for the
+inputs that the latency run holds at its part's width. With CUs of one or
+two candidates at the rated input it must allow for the misses above. No
+input that the run does not play is claimed.
 
 Throughput rating
 -----------------
@@ -827,10 +841,11 @@ table shows.
      - the same
    * - last candidate to decision, uncontended (bound 32 core cycles,
        section Latency)
-     - held by every judged input, worst 28 core cycles
-     - missed by one candidate per CU of the ordinary mix in 64 x 64 at
-       exactly the rated input (82 core cycles), held by every other judged
-       input, next worst 32
+     - missed by CUs of one or two candidates of the ordinary mix at
+       exactly the rated input in rows of short CTUs and after a winning
+       64x64 CU (worst 82 core cycles), held by most-bins CUs (worst 28)
+     - missed also by one candidate per CU in full CTUs (82 in 64 x 64, 76
+       in 256 x 64), held by every other judged input, next worst 32
    * - engine flops and scan chains (``make engine-synth`` at ``e2fd2ac``)
      - 3,588, four chains of 897
      - 3,701, four chains of 926 or 925
