@@ -2112,6 +2112,35 @@ module carpo_md_tb;
                    (gap < 0) ? "while the last record waited" : $sformatf("%0d core cycles after the last beat", gap)));
   endtask
 
+  // Every CU of one candidate gets a copy of that candidate in the empty
+  // second slot of its beat. The engine then expects the next CU and must
+  // drop the copy, also when the walk has just reached the CU and its
+  // neighbours are still being fetched as the copy arrives.
+  task automatic run_repeated_last(input string name);
+    integer i;
+    integer repeats;
+    reg [127:0] cand;
+    service(CMD_LOAD, 0, name);
+    service(CMD_CONFIGURE, 0, "");
+    service(CMD_START, 0, "");
+    repeats = 0;
+    for (i = 0; i < n_beats; i = i + 1) begin
+      cand = beats[i][127:0];
+      if (cand[0] && cand[10] && !beats[i][128]) begin
+        beats[i][255:128] = cand;
+        repeats = repeats + 1;
+      end
+    end
+    if (repeats == 0) begin
+      error($sformatf("case %s has no CU of one candidate with an empty second slot", name));
+    end
+    n_taken = n_taken + repeats;
+    n_drops = n_drops + repeats;
+    source_start(0, 0, 0, 1'b0);
+    service(CMD_FINISH, 0, "");
+    note($sformatf("case %s with %0d last candidates sent twice", name, repeats));
+  endtask
+
   task automatic run_malformed;
     run_picture("malformed", 0, 0);
     if (n_drops == 0) begin
@@ -2125,6 +2154,7 @@ module carpo_md_tb;
     run_tail_beat("edge80", 24);
     run_tail_beat("edge80", 60);
     run_tail_beat("edge80", -1);
+    run_repeated_last("latency_ctu");
   endtask
 
   // The deep case twice: at full rate, then with gaps in the stream and a
