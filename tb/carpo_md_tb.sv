@@ -1680,6 +1680,7 @@ module carpo_md_tb;
         error($sformatf("%0d records lost in the clk_qtr reset", records_lost));
       end
       run_qtr_reset_takes();
+      run_qtr_reset_end();
       return;
     end
 
@@ -1743,6 +1744,57 @@ module carpo_md_tb;
       error($sformatf("only %0d of 8 clk_qtr resets placed", resets));
     end
     service(CMD_FINISH, 0, "");
+  endtask
+
+  // A clk_qtr reset across the end of the small picture. The last beat is
+  // held back until every other record has been taken, and is sent only once
+  // rst_qtr_n is asserted, so the records it closes wait in the collector
+  // while the engines finish. A picture ends only when its last record has
+  // left the output register, so STATUS must read BUSY until after the
+  // release.
+  task automatic run_qtr_reset_end;
+    integer closing;
+    integer slot;
+    integer polls;
+    service(CMD_LOAD, 0, "small");
+    service(CMD_CONFIGURE, 0, "");
+    service(CMD_START, 0, "");
+    sink_percent = 100;
+    closing = 0;
+    for (slot = 0; slot < 2; slot = slot + 1) begin
+      if (beats[n_beats - 1][128 * slot] && beats[n_beats - 1][128 * slot + 10]) begin
+        closing = closing + 1;
+      end
+    end
+    source_start(0, 0, 0, 1'b0);
+    src_end = n_beats - 1;
+    while (!(src_done && records_ok + records_wrong + closing >= n_records && !dec_valid)) begin
+      @(negedge clk_core);
+    end
+
+    rst_qtr_n = 1'b0;
+    wait_cycles(24);
+    src_done = 1'b0;
+    src_end = n_beats;
+    while (!src_done) begin
+      @(negedge clk_core);
+    end
+
+    // engines finish their rows and go idle
+    wait_cycles(600);
+    if (records_ok + records_wrong >= n_records) begin
+      error("no record waits in the collector during the clk_qtr reset");
+    end
+    for (polls = 0; polls < 4; polls = polls + 1) begin
+      expect_status(STATUS_BUSY | STATUS_DONE, STATUS_BUSY, "records waiting in the collector in a clk_qtr reset");
+      wait_cycles(40);
+    end
+
+    wait_qtr_pre();
+    rst_qtr_n = 1'b1;
+    service(CMD_FINISH, 0, "");
+    note($sformatf("clk_qtr reset across the end of the picture: %0d CU records of the last beat waited in the collector",
+                   closing));
   endtask
 
   // Test mode
