@@ -231,6 +231,15 @@ The top's draw at ``e2fd2ac`` left four survivors too: 17 (the lane count
 of an intra candidate taken as an AMVP one, which changes only timing), 90
 (``!intake_done`` stuck at 1 in ``accept``), 95 (``!prefetch_done`` stuck at
 0 in ``gate_ok``, timing only) and 98 (``fifo0_valid`` stuck at 0 in the
-collector's ``collector_idle``). Since the review's three inputs were added
+collector's ``collector_idle``). 17 and 95 change only timing within the
+bound. For 90 the malformed run now ends with latency_ctu at full input
+rate, each one-candidate CU followed by a copy of its candidate in the
+empty second slot of its beat, which the engine must drop even while the
+CU's neighbours are still being fetched (169 drops). For 98 the reset_qtr
+run now ends with a ``clk_qtr`` reset across the end of the small picture,
+so the last record waits in the collector's FIFO while STATUS must still
+read BUSY. Each new step fails with its mutant applied by hand and passes
+without it, at 2 and at 4 lanes. Since the review's three inputs were added
 the latency run fails again at both widths, and sign-off refuses coverage
-and mutants until it passes.
+and mutants until it passes, so the command has not yet judged these two
+draws with the new steps.
