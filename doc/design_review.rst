@@ -257,87 +257,3 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        that wait is one short of its own total.
      - ``make check-latency-rated`` and the bench's ``latency`` run on the
        speed grade
-
-The neighbour stage
--------------------
-
-The engine's candidate pipeline was changed so that CUs of few candidates
-meet the latency bound (specification, sections Data flow, Neighbour units
-of a CU, Contexts across CTUs and rows, and Latency and throughput). The
-change was reviewed the same way, by working cases through it against the
-requirements and the specification, and by playing about 2,000 random
-pictures at 2 and 4 lanes, which matched the model record for record. NS1
-to NS5 are its findings.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 40 8 28 18
-
-   * - id
-     - failing case
-     - severity
-     - fix, or reason for none
-     - covered by
-   * - NS1
-     - The bench reports some inputs without judging them, and the rule it
-       gave did not show that no engine could hold the bound for them. One
-       candidate per CU of the ordinary mix in a 256 x 8 picture (seed 56)
-       walks 47 to 59 bins per CTU, fewer than the 64 core cycles of its
-       candidates at 2 lanes, and reads 84 core cycles at CU 0 of CTU 3.
-     - high
-     - Only inputs that the port's or the walk's arithmetic rules out are
-       reported unjudged, each with its arithmetic in the specification:
-       one most-bins candidate per CU in 256 x 8 at every width (96 bins of
-       walk against 64 core cycles at 2 lanes), and at 4 lanes CUs of one
-       or two candidates in 256 x 8 (60 core cycles of records against 32
-       to 48) and two or three most-bins candidates there. The input of the
-       case is judged and listed as a miss.
-     - ``latency_single_mix_256x8`` in the latency run (82 at 2 lanes),
-       listed as ``latency_rated_backlog``
-   * - NS2
-     - In 256 x 64 with one candidate per CU of the ordinary mix at 2 lanes,
-       CTU 0's winning 64x64 settles at core cycle 797 and its 16-unit
-       mode-map write starts. CU 0 of CTU 1 settles at 811 and wins while
-       that write runs, so its own write waits, and CU 1's neighbour values,
-       whose load waits for a waiting write, load at 823. CU 1's record
-       comes 34 core cycles after its beat.
-     - medium
-     - None yet. A second waiting entry for mode-map writes, which holds its
-       unit, origin and depth, would let the load go on.
-     - ``latency_single_mix_256x64`` in the latency run (34), listed
-   * - NS3
-     - In 256 x 8 with one or two candidates per CU of the ordinary mix at
-       2 lanes, CTU 1's walk applies 51 bins but takes 85 core cycles: 17
-       waiting for the mode map behind CTU 2's fetches and writes, the rest
-       stepping over outside and crossing nodes. The copy for CTU 3 then
-       also waits for the snapshot's first burst, and CU 0 of CTU 3 gets its
-       record 42 core cycles after its beat.
-     - medium
-     - None yet. A snapshot that gives way to a copy at any burst (a copy
-       only reads words 0 to 2), a finder that descends through crossing
-       nodes at once, and walk reads ahead of the other half's writes
-       would shorten the walk.
-     - ``latency_pairs_mix_256x8`` in the latency run (40), listed
-   * - NS4
-     - The specification, the integration notes and the README described
-       the engine before the change: data flow, when a CU's neighbours are
-       read, the copy and walk order, the latency budget (recounted from the
-       RTL as 24 core cycles at 2 lanes and 20 at 4, against 23 and 19 in
-       the table, plus the waits of the loop, the record register, a
-       waiting write and the CTU start), the latency and throughput tables
-       and the engine's flops and chains.
-     - medium
-     - The documents were rewritten from the runs of the changed RTL. The
-       budget table counts the engine's input register, FIFO write and
-       intake as three core cycles, 24 and 20 in all, and the waits are
-       described below it.
-     - the run record "Latency repair: the neighbour stage"
-   * - NS5
-     - With the last-row fault applied (``last_row`` compared with ``!=``),
-       the bench's last_row run still passes at 2 lanes (22), and fails only
-       at 4 (50).
-     - low
-     - The fault is one of the four-lane part's tests, where the run fails.
-       At 2 lanes the latency run catches it (``latency_fixed2_256x8`` 60
-       against 28).
-     - the last_row run at 4 lanes; the latency run at 2

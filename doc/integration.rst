@@ -10,34 +10,28 @@ the north. The chip gives the block a single clock root (``clk_core``,
 M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
 output comes from a register of its clock (CARPO-MD interface).
 
-The RTL of this hand-off repairs six faults of release 1.2, steps over
-outside CUs in one cycle, wakes a gated engine when its wait ends, reads the
-units above the next CTU early and writes the snapshot a word a cycle (run
-records "RTL repairs and latency at the rated input", "Latency at picture
-edges and row starts" and "Divider outputs out of hold repair"). Its engine
-also prices a CU's candidates while the preceding CU is still in the
-pipeline, and adds the bins that depend on the neighbours in a stage of
-their own behind the rate lanes (section Engine pipeline). Neither part is
-signed off. Both parts still miss the latency bound for some CUs of one or
-two candidates at exactly the rated input (section Latency).
-
-The last layouts (``make signoff`` and ``make signoff-lanes4`` at
-``83a554e``, run record "Hold and slew on the top's extracted wires") have
-the engine from before the neighbour stage. In that layout ``carpo_md``
-passed every sign-off check but those of the latency run, with setup
-+80.6 ps at SS and hold +15.0 ps at FF, and flat timing passed at both
-corners, ``clk_core``'s spread (72.2 ps) and insertion (341.5 ps) included.
-No layout of this RTL has been through sign-off yet, so take this hand-off
-as an early view. Release 1.2 (``7912d8e``) is the last signed-off hand-off
-of ``carpo_md``, with the six faults.
+The RTL of this hand-off repairs six faults of release 1.2, fetches a
+parent CU behind its last child's candidates, steps over outside CUs in one
+cycle, wakes a gated engine when its wait ends, reads the units above the
+next CTU early and writes the snapshot a word a cycle (run records "RTL
+repairs and latency at the rated input", "Latency at picture edges and row
+starts" and "Divider outputs out of hold repair"). Neither part is signed
+off. The latency bound is missed for CUs of few candidates (section
+Latency). In the layout of this RTL (``make signoff`` at ``83a554e``, run
+record "Hold and slew on the top's extracted wires") ``carpo_md`` passed
+every sign-off check but those of the latency run, with setup +80.6 ps at
+SS and hold +15.0 ps at FF. Flat timing passed at both corners,
+``clk_core``'s spread (72.2 ps) and insertion (341.5 ps) included. Take
+this hand-off as an early view until a layout of it is signed off. Release 1.2 (``7912d8e``) is the last
+signed-off hand-off of ``carpo_md``, with the six faults.
 
 The clock, timing and power figures in the tables below are those of the
 signed-off release 1.1 databases, which release 1.2 kept for ``carpo_md``
 (run records "make signoff from a clean checkout" and "Release 1.1"): "sign-off"
 is that run's ``signoff run`` of ``carpo_md`` and "flat timing" its ``make
 flat-timing``. The figures of the latest layouts are in the README's targets
-tables. The reset table, the sections Engine pipeline, Latency and
-Throughput rating, and the speed grade's table give this RTL. The
+tables. The reset table, the Latency section and the speed grade's table
+give the repaired RTL. The
 sign-off record is the table of figures that ``signoff run --record`` keeps
 in ``runs/``.
 
@@ -503,11 +497,6 @@ engine at the 14.9 mW of its own sign-off run and the two top SRAMs at what thei
 state. The activity comes from a simulation without cell delays, so glitch
 power is left out. The figure is an estimate because the SRAM power is.
 
-The drop and power figures above were taken with the engine from before the
-neighbour stage. The engine of this RTL has about 11% more cell area after
-synthesis (3,705 um2 at ``e2fd2ac`` against 3,347 at ``83a554e`` at 2 lanes,
-``make engine-synth``), so they do not carry over to it.
-
 Routing layers
 --------------
 
@@ -527,9 +516,9 @@ Scan and test
 The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
 673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,588 flops make chains of 897. In the speed grade 3,701 flops make chains
-of 926 or 925 (``make engine-synth`` at ``e2fd2ac``, with ``PART=lanes4`` for
-the speed grade). Reset synchronizer and divider flops are not on any chain.
+3,135 flops make chains of 784 (CARPO-MD specification, section
+Implementation targets). Reset synchronizer and divider flops are not on any
+chain.
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds
 ``clk_core`` low. Every flop, clock gate and SRAM then runs on ``scan_clk``
@@ -540,9 +529,8 @@ and the resets inactive while shifting.
 
 Every scan flop is an SDFH, whose only output inverts, so a chain with an odd
 number of flops returns its data inverted. The scan flush (``make levels``)
-shifts 64 bits more than the longest chain through each of the 20 chains of
-the final netlists and prints a table of each chain's length and parity. It
-passed on the release 1.1 netlists with 835 bits (step ``levels``).
+shifts 835 bits through each of the 20 chains of the final netlists and passes
+(release 1.1, step ``levels``). It prints a table of each chain's length and parity.
 
 .. list-table:: Shift timing, ECO database (sign-off)
    :header-rows: 1
@@ -566,36 +554,6 @@ inside the distributor's queue. With
 ``test_mode`` = 1 and ``scan_en`` = 0 (capture) the functional behaviour is not
 specified, and no test patterns have been generated for the block.
 
-Engine pipeline
----------------
-
-Each engine prices a candidate in two parts. The binarizer lists the
-candidate's own bins straight from the head of the engine FIFO. These are
-the context-coded bins that do not depend on the neighbours (at most 7), and
-the residual bits and own bypass bins as a base rate. The rate lanes price
-them as soon as the engine control reaches the candidate's CU in coding
-order, which it does once the CU before has taken its last candidate. That
-CU may still be in the pipeline at this point.
-
-Priced candidates then wait in a short queue in the neighbour stage
-(``md_neighbour_rate``), which holds two candidates at 2 lanes and three
-at 4. A CU's neighbour values are loaded into the stage once the CU before
-has settled, because only that CU can still change a unit that the CU
-reads. Two stages add the bins that depend on the neighbours (split and skip
-flags, motion-difference flags and the MPM flag), and the cost and settle
-stages follow. From the settle of one CU to the settle of the next there
-are 6 core cycles: the load, two neighbour stages, two cost stages and the
-settle.
-
-Crossing CUs and the ends of CTUs are queued in CU order behind the CU
-before them, so the engine control does not wait for them. The pricing copy
-for the next CTU is asked for once the CTU's candidates have left the
-neighbour stage, and the next CTU takes candidates while the last CUs of
-this one settle. The update walk and the line-buffer write-back of a CTU
-start once it has settled. The CARPO-MD specification gives the exact rules
-in sections Data flow, Neighbour units of a CU and Contexts across CTUs and
-rows.
-
 Latency
 -------
 
@@ -607,129 +565,85 @@ than its rated input, one per 8 core cycles at ``LANES`` = 2 and one per 4 at
 ``LANES`` = 4. With contention there is no bound, because records of other
 engines take turns at the collector and a low ``dec_ready`` holds all records.
 
-Two more rates limit the inputs for which any engine could hold the bound.
-The decision port carries one record per ``clk_qtr`` cycle (4 core cycles),
-and every CU at least partly inside the picture has a record, crossing
-parents included. The update walk applies one bin per core cycle, and the
-walk of CTU c must end before CTU c + 2 is priced. Some inputs need more time
-for their records or walks than their candidates give. For example, a
-256 x 8 picture of one most-bins candidate per CU has 8 inside 8x8 CUs per
-CTU, whose walk applies up to 96 bins and which send 15 records with their
-crossing parents, while the 8 candidates take only 64 core cycles at 2 lanes
-and 32 at 4. The testbench reports such inputs and does not judge them. The
-CARPO-MD specification works out each of them in section Latency and
-throughput.
+The block does not hold the bound for every such input, so the reconstruction
+stage cannot schedule against 32 core cycles yet. CUs of few candidates miss
+it, at and below the rated input, and the miss is an open item:
 
-The bench's latency run plays 34 inputs, each on one engine with
-``dec_ready`` high (CARPO-MD testbench, section Latency). The table gives
-the figures that decide the verdict.
+- At exactly the rated input, CUs of the most context-coded bins miss it up
+  to 4 candidates per CU at 2 lanes and up to 8 at 4 in a 64 x 64 picture,
+  and up to 6 and 12 in a picture one unit high (154 with two per CU in
+  256 x 8 at both widths). One candidate per CU of the ordinary mix reaches
+  154 and 134 core cycles in a 64 x 64 picture and 120 and 102 in 256 x 64,
+  and at 2 lanes 170 in 256 x 8, the worst judged figure, and one or two
+  per CU 136 there.
+- Spaced one to four rated times apart, CUs of one to four candidates miss it
+  at both widths. One most-bins candidate per CU in a 256 x 8 picture
+  reaches 160 core cycles at 2 lanes.
 
-.. list-table:: Worst latency in core cycles (``make check-lanes`` on the RTL at ``fc3a650``)
-   :header-rows: 1
+Some inputs need more time for their records or update walks than their
+candidates give, since the decision port carries one record per
+``clk_qtr`` cycle and the update walk one bin per core cycle, and no engine
+could hold the bound for them. The bench reports them without judging
+them. One most-bins candidate per CU in a 256 x 8 picture is such an input
+at both widths (194 core cycles at 2 lanes, 184 at 4), and at 4 lanes so
+are CUs of one or two candidates in that picture and two or three most-bins
+ones. The CARPO-MD specification works each of them out in section Latency
+and throughput.
 
-   * - input
-     - 2 lanes
-     - 4 lanes
-   * - 64 x 64, one candidate per CU of the ordinary mix, at exactly the rated
-       input
-     - 26
-     - **82**, missed
-   * - 256 x 8, one candidate per CU of the ordinary mix, at exactly the
-       rated input
-     - **82**, missed
-     - 98, not judged
-   * - 256 x 8, one or two candidates per CU of the ordinary mix, the same
-     - **40**, missed
-     - 88, not judged
-   * - 256 x 64, one candidate per CU of the ordinary mix, the same
-     - **34**, missed
-     - **76**, missed
-   * - every other judged input, worst
-     - 28
-     - 32
-   * - 256 x 8, one most-bins candidate per CU, at exactly the rated input
-     - 120, not judged
-     - 124, not judged
-   * - 256 x 8, two and three most-bins candidates per CU, at exactly the
-       rated input
-     - 28 and 20
-     - 106 and 52, not judged
-   * - 256 x 8, one most-bins candidate per CU, each one to four rated times
-       after the one before
-     - 26
-     - 108, not judged
-
-At 2 lanes most-bins CUs hold the bound on every judged input, the worst at
-28 core cycles, but CUs of one or two candidates of the ordinary mix miss it
-in rows of short CTUs (82 core cycles with one per CU in 256 x 8) and after a
-winning 64x64 CU (34 in 256 x 64). There a CTU's update walk steps over
-outside and crossing nodes and waits for the mode map, so it takes longer
-than the next CTU even where it applies fewer bins, and a 64x64's 16-unit
-mode-map write holds the next CTU's second CU. At 4 lanes CUs of one
-candidate also miss it in full CTUs: each of the 85 CUs gets 4 core cycles,
-while the loop from one settle to the next takes 6 wherever a neighbour of
-the CU lies in the CU before, so the queue grows until ``cand_ready`` holds
-the sender (82 core cycles in 64 x 64). The port needs all 340 core cycles
-of that input for the 85 records, so a shorter loop alone would leave no
-cycle to spare. These misses are open items (``latency_rated_backlog``).
-
-The reconstruction stage can schedule against 32 core cycles only for the
-inputs that the latency run holds at its part's width. With CUs of one or
-two candidates at the rated input it must allow for the misses above. No
-input that the run does not play is claimed.
+The bench measures these inputs within the bound: CUs of 6 or more most-bins
+candidates at 2 lanes and 12 or more at 4 in a 64 x 64 picture at the rated
+input (8 and 16 in 256 x 8), CUs of 32 such candidates (28 core cycles at 2
+lanes, 20 at 4), the ordinary mix of candidate types (30 and 22), CUs of two
+to four candidates of the ordinary mix, one per beat, spaced as above (20
+and 24), and CUs of one or two candidates, each offered once the one before
+has its record, at CTU starts (26 and 22), in pictures 8, 32 and 40 high (26
+and 22), in pictures whose last CTU crosses the right edge (26 and 22) and
+in a second row started on an idle engine (28 and 22). No run measures any
+other input, so none is claimed. The figures per input and the cause are in
+the CARPO-MD specification, section Latency and throughput.
 
 Throughput rating
 -----------------
 
-A candidate holds the rate lanes for ``ceil(bins / LANES)`` core cycles, at
-least one, where bins counts only its own context-coded bins. No candidate
-has more than 7 (an AMVP candidate with a reference index above 0), so none
-holds the lanes for more than 4 core cycles at 2 lanes or 2 at 4. With four
-engines busy, the shared stream gives each engine one candidate per 4 core
-cycles, so at both widths the stream sets the pace: 85 CUs x 32 candidates
-x 4 = 10,880 core cycles per CTU per engine, plus the stream's stalls. A CU
-waits for the settle of the CU before only in the neighbour stage, while its
-candidates are priced, so with 32 candidates per CU that wait costs nothing.
+At ``LANES`` = 2 a candidate holds the rate lanes for ceil(bins / 2) core
+cycles, where bins counts its context-coded bins. The rated input is one
+16-bin candidate per 8 core cycles per engine, which is 4K60. The binarization
+gives a candidate at most 13 context-coded bins (CARPO-MD specification,
+section Header binarization), so no legal stream reaches 16.
 
-The bench measures on two pictures of 16 x 8 CTUs, on which all four engines
-are in flight for 44 of the 56 CTU gaps that it averages (CARPO-MD
-specification, section Throughput measurement). The other 12 gaps have
-fewer rows in flight and are shorter, so the mean over the 44 gaps is the
-closer figure for a 4K row, which has four rows in flight for almost the
-whole picture.
+The bench measures on pictures of 16 x 8 CTUs, on which all four engines are
+in flight for 44 of the 56 CTU gaps that it averages, so the shared candidate
+stream limits as it does in a 4K row (CARPO-MD specification, section
+Throughput measurement). Release 1.1 was measured on 6 x 8 CTU pictures, on
+which the stream never limits (11,242 and 18,148 at two lanes). The busier
+picture also raised the workload's power from 65.8 to 77.9 mW.
 
-.. list-table:: Core cycles per CTU per engine, steady state (bench runs ``workload`` and ``maxbins`` on the RTL at ``e2fd2ac``)
+.. list-table:: Core cycles per CTU per engine, steady state (bench on RTL)
    :header-rows: 1
 
    * - stream
      - bins per candidate
      - ``carpo_md`` (2 lanes)
      - ``carpo_md_lanes4`` (4 lanes)
-   * - sustained workload, mean of 56 gaps
+   * - sustained workload (bench run ``workload``)
      - mean 6.46; 2 bins 15.1%, 3 bins 4.9%, 5 bins 43.8%, 6 bins 6.2%,
-       9 to 10 bins 3.1%, 11 bins 11.9%, 12 bins 12.1%, 13 bins 2.8%
-     - 10,373
-     - 10,097
-   * - the same, mean of the 44 gaps with four rows in flight
-     -
-     - 10,983
-     - 10,981
-   * - every candidate at the most bins allowed, mean of 56 gaps
-     - 12 for 75.3%, 13 for 24.7%, 7 of them own bins
-     - 11,061
-     - 10,122
-   * - the same, mean of the 44 gaps with four rows in flight
-     -
-     - 11,071
-     - 10,977
+       9 to 10 bins 3.2%, 11 bins 11.9%, 12 bins 12.2%, 13 bins 2.8%
+     - 11,585, so 4K120 (13,600 with stall margin, 13,838 per CTU time)
+     - 10,439, so 4K120
+   * - every candidate at the most bins allowed (bench run ``maxbins``)
+     - 12 for 75.3%, 13 for 24.7%
+     - 17,854, so 4K60 (27,675 per CTU time), not 4K120
+     - 10,847, so 4K120
+   * - 16 bins, one candidate per ``ceil(16 / LANES)`` core cycles
+     - 16
+     - about 22,900 by arithmetic, not measured, 4K60
+     - 10,880 plus the stream's stalls by arithmetic (one candidate a core
+       cycle for four engines), not measured
 
-Both parts hold the goal of 13,600 core cycles per CTU per engine (10,880
-plus 25%, under the 13,838 of a 4K120 CTU time) on both pictures, so both
-are rated 4K120 on what was measured. No candidate holds the lanes longer
-than a most-bins one (4 core cycles at 2 lanes and 2 at 4), so any other mix
-of candidates needs no more lane time than the most-bins picture. We
-therefore rate both parts 4K120 for any legal stream as well, but that step
-is arithmetic and only the two pictures were measured.
+The released block therefore holds 4K120 on the workload's mix and 4K60 for
+any legal stream, and the speed grade holds 4K120 for any legal stream. At
+four lanes both pictures are held by the stream with four rows in flight,
+about 10,880 plus 280 to 290 cycles of stalls per CTU.
 
 Hand-off views
 --------------
@@ -808,17 +722,14 @@ with the file names, LEF macro, Liberty cell, netlist module and GDS cell
 ``carpo_md_lanes4`` and ``md_engine_lanes4``. The SRAMs keep the kit's
 names in both.
 
-The speed grade is not signed off. It misses the latency bound on one input
-(section Latency), which is listed as an open item. Its last layout
-(``make signoff-lanes4`` at ``83a554e``) has the engine from before the
-neighbour stage. There both levels were open only on the latency rows, the
-top passed setup (+34.7 ps at SS), hold (+9.6 ps at FF) and every other
-check, and flat timing passed at both corners. Take it into a chip only as
-an early view until a layout of this RTL is signed off.
-
-The neighbour stage makes the engine larger at both widths. The engine strip
-keeps its size (127.2 x 41.0 um), so the strip is fuller than before, as the
-table shows.
+The speed grade is not signed off, for the same latency misses. Its layout
+at ``e0dcd53``, with the RTL before the latency repairs, passed every other
+check, flat timing included. In the layout of this RTL (``make
+signoff-lanes4`` at ``83a554e``) both
+levels are open only on the latency rows: the top passed setup (+34.7 ps at
+SS), hold (+9.6 ps at FF) and every other check, and flat timing passed at
+both corners. Take it into a chip only as an early view until it is signed
+off.
 
 .. list-table:: What differs for the speed grade
    :header-rows: 1
@@ -829,33 +740,28 @@ table shows.
    * - rate lanes per engine
      - 2
      - 4
-   * - lane time of a most-bins candidate (7 own bins)
-     - 4 core cycles
-     - 2 core cycles
-   * - candidates in the neighbour stage's queue
-     - 2
-     - 3
-   * - rating (section Throughput rating)
-     - 4K120 on both measured pictures, and for any legal stream by
-       arithmetic
-     - the same
-   * - last candidate to decision, uncontended (bound 32 core cycles,
-       section Latency)
-     - missed by CUs of one or two candidates of the ordinary mix at
-       exactly the rated input in rows of short CTUs and after a winning
-       64x64 CU (worst 82 core cycles), held by most-bins CUs (worst 28)
-     - missed also by one candidate per CU in full CTUs (82 in 64 x 64, 76
-       in 256 x 64), held by every other judged input, next worst 32
-   * - engine flops and scan chains (``make engine-synth`` at ``e2fd2ac``)
-     - 3,588, four chains of 897
-     - 3,701, four chains of 926 or 925
-   * - engine cell area after synthesis (same run)
-     - 3,705 um2 (3,347 at ``83a554e``)
-     - 3,844 um2 (about 3,470 at ``83a554e``)
-   * - placed utilization of the engine strip (``make engine-place`` at
-       ``e2fd2ac``)
-     - 77% (70% at ``83a554e``)
-     - 80% (70% at ``83a554e``)
+   * - rating
+     - 4K120 on the workload's mix, 4K60 for any legal stream
+     - 4K120 for any legal stream
+   * - last candidate to decision, uncontended (bound 32 core cycles)
+     - missed by CUs of few candidates: up to 4 most-bins candidates per CU
+       at the rated input in 64 x 64 (up to 6 in 256 x 8, 194 with one and
+       154 with two) and 154 with one candidate per CU of the ordinary mix;
+       up to 160 spaced one to four rated times apart; 30 on the ordinary
+       mix (26 at exactly the rated input), 28 with CUs of 32 most-bins
+       candidates
+     - missed by CUs of few candidates: up to 8 most-bins candidates per CU
+       at the rated input in 64 x 64 (up to 12 in 256 x 8, 184 with one and
+       154 with two) and 134 with one candidate per CU of the ordinary mix;
+       up to 184 spaced one to four rated times apart; 22 on the ordinary
+       mix (22 at exactly the rated input), 20 with CUs of 32 most-bins
+       candidates
+   * - power on the sustained workload, TT
+     - 78.1 mW (each engine 14.9 mW)
+     - 80.9 mW (each engine 15.5 mW)
+   * - engine flops and scan chains
+     - 3,135, four chains of 784
+     - 3,147, four chains of 787
 
 Estimates and open items
 ------------------------
@@ -874,9 +780,8 @@ figures rest on them, or on the engines' abstract views, and are estimates:
   Flat timing is the check across the levels.
 * the Liberty views of this hand-off, which were written with the same SRAM
   and engine views.
-* power (77.9 mW, and 80.4 mW for the speed grade) and both levels' IR
-  drop, which take SRAM power as stated above. These are figures of the
-  engine before the neighbour stage.
+* power (77.9 mW, and 80.4 mW for the speed grade) and both levels' IR drop, which take SRAM power as stated
+  above.
 * DRC and LVS, which see the SRAMs as empty cells.
 
 The latency and throughput figures come from RTL simulation with SRAM models

@@ -7,40 +7,35 @@ gives way to a waiting context command between its bursts. With the compare
 in ``md_engine_control`` inverted (``!=`` for ``==`` in the ``start`` branch
 of the sequencing block), the only row of a picture one CTU row high is taken
 for a row whose snapshot a row below will read. The snapshot written after
-CTU 1 then holds every later context command until its last word, and CTU 3
-waits with them. Records keep their contents, so only latency shows the
-fault, and no run of the bench caught it in the four-lane part while the
-latency run failed on its listed misses.
+CTU 1 then holds the copy and walk at the end of CTU 2 until its last word,
+and CTU 3 waits with them. Records keep their contents, so only latency shows
+the fault. No run of the bench caught it in the four-lane part. The latency
+run's figures moved (``fixed2_256x8`` 154 to 178, ``single_256x8`` 184 to
+212), but only on inputs that already miss the bound, so that run failed on
+the same 17 inputs as before.
 
-The first input
----------------
+The input
+---------
 
-The run was first written for a 256 x 8 picture of one or two most-bins
-candidates per CU in one beat, each CU offered once the record of the CU
-before had been taken (seed 3307 of that profile). On the RTL of ``30215b0``
-it read 22 and 26 core cycles at 4 and 2 lanes, and 74 and 70 with the fault.
-All 200 draws of the profile showed the fault at 4 lanes.
+``latency_last_row_256x8`` is a 256 x 8 picture, one row of four CTUs on
+engine 0 with eight inside 8x8 CUs each, at lambda 0x100 and QP 32. Each CU
+has one or two AMVP candidates with the most context-coded bins, in one
+beat. The new bench run ``+test=last_row`` offers each beat at the rated
+spacing once the record of the CU before has been taken, checks every record
+against the model, and fails when any CU takes more than 32 core cycles. It
+is judged on its own, because the latency run already fails on the listed
+misses of ``latency_rated_backlog``.
 
-On the engine with the neighbour stage (record "Latency repair: the
-neighbour stage") that input no longer shows it. A CTU's copy and its walk
-are now separate commands, the walk of CTU 1 and its snapshot start once
-CTU 1 has settled, and CTU 2, offered CU by CU, takes longer than that walk
-and snapshot together. The run read 22 and 26 with and without the fault.
+At 4 lanes CTU 2's end command is posted at about core cycle 686, when CU 0
+of CTU 3 is taken, while the snapshot has sent 4 of its 32 words. A display
+in a scratch copy of ``md_context`` showed it taken at word 8, the end of
+that burst, and with the fault only when the snapshot had ended, 58 core
+cycles later.
 
-The input of the run
---------------------
+Results
+-------
 
-``+test=last_row`` now replays ``latency_fixed4_256x8`` on its own: a
-256 x 8 picture, one row of four CTUs on engine 0 with eight inside 8x8 CUs
-each, four AMVP candidates with the most context-coded bins per CU, at
-exactly the rated input. At 4 lanes a CTU then takes 128 core cycles, so
-CTU 2's candidates have all been priced while the snapshot written after
-CTU 1's walk is still being sent, and the copy for CTU 3 meets it. The run
-checks every record against the model and fails when any CU takes more than
-32 core cycles. It is judged on its own, so that a listed miss of the
-latency run cannot hide it.
-
-Worst latency of the run in core cycles (bound 32), RTL of ``ace84e5``, the
+Worst latency of the run in core cycles (bound 32), RTL of ``30215b0``, the
 fault applied by hand to a scratch copy:
 
 .. list-table::
@@ -49,27 +44,43 @@ fault applied by hand to a scratch copy:
    * - RTL
      - 2 lanes
      - 4 lanes
-   * - as it stands
-     - 22, PASS
-     - 30 (CU 0 of CTU 3), PASS
+   * - as released
+     - 26, PASS
+     - 22 (CU 0 of CTU 3), PASS
    * - with the fault
-     - 22, PASS
-     - **50** (CU 0 of CTU 3), FAIL
+     - **70** (CU 0 of CTU 3), FAIL
+     - **74** (CU 0 of CTU 3), FAIL
 
 .. code-block:: text
 
-   ERROR at 617.2 ns, core cycle 556, case latency_fixed4_256x8: latency 50 core cycles (bound 32) from the clk_half edge at cycle 502 to cu 0 engine 0 ctu (3,0) split 0 rule 0 type 2 cost 2385 rate 1492
-   cu_latency_last_row_cycles: worst by CTU (0,0) 18 at cu 0 (1,0) 26 at cu 0 (2,0) 26 at cu 0 (3,0) 50 at cu 0
+   ERROR at 848.2 ns, core cycle 764, case latency_last_row_256x8: latency 74 core cycles (bound 32) from the clk_half edge at cycle 686 to cu 0 engine 0 ctu (3,0) split 0 rule 0 type 2 cost 15503 rate 8666 [00087680000f23fff1800e9002000600]
+   cu_latency_last_row_cycles: worst by CTU (0,0) 18 at cu 0 (1,0) 18 at cu 0 (2,0) 18 at cu 0 (3,0) 74 at cu 0
    BENCH FAIL: test last_row, 1 errors
 
-At 2 lanes a CTU of this input takes 256 core cycles, so the snapshot has
-ended before CTU 2's candidates have been priced, and the fault does not
-show. The fault is a fault of the four-lane part's tests, so the run is
-judged there. The margin at 4 lanes is 2 core cycles, from the CTU start of
-CTU 3. With the fault the latency run, which plays the same input, read 52
-there against 28. At 2 lanes, where that run passes, it catches the fault
-too: ``latency_fixed2_256x8`` read 60 against 28 and
-``latency_spaced1_256x8`` 38 against 26.
+The case is the draw of seed 3307. We played the same profile with seeds
+3300 to 3499 on both widths:
+
+.. list-table:: 200 draws of the profile
+   :header-rows: 1
+
+   * - width
+     - without the fault
+     - with the fault
+   * - 4 lanes
+     - 18 to 30, all 200 hold
+     - 62 to 82, all 200 miss
+   * - 2 lanes
+     - 26 or 30 in 184, 34 in 16
+     - 39 of those 184 miss (38 to 74)
+
+At 4 lanes the fault shows in every draw, and its wait is the rest of the
+snapshot, not the CUs' own latency. An engine that settles CUs sooner should
+keep the miss while the snapshot still runs when CTU 2 ends. The 16 draws
+that miss at 2 lanes without the fault miss at CU 0 of CTU 3 with two
+candidates, where the CTU start waits for the context copy behind CTU 2's
+walk. That is the class that ``latency_rated_backlog`` gives for pictures one
+unit high, but with this gated, most-bins input it is not listed. Seed 3307
+holds at 2 lanes with 6 core cycles to spare.
 
 Sign-off
 --------
@@ -77,7 +88,33 @@ Sign-off
 The sign-off command takes at most twelve runs of a bench, and both tops
 already have twelve. The run is registered in ``md_engine`` and
 ``md_engine_lanes4``, which test the engine where it stands through the same
-bench.
+bench. In a scratch copy of each top's design file with the run added as a
+thirteenth, the run passed (figures 26 and 22) and ``design`` failed on
+``bench/runs: 13 runs (at most 12)``.
+
+.. list-table:: ``signoff run CONFIG --only design,bench -j 4``
+   :header-rows: 1
+
+   * - configuration
+     - ``run/test=last_row``
+     - verdict
+   * - ``md_engine_lanes4``
+     - BENCH PASS, 22
+     - PARTIAL, bench open on the latency run alone
+   * - ``md_engine_lanes4`` with the fault
+     - BENCH FAIL, 74
+     - FAIL (bench)
+   * - ``md_engine``
+     - BENCH PASS, 26
+     - PARTIAL, bench open on the latency run alone
+   * - ``md_engine`` with the fault
+     - BENCH FAIL, 70
+     - FAIL (bench)
+   * - ``carpo_md_lanes4``, ``carpo_md``
+     - not played
+     - PARTIAL, bench open on the latency run alone
+
+With the fault, every other run of the four-lane top passed.
 
 Commands
 --------
@@ -89,7 +126,11 @@ checkout and from a copy of ``rtl/`` with the one line changed::
         -DCARPO_LANES4 -DCARPO_LANES=4 -IRTL/top -IRTL/engine -IRTL/lib --Mdir BUILD/obj \
         --top-module carpo_md_tb -o bench \
         tb/carpo_md_tb.sv tests/benches/carpo_md_lanes4_adapter.v RTL/*/*.v tests/models/asap7_cells.v
-    BUILD/obj/bench +test=last_row +period_ns=1.111 +cases=tests/cases
+    BUILD/obj/bench +test=last_row +period_ns=1.111
 
 At 2 lanes the build drops ``-DCARPO_LANES4`` and the adapter and sets
-``-DCARPO_LANES=2``. Gate-level runs of the fault were not made.
+``-DCARPO_LANES=2``. The run takes 0.04 s. We also ran
+``python3 model/test_model.py`` (19 of 19), compared every case written by
+``python3 model/gen_cases.py --out`` with ``tests/cases`` (50 cases, no
+difference) and ran the sign-off commands above. Gate-level runs, coverage,
+mutants and 6 lanes were not run.

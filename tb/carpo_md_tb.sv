@@ -1594,14 +1594,12 @@ module carpo_md_tb;
   endtask
 
   // The one row of a picture one unit high is also its last, so the snapshot
-  // written after CTU 1 must give way to the context commands that follow it.
-  // With four most-bins candidates per CU at exactly the rated input, CTU 2
-  // ends while that snapshot is written at four lanes. If the command waits
-  // instead, CU 0 of CTU 3 comes late with every record intact, and only the
-  // bound catches it.
+  // written after CTU 1 must give way to the command at the end of CTU 2. If
+  // that command waits instead, CU 0 of CTU 3 comes about 50 core cycles late
+  // with every record intact, and only the bound catches it.
   task automatic run_last_row;
-    latency_picture("latency_fixed4_256x8", "cu_latency_last_row_cycles", RATED_BEAT_CYCLES / 2,
-                    RATED_BEAT_CYCLES / 2, OFFER_SPACED);
+    latency_picture("latency_last_row_256x8", "cu_latency_last_row_cycles", RATED_BEAT_CYCLES, RATED_BEAT_CYCLES,
+                    OFFER_GATED);
   endtask
 
   task automatic run_backpressure;
