@@ -10,7 +10,7 @@ binarization, rate, cost and settle in series, about 14 core cycles a CU at
 parts and took it back out, because it does not fit the block's outline.
 This record keeps what it gave. The RTL of the repair is that of commit
 ``ace84e5`` (flow settings at ``e2fd2ac``, top ECO at ``3131914``); the tree
-from ``45f0f5b`` on has the engine without it.
+from ``d1a3e37`` on has the engine without it.
 
 The change
 ----------
@@ -71,7 +71,7 @@ Latency and throughput
      - 170 → **82**
      - 134 → **82**
 
-The figures without the repair are from the RTL of ``45f0f5b``, those with it
+The figures without the repair are from the RTL of ``d1a3e37``, those with it
 from ``fc3a650``. Every record matched the model in every run, and all other
 runs of the bench passed at both widths. The bench's throughput figures
 moved from 11,565 to 10,373 core cycles per CTU (workload) and from 17,849
