@@ -118,7 +118,11 @@ Both engines were laid out with the repair (``make signoff`` and ``THREADS=7
 make signoff-lanes4`` from clean clones of ``e2fd2ac``). Global routing had
 no overflow, detailed routing left no violation, and the engines' sign-off
 read setup +10.7 ps at SS and hold +5.4 ps at FF at 2 lanes, +9.2 and
-+8.3 ps at 4. So the fuller strips route and close timing.
++8.3 ps at 4. So the fuller strips route and close timing. At 2 lanes
+``md_engine`` was SIGNOFF OPEN on its latency rows alone (22 passed), with
+3,541 um2 of cells routed (3,145 without the repair), 16.1 mW on the
+workload (15.0) and 0.79% of IR drop (0.77). The four-lane run was stopped
+once its engine had been signed off.
 
 The block's outline could not take it. The floorplan check read the engine
 strips at 76.9% and 79.8% after placement, against the floorplan's 60% to
@@ -134,8 +138,14 @@ without it.
 The top's ECO stopped on the repaired layout with ODB-1200: placement had
 split the ``clk_qtr`` reset synchronizer's reset net between its two flops,
 and the ECO inserted one buffer for both pins. At ``3131914`` it buffers
-each net on its own, and the top then built. That change belongs to the
-repaired layout and is not in this tree.
+each net on its own, and the top then built, but its sign-off failed on
+two items: func and shift hold -16.3 ps at FF, and every gate-level run of
+the final netlist, which saw ``dec_valid`` high at the start while
+``clk_qtr`` was in reset. The second points at that change of the ECO,
+which is therefore wrong as it stands and is not in this tree. Setup read
++112.2 ps at SS, power 83.2 mW (79.1 without the repair) and IR drop 0.49%.
+The level check read 61.8% of the top's core flattened at the end, and the
+flat timing check the same -16.3 ps of hold.
 
 Review
 ------
