@@ -395,6 +395,31 @@ Runs
      - 0
      - two lanes 3,145 and 2,589; four lanes 3,190 and 2,555
      - Hold and slew on the top's extracted wires
+   * - ``make signoff`` with the neighbour stage, clean clone of e2fd2ac
+       (top ECO at 3131914)
+     - engine SIGNOFF OPEN on its latency rows alone; top SIGNOFF FAIL on
+       hold at FF and the final netlist's gate-level runs; engine strip
+       76.9% and block 61.8% flattened, over the floorplan and the 54%
+       target, so the stage was taken back out
+     - +10.7 engine, +112.2 top (SS)
+     - 0
+     - +5.4 engine, -16.3 top (FF)
+     - 0
+     - 0
+     - 3,541 engine, 2,533 top
+     - Latency repair: the neighbour stage
+   * - ``signoff run --record`` on every level of the layouts of 83a554e,
+       with the bench of 40b3d58 (last_row run, three more latency inputs,
+       tests for two mutants)
+     - every level SIGNOFF OPEN on the listed latency rows alone, as at
+       83a554e; every other run passes on both netlists
+     - as at 83a554e
+     - 0
+     - as at 83a554e
+     - 0
+     - 0
+     - as at 83a554e
+     - The last-row fault and the last_row run
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
@@ -404,5 +429,5 @@ wires", "make signoff from a clean checkout", "Release 1.0", "Release 1.1", "Rel
 rated input", "Latency at picture edges and row starts", "Divider outputs
 out of hold repair", "Latency of few-candidate CUs", "Chain links apart
 from functional loads", "Core floor, gate balance and chain links in
-func", "Hold and slew on the top's extracted wires" and "The last-row fault
-and the last_row run".
+func", "Hold and slew on the top's extracted wires", "The last-row fault
+and the last_row run" and "Latency repair: the neighbour stage".
