@@ -745,17 +745,16 @@ off.
      - 4K120 for any legal stream
    * - last candidate to decision, uncontended (bound 32 core cycles)
      - missed by CUs of few candidates: up to 4 most-bins candidates per CU
-       at the rated input in 64 x 64 (up to 6 in 256 x 8, 194 with one and
-       154 with two) and 154 with one candidate per CU of the ordinary mix;
-       up to 160 spaced one to four rated times apart; 30 on the ordinary
-       mix (26 at exactly the rated input), 28 with CUs of 32 most-bins
-       candidates
+       at the rated input in 64 x 64 (up to 6 in 256 x 8, 154 with two) and
+       one candidate per CU of the ordinary mix (170 in 256 x 8, 154 in
+       64 x 64); up to 160 spaced one to four rated times apart; 30 on the
+       ordinary mix (26 at exactly the rated input), 28 with CUs of 32
+       most-bins candidates
      - missed by CUs of few candidates: up to 8 most-bins candidates per CU
-       at the rated input in 64 x 64 (up to 12 in 256 x 8, 184 with one and
-       154 with two) and 134 with one candidate per CU of the ordinary mix;
-       up to 184 spaced one to four rated times apart; 22 on the ordinary
-       mix (22 at exactly the rated input), 20 with CUs of 32 most-bins
-       candidates
+       at the rated input in 64 x 64 (up to 12 in 256 x 8) and 134 with one
+       candidate per CU of the ordinary mix in 64 x 64; up to 130 spaced one
+       to four rated times apart; 22 on the ordinary mix (22 at exactly the
+       rated input), 20 with CUs of 32 most-bins candidates
    * - power on the sustained workload, TT
      - 78.1 mW (each engine 14.9 mW)
      - 80.9 mW (each engine 15.5 mW)
