@@ -38,6 +38,7 @@ carpo_md_lanes4,synth_cells,13644
 carpo_md_lanes4,timed_endpoints,13718
 carpo_md_lanes4,wire_length_um,181911
 md_engine,bench_ctu_cycles,11565
+md_engine,bench_cu_latency_last_row_cycles,26
 md_engine,bench_cycles,435086
 md_engine,bench_mean_ctx_bins_per_cand,6.46
 md_engine,bench_steady_from_ns,228590
@@ -55,6 +56,7 @@ md_engine,synth_cells,22313
 md_engine,timed_endpoints,13884
 md_engine,wire_length_um,126228
 md_engine_lanes4,bench_ctu_cycles,10417
+md_engine_lanes4,bench_cu_latency_last_row_cycles,22
 md_engine_lanes4,bench_cycles,378982
 md_engine_lanes4,bench_maxbins_ctu_cycles,10821
 md_engine_lanes4,bench_mean_ctx_bins_per_cand,6.46
