@@ -12,6 +12,7 @@
     "rtl/engine/md_engine_fifo.v",
     "rtl/engine/md_map_ram.v",
     "rtl/engine/md_mem_port.v",
+    "rtl/engine/md_neighbour_rate.v",
     "rtl/engine/md_rate.v",
     "rtl/engine/md_settle.v",
     "rtl/engine/md_state_next.v"

@@ -1,7 +1,8 @@
 // Context states of one engine. The two-port SRAM keeps a working and a
 // staging set. Commands from the engine control copy the header words into
 // the pricing registers, walk the final quad tree of a settled CTU (one
-// read-modify-write a cycle, bypassing the word written in the cycle before),
+// read-modify-write a cycle, bypassing the word written in the cycle before,
+// while a finder looks up the next final CU and reads its unit),
 // write the snapshot, and fill the staging set from a snapshot or from the
 // QP initialization before it becomes the working set. A walk changes only
 // words 0 to 2, so in the last row, where no row loads the snapshot, a later
@@ -58,11 +59,11 @@ module md_context (
     localparam ST_LOAD = 3'd4;
     localparam ST_INIT = 3'd5;
 
-    localparam PH_NODE    = 3'd0;
-    localparam PH_READ    = 3'd1;
-    localparam PH_CAPTURE = 3'd2;
-    localparam PH_LEAF    = 3'd3;
-    localparam PH_END     = 3'd4;
+    localparam FIND_SEARCH  = 3'd0;
+    localparam FIND_READ    = 3'd1;
+    localparam FIND_CAPTURE = 3'd2;
+    localparam FIND_HAVE    = 3'd3;
+    localparam FIND_DONE    = 3'd4;
 
     reg [2:0] state;
     reg [5:0] step;
@@ -104,9 +105,10 @@ module md_context (
     reg  snap_held;
     wire snap_issue   = (state == ST_SNAP) && snap_held && mem_free;
     wire snap_between = (state == ST_SNAP) && !snap_held && (beat[1:0] == 2'd0) && !beat[5];
-    wire snap_yield   = snap_between && cmd_valid && snap_unused && (beat[4:2] != 3'd0);
+    wire snap_give    = cmd_valid && (!cmd_walk || snap_unused);
+    wire snap_yield   = snap_between && snap_give && (!cmd_walk || (beat[4:2] != 3'd0));
     wire snap_pause   = snap_between && mem_control_want;
-    wire snap_stop    = (beat[1:0] == 2'd3) && ((cmd_valid && snap_unused) || mem_control_want || (beat[4:2] == 3'd7));
+    wire snap_stop    = (beat[1:0] == 2'd3) && (snap_give || mem_control_want || (beat[4:2] == 3'd7));
     wire snap_read    = (state == ST_SNAP) && mem_own &&
                         (snap_held ? (mem_free && !snap_stop) : (!beat[5] && !snap_yield && !snap_pause));
 
@@ -122,20 +124,61 @@ module md_context (
             split_store[split_write_index] <= split_value;
     end
 
-    // walk position
-    reg [2:0]  phase;
-    reg [1:0]  walk_depth;
-    reg [5:0]  walk_z;
-    reg        unit_loaded;
-    reg [17:0] unit;
-    reg [15:0] leaf_mask;
+    // walk finder
+    // It steps over outside nodes, descends into crossing ones and reads the
+    // first unit of the next inside node, while the bins of the node before
+    // are applied.
+    reg [2:0]  find_state;
+    reg [1:0]  find_depth;
+    reg [5:0]  find_z;
+    reg [17:0] find_unit;
 
-    wire [2:0] unit_x = {walk_z[4], walk_z[2], walk_z[0]};
-    wire [2:0] unit_y = {walk_z[5], walk_z[3], walk_z[1]};
-    wire [3:0] size   = 4'd8 >> walk_depth;
+    wire [2:0] unit_x = {find_z[4], find_z[2], find_z[0]};
+    wire [2:0] unit_y = {find_z[5], find_z[3], find_z[1]};
+    wire [3:0] size   = 4'd8 >> find_depth;
     wire       corner_in  = ({1'b0, unit_x} < width) && ({1'b0, unit_y} < height);
     wire       whole_in   = ({1'b0, unit_x} + size <= width) && ({1'b0, unit_y} + size <= height);
-    wire [6:0] walk_next_z = {1'b0, walk_z} + (7'd1 << {(2'd3 - walk_depth), 1'b0});
+
+    function [6:0] next_z;
+        input [5:0] z;
+        input [1:0] level;
+        begin
+            next_z = {1'b0, z} + (7'd1 << {(2'd3 - level), 1'b0});
+        end
+    endfunction
+
+    function [1:0] aligned_depth;
+        input [5:0] z;
+        begin
+            aligned_depth = (z[3:0] == 4'd0) ? 2'd1 : ((z[1:0] == 2'd0) ? 2'd2 : 2'd3);
+        end
+    endfunction
+
+    wire [6:0] find_skip = next_z(find_z, find_depth);
+
+    // shallowest inside node at this corner; an 8x8 at a corner in the
+    // picture is always inside
+    function whole_at;
+        input [1:0] level;
+        reg   [3:0] extent;
+        begin
+            extent   = 4'd8 >> level;
+            whole_at = ({1'b0, unit_x} + extent <= width) && ({1'b0, unit_y} + extent <= height);
+        end
+    endfunction
+
+    wire [1:0] inside_depth = ((find_depth == 2'd0) && whole_at(2'd0)) ? 2'd0 :
+                              ((find_depth <= 2'd1) && whole_at(2'd1)) ? 2'd1 :
+                              ((find_depth <= 2'd2) && whole_at(2'd2)) ? 2'd2 : 2'd3;
+    wire [6:0] find_past = next_z(find_z, find_unit[3:2]);
+
+    // walk position: the node whose bins are applied
+    reg        walk_active;
+    reg        walk_leaf;
+    reg [1:0]  walk_depth;
+    reg [5:0]  walk_z;
+    reg [17:0] unit;
+    reg [15:0] leaf_mask;
 
     reg  [4:0] node;
 
@@ -152,29 +195,35 @@ module md_context (
     wire       node_split       = (unit[3:2] > walk_depth);
 
     // leaf bins in coding order
+    function [15:0] leaf_bins;
+        input [17:0] value;
+        reg   [1:0]  kind;
+        begin
+            kind = value[1:0];
+            leaf_bins = {
+                (kind == 2'd2),
+                (kind == 2'd2),
+                (kind == 2'd2) && value[14],
+                (kind == 2'd2) && value[13],
+                (kind == 2'd2),
+                (kind == 2'd2),
+                (kind == 2'd2) && (value[5:4] != 2'd0),
+                (kind == 2'd2),
+                (kind == 2'd1),
+                (kind == 2'd1) || (kind == 2'd2),
+                (kind == 2'd3),
+                (kind == 2'd3),
+                (kind != 2'd0) && ((kind != 2'd3) || (value[3:2] == 2'd3)),
+                (kind != 2'd0),
+                (kind == 2'd0),
+                1'b1
+            };
+        end
+    endfunction
+
     wire [1:0] unit_type  = unit[1:0];
-    wire [1:0] unit_depth = unit[3:2];
     wire [1:0] unit_ref   = unit[5:4];
     wire [2:0] unit_merge = unit[10:8];
-
-    wire [15:0] leaf_bins_present = {
-        (unit_type == 2'd2),
-        (unit_type == 2'd2),
-        (unit_type == 2'd2) && unit[14],
-        (unit_type == 2'd2) && unit[13],
-        (unit_type == 2'd2),
-        (unit_type == 2'd2),
-        (unit_type == 2'd2) && (unit_ref != 2'd0),
-        (unit_type == 2'd2),
-        (unit_type == 2'd1),
-        (unit_type == 2'd1) || (unit_type == 2'd2),
-        (unit_type == 2'd3),
-        (unit_type == 2'd3),
-        (unit_type != 2'd0) && ((unit_type != 2'd3) || (unit_depth == 2'd3)),
-        (unit_type != 2'd0),
-        (unit_type == 2'd0),
-        1'b1
-    };
 
     reg [3:0] leaf_index;
     integer   i;
@@ -259,6 +308,11 @@ module md_context (
     end
 
     wire [15:0] leaf_mask_rest = leaf_mask & (leaf_mask - 16'd1);
+    wire        leaf_final     = walk_leaf && (leaf_mask_rest == 16'd0);
+
+    // The next node is taken when none is applied or the last bin of the one
+    // before is applied this cycle.
+    wire        walk_take      = (state == ST_WALK) && (find_state == FIND_HAVE) && (!walk_active || leaf_final);
 
     // bin to apply this cycle
     reg       emit;
@@ -269,12 +323,12 @@ module md_context (
         emit         = 1'b0;
         emit_context = leaf_context;
         emit_bin     = leaf_bin;
-        if (state == ST_WALK) begin
-            if (phase == PH_NODE && corner_in && whole_in && unit_loaded && walk_depth != 2'd3) begin
+        if ((state == ST_WALK) && walk_active) begin
+            if (!walk_leaf) begin
                 emit         = 1'b1;
                 emit_context = {3'd0, node_split_inc};
                 emit_bin     = node_split;
-            end else if (phase == PH_LEAF) begin
+            end else begin
                 emit = 1'b1;
             end
         end
@@ -449,7 +503,7 @@ module md_context (
     assign mem_load_data    = read_data;
 
     // map reads of the walk
-    assign map_request = (state == ST_WALK) && (phase == PH_READ);
+    assign map_request = (state == ST_WALK) && (find_state == FIND_READ);
     assign map_address = {parity, unit_y, unit_x};
 
     // pricing copy, words 0 to 2 as read back
@@ -475,7 +529,8 @@ module md_context (
             work_half     <= 1'b0;
             pricing_ready <= 1'b0;
             snap_done     <= 1'b0;
-            phase         <= PH_NODE;
+            find_state    <= FIND_DONE;
+            walk_active   <= 1'b0;
         end else begin
             snap_done <= 1'b0;
             case (state)
@@ -500,57 +555,69 @@ module md_context (
                 end
 
                 ST_WALK: begin
-                    case (phase)
-                        PH_NODE: begin
+                    // finder
+                    case (find_state)
+                        FIND_SEARCH: begin
                             if (!corner_in) begin
-                                if (walk_next_z[6]) begin
-                                    phase <= PH_END;
+                                if (find_skip[6]) begin
+                                    find_state <= FIND_DONE;
                                 end else begin
-                                    walk_z      <= walk_next_z[5:0];
-                                    walk_depth  <= (walk_next_z[3:0] == 4'd0) ? 2'd1 : ((walk_next_z[1:0] == 2'd0) ? 2'd2 : 2'd3);
-                                    unit_loaded <= 1'b0;
+                                    find_z     <= find_skip[5:0];
+                                    find_depth <= aligned_depth(find_skip[5:0]);
                                 end
-                            end else if (!whole_in) begin
-                                walk_depth <= walk_depth + 2'd1;
-                            end else if (!unit_loaded) begin
-                                phase <= PH_READ;
-                            end else if (walk_depth != 2'd3 && node_split) begin
-                                walk_depth <= walk_depth + 2'd1;
                             end else begin
-                                phase     <= PH_LEAF;
-                                leaf_mask <= leaf_bins_present;
+                                find_depth <= inside_depth;
+                                find_state <= FIND_READ;
                             end
                         end
-                        PH_READ: begin
+                        FIND_READ: begin
                             if (map_grant)
-                                phase <= PH_CAPTURE;
+                                find_state <= FIND_CAPTURE;
                         end
-                        PH_CAPTURE: begin
-                            unit        <= {map_data[55:42], map_data[3:0]};
-                            unit_loaded <= 1'b1;
-                            phase       <= PH_NODE;
+                        FIND_CAPTURE: begin
+                            find_unit  <= {map_data[55:42], map_data[3:0]};
+                            find_state <= FIND_HAVE;
                         end
-                        PH_LEAF: begin
-                            leaf_mask <= leaf_mask_rest;
-                            if (leaf_mask_rest == 16'd0) begin
-                                if (walk_next_z[6]) begin
-                                    phase <= PH_END;
+                        FIND_HAVE: begin
+                            // the search goes on after the final CU of this node
+                            if (walk_take) begin
+                                if (find_past[6]) begin
+                                    find_state <= FIND_DONE;
                                 end else begin
-                                    phase       <= PH_NODE;
-                                    walk_z      <= walk_next_z[5:0];
-                                    walk_depth  <= (walk_next_z[3:0] == 4'd0) ? 2'd1 : ((walk_next_z[1:0] == 2'd0) ? 2'd2 : 2'd3);
-                                    unit_loaded <= 1'b0;
+                                    find_z     <= find_past[5:0];
+                                    find_depth <= aligned_depth(find_past[5:0]);
+                                    find_state <= FIND_SEARCH;
                                 end
                             end
                         end
                         default: begin
-                            // the last write lands one cycle after the last bin
-                            if (!update_valid) begin
-                                phase <= PH_NODE;
-                                state <= flag_snap ? ST_SNAP : ST_IDLE;
-                            end
                         end
                     endcase
+
+                    // bins of the node taken: split flags down to its final
+                    // CU, then the CU's own bins
+                    if (walk_take) begin
+                        walk_active <= 1'b1;
+                        walk_leaf   <= (find_depth == 2'd3);
+                        walk_depth  <= find_depth;
+                        walk_z      <= find_z;
+                        unit        <= find_unit;
+                        leaf_mask   <= leaf_bins(find_unit);
+                    end else if (walk_active) begin
+                        if (!walk_leaf) begin
+                            if (node_split)
+                                walk_depth <= walk_depth + 2'd1;
+                            walk_leaf <= !node_split || (walk_depth == 2'd2);
+                        end else begin
+                            leaf_mask <= leaf_mask_rest;
+                            if (leaf_mask_rest == 16'd0)
+                                walk_active <= 1'b0;
+                        end
+                    end
+
+                    // the last write lands one cycle after the last bin
+                    if ((find_state == FIND_DONE) && !walk_active && !update_valid)
+                        state <= flag_snap ? ST_SNAP : ST_IDLE;
                 end
 
                 ST_SNAP: begin
@@ -598,10 +665,10 @@ module md_context (
                 parity      <= cmd_parity;
                 width       <= cmd_width;
                 height      <= cmd_height;
-                walk_depth  <= 2'd0;
-                walk_z      <= 6'd0;
-                unit_loaded <= 1'b0;
-                phase       <= PH_NODE;
+                find_depth  <= 2'd0;
+                find_z      <= 6'd0;
+                find_state  <= FIND_SEARCH;
+                walk_active <= 1'b0;
                 if (cmd_row || cmd_copy)
                     pricing_ready <= 1'b0;
                 if (cmd_row)

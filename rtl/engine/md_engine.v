@@ -143,21 +143,28 @@ module md_engine #( `endif
 
     // control
     wire         bin_ready;
+    wire         lane_room;
     wire         bin_load;
     wire         bin_first;
     wire [1:0]   depth;
+    wire         set_valid;
+    wire         set_take_last;
+    wire         hold_last;
     wire [1:0]   split_inc;
     wire [1:0]   skip_inc;
     wire [101:0] motion_list;
     wire [1:0]   motion_count;
     wire [17:0]  mpm_list;
-    wire [6:0]   cu;
     wire [5:0]   ctu_x;
     wire [6:0]   ctu_y;
     wire [14:0]  penalty;
     wire         rule_settle;
+    wire [1:0]   rule_depth;
+    wire [6:0]   rule_cu;
+    wire [5:0]   settle_ctu_x;
+    wire         all_priced;
+    wire         split_parity;
     wire [1:0]   closing_depth;
-    wire [1:0]   closing_skip_inc;
     wire [6:0]   closing_cu;
     wire         settled;
     wire         settled_write;
@@ -221,21 +228,27 @@ module md_engine #( `endif
         .pop              (pop),
         .drop_toggle      (drop_toggle),
         .bin_ready        (bin_ready),
+        .lane_room        (lane_room),
         .bin_load         (bin_load),
         .bin_first        (bin_first),
         .depth            (depth),
+        .set_valid        (set_valid),
         .split_inc        (split_inc),
         .skip_inc         (skip_inc),
         .motion_list      (motion_list),
         .motion_count     (motion_count),
         .mpm_list         (mpm_list),
-        .cu               (cu),
+        .set_take_last    (set_take_last),
+        .hold_last        (hold_last),
         .ctu_x            (ctu_x),
         .ctu_y            (ctu_y),
         .penalty          (penalty),
         .rule_settle      (rule_settle),
+        .rule_depth       (rule_depth),
+        .rule_cu          (rule_cu),
+        .settle_ctu_x     (settle_ctu_x),
+        .all_priced       (all_priced),
         .closing_depth    (closing_depth),
-        .closing_skip_inc (closing_skip_inc),
         .closing_cu       (closing_cu),
         .settled          (settled),
         .settled_write    (settled_write),
@@ -257,6 +270,7 @@ module md_engine #( `endif
         .context_busy     (context_busy),
         .pricing_ready    (pricing_ready),
         .split_write      (split_write),
+        .split_parity     (split_parity),
         .split_node       (split_node),
         .split_value      (split_value),
         .walk_map_request (walk_map_request),
@@ -276,38 +290,66 @@ module md_engine #( `endif
     );
 
     // candidate pipeline
-    wire         bin_valid;
-    wire         bin_take;
-    wire [111:0] bin_slots;
-    wire [3:0]   bin_groups;
+    // No more candidates are between the intake and the neighbour stage than
+    // its queue holds while it waits for a CU's neighbours. At two lanes two
+    // cover the CU loop; at four the next CU's third candidate must be in it.
+    localparam QUEUE = (LANES > 2) ? 3 : 2;
+
+    wire         neighbour_take;
+    wire         neighbour_busy;
+    reg  [2:0]   in_flight;
+
+    assign lane_room  = (in_flight != QUEUE);
+    assign all_priced = (in_flight == 3'd0) && !neighbour_busy;
+
+    always @(posedge gclk) begin
+        if (clear)
+            in_flight <= 3'd0;
+        else
+            in_flight <= in_flight + {2'd0, bin_load} - {2'd0, neighbour_take};
+    end
+
+    wire [48:0]  bin_slots;
+    wire [2:0]   bin_groups;
     wire [21:0]  bin_base;
-    wire [79:0]  bin_info;
-    wire         bin_is_first;
-    wire         bin_is_last;
+    wire [74:0]  bin_fields;
 
     md_binarizer #(
         .LANES (LANES)
     ) u_binarizer (
-        .clk          (gclk),
-        .clear        (clear),
-        .load         (bin_load),
-        .candidate    ({27'd0, fifo_head, 3'd0}),
-        .first        (bin_first),
-        .ready        (bin_ready),
-        .depth        (depth),
-        .split_inc    (split_inc),
-        .skip_inc     (skip_inc),
-        .motion_list  (motion_list),
-        .motion_count (motion_count),
-        .mpm_list     (mpm_list),
-        .out_valid    (bin_valid),
-        .out_take     (bin_take),
-        .out_bins     (bin_slots),
-        .out_groups   (bin_groups),
-        .out_base     (bin_base),
-        .out_info     (bin_info),
-        .out_first    (bin_is_first),
-        .out_last     (bin_is_last)
+        .candidate  ({27'd0, fifo_head, 3'd0}),
+        .depth      (depth),
+        .out_bins   (bin_slots),
+        .out_groups (bin_groups),
+        .out_base   (bin_base),
+        .out_fields (bin_fields)
+    );
+
+    wire        lane_valid;
+    wire [21:0] lane_rate;
+    wire [74:0] lane_fields;
+    wire        lane_first;
+    wire        lane_last;
+
+    md_rate #(
+        .LANES (LANES)
+    ) u_rate (
+        .clk       (gclk),
+        .clear     (clear),
+        .in_valid  (bin_load),
+        .in_ready  (bin_ready),
+        .in_bins   (bin_slots),
+        .in_groups (bin_groups),
+        .in_base   (bin_base),
+        .in_info   (bin_fields),
+        .in_first  (bin_first),
+        .in_last   (fifo_head[10]),
+        .pricing   (pricing),
+        .out_valid (lane_valid),
+        .out_rate  (lane_rate),
+        .out_info  (lane_fields),
+        .out_first (lane_first),
+        .out_last  (lane_last)
     );
 
     wire        rate_valid;
@@ -316,25 +358,33 @@ module md_engine #( `endif
     wire        rate_first;
     wire        rate_last;
 
-    md_rate #(
-        .LANES (LANES)
-    ) u_rate (
-        .clk       (gclk),
-        .clear     (clear),
-        .in_valid  (bin_valid),
-        .in_take   (bin_take),
-        .in_bins   (bin_slots),
-        .in_groups (bin_groups),
-        .in_base   (bin_base),
-        .in_info   (bin_info),
-        .in_first  (bin_is_first),
-        .in_last   (bin_is_last),
-        .pricing   (pricing),
-        .out_valid (rate_valid),
-        .out_rate  (rate),
-        .out_info  (rate_info),
-        .out_first (rate_first),
-        .out_last  (rate_last)
+    md_neighbour_rate #(
+        .DEPTH (QUEUE)
+    ) u_neighbour_rate (
+        .clk          (gclk),
+        .clear        (clear),
+        .in_valid     (lane_valid),
+        .in_rate      (lane_rate),
+        .in_fields    (lane_fields),
+        .in_first     (lane_first),
+        .in_last      (lane_last),
+        .set_valid    (set_valid),
+        .depth        (closing_depth),
+        .split_inc    (split_inc),
+        .skip_inc     (skip_inc),
+        .motion_list  (motion_list),
+        .motion_count (motion_count),
+        .mpm_list     (mpm_list),
+        .hold_last    (hold_last),
+        .pricing      (pricing),
+        .take         (neighbour_take),
+        .take_last    (set_take_last),
+        .busy         (neighbour_busy),
+        .out_valid    (rate_valid),
+        .out_rate     (rate),
+        .out_info     (rate_info),
+        .out_first    (rate_first),
+        .out_last     (rate_last)
     );
 
     wire        cost_valid;
@@ -371,12 +421,12 @@ module md_engine #( `endif
         .in_first      (cost_first),
         .in_last       (cost_last),
         .depth         (closing_depth),
-        .skip_inc      (closing_skip_inc),
+        .skip_inc      (skip_inc),
         .cu            (closing_cu),
-        .rule_depth    (depth),
-        .rule_cu       (cu),
+        .rule_depth    (rule_depth),
+        .rule_cu       (rule_cu),
         .engine        (engine_id),
-        .ctu_x         (ctu_x),
+        .ctu_x         (settle_ctu_x),
         .ctu_y         (ctu_y),
         .penalty       (penalty),
         .rule_settle   (rule_settle),
@@ -410,7 +460,7 @@ module md_engine #( `endif
         .pricing          (pricing),
         .snap_done        (snap_done),
         .split_write      (split_write),
-        .split_parity     (ctu_x[0]),
+        .split_parity     (split_parity),
         .split_node       (split_node),
         .split_value      (split_value),
         .map_request      (walk_map_request),

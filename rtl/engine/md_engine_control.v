@@ -3,7 +3,10 @@
 // units above a CTU, steps through the 85 CUs in post-order (fetching the
 // neighbours of each inside CU, settling crossing CUs by rule and skipping
 // outside ones), writes the mode map as CUs settle and writes the bottom units
-// back to the line buffer while the next CTU starts.
+// back to the line buffer while the next CTU starts. A CU's candidates are
+// taken as soon as its neighbours are being fetched, while the CU before may
+// still be in the pipeline; the one neighbour unit that CU can still change is
+// taken from its settle when the CU's neighbour values are loaded.
 module md_engine_control (
     input              clk,
     input              clear,
@@ -29,22 +32,29 @@ module md_engine_control (
     output reg         drop_toggle,
 
     input              bin_ready,
+    input              lane_room,
     output             bin_load,
     output             bin_first,
     output reg [1:0]   depth,
+
+    output reg         set_valid,
     output reg [1:0]   split_inc,
     output reg [1:0]   skip_inc,
     output reg [101:0] motion_list,
     output reg [1:0]   motion_count,
     output reg [17:0]  mpm_list,
+    input              set_take_last,
+    output             hold_last,
 
-    output     [6:0]   cu,
     output reg [5:0]   ctu_x,
     output     [6:0]   ctu_y,
     output reg [14:0]  penalty,
     output             rule_settle,
+    output     [1:0]   rule_depth,
+    output     [6:0]   rule_cu,
+    output reg [5:0]   settle_ctu_x,
+    input              all_priced,
     output reg [1:0]   closing_depth,
-    output reg [1:0]   closing_skip_inc,
     output reg [6:0]   closing_cu,
     input              settled,
     input              settled_write,
@@ -69,6 +79,7 @@ module md_engine_control (
     input              pricing_ready,
 
     output             split_write,
+    output             split_parity,
     output     [4:0]   split_node,
     output     [1:0]   split_value,
 
@@ -102,6 +113,7 @@ module md_engine_control (
     localparam S_WBDONE  = 4'd10;
     localparam S_ROWEND  = 4'd11;
     localparam S_DONE    = 4'd12;
+    localparam S_FLUSH   = 4'd13;
 
     reg [3:0] state;
     reg [6:0] row;
@@ -120,7 +132,6 @@ module md_engine_control (
     reg       prefetch_ninth;
 
     assign row_idx = row[5:0];
-    assign cu      = cu_index;
     assign ctu_y   = row;
 
     wire [6:0] picture_rows = cfg_h8[9:3] + {6'd0, (cfg_h8[2:0] != 3'd0)};
@@ -171,9 +182,10 @@ module md_engine_control (
     endfunction
 
     wire [6:0] last_top    = last_top_cu(width, height);
-    wire       in_cu_walk  = (state == S_CU) || (state == S_FETCH) || (state == S_OPEN) || (state == S_DRAIN);
+    wire       cu_walk_end = (state == S_DRAIN) || (state == S_FLUSH);
+    wire       in_cu_walk  = (state == S_CU) || (state == S_FETCH) || (state == S_OPEN) || cu_walk_end;
     wire       top_fetched = in_cu_walk && ((cu_index > last_top) ||
-                             ((cu_index == last_top) && ((state == S_OPEN) || (state == S_DRAIN))));
+                             ((cu_index == last_top) && ((state == S_OPEN) || cu_walk_end)));
     wire       prefetch_window = top_fetched || (state == S_WB) || (state == S_CTUWAIT);
     wire       prefetch_early  = prefetch_window && (row != 7'd0) && (ctu_next != cols) && trusted && go;
     wire [5:0] prefetch_ctu    = (state == S_PRE) ? ctu_x : ctu_next;
@@ -183,27 +195,31 @@ module md_engine_control (
     wire       prefetch_done  = (received == prefetch_total);
     wire       prefetch_run   = ((state == S_PRE) || prefetch_permit || (issued != 4'd0)) && !prefetch_done;
 
-    // CU closed by its last candidate, still in the pipeline
-    reg        closing;
-    reg [1:0]  closing_split_inc;
-    reg [6:0]  closing_origin;
+    // CUs closed by their last candidate and not yet settled, at most three,
+    // and the places of the last two
+    reg [1:0]  outstanding;
+    reg [6:0]  closed_origin;
+    reg [1:0]  closed_depth;
+    reg [6:0]  prior_origin;
+    reg [1:0]  prior_depth;
+    reg        intake_done;
     reg        job_pending;
+    reg        back_busy;
+    wire       advance;
 
     // candidate intake
-    // A last candidate waits until the CU before has settled and its record
-    // has left, so that one CU at a time is closing.
+    // An inside CU takes candidates from the cycle the walk reaches it, also
+    // while its neighbours are still to be fetched.
+    wire cu_inside  = corner_in && whole_in;
+    wire intake     = ((state == S_CU) && cu_inside) || (state == S_FETCH) || (state == S_OPEN);
     wire head_match = head_valid && (head[9:3] == cu_index);
-    wire last_ok    = !closing && !rec_valid;
-    wire accept     = (state == S_OPEN) && head_match && bin_ready && pricing_ready && (!head[10] || last_ok);
+    wire accept     = intake && !intake_done && head_match && bin_ready && lane_room && pricing_ready;
     wire close_now  = accept && head[10];
     wire drop_now   = head_valid && (((state == S_OPEN) && !head_match) || (state == S_IDLE) || (state == S_DONE));
 
     assign pop       = accept || drop_now;
     assign bin_load  = accept;
     assign bin_first = !cu_open;
-
-    // crossing CUs settle by rule here, once their last child has settled
-    assign rule_settle = (state == S_CU) && corner_in && !whole_in && !rec_valid && !closing;
 
     // neighbour sources
     wire [2:0] left_x     = unit_x - 3'd1;
@@ -239,7 +255,8 @@ module md_engine_control (
     reg        write_back_forward;
 
     wire write_back_yield    = prefetch_run && !write_back_step[0];
-    wire write_back_map_read = !write_back_phase && !write_back_step[3] && mem_own && !write_back_yield;
+    wire walk_map_ready;
+    wire write_back_map_read = !write_back_phase && !write_back_step[3] && mem_own && !write_back_yield && !walk_map_ready;
 
     // mode-map write job
     // A settled CU that wins writes its units in the background, so that the
@@ -293,16 +310,38 @@ module md_engine_control (
     endfunction
 
     // mode map
-    wire        map_block = (state == S_CU) || (state == S_FETCH) || (state == S_WB) || (state == S_WBDONE);
+    // A fetch begins once the neighbour values of the CU before have been
+    // loaded and no mode-map job waits, so every unit it reads has settled or
+    // is being written by the running job, except those of the last closed
+    // CU, which are taken from its settle.
+    reg         fetch_held;
+    wire        fetch_free = !fetch_held && !job_pending;
+    // An inside CU's fetch reads from its second cycle in S_CU, once the CU
+    // has been seen to be inside, so that outside and crossing CUs leave the
+    // map to the update walk and the jobs.
+    reg         cu_checked;
+    wire        fetch_go  = (state == S_CU) && cu_checked && fetch_free;
+    wire        map_block = fetch_go || (state == S_FETCH) || (state == S_WB) || (state == S_WBDONE);
     // Fetch reads are issued whether or not the unit is available or the
     // fetch follows at all, to keep the CU geometry off the map address path.
-    wire        fetch_read = (state == S_CU) || ((state == S_FETCH) && ((step == 6'd1) || (step == 6'd2)));
-    wire        job_write = job_active && !fetch_read;
+    wire        fetch_read = fetch_go || ((state == S_FETCH) && ((step == 6'd1) || (step == 6'd2)));
+    wire        job_write = job_active && !fetch_read && !walk_map_grant;
     reg         map_enable;
     reg         map_write;
     reg  [6:0]  map_address;
 
-    assign walk_map_grant = walk_map_request && !map_block && !job_active && !write_back_active;
+    // The update walk may read between the write-back's reads, and goes
+    // first, but not while a unit read by the write-back waits for the shared
+    // memory.
+    wire write_back_map_busy = write_back_active && (write_back_phase || write_back_map_read);
+
+    assign walk_map_ready = walk_map_request && !map_block && !(job_active && (job_origin[6] == walk_map_address[6]));
+
+    always @(posedge clk) begin
+        cu_checked <= (state == S_CU) && cu_inside && !fetch_go;
+    end
+
+    assign walk_map_grant = walk_map_ready && !(write_back_active && write_back_phase);
 
     always @(*) begin
         map_enable  = walk_map_grant;
@@ -311,11 +350,11 @@ module md_engine_control (
         if (fetch_read) begin
             map_enable  = 1'b1;
             map_address = (state == S_CU) ? left_address : ((step == 6'd1) ? above_address : ar_address);
-        end else if (job_active) begin
+        end else if (job_active && !walk_map_grant) begin
             map_enable  = 1'b1;
             map_write   = 1'b1;
             map_address = job_address;
-        end else if (write_back_active) begin
+        end else if (write_back_map_busy) begin
             map_enable  = write_back_map_read;
             map_address = {write_back_half, 3'd7, write_back_step[2:0]};
         end
@@ -330,8 +369,68 @@ module md_engine_control (
         .read_data  (map_data)
     );
 
+    // CU order of the neighbour stage
+    // The walk queues a token for each fetched CU, each crossing CU and the
+    // end of each CTU but the row's last, and the tokens are served in order:
+    // a fetched CU's neighbour values are loaded once the CU before has
+    // settled, a crossing CU settles by rule once the CU before has settled
+    // and its record has left, and a CTU's end starts its line-buffer
+    // write-back and update walk once its last CU has settled. So the walk
+    // waits neither at a crossing CU nor for a CTU to settle.
+    localparam T_CU   = 2'd0;
+    localparam T_RULE = 2'd1;
+    localparam T_END  = 2'd2;
+
+    reg [10:0] token [0:7];
+    reg [2:0]  token_write;
+    reg [2:0]  token_read;
+    reg [3:0]  token_count;
+    reg        end_queued;
+
+    wire        token_empty = (token_count == 4'd0);
+    wire        token_room  = (token_count != 4'd8);
+    wire [10:0] token_head  = token[token_read];
+    wire        head_cu     = !token_empty && (token_head[10:9] == T_CU);
+    wire        back_idle   = !set_valid && !back_busy;
+    wire        push_rule   = (state == S_CU) && corner_in && !whole_in && token_room;
+    wire        push_cu     = (state == S_FETCH) && (step == 6'd3);
+    wire        push_end;
+    wire        end_fire;
+    wire        set_load;
+
+    assign rule_settle = !token_empty && (token_head[10:9] == T_RULE) && back_idle && !rec_valid;
+    assign rule_depth  = token_head[8:7];
+    assign rule_cu     = token_head[6:0];
+
+    wire token_push = push_rule || push_cu || push_end;
+    wire token_pop  = rule_settle || set_load || end_fire;
+
+    always @(posedge clk) begin
+        if (token_push)
+            token[token_write] <= {(push_end ? T_END : (push_rule ? T_RULE : T_CU)), depth, cu_index};
+    end
+
+    always @(posedge clk) begin
+        if (clear || start) begin
+            token_write <= 3'd0;
+            token_read  <= 3'd0;
+            token_count <= 4'd0;
+            end_queued  <= 1'b0;
+        end else begin
+            if (token_push)
+                token_write <= token_write + 3'd1;
+            if (token_pop)
+                token_read <= token_read + 3'd1;
+            token_count <= token_count + {3'd0, token_push} - {3'd0, token_pop};
+            if (push_end)
+                end_queued <= 1'b1;
+            else if (end_fire)
+                end_queued <= 1'b0;
+        end
+    end
+
     // neighbour units: available, type, depth, intra_dir, motion
-    reg  [44:0] neighbour [0:1];
+    reg  [44:0] neighbour [0:2];
 
     function [44:0] from_unit;
         input [63:0] value;
@@ -361,19 +460,67 @@ module md_engine_control (
                 neighbour[0] <= left_in_map ? from_unit(fetched) : 45'd0;
             if (step == 6'd2)
                 neighbour[1] <= above_in_map ? from_unit(fetched) : (above_in_line ? from_line(above_unit[{1'b0, unit_x}]) : 45'd0);
+            if (step == 6'd3)
+                neighbour[2] <= ar_in_map ? from_unit(fetched) : (ar_in_line ? from_line(above_unit[right]) : 45'd0);
         end
     end
 
-    // the above-right unit is read last and used straight from the map
-    wire [44:0] above_right = ar_in_map ? from_unit(fetched) : (ar_in_line ? from_line(above_unit[right]) : 45'd0);
+    // fetched CU, waiting for its neighbour values to be loaded
+    reg [2:0] patch;
+    reg [1:0] fetched_depth;
+    reg       fetched_top;
+    reg [5:0] fetched_z;
+    reg [6:0] fetched_cu;
+    reg [6:0] fetched_origin;
+    reg [5:0] fetched_ctu_x;
+    reg       last_write;
+    reg [6:0] set_origin;
+
+    // the CU closed before this one
+    wire [6:0] before_origin = intake_done ? prior_origin : closed_origin;
+    wire [1:0] before_depth  = intake_done ? prior_depth : closed_depth;
+    wire [2:0] before_mask   = 3'b111 << (2'd3 - before_depth);
+
+    always @(posedge clk) begin
+        if ((state == S_FETCH) && (step == 6'd3)) begin
+            patch[0]       <= left_in_map && covered(left_address, 1'b1, before_origin, before_mask);
+            patch[1]       <= above_in_map && covered(above_address, 1'b1, before_origin, before_mask);
+            patch[2]       <= ar_in_map && covered(ar_address, 1'b1, before_origin, before_mask);
+            fetched_depth  <= depth;
+            fetched_top    <= (unit_y == 3'd0);
+            fetched_z      <= cu_z;
+            fetched_cu     <= cu_index;
+            fetched_origin <= {half, unit_y, unit_x};
+            fetched_ctu_x  <= ctu_x;
+        end
+    end
+
+    // A unit inside the last closed CU is replaced by that CU's unit if it
+    // won; when it was split, the map holds its children's units. The settle
+    // keeps that unit until the next CU's first candidate is costed, which is
+    // after this load.
+    wire        unit_written = settled ? settled_write : last_write;
+    wire [44:0] near [0:2];
+
+    genvar v;
+    generate
+        for (v = 0; v < 3; v = v + 1) begin : g_near
+            assign near[v] = (patch[v] && unit_written) ? from_unit(unit) : neighbour[v];
+        end
+    endgenerate
+
+    // A load waits while a mode-map job is pending, because that job takes
+    // its unit from the settle and its place from these values.
+    assign set_load = head_cu && !set_valid && (!back_busy || settled) && !job_pending &&
+                      !(settled && settled_write && job_active);
 
     // neighbour-derived values
-    wire        left_ok   = neighbour[0][44];
-    wire        above_ok  = neighbour[1][44];
-    wire [1:0]  left_type  = neighbour[0][1:0];
-    wire [1:0]  above_type = neighbour[1][1:0];
-    wire [1:0]  new_split_inc = {1'b0, left_ok && (neighbour[0][3:2] > depth)} +
-                                {1'b0, above_ok && (neighbour[1][3:2] > depth)};
+    wire        left_ok   = near[0][44];
+    wire        above_ok  = near[1][44];
+    wire [1:0]  left_type  = near[0][1:0];
+    wire [1:0]  above_type = near[1][1:0];
+    wire [1:0]  new_split_inc = {1'b0, left_ok && (near[0][3:2] > fetched_depth)} +
+                                {1'b0, above_ok && (near[1][3:2] > fetched_depth)};
     wire [1:0]  new_skip_inc  = {1'b0, left_ok && (left_type == 2'd0)} +
                                 {1'b0, above_ok && (above_type == 2'd0)};
 
@@ -385,26 +532,26 @@ module md_engine_control (
         new_list  = 102'd0;
         new_count = 2'd0;
         for (n = 0; n < 2; n = n + 1) begin
-            if (neighbour[n][44] && neighbour[n][1:0] != 2'd3) begin
+            if (near[n][44] && near[n][1:0] != 2'd3) begin
                 case (new_count)
-                    2'd0:    new_list[33:0]   = neighbour[n][43:10];
-                    default: new_list[67:34]  = neighbour[n][43:10];
+                    2'd0:    new_list[33:0]   = near[n][43:10];
+                    default: new_list[67:34]  = near[n][43:10];
                 endcase
                 new_count = new_count + 2'd1;
             end
         end
-        if (above_right[44] && above_right[1:0] != 2'd3) begin
+        if (near[2][44] && near[2][1:0] != 2'd3) begin
             case (new_count)
-                2'd0:    new_list[33:0]   = above_right[43:10];
-                2'd1:    new_list[67:34]  = above_right[43:10];
-                default: new_list[101:68] = above_right[43:10];
+                2'd0:    new_list[33:0]   = near[2][43:10];
+                2'd1:    new_list[67:34]  = near[2][43:10];
+                default: new_list[101:68] = near[2][43:10];
             endcase
             new_count = new_count + 2'd1;
         end
     end
 
-    wire [5:0] cand_a = (left_ok && left_type == 2'd3) ? neighbour[0][9:4] : 6'd1;
-    wire [5:0] cand_b = (above_ok && above_type == 2'd3 && unit_y != 3'd0) ? neighbour[1][9:4] : 6'd1;
+    wire [5:0] cand_a = (left_ok && left_type == 2'd3) ? near[0][9:4] : 6'd1;
+    wire [5:0] cand_b = (above_ok && above_type == 2'd3 && !fetched_top) ? near[1][9:4] : 6'd1;
     wire [5:0] cand_a_down = 6'd2 + ((cand_a + 6'd29) & 6'd31);
     wire [5:0] cand_a_up   = 6'd2 + ((cand_a - 6'd1) & 6'd31);
     reg  [17:0] new_mpm;
@@ -425,14 +572,85 @@ module md_engine_control (
         end
     end
 
+    always @(posedge clk) begin
+        if (set_load) begin
+            split_inc     <= new_split_inc;
+            skip_inc      <= new_skip_inc;
+            motion_list   <= new_list;
+            motion_count  <= new_count;
+            mpm_list      <= new_mpm;
+            closing_depth <= fetched_depth;
+            closing_cu    <= fetched_cu;
+            set_origin    <= fetched_origin;
+            settle_ctu_x  <= fetched_ctu_x;
+        end
+    end
+
+    // CU in the neighbour stage
+    always @(posedge clk) begin
+        if (clear || start) begin
+            fetch_held <= 1'b0;
+            set_valid  <= 1'b0;
+            back_busy  <= 1'b0;
+        end else begin
+            if ((state == S_FETCH) && (step == 6'd3))
+                fetch_held <= 1'b1;
+            else if (set_load)
+                fetch_held <= 1'b0;
+            if (set_load)
+                set_valid <= 1'b1;
+            else if (set_take_last)
+                set_valid <= 1'b0;
+            if (set_take_last)
+                back_busy <= 1'b1;
+            else if (settled)
+                back_busy <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (settled)
+            last_write <= settled_write;
+    end
+
+    always @(posedge clk) begin
+        if (clear || start)
+            outstanding <= 2'd0;
+        else
+            outstanding <= outstanding + {1'b0, close_now} - {1'b0, settled};
+    end
+
+    always @(posedge clk) begin
+        if (close_now) begin
+            closed_origin <= {half, unit_y, unit_x};
+            closed_depth  <= depth;
+            prior_origin  <= closed_origin;
+            prior_depth   <= closed_depth;
+        end
+    end
+
+    // A CU closed before its fetch has ended is left when the fetch ends.
+    always @(posedge clk) begin
+        if (clear || start || advance || (state == S_CTUWAIT))
+            intake_done <= 1'b0;
+        else if (close_now && (state != S_OPEN))
+            intake_done <= 1'b1;
+    end
+
+    // A last candidate enters the neighbour stage only once the record before
+    // has left and no mode-map job waits, since the settle keeps one record
+    // and the job one waiting unit.
+    assign hold_last = rec_valid || job_pending;
+
     // saved split_inc per node with children, for the update walk
-    assign split_write = (state == S_FETCH) && (step == 6'd3) && (depth != 2'd3);
+    assign split_write  = set_load && (fetched_depth != 2'd3);
+    assign split_parity = fetched_origin[6];
     assign split_value = new_split_inc;
-    assign split_node  = (depth == 2'd0) ? 5'd0 :
-                         ((depth == 2'd1) ? 5'd1 + {3'd0, cu_z[5:4]} : 5'd5 + {1'b0, cu_z[5:2]});
+    assign split_node  = (fetched_depth == 2'd0) ? 5'd0 :
+                         ((fetched_depth == 2'd1) ? 5'd1 + {3'd0, fetched_z[5:4]} : 5'd5 + {1'b0, fetched_z[5:2]});
 
     // split penalty of the closing CU
-    wire [7:0] split_state = pricing[8 * closing_split_inc +: 8];
+    wire [7:0] split_state = pricing[8 * split_inc +: 8];
     wire [7:0] split_rate;
     reg  [7:0] split_rate_q;
 
@@ -444,9 +662,22 @@ module md_engine_control (
 
     wire [23:0] penalty_product = cfg_lambda * split_rate_q;
 
+    // Priced right after the load and then held, since the next CTU's copy
+    // may replace the pricing set before this CU settles.
+    reg [1:0] penalty_step;
+
     always @(posedge clk) begin
-        split_rate_q <= split_rate;
-        penalty      <= penalty_product[23:9];
+        if (clear)
+            penalty_step <= 2'd0;
+        else
+            penalty_step <= {penalty_step[0], set_load};
+    end
+
+    always @(posedge clk) begin
+        if (penalty_step[0])
+            split_rate_q <= split_rate;
+        if (penalty_step[1])
+            penalty <= penalty_product[23:9];
     end
 
     // post-order successor
@@ -476,28 +707,27 @@ module md_engine_control (
     wire [5:0] sibling_z = cu_z + ((depth == 2'd3) ? 6'd1 : ((depth == 2'd2) ? 6'd4 : 6'd16));
     wire [5:0] parent_z  = (depth == 2'd3) ? {cu_z[5:2], 2'd0} : ((depth == 2'd2) ? {cu_z[5:4], 4'd0} : 6'd0);
 
-    // A parent's neighbours lie outside it, so no child can change them, and
-    // the parent is fetched as soon as its last child has closed. Not while a
-    // job is writing, because the child's job could then not start at its
-    // settle, and the parent's candidates would overwrite its unit.
-    wire early = close_now && (depth != 2'd0) && (child_position == 2'd3) && !job_active;
+    // end of a CTU that is not the row's last
+    // The next CTU's copy is asked for once this CTU's candidates are priced,
+    // and after the update walk of the CTU before was asked for, so the copy
+    // still takes the state after the walks of the CTUs before that one.
+    reg       end_half;
+    reg [5:0] end_ctu_x;
+    reg [3:0] end_width;
+    reg [3:0] end_height;
+
+    wire flush_ok = (state == S_FLUSH) && all_priced && !cmd_valid && !end_queued && token_room;
+
+    assign push_end = flush_ok;
+    assign end_fire = !token_empty && (token_head[10:9] == T_END) && back_idle && !cmd_valid && !job_pending &&
+                      !write_back_active;
 
     always @(posedge clk) begin
-        if (clear || start)
-            closing <= 1'b0;
-        else if (close_now)
-            closing <= 1'b1;
-        else if (settled)
-            closing <= 1'b0;
-    end
-
-    always @(posedge clk) begin
-        if (close_now) begin
-            closing_depth     <= depth;
-            closing_split_inc <= split_inc;
-            closing_skip_inc  <= skip_inc;
-            closing_cu        <= cu_index;
-            closing_origin    <= {half, unit_y, unit_x};
+        if (push_end) begin
+            end_half   <= half;
+            end_ctu_x  <= ctu_x;
+            end_width  <= width;
+            end_height <= height;
         end
     end
 
@@ -506,7 +736,7 @@ module md_engine_control (
     // starts, so ctu_done counts the CTU only when the last one has gone. A
     // unit comes from the job while the job covers it, and no new line-buffer
     // entry is begun while the prefetch has reads to issue.
-    wire write_back_start  = (state == S_WB) && !write_back_active;
+    wire write_back_start  = ((state == S_WB) || end_fire) && !write_back_active;
     wire write_back_covered = covered({write_back_half, 3'd7, write_back_step[2:0]}, job_active, job_origin, job_mask);
     wire write_back_read   = write_back_active && write_back_map_read && !fetch_read && (!job_active || write_back_covered);
     wire write_back_load   = write_back_active && write_back_phase && mem_free;
@@ -520,8 +750,8 @@ module md_engine_control (
             write_back_phase  <= 1'b0;
         end else if (write_back_start) begin
             write_back_active <= 1'b1;
-            write_back_half   <= half;
-            write_back_column <= ctu_x;
+            write_back_half   <= (state == S_WB) ? half : end_half;
+            write_back_column <= (state == S_WB) ? ctu_x : end_ctu_x;
             write_back_step   <= 4'd0;
             write_back_phase  <= 1'b0;
         end else if (write_back_finish) begin
@@ -591,13 +821,13 @@ module md_engine_control (
             gate_ok <= 1'b0;
         else
             gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active && !write_back_active &&
-                       !closing && !prefetch_run && !(prefetch_early && !prefetch_done);
+                       (outstanding == 2'd0) && token_empty && !prefetch_run && !(prefetch_early && !prefetch_done);
     end
 
     // mode-map jobs
     // A winning CU whose settle meets a job still writing holds its own until
-    // that one has finished. This happens only in S_DRAIN, where no candidate
-    // follows that could change the settled unit.
+    // that one has finished. The next CU's neighbour values are not loaded
+    // meanwhile, so no candidate can change the settled unit.
     wire job_settle = settled && settled_write;
     wire job_start  = (job_settle || job_pending) && !job_active;
 
@@ -610,9 +840,13 @@ module md_engine_control (
             job_pending <= 1'b0;
     end
 
-    // hand-over after the settle and its job start, or early to a parent
-    wire drain_done = (state == S_DRAIN) && (settled ? !(settled_write && job_active) : (!closing && !(job_pending && job_active)));
-    wire advance    = drain_done || early || rule_settle;
+    // The walk moves on at a CU's last candidate, but the CTU ends only once
+    // its last CU has settled and its job has started.
+    wire fetch_end  = push_cu && (intake_done || close_now);
+    wire leave      = ((close_now && (state == S_OPEN)) || fetch_end || push_rule) && (cu_index != 7'd84);
+    wire drain_done = (state == S_DRAIN) && token_empty && (outstanding == 2'd0) && !job_pending && !cmd_valid;
+
+    assign advance = drain_done || leave;
 
     always @(posedge clk) begin
         if (clear || start) begin
@@ -620,10 +854,10 @@ module md_engine_control (
         end else if (job_start) begin
             job_active  <= 1'b1;
             job_unit    <= unit;
-            job_origin  <= closing_origin;
+            job_origin  <= set_origin;
             job_depth   <= closing_depth;
             job_count   <= 4'd0;
-            job_address <= job_place(closing_origin, closing_depth, 4'd0);
+            job_address <= job_place(set_origin, closing_depth, 4'd0);
         end else if (job_write) begin
             job_count   <= job_count + 4'd1;
             job_address <= job_place(job_origin, job_depth, job_count + 4'd1);
@@ -664,10 +898,24 @@ module md_engine_control (
                 stable <= stable + 2'd1;
             if (drop_now)
                 drop_toggle <= !drop_toggle;
+            if (accept)
+                cu_open <= !head[10];
             if (write_back_finish)
                 ctu_done <= ctu_done + 6'd1;
             if (cmd_ack)
                 cmd_valid <= 1'b0;
+            if (end_fire) begin
+                cmd_valid  <= 1'b1;
+                cmd_row    <= 1'b0;
+                cmd_init   <= 1'b0;
+                cmd_copy   <= 1'b0;
+                cmd_walk   <= 1'b1;
+                cmd_snap   <= (end_ctu_x == 6'd1);
+                cmd_slot   <= row[2:0];
+                cmd_parity <= end_half;
+                cmd_width  <= end_width;
+                cmd_height <= end_height;
+            end
 
             case (state)
                 S_ROW: begin
@@ -725,7 +973,10 @@ module md_engine_control (
                             cu_z  <= outside_parent;
                             depth <= outside_depth - 2'd1;
                         end
-                    end else if (whole_in && !rec_valid) begin
+                    end else if (!whole_in) begin
+                        if (push_rule && (cu_index == 7'd84))
+                            state <= last_ctu ? S_DRAIN : S_FLUSH;
+                    end else if (fetch_go) begin
                         state <= S_FETCH;
                     end
                 end
@@ -733,22 +984,28 @@ module md_engine_control (
                 S_FETCH: begin
                     step <= step + 6'd1;
                     if (step == 6'd3) begin
-                        split_inc    <= new_split_inc;
-                        skip_inc     <= new_skip_inc;
-                        motion_list  <= new_list;
-                        motion_count <= new_count;
-                        mpm_list     <= new_mpm;
-                        state        <= S_OPEN;
+                        if (!(intake_done || close_now))
+                            state <= S_OPEN;
+                        else if (cu_index == 7'd84)
+                            state <= last_ctu ? S_DRAIN : S_FLUSH;
                     end
                 end
 
                 S_OPEN: begin
-                    if (accept) begin
-                        cu_open <= 1'b1;
-                        if (head[10]) begin
-                            cu_open <= 1'b0;
-                            state   <= S_DRAIN;
-                        end
+                    if (close_now && (cu_index == 7'd84))
+                        state <= last_ctu ? S_DRAIN : S_FLUSH;
+                end
+
+                S_FLUSH: begin
+                    if (flush_ok) begin
+                        cmd_valid <= 1'b1;
+                        cmd_row   <= 1'b0;
+                        cmd_init  <= 1'b0;
+                        cmd_copy  <= 1'b1;
+                        cmd_walk  <= 1'b0;
+                        cmd_snap  <= 1'b0;
+                        wait_go   <= 1'b1;
+                        state     <= S_CTUWAIT;
                     end
                 end
 

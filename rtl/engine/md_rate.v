@@ -1,7 +1,7 @@
 // Rate estimate. A candidate sits in the lane register for one cycle per
 // group of LANES bins, shifting down a group each cycle; every lane prices
 // one bin from the pricing set, and the adder stage sums the lanes onto the
-// base rate until the last group.
+// base rate. The candidate leaves with the sum of its last group.
 module md_rate #(
     parameter LANES = 4
 ) (
@@ -9,36 +9,37 @@ module md_rate #(
     input              clear,
 
     input              in_valid,
-    output             in_take,
-    input      [111:0] in_bins,
-    input      [3:0]   in_groups,
+    output             in_ready,
+    input      [48:0]  in_bins,
+    input      [2:0]   in_groups,
     input      [21:0]  in_base,
-    input      [79:0]  in_info,
+    input      [74:0]  in_info,
     input              in_first,
     input              in_last,
 
     input      [191:0] pricing,
 
-    output reg         out_valid,
-    output reg [21:0]  out_rate,
-    output reg [79:0]  out_info,
-    output reg         out_first,
-    output reg         out_last
+    output             out_valid,
+    output     [21:0]  out_rate,
+    output     [74:0]  out_info,
+    output             out_first,
+    output             out_last
 );
 
     // lane register
     reg         lane_valid;
-    reg [111:0] lane_bins;
-    reg [3:0]   lane_groups;
+    reg [48:0]  lane_bins;
+    reg [2:0]   lane_groups;
     reg         lane_start;
     reg [21:0]  lane_base;
-    reg [79:0]  lane_info;
+    reg [74:0]  lane_info;
     reg         lane_first;
     reg         lane_last;
 
-    wire lane_final = (lane_groups == 4'd1);
+    wire lane_final = (lane_groups == 3'd1);
 
-    assign in_take = in_valid && (!lane_valid || lane_final);
+    assign in_ready = !lane_valid || lane_final;
+    wire   in_take  = in_valid && in_ready;
 
     always @(posedge clk) begin
         if (clear)
@@ -60,7 +61,7 @@ module md_rate #(
             lane_last   <= in_last;
         end else begin
             lane_bins   <= lane_bins >> (7 * LANES);
-            lane_groups <= lane_groups - 4'd1;
+            lane_groups <= lane_groups - 3'd1;
             lane_start  <= 1'b0;
         end
     end
@@ -115,21 +116,17 @@ module md_rate #(
             group_sum = group_sum + {3'd0, sum_cost[8*k +: 8]};
     end
 
-    always @(posedge clk) begin
-        if (clear)
-            out_valid <= 1'b0;
-        else
-            out_valid <= sum_valid && sum_final;
-    end
+    reg  [21:0] partial;
+    wire [21:0] total = (sum_start ? sum_base : partial) + {11'd0, group_sum};
 
     always @(posedge clk) begin
         if (sum_valid)
-            out_rate <= (sum_start ? sum_base : out_rate) + {11'd0, group_sum};
+            partial <= total;
     end
 
     // The next candidate can reach the lane register at the edge that takes
     // this one's last group, so its fields move on with the sums.
-    reg [79:0] sum_info;
+    reg [74:0] sum_info;
     reg        sum_first;
     reg        sum_last;
 
@@ -141,12 +138,10 @@ module md_rate #(
         end
     end
 
-    always @(posedge clk) begin
-        if (sum_valid && sum_final) begin
-            out_info  <= sum_info;
-            out_first <= sum_first;
-            out_last  <= sum_last;
-        end
-    end
+    assign out_valid = sum_valid && sum_final;
+    assign out_rate  = total;
+    assign out_info  = sum_info;
+    assign out_first = sum_first;
+    assign out_last  = sum_last;
 
 endmodule
