@@ -44,10 +44,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
                         $(ENGINE_VIEWS)/$(ENGINE_NAME)_fast.lib
 
-# Floorplan: 640 rows tall (four engines and a channel of 30 rows) and 1.2
-# times as wide; the core is inset by two sites and one row
-export DIE_AREA = 0 0 207.36 172.8
-export CORE_AREA = 0.108 0.27 207.252 172.53
+# Floorplan: 648 rows tall (four engines and a channel of 27 rows) and 1.2
+# times as wide, 36,733 um2 against the die-area goal of 36,760; the core is
+# inset by two sites and one row
+export DIE_AREA = 0 0 209.952 174.96
+export CORE_AREA = 0.108 0.27 209.844 174.69
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/carpo_md/macros.tcl
 export MACRO_PLACE_HALO = 2 1.08
 export MACRO_ROWS_HALO_X = 2
