@@ -183,21 +183,26 @@ utl::info FLW 96 "[$buffer getName] ($sync_buffer) drives [llength $loads] loads
 
 # The flops' reset pins then sit as far from rst_qtr_n's port buffer,
 # where sign-off read 347 ps at SS, so they get the same buffer beside them
-# and another halfway to the port buffer.
-set reset_net [[$meta findITerm RESETN] getNet]
-set driver [$reset_net getFirstOutput]
-if {$driver eq "NULL"} { utl::error FLW 133 "[$reset_net getName] has no driving cell" }
-lassign [$driver getAvgXY] - dx dy
-set pins [list [sta::find_pin [$meta getName]/RESETN] [sta::find_pin [$out getName]/RESETN]]
-insert_buffer -buffer_cell $sync_buffer -net [sta::find_net [$reset_net getName]] -load_pins $pins \
-  -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_reset_near
-set near [inserted_driver [lindex $pins 0]]
-set pin [sta::find_pin [$near getName]/A]
-insert_buffer -buffer_cell $sync_buffer -net [sta::find_net [$reset_net getName]] -load_pins [list $pin] \
-  -location [list [expr {($x + $dx) / 2.0 / $units}] [expr {($y + $dy) / 2.0 / $units}]] -buffer_name eco_reset_middle
-set middle [inserted_driver $pin]
-lappend changed_insts $near $middle
-utl::info FLW 134 "[$near getName] and [$middle getName] on [$reset_net getName] to the synchronizer's reset pins"
+# and another halfway to the port buffer. Placement may already have split
+# the reset net between the two flops, so each net gets its own pair.
+set reset_pins [dict create]
+foreach flop [list $meta $out] {
+  dict lappend reset_pins [[$flop findITerm RESETN] getNet] [sta::find_pin [$flop getName]/RESETN]
+}
+dict for {reset_net pins} $reset_pins {
+  set driver [$reset_net getFirstOutput]
+  if {$driver eq "NULL"} { utl::error FLW 133 "[$reset_net getName] has no driving cell" }
+  lassign [$driver getAvgXY] - dx dy
+  insert_buffer -buffer_cell $sync_buffer -net [sta::find_net [$reset_net getName]] -load_pins $pins \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_reset_near
+  set near [inserted_driver [lindex $pins 0]]
+  set pin [sta::find_pin [$near getName]/A]
+  insert_buffer -buffer_cell $sync_buffer -net [sta::find_net [$reset_net getName]] -load_pins [list $pin] \
+    -location [list [expr {($x + $dx) / 2.0 / $units}] [expr {($y + $dy) / 2.0 / $units}]] -buffer_name eco_reset_middle
+  set middle [inserted_driver $pin]
+  lappend changed_insts $near $middle
+  utl::info FLW 134 "[$near getName] and [$middle getName] on [$reset_net getName] to [llength $pins] of the synchronizer's reset pins"
+}
 
 # Record-left flop
 # out_left has had no reset since REC_COUNT's repair, and the placer put it
