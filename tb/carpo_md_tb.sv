@@ -1178,7 +1178,13 @@ module carpo_md_tb;
     @(negedge clk_core);
     sync_pulse = 1'b0;
     @(negedge clk_core);
+    // The block's dividers follow the bench's clocks only from the sync pulse
+    // on, and before it clk_qtr can have one edge fewer, so the reset edges
+    // are counted from here.
     clock_check_on = 1'b1;
+    core_low_edges = 0;
+    half_low_edges = 0;
+    qtr_low_edges = 0;
     repeat (8) @(negedge clk_core);
     wait_qtr_pre();
     rst_core_n = 1'b1;
