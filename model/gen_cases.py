@@ -172,13 +172,15 @@ PROFILES += [
                  "CU of the ordinary mix or, one time in three, of most-bins "
                  "candidates, in whole beats, each beat one to four rated "
                  "times after the one before (pace.hex)"),
-    # Seed 3307 draws CUs that hold the bound at 2 and 4 lanes with 6 core
-    # cycles to spare. Some other draws miss it by 2 at 2 lanes at CU 0 of CTU 3.
-    Profile("latency_last_row_256x8", 256, 8, 0x0100, 32, 3307, (1, 2),
+    # A fifth CTU is needed: only a copy for CTU 4 waits for the walk of
+    # CTU 2, which is the command that the snapshot of CTU 1 holds back.
+    # Every candidate has 12 context-coded bins, so every draw has the same
+    # timing.
+    Profile("latency_last_row_320x8", 320, 8, 0x0100, 32, 3320, (2, 2),
             full_bins=True, mix=True, whole_beats=True,
-            note="one row of four CTUs on engine 0, one unit high and so the "
-                 "picture's last, one or two most-bins candidates per CU in "
-                 "one beat"),
+            note="one row of five CTUs on engine 0, one unit high and so the "
+                 "picture's last, two most-bins candidates per CU in one "
+                 "beat"),
     Profile("latency_single_mix_256x8", 256, 8, 0x0180, 32, 56, (1, 1),
             mix=True, whole_beats=True, spacing=(1, 1),
             note="one row of four CTUs on engine 0, one unit high, one "
