@@ -134,3 +134,85 @@ At 2 lanes the build drops ``-DCARPO_LANES4`` and the adapter and sets
 ``python3 model/gen_cases.py --out`` with ``tests/cases`` (50 cases, no
 difference) and ran the sign-off commands above. Gate-level runs, coverage,
 mutants and 6 lanes were not run.
+
+The engine with the neighbour stage
+-----------------------------------
+
+On the RTL of ``0b74d8a`` (the neighbour stage with the faster update walk)
+neither earlier input shows the fault. The copy for the next CTU is now a
+command of its own, asked for once a CTU's candidates are priced, and the
+snapshot gives way to a copy at every burst in any row. Only the walk still
+depends on ``snap_unused``, so the fault holds back the walk of CTU 2 alone.
+In a row of four CTUs nothing waits for that walk, since CTU 3 is the last
+and asks for no copy. ``latency_last_row_256x8`` read 22 and 18 core cycles
+at 2 and 4 lanes with and without the fault, and ``latency_fixed4_256x8`` in
+the latency run read 24 at 2 lanes and 28 at 4 either way.
+
+A display in a scratch copy of ``md_engine`` showed the walk being held.
+At 2 lanes with the new input below, the walk of CTU 1 ends at core cycle
+480 and the snapshot starts, and CTU 2 settles at 503. Without the fault the
+walk of CTU 2 is taken at 507 and the copy for CTU 4 at 628. With it the walk
+waits for the end of the snapshot at 554 and ends at 657, and the copy for
+CTU 4, asked for at 625, is taken only then.
+
+So the run now plays ``latency_last_row_320x8``, a 320 x 8 picture with five
+CTUs on engine 0, two most-bins AMVP candidates per CU in one beat, lambda
+0x100 and QP 32, seed 3320. A beat comes every 16 core cycles at both widths.
+That is the rated input at 2 lanes and half of it at 4. No beat waits for a
+record, as it did for the gated 256 x 8 input, whose profile this one
+replaces.
+
+.. list-table:: Worst latency of the last_row run in core cycles (bound 32), RTL of ``0b74d8a``
+   :header-rows: 1
+
+   * - input
+     - lanes
+     - without the fault
+     - with the fault
+   * - ``latency_last_row_256x8``, gated
+     - 2
+     - 22, PASS
+     - 22, PASS
+   * - ``latency_last_row_256x8``, gated
+     - 4
+     - 18, PASS
+     - 18, PASS
+   * - ``latency_last_row_320x8``, a beat per 16 core cycles
+     - 2
+     - 30 (CU 0 of CTUs 3 and 4), PASS
+     - **58** (CU 0 of CTU 4), FAIL
+   * - ``latency_last_row_320x8``, a beat per 16 core cycles
+     - 4
+     - 22, PASS
+     - **46** (CU 0 of CTU 4), FAIL
+
+.. code-block:: text
+
+   ERROR at 759.4 ns, core cycle 684, case latency_last_row_320x8: latency 58 core cycles (bound 32) from the clk_half edge at cycle 622 to cu 0 engine 0 ctu (4,0) split 0 rule 0 type 2 cost 618 rate 431 [00006bc000009abfdf80209002000800]
+   cu_latency_last_row_cycles: worst by CTU (0,0) 22 at cu 0 (1,0) 26 at cu 0 (2,0) 26 at cu 0 (3,0) 30 at cu 0 (4,0) 58 at cu 0
+   BENCH FAIL: test last_row, 1 errors
+
+Every candidate has 12 context-coded bins, so the timing does not depend on
+the draw. Seeds 3300 to 3339 of the profile all gave 30 and 58 at 2 lanes and
+22 and 46 at 4. The window is narrow, because the held walk must still be
+running when the copy for CTU 4 is asked for. With a beat every 18 core
+cycles the walk is still held, but the run reads 30 and 22 with the fault
+too. With one every 14, above the rated input at 2 lanes, it reads 34
+without the fault there. The margin without the fault is 2 core cycles at
+2 lanes, where the copies for CTUs 3 and 4 wait a few core cycles for the
+end of a snapshot burst.
+
+The benches were built as under Commands, from the checkout and from a
+scratch copy of ``rtl/`` with the one line changed. These runs of the bench
+pass at 2 and 4 lanes on this tree: axi, backpressure, deep, edge_narrow,
+last_row, malformed, maxbins, reset_core, reset_half, reset_qtr, sync and
+workload. The latency run fails on its listed misses,
+at 2 lanes ``latency_single_mix_256x8`` (64) and ``latency_single_mix_256x64``
+(34), and at 4 lanes ``latency_single`` (82) and
+``latency_single_mix_256x64`` (76). ``python3 model/test_model.py`` passed
+(19 of 19), and every case written by ``python3 model/gen_cases.py --out``
+equals ``tests/cases`` (54 cases). ``signoff run CONFIG --only design,bench
+-j 4`` gave PARTIAL on ``md_engine`` and ``md_engine_lanes4``, with the bench
+open on the latency run alone and ``bench_cu_latency_last_row_cycles`` at 30
+and 22. Gate-level runs, coverage, mutants, 6 lanes, ``make check-lanes`` and
+the sign-off runs with the fault were not run.
