@@ -181,10 +181,16 @@ Data flow
    FIFO overflows, and then holds the whole stream.
 3. **Engine FIFO**, four entries of 128 bits, written on the engine's
    free-running clock.
-4. **Neighbour fetch**, once per CU at its first candidate.
-5. **Binarize**: up to 16 context-coded bins and a count of bypass bins.
-6. **Rate estimate**: ``LANES`` lanes, each pricing one bin per core cycle from
-   the pricing copy of the header contexts.
+4. **Binarize** the candidate's own bins from the FIFO head: the
+   context-coded bins that do not depend on the neighbours (at most 7), and
+   its residual bits and own bypass bins as a base rate.
+5. **Rate estimate**: ``LANES`` lanes, each pricing one of those bins per core
+   cycle from the pricing copy of the header contexts.
+6. **Neighbour stage**: a short queue holds priced candidates until their
+   CU's neighbour values are loaded, then two stages resolve the predictors
+   and the MPM match and add the bins that depend on the neighbours (split
+   and skip flags, motion-difference flags, MPM flag) and their bypass bins.
+   The neighbours of a CU are fetched once per CU, ahead of its candidates.
 7. **Cost**: ``D + ((lambda * R) >> 9)``; the CU keeps its best candidate.
 8. **Quad-tree settle** at a CU's last candidate; one record per CU.
 9. **Collect** (``clk_core`` to ``clk_qtr``). A round-robin arbiter moves
@@ -497,7 +503,7 @@ Neighbour units of a CU
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 For a CU at ``(x8, y8)`` with size ``n``, the neighbour units and their
-availability at the CU's first candidate are:
+availability, with every earlier CU in post-order settled, are:
 
 * left ``L`` = ``(x8 - 1, y8)``: inside the CTU when ``x8`` > 0 (always
   decided); otherwise unit ``(7, y8)`` of the previous CTU of the row, available
@@ -510,12 +516,16 @@ availability at the CU's first candidate are:
   at picture column ``8 * ctu_x + x8 + n``, available when ``ctu_y`` > 0 and
   that column is inside the picture.
 
-A CU's neighbour fetch happens after every earlier CU that can cover one of
-its neighbours has settled, and a unit still being written is read from the
-write in flight, so "decided so far" is exact. An 8x8 CU is fetched once the
-CU just before it in post-order has settled. A parent's neighbours lie
-outside it, while its last child lies inside, so a parent is fetched as soon
-as its last child's last candidate has been taken.
+The engine reads a CU's neighbour units from the mode map once the inside
+CU two before it has settled, while the CU just before it may still be in the
+pipeline. Only that CU can still change a unit that is read, and only a unit
+that lies inside it. Its neighbour values are loaded into the neighbour stage
+once the CU before has settled, and a unit read from inside that CU is then
+replaced by the CU's own unit if the CU won. If it was split, the map already
+holds its children's units. A unit still being written by a mode-map write is
+read from the write in flight, so "decided so far" is exact. For example, the
+left neighbour of the second 8x8 of a 16x16 is the first 8x8, which usually
+is still being costed when the second one's neighbours are read.
 
 Derived values:
 
@@ -607,15 +617,19 @@ Contexts across CTUs and rows
 Each engine's two-port context SRAM (64 words) holds two context sets: the
 *working* half of the current row and the *staging* half of the next row.
 
-* **Pricing.** The rate lanes read a register copy of words 0 to 2 (the pricing
-  set). Pricing of CTU ``c`` uses the working set after the update walks of
-  CTUs 0 to ``c - 2`` of the row; CTUs 0 and 1 use the row's start state.
-* **Copy and walk order.** When CTU ``c`` settles, the engine waits until the
-  walk of CTU ``c - 1`` and any snapshot write have finished, copies words 0 to
-  2 into the pricing set for CTU ``c + 1``, and only then starts the walk of
-  CTU ``c``. The copy therefore never mixes two states, whatever the stalls.
-  In the last row of the picture the copy and walk need not wait for the whole
-  snapshot write (see Snapshots).
+* **Pricing.** The rate lanes and the neighbour stage read a register copy of
+  words 0 to 2 (the pricing set). Pricing of CTU ``c`` uses the working set
+  after the update walks of CTUs 0 to ``c - 2`` of the row; CTUs 0 and 1 use
+  the row's start state.
+* **Copy and walk order.** Once every candidate of CTU ``c`` has left the
+  neighbour stage, the engine asks for the copy for CTU ``c + 1``: it waits
+  until the walk of CTU ``c - 1`` has finished and copies words 0 to 2 into
+  the pricing set. CTU ``c + 1`` takes candidates from then on, while the
+  last CUs of CTU ``c`` settle. Once CTU ``c`` has settled, the engine starts
+  its walk, after that copy, and writes its bottom units back to the line
+  buffer. The copy therefore never mixes two states, whatever the stalls. A
+  snapshot write gives way to the copy, and in the last row of the picture
+  also to the walk (see Snapshots).
 * **Update walk.** The walk visits the final quad tree of the CTU in coding
   order (pre-order, children in Z order). An outside node is skipped. A
   crossing node applies no bin and visits its children. An inside node of depth
@@ -624,8 +638,21 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   candidate after the split flag, rebuilt from its unit (``skip_inc``, greater
   flags, MPM flag, cbf, indices), in binarization order. Each bin is a
   read-modify-write of one state, one bin per core cycle, with a bypass when
-  the next bin hits the same word. The walk uses only values saved when the CU
-  was decided, because the neighbours' units may since have been overwritten.
+  the next bin hits the same word. The walk uses only values saved when the
+  CU was decided, because the neighbours' units may since have been
+  overwritten.
+* **Walk timing.** While the bins of one final CU are applied, the walk looks
+  up the next final CU and reads its unit from the mode map. It steps over
+  an outside node in one core cycle. From a node whose top-left unit is in
+  the picture it goes at once to the shallowest inside node at that corner,
+  at most an 8x8, so a crossing node costs no cycle of its own. Once begun,
+  the walk therefore applies a bin in every cycle unless the mode map is
+  busy. The map serves the reads of a CU's neighbour units and of the
+  line-buffer write-back first and the walk's reads next, and a mode-map
+  write of a settled CU pauses for each walk read. The walk waits only while
+  a mode-map write into the half of the CTU being walked is still running.
+  For example, the walk of CTU ``c`` reads from CTU ``c``'s half while the
+  CUs of CTU ``c + 1`` write theirs into the other half.
 * **Last CTU of a row.** Its walk is skipped unless it is CTU 1, since no CTU
   prices after it.
 * **Snapshots.** After the walk of CTU 1 of row ``r``, the working set (32 words)
@@ -634,12 +661,14 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   picture one CTU wide, starts from the initialization for QP instead.
   The write is eight bursts of four words, one word per core cycle, about 40
   core cycles in all. Between bursts the engine's line-buffer prefetch and
-  write-back take the shared-memory port first. In the last row of the
-  picture no row loads the snapshot, so from the second burst on a waiting
-  copy and walk of a later CTU go first, and the write resumes after them.
-  The first burst holds words 0 to 3 and a walk changes only the header
-  contexts (words 0 to 2), so the slot receives the same set either way. The
-  row, and so the picture, ends only once the snapshot has been written.
+  write-back take the shared-memory port first, and a waiting copy goes
+  ahead of any burst, because a copy only reads words 0 to 2. In the last
+  row of the picture no row loads the snapshot, so from the second burst on
+  a waiting walk of a later CTU goes first too. The first burst holds words
+  0 to 3 and a walk changes only the header contexts (words 0 to 2), so the
+  slot receives the same set either way. The write resumes after the
+  command. The row, and so the picture, ends only once the snapshot has been
+  written.
 * **Row start.** The staging half becomes the working half only after the
   previous row's walks and snapshot write have finished and the staging half
   is loaded.
@@ -697,7 +726,8 @@ Every functional flop is a scan flop on a chain, except the reset
 synchronizers and the divider flops, and no chain ends on a synchronizer's
 first stage. The top has four chains of at most 700 flops. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,135 flops make chains of 784.
+3,588 flops make chains of 897 (3,701 flops and chains of 926 or 925 in the
+speed grade).
 
 The area follows from the placed cell areas (run records). An engine holds
 2,881 um2 of standard cells and 595 um2 of SRAM (8.36 x 28.0 and 16.72 x
@@ -733,68 +763,81 @@ Latency is counted in core cycles from the ``clk_half`` edge that accepts the
 beat holding a CU's last candidate to the ``clk_qtr`` edge that raises
 ``dec_valid`` with its record. Without contention (one engine active,
 ``dec_ready`` high, its candidates offered at no more than its rated input of
-one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles at every
-``LANES`` from 2 to 6. The engine misses it for CUs of few candidates, at
-and below the rated input, at every ``LANES`` (the bold figures in the tables
-below). These misses are open items of the design.
+one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles. Some
+inputs need more time for their records or their update walks than their
+candidates give, and no engine can hold the bound for them (below). Of the
+others, CUs of one candidate of the ordinary mix at exactly the rated input
+still miss it in a row of short CTUs and after a winning 64x64 CU, and at 4
+lanes also in a 64 x 64 picture. These misses are open items of the design.
 
-.. list-table:: Latency budget at 4 lanes, core cycles
+.. list-table:: Latency budget of a most-bins candidate, core cycles
    :header-rows: 1
 
    * - step
-     - cycles
+     - 2 lanes
+     - 4 lanes
    * - crossing into ``clk_core``
+     - 1
      - 1
    * - distribute (first or second slot)
      - 1 or 2
-   * - engine input and FIFO
+     - 1 or 2
+   * - engine input, FIFO and intake
+     - 3
+     - 3
+   * - rate lanes (7 own bins)
+     - 4
      - 2
-   * - binarize
+   * - lane sum into the neighbour stage's queue
+     - 1
+     - 1
+   * - neighbour stage
      - 2
-   * - rate (4 lanes and adder tree)
-     - 5
+     - 2
    * - cost
+     - 2
      - 2
    * - settle and record
      - 1
+     - 1
    * - collect (empty FIFO bypassed)
+     - 1
      - 1
    * - wait for the ``clk_qtr`` edge
      - up to 4
-   * - behind the previous candidate in the engine
+     - up to 4
+   * - behind the previous candidate in the lanes
      - up to 3
+     - up to 1
    * - total
-     - 23
+     - 24
+     - 20
 
 The wait for ``clk_qtr`` can reach 4 cycles because the collector changes its
 hand-off register only on the core edge just before a ``clk_qtr`` edge, and
 the output register takes the record one cycle later, at that ``clk_qtr``
 edge. A record that settles on a hand-off edge is taken at the next one, four
-cycles later. At 2 lanes the rate stage takes 9 cycles and the wait behind the
-previous candidate 7, so 31. At 6 lanes they take 4 and 2, so 21.
+cycles later.
 
-A CU's candidates can also wait behind the CU before it. The neighbour fetch
-takes 5 core cycles from the hand-over to the CU's first candidate. An 8x8 CU
-is handed over when the CU before has settled, because that CU can be its left,
-above or above-right neighbour. A parent is handed over when its last child's
-last candidate is taken, unless a mode-map write is still running then, so its
-fetch and its candidates follow the child's candidates through the pipeline. A
-last candidate is held until the CU before has settled and its record has left
-the engine, because the settle stage keeps one CU's children sum and the engine
-one record. Between inside CUs the engine takes one core cycle to step over a
-whole outside subtree, and one to settle a crossing CU by rule once the record
-before it has left the engine. A CTU start adds 2 core cycles. The line-buffer
-write-back of the settled CTU runs beside the next CTU, and the context copy
-overlaps its first fetch, so only its first candidate waits for the copy. The
-copy also waits for the walk of the CTU before the settled one, which in a row
-one unit high takes most of a CTU's time, but in the last row it does not wait
-for the snapshot write of CTU 1 beyond its first burst. Below row 0 the 9 units
-above the next CTU are read from the line buffer once CU 84 has fetched its
-neighbours and the scheduler lets the next CTU start, so the reads overlap CU
-84 and its settle. A candidate occupies the rate lanes for
-``ceil(bins / LANES)`` core cycles, at least one, where ``bins`` counts its
-context-coded bins. At the rated input the engine makes up the time between CUs
-only from the lane cycles that its candidates leave unused.
+A CU's candidates do not wait for the CU before to settle before they are
+priced. The engine control moves on to a CU as soon as the CU before has
+taken its last candidate, and the CU's candidates go through the rate lanes
+from then on. Only the neighbour stage waits: a CU's neighbour values are
+loaded when the CU before has settled (see Neighbour units of a CU), so from
+one CU's settle to the next CU's settle there are 6 core cycles (load, two
+neighbour stages, two cost stages, settle), and one more for each further
+candidate. At the rated input a CU of one candidate gets 8 core cycles at
+2 lanes, and a CU of two gets 8 at 4 lanes, so the engine keeps up. A last
+candidate also waits in the queue until the record before has left the
+engine, which takes one cycle without contention. Crossing CUs and the end
+of a CTU are queued in CU order behind the CU before and settle as soon as
+it has, so the engine control does not wait for them. At the end of a CTU
+the next CTU's copy waits only for the CTU's last candidates to leave the
+neighbour stage and for the walk of the CTU before, and the CTU's walk and
+write-back start once it has settled, while the next CTU is priced. A
+candidate occupies the rate lanes for ``ceil(bins / LANES)`` core cycles, at
+least one, where ``bins`` counts its own context-coded bins: at most 7, for
+an AMVP candidate with a reference index above 0.
 
 Some inputs need more time for their records or their update walks than
 their candidates give, so no engine can hold the bound for them. The
@@ -821,13 +864,35 @@ crossing parents), 60 core cycles of the port. So the bench does not judge:
 The bench reports each of them and prints the worst of them as a figure of
 its own. Italics mark them below.
 
+Three causes of misses remain:
+
+* With one candidate of the ordinary mix per CU in a row of short CTUs (a
+  picture one unit high), a CTU's update walk and the copy behind it still
+  take longer than the next CTU's pricing, although the walk applies fewer
+  bins than that CTU's candidates take core cycles. The CTU after next then
+  starts late, and its first CU is the worst (64 core cycles at 2 lanes in
+  256 x 8, at CU 0 of CTU 3). With one or two candidates per CU the engine
+  keeps up there (28).
+* A winning 64x64 CU writes 16 units to the mode map. In a row of full CTUs
+  of one candidate per CU that write is still running when the next CTU's
+  first CU settles, whose own write then waits, and the second CU's
+  neighbour values wait for it (34 core cycles at 2 lanes in 256 x 64).
+* At 4 lanes, with one candidate per CU at exactly the rated input, each CU
+  gets 4 core cycles, while the loop from one settle to the next takes 6
+  wherever a CU's neighbour lies in the CU before, so the queue grows until
+  ``cand_ready`` holds the sender (82 core cycles in 64 x 64, 76 in
+  256 x 64). The port needs exactly the input's 340 core cycles for a CTU's
+  85 records here, so even a shorter loop would leave no cycle to spare.
+
 The bench's latency run plays 34 inputs, each on one engine with
 ``dec_ready`` high (see the testbench notes). ``make check-lanes`` plays it at
 2, 4 and 6 lanes, and ``make check-latency-rated`` plays it again with the
 first picture at exactly the rated input too (a beat of two candidates every
 ``2 * ceil(16 / LANES)`` core cycles). A CU offered "after its predecessor"
 below gets its candidates only once the record of the CU before it has been
-taken.
+taken. Bold figures miss the bound. The figures are from ``make check-lanes``
+on the RTL of ``0b74d8a``, and the row at exactly the rated input from
+``make check-latency-rated`` on the same RTL.
 
 .. list-table:: Worst latency in core cycles
    :header-rows: 1
@@ -838,70 +903,66 @@ taken.
      - 6 lanes
    * - 128 x 64, 8 candidates per CU of the ordinary mix, after its
        predecessor
-     - 30
      - 22
      - 18
+     - 18
    * - the same at exactly the rated input
-     - 26
      - 22
+     - 18
      - 20
    * - 64 x 64, 32 candidates per CU, each at 13 context-coded bins (12 in an
        8x8), at exactly the rated input
-     - 28
+     - 24
      - 20
      - 18
    * - 64 x 64, one candidate per CU, at exactly the rated input
-     - **154**
-     - **134**
-     - **124**
+     - 26
+     - **82**
+     - *82*
    * - 64 x 64, one candidate per CU, each one to four rated times after the
        one before
-     - **42**
-     - **92**
-     - **86**
+     - 18
+     - 26
+     - 30
    * - 64 x 64, two to four candidates per CU, spaced the same way
      - 20
-     - 24
-     - 22
-   * - 256 x 64, one or two candidates per CU, after its predecessor
-     - 26
+     - 16
+     - 18
+   * - 64 x 64, two to four candidates per CU, one CU in three of most-bins
+       candidates, in beats spaced one to four rated times apart
      - 22
      - 18
-   * - 256 x 8, the same
-     - 26
+     - 20
+   * - 256 x 64, one or two candidates per CU, after its predecessor
      - 22
+     - 18
+     - 18
+   * - 256 x 8, 256 x 32 and 256 x 40, the same
      - 22
-   * - 256 x 32 and 256 x 40, the same
-     - 26
-     - 22
+     - 18
      - 18
    * - 144 x 64 and 280 x 64 (the last CTU crosses the right edge), the same
-     - 26
      - 22
+     - 18
      - 18
    * - 256 x 128, row 0 at the rated input with 8 candidates per CU, row 1 on
        engine 1 alone once row 0 has ended, after its predecessor
-     - 28
-     - 22
-     - 22
-   * - 64 x 64, two to four candidates per CU, one CU in three of most-bins
-       candidates, in beats spaced one to four rated times apart
-     - **34**
-     - **34**
-     - **36**
+     - 24
+     - 20
+     - 18
    * - 256 x 8, one candidate per CU of the ordinary mix, at exactly the
        rated input
-     - **170**
-     - *158*
-     - *146*
+     - **64**
+     - *86*
+     - *86*
    * - 256 x 8, one or two candidates per CU of the ordinary mix, the same
-     - **136**
-     - *140*
-     - *136*
+     - 28
+     - *74*
+     - *76*
    * - 256 x 64, one candidate per CU of the ordinary mix, the same
-     - **120**
-     - **102**
-     - *96*
+     - **34**
+     - **76**
+     - *76*
 
 The other 18 inputs hold CUs of a fixed number of candidates, every one an
 AMVP candidate with the most context-coded bins (13, 12 in an 8x8), in beats
@@ -917,37 +978,37 @@ follows by one to four times that, at random.
      - 2 lanes
      - 4 lanes
      - 6 lanes
-   * - 1 (of the ordinary mix in 64 x 64, most-bins in 256 x 8)
-     - **154** / *194*
-     - **134** / *184*
-     - *124* / *196*
+   * - 1 (256 x 8 only)
+     - *112*
+     - *116*
+     - *116*
    * - 2
-     - **126** / **154**
-     - **94** / *154*
-     - **82** / *144*
+     - 22 / 32
+     - 22 / *90*
+     - **46** / *102*
    * - 3
-     - **78** / **90**
-     - **54** / *102*
-     - **46** / *92*
+     - 18 / 20
+     - 18 / *46*
+     - 18 / *56*
    * - 4
-     - **78** / **106**
-     - **60** / **72**
-     - **48** / *98*
-   * - 6
-     - 26 / **76**
-     - **48** / **58**
-     - **36** / **50**
-   * - 8
-     - 26 / 32
-     - **40** / **52**
-     - 32 / **40**
-   * - 12
-     - 26 / 24
-     - 22 / **38**
-     - 20 / 26
-   * - 16
-     - 26 / 24
      - 22 / 24
+     - 18 / 28
+     - 20 / *42*
+   * - 6
+     - 22 / 24
+     - 18 / 20
+     - 20 / 28
+   * - 8
+     - 22 / 24
+     - 18 / 20
+     - 20 / 26
+   * - 12
+     - 22 / 24
+     - 18 / 20
+     - 20 / 22
+   * - 16
+     - 22 / 24
+     - 18 / 20
      - 20 / 18
 
 .. list-table:: Worst latency in core cycles of most-bins CUs spaced one to four rated times apart
@@ -958,69 +1019,39 @@ follows by one to four times that, at random.
      - 4 lanes
      - 6 lanes
    * - 256 x 8, one
-     - **160**
-     - *184*
-     - *196*
+     - 26
+     - *104*
+     - *106*
    * - 256 x 8, two in one beat
-     - **52**
-     - **130**
-     - **134**
+     - 28
+     - 32
+     - 32
    * - 64 x 64, two to four, in pairs
-     - **38**
-     - **38**
-     - **34**
+     - 22
+     - 18
+     - 20
 
-So the bound is missed, at exactly the rated input, by most-bins CUs of up to
-4 candidates at 2 lanes, up to 8 at 4 lanes and up to 6 at 6 lanes in a
-64 x 64 picture, and of up to 6, 12 and 8 in a picture one unit high. Spaced
-one to four rated times apart, CUs of one to four candidates miss it at every
-``LANES``, and CUs of one or two candidates of the ordinary mix miss it in
-rows of full and of short CTUs. The worst judged figures are 170, 134 and
-134 core cycles at 2, 4 and 6 lanes, with one candidate per CU of the
-ordinary mix in a 256 x 8 picture at 2 lanes and in a 64 x 64 picture at 4
-and 6. No input that the latency run does not play is claimed to hold the
-bound.
-
-The cause is the serial time between short CUs. An 8x8 CU waits for the whole
-fetch, binarize, rate, cost and settle of the CU before it, which is its left,
-above or above-right neighbour in most cases, and a parent waits for its last
-child to settle before its own last candidate. That is about 14, 13 and 12
-core cycles a CU at 2, 4 and 6 lanes, against 8, 4 and 3 rated per candidate.
-The engine makes it up only from lane cycles that its candidates leave unused.
-A most-bins candidate takes all of its 4 rated core cycles at 4 lanes and all
-3 at 6, and an 8x8 candidate leaves one, so a CU of a few candidates cannot
-make it up and the queue grows until ``cand_ready`` holds the sender. Spaced
-inputs build the same queue wherever short gaps follow each other. In a
-picture one unit high each CTU also waits at its start for the context copy
-behind the walk of the CTU before it, and has only eight inside CUs to make
-that up, so the first CU of a CTU is the worst there (CU 0 of CTU 2 or 3 with
-two candidates per CU). At 4 lanes one candidate per CU at the rated input
-also fills the decision port, which carries one record per ``clk_qtr`` cycle
-(4 core cycles), and at 6 lanes it exceeds it. A CU that crosses the picture
-edge adds a record that no candidate pays for. So at 6 lanes, and at 4 lanes
-in a picture with crossing CUs, records would pile up at the port for that
-input whatever the engine did. From two candidates per CU on, the port has
-room to spare, so the port does not explain those misses. The released block
-is built at 2 lanes and its speed grade at 4 (see Sizing).
-
-A repair that prices a candidate's own bins in the rate lanes while the CU
-before settles, and adds the bins that depend on the neighbours in a stage
-behind the lanes, was built and laid out (run record "Latency repair: the
-neighbour stage"). At 2 lanes it held the bound for most-bins CUs, but not
-for CUs of one or two candidates of the ordinary mix in rows of short CTUs
-or after a winning 64x64 CU, and it added about 11% to the engine's cell
-area. That fills the engine strip to 77% and the block to 58.2% at
-placement, beyond the floorplan's 72% and the utilization target of 54%, so
-it is not part of this design.
+So at 2 lanes every judged input of most-bins CUs holds the bound (worst 32,
+two candidates per CU in 256 x 8), and CUs of one candidate of the ordinary
+mix miss it in a row of short CTUs (64 core cycles) and after a winning
+64x64 CU (34). At 4 lanes CUs of one candidate miss it in full CTUs (82 in
+64 x 64, 76 in 256 x 64), and every other judged input holds it (worst 32).
+At 6 lanes the loop of 6 core cycles meets CUs of two most-bins candidates
+at 6, and those miss (46). The worst judged figures are 64, 82 and 46 core
+cycles at 2, 4 and 6 lanes (``FIGURE cu_latency_cycles``), and the worst of
+the inputs beyond the rates 112, 116 and 116
+(``FIGURE cu_latency_beyond_rates_cycles``). The released block is built at
+2 lanes and its speed grade at 4 (see Sizing).
 
 Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
 (4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
 4K is 60 x 34 CTUs. Engine 1 codes 9 rows (540 CTUs) and starts two CTU times
 late, so a picture takes 542 CTU times. 4K120 leaves 7.5 million core cycles
 per picture, 13,838 per CTU time, and the goal is 13,600 core cycles per CTU
-per engine (10,880 plus 25%) in the sustained workload. The 8x8s that wait
-for their predecessor's settle cost about 6 cycles each. A parent is fetched
-behind its last child's candidates and costs nothing.
+per engine (10,880 plus 25%) in the sustained workload. A CU waits for its
+predecessor's settle only in the neighbour stage, while its candidates are
+priced, so the wait costs nothing once the CU's candidates need more lane
+time than the 6 core cycles of the loop.
 
 Throughput measurement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1037,10 +1068,9 @@ of that CTU and the one before it, and prints the mean of these 56 gaps as
 
 The picture must make the shared stream the limit, as a 4K row does. The stream
 carries one candidate per core cycle, so with four rows in flight each engine
-gets one candidate per 4 core cycles, which is exactly what a 4-lane engine
-needs for a 13-bin candidate. With three rows in flight it gets one per 3 and
-the stream never limits. That was the case on the earlier picture of 6 x 8
-CTUs, where the 4-lane part read 8,289 and 9,994, below the stream's 10,880.
+gets one candidate per 4 core cycles, the rated input of a 4-lane engine.
+With three rows in flight it gets one per 3 and the stream never limits, as
+in a picture less than 8 CTUs wide.
 
 We count time in CTU times and let every CTU take one. Row ``r`` below 4 starts
 at ``2r`` and ends at ``2r + 16``. Row ``r + 4`` needs its engine, free at
@@ -1092,7 +1122,7 @@ down. A wider picture only dilutes them, because the 12 remain, and it costs
 simulation time. At 16 x 8 CTUs all runs of the bench together take about 15
 seconds of simulation, within the 40 that sign-off allows.
 
-.. list-table:: Throughput on RTL, core cycles per CTU per engine
+.. list-table:: Throughput on the RTL of ``0b74d8a``, core cycles per CTU per engine (bench runs ``workload`` and ``maxbins``)
    :header-rows: 1
 
    * - part
@@ -1101,19 +1131,19 @@ seconds of simulation, within the 40 that sign-off allows.
      - ``maxbins_ctu_cycles``
      - most bins, four rows in flight (44 gaps)
    * - ``carpo_md`` (2 lanes)
-     - 11,585
-     - 11,764
-     - 17,854
-     - 17,867
+     - 10,373
+     - 10,983
+     - 11,061
+     - 11,071
    * - ``carpo_md_lanes4`` (4 lanes)
-     - 10,439
-     - 11,162
-     - 10,847
-     - 11,172
+     - 10,097
+     - 10,981
+     - 10,122
+     - 10,977
 
 The means over the 44 gaps come from the records that the bench prints with
-``+trace``. At 4 lanes both pictures are held by the stream with four rows in
-flight, at 10,880 plus 282 and 292 cycles of stalls. At 2 lanes the most-bins
-picture is held by the lanes (7 core cycles for 13 bins), which is why the
-released block is rated 4K60 for such candidates, and the workload stays
-within 13,600.
+``+trace``. With four rows in flight both pictures are held by the stream at
+both widths, at 10,880 plus about 100 cycles of stalls, and the most-bins
+picture at 2 lanes also by its lanes, since a most-bins candidate has 7 own
+bins, 4 core cycles at 2 lanes. Both widths stay within 13,600, the 4K120
+goal, for both pictures.
