@@ -729,25 +729,44 @@ four chains that the interface fixes, balanced to within one flop, so its
 3,588 flops make chains of 897 (3,701 flops and chains of 926 or 925 in the
 speed grade).
 
-The area follows from the placed cell areas (run records). An engine holds
-2,881 um2 of standard cells and 595 um2 of SRAM (8.36 x 28.0 and 16.72 x
-21.6 um), 3,476 um2, which fills a strip of 127.2 x 41.0 um (5,215 um2) to
-about 67%. The top holds 2,009 um2 of its own cells and 2,961 um2 of SRAM
-(16.72 x 84.0 and 33.25 x 46.8 um). Flat, that is 13,532 um2 of cells and
-5,342 um2 of SRAM, 18,874 um2, so a core of 35,680 um2 at 53%, which the
-1.2:1 outline gives as 207.4 x 172.8 um. Four strips of 41.0 um and the
-channel fill the core height. The outline goal set at RTL freeze is a die of at
-most 36,760 um2: 54% utilization of the frozen design's flat cell and SRAM area
-on the routed databases (19,768 um2), with the core margin of the floorplan.
+The outline goal set at RTL freeze is a die of at most 36,760 um2: 54%
+utilization of the frozen design's flat cell and SRAM area on the routed
+databases (19,768 um2), with the core margin of the floorplan. The largest
+outline of whole rows at 1.2:1 within that goal is 648 rows tall, so the die
+is 209.952 x 174.96 um (36,733 um2). Its core is inset by two sites and one
+row, 209.74 x 174.42 um (36,582 um2).
 
-The engine is a strip of 127.2 x 41.0 um. The four strips are stacked two from
-the south edge and two from the north, with a channel about 8 um tall with
-placement rows between engines 1 and 2 for every west-to-east net. The west
-strip (25 um) holds the clock port, divider, receive, AXI, reset, distributor
-and scheduler logic with all west pins, the candidate pins in the middle next to
-the divider. The east strip (55 um) holds the line-buffer and snapshot SRAMs,
-pins facing west, and between them and the east edge the collector and the
-``clk_qtr`` output register, with the decision pins in the middle of the edge.
+The four engine strips are stacked two from the south edge and two from the
+north, with a channel between engines 1 and 2 for every west-to-east net.
+The engines' pins must sit on the top's tracks, so each strip starts on a
+multiple of 0.192 um, and strips of 154 rows (41.58 um) leave a channel of
+7.76 um with placement rows across the engines. A row more per strip would
+leave 6.73 um, under the 7 um that the floorplan check asks for. Across the
+core, from west to east, are:
+
+* the west strip (22 um), with the clock port, divider, receive, AXI, reset,
+  distributor and scheduler logic and all west pins, the candidate pins in
+  the middle next to the divider;
+* the engines (137.862 um, a core of 2549 sites by 152 rows);
+* a gap of 12 um for the shared-memory arbiter;
+* the line-buffer SRAM (16.72 x 84.0 um) on the north edge and the snapshot
+  SRAM (33.25 x 46.8 um) on the south edge, both with their pins facing
+  west. The snapshot SRAM's east side is 4.66 um from the core edge;
+* between the SRAMs and the east edge, the collector and the ``clk_qtr``
+  output register, with the decision pins in the middle of the edge.
+
+The engine and the top are sized from the placed cell areas of the layout
+of ``ace84e5`` (run record "Latency repair: the neighbour stage"). That
+engine filled the core of the earlier strip (2352 sites by 150 rows) to 76.9%
+at placement. In the core of 2549 sites by 152 rows the same cells come to
+about 70.5%, inside the floorplan's 60% to 72% (an estimate until the engine
+is placed again). Flattened, the same layout filled the earlier core of
+35,683 um2 to 58.2% at placement and to 61.8% at the end. In the core of
+36,582 um2 that is about 57% at placement and about 60% at the end
+(estimates). The block therefore misses its utilization target of 54%, which
+the project's level check holds to 50% to 58%, and will be outside that
+range at the end. The die is at its area goal, so there is no room left to
+meet the target, and the miss is an open item.
 
 Sizing
 ------
