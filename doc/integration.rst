@@ -1,39 +1,50 @@
 CARPO-MD integration notes
 ==========================
 
-``carpo_md`` is a hard block of 207.36 x 172.80 um in ASAP7. Candidates and
+``carpo_md`` is a hard block of 209.952 x 174.96 um in ASAP7. Candidates and
 register accesses enter on the west edge and decision records leave on the
 east edge. Between the two edges lie four ``md_engine`` hard macros (strips of
-127.2 x 41.0 um, all placed R0), two stacked from the south edge and two from
-the north. The chip gives the block a single clock root (``clk_core``,
+137.862 x 41.58 um, all placed R0), two stacked from the south edge and two
+from the north. The chip gives the block a single clock root (``clk_core``,
 900 MHz), the sync pulse, three resets, the test controls, and VDD and VSS on
 M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
 output comes from a register of its clock (CARPO-MD interface).
 
-The RTL of this hand-off repairs six faults of release 1.2, fetches a
-parent CU behind its last child's candidates, steps over outside CUs in one
-cycle, wakes a gated engine when its wait ends, reads the units above the
-next CTU early and writes the snapshot a word a cycle (run records "RTL
-repairs and latency at the rated input", "Latency at picture edges and row
-starts" and "Divider outputs out of hold repair"). Neither part is signed
-off. The latency bound is missed for CUs of few candidates (section
-Latency). In the layout of this RTL (``make signoff`` at ``83a554e``, run
-record "Hold and slew on the top's extracted wires") ``carpo_md`` passed
-every sign-off check but those of the latency run, with setup +80.6 ps at
-SS and hold +15.0 ps at FF. Flat timing passed at both corners,
-``clk_core``'s spread (72.2 ps) and insertion (341.5 ps) included. Take
-this hand-off as an early view until a layout of it is signed off. Release 1.2 (``7912d8e``) is the last
-signed-off hand-off of ``carpo_md``, with the six faults.
+The RTL of this hand-off repairs six faults of release 1.2, steps over
+outside CUs in one cycle, wakes a gated engine when its wait ends, reads the
+units above the next CTU early and writes the snapshot a word a cycle (run
+records "RTL repairs and latency at the rated input", "Latency at picture
+edges and row starts" and "Divider outputs out of hold repair"). Its engine
+also prices a CU's candidates while the preceding CU is still in the
+pipeline, adds the bins that depend on the neighbours in a stage of their
+own behind the rate lanes, and walks a settled CTU's quad tree with fewer
+waits (section Engine pipeline). The die and the engine strips are larger
+than in release 1.2 to hold that engine, and every pin keeps its released
+place (section Pins). Neither part is signed off. Both parts still miss the
+latency bound for some CUs of one candidate at exactly the rated input
+(section Latency), and the block misses its utilization target of 54%
+(section Estimates and open items).
+
+The last signed-off layouts (``make signoff`` and ``make signoff-lanes4`` at
+``83a554e``, run record "Hold and slew on the top's extracted wires") have
+the engine from before the neighbour stage and the earlier die of
+207.36 x 172.80 um. In that layout ``carpo_md`` passed every sign-off check
+but those of the latency run, with setup +80.6 ps at SS and hold +15.0 ps at
+FF, and flat timing passed at both corners, ``clk_core``'s spread (72.2 ps)
+and insertion (341.5 ps) included. No layout of this RTL and floorplan has
+been through sign-off yet, so take this hand-off as an early view. Release
+1.2 (``7912d8e``) is the last signed-off hand-off of ``carpo_md``, with the
+six faults.
 
 The clock, timing and power figures in the tables below are those of the
 signed-off release 1.1 databases, which release 1.2 kept for ``carpo_md``
 (run records "make signoff from a clean checkout" and "Release 1.1"): "sign-off"
 is that run's ``signoff run`` of ``carpo_md`` and "flat timing" its ``make
 flat-timing``. The figures of the latest layouts are in the README's targets
-tables. The reset table, the Latency section and the speed grade's table
-give the repaired RTL. The
-sign-off record is the table of figures that ``signoff run --record`` keeps
-in ``runs/``.
+tables. The outline, the pin places, the reset table, the sections Engine
+pipeline, Latency and Throughput rating, and the speed grade's table give
+this RTL and floorplan. The sign-off record is the table of figures that
+``signoff run --record`` keeps in ``runs/``.
 
 Clock root
 ----------
@@ -363,13 +374,15 @@ that pin, to within a few ps. In shift it carries ``scan_clk``.
 Pins
 ----
 
-The floorplan script fixes a span of each edge for each group, and the pin
-placer chooses the order inside the span. The pin order file is therefore the
-reference for each pin. ``make handoff`` writes it to
+Every signal pin keeps its place of release 1.2: the floorplan places each
+pin from the released pin order, on its layer and edge and at its released
+y on the west and east edges. The east edge lies 2.592 um further east than
+in release 1.2, and the east pins sit on that edge (x = 209.952 um). The pin
+order file is the reference for each pin. ``make handoff`` writes it to
 ``build/handoff/carpo_md/carpo_md.pins.csv`` (pin, direction, use, layer, edge,
 x and y in um), and make also copies it to the run reports, where it is kept as
-the ``carpo_md`` pin order. The table gives the spans as built, measured from
-the south-west corner.
+the ``carpo_md`` pin order. The table gives the spans of release 1.2,
+measured from the south-west corner, which the pins keep.
 
 .. list-table:: Pin groups of ``carpo_md``
    :header-rows: 1
@@ -404,19 +417,19 @@ the south-west corner.
        ``dec_valid`` (87.7)
      - M4, M6
    * - north to south
-     - 0.26 to 172.54
-     - VDD and VSS, 19 straps each
+     - the core height
+     - VDD and VSS, in pairs every 10.8 um
      - M7
 
-There are no signal pins on the north and south edges. The pins were read from
-the ECO database of the final sign-off.
+There are no signal pins on the north and south edges. The signal pins were
+read from the ECO database of the final sign-off of release 1.2.
 
 Power, supply and IR drop
 -------------------------
 
-VDD and VSS come in on 19 M7 straps each, 0.544 um wide, running the full
-height of the core in VSS and VDD pairs every 10.8 um, with centres from
-x = 2.1 um to x = 197.2 um. The chip grid reaches them from M8.
+VDD and VSS come in on M7 straps, 0.544 um wide, running the full height of
+the core in VSS and VDD pairs every 10.8 um across the die, the first at
+x = 2.1 um. The chip grid reaches them from M8.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -497,6 +510,16 @@ engine at the 14.9 mW of its own sign-off run and the two top SRAMs at what thei
 state. The activity comes from a simulation without cell delays, so glitch
 power is left out. The figure is an estimate because the SRAM power is.
 
+The drop and power figures above were taken with the engine from before the
+neighbour stage. The engine of this RTL has about 11% more cell area after
+synthesis (3,699 um2 at ``fe8f242`` against 3,347 at ``83a554e`` at 2 lanes,
+``make engine-synth``), so they do not carry over to it. The layout of
+``ace84e5``, the same engine without the faster walk, in the earlier die
+(run record "Latency repair: the neighbour stage"), gives estimates until
+this RTL is signed off: the engine drew 16.1 mW on the workload with 0.79% of
+IR drop (15.0 mW and 0.77% without the stage), and the top 83.2 mW with
+0.49% (79.1 mW without it).
+
 Routing layers
 --------------
 
@@ -516,9 +539,9 @@ Scan and test
 The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
 673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,135 flops make chains of 784 (CARPO-MD specification, section
-Implementation targets). Reset synchronizer and divider flops are not on any
-chain.
+3,588 flops make chains of 897. In the speed grade 3,701 flops make chains
+of 926 or 925 (``make engine-synth`` at ``fe8f242``, with ``PART=lanes4`` for
+the speed grade). Reset synchronizer and divider flops are not on any chain.
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds
 ``clk_core`` low. Every flop, clock gate and SRAM then runs on ``scan_clk``
@@ -529,8 +552,9 @@ and the resets inactive while shifting.
 
 Every scan flop is an SDFH, whose only output inverts, so a chain with an odd
 number of flops returns its data inverted. The scan flush (``make levels``)
-shifts 835 bits through each of the 20 chains of the final netlists and passes
-(release 1.1, step ``levels``). It prints a table of each chain's length and parity.
+shifts 64 bits more than the longest chain through each of the 20 chains of
+the final netlists and prints a table of each chain's length and parity. It
+passed on the release 1.1 netlists with 835 bits (step ``levels``).
 
 .. list-table:: Shift timing, ECO database (sign-off)
    :header-rows: 1
@@ -554,6 +578,46 @@ inside the distributor's queue. With
 ``test_mode`` = 1 and ``scan_en`` = 0 (capture) the functional behaviour is not
 specified, and no test patterns have been generated for the block.
 
+Engine pipeline
+---------------
+
+Each engine prices a candidate in two parts. The binarizer lists the
+candidate's own bins straight from the head of the engine FIFO. These are
+the context-coded bins that do not depend on the neighbours (at most 7), and
+the residual bits and own bypass bins as a base rate. The rate lanes price
+them as soon as the engine control reaches the candidate's CU in coding
+order, which it does once the CU before has taken its last candidate. That
+CU may still be in the pipeline at this point.
+
+Priced candidates then wait in a short queue in the neighbour stage
+(``md_neighbour_rate``), which holds two candidates at 2 lanes and three
+at 4. A CU's neighbour values are loaded into the stage once the CU before
+has settled, because only that CU can still change a unit that the CU
+reads. Two stages add the bins that depend on the neighbours (split and skip
+flags, motion-difference flags and the MPM flag), and the cost and settle
+stages follow. From the settle of one CU to the settle of the next there
+are 6 core cycles: the load, two neighbour stages, two cost stages and the
+settle.
+
+Crossing CUs and the ends of CTUs are queued in CU order behind the CU
+before them, so the engine control does not wait for them. The pricing copy
+for the next CTU is asked for once the CTU's candidates have left the
+neighbour stage, and the next CTU takes candidates while the last CUs of
+this one settle. The update walk and the line-buffer write-back of a CTU
+start once it has settled.
+
+The update walk applies one bin per core cycle and looks up the next final
+CU while it applies the bins of one. It steps over an outside node in a
+cycle and goes from a crossing node straight to the shallowest inside node
+at its corner, so in a row one unit high, where most nodes cross the
+bottom edge, it loses few cycles between CUs. Its mode-map reads go ahead
+of the mode-map writes of the next CTU, which go to the other half of the
+map, and wait only for a write into the walked CTU's own half. A snapshot
+write gives way to the next CTU's context copy at any of its bursts, and in
+the last row also to the walk. The CARPO-MD specification gives the exact
+rules in sections Data flow, Neighbour units of a CU and Contexts across
+CTUs and rows.
+
 Latency
 -------
 
@@ -565,85 +629,130 @@ than its rated input, one per 8 core cycles at ``LANES`` = 2 and one per 4 at
 ``LANES`` = 4. With contention there is no bound, because records of other
 engines take turns at the collector and a low ``dec_ready`` holds all records.
 
-The block does not hold the bound for every such input, so the reconstruction
-stage cannot schedule against 32 core cycles yet. CUs of few candidates miss
-it, at and below the rated input, and the miss is an open item:
+Two more rates limit the inputs for which any engine could hold the bound.
+The decision port carries one record per ``clk_qtr`` cycle (4 core cycles),
+and every CU at least partly inside the picture has a record, crossing
+parents included. The update walk applies one bin per core cycle, and the
+walk of CTU c must end before CTU c + 2 is priced. Some inputs need more time
+for their records or walks than their candidates give. For example, a
+256 x 8 picture of one most-bins candidate per CU has 8 inside 8x8 CUs per
+CTU, whose walk applies up to 96 bins and which send 15 records with their
+crossing parents, while the 8 candidates take only 64 core cycles at 2 lanes
+and 32 at 4. The testbench reports such inputs and does not judge them. The
+CARPO-MD specification works out each of them in section Latency and
+throughput.
 
-- At exactly the rated input, CUs of the most context-coded bins miss it up
-  to 4 candidates per CU at 2 lanes and up to 8 at 4 in a 64 x 64 picture,
-  and up to 6 and 12 in a picture one unit high (154 with two per CU in
-  256 x 8 at both widths). One candidate per CU of the ordinary mix reaches
-  154 and 134 core cycles in a 64 x 64 picture and 120 and 102 in 256 x 64,
-  and at 2 lanes 170 in 256 x 8, the worst judged figure, and one or two
-  per CU 136 there.
-- Spaced one to four rated times apart, CUs of one to four candidates miss it
-  at both widths. One most-bins candidate per CU in a 256 x 8 picture
-  reaches 160 core cycles at 2 lanes.
+The bench's latency run plays 34 inputs, each on one engine with
+``dec_ready`` high (CARPO-MD testbench, section Latency). The table gives
+the figures that decide the verdict.
 
-Some inputs need more time for their records or update walks than their
-candidates give, since the decision port carries one record per
-``clk_qtr`` cycle and the update walk one bin per core cycle, and no engine
-could hold the bound for them. The bench reports them without judging
-them. One most-bins candidate per CU in a 256 x 8 picture is such an input
-at both widths (194 core cycles at 2 lanes, 184 at 4), and at 4 lanes so
-are CUs of one or two candidates in that picture and two or three most-bins
-ones. The CARPO-MD specification works each of them out in section Latency
-and throughput.
+.. list-table:: Worst latency in core cycles (``make check-lanes`` on the RTL at ``0b74d8a``)
+   :header-rows: 1
 
-The bench measures these inputs within the bound: CUs of 6 or more most-bins
-candidates at 2 lanes and 12 or more at 4 in a 64 x 64 picture at the rated
-input (8 and 16 in 256 x 8), CUs of 32 such candidates (28 core cycles at 2
-lanes, 20 at 4), the ordinary mix of candidate types (30 and 22), CUs of two
-to four candidates of the ordinary mix, one per beat, spaced as above (20
-and 24), and CUs of one or two candidates, each offered once the one before
-has its record, at CTU starts (26 and 22), in pictures 8, 32 and 40 high (26
-and 22), in pictures whose last CTU crosses the right edge (26 and 22) and
-in a second row started on an idle engine (28 and 22). No run measures any
-other input, so none is claimed. The figures per input and the cause are in
-the CARPO-MD specification, section Latency and throughput.
+   * - input
+     - 2 lanes
+     - 4 lanes
+   * - 64 x 64, one candidate per CU of the ordinary mix, at exactly the rated
+       input
+     - 26
+     - **82**, missed
+   * - 256 x 8, one candidate per CU of the ordinary mix, at exactly the
+       rated input
+     - **64**, missed
+     - 86, not judged
+   * - 256 x 8, one or two candidates per CU of the ordinary mix, the same
+     - 28
+     - 74, not judged
+   * - 256 x 64, one candidate per CU of the ordinary mix, the same
+     - **34**, missed
+     - **76**, missed
+   * - every other judged input, worst
+     - 28
+     - 32
+   * - 256 x 8, one most-bins candidate per CU, at exactly the rated input
+     - 112, not judged
+     - 116, not judged
+   * - 256 x 8, two and three most-bins candidates per CU, at exactly the
+       rated input
+     - 32 and 20
+     - 90 and 46, not judged
+   * - 256 x 8, one most-bins candidate per CU, each one to four rated times
+       after the one before
+     - 26
+     - 104, not judged
+
+At 2 lanes most-bins CUs hold the bound on every judged input, the worst at
+32 core cycles with two per CU in 256 x 8, but CUs of one candidate of the
+ordinary mix miss it in rows of short CTUs (64 core cycles in 256 x 8) and
+after a winning 64x64 CU (34 in 256 x 64). In the short CTUs a CTU's update
+walk and the copy behind it still take longer than the next CTU's pricing,
+and after the 64x64 its 16-unit mode-map write holds the next CTU's second
+CU. With one or two candidates per CU the short CTUs hold it (28). At 4
+lanes CUs of one candidate also miss it in full CTUs: each of the 85 CUs
+gets 4 core cycles, while the loop from one settle to the next takes 6
+wherever a neighbour of the CU lies in the CU before, so the queue grows
+until ``cand_ready`` holds the sender (82 core cycles in 64 x 64, 76 in
+256 x 64). The port needs all 340 core cycles of that input for the 85
+records, so a shorter loop alone would leave no cycle to spare. These misses
+are open items (``latency_rated_backlog``).
+
+The reconstruction stage can schedule against 32 core cycles only for the
+inputs that the latency run holds at its part's width. With CUs of one
+candidate at the rated input it must allow for the misses above. No
+input that the run does not play is claimed.
 
 Throughput rating
 -----------------
 
-At ``LANES`` = 2 a candidate holds the rate lanes for ceil(bins / 2) core
-cycles, where bins counts its context-coded bins. The rated input is one
-16-bin candidate per 8 core cycles per engine, which is 4K60. The binarization
-gives a candidate at most 13 context-coded bins (CARPO-MD specification,
-section Header binarization), so no legal stream reaches 16.
+A candidate holds the rate lanes for ``ceil(bins / LANES)`` core cycles, at
+least one, where bins counts only its own context-coded bins. No candidate
+has more than 7 (an AMVP candidate with a reference index above 0), so none
+holds the lanes for more than 4 core cycles at 2 lanes or 2 at 4. With four
+engines busy, the shared stream gives each engine one candidate per 4 core
+cycles, so at both widths the stream sets the pace: 85 CUs x 32 candidates
+x 4 = 10,880 core cycles per CTU per engine, plus the stream's stalls. A CU
+waits for the settle of the CU before only in the neighbour stage, while its
+candidates are priced, so with 32 candidates per CU that wait costs nothing.
 
-The bench measures on pictures of 16 x 8 CTUs, on which all four engines are
-in flight for 44 of the 56 CTU gaps that it averages, so the shared candidate
-stream limits as it does in a 4K row (CARPO-MD specification, section
-Throughput measurement). Release 1.1 was measured on 6 x 8 CTU pictures, on
-which the stream never limits (11,242 and 18,148 at two lanes). The busier
-picture also raised the workload's power from 65.8 to 77.9 mW.
+The bench measures on two pictures of 16 x 8 CTUs, on which all four engines
+are in flight for 44 of the 56 CTU gaps that it averages (CARPO-MD
+specification, section Throughput measurement). The other 12 gaps have
+fewer rows in flight and are shorter, so the mean over the 44 gaps is the
+closer figure for a 4K row, which has four rows in flight for almost the
+whole picture.
 
-.. list-table:: Core cycles per CTU per engine, steady state (bench on RTL)
+.. list-table:: Core cycles per CTU per engine, steady state (bench runs ``workload`` and ``maxbins`` on the RTL at ``0b74d8a``)
    :header-rows: 1
 
    * - stream
      - bins per candidate
      - ``carpo_md`` (2 lanes)
      - ``carpo_md_lanes4`` (4 lanes)
-   * - sustained workload (bench run ``workload``)
+   * - sustained workload, mean of 56 gaps
      - mean 6.46; 2 bins 15.1%, 3 bins 4.9%, 5 bins 43.8%, 6 bins 6.2%,
-       9 to 10 bins 3.2%, 11 bins 11.9%, 12 bins 12.2%, 13 bins 2.8%
-     - 11,585, so 4K120 (13,600 with stall margin, 13,838 per CTU time)
-     - 10,439, so 4K120
-   * - every candidate at the most bins allowed (bench run ``maxbins``)
-     - 12 for 75.3%, 13 for 24.7%
-     - 17,854, so 4K60 (27,675 per CTU time), not 4K120
-     - 10,847, so 4K120
-   * - 16 bins, one candidate per ``ceil(16 / LANES)`` core cycles
-     - 16
-     - about 22,900 by arithmetic, not measured, 4K60
-     - 10,880 plus the stream's stalls by arithmetic (one candidate a core
-       cycle for four engines), not measured
+       9 to 10 bins 3.1%, 11 bins 11.9%, 12 bins 12.1%, 13 bins 2.8%
+     - 10,373
+     - 10,097
+   * - the same, mean of the 44 gaps with four rows in flight
+     -
+     - 10,983
+     - 10,981
+   * - every candidate at the most bins allowed, mean of 56 gaps
+     - 12 for 75.3%, 13 for 24.7%, 7 of them own bins
+     - 11,061
+     - 10,122
+   * - the same, mean of the 44 gaps with four rows in flight
+     -
+     - 11,071
+     - 10,977
 
-The released block therefore holds 4K120 on the workload's mix and 4K60 for
-any legal stream, and the speed grade holds 4K120 for any legal stream. At
-four lanes both pictures are held by the stream with four rows in flight,
-about 10,880 plus 280 to 290 cycles of stalls per CTU.
+Both parts hold the goal of 13,600 core cycles per CTU per engine (10,880
+plus 25%, under the 13,838 of a 4K120 CTU time) on both pictures, so both
+are rated 4K120 on what was measured. No candidate holds the lanes longer
+than a most-bins one (4 core cycles at 2 lanes and 2 at 4), so any other mix
+of candidates needs no more lane time than the most-bins picture. We
+therefore rate both parts 4K120 for any legal stream as well, but that step
+is arithmetic and only the two pictures were measured.
 
 Hand-off views
 --------------
@@ -712,8 +821,9 @@ Speed grade
 (``md_engine_lanes4``). It has the same die, pins and pin order, port
 budgets, clocks, supply straps, engine strips and SRAM places, so the chip
 can take either part in the same place without any other change. ``make
-PART=lanes4 check-pin-order`` compares its pin order file with the released
-one, pin by pin (direction, use, layer, edge and place).
+PART=lanes4 check-pin-order`` compares its pin order file with that of
+``carpo_md`` in the run reports, pin by pin (direction, use, layer, edge and
+place).
 
 Its views carry names of their own, so that both parts can stand in one chip
 database. ``make PART=lanes4 handoff`` writes them to
@@ -722,14 +832,21 @@ with the file names, LEF macro, Liberty cell, netlist module and GDS cell
 ``carpo_md_lanes4`` and ``md_engine_lanes4``. The SRAMs keep the kit's
 names in both.
 
-The speed grade is not signed off, for the same latency misses. Its layout
-at ``e0dcd53``, with the RTL before the latency repairs, passed every other
-check, flat timing included. In the layout of this RTL (``make
-signoff-lanes4`` at ``83a554e``) both
-levels are open only on the latency rows: the top passed setup (+34.7 ps at
-SS), hold (+9.6 ps at FF) and every other check, and flat timing passed at
-both corners. Take it into a chip only as an early view until it is signed
-off.
+The speed grade is not signed off. It misses the latency bound on two
+inputs (section Latency), which are listed as an open item. Its last
+signed-off layout (``make signoff-lanes4`` at ``83a554e``) has the engine
+from before the neighbour stage and the earlier die. There both levels were
+open only on the latency rows, the top passed setup (+34.7 ps at SS), hold
+(+9.6 ps at FF) and every other check, and flat timing passed at both
+corners. Take it into a chip only as an early view until a layout of this
+RTL is signed off.
+
+The neighbour stage makes the engine larger at both widths, and the strip
+of 137.862 x 41.58 um is sized for the two-lane engine. The four-lane engine
+filled the earlier strip to 79.8% at placement in the layout of ``ace84e5``
+(run record "Latency repair: the neighbour stage"), which comes to about
+73% of the new strip's core, above the floorplan's 72%. That figure is an
+estimate until the four-lane engine is placed in the new strip.
 
 .. list-table:: What differs for the speed grade
    :header-rows: 1
@@ -740,27 +857,34 @@ off.
    * - rate lanes per engine
      - 2
      - 4
-   * - rating
-     - 4K120 on the workload's mix, 4K60 for any legal stream
-     - 4K120 for any legal stream
-   * - last candidate to decision, uncontended (bound 32 core cycles)
-     - missed by CUs of few candidates: up to 4 most-bins candidates per CU
-       at the rated input in 64 x 64 (up to 6 in 256 x 8, 154 with two) and
-       one candidate per CU of the ordinary mix (170 in 256 x 8, 154 in
-       64 x 64); up to 160 spaced one to four rated times apart; 30 on the
-       ordinary mix (26 at exactly the rated input), 28 with CUs of 32
-       most-bins candidates
-     - missed by CUs of few candidates: up to 8 most-bins candidates per CU
-       at the rated input in 64 x 64 (up to 12 in 256 x 8) and 134 with one
-       candidate per CU of the ordinary mix in 64 x 64; up to 130 spaced one
-       to four rated times apart; 22 on the ordinary mix (22 at exactly the
-       rated input), 20 with CUs of 32 most-bins candidates
-   * - power on the sustained workload, TT
-     - 78.1 mW (each engine 14.9 mW)
-     - 80.9 mW (each engine 15.5 mW)
-   * - engine flops and scan chains
-     - 3,135, four chains of 784
-     - 3,147, four chains of 787
+   * - lane time of a most-bins candidate (7 own bins)
+     - 4 core cycles
+     - 2 core cycles
+   * - candidates in the neighbour stage's queue
+     - 2
+     - 3
+   * - rating (section Throughput rating)
+     - 4K120 on both measured pictures, and for any legal stream by
+       arithmetic
+     - the same
+   * - last candidate to decision, uncontended (bound 32 core cycles,
+       section Latency)
+     - missed by CUs of one candidate of the ordinary mix at exactly the
+       rated input in rows of short CTUs and after a winning 64x64 CU
+       (worst 64 core cycles), held by most-bins CUs (worst 32)
+     - missed also by one candidate per CU in full CTUs (82 in 64 x 64, 76
+       in 256 x 64), held by every other judged input, next worst 32
+   * - engine flops and scan chains (``make engine-synth`` at ``fe8f242``)
+     - 3,588, four chains of 897
+     - 3,701, four chains of 926 or 925
+   * - engine cell area after synthesis, SRAMs included (same run)
+     - 3,699 um2 (3,347 at ``83a554e``)
+     - 3,825 um2 (about 3,470 at ``83a554e``)
+   * - placed utilization of the engine strip's core
+     - about 70.5%, estimate from the layout of ``ace84e5`` (76.9% of the
+       earlier strip)
+     - about 73%, estimate from the same layout (79.8% of the earlier
+       strip)
 
 Estimates and open items
 ------------------------
@@ -779,14 +903,24 @@ figures rest on them, or on the engines' abstract views, and are estimates:
   Flat timing is the check across the levels.
 * the Liberty views of this hand-off, which were written with the same SRAM
   and engine views.
-* power (77.9 mW, and 80.4 mW for the speed grade) and both levels' IR drop, which take SRAM power as stated
-  above.
+* power (77.9 mW, and 80.4 mW for the speed grade) and both levels' IR
+  drop, which take SRAM power as stated above. These are figures of the
+  engine before the neighbour stage and the earlier die.
 * DRC and LVS, which see the SRAMs as empty cells.
+
+The block misses its utilization target of 54% of the core, counted flat.
+The layout of ``ace84e5`` read 58.2% after placement and 61.8% at the end in
+the earlier core, which comes to about 57% and about 60% in this one
+(estimates until this floorplan is laid out). The project's level check holds
+the figure to 50% to 58%, so the final figure will fail it. The die is
+already at its area goal of 36,760 um2 (36,733 um2), so there is no room
+left to meet the target (CARPO-MD specification, section Implementation
+targets).
 
 The latency and throughput figures come from RTL simulation with SRAM models
 that the project wrote, because the kit's models are missing or have wrong
 ports. Sign-off compares their pins with the LEF, not their behaviour with a
 vendor model.
 
-No target of sign-off of ``carpo_md`` was open in release 1.2. The missing Liberty arcs on
-the divided-clock ports are open for integration.
+No target of sign-off of ``carpo_md`` was open in release 1.2. The missing
+Liberty arcs on the divided-clock ports are open for integration.
