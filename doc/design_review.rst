@@ -8,7 +8,8 @@ the test or run that covers it. DR10 to DR15 came from a second reading of the
 plan, and DR16 from a change of the architecture during the work (the receive
 queue moved into ``clk_core``), which was reviewed the same way. SG1 to SG4
 concern the four-lane speed grade (``md_engine_lanes4`` and
-``carpo_md_lanes4``), added after release 1.1.
+``carpo_md_lanes4``), added after release 1.1. NS1 to NS5, in a table of
+their own, concern the engine's neighbour stage.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +86,8 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        against 32.
      - medium
      - The record is built in the settle cycle, an empty collector FIFO is
-       bypassed and no engine is gated with a CU open: 23 cycles at 4 lanes and
-       31 at 2.
+       bypassed and no engine is gated with a CU open. With the neighbour
+       stage the budget is 24 core cycles at 2 lanes and 20 at 4 (NS4).
      - bench run ``latency``; the project's latency script at 2, 4 and 6 lanes
    * - DR8
      - The engines fill the core height and the strips the width, so nothing
@@ -111,8 +112,8 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        copy for CTU 5 sees the state after CTU 4; without the stall the copy
        and the walk overlap. Decisions then depend on stalls.
      - high
-     - When CTU c settles, the engine waits for the walk of CTU c - 1, copies
-       the pricing set for CTU c + 1, and only then starts the walk of CTU c.
+     - The copy of the pricing set for CTU c + 1 waits for the walk of
+       CTU c - 1, and the walk of CTU c starts only after that copy.
      - bench runs ``backpressure`` and ``reset_*`` (random stalls between
        CTUs), every record compared with the model, which has no stalls
    * - DR11
@@ -158,28 +159,21 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        a CU's last candidate waits behind a growing backlog and misses 32
        cycles.
      - medium
-     - Open. A candidate takes ``ceil(bins / LANES)`` cycles, a CU opens 5
-       cycles after its predecessor settles, the line-buffer write-back runs
-       beside the next CTU, the units above the next CTU are read while the
-       CTU finishes, the engine steps over a whole outside subtree in one
-       cycle and a gated engine wakes when its wait ends, so the engine works
-       off a backlog where its candidates leave lane cycles unused. It cannot
-       where they leave none, so CUs of few candidates miss the bound. At
-       exactly the rated input, most-bins CUs of up to 4 candidates miss it
-       at 2 lanes and up to 8 at 4 in a 64 x 64 picture (up to 6 and 12 in a
-       256 x 8 picture), worst 194 and 184 core cycles with one most-bins
-       candidate per CU in 256 x 8 and 154 at both widths with two, and 154
-       and 134 with one candidate per CU of the ordinary mix. Spaced one
-       to four rated times apart, CUs of one to four candidates miss it at
-       both widths, worst 160 and 184 with one most-bins candidate per CU in
-       256 x 8. The miss is listed as an open item. The snapshot is written a word a cycle and gives
-       way between its bursts to line-buffer work and, in the last row, to the
-       next CTU's context copy and walk, so a picture one unit high holds the
-       bound with one or two candidates per CU offered after their
-       predecessor (26 and 22). Most-bins CUs of 6 or more candidates at 2
-       lanes and 12 or more at 4 hold it at the rated input in 64 x 64, 32
-       most-bins candidates per CU at 4 lanes at 20 (50 before parents were
-       fetched behind their last child).
+     - Partly fixed, and open for CUs of one candidate. The rate lanes price
+       a candidate's own bins, at most 7, while the CU before is still in
+       the pipeline, and the neighbour stage behind them adds the bins that
+       depend on the neighbours once that CU has settled (NS1 to NS5). From
+       one settle to the next there are then 6 core cycles, and one more
+       for each further candidate. The line-buffer write-back runs beside
+       the next CTU, the units above the next CTU are read while the CTU
+       finishes, the engine steps over a whole outside subtree in one cycle
+       and a gated engine wakes when its wait ends. At 2 lanes every judged
+       most-bins input holds the bound (worst 32 core cycles), and one
+       candidate per CU of the ordinary mix misses it in a row of short
+       CTUs (64) and after a winning 64x64 CU (34). At 4 lanes one candidate
+       per CU also misses it in full CTUs (82 in 64 x 64, 76 in 256 x 64),
+       since each CU gets 4 core cycles against the loop of 6. The misses
+       are listed as an open item.
      - bench run ``latency``; ``make check-lanes check-latency-rated`` (the
        run at 2, 4 and 6 lanes, and at the rated input)
    * - DR16
@@ -234,8 +228,9 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        check would fail them.
      - medium
      - The speed grade's chain length follows from its own flop count:
-       3,147 flops after synthesis (12 more than two lanes, where the plan
-       estimated 16), so chains of 787.
+       3,701 flops after synthesis (113 more than two lanes, for the lanes
+       and a third entry in the neighbour stage's queue), so chains of 926
+       or 925.
      - floorplan and scan check and scan flush on the speed grade's databases
    * - SG4
      - The latency margin at 4 lanes was quoted from the paced latency run (22
@@ -243,17 +238,103 @@ concern the four-lane speed grade (``md_engine_lanes4`` and
        the RTL measured 30, two under the bound. The 4-lane budget tables
        disagreed (23 and 24 cycles).
      - medium
-     - Open for the inputs of DR15. On the ordinary mix at exactly the rated
-       input the RTL measures 22 at 4 lanes and CUs of 32 most-bins
-       candidates 20, but most-bins CUs of up to 8 candidates miss the bound
-       at that input in 64 x 64 (up to 12 in 256 x 8, worst 154 with two per
-       CU), one candidate per CU of the ordinary mix reaches 134, and spaced
-       one to four rated times apart CUs of one to four candidates reach up
-       to 184, so no margin can be quoted for CUs of few candidates.
-       The specification's budget table sums to 23, the plan's total. The wait for the
-       ``clk_qtr`` edge is up to 4 core cycles, since the collector loads its
-       hand-off register on the core edge before a ``clk_qtr`` edge and the
-       output register takes it at that edge, so the plan's entry of 3 for
-       that wait is one short of its own total.
+     - Open for the inputs of DR15. At 4 lanes the RTL measures 18 core
+       cycles on the ordinary mix at exactly the rated input, 20 with CUs of
+       32 most-bins candidates and at most 32 on every other judged input,
+       but one candidate per CU of the ordinary mix misses the bound in full
+       CTUs (82 in 64 x 64, 76 in 256 x 64), so no margin can be quoted for
+       CUs of one candidate. The specification's budget table sums to 20 at
+       4 lanes (NS4). The wait for the ``clk_qtr`` edge is up to 4 core
+       cycles, since the collector loads its hand-off register on the core
+       edge before a ``clk_qtr`` edge and the output register takes it at
+       that edge, so the plan's entry of 3 for that wait is one short of its
+       own total.
      - ``make check-latency-rated`` and the bench's ``latency`` run on the
        speed grade
+
+The neighbour stage
+-------------------
+
+The engine's candidate pipeline was changed so that CUs of few candidates
+meet the latency bound (specification, sections Data flow, Neighbour units
+of a CU, Contexts across CTUs and rows, and Latency and throughput). The
+change was reviewed the same way, by working cases through it against the
+requirements and the specification, and by playing about 2,000 random
+pictures at 2 and 4 lanes, which matched the model record for record. NS1
+to NS5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - NS1
+     - The bench reports some inputs without judging them, and the rule it
+       gave did not show that no engine could hold the bound for them. One
+       candidate per CU of the ordinary mix in a 256 x 8 picture (seed 56)
+       walks 47 to 59 bins per CTU, fewer than the 64 core cycles of its
+       candidates at 2 lanes, and reads 84 core cycles at CU 0 of CTU 3.
+     - high
+     - Only inputs that the port's or the walk's arithmetic rules out are
+       reported unjudged, each with its arithmetic in the specification:
+       one most-bins candidate per CU in 256 x 8 at every width (96 bins of
+       walk against 64 core cycles at 2 lanes), and at 4 lanes CUs of one
+       or two candidates in 256 x 8 (60 core cycles of records against 32
+       to 48) and two or three most-bins candidates there. The input of the
+       case is judged and listed as a miss.
+     - ``latency_single_mix_256x8`` in the latency run (64 at 2 lanes),
+       listed as ``latency_rated_backlog``
+   * - NS2
+     - In 256 x 64 with one candidate per CU of the ordinary mix at 2 lanes,
+       CTU 0's winning 64x64 settles at core cycle 797 and its 16-unit
+       mode-map write starts. CU 0 of CTU 1 settles at 811 and wins while
+       that write runs, so its own write waits, and CU 1's neighbour values,
+       whose load waits for a waiting write, load at 823. CU 1's record
+       comes 34 core cycles after its beat.
+     - medium
+     - None yet. A second waiting entry for mode-map writes, which holds its
+       unit, origin and depth, would let the load go on.
+     - ``latency_single_mix_256x64`` in the latency run (34), listed
+   * - NS3
+     - In 256 x 8 with one or two candidates per CU of the ordinary mix at
+       2 lanes, CTU 1's walk applies 51 bins but takes 85 core cycles: 17
+       waiting for the mode map behind CTU 2's fetches and writes, the rest
+       stepping over outside and crossing nodes. The copy for CTU 3 then
+       also waits for the snapshot's first burst, and CU 0 of CTU 3 gets its
+       record 42 core cycles after its beat.
+     - medium
+     - The snapshot gives way to a copy at any burst (a copy only reads
+       words 0 to 2), the walk goes from a crossing node straight to the
+       shallowest inside node at its corner, and walk reads go ahead of
+       mode-map writes to the other half of the map.
+     - ``latency_pairs_mix_256x8`` in the latency run (28 at 2 lanes)
+   * - NS4
+     - The specification, the integration notes and the README described
+       the engine before the change: data flow, when a CU's neighbours are
+       read, the copy and walk order, the latency budget (recounted from the
+       RTL as 24 core cycles at 2 lanes and 20 at 4, against 23 and 19 in
+       the table, plus the waits of the loop, the record register, a
+       waiting write and the CTU start), the latency and throughput tables
+       and the engine's flops and chains.
+     - medium
+     - The documents were rewritten from the runs of the changed RTL. The
+       budget table counts the engine's input register, FIFO write and
+       intake as three core cycles, 24 and 20 in all, and the waits are
+       described below it.
+     - the run record "Latency repair: the neighbour stage"
+   * - NS5
+     - With the last-row fault applied (``last_row`` compared with ``!=``),
+       the bench's last_row run still passes at 2 lanes (22), and fails only
+       at 4 (50).
+     - low
+     - The last_row run plays its own input (``latency_last_row_256x8``).
+       Since the snapshot gives way to a copy in every row, the fault now
+       holds only the walk of CTU 2, for which no CTU of that picture waits,
+       and on the RTL of ``0b74d8a`` it changes no record's timing.
+     - none on the RTL of ``0b74d8a``: the last_row run reads 22 and 18 core
+       cycles at 2 and 4 lanes with the fault as without it, and the
+       latency run's figures do not move
