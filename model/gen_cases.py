@@ -186,6 +186,12 @@ PROFILES += [
             note="one row of four CTUs on engine 0, one unit high, one "
                  "candidate of the ordinary mix per CU and per beat, each beat "
                  "its own rated time after the one before (pace.hex)"),
+    Profile("latency_single_mix_3840x8", 3840, 8, 0x0180, 32, 3840, (1, 1),
+            mix=True, whole_beats=True, spacing=(1, 1),
+            note="one row of 60 CTUs on engine 0, the widest picture one unit "
+                 "high, one candidate of the ordinary mix per CU and per "
+                 "beat, each beat its own rated time after the one before "
+                 "(pace.hex)"),
     Profile("latency_single_mix_256x64", 256, 64, 0x0180, 32, 42, (1, 1),
             mix=True, whole_beats=True, spacing=(1, 1),
             note="one row of four full CTUs on engine 0, one candidate of the "
