@@ -35,7 +35,7 @@ done
 for case in $cases; do
     test -f $source_root/tests/cases/$case/cfg.hex || fail "$source_root/tests/cases/$case/cfg.hex missing"
     case $case in
-        latency_spaced* | latency_fixed* | latency_single_256x8 | latency_*_mix_256x*)
+        latency_spaced* | latency_fixed* | latency_single_256x8 | latency_*_mix_256x* | latency_single_mix_3840x8)
             test -f $source_root/tests/cases/$case/pace.hex || fail "$source_root/tests/cases/$case/pace.hex missing" ;;
     esac
 done

@@ -8,12 +8,12 @@ latency_cases="latency latency_maxbins latency_single latency_ctu latency_bottom
                latency_fixed12_64 latency_fixed12_256x8 latency_fixed16_64 latency_fixed16_256x8
                latency_spaced1_256x8 latency_spaced2_256x8 latency_spaced_pairs_64
                latency_single_256x8 latency_spaced_mix_64 latency_single_mix_256x8
-               latency_single_mix_256x64 latency_pairs_mix_256x8"
+               latency_single_mix_256x64 latency_pairs_mix_256x8 latency_single_mix_3840x8"
 latency_names="mixed maxbins single ctu_start bottom8 bottom32 bottom40 right144 right280 rows spaced_single spaced
                fixed2_64 fixed2_256x8 fixed3_64 fixed3_256x8 fixed4_64 fixed4_256x8 fixed6_64 fixed6_256x8
                fixed8_64 fixed8_256x8 fixed12_64 fixed12_256x8 fixed16_64 fixed16_256x8
                spaced1_256x8 spaced2_256x8 spaced_pairs_64 single_256x8 spaced_mix_64
-               single_mix_256x8 single_mix_256x64 pairs_mix_256x8"
+               single_mix_256x8 single_mix_256x64 pairs_mix_256x8 single_mix_3840x8"
 
 # A run that fails on latency errors alone is a miss of the bound; any other
 # error fails the check.

@@ -1496,17 +1496,17 @@ module carpo_md_tb;
 
   // Inputs whose records or update walks need more time than their
   // candidates give at this LANES (specification, Latency and throughput).
-  // A 256 x 8 CTU has 15 records, 60 core cycles of the port, and walks up to
-  // 96 bins.
+  // A CTU one unit high (256 x 8 or 3840 x 8) has 15 records, 60 core cycles
+  // of the port, and walks up to 96 bins.
   function automatic bit beyond_rates(input string name);
-    bit port_256x8;
-    port_256x8 = (name == "latency_single_256x8") || (name == "latency_single_mix_256x8") ||
-                 (name == "latency_pairs_mix_256x8");
+    bit port_one_unit;
+    port_one_unit = (name == "latency_single_256x8") || (name == "latency_single_mix_256x8") ||
+                    (name == "latency_single_mix_3840x8") || (name == "latency_pairs_mix_256x8");
     case (LANES)
       2:       beyond_rates = (name == "latency_single_256x8");
-      4:       beyond_rates = port_256x8 || (name == "latency_fixed2_256x8") || (name == "latency_fixed3_256x8") ||
+      4:       beyond_rates = port_one_unit || (name == "latency_fixed2_256x8") || (name == "latency_fixed3_256x8") ||
                               (name == "latency_spaced1_256x8");
-      default: beyond_rates = port_256x8 || (name == "latency_fixed2_256x8") || (name == "latency_fixed3_256x8") ||
+      default: beyond_rates = port_one_unit || (name == "latency_fixed2_256x8") || (name == "latency_fixed3_256x8") ||
                               (name == "latency_fixed4_256x8") || (name == "latency_spaced1_256x8") ||
                               (name == "latency_single") || (name == "latency_single_mix_256x64");
     endcase
@@ -1594,6 +1594,10 @@ module carpo_md_tb;
     latency_picture("latency_single_mix_256x64", "cu_latency_single_mix_256x64_cycles", rated_pace / 2,
                     rated_pace / 2, OFFER_SPACED);
     latency_picture("latency_pairs_mix_256x8", "cu_latency_pairs_mix_256x8_cycles", rated_pace / 2,
+                    rated_pace / 2, OFFER_SPACED);
+
+    // The widest row one unit high, 60 CTUs
+    latency_picture("latency_single_mix_3840x8", "cu_latency_single_mix_3840x8_cycles", rated_pace / 2,
                     rated_pace / 2, OFFER_SPACED);
     $display("FIGURE cu_latency_cycles %0d", latency_worst);
     $display("FIGURE cu_latency_beyond_rates_cycles %0d", latency_beyond_worst);
