@@ -203,6 +203,7 @@ module md_engine_control (
     reg [6:0]  prior_origin;
     reg [1:0]  prior_depth;
     reg        intake_done;
+    reg        wait_valid;
     reg        job_pending;
     reg        back_busy;
     wire       advance;
@@ -264,14 +265,21 @@ module md_engine_control (
     // wherever the job covers them. Later reads only see a CU's bottom row
     // and right column (neighbour fetches, write-back) and its first unit
     // (update walk), so the job writes those alone, bottom row first.
+    // A CU that settles while a job runs waits in a second entry, which
+    // fetches also see, so the next CU's neighbour load need not wait for it.
+    // Only a CU that settles while both entries are taken holds the next load.
     reg        job_active;
     reg [63:0] job_unit;
     reg [6:0]  job_origin;
     reg [1:0]  job_depth;
     reg [3:0]  job_count;
     reg [6:0]  job_address;
+    reg [55:0] wait_unit;
+    reg [6:0]  wait_origin;
+    reg [1:0]  wait_depth;
 
-    wire [2:0] job_mask = 3'b111 << (2'd3 - job_depth);
+    wire [2:0] job_mask  = 3'b111 << (2'd3 - job_depth);
+    wire [2:0] wait_mask = 3'b111 << (2'd3 - wait_depth);
     wire [3:0] job_last = (job_depth == 2'd3) ? 4'd0 : ((job_depth == 2'd2) ? 4'd3 : ((job_depth == 2'd1) ? 4'd7 : 4'd15));
 
     function [6:0] job_place;
@@ -311,9 +319,9 @@ module md_engine_control (
 
     // mode map
     // A fetch begins once the neighbour values of the CU before have been
-    // loaded and no mode-map job waits, so every unit it reads has settled or
-    // is being written by the running job, except those of the last closed
-    // CU, which are taken from its settle.
+    // loaded and no mode-map job is pending, so every unit it reads has
+    // settled or is held by one of the two job entries, except those of the
+    // last closed CU, which are taken from its settle.
     reg         fetch_held;
     wire        fetch_free = !fetch_held && !job_pending;
     // An inside CU's fetch reads from its second cycle in S_CU, once the CU
@@ -446,13 +454,22 @@ module md_engine_control (
         end
     endfunction
 
-    reg fetch_forward;
+    // forward selects, one-hot, the waiting entry before the running job
+    reg fetch_from_wait;
+    reg fetch_from_job;
+    reg fetch_from_map;
 
     always @(posedge clk) begin
-        fetch_forward <= covered(map_address, job_active, job_origin, job_mask);
+        fetch_from_wait <= covered(map_address, wait_valid, wait_origin, wait_mask);
+        fetch_from_job  <= !covered(map_address, wait_valid, wait_origin, wait_mask) &&
+                           covered(map_address, job_active, job_origin, job_mask);
+        fetch_from_map  <= !covered(map_address, wait_valid, wait_origin, wait_mask) &&
+                           !covered(map_address, job_active, job_origin, job_mask);
     end
 
-    wire [63:0] fetched = fetch_forward ? job_unit : map_data;
+    wire [63:0] fetched = ({64{fetch_from_wait}} & {8'd0, wait_unit}) |
+                          ({64{fetch_from_job}} & job_unit) |
+                          ({64{fetch_from_map}} & map_data);
 
     always @(posedge clk) begin
         if (state == S_FETCH) begin
@@ -512,7 +529,7 @@ module md_engine_control (
     // A load waits while a mode-map job is pending, because that job takes
     // its unit from the settle and its place from these values.
     assign set_load = head_cu && !set_valid && (!back_busy || settled) && !job_pending &&
-                      !(settled && settled_write && job_active);
+                      !(settled && settled_write && job_active && wait_valid);
 
     // neighbour-derived values
     wire        left_ok   = near[0][44];
@@ -638,8 +655,8 @@ module md_engine_control (
     end
 
     // A last candidate enters the neighbour stage only once the record before
-    // has left and no mode-map job waits, since the settle keeps one record
-    // and the job one waiting unit.
+    // has left and no mode-map job is pending, since the settle keeps one
+    // record and one pending unit.
     assign hold_last = rec_valid || job_pending;
 
     // saved split_inc per node with children, for the update walk
@@ -719,7 +736,7 @@ module md_engine_control (
     wire flush_ok = (state == S_FLUSH) && all_priced && !cmd_valid && !end_queued && token_room;
 
     assign push_end = flush_ok;
-    assign end_fire = !token_empty && (token_head[10:9] == T_END) && back_idle && !cmd_valid && !job_pending &&
+    assign end_fire = !token_empty && (token_head[10:9] == T_END) && back_idle && !cmd_valid && !job_pending && !wait_valid &&
                       !write_back_active;
 
     always @(posedge clk) begin
@@ -820,23 +837,27 @@ module md_engine_control (
         if (clear)
             gate_ok <= 1'b0;
         else
-            gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active && !write_back_active &&
+            gate_ok <= waiting && !rec_valid && !context_busy && !cmd_valid && !job_active && !wait_valid && !job_pending && !write_back_active &&
                        (outstanding == 2'd0) && token_empty && !prefetch_run && !(prefetch_early && !prefetch_done);
     end
 
     // mode-map jobs
-    // A winning CU whose settle meets a job still writing holds its own until
-    // that one has finished. The next CU's neighbour values are not loaded
-    // meanwhile, so no candidate can change the settled unit.
+    // A winning CU whose settle meets a job still writing is kept in the
+    // waiting entry until that one has finished. When that entry is taken
+    // too, the CU holds its own in the settle until the entry frees. The
+    // next CU's neighbour values are not loaded meanwhile, so no candidate
+    // can change the settled unit.
     wire job_settle = settled && settled_write;
-    wire job_start  = (job_settle || job_pending) && !job_active;
+    wire job_resume = wait_valid && !job_active;
+    wire job_start  = job_settle && !job_active && !wait_valid;
+    wire job_queue  = (job_settle || job_pending) && (job_active != wait_valid);
 
     always @(posedge clk) begin
         if (clear || start)
             job_pending <= 1'b0;
-        else if (job_settle && job_active)
+        else if (job_settle && job_active && wait_valid)
             job_pending <= 1'b1;
-        else if (!job_active)
+        else if (job_queue)
             job_pending <= 1'b0;
     end
 
@@ -844,13 +865,20 @@ module md_engine_control (
     // its last CU has settled and its job has started.
     wire fetch_end  = push_cu && (intake_done || close_now);
     wire leave      = ((close_now && (state == S_OPEN)) || fetch_end || push_rule) && (cu_index != 7'd84);
-    wire drain_done = (state == S_DRAIN) && token_empty && (outstanding == 2'd0) && !job_pending && !cmd_valid;
+    wire drain_done = (state == S_DRAIN) && token_empty && (outstanding == 2'd0) && !job_pending && !wait_valid && !cmd_valid;
 
     assign advance = drain_done || leave;
 
     always @(posedge clk) begin
         if (clear || start) begin
             job_active <= 1'b0;
+        end else if (job_resume) begin
+            job_active  <= 1'b1;
+            job_unit    <= {8'd0, wait_unit};
+            job_origin  <= wait_origin;
+            job_depth   <= wait_depth;
+            job_count   <= 4'd0;
+            job_address <= job_place(wait_origin, wait_depth, 4'd0);
         end else if (job_start) begin
             job_active  <= 1'b1;
             job_unit    <= unit;
@@ -863,6 +891,23 @@ module md_engine_control (
             job_address <= job_place(job_origin, job_depth, job_count + 4'd1);
             if (job_count == job_last)
                 job_active <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (clear || start)
+            wait_valid <= 1'b0;
+        else if (job_queue)
+            wait_valid <= 1'b1;
+        else if (job_resume)
+            wait_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (job_queue) begin
+            wait_unit   <= unit[55:0];
+            wait_origin <= set_origin;
+            wait_depth  <= closing_depth;
         end
     end
 
