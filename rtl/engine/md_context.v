@@ -2,7 +2,7 @@
 // staging set. Commands from the engine control copy the header words into
 // the pricing registers, walk the final quad tree of a settled CTU (one
 // read-modify-write a cycle, bypassing the word written in the cycle before,
-// while a finder looks up the next final CU and reads its unit),
+// while a finder looks up the next final CUs and reads their units),
 // write the snapshot, and fill the staging set from a snapshot or from the
 // QP initialization before it becomes the working set. A walk changes only
 // words 0 to 2, so in the last row, where no row loads the snapshot, a later
@@ -64,6 +64,7 @@ module md_context (
     localparam FIND_CAPTURE = 3'd2;
     localparam FIND_HAVE    = 3'd3;
     localparam FIND_DONE    = 3'd4;
+    localparam FIND_PAST    = 3'd5;
 
     reg [2:0] state;
     reg [5:0] step;
@@ -112,7 +113,13 @@ module md_context (
     wire snap_read    = (state == ST_SNAP) && mem_own &&
                         (snap_held ? (mem_free && !snap_stop) : (!beat[5] && !snap_yield && !snap_pause));
 
-    assign cmd_ack = ((state == ST_IDLE) || snap_yield) && cmd_valid;
+    // A walk that ends, or a copy that ends without a walk or snapshot to
+    // follow, takes the next command in its last cycle instead of in idle.
+    wire walk_end;
+    wire walk_finish = walk_end && !flag_snap;
+    wire copy_finish = (state == ST_COPY) && (step == 6'd3) && !flag_walk && !flag_snap && !cmd_row && !cmd_copy;
+
+    assign cmd_ack = ((state == ST_IDLE) || snap_yield || walk_finish || copy_finish) && cmd_valid;
     assign busy    = (state != ST_IDLE);
 
     // saved split_inc of every node with children, one bank per CTU parity
@@ -127,11 +134,16 @@ module md_context (
     // walk finder
     // It steps over outside nodes, descends into crossing ones and reads the
     // first unit of the next inside node, while the bins of the node before
-    // are applied.
+    // are applied. A found node waits in the ready entry and the finder goes
+    // on to the one after, so a leaf of few bins need not wait for the search.
     reg [2:0]  find_state;
     reg [1:0]  find_depth;
     reg [5:0]  find_z;
     reg [17:0] find_unit;
+    reg        ready_valid;
+    reg [1:0]  ready_depth;
+    reg [5:0]  ready_z;
+    reg [17:0] ready_unit;
 
     wire [2:0] unit_x = {find_z[4], find_z[2], find_z[0]};
     wire [2:0] unit_y = {find_z[5], find_z[3], find_z[1]};
@@ -155,6 +167,15 @@ module md_context (
     endfunction
 
     wire [6:0] find_skip = next_z(find_z, find_depth);
+
+    // The finder decides whether the next node's corner is in the picture as
+    // it steps there, so that an inside node is read in its first cycle.
+    function corner_at;
+        input [5:0] z;
+        begin
+            corner_at = ({1'b0, z[4], z[2], z[0]} < width) && ({1'b0, z[5], z[3], z[1]} < height);
+        end
+    endfunction
 
     // shallowest inside node at this corner; an 8x8 at a corner in the
     // picture is always inside
@@ -312,7 +333,10 @@ module md_context (
 
     // The next node is taken when none is applied or the last bin of the one
     // before is applied this cycle.
-    wire        walk_take      = (state == ST_WALK) && (find_state == FIND_HAVE) && (!walk_active || leaf_final);
+    wire        walk_take      = (state == ST_WALK) && ready_valid && (!walk_active || leaf_final);
+
+    // the last write lands one cycle after the last bin
+    assign walk_end = (state == ST_WALK) && (find_state == FIND_DONE) && !ready_valid && !walk_active && !update_valid;
 
     // bin to apply this cycle
     reg       emit;
@@ -530,6 +554,7 @@ module md_context (
             pricing_ready <= 1'b0;
             snap_done     <= 1'b0;
             find_state    <= FIND_DONE;
+            ready_valid   <= 1'b0;
             walk_active   <= 1'b0;
         end else begin
             snap_done <= 1'b0;
@@ -564,9 +589,10 @@ module md_context (
                                 end else begin
                                     find_z     <= find_skip[5:0];
                                     find_depth <= aligned_depth(find_skip[5:0]);
+                                    if (corner_at(find_skip[5:0]))
+                                        find_state <= FIND_READ;
                                 end
                             end else begin
-                                find_depth <= inside_depth;
                                 find_state <= FIND_READ;
                             end
                         end
@@ -576,33 +602,50 @@ module md_context (
                         end
                         FIND_CAPTURE: begin
                             find_unit  <= {map_data[55:42], map_data[3:0]};
-                            find_state <= FIND_HAVE;
+                            find_state <= ready_valid ? FIND_HAVE : FIND_PAST;
                         end
                         FIND_HAVE: begin
+                            if (!ready_valid)
+                                find_state <= FIND_PAST;
+                        end
+                        FIND_PAST: begin
                             // the search goes on after the final CU of this node
-                            if (walk_take) begin
-                                if (find_past[6]) begin
-                                    find_state <= FIND_DONE;
-                                end else begin
-                                    find_z     <= find_past[5:0];
-                                    find_depth <= aligned_depth(find_past[5:0]);
-                                    find_state <= FIND_SEARCH;
-                                end
+                            if (find_past[6]) begin
+                                find_state <= FIND_DONE;
+                            end else begin
+                                find_z     <= find_past[5:0];
+                                find_depth <= aligned_depth(find_past[5:0]);
+                                find_state <= corner_at(find_past[5:0]) ? FIND_READ : FIND_SEARCH;
                             end
                         end
                         default: begin
                         end
                     endcase
 
+                    // ready entry, filled from the capture when free
+                    if ((find_state == FIND_CAPTURE) && !ready_valid) begin
+                        ready_valid <= 1'b1;
+                        ready_depth <= inside_depth;
+                        ready_z     <= find_z;
+                        ready_unit  <= {map_data[55:42], map_data[3:0]};
+                    end else if ((find_state == FIND_HAVE) && !ready_valid) begin
+                        ready_valid <= 1'b1;
+                        ready_depth <= inside_depth;
+                        ready_z     <= find_z;
+                        ready_unit  <= find_unit;
+                    end else if (walk_take) begin
+                        ready_valid <= 1'b0;
+                    end
+
                     // bins of the node taken: split flags down to its final
                     // CU, then the CU's own bins
                     if (walk_take) begin
                         walk_active <= 1'b1;
-                        walk_leaf   <= (find_depth == 2'd3);
-                        walk_depth  <= find_depth;
-                        walk_z      <= find_z;
-                        unit        <= find_unit;
-                        leaf_mask   <= leaf_bins(find_unit);
+                        walk_leaf   <= (ready_depth == 2'd3);
+                        walk_depth  <= ready_depth;
+                        walk_z      <= ready_z;
+                        unit        <= ready_unit;
+                        leaf_mask   <= leaf_bins(ready_unit);
                     end else if (walk_active) begin
                         if (!walk_leaf) begin
                             if (node_split)
@@ -615,8 +658,7 @@ module md_context (
                         end
                     end
 
-                    // the last write lands one cycle after the last bin
-                    if ((find_state == FIND_DONE) && !walk_active && !update_valid)
+                    if (walk_end)
                         state <= flag_snap ? ST_SNAP : ST_IDLE;
                 end
 
@@ -659,6 +701,9 @@ module md_context (
             // A snapshot that gives way resumes after the command's copy and
             // walk, at the word where it stopped.
             if (cmd_ack) begin
+                step        <= 6'd0;
+                beat        <= (state == ST_SNAP) ? beat : 6'd0;
+                snap_held   <= (state == ST_SNAP) && snap_held;
                 flag_walk   <= cmd_walk;
                 flag_snap   <= cmd_snap || (state == ST_SNAP);
                 slot        <= cmd_slot;
@@ -667,7 +712,8 @@ module md_context (
                 height      <= cmd_height;
                 find_depth  <= 2'd0;
                 find_z      <= 6'd0;
-                find_state  <= FIND_SEARCH;
+                find_state  <= FIND_READ;
+                ready_valid <= 1'b0;
                 walk_active <= 1'b0;
                 if (cmd_row || cmd_copy)
                     pricing_ready <= 1'b0;
