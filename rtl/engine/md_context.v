@@ -24,6 +24,7 @@ module md_context (
     input      [3:0]   cmd_height,
     input              snap_unused,
     output             cmd_ack,
+    input              copy_near,
     output             busy,
     output reg         pricing_ready,
     output reg [191:0] pricing,
@@ -100,16 +101,16 @@ module md_context (
     // Each beat is read one cycle before it goes to the port, and the next
     // beat is read in the cycle that it goes, so a burst takes four cycles.
     // Between bursts the snapshot lets the control's line-buffer work have
-    // the port, and an unused snapshot gives way to a waiting command from
-    // its second burst on. No beat of the next burst is read ahead while
-    // either waits.
+    // the port and waits while the control is about to ask for a copy, and an
+    // unused snapshot gives way to a waiting command from its second burst
+    // on. No beat of the next burst is read ahead while any of these waits.
     reg  snap_held;
     wire snap_issue   = (state == ST_SNAP) && snap_held && mem_free;
     wire snap_between = (state == ST_SNAP) && !snap_held && (beat[1:0] == 2'd0) && !beat[5];
     wire snap_give    = cmd_valid && (!cmd_walk || snap_unused);
     wire snap_yield   = snap_between && snap_give && (!cmd_walk || (beat[4:2] != 3'd0));
-    wire snap_pause   = snap_between && mem_control_want;
-    wire snap_stop    = (beat[1:0] == 2'd3) && (snap_give || mem_control_want || (beat[4:2] == 3'd7));
+    wire snap_pause   = snap_between && (mem_control_want || copy_near);
+    wire snap_stop    = (beat[1:0] == 2'd3) && (snap_give || mem_control_want || copy_near || (beat[4:2] == 3'd7));
     wire snap_read    = (state == ST_SNAP) && mem_own &&
                         (snap_held ? (mem_free && !snap_stop) : (!beat[5] && !snap_yield && !snap_pause));
 

@@ -175,6 +175,7 @@ module md_engine #( `endif
     wire         cmd_init;
     wire         cmd_copy;
     wire         cmd_walk;
+    wire         copy_near;
     wire         cmd_snap;
     wire [2:0]   cmd_slot;
     wire         cmd_parity;
@@ -260,6 +261,7 @@ module md_engine #( `endif
         .cmd_init         (cmd_init),
         .cmd_copy         (cmd_copy),
         .cmd_walk         (cmd_walk),
+        .copy_near        (copy_near),
         .cmd_snap         (cmd_snap),
         .cmd_slot         (cmd_slot),
         .cmd_parity       (cmd_parity),
@@ -448,6 +450,7 @@ module md_engine #( `endif
         .cmd_init         (cmd_init),
         .cmd_copy         (cmd_copy),
         .cmd_walk         (cmd_walk),
+        .copy_near        (copy_near),
         .cmd_snap         (cmd_snap),
         .cmd_slot         (cmd_slot),
         .cmd_parity       (cmd_parity),

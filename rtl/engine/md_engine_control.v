@@ -75,6 +75,7 @@ module md_engine_control (
     output reg [3:0]   cmd_height,
     output reg         last_row,
     input              cmd_ack,
+    output             copy_near,
     input              context_busy,
     input              pricing_ready,
 
@@ -326,10 +327,11 @@ module md_engine_control (
     wire        fetch_free = !fetch_held && !job_pending;
     // An inside CU's fetch reads from its second cycle in S_CU, once the CU
     // has been seen to be inside, so that outside and crossing CUs leave the
-    // map to the update walk and the jobs.
+    // map to the update walk and the jobs. The walk may also read in the last
+    // cycle of a fetch, which reads nothing.
     reg         cu_checked;
     wire        fetch_go  = (state == S_CU) && cu_checked && fetch_free;
-    wire        map_block = fetch_go || (state == S_FETCH) || (state == S_WB) || (state == S_WBDONE);
+    wire        map_block = fetch_go || ((state == S_FETCH) && (step != 6'd3)) || (state == S_WB) || (state == S_WBDONE);
     // Fetch reads are issued whether or not the unit is available or the
     // fetch follows at all, to keep the CU geometry off the map address path.
     wire        fetch_read = fetch_go || ((state == S_FETCH) && ((step == 6'd1) || (step == 6'd2)));
@@ -338,9 +340,10 @@ module md_engine_control (
     reg         map_write;
     reg  [6:0]  map_address;
 
-    // The update walk may read between the write-back's reads, and goes
-    // first, but not while a unit read by the write-back waits for the shared
-    // memory.
+    // The update walk may read between the write-back's reads and goes
+    // first. It may also read while a unit read by the write-back is passed
+    // to the shared memory, since that unit is taken from the map output in
+    // the same cycle.
     wire write_back_map_busy = write_back_active && (write_back_phase || write_back_map_read);
 
     assign walk_map_ready = walk_map_request && !map_block && !(job_active && (job_origin[6] == walk_map_address[6]));
@@ -349,16 +352,18 @@ module md_engine_control (
         cu_checked <= (state == S_CU) && cu_inside && !fetch_go;
     end
 
-    assign walk_map_grant = walk_map_ready && !(write_back_active && write_back_phase);
+    assign walk_map_grant = walk_map_ready;
 
     always @(*) begin
-        map_enable  = walk_map_grant;
+        map_enable  = 1'b0;
         map_write   = 1'b0;
         map_address = walk_map_address;
         if (fetch_read) begin
             map_enable  = 1'b1;
             map_address = (state == S_CU) ? left_address : ((step == 6'd1) ? above_address : ar_address);
-        end else if (job_active && !walk_map_grant) begin
+        end else if (walk_map_grant) begin
+            map_enable  = 1'b1;
+        end else if (job_active) begin
             map_enable  = 1'b1;
             map_write   = 1'b1;
             map_address = job_address;
@@ -736,6 +741,11 @@ module md_engine_control (
     wire flush_ok = (state == S_FLUSH) && all_priced && !cmd_valid && !end_queued && token_room;
 
     assign push_end = flush_ok;
+
+    // The snapshot holds its next burst while a copy is about to be asked for,
+    // so that the copy need not wait behind a whole burst.
+    assign copy_near = (state == S_FLUSH) && !cmd_valid;
+
     assign end_fire = !token_empty && (token_head[10:9] == T_END) && back_idle && !cmd_valid && !job_pending && !wait_valid &&
                       !write_back_active;
 
