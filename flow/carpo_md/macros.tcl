@@ -13,8 +13,8 @@ set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set west_strip 22.0
-set arbiter_gap 12.0
+set west_strip 21.0
+set arbiter_gap 11.0
 
 proc instances_of {master_name} {
   set found {}
