@@ -13,8 +13,10 @@ set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set west_strip 21.0
-set arbiter_gap 11.0
+# The west strip is 20.1 so that it still measures 20 um once the engines'
+# x is rounded to a site.
+set west_strip 20.1
+set arbiter_gap 10.0
 
 proc instances_of {master_name} {
   set found {}
