@@ -522,10 +522,19 @@ pipeline. Only that CU can still change a unit that is read, and only a unit
 that lies inside it. Its neighbour values are loaded into the neighbour stage
 once the CU before has settled, and a unit read from inside that CU is then
 replaced by the CU's own unit if the CU won. If it was split, the map already
-holds its children's units. A unit still being written by a mode-map write is
-read from the write in flight, so "decided so far" is exact. For example, the
-left neighbour of the second 8x8 of a 16x16 is the first 8x8, which usually
-is still being costed when the second one's neighbours are read.
+holds its children's units. For example, the left neighbour of the second 8x8
+of a 16x16 is the first 8x8, which usually is still being costed when the
+second one's neighbours are read.
+
+A CU that wins writes its units into the mode map in the background (a
+mode-map job), bottom row first, while the next CUs are fetched. The job
+has two entries, each holding a unit, the CU's origin and its depth. A CU
+that wins while a job is running waits in the second entry and starts its
+own write once the first has finished. A fetch reads a unit from the waiting
+entry if that covers it, else from the running job, else from the map, so
+"decided so far" is exact. Only a winning CU that settles while both entries
+are taken keeps its unit in the settle, and the next CU's neighbour values are
+not loaded until an entry is free.
 
 Derived values:
 
@@ -641,18 +650,28 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   the next bin hits the same word. The walk uses only values saved when the
   CU was decided, because the neighbours' units may since have been
   overwritten.
-* **Walk timing.** While the bins of one final CU are applied, the walk looks
-  up the next final CU and reads its unit from the mode map. It steps over
-  an outside node in one core cycle. From a node whose top-left unit is in
-  the picture it goes at once to the shallowest inside node at that corner,
-  at most an 8x8, so a crossing node costs no cycle of its own. Once begun,
-  the walk therefore applies a bin in every cycle unless the mode map is
-  busy. The map serves the reads of a CU's neighbour units and of the
-  line-buffer write-back first and the walk's reads next, and a mode-map
-  write of a settled CU pauses for each walk read. The walk waits only while
-  a mode-map write into the half of the CTU being walked is still running.
-  For example, the walk of CTU ``c`` reads from CTU ``c``'s half while the
-  CUs of CTU ``c + 1`` write theirs into the other half.
+* **Walk timing.** A finder runs ahead of the bins. It looks up the next
+  final CU and reads its unit from the mode map, and a found CU waits in a
+  ready entry while the finder goes on to the one after, so the finder stays
+  up to two CUs ahead of the bins being applied. It steps over an outside
+  node in one core cycle. From a node whose top-left unit is in the picture
+  it goes at once to the shallowest inside node at that corner, at most an
+  8x8, and it reads that node's unit in its first cycle there, so a crossing
+  node costs no cycle of its own. Once begun, the walk therefore applies a
+  bin in every cycle unless the mode map is busy.
+* **Mode-map order.** The map serves, in this order, a CU's neighbour
+  fetch, the walk's reads, the mode-map jobs and the line-buffer
+  write-back's reads, so a job pauses for each walk read. The walk may read
+  in the last cycle of a fetch, in which the fetch reads nothing, and while
+  the write-back passes a unit it has read to the shared memory. It may not
+  read during the write-back of a row's last CTU, and it waits while a job
+  into the half of the CTU being walked is still running. For example, the walk
+  of CTU ``c`` reads from CTU ``c``'s half while the CUs of CTU ``c + 1``
+  write theirs into the other half.
+* **Commands.** The context unit takes the next command in the last cycle
+  of a walk that has no snapshot to follow, and in the last cycle of a copy
+  that has no walk or snapshot to follow, so a copy asked for at the end of
+  a walk starts on the next cycle.
 * **Last CTU of a row.** Its walk is skipped unless it is CTU 1, since no CTU
   prices after it.
 * **Snapshots.** After the walk of CTU 1 of row ``r``, the working set (32 words)
@@ -662,7 +681,10 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   The write is eight bursts of four words, one word per core cycle, about 40
   core cycles in all. Between bursts the engine's line-buffer prefetch and
   write-back take the shared-memory port first, and a waiting copy goes
-  ahead of any burst, because a copy only reads words 0 to 2. In the last
+  ahead of any burst, because a copy only reads words 0 to 2. The snapshot
+  also holds its next burst while the engine waits for a CTU's last
+  candidates to leave the neighbour stage before asking for the copy
+  (``copy_near``), so that the copy does not find a burst just begun. In the last
   row of the picture no row loads the snapshot, so from the second burst on
   a waiting walk of a later CTU goes first too. The first burst holds words
   0 to 3 and a walk changes only the header contexts (words 0 to 2), so the
@@ -726,8 +748,8 @@ Every functional flop is a scan flop on a chain, except the reset
 synchronizers and the divider flops, and no chain ends on a synchronizer's
 first stage. The top has four chains of at most 700 flops. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,588 flops make chains of 897 (3,701 flops and chains of 926 or 925 in the
-speed grade).
+3,684 flops make chains of 921 (3,797 flops and chains of 950 or 949 in the
+speed grade, ``make engine-synth`` at ``201eb74``).
 
 The outline goal set at RTL freeze is a die of at most 36,760 um2: 54%
 utilization of the frozen design's flat cell and SRAM area on the routed
@@ -740,33 +762,38 @@ The four engine strips are stacked two from the south edge and two from the
 north, with a channel between engines 1 and 2 for every west-to-east net.
 The engines' pins must sit on the top's tracks, so each strip starts on a
 multiple of 0.192 um, and strips of 154 rows (41.58 um) leave a channel of
-7.76 um with placement rows across the engines. A row more per strip would
-leave 6.73 um, under the 7 um that the floorplan check asks for. Across the
-core, from west to east, are:
+7.76 um with 20 placement rows across the engines. A row more per strip
+would leave 6.73 um, under the 7 um that the floorplan check asks for.
+Across the core, from west to east, are:
 
-* the west strip (22 um), with the clock port, divider, receive, AXI, reset,
+* the west strip (20 um), with the clock port, divider, receive, AXI, reset,
   distributor and scheduler logic and all west pins, the candidate pins in
-  the middle next to the divider;
-* the engines (137.862 um, a core of 2549 sites by 152 rows);
-* a gap of 12 um for the shared-memory arbiter;
-* the line-buffer SRAM (16.72 x 84.0 um) on the north edge and the snapshot
-  SRAM (33.25 x 46.8 um) on the south edge, both with their pins facing
-  west. The snapshot SRAM's east side is 4.66 um from the core edge;
-* between the SRAMs and the east edge, the collector and the ``clk_qtr``
-  output register, with the decision pins in the middle of the edge.
+  the middle next to the divider. The flow asks for 20.1 um, and the
+  engines' x, rounded to a site, leaves 20.088 um;
+* the engines (144.18 um, a core of 2666 sites by 152 rows);
+* the east strip (45.5 um), which begins with a gap of 10 um for the
+  shared-memory arbiter. Behind the gap the line-buffer SRAM
+  (16.72 x 84.0 um) sits on the north edge and the snapshot SRAM
+  (33.25 x 46.8 um) on the south edge, both with their pins facing west,
+  and the snapshot SRAM's east side is 2.2 um from the core edge. Between
+  the SRAMs and the east edge lie the collector and the ``clk_qtr`` output
+  register, with the decision pins in the middle of the edge.
 
-The engine and the top are sized from the placed cell areas of the layout
-of ``ace84e5`` (run record "Latency repair: the neighbour stage"). That
-engine filled the core of the earlier strip (2352 sites by 150 rows) to 76.9%
-at placement. In the core of 2549 sites by 152 rows the same cells come to
-about 70.5%, inside the floorplan's 60% to 72% (an estimate until the engine
-is placed again). Flattened, the same layout filled the earlier core of
-35,683 um2 to 58.2% at placement and to 61.8% at the end. In the core of
-36,582 um2 that is about 57% at placement and about 60% at the end
-(estimates). The block therefore misses its utilization target of 54%, which
-the project's level check holds to 50% to 58%, and will be outside that
-range at the end. The die is at its area goal, so there is no room left to
-meet the target, and the miss is an open item.
+So the core's 209.74 um are 20.09 + 144.18 + 45.47 um. The engine strip is
+sized from the engine's synthesized area. At ``make engine-synth`` the
+engine comes to 3,774 um2 with its SRAMs at 2 lanes and 3,936 um2 at 4.
+Placed in the strip (``make engine-place`` at ``cb1cce4``, floorplan check),
+it fills the strip's core of 5,908 um2 to 68.5% at 2 lanes and 71.0% at 4,
+inside the floorplan's 60% to 72%.
+
+Flattened, the layout of ``fe8f242`` (the engine before the waiting
+mode-map job and the walk's ready entry, in strips of 137.862 um) filled the
+core to 56.8% after placement. For this engine and floorplan we expect
+about 57.7% after placement and about 61% at the end (estimates until the
+layout of ``cb1cce4`` has run). The block therefore misses its utilization
+target of 54% at the end. The project's level check holds the figure to
+50% to 58%, so the final figure will fail it. The die is at its area goal,
+so there is no room left to meet the target, and the miss is an open item.
 
 Sizing
 ------
@@ -786,8 +813,9 @@ one per ``ceil(16 / LANES)`` core cycles) the bound is 32 core cycles. Some
 inputs need more time for their records or their update walks than their
 candidates give, and no engine can hold the bound for them (below). Of the
 others, CUs of one candidate of the ordinary mix at exactly the rated input
-still miss it in a row of short CTUs and after a winning 64x64 CU, and at 4
-lanes also in a 64 x 64 picture. These misses are open items of the design.
+still miss it in a long row one unit high at 2 lanes and in full CTUs at
+4 lanes, and CUs of two most-bins candidates miss it at 6 lanes. These
+misses are open items of the design.
 
 .. list-table:: Latency budget of a most-bins candidate, core cycles
    :header-rows: 1
@@ -871,12 +899,13 @@ crossing parents), 60 core cycles of the port. So the bench does not judge:
 
 * one most-bins candidate per CU in a 256 x 8 picture at the rated input,
   whose CTUs take 64 core cycles at 2 lanes against 96 of walk;
-* at 4 lanes also one, or one or two, candidates per CU in that picture
-  (32 to 48 core cycles a CTU against 60 of records), two or three
-  most-bins candidates per CU there (64 and 96 against 96 of walk and the
-  CTU's last settle), and one most-bins candidate per CU spaced one to four
-  rated times apart (80 on average);
-* at 6 lanes also four most-bins candidates per CU in that picture (96), and
+* at 4 lanes also one, or one or two, candidates per CU in a picture one
+  unit high (256 x 8 and 3840 x 8), 32 to 48 core cycles a CTU against 60
+  of records, two or three most-bins candidates per CU in 256 x 8 (64 and
+  96 against 96 of walk and the CTU's last settle), and one most-bins
+  candidate per CU there spaced one to four rated times apart (80 on
+  average);
+* at 6 lanes also four most-bins candidates per CU in 256 x 8 (96), and
   one candidate per CU in a 64 x 64 or 256 x 64 picture at the rated input,
   whose 85 records a CTU need 340 core cycles against the input's 255.
 
@@ -885,33 +914,43 @@ its own. Italics mark them below.
 
 Three causes of misses remain:
 
-* With one candidate of the ordinary mix per CU in a row of short CTUs (a
-  picture one unit high), a CTU's update walk and the copy behind it still
-  take longer than the next CTU's pricing, although the walk applies fewer
-  bins than that CTU's candidates take core cycles. The CTU after next then
-  starts late, and its first CU is the worst (64 core cycles at 2 lanes in
-  256 x 8, at CU 0 of CTU 3). With one or two candidates per CU the engine
-  keeps up there (28).
-* A winning 64x64 CU writes 16 units to the mode map. In a row of full CTUs
-  of one candidate per CU that write is still running when the next CTU's
-  first CU settles, whose own write then waits, and the second CU's
-  neighbour values wait for it (34 core cycles at 2 lanes in 256 x 64).
+* In a long row one unit high with one candidate of the ordinary mix per CU,
+  the pricing copy of each CTU waits for the update walk of the CTU before
+  it. The walk applies one bin per core cycle and also waits for the finder
+  and the mode map, which takes longer than the 64 core cycles of the next
+  CTU's candidates at 2 lanes. Every CTU therefore starts a little later
+  than the one before, until ``cand_ready`` holds the sender back to about
+  one candidate per 10 core cycles. The latency settles after CTU 4 (80 core
+  cycles in 3840 x 8). The four CTUs of a 256 x 8 picture end before that
+  point and hold the bound (32).
 * At 4 lanes, with one candidate per CU at exactly the rated input, each CU
   gets 4 core cycles, while the loop from one settle to the next takes 6
-  wherever a CU's neighbour lies in the CU before, so the queue grows until
-  ``cand_ready`` holds the sender (82 core cycles in 64 x 64, 76 in
-  256 x 64). The port needs exactly the input's 340 core cycles for a CTU's
-  85 records here, so even a shorter loop would leave no cycle to spare.
+  wherever a CU's neighbour lies in the CU before. The queue grows until
+  ``cand_ready`` holds the sender (74 core cycles in 64 x 64). In 256 x 64 a
+  winning 64x64 CU's write of 16 units adds to it (70). The port needs
+  exactly the input's 340 core cycles for a CTU's 85 records here, so even a
+  shorter loop would leave no cycle to spare.
+* At 6 lanes a CU of two most-bins candidates gets 6 core cycles at the rated
+  input, against the loop of 6 and one more cycle for its second candidate
+  (42 core cycles in 64 x 64).
 
-The bench's latency run plays 34 inputs, each on one engine with
+Two repairs are known and not built. A walk of two bins per core cycle
+(about 250 flops and a longer path) or a shadow copy of the pricing set
+for the long row would remove the first cause. Loading the next CU's
+neighbour values from the settle's compare and multiplying lambda by the
+rate of the own bins before the queue (about 50 flops and a 16 x 11
+multiplier) would shorten the 4-lane loop of the second.
+
+The bench's latency run plays 35 inputs, each on one engine with
 ``dec_ready`` high (see the testbench notes). ``make check-lanes`` plays it at
 2, 4 and 6 lanes, and ``make check-latency-rated`` plays it again with the
 first picture at exactly the rated input too (a beat of two candidates every
 ``2 * ceil(16 / LANES)`` core cycles). A CU offered "after its predecessor"
 below gets its candidates only once the record of the CU before it has been
 taken. Bold figures miss the bound. The figures are from ``make check-lanes``
-on the RTL of ``0b74d8a``, and the row at exactly the rated input from
-``make check-latency-rated`` on the same RTL.
+on the RTL of ``cb1cce4``, and the row at exactly the rated input from
+the same run with ``+rated`` at the rated spacing, as ``make
+check-latency-rated`` plays it.
 
 .. list-table:: Worst latency in core cycles
    :header-rows: 1
@@ -936,13 +975,13 @@ on the RTL of ``0b74d8a``, and the row at exactly the rated input from
      - 18
    * - 64 x 64, one candidate per CU, at exactly the rated input
      - 26
-     - **82**
-     - *82*
+     - **74**
+     - *74*
    * - 64 x 64, one candidate per CU, each one to four rated times after the
        one before
      - 18
+     - 22
      - 26
-     - 30
    * - 64 x 64, two to four candidates per CU, spaced the same way
      - 20
      - 16
@@ -971,17 +1010,21 @@ on the RTL of ``0b74d8a``, and the row at exactly the rated input from
      - 18
    * - 256 x 8, one candidate per CU of the ordinary mix, at exactly the
        rated input
-     - **64**
-     - *86*
-     - *86*
+     - 32
+     - *72*
+     - *72*
    * - 256 x 8, one or two candidates per CU of the ordinary mix, the same
      - 28
-     - *74*
-     - *76*
+     - *64*
+     - *66*
    * - 256 x 64, one candidate per CU of the ordinary mix, the same
-     - **34**
-     - **76**
-     - *76*
+     - 30
+     - **70**
+     - *70*
+   * - 3840 x 8, one candidate per CU of the ordinary mix, the same
+     - **80**
+     - *90*
+     - *88*
 
 The other 18 inputs hold CUs of a fixed number of candidates, every one an
 AMVP candidate with the most context-coded bins (13, 12 in an 8x8), in beats
@@ -998,21 +1041,21 @@ follows by one to four times that, at random.
      - 4 lanes
      - 6 lanes
    * - 1 (256 x 8 only)
-     - *112*
-     - *116*
-     - *116*
+     - *102*
+     - *110*
+     - *110*
    * - 2
-     - 22 / 32
-     - 22 / *90*
-     - **46** / *102*
+     - 22 / 28
+     - 18 / *90*
+     - **42** / *94*
    * - 3
      - 18 / 20
-     - 18 / *46*
+     - 18 / *42*
      - 18 / *56*
    * - 4
      - 22 / 24
-     - 18 / 28
-     - 20 / *42*
+     - 18 / 24
+     - 20 / *40*
    * - 6
      - 22 / 24
      - 18 / 20
@@ -1039,28 +1082,29 @@ follows by one to four times that, at random.
      - 6 lanes
    * - 256 x 8, one
      - 26
-     - *104*
-     - *106*
+     - *90*
+     - *102*
    * - 256 x 8, two in one beat
      - 28
-     - 32
+     - 28
      - 32
    * - 64 x 64, two to four, in pairs
      - 22
      - 18
      - 20
 
-So at 2 lanes every judged input of most-bins CUs holds the bound (worst 32,
-two candidates per CU in 256 x 8), and CUs of one candidate of the ordinary
-mix miss it in a row of short CTUs (64 core cycles) and after a winning
-64x64 CU (34). At 4 lanes CUs of one candidate miss it in full CTUs (82 in
-64 x 64, 76 in 256 x 64), and every other judged input holds it (worst 32).
-At 6 lanes the loop of 6 core cycles meets CUs of two most-bins candidates
-at 6, and those miss (46). The worst judged figures are 64, 82 and 46 core
-cycles at 2, 4 and 6 lanes (``FIGURE cu_latency_cycles``), and the worst of
-the inputs beyond the rates 112, 116 and 116
-(``FIGURE cu_latency_beyond_rates_cycles``). The released block is built at
-2 lanes and its speed grade at 4 (see Sizing).
+So at 2 lanes every judged input holds the bound but one: one candidate per
+CU of the ordinary mix in the 60 CTUs of a 3840 x 8 row (80 core cycles), a
+miss in 1 of the 34 judged inputs. At 4 lanes CUs of one candidate miss it
+in full CTUs (74 in 64 x 64, 70 in 256 x 64), 2 of 28 judged inputs, and
+every other judged input holds it (worst 28). At 6 lanes CUs of two
+most-bins candidates in 64 x 64 miss it (42), 1 of 25. The worst judged
+figures are 80, 74 and 42 core cycles at 2, 4 and 6 lanes (``FIGURE
+cu_latency_cycles``), and the worst of the inputs beyond the rates 102, 110
+and 110, with one most-bins candidate per CU in 256 x 8 (``FIGURE
+cu_latency_beyond_rates_cycles``). The released block is built at 2 lanes
+and its speed grade at 4 (see Sizing). These figures come from one draw of
+each input, and other draws of the same class can read higher.
 
 Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
 (4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
@@ -1141,7 +1185,7 @@ down. A wider picture only dilutes them, because the 12 remain, and it costs
 simulation time. At 16 x 8 CTUs all runs of the bench together take about 15
 seconds of simulation, within the 40 that sign-off allows.
 
-.. list-table:: Throughput on the RTL of ``0b74d8a``, core cycles per CTU per engine (bench runs ``workload`` and ``maxbins``)
+.. list-table:: Throughput on the RTL of ``cb1cce4``, core cycles per CTU per engine (bench runs ``workload`` and ``maxbins``)
    :header-rows: 1
 
    * - part
@@ -1150,15 +1194,15 @@ seconds of simulation, within the 40 that sign-off allows.
      - ``maxbins_ctu_cycles``
      - most bins, four rows in flight (44 gaps)
    * - ``carpo_md`` (2 lanes)
-     - 10,373
-     - 10,983
+     - 10,372
+     - 10,982
      - 11,061
-     - 11,071
+     - 11,070
    * - ``carpo_md_lanes4`` (4 lanes)
-     - 10,097
-     - 10,981
-     - 10,122
-     - 10,977
+     - 10,096
+     - 10,980
+     - 10,124
+     - 10,978
 
 The means over the 44 gaps come from the records that the bench prints with
 ``+trace``. With four rows in flight both pictures are held by the stream at
