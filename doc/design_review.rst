@@ -9,7 +9,8 @@ plan, and DR16 from a change of the architecture during the work (the receive
 queue moved into ``clk_core``), which was reviewed the same way. SG1 to SG4
 concern the four-lane speed grade (``md_engine_lanes4`` and
 ``carpo_md_lanes4``), added after release 1.1. NS1 to NS5, in a table of
-their own, concern the engine's neighbour stage.
+their own, concern the engine's neighbour stage, and WS1 to WS4 the faster
+update walk.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +169,11 @@ their own, concern the engine's neighbour stage.
        the next CTU, the units above the next CTU are read while the CTU
        finishes, the engine steps over a whole outside subtree in one cycle
        and a gated engine wakes when its wait ends. At 2 lanes every judged
-       most-bins input holds the bound (worst 32 core cycles), and one
-       candidate per CU of the ordinary mix misses it in a row of short
-       CTUs (64) and after a winning 64x64 CU (34). At 4 lanes one candidate
-       per CU also misses it in full CTUs (82 in 64 x 64, 76 in 256 x 64),
-       since each CU gets 4 core cycles against the loop of 6. The misses
-       are listed as an open item.
+       input holds the bound but one candidate per CU of the ordinary mix
+       across a long row one unit high (80 core cycles in 3840 x 8, WS1).
+       At 4 lanes one candidate per CU also misses it in full CTUs (74 in
+       64 x 64, 70 in 256 x 64), since each CU gets 4 core cycles against
+       the loop of 6. The misses are listed as an open item.
      - bench run ``latency``; ``make check-lanes check-latency-rated`` (the
        run at 2, 4 and 6 lanes, and at the rated input)
    * - DR16
@@ -228,9 +228,9 @@ their own, concern the engine's neighbour stage.
        check would fail them.
      - medium
      - The speed grade's chain length follows from its own flop count:
-       3,701 flops after synthesis (113 more than two lanes, for the lanes
-       and a third entry in the neighbour stage's queue), so chains of 926
-       or 925.
+       3,797 flops after synthesis (113 more than two lanes, for the lanes
+       and a third entry in the neighbour stage's queue), so chains of 950
+       or 949 (``make engine-synth`` at ``201eb74``).
      - floorplan and scan check and scan flush on the speed grade's databases
    * - SG4
      - The latency margin at 4 lanes was quoted from the paced latency run (22
@@ -238,11 +238,12 @@ their own, concern the engine's neighbour stage.
        the RTL measured 30, two under the bound. The 4-lane budget tables
        disagreed (23 and 24 cycles).
      - medium
-     - Open for the inputs of DR15. At 4 lanes the RTL measures 18 core
-       cycles on the ordinary mix at exactly the rated input, 20 with CUs of
-       32 most-bins candidates and at most 32 on every other judged input,
-       but one candidate per CU of the ordinary mix misses the bound in full
-       CTUs (82 in 64 x 64, 76 in 256 x 64), so no margin can be quoted for
+     - Open for the inputs of DR15. At 4 lanes the RTL of ``cb1cce4``
+       measures 18 core cycles on the ordinary mix at exactly the rated
+       input, 20 with CUs of 32 most-bins candidates and at most 28 on every
+       other judged input, but one candidate per CU of the ordinary mix
+       misses the bound in full CTUs (74 in 64 x 64, 70 in 256 x 64), so no
+       margin can be quoted for
        CUs of one candidate. The specification's budget table sums to 20 at
        4 lanes (NS4). The wait for the ``clk_qtr`` edge is up to 4 core
        cycles, since the collector loads its hand-off register on the core
@@ -286,8 +287,8 @@ to NS5 are its findings.
        or two candidates in 256 x 8 (60 core cycles of records against 32
        to 48) and two or three most-bins candidates there. The input of the
        case is judged and listed as a miss.
-     - ``latency_single_mix_256x8`` in the latency run (64 at 2 lanes),
-       listed as ``latency_rated_backlog``
+     - ``latency_single_mix_256x8`` in the latency run (32 at 2 lanes on
+       the RTL of ``cb1cce4``), and ``latency_single_mix_3840x8`` (WS1)
    * - NS2
      - In 256 x 64 with one candidate per CU of the ordinary mix at 2 lanes,
        CTU 0's winning 64x64 settles at core cycle 797 and its 16-unit
@@ -296,9 +297,12 @@ to NS5 are its findings.
        whose load waits for a waiting write, load at 823. CU 1's record
        comes 34 core cycles after its beat.
      - medium
-     - None yet. A second waiting entry for mode-map writes, which holds its
-       unit, origin and depth, would let the load go on.
-     - ``latency_single_mix_256x64`` in the latency run (34), listed
+     - Mode-map jobs have a waiting entry behind the running one, which
+       holds the unit, origin and depth of a CU that wins while a job runs,
+       and fetches read through both entries, so the load goes on. Only a CU
+       that settles while both entries are taken holds the next load.
+     - ``latency_single_mix_256x64`` in the latency run (30 at 2 lanes on
+       the RTL of ``cb1cce4``)
    * - NS3
      - In 256 x 8 with one or two candidates per CU of the ordinary mix at
        2 lanes, CTU 1's walk applies 51 bins but takes 85 core cycles: 17
@@ -331,10 +335,101 @@ to NS5 are its findings.
        the bench's last_row run still passes at 2 lanes (22), and fails only
        at 4 (50).
      - low
-     - The last_row run plays its own input (``latency_last_row_256x8``).
-       Since the snapshot gives way to a copy in every row, the fault now
-       holds only the walk of CTU 2, for which no CTU of that picture waits,
-       and on the RTL of ``0b74d8a`` it changes no record's timing.
-     - none on the RTL of ``0b74d8a``: the last_row run reads 22 and 18 core
-       cycles at 2 and 4 lanes with the fault as without it, and the
-       latency run's figures do not move
+     - Since the snapshot gives way to a copy in every row, the fault holds
+       only the walk of CTU 2, and in a row of four CTUs no copy waits for
+       it. The last_row run plays ``latency_last_row_320x8``, five CTUs of
+       two most-bins candidates per CU with a beat every 16 core cycles, so
+       the copy for CTU 4 waits behind the held walk.
+     - the last_row run: on the RTL of ``cb1cce4`` it reads 30 and 22 core
+       cycles at 2 and 4 lanes, and 50 and 42 with the fault, which fails
+       at both widths (run record "The last-row fault and the last_row
+       run")
+
+The faster update walk
+----------------------
+
+The walk was changed so that CUs of one candidate keep up in rows one unit
+high: a snapshot gives way to a copy at any burst, the finder goes from a
+crossing node straight to the shallowest inside node at its corner, and
+the walk's reads go ahead of mode-map writes (specification, section
+Contexts across CTUs and rows). The change was reviewed the same way, by
+working cases through it and by playing random pictures. WS1 to WS4 are
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - WS1
+     - Short rows still miss the bound. In a picture 256 x 8 or wider with
+       one candidate of the ordinary mix per CU at the rated input and
+       2 lanes, the next CTU's copy waits for this CTU's walk, so each CTU
+       takes its walk time plus about 6 core cycles, against 64 at the rated
+       input. A walk took 72 to 101 core cycles (mean 79): 37 to 70 bins
+       (mean 52.5), about 9 cycles behind the next CTU's fetch reads and
+       about 16 with nothing ready in the finder, 14 of them outside nodes
+       stepped over one a cycle. On the RTL of ``0b74d8a`` the worst record
+       read 64 core cycles at 256 x 8, 88 at 1024 x 8 and 104 at 3840 x 8.
+     - high
+     - Partly fixed, open for long rows. The latency run plays a row of 60
+       CTUs (``latency_single_mix_3840x8``), so the bench judges the steady
+       state. The finder keeps two nodes ahead through a ready entry and
+       reads an inside node in its first cycle there, the context unit takes
+       the next command in the last cycle of a walk or copy, the walk reads
+       the map in a fetch's idle last cycle and while the write-back passes
+       a unit on, and the snapshot holds its next burst while a copy is
+       about to be asked for. 256 x 8 now reads 32 and 3840 x 8 reads 80 at
+       2 lanes. A finder that jumps past the parent after an outside node of
+       the bottom row gained only 66 to 62 at 256 x 8 and is not built. The
+       repairs still known (a walk of two bins per cycle, a shadow copy for
+       the long row) are in the specification, section Latency and
+       throughput.
+     - ``latency_single_mix_3840x8`` and ``latency_single_mix_256x8`` in
+       the latency run (80 and 32 at 2 lanes, ``make check-lanes`` at
+       ``cb1cce4``), the first listed as ``latency_rated_backlog``
+   * - WS2
+     - The last row's unused snapshot still delayed the walk. In
+       ``latency_single_mix_256x8`` at 2 lanes the walk of CTU 2 was taken
+       36 core cycles late behind the snapshot of CTU 1, which paused for
+       CTU 2's write-back.
+     - medium
+     - None. Writing no snapshot in the last row was tried on the faster
+       walk and read 82 core cycles in 3840 x 8 against 80 without it, so it
+       is not applied. ``copy_near`` and the walk's reads during write-back
+       already remove that wait.
+     - ``latency_single_mix_256x8`` in the latency run (32 at 2 lanes), and
+       the last_row run
+   * - WS3
+     - The documents described the engine without the neighbour stage.
+     - medium
+     - The documents of this tree describe the engine with the neighbour
+       stage and the faster walk, each figure with its run.
+     - the specification's sections Data flow, Neighbours, Contexts across
+       CTUs and rows, and Latency and throughput
+   * - WS4
+     - The mode map held the walk for the whole write-back of a row's last
+       CTU (``S_WB``, ``S_WBDONE``) and in a fetch's third step, where no
+       read is issued.
+     - low
+     - The walk now reads in a fetch's idle last cycle and while any
+       write-back passes a unit to the shared memory. The write-back of a
+       row's last CTU still holds the walk's reads for its whole length,
+       which stays open.
+     - ``latency_single_mix_256x8`` (32 at 2 lanes) and
+       ``latency_spaced2_256x8`` (28 at 4 lanes) in the latency run
+
+Checked and found sound, on the RTL of ``0b74d8a``: 1,100 random pictures
+at 2 lanes and the same 1,100 at 4 lanes matched the model record for
+record (400 of 8 to 336 x 8 to 280 pixels, of which only one width and
+three heights are multiples of 64; 400 of 8 to 520 x 8 to 280, none a
+multiple of 64; 300 of 256 to 376 x 72 to 192, where a copy meets a
+snapshot that the next row loads). A copy took the snapshot port at bursts
+0 to 7 about 440 times, and the rows below loaded the slot correctly. 70
+resets at each width landed during a snapshot, a copy or a walk that it gave
+way to. The finder's descent is equivalent to the old search, and a walk
+read held back a mode-map job at most one cycle in three, so no job starves.
