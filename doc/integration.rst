@@ -4,7 +4,7 @@ CARPO-MD integration notes
 ``carpo_md`` is a hard block of 209.952 x 174.96 um in ASAP7. Candidates and
 register accesses enter on the west edge and decision records leave on the
 east edge. Between the two edges lie four ``md_engine`` hard macros (strips of
-137.862 x 41.58 um, all placed R0), two stacked from the south edge and two
+144.18 x 41.58 um, all placed R0), two stacked from the south edge and two
 from the north. The chip gives the block a single clock root (``clk_core``,
 900 MHz), the sync pulse, three resets, the test controls, and VDD and VSS on
 M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
@@ -17,12 +17,13 @@ records "RTL repairs and latency at the rated input", "Latency at picture
 edges and row starts" and "Divider outputs out of hold repair"). Its engine
 also prices a CU's candidates while the preceding CU is still in the
 pipeline, adds the bins that depend on the neighbours in a stage of their
-own behind the rate lanes, and walks a settled CTU's quad tree with fewer
-waits (section Engine pipeline). The die and the engine strips are larger
-than in release 1.2 to hold that engine, and every pin keeps its released
-place (section Pins). Neither part is signed off. Both parts still miss the
-latency bound for some CUs of one candidate at exactly the rated input
-(section Latency), and the block misses its utilization target of 54%
+own behind the rate lanes, queues a second mode-map write behind the
+running one, and walks a settled CTU's quad tree with fewer waits (section
+Engine pipeline). The die and the engine strips are larger than in release
+1.2 to hold that engine (section Floorplan), and every pin keeps its
+released place (section Pins). Neither part is signed off. Both parts still
+miss the latency bound for some CUs of one candidate at exactly the rated
+input (section Latency), and the block misses its utilization target of 54%
 (section Estimates and open items).
 
 The last signed-off layouts (``make signoff`` and ``make signoff-lanes4`` at
@@ -32,19 +33,20 @@ the engine from before the neighbour stage and the earlier die of
 but those of the latency run, with setup +80.6 ps at SS and hold +15.0 ps at
 FF, and flat timing passed at both corners, ``clk_core``'s spread (72.2 ps)
 and insertion (341.5 ps) included. No layout of this RTL and floorplan has
-been through sign-off yet, so take this hand-off as an early view. Release
-1.2 (``7912d8e``) is the last signed-off hand-off of ``carpo_md``, with the
-six faults.
+been through sign-off yet, so take this hand-off as an early view. The
+places that still give figures of an earlier layout are listed in section
+Estimates and open items. Release 1.2 (``7912d8e``) is the last signed-off
+hand-off of ``carpo_md``, with the six faults.
 
 The clock, timing and power figures in the tables below are those of the
 signed-off release 1.1 databases, which release 1.2 kept for ``carpo_md``
 (run records "make signoff from a clean checkout" and "Release 1.1"): "sign-off"
 is that run's ``signoff run`` of ``carpo_md`` and "flat timing" its ``make
 flat-timing``. The figures of the latest layouts are in the README's targets
-tables. The outline, the pin places, the reset table, the sections Engine
-pipeline, Latency and Throughput rating, and the speed grade's table give
-this RTL and floorplan. The sign-off record is the table of figures that
-``signoff run --record`` keeps in ``runs/``.
+tables. The outline, the floorplan, the pin places, the reset table, the
+sections Engine pipeline, Latency and Throughput rating, and the speed
+grade's table give this RTL and floorplan. The sign-off record is the table
+of figures that ``signoff run --record`` keeps in ``runs/``.
 
 Clock root
 ----------
@@ -371,13 +373,46 @@ and 2.8 ps after it at FF (225.1 against 222.3 ps). A receiver clocked from
 ``clk_qtr_out`` can therefore read the decision budgets against the edge at
 that pin, to within a few ps. In shift it carries ``scan_clk``.
 
+Floorplan
+---------
+
+The die is 648 rows tall, 209.952 x 174.96 um (36,733 um2, under the goal
+of 36,760 um2 set at RTL freeze), and its core is inset by two sites and
+one row. From west to east the core holds:
+
+.. list-table:: Strips across the core (floorplan of ``cb1cce4``)
+   :header-rows: 1
+
+   * - strip
+     - width (um)
+     - contents
+   * - west
+     - 20.088
+     - clock root, divider, receive, AXI, resets, distributor and scheduler,
+       and every west pin
+   * - engines
+     - 144.18
+     - the four engine strips of 41.58 um (154 rows), each with a core of
+       2666 sites by 152 rows, and a channel of 7.76 um between engines 1
+       and 2 for every west-to-east net
+   * - east
+     - 45.5
+     - a gap of 10 um for the shared-memory arbiter, the line-buffer SRAM on
+       the north edge and the snapshot SRAM on the south edge (its east
+       side 2.2 um from the core edge), then the collector, the ``clk_qtr``
+       output register and the decision pins
+
+The CARPO-MD specification derives these sizes in section Implementation
+targets.
+
 Pins
 ----
 
 Every signal pin keeps its place of release 1.2: the floorplan places each
 pin from the released pin order, on its layer and edge and at its released
 y on the west and east edges. The east edge lies 2.592 um further east than
-in release 1.2, and the east pins sit on that edge (x = 209.952 um). The pin
+in release 1.2, and the east pins moved with it, so they sit on that edge
+(x = 209.952 um). The pin
 order file is the reference for each pin. ``make handoff`` writes it to
 ``build/handoff/carpo_md/carpo_md.pins.csv`` (pin, direction, use, layer, edge,
 x and y in um), and make also copies it to the run reports, where it is kept as
@@ -511,9 +546,9 @@ state. The activity comes from a simulation without cell delays, so glitch
 power is left out. The figure is an estimate because the SRAM power is.
 
 The drop and power figures above were taken with the engine from before the
-neighbour stage. The engine of this RTL has about 11% more cell area after
-synthesis (3,699 um2 at ``fe8f242`` against 3,347 at ``83a554e`` at 2 lanes,
-``make engine-synth``), so they do not carry over to it. The layout of
+neighbour stage. The engine of this RTL has about 13% more cell area after
+synthesis (3,774 um2 at ``201eb74`` against 3,347 at ``83a554e`` at 2 lanes,
+SRAMs included, ``make engine-synth``), so they do not carry over to it. The layout of
 ``ace84e5``, the same engine without the faster walk, in the earlier die
 (run record "Latency repair: the neighbour stage"), gives estimates until
 this RTL is signed off: the engine drew 16.1 mW on the workload with 0.79% of
@@ -539,8 +574,8 @@ Scan and test
 The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
 673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,588 flops make chains of 897. In the speed grade 3,701 flops make chains
-of 926 or 925 (``make engine-synth`` at ``fe8f242``, with ``PART=lanes4`` for
+3,684 flops make chains of 921. In the speed grade 3,797 flops make chains
+of 950 or 949 (``make engine-synth`` at ``201eb74``, with ``PART=lanes4`` for
 the speed grade). Reset synchronizer and divider flops are not on any chain.
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds
@@ -606,17 +641,27 @@ neighbour stage, and the next CTU takes candidates while the last CUs of
 this one settle. The update walk and the line-buffer write-back of a CTU
 start once it has settled.
 
-The update walk applies one bin per core cycle and looks up the next final
-CU while it applies the bins of one. It steps over an outside node in a
-cycle and goes from a crossing node straight to the shallowest inside node
-at its corner, so in a row one unit high, where most nodes cross the
-bottom edge, it loses few cycles between CUs. Its mode-map reads go ahead
-of the mode-map writes of the next CTU, which go to the other half of the
-map, and wait only for a write into the walked CTU's own half. A snapshot
-write gives way to the next CTU's context copy at any of its bursts, and in
-the last row also to the walk. The CARPO-MD specification gives the exact
-rules in sections Data flow, Neighbour units of a CU and Contexts across
-CTUs and rows.
+A CU that wins writes its units into the mode map in the background while
+the next CUs are fetched. A second CU that wins during that write waits in
+a second entry, and fetches read through both entries, so the next CU's
+neighbour values need not wait. Only a winning CU that settles while both
+entries are taken holds the next load.
+
+The update walk applies one bin per core cycle. Its finder looks up the
+next final CUs and keeps up to two ready ahead of the bins. It steps over
+an outside node in a cycle and goes from a crossing node straight to the
+shallowest inside node at its corner, whose unit it reads in the same
+cycle, so in a row one unit high, where most nodes cross the bottom edge,
+it loses few cycles between CUs. Its mode-map reads go ahead of the
+mode-map writes, also in the idle last cycle of a neighbour fetch and
+while the line-buffer write-back passes a unit on, and wait only for a
+write into the walked CTU's own half. The context unit takes its next
+command in the last cycle of a walk or copy. A snapshot write gives way to
+the next CTU's context copy at any of its bursts, holds its next burst
+while that copy is about to be asked for, and in the last row also gives
+way to the walk. The CARPO-MD specification gives the exact rules in
+sections Data flow, Neighbour units of a CU and Contexts across CTUs and
+rows.
 
 Latency
 -------
@@ -642,11 +687,11 @@ and 32 at 4. The testbench reports such inputs and does not judge them. The
 CARPO-MD specification works out each of them in section Latency and
 throughput.
 
-The bench's latency run plays 34 inputs, each on one engine with
+The bench's latency run plays 35 inputs, each on one engine with
 ``dec_ready`` high (CARPO-MD testbench, section Latency). The table gives
 the figures that decide the verdict.
 
-.. list-table:: Worst latency in core cycles (``make check-lanes`` on the RTL at ``0b74d8a``)
+.. list-table:: Worst latency in core cycles (``make check-lanes`` on the RTL at ``cb1cce4``)
    :header-rows: 1
 
    * - input
@@ -655,51 +700,60 @@ the figures that decide the verdict.
    * - 64 x 64, one candidate per CU of the ordinary mix, at exactly the rated
        input
      - 26
-     - **82**, missed
-   * - 256 x 8, one candidate per CU of the ordinary mix, at exactly the
-       rated input
-     - **64**, missed
-     - 86, not judged
+     - **74**, missed
+   * - 256 x 64, one candidate per CU of the ordinary mix, the same
+     - 30
+     - **70**, missed
+   * - 3840 x 8, one candidate per CU of the ordinary mix, the same
+     - **80**, missed
+     - 90, not judged
+   * - 256 x 8, one candidate per CU of the ordinary mix, the same
+     - 32
+     - 72, not judged
    * - 256 x 8, one or two candidates per CU of the ordinary mix, the same
      - 28
-     - 74, not judged
-   * - 256 x 64, one candidate per CU of the ordinary mix, the same
-     - **34**, missed
-     - **76**, missed
+     - 64, not judged
    * - every other judged input, worst
      - 28
-     - 32
+     - 28
    * - 256 x 8, one most-bins candidate per CU, at exactly the rated input
-     - 112, not judged
-     - 116, not judged
+     - 102, not judged
+     - 110, not judged
    * - 256 x 8, two and three most-bins candidates per CU, at exactly the
        rated input
-     - 32 and 20
-     - 90 and 46, not judged
+     - 28 and 20
+     - 90 and 42, not judged
    * - 256 x 8, one most-bins candidate per CU, each one to four rated times
        after the one before
      - 26
-     - 104, not judged
+     - 90, not judged
 
-At 2 lanes most-bins CUs hold the bound on every judged input, the worst at
-32 core cycles with two per CU in 256 x 8, but CUs of one candidate of the
-ordinary mix miss it in rows of short CTUs (64 core cycles in 256 x 8) and
-after a winning 64x64 CU (34 in 256 x 64). In the short CTUs a CTU's update
-walk and the copy behind it still take longer than the next CTU's pricing,
-and after the 64x64 its 16-unit mode-map write holds the next CTU's second
-CU. With one or two candidates per CU the short CTUs hold it (28). At 4
-lanes CUs of one candidate also miss it in full CTUs: each of the 85 CUs
-gets 4 core cycles, while the loop from one settle to the next takes 6
-wherever a neighbour of the CU lies in the CU before, so the queue grows
-until ``cand_ready`` holds the sender (82 core cycles in 64 x 64, 76 in
-256 x 64). The port needs all 340 core cycles of that input for the 85
-records, so a shorter loop alone would leave no cycle to spare. These misses
-are open items (``latency_rated_backlog``).
+``carpo_md`` (2 lanes) misses the bound on 1 of its 34 judged inputs: one
+candidate per CU of the ordinary mix across the 60 CTUs of a 3840 x 8 row
+(80 core cycles). There each CTU's pricing copy waits for the update walk
+of the CTU before it, and the walk, at one bin per core cycle plus its
+waits for the finder and the mode map, takes longer than the next CTU's 64
+core cycles of candidates, so every CTU starts later than the one before
+until ``cand_ready`` holds the sender. The four CTUs of a 256 x 8 row end
+before that and hold the bound (32). Every most-bins input it judges holds
+the bound, the worst at 28.
+
+``carpo_md_lanes4`` (4 lanes) misses it on 2 of its 28 judged inputs, both
+with one candidate per CU in full CTUs (74 core cycles in 64 x 64, 70 in
+256 x 64). Each of the 85 CUs gets 4 core cycles, while the loop from one
+settle to the next takes 6 wherever a neighbour of the CU lies in the CU
+before, so the queue grows until ``cand_ready`` holds the sender, and in
+256 x 64 a winning 64x64 CU's write of 16 units adds to it. The port needs
+all 340 core cycles of that input for the 85 records, so a shorter loop
+alone would leave no cycle to spare. Every other input it judges holds the
+bound, the worst at 28. These misses are open items
+(``latency_rated_backlog``).
 
 The reconstruction stage can schedule against 32 core cycles only for the
 inputs that the latency run holds at its part's width. With CUs of one
 candidate at the rated input it must allow for the misses above. No
-input that the run does not play is claimed.
+input that the run does not play is claimed, and other draws of the same
+kind of input can read higher than the one played.
 
 Throughput rating
 -----------------
@@ -721,7 +775,7 @@ fewer rows in flight and are shorter, so the mean over the 44 gaps is the
 closer figure for a 4K row, which has four rows in flight for almost the
 whole picture.
 
-.. list-table:: Core cycles per CTU per engine, steady state (bench runs ``workload`` and ``maxbins`` on the RTL at ``0b74d8a``)
+.. list-table:: Core cycles per CTU per engine, steady state (bench runs ``workload`` and ``maxbins`` on the RTL at ``cb1cce4``)
    :header-rows: 1
 
    * - stream
@@ -731,20 +785,20 @@ whole picture.
    * - sustained workload, mean of 56 gaps
      - mean 6.46; 2 bins 15.1%, 3 bins 4.9%, 5 bins 43.8%, 6 bins 6.2%,
        9 to 10 bins 3.1%, 11 bins 11.9%, 12 bins 12.1%, 13 bins 2.8%
-     - 10,373
-     - 10,097
+     - 10,372
+     - 10,096
    * - the same, mean of the 44 gaps with four rows in flight
      -
-     - 10,983
-     - 10,981
+     - 10,982
+     - 10,980
    * - every candidate at the most bins allowed, mean of 56 gaps
      - 12 for 75.3%, 13 for 24.7%, 7 of them own bins
      - 11,061
-     - 10,122
+     - 10,124
    * - the same, mean of the 44 gaps with four rows in flight
      -
-     - 11,071
-     - 10,977
+     - 11,070
+     - 10,978
 
 Both parts hold the goal of 13,600 core cycles per CTU per engine (10,880
 plus 25%, under the 13,838 of a 4K120 CTU time) on both pictures, so both
@@ -841,12 +895,11 @@ open only on the latency rows, the top passed setup (+34.7 ps at SS), hold
 corners. Take it into a chip only as an early view until a layout of this
 RTL is signed off.
 
-The neighbour stage makes the engine larger at both widths, and the strip
-of 137.862 x 41.58 um is sized for the two-lane engine. The four-lane engine
-filled the earlier strip to 79.8% at placement in the layout of ``ace84e5``
-(run record "Latency repair: the neighbour stage"), which comes to about
-73% of the new strip's core, above the floorplan's 72%. That figure is an
-estimate until the four-lane engine is placed in the new strip.
+The engine strip of 144.18 x 41.58 um is sized for the four-lane engine,
+the larger of the two. Placed in it (``make engine-place`` at ``cb1cce4``,
+floorplan check), the four-lane engine fills the strip's core of 5,908 um2
+to 71.0% and the two-lane engine to 68.5%, both inside the floorplan's 60%
+to 72%.
 
 .. list-table:: What differs for the speed grade
    :header-rows: 1
@@ -869,22 +922,22 @@ estimate until the four-lane engine is placed in the new strip.
      - the same
    * - last candidate to decision, uncontended (bound 32 core cycles,
        section Latency)
-     - missed by CUs of one candidate of the ordinary mix at exactly the
-       rated input in rows of short CTUs and after a winning 64x64 CU
-       (worst 64 core cycles), held by most-bins CUs (worst 32)
-     - missed also by one candidate per CU in full CTUs (82 in 64 x 64, 76
-       in 256 x 64), held by every other judged input, next worst 32
-   * - engine flops and scan chains (``make engine-synth`` at ``fe8f242``)
-     - 3,588, four chains of 897
-     - 3,701, four chains of 926 or 925
+     - missed on 1 of 34 judged inputs, one candidate per CU of the
+       ordinary mix across a 3840 x 8 row (80 core cycles), held by every
+       other judged input (next worst 32)
+     - missed on 2 of 28 judged inputs, one candidate per CU in full CTUs
+       (74 in 64 x 64, 70 in 256 x 64), held by every other judged input
+       (next worst 28)
+   * - engine flops and scan chains (``make engine-synth`` at ``201eb74``)
+     - 3,684, four chains of 921
+     - 3,797, four chains of 950 or 949
    * - engine cell area after synthesis, SRAMs included (same run)
-     - 3,699 um2 (3,347 at ``83a554e``)
-     - 3,825 um2 (about 3,470 at ``83a554e``)
-   * - placed utilization of the engine strip's core
-     - about 70.5%, estimate from the layout of ``ace84e5`` (76.9% of the
-       earlier strip)
-     - about 73%, estimate from the same layout (79.8% of the earlier
-       strip)
+     - 3,774 um2 (3,347 at ``83a554e``)
+     - 3,936 um2 (about 3,470 at ``83a554e``)
+   * - placed utilization of the engine strip's core (``make engine-place``
+       at ``cb1cce4``, floorplan check)
+     - 68.5%
+     - 71.0%
 
 Estimates and open items
 ------------------------
@@ -909,10 +962,12 @@ figures rest on them, or on the engines' abstract views, and are estimates:
 * DRC and LVS, which see the SRAMs as empty cells.
 
 The block misses its utilization target of 54% of the core, counted flat.
-The layout of ``ace84e5`` read 58.2% after placement and 61.8% at the end in
-the earlier core, which comes to about 57% and about 60% in this one
-(estimates until this floorplan is laid out). The project's level check holds
-the figure to 50% to 58%, so the final figure will fail it. The die is
+The layout of ``fe8f242``, with the engine before the waiting mode-map entry
+and the walk's ready entry in strips of 137.862 um, read 56.8% after
+placement. For the RTL and floorplan of ``cb1cce4`` we expect about 57.7%
+after placement and about 61% at the end (estimates until that layout has
+run). The project's level check holds the figure to 50% to 58%, so the
+final figure will fail it. The die is
 already at its area goal of 36,760 um2 (36,733 um2), so there is no room
 left to meet the target (CARPO-MD specification, section Implementation
 targets).
@@ -924,3 +979,59 @@ vendor model.
 
 No target of sign-off of ``carpo_md`` was open in release 1.2. The missing
 Liberty arcs on the divided-clock ports are open for integration.
+
+Figures of earlier layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No layout of the RTL and floorplan of ``cb1cce4`` has finished yet. The
+places below still give layout figures of an earlier run, each marked in
+its section with that run, and they will be replaced by the figures of
+that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - figures
+     - run
+   * - introduction
+     - sign-off verdicts, setup +80.6 ps at SS, hold +15.0 ps at FF, flat
+       ``clk_core`` spread 72.2 ps and insertion 341.5 ps
+     - ``make signoff`` at ``83a554e``
+   * - Clock root
+     - the clock arrival table, the insertion margin, the sink spreads,
+       the 2,885 crossing pairs and their worst skews, the SS Liberty
+       clock path of 302.7 ps
+     - ``make flat-timing`` and sign-off of release 1.1
+   * - Resets
+     - recovery slack 1,011.2 ps at SS
+     - sign-off of release 1.1
+   * - Ports
+     - the slack columns of the port budget table, and the ``clk_qtr_out``
+       offsets of 3.5 and 2.8 ps
+     - sign-off of release 1.1
+   * - Power, supply and IR drop
+     - the static IR drop table and its worst points, 77.9 mW on the
+       workload and the engine's 14.9 mW, and the estimates from the
+       layout of ``ace84e5``
+     - the sign-off runs on the 16 x 8 CTU workload named there, with the
+       engine before the neighbour stage, and run record "Latency repair:
+       the neighbour stage"
+   * - Routing layers
+     - no net above M7
+     - sign-off of release 1.1
+   * - Scan and test
+     - the scan flush of 835 bits and the shift timing table
+     - ``make levels`` and sign-off of release 1.1
+   * - Hand-off views
+     - 29.83 pF of wire capacitance in the SPEF
+     - sign-off of release 1.1
+   * - Speed grade
+     - setup +34.7 ps at SS and hold +9.6 ps at FF
+     - ``make signoff-lanes4`` at ``83a554e``
+   * - Estimates and open items
+     - the ``clk_core`` insertion of 335.8 ps, hold +2.5 ps and flat setup
+       +8.5 ps, power of 77.9 and 80.4 mW, and the top's 56.8% after
+       placement
+     - the runs of the sections above (run record "Four-lane speed grade"
+       for 80.4 mW), and the layout of ``fe8f242``
