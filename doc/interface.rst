@@ -355,7 +355,8 @@ engine's ``clk_core`` pin carries ``scan_clk``.
    * - ``gate_ok``
      - out
      - 1
-     - no CU open, pipeline and record output empty, walk, write-back, snapshot and staging load idle
+     - no CU open, pipeline and record output empty, both mode-map write
+       entries empty, walk, write-back, snapshot and staging load idle
    * - ``wait_go``
      - out
      - 1
