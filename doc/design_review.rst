@@ -425,11 +425,12 @@ its findings.
 
 Checked and found sound, on the RTL of ``0b74d8a``: 1,100 random pictures
 at 2 lanes and the same 1,100 at 4 lanes matched the model record for
-record (400 of 8 to 336 x 8 to 280 pixels, of which only one width and
-three heights are multiples of 64; 400 of 8 to 520 x 8 to 280, none a
-multiple of 64; 300 of 256 to 376 x 72 to 192, where a copy meets a
-snapshot that the next row loads). A copy took the snapshot port at bursts
-0 to 7 about 440 times, and the rows below loaded the slot correctly. 70
-resets at each width landed during a snapshot, a copy or a walk that it gave
-way to. The finder's descent is equivalent to the old search, and a walk
-read held back a mode-map job at most one cycle in three, so no job starves.
+record. Of these, 400 were 8 to 336 pixels wide and 8 to 280 tall, with
+only one width and three heights a multiple of 64, and 400 were 8 to 520
+wide and 8 to 280 tall, none a multiple of 64. The other 300 were 256 to
+376 wide and 72 to 192 tall, where a copy meets a snapshot that the next
+row loads. A copy took the snapshot port at bursts 0 to 7 about 440 times,
+and the rows below loaded the slot correctly. At each width 70 resets
+landed during a snapshot, a copy or a walk that it gave way to. The
+finder's descent is equivalent to the old search, and a walk read held
+back a mode-map job at most one cycle in three, so no job starves.

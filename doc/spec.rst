@@ -533,8 +533,8 @@ that wins while a job is running waits in the second entry and starts its
 own write once the first has finished. A fetch reads a unit from the waiting
 entry if that covers it, else from the running job, else from the map, so
 "decided so far" is exact. Only a winning CU that settles while both entries
-are taken keeps its unit in the settle, and the next CU's neighbour values are
-not loaded until an entry is free.
+are taken keeps its unit in the settle, and the next CU's neighbour values
+are not loaded until an entry is free.
 
 Derived values:
 
@@ -665,13 +665,13 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   in the last cycle of a fetch, in which the fetch reads nothing, and while
   the write-back passes a unit it has read to the shared memory. It may not
   read during the write-back of a row's last CTU, and it waits while a job
-  into the half of the CTU being walked is still running. For example, the walk
-  of CTU ``c`` reads from CTU ``c``'s half while the CUs of CTU ``c + 1``
-  write theirs into the other half.
+  into the half of the CTU being walked is still running. For example, the
+  walk of CTU ``c`` reads from CTU ``c``'s half while the CUs of CTU
+  ``c + 1`` write theirs into the other half.
 * **Commands.** The context unit takes the next command in the last cycle
   of a walk that has no snapshot to follow, and in the last cycle of a copy
-  that has no walk or snapshot to follow, so a copy asked for at the end of
-  a walk starts on the next cycle.
+  that has no walk or snapshot to follow, so the next command does not lose
+  a cycle in idle.
 * **Last CTU of a row.** Its walk is skipped unless it is CTU 1, since no CTU
   prices after it.
 * **Snapshots.** After the walk of CTU 1 of row ``r``, the working set (32 words)
@@ -684,11 +684,11 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   ahead of any burst, because a copy only reads words 0 to 2. The snapshot
   also holds its next burst while the engine waits for a CTU's last
   candidates to leave the neighbour stage before asking for the copy
-  (``copy_near``), so that the copy does not find a burst just begun. In the last
-  row of the picture no row loads the snapshot, so from the second burst on
-  a waiting walk of a later CTU goes first too. The first burst holds words
-  0 to 3 and a walk changes only the header contexts (words 0 to 2), so the
-  slot receives the same set either way. The write resumes after the
+  (``copy_near``), so that the copy does not find a burst just begun. In
+  the last row of the picture no row loads the snapshot, so from the second
+  burst on a waiting walk of a later CTU goes first too. The first burst
+  holds words 0 to 3 and a walk changes only the header contexts (words 0
+  to 2), so the slot receives the same set either way. The write resumes after the
   command. The row, and so the picture, ends only once the snapshot has been
   written.
 * **Row start.** The staging half becomes the working half only after the
@@ -780,9 +780,10 @@ Across the core, from west to east, are:
   register, with the decision pins in the middle of the edge.
 
 So the core's 209.74 um are 20.09 + 144.18 + 45.47 um. The engine strip is
-sized from the engine's synthesized area. At ``make engine-synth`` the
-engine comes to 3,774 um2 with its SRAMs at 2 lanes and 3,936 um2 at 4.
-Placed in the strip (``make engine-place`` at ``cb1cce4``, floorplan check),
+sized for the four-lane engine, the larger of the two, to place under the
+floorplan's limit of 72%. At ``make engine-synth`` (``201eb74``) the engine
+comes to 3,774 um2 with its SRAMs at 2 lanes and 3,936 um2 at 4. Placed in
+the strip (``make engine-place`` at ``cb1cce4``, floorplan check),
 it fills the strip's core of 5,908 um2 to 68.5% at 2 lanes and 71.0% at 4,
 inside the floorplan's 60% to 72%.
 
