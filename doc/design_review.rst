@@ -434,3 +434,71 @@ and the rows below loaded the slot correctly. At each width 70 resets
 landed during a snapshot, a copy or a walk that it gave way to. The
 finder's descent is equivalent to the old search, and a walk read held
 back a mode-map job at most one cycle in three, so no job starves.
+
+The waiting mode-map job and the walk's look-ahead
+--------------------------------------------------
+
+Three later changes give the mode map a waiting write job behind the running
+one, keep the walk's finder two nodes ahead through a ready entry, let the
+walk read the map in a fetch's idle last cycle and during write-back phases,
+and hold a snapshot burst while a copy is about to be asked for
+(``copy_near``). They were reviewed the same way on the RTL of ``cb1cce4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - JW1
+     - ``latency_single_mix_3840x8`` at 2 lanes still misses the bound: 80
+       core cycles at CU 0 of CTU 43, the first miss at CU 0 of CTU 3 (38),
+       and 456 of its 480 records over 32. Walks start every 69.9 core
+       cycles on average against the 64 of a CTU's candidates. A walk takes
+       60.8 cycles for 50.9 bins, of which 3.9 come before the first bin,
+       2.2 after the last and 3.7 are finder bubbles behind fetch reads. The
+       copy for CTU k+1 must come between walk k-1 and walk k and shares the
+       command register with them. The copy for CTU 15 is asked for at
+       cycle 1166 and waits until walk 13 ends at 1181, so walk 14 is taken
+       only at 1185 although CTU 14 had settled by 1165.
+     - medium
+     - Open. Starting walk k's finder during the pricing copy (the copy
+       reads words 0 to 2 in its first three steps, and the walk's first
+       write comes about 4 cycles later) and a second ready entry would
+       bring the period near 62 core cycles by estimate. Neither is built.
+     - the latency run (``cu_latency_single_mix_3840x8_cycles``), listed as
+       ``latency_rated_backlog``
+   * - JW2
+     - Not a demonstrated fault. ``wait_unit`` can be rewritten between the
+       forward select and the data when ``job_resume`` and ``job_queue``
+       meet a fetch read. Only the left read in the ``fetch_go`` cycle can
+       see that timing, and its unit then lies in the settling CU, which the
+       settle patches, or outside both entries.
+     - low
+     - None, since no case fails. A counter for the case read 0 while
+       ``fetch_go`` met ``job_resume`` about 59,000 times. A one-gate guard
+       would select ``job_unit`` when the entry moved to the job in the
+       read cycle.
+     - the random pictures below (counter in the review's scratch bench
+       only)
+
+Checked and found sound: 1,350 random pictures at 2 and 4 lanes matched the
+model record for record, and again with ``dec_ready`` low 30% to 50% of the
+time and with gaps in the input, 4,300 runs in all. 1,199 of the 1,200
+generated pictures have a side that is not a multiple of 64 and 526 a side
+of 32 pixels or less, and they hold 487 winning 64x64 CUs and 910 winning
+32x32 CUs. A parent waited behind its child's job in 32,447 cycles, a third
+CU settled with both entries full 13,487 times and a fetch took neighbours
+from the waiting entry 58,163 times. The forward selects never had two bits
+set, and the write-back never read the waiting entry's half. The walk read
+the map in a fetch's last cycle 158,035 times and during write-back phases
+12,882 times, and no fetch or write-back lost its data or starved.
+``copy_near`` paused a snapshot 251 times, for at most 60 cycles. 144 resets
+of ``clk_core`` or ``clk_half`` at the new triggers, with a job waiting or
+pending, the ready entry full or a ``copy_near`` pause under way, were all
+followed by a correct picture. Not reached: a winning 64x64 settling while
+both entries are full, and rarely a ``copy_near`` pause against a snapshot
+that a later row loads.
