@@ -10,7 +10,9 @@ binarization, rate, cost and settle in series, about 14 core cycles a CU at
 parts and took it back out, because it does not fit the block's outline.
 This record keeps what it gave. The RTL of the repair is that of commit
 ``ace84e5`` (flow settings at ``e2fd2ac``, top ECO at ``3131914``); the tree
-from ``d1a3e37`` on has the engine without it.
+from ``d1a3e37`` to ``0cddc25`` has the engine without it. From ``0b74d8a``
+on the repair is back, in a larger outline (record "Latency repair laid
+out").
 
 The change
 ----------
@@ -141,8 +143,10 @@ and the ECO inserted one buffer for both pins. At ``3131914`` it buffers
 each net on its own, and the top then built, but its sign-off failed on
 two items: func and shift hold -16.3 ps at FF, and every gate-level run of
 the final netlist, which saw ``dec_valid`` high at the start while
-``clk_qtr`` was in reset. The second points at that change of the ECO,
-which is therefore wrong as it stands and is not in this tree. Setup read
+``clk_qtr`` was in reset. The second was first taken for a fault of that
+change of the ECO. It was not: the bench counted the power-on reset's
+``clk_qtr`` edges from power-on, before the divider is aligned (record
+"Latency repair laid out", section The power-on reset check). Setup read
 +112.2 ps at SS, power 83.2 mW (79.1 without the repair) and IR drop 0.49%.
 The level check read 61.8% of the top's core flattened at the end, and the
 flat timing check the same -16.3 ps of hold.
@@ -175,7 +179,7 @@ without it at both widths. Both pass on the engine without the repair too.
 Open
 ----
 
-The latency bound for CUs of few candidates needs either more engine area
-than the outline gives, at the utilization target, or a repair that does not
-add it. Neither is in this tree, and the misses stay listed
-(``latency_rated_backlog``).
+The latency bound for CUs of few candidates needed more engine area than
+the outline of the time gave. The outline has since grown to the die-area
+goal and the block misses the utilization target instead (record "Latency
+repair laid out").

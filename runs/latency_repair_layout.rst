@@ -1,0 +1,136 @@
+Latency repair laid out
+=======================
+
+CUs of few candidates missed the latency bound at and below the rated input
+in both parts, because each short CU waited for the serial fetch, binarize,
+rate, cost and settle of the CU before it (record "Latency of few-candidate
+CUs"). The neighbour stage, which prices a candidate's own bins while the CU
+before settles, held the bound at 2 lanes for most-bins CUs but did not fit
+the outline of the time (record "Latency repair: the neighbour stage"). This
+record covers the engine and floorplan that carry it now, and the one layout
+run of each part on them.
+
+Changes
+-------
+
+The engine is that of the neighbour stage (``0b74d8a``) with four changes to
+the update walk and the mode map, each found by tracing the inputs that
+still missed:
+
+- A snapshot gives way to a copy at any burst, the walk's finder goes from a
+  crossing node straight to the shallowest inside node at its corner, and
+  walk reads of the mode map go ahead of mode-map writes to the other half
+  (``0b74d8a``).
+- Mode-map write jobs get a waiting entry behind the running one, which
+  fetches and the write-back see through the forwarding paths (``26a3ae6``).
+  In 256 x 64 a winning 64x64's 16-unit write no longer holds the next CTU's
+  second CU.
+- The finder stays two nodes ahead through a ready entry, and the context
+  unit takes its next command in the last cycle of a walk or copy
+  (``d15dd45``).
+- The walk reads the map in a fetch's idle last cycle and during write-back
+  phases, and a snapshot holds its next burst while a copy is about to be
+  asked for (``copy_near``, ``1e87fbf``).
+
+The engine has 3,684 flops (3,135 in the released engine) and 3,797 at 4
+lanes, and synthesizes to 3,774 um2 with its SRAMs (3,347) and 3,936 at 4
+lanes (``make engine-synth`` at ``201eb74``). So the floorplan was redrawn.
+The die grows to its area goal, and the engine strip takes the rest of the
+room from the west strip, the arbiter gap and the snapshot SRAM's margin
+(``4b50250``, ``49f57aa``, ``cb1cce4``):
+
+.. list-table:: Floorplan
+   :header-rows: 1
+
+   * - item
+     - released
+     - now
+   * - die
+     - 207.36 x 172.80 um, 35,832 um2
+     - 209.952 x 174.96 um, 36,733 um2 (goal 36,760)
+   * - engine strip
+     - 127.224 x 41.04 um
+     - 144.18 x 41.58 um
+   * - west strip, arbiter gap
+     - 25 um, 14 um
+     - 20 um, 10 um
+   * - engine strip after placement, 2 / 4 lanes
+     - 70% / 71% (flow report)
+     - 68.5% / 71.0% (target 60% to 72%)
+
+A first layout at ``fe8f242``, with the engine of ``0b74d8a`` in a strip of
+137.862 um, filled the four-lane strip to 72.4% after placement. The
+floorplan check failed it, and the strip was widened before the engine gained
+the waiting job and the ready entry. That run's released part went on to the
+end and served to try the top's flow on the new die; it is not the layout of
+this tree.
+
+Latency
+-------
+
+.. list-table:: Worst judged latency of the latency run in core cycles (bound 32), ``make check-lanes``
+   :header-rows: 1
+
+   * - RTL
+     - inputs
+     - 2 lanes
+     - 4 lanes
+     - 6 lanes
+   * - released engine (``d1a3e37``)
+     - 34
+     - 170, 16 of 33 judged miss
+     - 134, 15 of 28
+     - 134
+   * - neighbour stage and faster walk (``0b74d8a``)
+     - 34
+     - 64, 2 of 33
+     - 82, 2 of 28
+     - 46
+   * - this tree (``cb1cce4``)
+     - 35
+     - 80, 1 of 34
+     - 74, 2 of 28
+     - 42, 1 of 25
+
+The 35th input, ``latency_single_mix_3840x8``, is a row of 60 CTUs one unit
+high with one candidate of the ordinary mix per CU. A review showed that four
+CTUs hide the steady state of such a row, so it was added. At ``cb1cce4``
+the 256 x 8 row reads 32 and the 3840 x 8 row 80, and over 17 draws of the
+profile the worst is 98. Each CTU's pricing copy waits for the walk of the
+CTU before it, and walks start every 69.9 core cycles on average against the
+64 of a CTU's candidates, so ``cand_ready`` holds the sender from CTU 4 on.
+At 4 lanes a CU of one candidate gets 4 core cycles while the loop from one
+settle to the next takes 6 (74 in 64 x 64, 70 in 256 x 64). These are the
+listed misses.
+
+Throughput is unchanged by the later changes: 10,372 core cycles per CTU on
+the workload and 11,061 on the most-bins picture at 2 lanes (11,565 and
+17,849 with the released engine), 10,096 and 10,124 at 4 lanes.
+
+The last_row run
+----------------
+
+With the snapshot giving way at any burst, the inverted ``last_row`` compare
+delayed only a walk that nothing in a four-CTU row waits for, and
+``latency_last_row_256x8`` no longer caught it. The run now plays
+``latency_last_row_320x8`` (record "The last-row fault and the last_row
+run"), which reads 30 and 22 core cycles at 2 and 4 lanes and 50 and 42 with
+the fault (RTL of ``cb1cce4``).
+
+The power-on reset check
+------------------------
+
+The first layout of the neighbour stage (``e2fd2ac``) failed 12 gate-level
+runs of the top's final netlist at 12.8 ns with "dec_valid high while
+clk_qtr is in reset (3 edges)", and the top's ECO for a split reset net was
+suspected. A rebuilt simulation showed the ECO's buffers connected as
+intended. The divider starts in a random state, and in 3 of its 64 states
+``clk_qtr`` rises once less before the first sync pulse than the bench's
+copy, which counted edges from power-on. ``dec_valid`` cleared at the
+block's second edge, as specified, while the bench had counted three. The
+same error came on 1 of 40 random starts of the synthesized netlist and on 2
+of 240 of the released final netlist. The bench now counts the power-on
+reset's edges from the first sync pulse (``caebaf8``). A ``dec_valid``
+without its reset still fails ``reset_qtr`` mid-traffic, and 40 random starts
+of the failing netlist pass. The ECO's split-net buffering (``fe8f242``)
+stays.
