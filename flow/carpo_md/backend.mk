@@ -31,7 +31,10 @@ export TOP_CLOCK_FLOOR_SLACK = 3
 # The divider flops hang on the clock mux, some 190 ps at SS ahead of the
 # raised core leaves that take their data, so that data runs behind about
 # 190 ps of delay cells of its own (protect_divider_nets in clock_floor.tcl).
-export TOP_DIVIDER_DATA_DELAY = HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+# A BUFx4 ends the chain, since the data loads can sit far from the divider:
+# 75 um east in the layout of fe8f242, where the HB3 gave them 378 ps of slew
+# at SS (limit 320).
+export TOP_DIVIDER_DATA_DELAY = HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # Shift hold came out of routing 12 to 24 ps under the sessions' estimate
 # (-3.2 ps at FF on one chain link at four lanes, -14.0 ps into the
 # collector's out_valid_seen at two), so shift is repaired with more margin.

@@ -92,10 +92,19 @@ foreach {pattern master} {
 }
 
 # Synthesis put an inverter between each divider flop and its clock buffer.
+# It joins the divider cells: left where placement put it, 76 and 84 um away in the
+# layout of fe8f242, its two nets added 75 ps to both divided clocks against
+# the layout of 83a554e, where it sat 38 um away.
 foreach name {u_clocks.u_half_clock_buffer.u_cell u_clocks.u_qtr_clock_buffer.u_cell} {
   set inverter [[[[$block findInst $name] findITerm A] getNet] getFirstOutput]
   [$inverter getInst] swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_SL]
+  set x [expr {$mux_x + round((2.0 + 0.8 * ($column / 3)) * $dbu)}]
+  set y [expr {$mux_y + ($column % 3 - 1) * $row_height}]
+  [$inverter getInst] setLocation $x $y
+  incr column
 }
+utl::info FLW 159 "divider inverters moved beside the divider cells"
+
 
 # Engine clock pins
 # Each engine has about 220 ps of its own insertion at the slow corner, so its
