@@ -137,8 +137,10 @@ module md_context (
     // first unit of the next inside node, while the bins of the node before
     // are applied. A found node waits in the ready entry and the finder goes
     // on to the one after, so a leaf of few bins need not wait for the search.
-    reg [2:0]  find_state;
-    reg [1:0]  find_depth;
+    // Synthesis would recode these one-hot under their own names, which the
+    // equivalence check then matches bit by bit with the RTL's binary ones.
+    (* fsm_encoding = "none" *) reg [2:0] find_state;
+    (* fsm_encoding = "none" *) reg [1:0] find_depth;
     reg [5:0]  find_z;
     reg [17:0] find_unit;
     reg        ready_valid;
