@@ -228,9 +228,9 @@ update walk.
        check would fail them.
      - medium
      - The speed grade's chain length follows from its own flop count:
-       3,797 flops after synthesis (113 more than two lanes, for the lanes
-       and a third entry in the neighbour stage's queue), so chains of 950
-       or 949 (``make engine-synth`` at ``201eb74``).
+       3,790 flops after synthesis (113 more than two lanes, for the lanes
+       and a third entry in the neighbour stage's queue), so chains of 948
+       or 947 (``make engine-synth`` at ``69d5f2c``).
      - floorplan and scan check and scan flush on the speed grade's databases
    * - SG4
      - The latency margin at 4 lanes was quoted from the paced latency run (22

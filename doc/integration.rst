@@ -547,7 +547,7 @@ power is left out. The figure is an estimate because the SRAM power is.
 
 The drop and power figures above were taken with the engine from before the
 neighbour stage. The engine of this RTL has about 13% more cell area after
-synthesis (3,774 um2 at ``201eb74`` against 3,347 at ``83a554e`` at 2 lanes,
+synthesis (3,801 um2 at ``69d5f2c`` against 3,347 at ``83a554e`` at 2 lanes,
 SRAMs included, ``make engine-synth``), so they do not carry over to it. The layout of
 ``ace84e5``, the same engine without the faster walk, in the earlier die
 (run record "Latency repair: the neighbour stage"), gives estimates until
@@ -574,8 +574,8 @@ Scan and test
 The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
 673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,684 flops make chains of 921. In the speed grade 3,797 flops make chains
-of 950 or 949 (``make engine-synth`` at ``201eb74``, with ``PART=lanes4`` for
+3,677 flops make chains of 920 or 919. In the speed grade 3,790 flops make chains
+of 948 or 947 (``make engine-synth`` at ``69d5f2c``, with ``PART=lanes4`` for
 the speed grade). Reset synchronizer and divider flops are not on any chain.
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds
@@ -929,11 +929,11 @@ to 72%.
        (74 in 64 x 64, 70 in 256 x 64), held by every other judged input
        (next worst 28)
    * - engine flops and scan chains (``make engine-synth`` at ``201eb74``)
-     - 3,684, four chains of 921
-     - 3,797, four chains of 950 or 949
+     - 3,677, four chains of 920 or 919
+     - 3,790, four chains of 948 or 947
    * - engine cell area after synthesis, SRAMs included (same run)
-     - 3,774 um2 (3,347 at ``83a554e``)
-     - 3,936 um2 (about 3,470 at ``83a554e``)
+     - 3,801 um2 (3,347 at ``83a554e``)
+     - 3,920 um2 (about 3,470 at ``83a554e``)
    * - placed utilization of the engine strip's core (``make engine-place``
        at ``cb1cce4``, floorplan check)
      - 68.5%

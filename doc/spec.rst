@@ -748,8 +748,8 @@ Every functional flop is a scan flop on a chain, except the reset
 synchronizers and the divider flops, and no chain ends on a synchronizer's
 first stage. The top has four chains of at most 700 flops. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,684 flops make chains of 921 (3,797 flops and chains of 950 or 949 in the
-speed grade, ``make engine-synth`` at ``201eb74``).
+3,677 flops make chains of 920 or 919 (3,790 flops and chains of 948 or 947
+in the speed grade, ``make engine-synth`` at ``69d5f2c``).
 
 The outline goal set at RTL freeze is a die of at most 36,760 um2: 54%
 utilization of the frozen design's flat cell and SRAM area on the routed
@@ -781,8 +781,8 @@ Across the core, from west to east, are:
 
 So the core's 209.74 um are 20.09 + 144.18 + 45.47 um. The engine strip is
 sized for the four-lane engine, the larger of the two, to place under the
-floorplan's limit of 72%. At ``make engine-synth`` (``201eb74``) the engine
-comes to 3,774 um2 with its SRAMs at 2 lanes and 3,936 um2 at 4. Placed in
+floorplan's limit of 72%. At ``make engine-synth`` (``69d5f2c``) the engine
+comes to 3,801 um2 with its SRAMs at 2 lanes and 3,920 um2 at 4. Placed in
 the strip (``make engine-place`` at ``cb1cce4``, floorplan check),
 it fills the strip's core of 5,908 um2 to 68.5% at 2 lanes and 71.0% at 4,
 inside the floorplan's 60% to 72%.

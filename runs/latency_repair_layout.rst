@@ -32,9 +32,9 @@ still missed:
   phases, and a snapshot holds its next burst while a copy is about to be
   asked for (``copy_near``, ``1e87fbf``).
 
-The engine has 3,684 flops (3,135 in the released engine) and 3,797 at 4
-lanes, and synthesizes to 3,774 um2 with its SRAMs (3,347) and 3,936 at 4
-lanes (``make engine-synth`` at ``201eb74``). So the floorplan was redrawn.
+The engine has 3,677 flops (3,135 in the released engine) and 3,790 at 4
+lanes, and synthesizes to 3,801 um2 with its SRAMs (3,347) and 3,920 at 4
+lanes (``make engine-synth`` at ``69d5f2c``). So the floorplan was redrawn.
 The die grows to its area goal, and the engine strip takes the rest of the
 room from the west strip, the arbiter gap and the snapshot SRAM's margin
 (``4b50250``, ``49f57aa``, ``cb1cce4``):
