@@ -58,12 +58,57 @@ room from the west strip, the arbiter gap and the snapshot SRAM's margin
      - 70% / 71% (flow report)
      - 68.5% / 71.0% (target 60% to 72%)
 
-A first layout at ``fe8f242``, with the engine of ``0b74d8a`` in a strip of
-137.862 um, filled the four-lane strip to 72.4% after placement. The
-floorplan check failed it, and the strip was widened before the engine gained
-the waiting job and the ready entry. That run's released part went on to the
-end and served to try the top's flow on the new die; it is not the layout of
-this tree.
+Layout runs
+-----------
+
+Three runs came before the layout of this tree, each stopped or superseded
+once it had shown a fault of the flow on the new die.
+
+``fe8f242`` put the engine of ``0b74d8a`` in a strip of 137.862 um. The
+four-lane engine filled it to 72.4% after placement, which the floorplan
+check fails, so the strip was widened. The released part went on to the end
+as a trial of the top's flow on the new die. Its top read SIGNOFF FAIL on
+two items beside the listed latency rows. Flat timing read a ``clk_core``
+spread of 139.8 ps at SS (limit 80) and 409.7 ps of insertion (limit 350):
+
+.. code-block:: text
+
+   clk_core       17525    269.8    316.8    409.7    139.8
+   clk_half         488    390.3    422.0    431.3     41.0
+   clk_qtr          134    408.8    412.5    417.2      8.4
+
+The divided clocks came 65 ps later than in the released layout, and the
+core floor, which stands a fixed lead under ``clk_qtr``, took the top's
+registers with them. Synthesis puts an inverter between each divider flop
+and its clock buffer. The clock tree step moves the divider cells beside the
+root buffer but left the inverters where placement had put them, 76 and
+84 um east at the centre of the divider logic's loads (38 um in the released
+layout). Those two long nets added the delay. The same spot left the
+divider's data loads 75 um from the last cell of its delay chain, an HB3,
+which gave them 378 ps of slew at SS (limit 320). So the inverters now join
+the divider cells, and a BUFx4 ends the delay chain (``f5c2aad``). On the
+four-lane top of ``cb1cce4`` the tree step then read ``clk_qtr`` at a mean
+of 350 ps at SS instead of 429, and the core floor at 295 instead of 374,
+close to the released layout's 352 and 297.
+
+``cb1cce4`` had the strip of 144.18 um and the engine of this tree but for
+the finder's encoding. Detailed routing of both tops stuck at 66 to 68
+violations for eight iterations, all at the engines' east edge
+(x = 164.4 um), where the M7 supply pair at 164.1 to 165.3 um crossed it:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:VDD net:engine_mem_wdata\[103\]
+           bbox = (164.4830, 55.1040) - (164.5080, 55.1360) on Layer M6
+
+The M7 pairs now start at an offset of 3.5 um instead of 2.0, which leaves
+the edge 1.2 um short of the next pair, about as in the released layout.
+The engine's sign-off of that run failed its equivalence check: synthesis
+had recoded ``find_depth`` one-hot under its own name (bits 0 to 3 for the
+RTL's 0 and 1), so bit 0 compared unequal and 697 registers behind it went
+unmatched. The finder's state and depth now keep their binary encoding
+(``fsm_encoding = "none"``, ``443cf21``), and the engine has 3,677 flops.
 
 Latency
 -------
