@@ -61,7 +61,7 @@ room from the west strip, the arbiter gap and the snapshot SRAM's margin
 Layout runs
 -----------
 
-Three runs came before the layout of this tree, each stopped or superseded
+Two runs came before the layout of this tree, each stopped or superseded
 once it had shown a fault of the flow on the new die.
 
 ``fe8f242`` put the engine of ``0b74d8a`` in a strip of 137.862 um. The
@@ -91,7 +91,8 @@ four-lane top of ``cb1cce4`` the tree step then read ``clk_qtr`` at a mean
 of 350 ps at SS instead of 429, and the core floor at 295 instead of 374,
 close to the released layout's 352 and 297.
 
-``cb1cce4`` had the strip of 144.18 um and the engine of this tree but for
+``cb1cce4`` (its tops continued at ``f5c2aad``) had the strip of 144.18 um
+and the engine of this tree but for
 the finder's encoding. Detailed routing of both tops stuck at 66 to 68
 violations for eight iterations, all at the engines' east edge
 (x = 164.4 um), where the M7 supply pair at 164.1 to 165.3 um crossed it:
