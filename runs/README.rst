@@ -420,6 +420,34 @@ Runs
      - 0
      - as at 83a554e
      - The last-row fault and the last_row run
+   * - ``make signoff`` at fe8f242: neighbour stage and faster walk, die
+       209.952 x 174.96 um, engine strip 137.862 um, clean clone
+     - engine SIGNOFF OPEN on its latency rows alone; top SIGNOFF FAIL on
+       divider data slew (378 ps at SS) and a clock pin's slew at TT
+       (62.6 ps); flat timing FAIL on ``clk_core`` spread (139.8 ps) and
+       insertion (409.7 ps); four-lane strip 72.4% placed, so that part was
+       stopped
+     - +9.2 engine, +5.8 top (SS)
+     - 0
+     - +4.4 engine, +8.1 top (FF)
+     - 0
+     - 0
+     - 3,534 engine, 2,776 top; 60.8% flattened
+     - Latency repair laid out
+   * - ``make signoff`` and ``THREADS=7 make signoff-lanes4`` at cb1cce4
+       (engine strip 144.18 um, waiting mode-map job, finder's ready
+       entry), tops continued at f5c2aad (divider inverters beside the
+       divider)
+     - stopped in the tops' detailed routing at 66 to 68 violations under
+       an M7 pair across the engines' east edge; engine equivalence FAIL
+       (``find_depth`` recoded one-hot)
+     - +10.1 engine (SS)
+     - 0
+     - +7.9 engine (FF)
+     - 0
+     - 66 to 68, stopped
+     - 3,638 engine
+     - Latency repair laid out
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
@@ -430,4 +458,5 @@ rated input", "Latency at picture edges and row starts", "Divider outputs
 out of hold repair", "Latency of few-candidate CUs", "Chain links apart
 from functional loads", "Core floor, gate balance and chain links in
 func", "Hold and slew on the top's extracted wires", "The last-row fault
-and the last_row run" and "Latency repair: the neighbour stage".
+and the last_row run", "Latency repair: the neighbour stage" and "Latency
+repair laid out".
