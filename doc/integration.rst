@@ -896,9 +896,9 @@ corners. Take it into a chip only as an early view until a layout of this
 RTL is signed off.
 
 The engine strip of 144.18 x 41.58 um is sized for the four-lane engine,
-the larger of the two. Placed in it (``make engine-place`` at ``cb1cce4``,
+the larger of the two. Placed in it (``make signoff`` at ``69d5f2c``,
 floorplan check), the four-lane engine fills the strip's core of 5,908 um2
-to 71.0% and the two-lane engine to 68.5%, both inside the floorplan's 60%
+to 70.9% and the two-lane engine to 68.8%, both inside the floorplan's 60%
 to 72%.
 
 .. list-table:: What differs for the speed grade
@@ -934,10 +934,10 @@ to 72%.
    * - engine cell area after synthesis, SRAMs included (same run)
      - 3,801 um2 (3,347 at ``83a554e``)
      - 3,920 um2 (about 3,470 at ``83a554e``)
-   * - placed utilization of the engine strip's core (``make engine-place``
-       at ``cb1cce4``, floorplan check)
-     - 68.5%
-     - 71.0%
+   * - placed utilization of the engine strip's core (``make signoff`` at
+       ``69d5f2c``, floorplan check)
+     - 68.8%
+     - 70.9%
 
 Estimates and open items
 ------------------------

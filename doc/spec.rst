@@ -783,8 +783,8 @@ So the core's 209.74 um are 20.09 + 144.18 + 45.47 um. The engine strip is
 sized for the four-lane engine, the larger of the two, to place under the
 floorplan's limit of 72%. At ``make engine-synth`` (``69d5f2c``) the engine
 comes to 3,801 um2 with its SRAMs at 2 lanes and 3,920 um2 at 4. Placed in
-the strip (``make engine-place`` at ``cb1cce4``, floorplan check),
-it fills the strip's core of 5,908 um2 to 68.5% at 2 lanes and 71.0% at 4,
+the strip (``make signoff`` at ``69d5f2c``, floorplan check on the placed
+engine), it fills the strip's core of 5,908 um2 to 68.8% at 2 lanes and 70.9% at 4,
 inside the floorplan's 60% to 72%.
 
 Flattened, the layout of ``fe8f242`` (the engine before the waiting

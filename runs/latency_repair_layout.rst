@@ -56,7 +56,7 @@ room from the west strip, the arbiter gap and the snapshot SRAM's margin
      - 20 um, 10 um
    * - engine strip after placement, 2 / 4 lanes
      - 70% / 71% (flow report)
-     - 68.5% / 71.0% (target 60% to 72%)
+     - 68.8% / 70.9% (target 60% to 72%)
 
 Layout runs
 -----------
