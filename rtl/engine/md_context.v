@@ -338,8 +338,6 @@ module md_context (
     // before is applied this cycle.
     wire        walk_take      = (state == ST_WALK) && ready_valid && (!walk_active || leaf_final);
 
-    // the last write lands one cycle after the last bin
-    assign walk_end = (state == ST_WALK) && (find_state == FIND_DONE) && !ready_valid && !walk_active && !update_valid;
 
     // bin to apply this cycle
     reg       emit;
@@ -366,6 +364,9 @@ module md_context (
     reg [4:0]  update_context;
     reg        update_bin;
     reg        update_bypass;
+
+    // the last write lands one cycle after the last bin
+    assign walk_end = (state == ST_WALK) && (find_state == FIND_DONE) && !ready_valid && !walk_active && !update_valid;
     reg [63:0] update_word;
 
     always @(posedge clk) begin
