@@ -180,3 +180,82 @@ reset's edges from the first sync pulse (``caebaf8``). A ``dec_valid``
 without its reset still fails ``reset_qtr`` mid-traffic, and 40 random starts
 of the failing netlist pass. The ECO's split-net buffering (``fe8f242``)
 stays.
+
+The layout of this tree
+-----------------------
+
+Both parts were laid out from clean clones of ``69d5f2c`` (``make signoff``
+at eight threads, ``THREADS=7 make signoff-lanes4`` beside it). Global
+routing had no overflow in any level, and detailed routing of both tops
+ended at 0 violations in four iterations. The engine's ECO stopped twice on
+DRT-1231 (a pin without an access point at ``u_rate.sum_base[9]``) and
+routed clean on its third attempt, after the nets of the two flops were
+routed anew. Every level fails sign-off on timing by a few picoseconds:
+
+.. list-table:: Sign-off at ``69d5f2c``
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS
+     - hold at FF
+     - other figures
+   * - ``md_engine``
+     - FAIL on slack; bench, coverage, mutants and gatesim open
+     - -0.7 ps, ``mem_gnt`` to ``u_mem_port.mem_wdata[39]``, 1 of 7,845
+     - +8.7 ps
+     - 3,651.6 um2 of cells, 16.3 mW, IR drop 1.19%, DRC 0 judged,
+       equivalence passed
+   * - ``md_engine_lanes4``
+     - FAIL on slack
+     - -13.7 ps, ``u_context.step[1]`` through a hold buffer (136 ps) and a
+       buffer of 67 loads to the neighbour stage's cost registers, 3 of
+       8,084
+     - +9.5 ps
+     - 3,784.5 um2, 16.9 mW, IR drop 1.21%
+   * - ``carpo_md``
+     - FAIL on slack and faults
+     - +57.7 ps
+     - -5.6 ps at the line-buffer SRAM's ``wd_in[127]`` and 7 more of its
+       data pins
+     - 2,522.9 um2 of own cells, 84.3 mW, IR drop 1.07%, DRC 0 judged
+   * - ``carpo_md_lanes4``
+     - FAIL on slack, electrical and faults
+     - +128.4 ps
+     - -3.0 ps at the line-buffer SRAM's ``wd_in[64]``
+     - slew 321.5 ps at three pins (limit 320), 86.7 mW, IR drop 1.10%
+
+The engines' setup misses and the tops' hold misses at the SRAM's data pins
+are left for an ECO. The top's ECO gives no delay cell to a macro pin, and
+the engine's ECO has no setup step. The faults items errored because Icarus
+refused a reference to ``update_valid`` ahead of its declaration in
+``md_context``, which also stopped the four-state and divider checks of
+``make checks``. ``5bfa9c9`` moves the declaration, and ``make checks
+check-faults`` passes there at both widths.
+
+Flat timing failed by a little in both parts, since the wider engine's
+context SRAMs are clocked latest:
+
+.. code-block:: text
+
+   clk_core       17953    270.7    314.6    352.2     81.5
+        352.2 u_engine2/u_context.u_ram.u_macro/wclk
+
+The released part read a ``clk_core`` spread of 81.5 ps at SS (limit 80),
+352.2 ps of insertion (limit 350) and hold -5.6 ps at FF, and the four-lane
+part 86.8 ps, 360.1 ps, setup -16.7 ps at SS and hold -3.0 ps at FF. The
+divided clocks are balanced (``clk_half`` spread 45.3 ps, ``clk_qtr``
+17.5 ps, every crossing's skew at most 65.9 ps).
+
+The flattened design fills 58.0% of the top's core after placement and
+61.4% at the end in the released part, 59.3% and 62.9% at four lanes,
+against the target of 54% held to 50% to 58%, so ``make levels`` fails in
+both parts and the floorplan check fails the four-lane top (listed).
+Hand-off, the divider tables on the final netlists, the floorplan of the
+other levels, the scan flush and the faults of the own checks passed. The
+four-lane pin-order check failed on the released pin places: every pin
+keeps its side, order and height, but the east edge has moved.
+
+Not done: an ECO for the setup and hold misses, a new sign-off of the
+tops' faults items at ``5bfa9c9``, and the coverage and mutants that
+sign-off refuses while the latency run fails.
