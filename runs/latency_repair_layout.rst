@@ -244,8 +244,9 @@ context SRAMs are clocked latest:
 The released part read a ``clk_core`` spread of 81.5 ps at SS (limit 80),
 352.2 ps of insertion (limit 350) and hold -5.6 ps at FF, and the four-lane
 part 86.8 ps, 360.1 ps, setup -16.7 ps at SS and hold -3.0 ps at FF. The
-divided clocks are balanced (``clk_half`` spread 45.3 ps, ``clk_qtr``
-17.5 ps, every crossing's skew at most 65.9 ps).
+divided clocks are balanced (``clk_half`` spread 45.3 ps and ``clk_qtr``
+17.5 ps at SS in the released part), and every crossing's skew is inside
+the limit of 80 ps at both corners in both parts.
 
 The flattened design fills 58.0% of the top's core after placement and
 61.4% at the end in the released part, 59.3% and 62.9% at four lanes,
@@ -253,8 +254,11 @@ against the target of 54% held to 50% to 58%, so ``make levels`` fails in
 both parts and the floorplan check fails the four-lane top (listed).
 Hand-off, the divider tables on the final netlists, the floorplan of the
 other levels, the scan flush and the faults of the own checks passed. The
-four-lane pin-order check failed on the released pin places: every pin
-keeps its side, order and height, but the east edge has moved.
+four-lane pin-order check failed against the pin order of the earlier die,
+since the east edge has moved. Every signal pin keeps its side, layer and
+height (the supply pins on M7 moved 1.5 um east with the straps), and against
+the released part's new pin order the four-lane part passes (537 pins,
+``scripts/pin_order.tcl`` on both ``runs/reports`` files).
 
 Not done: an ECO for the setup and hold misses, a new sign-off of the
 tops' faults items at ``5bfa9c9``, and the coverage and mutants that
