@@ -20,23 +20,23 @@ pipeline, adds the bins that depend on the neighbours in a stage of their
 own behind the rate lanes, queues a second mode-map write behind the
 running one, and walks a settled CTU's quad tree with fewer waits (section
 Engine pipeline). The die and the engine strips are larger than in release
-1.2 to hold that engine (section Floorplan), and every pin keeps its
-released place (section Pins). Neither part is signed off. Both parts still
+1.2 to hold that engine (section Floorplan), and every signal pin keeps its
+released side, layer and height (section Pins). Neither part is signed off. Both parts still
 miss the latency bound for some CUs of one candidate at exactly the rated
 input (section Latency), and the block misses its utilization target of 54%
 (section Estimates and open items).
 
-The last signed-off layouts (``make signoff`` and ``make signoff-lanes4`` at
-``83a554e``, run record "Hold and slew on the top's extracted wires") have
-the engine from before the neighbour stage and the earlier die of
-207.36 x 172.80 um. In that layout ``carpo_md`` passed every sign-off check
-but those of the latency run, with setup +80.6 ps at SS and hold +15.0 ps at
-FF, and flat timing passed at both corners, ``clk_core``'s spread (72.2 ps)
-and insertion (341.5 ps) included. No layout of this RTL and floorplan has
-been through sign-off yet, so take this hand-off as an early view. The
-places that still give figures of an earlier layout are listed in section
-Estimates and open items. Release 1.2 (``7912d8e``) is the last signed-off
-hand-off of ``carpo_md``, with the six faults.
+The layouts of this RTL and floorplan (``make signoff`` and ``make
+signoff-lanes4`` at ``69d5f2c``, run record "Latency repair laid out") route
+clean and pass DRC, LVS, equivalence and IR drop at every level, but every
+level misses timing by a few picoseconds: the engine's setup by 0.7 ps at SS
+on one port path (13.7 ps on three paths at four lanes), the top's hold by
+5.6 ps at FF at data pins of the line-buffer SRAM (3.0 ps at four lanes),
+and flat timing's ``clk_core`` spread (81.5 ps) and insertion (352.2 ps) by
+1.5 and 2.2 ps. No ECO for them has been run, so take this hand-off as an
+early view. The places that still give figures of an earlier layout are
+listed in section Estimates and open items. Release 1.2 (``7912d8e``) is the
+last signed-off hand-off of ``carpo_md``, with the six faults.
 
 The clock, timing and power figures in the tables below are those of the
 signed-off release 1.1 databases, which release 1.2 kept for ``carpo_md``
@@ -962,15 +962,11 @@ figures rest on them, or on the engines' abstract views, and are estimates:
 * DRC and LVS, which see the SRAMs as empty cells.
 
 The block misses its utilization target of 54% of the core, counted flat.
-The layout of ``fe8f242``, with the engine before the waiting mode-map entry
-and the walk's ready entry in strips of 137.862 um, read 56.8% after
-placement. For the RTL and floorplan of ``cb1cce4`` we expect about 57.7%
-after placement and about 61% at the end (estimates until that layout has
-run). The project's level check holds the figure to 50% to 58%, so the
-final figure will fail it. The die is
-already at its area goal of 36,760 um2 (36,733 um2), so there is no room
-left to meet the target (CARPO-MD specification, section Implementation
-targets).
+The layout of ``69d5f2c`` reads 58.0% after placement and 61.4% at the end
+(59.3% and 62.9% at four lanes), and the project's level check, which holds
+the figure to 50% to 58%, fails. The die is already at its area goal of
+36,760 um2 (36,733 um2), so there is no room left to meet the target
+(CARPO-MD specification, section Implementation targets).
 
 The latency and throughput figures come from RTL simulation with SRAM models
 that the project wrote, because the kit's models are missing or have wrong
@@ -983,10 +979,9 @@ Liberty arcs on the divided-clock ports are open for integration.
 Figures of earlier layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No layout of the RTL and floorplan of ``cb1cce4`` has finished yet. The
-places below still give layout figures of an earlier run, each marked in
-its section with that run, and they will be replaced by the figures of
-that layout.
+The layout of ``69d5f2c`` has run, and its main figures are in the
+introduction and in the README. The places below still give layout figures
+of an earlier run, each marked in its section with that run.
 
 .. list-table::
    :header-rows: 1
@@ -994,10 +989,6 @@ that layout.
    * - section
      - figures
      - run
-   * - introduction
-     - sign-off verdicts, setup +80.6 ps at SS, hold +15.0 ps at FF, flat
-       ``clk_core`` spread 72.2 ps and insertion 341.5 ps
-     - ``make signoff`` at ``83a554e``
    * - Clock root
      - the clock arrival table, the insertion margin, the sink spreads,
        the 2,885 crossing pairs and their worst skews, the SS Liberty
