@@ -787,14 +787,12 @@ the strip (``make signoff`` at ``69d5f2c``, floorplan check on the placed
 engine), it fills the strip's core of 5,908 um2 to 68.8% at 2 lanes and 70.9% at 4,
 inside the floorplan's 60% to 72%.
 
-Flattened, the layout of ``fe8f242`` (the engine before the waiting
-mode-map job and the walk's ready entry, in strips of 137.862 um) filled the
-core to 56.8% after placement. For this engine and floorplan we expect
-about 57.7% after placement and about 61% at the end (estimates until the
-layout of ``cb1cce4`` has run). The block therefore misses its utilization
-target of 54% at the end. The project's level check holds the figure to
-50% to 58%, so the final figure will fail it. The die is at its area goal,
-so there is no room left to meet the target, and the miss is an open item.
+Flattened, the layout of ``69d5f2c`` fills the top's core to 58.0% after
+placement and 61.4% at the end (59.3% and 62.9% at four lanes, ``make
+signoff`` and ``make signoff-lanes4``). The block therefore misses its
+utilization target of 54%, which the project's level check holds to 50% to
+58%. The die is at its area goal, so there is no room left to meet the
+target, and the miss is an open item.
 
 Sizing
 ------
