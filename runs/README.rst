@@ -448,6 +448,21 @@ Runs
      - 66 to 68, stopped
      - 3,638 engine
      - Latency repair laid out
+   * - ``make signoff`` and ``THREADS=7 make signoff-lanes4`` at 69d5f2c
+       (finder keeps its binary encoding, M7 pairs off the engines' edge),
+       clean clones
+     - every level SIGNOFF FAIL on timing by a few ps beside the listed
+       latency rows; flat timing FAIL on spread (81.5 and 86.8 ps) and
+       insertion (352.2 and 360.1 ps); utilization 61.4% and 62.9% final
+     - two lanes -0.7 engine, +57.7 top (SS); four lanes -13.7 engine,
+       +128.4 top
+     - -0.7 and -27.7 engines
+     - two lanes +8.7 engine, -5.6 top (FF); four lanes +9.5 engine, -3.0
+       top
+     - 0
+     - 0
+     - two lanes 3,652 and 2,523; four lanes 3,785 and 2,540
+     - Latency repair laid out
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
