@@ -251,7 +251,8 @@ the limit of 80 ps at both corners in both parts.
 The flattened design fills 58.0% of the top's core after placement and
 61.4% at the end in the released part, 59.3% and 62.9% at four lanes,
 against the target of 54% held to 50% to 58%, so ``make levels`` fails in
-both parts and the floorplan check fails the four-lane top (listed).
+both parts and the floorplan check fails the four-lane top. Neither can be
+listed, since the sign-off list takes no floorplan item.
 Hand-off, the divider tables on the final netlists, the floorplan of the
 other levels, the scan flush and the faults of the own checks passed. The
 four-lane pin-order check failed against the pin order of the earlier die,

@@ -10,18 +10,16 @@ set kind [expr {[info exists ::env(CHECK_TARGETS)] ? $::env(CHECK_TARGETS) : $le
 set engine_master [expr {[info exists ::env(CHECK_ENGINE)] ? $::env(CHECK_ENGINE) : "md_engine"}]
 set failures 0
 
-# A miss listed in signoff/pending as floorplan/LEVEL/ITEM or
-# LEVEL:floorplan:ITEM (ITEM may hold *) is printed as OPEN and does not fail
-# the check; a listed row that matches no miss fails it, so that the list
-# stays true.
+# A miss listed in signoff/pending as floorplan/LEVEL/ITEM (ITEM may hold *)
+# is printed as OPEN and does not fail the check; a listed row that matches
+# no miss fails it, so that the list stays true.
 set pending {}
 set pending_used {}
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 if {[file exists $pending_file]} {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
-    if {([regexp {^floorplan/([^/\s]+)/(\S+)\s+(.*)$} $line -> row_level item reason] ||
-         [regexp {^([^:\s]+):floorplan:(\S+)\s+(.*)$} $line -> row_level item reason]) && $row_level eq $level} {
+    if {[regexp {^floorplan/([^/\s]+)/(\S+)\s+(.*)$} $line -> row_level item reason] && $row_level eq $level} {
       dict set pending $item $reason
     }
   }
