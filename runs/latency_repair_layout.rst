@@ -230,8 +230,9 @@ are left for an ECO. The top's ECO gives no delay cell to a macro pin, and
 the engine's ECO has no setup step. The faults items errored because Icarus
 refused a reference to ``update_valid`` ahead of its declaration in
 ``md_context``, which also stopped the four-state and divider checks of
-``make checks``. ``5bfa9c9`` moves the declaration, and ``make checks
-check-faults`` passes there at both widths.
+``make checks``. ``5bfa9c9`` moves the declaration. ``make checks
+check-faults`` passes there at both widths, and ``signoff run --only
+faults`` on both tops passed 3 of 3 at ``cd21542``.
 
 Flat timing failed by a little in both parts, since the wider engine's
 context SRAMs are clocked latest:
@@ -261,6 +262,6 @@ height (the supply pins on M7 moved 1.5 um east with the straps), and against
 the released part's new pin order the four-lane part passes (537 pins,
 ``scripts/pin_order.tcl`` on both ``runs/reports`` files).
 
-Not done: an ECO for the setup and hold misses, a new sign-off of the
-tops' faults items at ``5bfa9c9``, and the coverage and mutants that
-sign-off refuses while the latency run fails.
+Not done: an ECO for the setup and hold misses, a full sign-off at
+``5bfa9c9`` or later, and the coverage and mutants that sign-off refuses
+while the latency run fails.
