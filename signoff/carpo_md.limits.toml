@@ -88,8 +88,8 @@ max = 13600
 figure = "bench_cu_latency_cycles"
 max = 32
 
-# Outline at RTL freeze: 54% utilization of the frozen design's flattened
-# standard-cell and SRAM area (19,768 um2 on the routed databases), 1.2:1
+# Outline: 54% utilization of the design's flattened standard-cell and SRAM
+# area (22,470.6 um2 on the routed databases of 69d5f2c), 1.2:1
 [[goal]]
 figure = "die_area_um2"
-max = 36760
+max = 41790

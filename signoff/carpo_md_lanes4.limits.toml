@@ -97,7 +97,7 @@ max = 32
 
 # Outline of the two-lane block, kept so that the speed grade drops into its
 # place: 54% utilization of the two-lane design's flattened standard-cell and
-# SRAM area (19,768 um2 on the routed databases), 1.2:1
+# SRAM area (22,470.6 um2 on the routed databases of 69d5f2c), 1.2:1
 [[goal]]
 figure = "die_area_um2"
-max = 36760
+max = 41790

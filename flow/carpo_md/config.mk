@@ -44,11 +44,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
                         $(ENGINE_VIEWS)/$(ENGINE_NAME)_fast.lib
 
-# Floorplan: 648 rows tall (four engines and a channel of 27 rows) and 1.2
-# times as wide, 36,733 um2 against the die-area goal of 36,760; the core is
+# Floorplan: 691 rows tall (four engines and a channel of 31 rows) and 1.2
+# times as wide, 41,770 um2 against the die-area goal of 41,790; the core is
 # inset by two sites and one row
-export DIE_AREA = 0 0 209.952 174.96
-export CORE_AREA = 0.108 0.27 209.844 174.69
+export DIE_AREA = 0 0 223.884 186.57
+export CORE_AREA = 0.108 0.27 223.776 186.3
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/carpo_md/macros.tcl
 export MACRO_PLACE_HALO = 2 1.08
 export MACRO_ROWS_HALO_X = 2

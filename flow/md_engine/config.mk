@@ -36,10 +36,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: a strip of 2666 sites by 152 rows, inset by two sites and one
+# Floorplan: a strip of 2770 sites by 164 rows, inset by two sites and one
 # row so that the outer rails keep their vias
-export DIE_AREA = 0 0 144.18 41.58
-export CORE_AREA = 0.108 0.27 144.072 41.31
+export DIE_AREA = 0 0 149.58 44.28
+export CORE_AREA = 0.108 0.27 149.472 44.01
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/md_engine/macros.tcl
 export MACRO_PLACE_HALO = 2 1.08
 export MACRO_ROWS_HALO_X = 2
