@@ -900,11 +900,10 @@ crossing parents), 60 core cycles of the port. So the bench does not judge:
   whose CTUs take 64 core cycles at 2 lanes against 96 of walk;
 * at 4 lanes also one, or one or two, candidates per CU in a picture one
   unit high (256 x 8 and 3840 x 8), 32 to 48 core cycles a CTU against 60
-  of records, two or three most-bins candidates per CU in 256 x 8 (64 and
-  96 against 96 of walk and the CTU's last settle), and one most-bins
-  candidate per CU there spaced one to four rated times apart (80 on
-  average);
-* at 6 lanes also four most-bins candidates per CU in 256 x 8 (96), and
+  of records, two most-bins candidates per CU in 256 x 8 (64 against 96
+  of walk), and one most-bins candidate per CU there spaced one to four
+  rated times apart (80 on average);
+* at 6 lanes also three most-bins candidates per CU in 256 x 8 (72), and
   one candidate per CU in a 64 x 64 or 256 x 64 picture at the rated input,
   whose 85 records a CTU need 340 core cycles against the input's 255.
 

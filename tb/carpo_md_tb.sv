@@ -1504,10 +1504,9 @@ module carpo_md_tb;
                     (name == "latency_single_mix_3840x8") || (name == "latency_pairs_mix_256x8");
     case (LANES)
       2:       beyond_rates = (name == "latency_single_256x8");
-      4:       beyond_rates = port_one_unit || (name == "latency_fixed2_256x8") || (name == "latency_fixed3_256x8") ||
-                              (name == "latency_spaced1_256x8");
+      4:       beyond_rates = port_one_unit || (name == "latency_fixed2_256x8") || (name == "latency_spaced1_256x8");
       default: beyond_rates = port_one_unit || (name == "latency_fixed2_256x8") || (name == "latency_fixed3_256x8") ||
-                              (name == "latency_fixed4_256x8") || (name == "latency_spaced1_256x8") ||
+                              (name == "latency_spaced1_256x8") ||
                               (name == "latency_single") || (name == "latency_single_mix_256x64");
     endcase
   endfunction
