@@ -210,7 +210,7 @@ $(STAMPS)/engine_eco.done: $(STAMPS)/engine_eco.sum $(previous_engine_eco)
 TOP_ECO_HOME := $(BUILD)/$(TOP)_eco
 TOP_ECO_RESULTS := $(TOP_ECO_HOME)/results/asap7/$(TOP)/base
 ORFS_top_eco = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/backend.mk WORK_HOME=$(TOP_ECO_HOME)
-inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/carpo_md/clock_floor.tcl flow/carpo_md/func.sdc flow/scripts/eco_hold.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl flow/scripts/slew_split.tcl scripts/eco_session.sh
+inputs_top_eco = $(TOP_BACK) flow/carpo_md/eco.tcl flow/carpo_md/clock_floor.tcl flow/carpo_md/func.sdc flow/scripts/eco_hold.tcl flow/scripts/eco_site.tcl flow/scripts/eco_parasitics.tcl flow/scripts/eco_route.tcl flow/scripts/slew_sizing.tcl flow/scripts/slew_split.tcl scripts/eco_session.sh
 previous_top_eco = $(STAMPS)/top_final.done
 $(STAMPS)/top_eco.sum: $(previous_top_eco)
 

@@ -327,13 +327,14 @@ foreach engine {0 1 2 3} {
 
 # Func hold at the fast corner
 # The cells were chosen in a session with the fast corner alone
-# (eco_hold.tcl). Each goes beside its endpoint's cell, unless setup there
-# has less than TOP_ECO_HOLD_SETUP at SS.
+# (eco_hold.tcl). Each goes beside its endpoint's cell, or outside the halo
+# of its macro, unless setup there has less than TOP_ECO_HOLD_SETUP at SS.
 if {![file readable $::env(ECO_SPEF).hold]} { utl::error FLW 153 "no hold list $::env(ECO_SPEF).hold" }
 set file [open $::env(ECO_SPEF).hold]
 set hold_lines [split [string trim [read $file]] "\n"]
 close $file
 set hold_setup $::env(TOP_ECO_HOLD_SETUP)
+source $::env(FLOW_DIR)/scripts/eco_site.tcl
 set hold_cells 0
 foreach line $hold_lines {
   if {$line eq ""} continue
@@ -346,9 +347,7 @@ foreach line $hold_lines {
     utl::warn FLW 156 [format "%s: hold %.1f ps at FF left, setup %.1f ps at SS" $name $before $setup]
     continue
   }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-  insert_buffer -buffer_cell $master -load_pins [list $pin] \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_hold_$hold_cells
+  insert_buffer -buffer_cell $master -load_pins [list $pin] -location [eco_site $pin] -buffer_name eco_hold_$hold_cells
   set buffer [inserted_driver $pin]
   lappend changed_insts $buffer
   utl::info FLW 157 [format "hold: %s %s ahead of %s, %.1f -> %.1f ps at FF, setup %.1f -> %.1f ps at SS" \

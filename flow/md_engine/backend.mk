@@ -24,6 +24,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # Repair after global routing aims 10% under Liberty's slew limit: with
 # none, some 30 pins came out of extraction up to 3% over it.
 export SLEW_MARGIN = 10
+# Setup is repaired 10 ps over zero from the tree on, and hold buffers are
+# kept off paths with less. At four lanes (69d5f2c) hold repair at the tree
+# put an HB4 of 136 ps ahead of a 67-load buffer on the context step, and
+# the routed engine missed setup there by 13.7 ps at SS.
+export SETUP_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/md_engine/strap_ends.tcl
@@ -33,6 +38,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/md_engine/strap_ends.tcl
 # target split behind buffers of this cell (flow/scripts/slew_split.tcl)
 export ENGINE_ECO_CORNERS = slow fast typ
 export ENGINE_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+# Paths under this setup slack at SS get smaller hold cells and SLVT cells,
+# with hold kept over the hold margin (eco.tcl).
+export ENGINE_ECO_SETUP_MARGIN = 20
+export ENGINE_ECO_HOLD_MARGIN = 10
 # On the routed wires some leaf buffers come out late, and a gate's registers
 # follow its clock pin one gate delay later. The ECO moves every gate more
 # than 8 ps from the median to a nearby leaf net (gate_balance.tcl). At four

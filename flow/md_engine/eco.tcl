@@ -1,4 +1,4 @@
-# md_engine ECO on the routed database: clock gate balance where the part asks for it, slew drivers and scan-out buffers
+# md_engine ECO on the routed database: clock gate balance where the part asks for it, setup, slew drivers and scan-out buffers
 source $::env(SCRIPTS_DIR)/load.tcl
 # The back end repairs at the slow and fast corners. The ECO judges slew at
 # the corners of ENGINE_ECO_CORNERS where that is set: at four lanes one
@@ -90,6 +90,54 @@ foreach inst [$block getInsts] {
     puts "ECO slew [$inst getName] ([[$inst getMaster] getName])"
   }
 }
+
+# Hold buffers and SLVT on paths under the setup margin
+# Sign-off's extraction read up to 14 ps less setup slack than this
+# session's (69d5f2c: -0.7 ps on a port path, and -13.7 ps at four lanes
+# through a hold buffer that the tree's hold repair had placed). Each delay
+# cell on a path under the margin steps down to the smallest cell that keeps
+# hold at its output over ENGINE_ECO_HOLD_MARGIN. Then the path's logic cells
+# go from RVT or LVT to SLVT, which share footprint and pins, so the wires
+# stay.
+set setup_margin $::env(ENGINE_ECO_SETUP_MARGIN)
+set hold_margin $::env(ENGINE_ECO_HOLD_MARGIN)
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set stepped 0
+set swapped 0
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 400 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    set position [lsearch -exact $delay_cells $master]
+    if {$position > 0} {
+      set kept $master
+      for {set smaller [expr {$position - 1}]} {$smaller >= 0} {incr smaller -1} {
+        replace_cell $inst [lindex $delay_cells $smaller]
+        if {[get_property $pin slack_min] < $hold_margin} break
+        set kept [lindex $delay_cells $smaller]
+      }
+      replace_cell $inst $kept
+      if {$kept ne $master} {
+        unlock [get_full_name $inst]
+        utl::info FLW 160 "setup: [get_full_name $inst] $master -> $kept"
+        incr stepped
+      }
+      continue
+    }
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC|HB)} $master] || ![regexp {_75t_[RL]$} $master]} continue
+    set faster [get_lib_cells -quiet */[regsub {_75t_[RL]$} $master _75t_SL]]
+    if {![llength $faster]} continue
+    replace_cell $inst [lindex $faster 0]
+    unlock [get_full_name $inst]
+    utl::info FLW 161 "setup: [get_full_name $inst] $master -> [get_property [lindex $faster 0] name]"
+    incr swapped
+  }
+}
+utl::info FLW 162 "$stepped delay cells stepped down and $swapped cells to SLVT on paths under $setup_margin ps"
+report_worst_slack -max
+report_worst_slack -min
 
 # Drivers over the limit on extracted wires
 # repair_design estimates the nets it repairs with wire load models, so a

@@ -3,7 +3,8 @@
 # loaded a divided clock takes the slow corner's latency up to its divider.
 # Every func endpoint under TOP_ECO_HOLD_MARGIN gets the smallest delay cell
 # in front of it that brings it over the margin, tried here on the extracted
-# wires. The list goes to ECO_SPEF.hold as lines of pin, cell and slack, and
+# wires. Macro pins take part: the line-buffer SRAM's write data came out of
+# routing 5.6 ps under hold at FF in the layout of 69d5f2c. The list goes to ECO_SPEF.hold as lines of pin, cell and slack, and
 # the ECO session inserts the cells.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(CORNERS) fast
@@ -20,8 +21,7 @@ report_worst_slack -min
 
 set margin $::env(TOP_ECO_HOLD_MARGIN)
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
+source $::env(FLOW_DIR)/scripts/eco_site.tcl
 
 # Endpoints under the margin
 set short {}
@@ -29,11 +29,6 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} {
     utl::warn FLW 148 "output [get_full_name $pin] at [format %.1f [get_property $path slack]] ps is left to the port budget"
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] isBlock]} {
-    utl::warn FLW 149 "[get_full_name $pin] is a macro pin: it gets no delay cell"
     continue
   }
   lappend short [list $pin [get_property $path slack]]
@@ -46,9 +41,8 @@ set index 0
 foreach entry $short {
   lassign $entry pin before
   set name [get_full_name $pin]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
   insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_hold_trial_$index
+    -location [eco_site $pin] -buffer_name eco_hold_trial_$index
   set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
   foreach master $delay_cells {
     if {$master ne [get_property $cell ref_name]} { replace_cell $cell $master }
