@@ -21,7 +21,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export TOP_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export TOP_CLOCK_CORE_DELAY = 0
-export TOP_CLOCK_ENGINE_DELAY = BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# One SLVT BUFx12 ahead of the engines' clock pins. With two, the wider
+# engine's context SRAMs were the latest clk_core sinks in flat timing at SS
+# (352.2 ps, spread 81.5 ps, limits 350 and 80, layout of 69d5f2c), while the
+# top's earliest registers sat at 270.7 ps.
+export TOP_CLOCK_ENGINE_DELAY = BUFx12_ASAP7_75t_SL
 # The core floor stands TOP_CLOCK_QTR_LEAD under clk_qtr's mean. At 70 the
 # routed tops' earliest core registers came at 264.9 and 250.8 ps at SS in
 # flat timing, against the engines' latest sinks at 363 and 336 ps (spread

@@ -44,7 +44,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
                         $(ENGINE_VIEWS)/$(ENGINE_NAME)_fast.lib
 
-# Floorplan: 691 rows tall (four engines and a channel of 31 rows) and 1.2
+# Floorplan: 691 rows tall (four engines and a channel of 8.5 um) and 1.2
 # times as wide, 41,770 um2 against the die-area goal of 41,790; the core is
 # inset by two sites and one row
 export DIE_AREA = 0 0 223.884 186.57
