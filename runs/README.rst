@@ -463,6 +463,16 @@ Runs
      - 0
      - two lanes 3,652 and 2,523; four lanes 3,785 and 2,540
      - Latency repair laid out
+   * - engine with a four-cycle settle loop, a trial on a working copy of
+       192b046 (``make engine-place PART=lanes4``), RTL not kept
+     - detailed placement
+     - -150.8
+     - -29,357
+     - no tree
+     - not routed
+     - not routed
+     - 4,612 (78%)
+     - Four-cycle settle loop tried
 
 Other records: "Four-lane speed grade", "First synthesis and the choice of LANES" (cell counts and
 the choice of LANES), "Testbench, mutants and the launch-edge fault" (bench,
