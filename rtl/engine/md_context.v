@@ -1,10 +1,10 @@
 // Context states of one engine. The two-port SRAM keeps a working and a
 // staging set. Commands from the engine control copy the header words into
 // the pricing registers, walk the final quad tree of a settled CTU (one
-// read-modify-write a cycle, bypassing the word written in the cycle before,
-// while a finder looks up the next final CUs and reads their units),
-// write the snapshot, and fill the staging set from a snapshot or from the
-// QP initialization before it becomes the working set. A walk changes only
+// read-modify-write of up to two states of a word a cycle, bypassing the word
+// written in the cycle before, while a finder looks up the next final CUs and
+// reads their units), write the snapshot, and fill the staging set from a
+// snapshot or from the QP initialization before it becomes the working set. A walk changes only
 // words 0 to 2, so in the last row, where no row loads the snapshot, a later
 // copy and walk may run between its remaining words.
 module md_context (
@@ -245,107 +245,78 @@ module md_context (
         end
     endfunction
 
-    wire [1:0] unit_type  = unit[1:0];
-    wire [1:0] unit_ref   = unit[5:4];
-    wire [2:0] unit_merge = unit[10:8];
+    // context and value of leaf bin i
+    function [5:0] leaf_step;
+        input [3:0]  index;
+        input [17:0] value;
+        reg   [1:0]  kind;
+        reg   [1:0]  reference;
+        reg          merge;
+        begin
+            kind      = value[1:0];
+            reference = value[5:4];
+            merge     = (value[10:8] != 3'd0);
+            case (index)
+                4'd0:    leaf_step = {5'd3 + {3'd0, value[7:6]}, (kind == 2'd0)};
+                4'd1:    leaf_step = {5'd7, merge};
+                4'd2:    leaf_step = {5'd8, (kind == 2'd3)};
+                4'd3:    leaf_step = {5'd9, 1'b1};
+                4'd4:    leaf_step = {5'd10, value[17]};
+                4'd5:    leaf_step = {5'd11, 1'b0};
+                4'd6:    leaf_step = {5'd6, (kind == 2'd1)};
+                4'd7:    leaf_step = {5'd7, merge};
+                4'd8:    leaf_step = {5'd13, (reference != 2'd0)};
+                4'd9:    leaf_step = {5'd14, reference[1]};
+                4'd10:   leaf_step = {5'd16, value[13]};
+                4'd11:   leaf_step = {5'd16, value[14]};
+                4'd12:   leaf_step = {5'd17, value[15]};
+                4'd13:   leaf_step = {5'd17, value[16]};
+                4'd14:   leaf_step = {5'd15, value[11]};
+                default: leaf_step = {5'd12, value[12]};
+            endcase
+        end
+    endfunction
 
-    reg [3:0] leaf_index;
-    integer   i;
-
-    always @(*) begin
-        leaf_index = 4'd0;
-        for (i = 15; i >= 0; i = i - 1)
-            if (leaf_mask[i])
-                leaf_index = i[3:0];
-    end
-
-    reg [4:0] leaf_context;
-    reg       leaf_bin;
-
-    always @(*) begin
-        case (leaf_index)
-            4'd0: begin
-                leaf_context = 5'd3 + {3'd0, unit[7:6]};
-                leaf_bin = (unit_type == 2'd0);
-            end
-            4'd1: begin
-                leaf_context = 5'd7;
-                leaf_bin = (unit_merge != 3'd0);
-            end
-            4'd2: begin
-                leaf_context = 5'd8;
-                leaf_bin = (unit_type == 2'd3);
-            end
-            4'd3: begin
-                leaf_context = 5'd9;
-                leaf_bin = 1'b1;
-            end
-            4'd4: begin
-                leaf_context = 5'd10;
-                leaf_bin = unit[17];
-            end
-            4'd5: begin
-                leaf_context = 5'd11;
-                leaf_bin = 1'b0;
-            end
-            4'd6: begin
-                leaf_context = 5'd6;
-                leaf_bin = (unit_type == 2'd1);
-            end
-            4'd7: begin
-                leaf_context = 5'd7;
-                leaf_bin = (unit_merge != 3'd0);
-            end
-            4'd8: begin
-                leaf_context = 5'd13;
-                leaf_bin = (unit_ref != 2'd0);
-            end
-            4'd9: begin
-                leaf_context = 5'd14;
-                leaf_bin = unit_ref[1];
-            end
-            4'd10: begin
-                leaf_context = 5'd16;
-                leaf_bin = unit[13];
-            end
-            4'd11: begin
-                leaf_context = 5'd16;
-                leaf_bin = unit[14];
-            end
-            4'd12: begin
-                leaf_context = 5'd17;
-                leaf_bin = unit[15];
-            end
-            4'd13: begin
-                leaf_context = 5'd17;
-                leaf_bin = unit[16];
-            end
-            4'd14: begin
-                leaf_context = 5'd15;
-                leaf_bin = unit[11];
-            end
-            default: begin
-                leaf_context = 5'd12;
-                leaf_bin = unit[12];
-            end
-        endcase
-    end
+    function [3:0] lowest;
+        input [15:0] mask;
+        integer      k;
+        begin
+            lowest = 4'd0;
+            for (k = 15; k >= 0; k = k - 1)
+                if (mask[k])
+                    lowest = k[3:0];
+        end
+    endfunction
 
     wire [15:0] leaf_mask_rest = leaf_mask & (leaf_mask - 16'd1);
-    wire        leaf_final     = walk_leaf && (leaf_mask_rest == 16'd0);
+    wire [15:0] leaf_mask_more = leaf_mask_rest & (leaf_mask_rest - 16'd1);
+    wire [5:0]  leaf_first     = leaf_step(lowest(leaf_mask), unit);
+    wire [5:0]  leaf_second    = leaf_step(lowest(leaf_mask_rest), unit);
+    wire [4:0]  leaf_context   = leaf_first[5:1];
+    wire        leaf_bin       = leaf_first[0];
+
+    // The next bin of the leaf goes along when it lies in the same word and
+    // has a state of its own. The x and y greater flags share a state, so
+    // they stay one per cycle and no state update is chained.
+    wire        leaf_pair      = (leaf_mask_rest != 16'd0) && (leaf_second[5:4] == leaf_first[5:4]) &&
+                                 (leaf_second[5:1] != leaf_first[5:1]);
+    wire [15:0] leaf_mask_next = leaf_pair ? leaf_mask_more : leaf_mask_rest;
+    wire        leaf_final     = walk_leaf && (leaf_mask_next == 16'd0);
 
     // The next node is taken when none is applied or the last bin of the one
     // before is applied this cycle.
     wire        walk_take      = (state == ST_WALK) && ready_valid && (!walk_active || leaf_final);
 
 
-    // bin to apply this cycle
+    // bins to apply this cycle, one or two states of one word
     reg       emit;
+    reg       emit_pair;
     reg [4:0] emit_context;
     reg       emit_bin;
 
     always @(*) begin
         emit         = 1'b0;
+        emit_pair    = 1'b0;
         emit_context = leaf_context;
         emit_bin     = leaf_bin;
         if ((state == ST_WALK) && walk_active) begin
@@ -354,15 +325,21 @@ module md_context (
                 emit_context = {3'd0, node_split_inc};
                 emit_bin     = node_split;
             end else begin
-                emit = 1'b1;
+                emit      = 1'b1;
+                emit_pair = leaf_pair;
             end
         end
     end
 
-    // read-modify-write of the state
+    wire [7:0] emit_first  = 8'd1 << emit_context[2:0];
+    wire [7:0] emit_second = emit_pair ? (8'd1 << leaf_second[3:1]) : 8'd0;
+    wire [7:0] emit_bins   = ({8{emit_bin}} & ~emit_second) | ({8{leaf_second[0]}} & emit_second);
+
+    // read-modify-write of the word
     reg        update_valid;
-    reg [4:0]  update_context;
-    reg        update_bin;
+    reg [1:0]  update_index;
+    reg [7:0]  update_lanes;
+    reg [7:0]  update_bins;
     reg        update_bypass;
 
     // the last write lands one cycle after the last bin
@@ -377,24 +354,33 @@ module md_context (
     end
 
     always @(posedge clk) begin
-        update_context <= emit_context;
-        update_bin     <= emit_bin;
-        update_bypass  <= update_valid && (update_context[4:3] == emit_context[4:3]);
+        update_index  <= emit_context[4:3];
+        update_lanes  <= emit_first | emit_second;
+        update_bins   <= emit_bins;
+        update_bypass <= update_valid && (update_index == emit_context[4:3]);
     end
 
+    // Every state of the word has its own next-state table, so no byte is
+    // selected ahead of the table on the read-modify-write path.
     wire [63:0] current_word = update_bypass ? update_word : read_data;
-    wire [7:0]  current_state = current_word[8 * update_context[2:0] +: 8];
-    wire [7:0]  next_state;
-    wire [63:0] update_mask = 64'hFF << {update_context[2:0], 3'b000};
+    wire [63:0] next_word;
+    wire [63:0] update_mask;
 
-    md_state_next u_next (
-        .state      (current_state),
-        .bin        (update_bin),
-        .next_state (next_state)
-    );
+    genvar position;
+    generate
+        for (position = 0; position < 8; position = position + 1) begin : g_next
+            md_state_next u_next (
+                .state      (current_word[8 * position +: 8]),
+                .bin        (update_bins[position]),
+                .next_state (next_word[8 * position +: 8])
+            );
+
+            assign update_mask[8 * position +: 8] = {8{update_lanes[position]}};
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        update_word <= (current_word & ~update_mask) | ({8{next_state}} & update_mask);
+        update_word <= (current_word & ~update_mask) | (next_word & update_mask);
     end
 
     // QP initialization, a word of eight states a cycle
@@ -495,8 +481,8 @@ module md_context (
                 read_enable   = emit;
                 read_address  = {work_half, 3'd0, emit_context[4:3]};
                 write_enable  = update_valid;
-                write_address = {work_half, 3'd0, update_context[4:3]};
-                write_data    = {8{next_state}};
+                write_address = {work_half, 3'd0, update_index};
+                write_data    = next_word;
                 write_mask    = update_mask;
             end
             ST_SNAP: begin
@@ -656,8 +642,8 @@ module md_context (
                                 walk_depth <= walk_depth + 2'd1;
                             walk_leaf <= !node_split || (walk_depth == 2'd2);
                         end else begin
-                            leaf_mask <= leaf_mask_rest;
-                            if (leaf_mask_rest == 16'd0)
+                            leaf_mask <= leaf_mask_next;
+                            if (leaf_mask_next == 16'd0)
                                 walk_active <= 1'b0;
                         end
                     end

@@ -743,8 +743,11 @@ module md_engine_control (
     assign push_end = flush_ok;
 
     // The snapshot holds its next burst while a copy is about to be asked for,
-    // so that the copy need not wait behind a whole burst.
-    assign copy_near = (state == S_FLUSH) && !cmd_valid;
+    // so that the copy need not wait behind a whole burst. In the last row,
+    // where no row loads the snapshot, it also holds while the walk steps over
+    // CUs that take no candidates, because the copy can follow the last of
+    // them by one cycle.
+    assign copy_near = ((state == S_FLUSH) && !cmd_valid) || (last_row && (state == S_CU) && !cu_inside);
 
     assign end_fire = !token_empty && (token_head[10:9] == T_END) && back_idle && !cmd_valid && !job_pending && !wait_valid &&
                       !write_back_active;
