@@ -645,11 +645,14 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   below 3 applies ``split_cu_flag`` with its saved ``split_inc``, then visits
   its children if split. A leaf applies the context-coded bins of its best
   candidate after the split flag, rebuilt from its unit (``skip_inc``, greater
-  flags, MPM flag, cbf, indices), in binarization order. Each bin is a
-  read-modify-write of one state, one bin per core cycle, with a bypass when
-  the next bin hits the same word. The walk uses only values saved when the
-  CU was decided, because the neighbours' units may since have been
-  overwritten.
+  flags, MPM flag, cbf, indices), in binarization order. The bins are
+  applied by read-modify-writes of their context word, one a core cycle,
+  with a bypass when the next one hits the same word. A leaf's next bin goes
+  in the same cycle when it lies in the same word and updates a different
+  state, so an AMVP leaf with the most bins takes 8 cycles for its 12 bins
+  and a skip leaf one. The x and y greater flags share a state and take a
+  cycle each. The walk uses only values saved when the CU was decided,
+  because the neighbours' units may since have been overwritten.
 * **Walk timing.** A finder runs ahead of the bins. It looks up the next
   final CU and reads its unit from the mode map, and a found CU waits in a
   ready entry while the finder goes on to the one after, so the finder stays
@@ -657,8 +660,10 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   node in one core cycle. From a node whose top-left unit is in the picture
   it goes at once to the shallowest inside node at that corner, at most an
   8x8, and it reads that node's unit in its first cycle there, so a crossing
-  node costs no cycle of its own. Once begun, the walk therefore applies a
-  bin in every cycle unless the mode map is busy.
+  node costs no cycle of its own. Once begun, the walk therefore applies
+  bins in every cycle unless the mode map is busy or a run of short leaves
+  outpaces the finder, which needs at least three cycles for each CU that
+  it reads.
 * **Mode-map order.** The map serves, in this order, a CU's neighbour
   fetch, the walk's reads, the mode-map jobs and the line-buffer
   write-back's reads, so a job pauses for each walk read. The walk may read
@@ -686,7 +691,9 @@ Each engine's two-port context SRAM (64 words) holds two context sets: the
   candidates to leave the neighbour stage before asking for the copy
   (``copy_near``), so that the copy does not find a burst just begun. In
   the last row of the picture no row loads the snapshot, so from the second
-  burst on a waiting walk of a later CTU goes first too. The first burst
+  burst on a waiting walk of a later CTU goes first too, and the snapshot
+  also holds while the CU walk steps over CUs that take no candidates,
+  because the copy can follow the last of them by one cycle. The first burst
   holds words 0 to 3 and a walk changes only the header contexts (words 0
   to 2), so the slot receives the same set either way. The write resumes after the
   command. The row, and so the picture, ends only once the snapshot has been
@@ -889,39 +896,46 @@ Some inputs need more time for their records or their update walks than
 their candidates give, so no engine can hold the bound for them. The
 decision port carries one record per ``clk_qtr`` cycle, and every CU at
 least partly inside the picture has one, candidates or not. The update walk
-of a CTU applies every context-coded bin of its final CUs, one a core cycle,
-starts once the CTU has settled, and must end before the CTU after the next
-one is priced (see Contexts across CTUs and rows). In a picture one unit
-high each CTU has 8 inside 8x8 CUs, whose walk applies up to 96 bins (12 for
-an AMVP candidate with the most bins), and 15 records (the 8 CUs and their 7
-crossing parents), 60 core cycles of the port. So the bench does not judge:
+of a CTU applies every context-coded bin of its final CUs, up to two a core
+cycle, starts once the CTU has settled, and must end before the CTU after
+the next one is priced (see Contexts across CTUs and rows). In a picture one
+unit high each CTU has 8 inside 8x8 CUs, whose walk applies up to 96 bins in
+64 core cycles (12 bins in 8 cycles for an AMVP candidate with the most
+bins), and 15 records (the 8 CUs and their 7 crossing parents), 60 core
+cycles of the port. So the bench does not judge:
 
 * one most-bins candidate per CU in a 256 x 8 picture at the rated input,
-  whose CTUs take 64 core cycles at 2 lanes against 96 of walk;
+  whose CTUs take 64 core cycles at 2 lanes against 64 of walk;
 * at 4 lanes also one, or one or two, candidates per CU in a picture one
   unit high (256 x 8 and 3840 x 8), 32 to 48 core cycles a CTU against 60
-  of records, two or three most-bins candidates per CU in 256 x 8 (64 and
-  96 against 96 of walk and the CTU's last settle), and one most-bins
-  candidate per CU there spaced one to four rated times apart (80 on
-  average);
-* at 6 lanes also four most-bins candidates per CU in 256 x 8 (96), and
-  one candidate per CU in a 64 x 64 or 256 x 64 picture at the rated input,
-  whose 85 records a CTU need 340 core cycles against the input's 255.
+  of records, and two most-bins candidates per CU in 256 x 8 (64 against 64
+  of walk);
+* at 6 lanes also one candidate per CU in a 64 x 64 or 256 x 64 picture at
+  the rated input, whose 85 records a CTU need 340 core cycles against the
+  input's 255, and one most-bins candidate per CU in 256 x 8 spaced one to
+  four rated times apart (60 on average).
 
 The bench reports each of them and prints the worst of them as a figure of
-its own. Italics mark them below.
+its own. Italics mark them below. Its list still holds four inputs that a
+walk of up to two bins a cycle brings within the rates: three most-bins
+candidates per CU in 256 x 8 at 4 and 6 lanes (96 and 72 core cycles a CTU
+against 64 of walk), four at 6 lanes (96), and one spaced one to four rated
+times apart at 4 lanes (80 on average). They read 24, 30, 40 and 30, so
+four most-bins candidates per CU at 6 lanes would miss the bound if judged.
 
 Three causes of misses remain:
 
 * In a long row one unit high with one candidate of the ordinary mix per CU,
-  the pricing copy of each CTU waits for the update walk of the CTU before
-  it. The walk applies one bin per core cycle and also waits for the finder
-  and the mode map, which takes longer than the 64 core cycles of the next
-  CTU's candidates at 2 lanes. Every CTU therefore starts a little later
-  than the one before, until ``cand_ready`` holds the sender back to about
-  one candidate per 10 core cycles. The latency settles after CTU 4 (80 core
-  cycles in 3840 x 8). The four CTUs of a 256 x 8 picture end before that
-  point and hold the bound (32).
+  the engine needs about 65 core cycles for a CTU once its candidates queue,
+  against the 64 that the input gives at 2 lanes. After each CU whose
+  neighbour lies in the CU before, the intake waits 3 or 4 cycles for room
+  in the neighbour stage's queue, the CU walk steps over the CTU's 21
+  crossing and outside CUs one a cycle, and the change of CTU costs about 6
+  cycles. Every CTU therefore starts a little later than the one before and
+  the latency grows along the row (64 core cycles in 3840 x 8, 62 to 66 over
+  17 draws). The update walk, at up to two bins a cycle, mostly ends before
+  the next CTU's copy is asked for. The four CTUs of a 256 x 8 picture end
+  before the latency passes the bound (28).
 * At 4 lanes, with one candidate per CU at exactly the rated input, each CU
   gets 4 core cycles, while the loop from one settle to the next takes 6
   wherever a CU's neighbour lies in the CU before. The queue grows until
@@ -933,12 +947,15 @@ Three causes of misses remain:
   input, against the loop of 6 and one more cycle for its second candidate
   (42 core cycles in 64 x 64).
 
-Two repairs are known and not built. A walk of two bins per core cycle
-(about 250 flops and a longer path) or a shadow copy of the pricing set
-for the long row would remove the first cause. Loading the next CU's
-neighbour values from the settle's compare and multiplying lambda by the
-rate of the own bins before the queue (about 50 flops and a 16 x 11
-multiplier) would shorten the 4-lane loop of the second.
+The first cause is now in the CU walk and the neighbour stage, not in the
+update walk. Stepping from an outside bottom-left subtree straight to its
+parent would save 7 of the 21 steps and bring 3840 x 8 to about 58, still
+over the bound, so the wait for the neighbour stage's queue or the change
+of CTU must shrink too. Loading the next CU's neighbour values from the
+settle's compare and multiplying lambda by the rate of the own bins before
+the queue (about 50 flops and a 16 x 11 multiplier) would shorten the loop
+of the second cause, which also sets the queue waits of the first. Neither
+repair is built.
 
 The bench's latency run plays 35 inputs, each on one engine with
 ``dec_ready`` high (see the testbench notes). ``make check-lanes`` plays it at
@@ -947,7 +964,7 @@ first picture at exactly the rated input too (a beat of two candidates every
 ``2 * ceil(16 / LANES)`` core cycles). A CU offered "after its predecessor"
 below gets its candidates only once the record of the CU before it has been
 taken. Bold figures miss the bound. The figures are from ``make check-lanes``
-on the RTL of ``cb1cce4``, and the row at exactly the rated input from
+on the RTL of ``c198b85``, and the row at exactly the rated input from
 the same run with ``+rated`` at the rated spacing, as ``make
 check-latency-rated`` plays it.
 
@@ -1009,9 +1026,9 @@ check-latency-rated`` plays it.
      - 18
    * - 256 x 8, one candidate per CU of the ordinary mix, at exactly the
        rated input
-     - 32
-     - *72*
-     - *72*
+     - 28
+     - *68*
+     - *68*
    * - 256 x 8, one or two candidates per CU of the ordinary mix, the same
      - 28
      - *64*
@@ -1021,9 +1038,9 @@ check-latency-rated`` plays it.
      - **70**
      - *70*
    * - 3840 x 8, one candidate per CU of the ordinary mix, the same
-     - **80**
-     - *90*
-     - *88*
+     - **64**
+     - *70*
+     - *70*
 
 The other 18 inputs hold CUs of a fixed number of candidates, every one an
 AMVP candidate with the most context-coded bins (13, 12 in an 8x8), in beats
@@ -1040,17 +1057,17 @@ follows by one to four times that, at random.
      - 4 lanes
      - 6 lanes
    * - 1 (256 x 8 only)
-     - *102*
-     - *110*
-     - *110*
+     - *48*
+     - *78*
+     - *78*
    * - 2
      - 22 / 28
-     - 18 / *90*
-     - **42** / *94*
+     - 18 / *50*
+     - **42** / *62*
    * - 3
      - 18 / 20
-     - 18 / *42*
-     - 18 / *56*
+     - 18 / *24*
+     - 18 / *30*
    * - 4
      - 22 / 24
      - 18 / 24
@@ -1081,8 +1098,8 @@ follows by one to four times that, at random.
      - 6 lanes
    * - 256 x 8, one
      - 26
-     - *90*
-     - *102*
+     - *30*
+     - *58*
    * - 256 x 8, two in one beat
      - 28
      - 28
@@ -1093,14 +1110,14 @@ follows by one to four times that, at random.
      - 20
 
 So at 2 lanes every judged input holds the bound but one: one candidate per
-CU of the ordinary mix in the 60 CTUs of a 3840 x 8 row (80 core cycles), a
+CU of the ordinary mix in the 60 CTUs of a 3840 x 8 row (64 core cycles), a
 miss in 1 of the 34 judged inputs. At 4 lanes CUs of one candidate miss it
 in full CTUs (74 in 64 x 64, 70 in 256 x 64), 2 of 28 judged inputs, and
 every other judged input holds it (worst 28). At 6 lanes CUs of two
 most-bins candidates in 64 x 64 miss it (42), 1 of 25. The worst judged
-figures are 80, 74 and 42 core cycles at 2, 4 and 6 lanes (``FIGURE
-cu_latency_cycles``), and the worst of the inputs beyond the rates 102, 110
-and 110, with one most-bins candidate per CU in 256 x 8 (``FIGURE
+figures are 64, 74 and 42 core cycles at 2, 4 and 6 lanes (``FIGURE
+cu_latency_cycles``), and the worst of the inputs beyond the rates 48, 78
+and 78, with one most-bins candidate per CU in 256 x 8 (``FIGURE
 cu_latency_beyond_rates_cycles``). The released block is built at 2 lanes
 and its speed grade at 4 (see Sizing). These figures come from one draw of
 each input, and other draws of the same class can read higher.
@@ -1202,6 +1219,9 @@ seconds of simulation, within the 40 that sign-off allows.
      - 10,980
      - 10,124
      - 10,978
+
+On the RTL of ``c198b85``, whose update walk applies up to two bins a cycle,
+the bench reads 10,369 and 11,059 at 2 lanes and 10,094 and 10,121 at 4.
 
 The means over the 44 gaps come from the records that the bench prints with
 ``+trace``. With four rows in flight both pictures are held by the stream at
