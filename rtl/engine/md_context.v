@@ -4,9 +4,9 @@
 // read-modify-write of up to two states of a word a cycle, bypassing the word
 // written in the cycle before, while a finder looks up the next final CUs and
 // reads their units), write the snapshot, and fill the staging set from a
-// snapshot or from the QP initialization before it becomes the working set. A walk changes only
-// words 0 to 2, so in the last row, where no row loads the snapshot, a later
-// copy and walk may run between its remaining words.
+// snapshot or from the QP initialization before it becomes the working set.
+// A walk changes only words 0 to 2, so in the last row, where no row loads
+// the snapshot, a later copy and walk may run between its remaining words.
 module md_context (
     input              clk,
     input              clear,
@@ -218,30 +218,40 @@ module md_context (
     wire [1:0] node_split_inc   = split_store[split_read_index];
     wire       node_split       = (unit[3:2] > walk_depth);
 
-    // leaf bins in coding order
-    function [15:0] leaf_bins;
+    // Leaf bins in coding order go two to a cycle where the next one lies in
+    // the same word and has a state of its own. The x and y greater flags
+    // share a state, so they take a cycle each and no state update is
+    // chained. The walk keeps the first bin of each cycle, and the second
+    // follows from it.
+    function [15:0] leaf_starts;
+        input [17:0] value;
+        begin
+            case (value[1:0])
+                2'd0:    leaf_starts = 16'h0001;
+                2'd1:    leaf_starts = 16'h0045;
+                2'd3:    leaf_starts = (value[3:2] == 2'd3) ? 16'h0015 : 16'h0025;
+                default: leaf_starts = 16'h4d45 | {2'b00, value[13] && value[14], 13'd0};
+            endcase
+        end
+    endfunction
+
+    // second bin of the cycle that starts at bin i, with its valid bit
+    function [4:0] pair_of;
+        input [3:0]  index;
         input [17:0] value;
         reg   [1:0]  kind;
         begin
             kind = value[1:0];
-            leaf_bins = {
-                (kind == 2'd2),
-                (kind == 2'd2),
-                (kind == 2'd2) && value[14],
-                (kind == 2'd2) && value[13],
-                (kind == 2'd2),
-                (kind == 2'd2),
-                (kind == 2'd2) && (value[5:4] != 2'd0),
-                (kind == 2'd2),
-                (kind == 2'd1),
-                (kind == 2'd1) || (kind == 2'd2),
-                (kind == 2'd3),
-                (kind == 2'd3),
-                (kind != 2'd0) && ((kind != 2'd3) || (value[3:2] == 2'd3)),
-                (kind != 2'd0),
-                (kind == 2'd0),
-                1'b1
-            };
+            case (index)
+                4'd0:    pair_of = {(kind == 2'd0), 4'd1};
+                4'd2:    pair_of = {1'b1, ((kind == 2'd3) && (value[3:2] != 2'd3)) ? 4'd4 : 4'd3};
+                4'd4:    pair_of = {1'b1, 4'd5};
+                4'd6:    pair_of = {(kind == 2'd1), 4'd7};
+                4'd8:    pair_of = {(value[5:4] != 2'd0), 4'd9};
+                4'd11:   pair_of = {value[13] || value[14], value[13] ? 4'd12 : 4'd13};
+                4'd14:   pair_of = {1'b1, 4'd15};
+                default: pair_of = 5'd0;
+            endcase
         end
     endfunction
 
@@ -288,20 +298,15 @@ module md_context (
         end
     endfunction
 
-    wire [15:0] leaf_mask_rest = leaf_mask & (leaf_mask - 16'd1);
-    wire [15:0] leaf_mask_more = leaf_mask_rest & (leaf_mask_rest - 16'd1);
-    wire [5:0]  leaf_first     = leaf_step(lowest(leaf_mask), unit);
-    wire [5:0]  leaf_second    = leaf_step(lowest(leaf_mask_rest), unit);
+    wire [3:0]  leaf_index     = lowest(leaf_mask);
+    wire [5:0]  leaf_first     = leaf_step(leaf_index, unit);
+    wire [4:0]  leaf_partner   = pair_of(leaf_index, unit);
+    wire [5:0]  leaf_second    = leaf_step(leaf_partner[3:0], unit);
     wire [4:0]  leaf_context   = leaf_first[5:1];
     wire        leaf_bin       = leaf_first[0];
-
-    // The next bin of the leaf goes along when it lies in the same word and
-    // has a state of its own. The x and y greater flags share a state, so
-    // they stay one per cycle and no state update is chained.
-    wire        leaf_pair      = (leaf_mask_rest != 16'd0) && (leaf_second[5:4] == leaf_first[5:4]) &&
-                                 (leaf_second[5:1] != leaf_first[5:1]);
-    wire [15:0] leaf_mask_next = leaf_pair ? leaf_mask_more : leaf_mask_rest;
-    wire        leaf_final     = walk_leaf && (leaf_mask_next == 16'd0);
+    wire        leaf_pair      = leaf_partner[4];
+    wire [15:0] leaf_mask_rest = leaf_mask & (leaf_mask - 16'd1);
+    wire        leaf_final     = walk_leaf && (leaf_mask_rest == 16'd0);
 
     // The next node is taken when none is applied or the last bin of the one
     // before is applied this cycle.
@@ -635,15 +640,15 @@ module md_context (
                         walk_depth  <= ready_depth;
                         walk_z      <= ready_z;
                         unit        <= ready_unit;
-                        leaf_mask   <= leaf_bins(ready_unit);
+                        leaf_mask   <= leaf_starts(ready_unit);
                     end else if (walk_active) begin
                         if (!walk_leaf) begin
                             if (node_split)
                                 walk_depth <= walk_depth + 2'd1;
                             walk_leaf <= !node_split || (walk_depth == 2'd2);
                         end else begin
-                            leaf_mask <= leaf_mask_next;
-                            if (leaf_mask_next == 16'd0)
+                            leaf_mask <= leaf_mask_rest;
+                            if (leaf_mask_rest == 16'd0)
                                 walk_active <= 1'b0;
                         end
                     end
