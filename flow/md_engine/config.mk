@@ -56,11 +56,11 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/md_engine/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
-# The interface fixes four chains, so the engine's 3,677 flops make chains of
-# 920 or 919. A longer chain is stitched all the same, and failed by the floorplan
+# The interface fixes four chains, so the engine's 3,689 flops make chains of
+# 923 or 922. A longer chain is stitched all the same, and failed by the floorplan
 # check.
 export SCAN_CHAINS = 4
-export SCAN_MAX_LENGTH = 920
+export SCAN_MAX_LENGTH = 923
 export SCAN_SKIP =
 export SCAN_SYNC_FIRST =
 

@@ -4,8 +4,8 @@
 export VERILOG_DEFINES = -DCARPO_LANES=4 -DCARPO_LANES4
 
 # Four lanes and a third entry in the neighbour stage's queue add 113 flops
-# (3,790 in all), so the four chains hold 948 or 947.
-export SCAN_MAX_LENGTH = 948
+# (3,802 in all), so the four chains hold 951 or 950.
+export SCAN_MAX_LENGTH = 951
 
 # Global routing at a layer adjustment of 0.20 for the platform's 0.25: the
 # engine with the parent hand-over stopped with 59 gcells one track over
