@@ -1497,16 +1497,15 @@ module carpo_md_tb;
   // Inputs whose records or update walks need more time than their
   // candidates give at this LANES (specification, Latency and throughput).
   // A CTU one unit high (256 x 8 or 3840 x 8) has 15 records, 60 core cycles
-  // of the port, and walks up to 96 bins.
+  // of the port, and walks up to 96 bins in 64 core cycles.
   function automatic bit beyond_rates(input string name);
     bit port_one_unit;
     port_one_unit = (name == "latency_single_256x8") || (name == "latency_single_mix_256x8") ||
                     (name == "latency_single_mix_3840x8") || (name == "latency_pairs_mix_256x8");
     case (LANES)
-      2:       beyond_rates = (name == "latency_single_256x8");
-      4:       beyond_rates = port_one_unit || (name == "latency_fixed2_256x8") || (name == "latency_spaced1_256x8");
-      default: beyond_rates = port_one_unit || (name == "latency_fixed2_256x8") || (name == "latency_fixed3_256x8") ||
-                              (name == "latency_spaced1_256x8") ||
+      2:       beyond_rates = 1'b0;
+      4:       beyond_rates = port_one_unit;
+      default: beyond_rates = port_one_unit || (name == "latency_fixed2_256x8") || (name == "latency_spaced1_256x8") ||
                               (name == "latency_single") || (name == "latency_single_mix_256x64");
     endcase
   endfunction
