@@ -820,8 +820,9 @@ inputs need more time for their records or their update walks than their
 candidates give, and no engine can hold the bound for them (below). Of the
 others, CUs of one candidate of the ordinary mix at exactly the rated input
 still miss it in a long row one unit high at 2 lanes and in full CTUs at
-4 lanes, and CUs of two most-bins candidates miss it at 6 lanes. These
-misses are open items of the design.
+4 lanes, CUs of most-bins candidates miss it in 256 x 8 where their update
+walk needs exactly the time they give, and CUs of two most-bins candidates
+miss it in 64 x 64 at 6 lanes. These misses are open items of the design.
 
 .. list-table:: Latency budget of a most-bins candidate, core cycles
    :header-rows: 1
@@ -917,7 +918,7 @@ give is within the rates. So the bench does not judge:
 The bench reports each of them and prints the worst of them as a figure of
 its own. Italics mark them below.
 
-Three causes of misses remain:
+Four causes of misses remain:
 
 * In a long row one unit high with one candidate of the ordinary mix per CU,
   the engine needs about 65 core cycles for a CTU once its candidates queue,
@@ -926,10 +927,16 @@ Three causes of misses remain:
   in the neighbour stage's queue, the CU walk steps over the CTU's 21
   crossing and outside CUs one a cycle, and the change of CTU costs about 6
   cycles. Every CTU therefore starts a little later than the one before and
-  the latency grows along the row (64 core cycles in 3840 x 8, 62 to 66 over
-  17 draws). The update walk, at up to two bins a cycle, mostly ends before
-  the next CTU's copy is asked for. The four CTUs of a 256 x 8 picture end
-  before the latency passes the bound (28).
+  the latency grows along the row (64 core cycles in 3840 x 8). The update
+  walk, at up to two bins a cycle, mostly ends before the next CTU's copy is
+  asked for. A 256 x 8 picture of four CTUs ends before the latency passes
+  the bound on most draws (28 on the committed one).
+* Where a CTU's candidates give its update walk exactly the time that the
+  walk needs, as with most-bins candidates in 256 x 8 (one per CU at 2
+  lanes, two at 4 and four at 6, 64 core cycles of walk a CTU), the walk
+  starts only once the CTU has settled. It then ends after the next CTU has
+  been priced, and the copy of the CTU after that waits for it (48, 50 and
+  40 core cycles).
 * At 4 lanes, with one candidate per CU at exactly the rated input, each CU
   gets 4 core cycles, while the loop from one settle to the next takes 6
   wherever a CU's neighbour lies in the CU before. The queue grows until
@@ -941,15 +948,19 @@ Three causes of misses remain:
   input, against the loop of 6 and one more cycle for its second candidate
   (42 core cycles in 64 x 64).
 
-The first cause is now in the CU walk and the neighbour stage, not in the
-update walk. Stepping from an outside bottom-left subtree straight to its
-parent would save 7 of the 21 steps and bring 3840 x 8 to about 58, still
-over the bound, so the wait for the neighbour stage's queue or the change
-of CTU must shrink too. Loading the next CU's neighbour values from the
-settle's compare and multiplying lambda by the rate of the own bins before
-the queue (about 50 flops and a 16 x 11 multiplier) would shorten the loop
-of the second cause, which also sets the queue waits of the first. Neither
-repair is built.
+The first cause lies in the CU walk and the neighbour stage. Stepping from
+an outside bottom-left subtree straight to its parent would save 7 of the
+21 steps and bring 3840 x 8 to about 58, still over the bound, so the wait
+for the neighbour stage's queue or the change of CTU must shrink too. A walk
+that starts during the CTU's last settle, or a shadow copy of the pricing
+set, would remove the second. Loading the next CU's neighbour values from
+the settle's compare and leaving only an adder after the neighbour stage
+shortens the loop of the third cause, which also sets the queue waits of
+the first. Built on a working copy, that loop held 18 and 26 core cycles in
+64 x 64 and 256 x 64 at 4 lanes, but it also needed a faster CU walk, a
+third mode-map job entry and an earlier copy, missed setup by 151 ps at
+placement and filled the engine strip to 78% (run record "Four-cycle settle
+loop tried"). None of these repairs is in the design.
 
 The bench's latency run plays 35 inputs, each on one engine with
 ``dec_ready`` high (see the testbench notes). ``make check-lanes`` plays it at
@@ -958,7 +969,7 @@ first picture at exactly the rated input too (a beat of two candidates every
 ``2 * ceil(16 / LANES)`` core cycles). A CU offered "after its predecessor"
 below gets its candidates only once the record of the CU before it has been
 taken. Bold figures miss the bound. The figures are from ``make check-lanes``
-on the RTL of ``c198b85``, and the row at exactly the rated input from
+on the RTL of ``e27a5b9``, and the row at exactly the rated input from
 the same run with ``+rated`` at the rated spacing, as ``make
 check-latency-rated`` plays it.
 
@@ -1051,21 +1062,21 @@ follows by one to four times that, at random.
      - 4 lanes
      - 6 lanes
    * - 1 (256 x 8 only)
-     - *48*
+     - **48**
      - *78*
      - *78*
    * - 2
      - 22 / 28
-     - 18 / *50*
+     - 18 / **50**
      - **42** / *62*
    * - 3
      - 18 / 20
-     - 18 / *24*
-     - 18 / *30*
+     - 18 / 24
+     - 18 / 30
    * - 4
      - 22 / 24
      - 18 / 24
-     - 20 / *40*
+     - 20 / **40**
    * - 6
      - 22 / 24
      - 18 / 20
@@ -1092,7 +1103,7 @@ follows by one to four times that, at random.
      - 6 lanes
    * - 256 x 8, one
      - 26
-     - *30*
+     - 30
      - *58*
    * - 256 x 8, two in one beat
      - 28
@@ -1103,18 +1114,27 @@ follows by one to four times that, at random.
      - 18
      - 20
 
-So at 2 lanes every judged input holds the bound but one: one candidate per
-CU of the ordinary mix in the 60 CTUs of a 3840 x 8 row (64 core cycles), a
-miss in 1 of the 34 judged inputs. At 4 lanes CUs of one candidate miss it
-in full CTUs (74 in 64 x 64, 70 in 256 x 64), 2 of 28 judged inputs, and
-every other judged input holds it (worst 28). At 6 lanes CUs of two
-most-bins candidates in 64 x 64 miss it (42), 1 of 25. The worst judged
-figures are 64, 74 and 42 core cycles at 2, 4 and 6 lanes (``FIGURE
-cu_latency_cycles``), and the worst of the inputs beyond the rates 48, 78
-and 78, with one most-bins candidate per CU in 256 x 8 (``FIGURE
+So at 2 lanes two judged inputs of 35 miss the bound: one candidate per CU
+of the ordinary mix in the 60 CTUs of a 3840 x 8 row (64 core cycles) and
+one most-bins candidate per CU in 256 x 8 (48). At 4 lanes CUs of one
+candidate miss it in full CTUs (74 in 64 x 64, 70 in 256 x 64), and two
+most-bins candidates per CU in 256 x 8 read 50, 3 of 31 judged inputs. At
+6 lanes CUs of two most-bins candidates in 64 x 64 (42) and of four in
+256 x 8 (40) miss it, 2 of 27. The worst judged figures are 64, 74 and 42
+core cycles at 2, 4 and 6 lanes (``FIGURE cu_latency_cycles``), and the
+worst of the inputs beyond the rates 78 at 4 and 6 lanes, with one
+most-bins candidate per CU in 256 x 8 (``FIGURE
 cu_latency_beyond_rates_cycles``). The released block is built at 2 lanes
-and its speed grade at 4 (see Sizing). These figures come from one draw of
-each input, and other draws of the same class can read higher.
+and its speed grade at 4 (see Sizing).
+
+These figures come from one draw of each input. Over 16 other draws of the
+inputs of the ordinary mix and of the spaced inputs (the case generator with
+other seeds), records matched the model in every run, and three more
+classes miss the bound on some draws: one candidate per CU of the ordinary
+mix in 256 x 8 at 2 lanes (up to 40), one most-bins candidate per CU spaced
+one to four rated times apart in 256 x 8 at 4 lanes (up to 50), and two in
+one beat spaced the same way at 6 lanes (up to 38). The 3840 x 8 row reads
+62 to 64 over them at 2 lanes, and 64 x 64 up to 76 at 4 lanes.
 
 Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
 (4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
