@@ -168,12 +168,13 @@ update walk.
        for each further candidate. The line-buffer write-back runs beside
        the next CTU, the units above the next CTU are read while the CTU
        finishes, the engine steps over a whole outside subtree in one cycle
-       and a gated engine wakes when its wait ends. At 2 lanes every judged
-       input holds the bound but one candidate per CU of the ordinary mix
-       across a long row one unit high (80 core cycles in 3840 x 8, WS1).
-       At 4 lanes one candidate per CU also misses it in full CTUs (74 in
-       64 x 64, 70 in 256 x 64), since each CU gets 4 core cycles against
-       the loop of 6. The misses are listed as an open item.
+       and a gated engine wakes when its wait ends. On the RTL of
+       ``e27a5b9`` at 2 lanes CUs of one candidate miss the bound across a
+       long row one unit high (64 core cycles in 3840 x 8, WS1) and with
+       most-bins candidates in 256 x 8 (48). At 4 lanes one
+       candidate per CU also misses it in full CTUs (74 in 64 x 64, 70 in
+       256 x 64), since each CU gets 4 core cycles against the loop of 6.
+       The misses are listed as an open item.
      - bench run ``latency``; ``make check-lanes check-latency-rated`` (the
        run at 2, 4 and 6 lanes, and at the rated input)
    * - DR16
@@ -228,9 +229,9 @@ update walk.
        check would fail them.
      - medium
      - The speed grade's chain length follows from its own flop count:
-       3,790 flops after synthesis (113 more than two lanes, for the lanes
-       and a third entry in the neighbour stage's queue), so chains of 948
-       or 947 (``make engine-synth`` at ``69d5f2c``).
+       3,802 flops after synthesis (113 more than two lanes, for the lanes
+       and a third entry in the neighbour stage's queue), so chains of 951
+       or 950 (``make engine-synth`` at ``e27a5b9``).
      - floorplan and scan check and scan flush on the speed grade's databases
    * - SG4
      - The latency margin at 4 lanes was quoted from the paced latency run (22
@@ -238,14 +239,15 @@ update walk.
        the RTL measured 30, two under the bound. The 4-lane budget tables
        disagreed (23 and 24 cycles).
      - medium
-     - Open for the inputs of DR15. At 4 lanes the RTL of ``cb1cce4``
+     - Open for the inputs of DR15. At 4 lanes the RTL of ``e27a5b9``
        measures 18 core cycles on the ordinary mix at exactly the rated
-       input, 20 with CUs of 32 most-bins candidates and at most 28 on every
+       input, 20 with CUs of 32 most-bins candidates and at most 30 on every
        other judged input, but one candidate per CU of the ordinary mix
-       misses the bound in full CTUs (74 in 64 x 64, 70 in 256 x 64), so no
-       margin can be quoted for
-       CUs of one candidate. The specification's budget table sums to 20 at
-       4 lanes (NS4). The wait for the ``clk_qtr`` edge is up to 4 core
+       misses the bound in full CTUs (74 in 64 x 64, 70 in 256 x 64) and two
+       most-bins candidates per CU in 256 x 8 read 50, so no margin can be
+       quoted for CUs of one or two candidates. The specification's budget
+       table sums to 20 at 4 lanes (NS4). The wait for the ``clk_qtr`` edge
+       is up to 4 core
        cycles, since the collector loads its hand-off register on the core
        edge before a ``clk_qtr`` edge and the output register takes it at
        that edge, so the plan's entry of 3 for that wait is one short of its
@@ -281,12 +283,9 @@ to NS5 are its findings.
        candidates at 2 lanes, and reads 84 core cycles at CU 0 of CTU 3.
      - high
      - Only inputs that the port's or the walk's arithmetic rules out are
-       reported unjudged, each with its arithmetic in the specification:
-       one most-bins candidate per CU in 256 x 8 at every width (96 bins of
-       walk against 64 core cycles at 2 lanes), and at 4 lanes CUs of one
-       or two candidates in 256 x 8 (60 core cycles of records against 32
-       to 48) and two or three most-bins candidates there. The input of the
-       case is judged and listed as a miss.
+       reported unjudged, each with its arithmetic in the specification,
+       and an input that needs exactly the time its candidates give is
+       judged. The input of the case is judged and listed as a miss.
      - ``latency_single_mix_256x8`` in the latency run (32 at 2 lanes on
        the RTL of ``cb1cce4``), and ``latency_single_mix_3840x8`` (WS1)
    * - NS2
@@ -383,11 +382,10 @@ its findings.
        the next command in the last cycle of a walk or copy, the walk reads
        the map in a fetch's idle last cycle and while the write-back passes
        a unit on, and the snapshot holds its next burst while a copy is
-       about to be asked for. 256 x 8 now reads 32 and 3840 x 8 reads 80 at
+       about to be asked for. 256 x 8 then read 32 and 3840 x 8 read 80 at
        2 lanes. A finder that jumps past the parent after an outside node of
        the bottom row gained only 66 to 62 at 256 x 8 and is not built. The
-       repairs still known (a walk of two bins per cycle, a shadow copy for
-       the long row) are in the specification, section Latency and
+       repairs still known are in the specification, section Latency and
        throughput.
      - ``latency_single_mix_3840x8`` and ``latency_single_mix_256x8`` in
        the latency run (80 and 32 at 2 lanes, ``make check-lanes`` at
@@ -402,8 +400,8 @@ its findings.
        walk and read 82 core cycles in 3840 x 8 against 80 without it, so it
        is not applied. ``copy_near`` and the walk's reads during write-back
        already remove that wait.
-     - ``latency_single_mix_256x8`` in the latency run (32 at 2 lanes), and
-       the last_row run
+     - ``latency_single_mix_256x8`` in the latency run (28 at 2 lanes,
+       ``make check-lanes`` at ``e27a5b9``), and the last_row run
    * - WS3
      - The documents described the engine without the neighbour stage.
      - medium
@@ -420,8 +418,9 @@ its findings.
        write-back passes a unit to the shared memory. The write-back of a
        row's last CTU still holds the walk's reads for its whole length,
        which stays open.
-     - ``latency_single_mix_256x8`` (32 at 2 lanes) and
+     - ``latency_single_mix_256x8`` (28 at 2 lanes) and
        ``latency_spaced2_256x8`` (28 at 4 lanes) in the latency run
+       (``make check-lanes`` at ``e27a5b9``)
 
 Checked and found sound, on the RTL of ``0b74d8a``: 1,100 random pictures
 at 2 lanes and the same 1,100 at 4 lanes matched the model record for

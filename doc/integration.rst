@@ -22,8 +22,8 @@ running one, and walks a settled CTU's quad tree with fewer waits (section
 Engine pipeline). The die and the engine strips are larger than in release
 1.2 to hold that engine (section Floorplan), and every signal pin keeps its
 released side, layer and height (section Pins). Neither part is signed off. Both parts still
-miss the latency bound for some CUs of one candidate at exactly the rated
-input (section Latency), and the block misses its utilization target of 54%
+miss the latency bound for some CUs of one or two candidates at exactly the
+rated input (section Latency), and the block misses its utilization target of 54%
 (section Estimates and open items).
 
 The layouts of this RTL and floorplan (``make signoff`` and ``make
@@ -574,8 +574,8 @@ Scan and test
 The block has 20 scan chains. Chains 0 to 3 belong to the top and hold 672 to
 673 flops each. Chain 4 + 4e + j is chain j of engine e. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,677 flops make chains of 920 or 919. In the speed grade 3,790 flops make chains
-of 948 or 947 (``make engine-synth`` at ``69d5f2c``, with ``PART=lanes4`` for
+3,689 flops make chains of 923 or 922. In the speed grade 3,802 flops make chains
+of 951 or 950 (``make engine-synth`` at ``e27a5b9``, with ``PART=lanes4`` for
 the speed grade). Reset synchronizer and divider flops are not on any chain.
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds
@@ -647,21 +647,23 @@ a second entry, and fetches read through both entries, so the next CU's
 neighbour values need not wait. Only a winning CU that settles while both
 entries are taken holds the next load.
 
-The update walk applies one bin per core cycle. Its finder looks up the
-next final CUs and keeps up to two ready ahead of the bins. It steps over
-an outside node in a cycle and goes from a crossing node straight to the
-shallowest inside node at its corner, whose unit it reads in the same
-cycle, so in a row one unit high, where most nodes cross the bottom edge,
-it loses few cycles between CUs. Its mode-map reads go ahead of the
-mode-map writes, also in the idle last cycle of a neighbour fetch and
-while the line-buffer write-back passes a unit on, and wait only for a
-write into the walked CTU's own half. The context unit takes its next
+The update walk applies up to two bins per core cycle. A leaf's next bin
+goes in the same cycle when it lies in the same context word and updates a
+different state, so an AMVP leaf with the most bins takes 8 cycles for its
+12 bins. Its finder looks up the next final CUs and keeps up to two ready
+ahead of the bins. It steps over an outside node in a cycle and goes from a
+crossing node straight to the shallowest inside node at its corner, whose
+unit it reads in the same cycle, so in a row one unit high, where most nodes
+cross the bottom edge, it loses few cycles between CUs. Its mode-map reads
+go ahead of the mode-map writes, also in the idle last cycle of a neighbour
+fetch and while the line-buffer write-back passes a unit on, and wait only
+for a write into the walked CTU's own half. The context unit takes its next
 command in the last cycle of a walk or copy. A snapshot write gives way to
-the next CTU's context copy at any of its bursts, holds its next burst
-while that copy is about to be asked for, and in the last row also gives
-way to the walk. The CARPO-MD specification gives the exact rules in
-sections Data flow, Neighbour units of a CU and Contexts across CTUs and
-rows.
+the next CTU's context copy at any of its bursts, holds its next burst while
+that copy is about to be asked for, and in the last row also gives way to
+the walk and holds while the CU walk steps over CUs that take no candidates.
+The CARPO-MD specification gives the exact rules in sections Data flow,
+Neighbour units of a CU and Contexts across CTUs and rows.
 
 Latency
 -------
@@ -677,21 +679,26 @@ engines take turns at the collector and a low ``dec_ready`` holds all records.
 Two more rates limit the inputs for which any engine could hold the bound.
 The decision port carries one record per ``clk_qtr`` cycle (4 core cycles),
 and every CU at least partly inside the picture has a record, crossing
-parents included. The update walk applies one bin per core cycle, and the
-walk of CTU c must end before CTU c + 2 is priced. Some inputs need more time
-for their records or walks than their candidates give. For example, a
-256 x 8 picture of one most-bins candidate per CU has 8 inside 8x8 CUs per
-CTU, whose walk applies up to 96 bins and which send 15 records with their
-crossing parents, while the 8 candidates take only 64 core cycles at 2 lanes
-and 32 at 4. The testbench reports such inputs and does not judge them. The
-CARPO-MD specification works out each of them in section Latency and
-throughput.
+parents included. The update walk applies up to two bins per core cycle, and
+the walk of CTU c must end before CTU c + 2 is priced. Some inputs need more
+time for their records or walks than their candidates give. For example, a
+256 x 8 picture of one candidate per CU has 8 inside 8x8 CUs per CTU, which
+send 15 records with their crossing parents (60 core cycles of the port),
+while the 8 candidates take only 32 core cycles at 4 lanes. The testbench
+reports such inputs and does not judge them. An input that needs exactly the
+time its candidates give is judged, such as one most-bins candidate per CU
+in 256 x 8 at 2 lanes, whose walk of up to 96 bins takes 64 core cycles, as
+many as its candidates. The bench judges every input at 2 lanes and all but
+four at 4, the pictures one unit high (256 x 8 and 3840 x 8) with one
+candidate per CU, or one or two of the ordinary mix, at exactly the rated
+input. The CARPO-MD specification works out each of them in section Latency
+and throughput.
 
 The bench's latency run plays 35 inputs, each on one engine with
 ``dec_ready`` high (CARPO-MD testbench, section Latency). The table gives
 the figures that decide the verdict.
 
-.. list-table:: Worst latency in core cycles (``make check-lanes`` on the RTL at ``cb1cce4``)
+.. list-table:: Worst latency in core cycles (``make check-lanes`` on the RTL at ``e27a5b9``)
    :header-rows: 1
 
    * - input
@@ -705,55 +712,63 @@ the figures that decide the verdict.
      - 30
      - **70**, missed
    * - 3840 x 8, one candidate per CU of the ordinary mix, the same
-     - **80**, missed
-     - 90, not judged
+     - **64**, missed
+     - 70, not judged
    * - 256 x 8, one candidate per CU of the ordinary mix, the same
-     - 32
-     - 72, not judged
+     - 28
+     - 68, not judged
    * - 256 x 8, one or two candidates per CU of the ordinary mix, the same
      - 28
      - 64, not judged
-   * - every other judged input, worst
-     - 28
-     - 28
    * - 256 x 8, one most-bins candidate per CU, at exactly the rated input
-     - 102, not judged
-     - 110, not judged
+     - **48**, missed
+     - 78, not judged
    * - 256 x 8, two and three most-bins candidates per CU, at exactly the
        rated input
      - 28 and 20
-     - 90 and 42, not judged
+     - **50**, missed, and 24
    * - 256 x 8, one most-bins candidate per CU, each one to four rated times
        after the one before
      - 26
-     - 90, not judged
+     - 30
+   * - every other judged input, worst
+     - 28
+     - 28
 
-``carpo_md`` (2 lanes) misses the bound on 1 of its 34 judged inputs: one
+``carpo_md`` (2 lanes) misses the bound on 2 of its 35 judged inputs. One
 candidate per CU of the ordinary mix across the 60 CTUs of a 3840 x 8 row
-(80 core cycles). There each CTU's pricing copy waits for the update walk
-of the CTU before it, and the walk, at one bin per core cycle plus its
-waits for the finder and the mode map, takes longer than the next CTU's 64
-core cycles of candidates, so every CTU starts later than the one before
-until ``cand_ready`` holds the sender. The four CTUs of a 256 x 8 row end
-before that and hold the bound (32). Every most-bins input it judges holds
-the bound, the worst at 28.
+reads 64 core cycles. Once its candidates queue, the engine needs about 65
+core cycles for a CTU against the 64 that the input gives: after each CU
+whose neighbour lies in the CU before, the intake waits 3 or 4 cycles for
+room in the neighbour stage's queue, the CU walk steps over the CTU's 21
+crossing and outside CUs one a cycle, and the change of CTU costs about 6
+cycles. Every CTU therefore starts a little later than the one before, and
+the four CTUs of a 256 x 8 row mostly end before the latency passes the
+bound. One most-bins candidate per CU in 256 x 8 reads 48. Its update walk
+needs exactly the 64 core cycles that the CTU's candidates give, but it
+starts only once the CTU has settled, so it ends after the next CTU has been
+priced and the copy for the CTU after that waits for it.
 
-``carpo_md_lanes4`` (4 lanes) misses it on 2 of its 28 judged inputs, both
-with one candidate per CU in full CTUs (74 core cycles in 64 x 64, 70 in
-256 x 64). Each of the 85 CUs gets 4 core cycles, while the loop from one
+``carpo_md_lanes4`` (4 lanes) misses it on 3 of its 31 judged inputs. With
+one candidate per CU in full CTUs (74 core cycles in 64 x 64, 70 in
+256 x 64), each of the 85 CUs gets 4 core cycles, while the loop from one
 settle to the next takes 6 wherever a neighbour of the CU lies in the CU
 before, so the queue grows until ``cand_ready`` holds the sender, and in
 256 x 64 a winning 64x64 CU's write of 16 units adds to it. The port needs
 all 340 core cycles of that input for the 85 records, so a shorter loop
-alone would leave no cycle to spare. Every other input it judges holds the
-bound, the worst at 28. These misses are open items
-(``latency_rated_backlog``).
+alone would leave no cycle to spare. Two most-bins candidates per CU in
+256 x 8 read 50, for the same reason as one at 2 lanes. Every other input
+that either part judges holds the bound, the worst at 30. These misses are
+open items (``latency_rated_backlog``).
 
 The reconstruction stage can schedule against 32 core cycles only for the
-inputs that the latency run holds at its part's width. With CUs of one
-candidate at the rated input it must allow for the misses above. No
+inputs that the latency run holds at its part's width. With CUs of one or
+two candidates at the rated input it must allow for the misses above. No
 input that the run does not play is claimed, and other draws of the same
-kind of input can read higher than the one played.
+kind of input can read higher than the one played. Over 16 more draws, one
+candidate of the ordinary mix per CU in 256 x 8 read up to 40 at 2 lanes,
+and one most-bins candidate per CU in 256 x 8, spaced one to four rated
+times apart, up to 50 at 4 lanes.
 
 Throughput rating
 -----------------
@@ -775,7 +790,7 @@ fewer rows in flight and are shorter, so the mean over the 44 gaps is the
 closer figure for a 4K row, which has four rows in flight for almost the
 whole picture.
 
-.. list-table:: Core cycles per CTU per engine, steady state (bench runs ``workload`` and ``maxbins`` on the RTL at ``cb1cce4``)
+.. list-table:: Core cycles per CTU per engine, steady state (bench runs ``workload`` and ``maxbins`` on the RTL at ``e27a5b9``)
    :header-rows: 1
 
    * - stream
@@ -785,20 +800,20 @@ whole picture.
    * - sustained workload, mean of 56 gaps
      - mean 6.46; 2 bins 15.1%, 3 bins 4.9%, 5 bins 43.8%, 6 bins 6.2%,
        9 to 10 bins 3.1%, 11 bins 11.9%, 12 bins 12.1%, 13 bins 2.8%
-     - 10,372
-     - 10,096
+     - 10,369
+     - 10,094
    * - the same, mean of the 44 gaps with four rows in flight
      -
-     - 10,982
-     - 10,980
+     - 10,978
+     - 10,976
    * - every candidate at the most bins allowed, mean of 56 gaps
      - 12 for 75.3%, 13 for 24.7%, 7 of them own bins
-     - 11,061
-     - 10,124
+     - 11,059
+     - 10,121
    * - the same, mean of the 44 gaps with four rows in flight
      -
-     - 11,070
-     - 10,978
+     - 11,069
+     - 10,975
 
 Both parts hold the goal of 13,600 core cycles per CTU per engine (10,880
 plus 25%, under the 13,838 of a 4K120 CTU time) on both pictures, so both
@@ -886,7 +901,7 @@ with the file names, LEF macro, Liberty cell, netlist module and GDS cell
 ``carpo_md_lanes4`` and ``md_engine_lanes4``. The SRAMs keep the kit's
 names in both.
 
-The speed grade is not signed off. It misses the latency bound on two
+The speed grade is not signed off. It misses the latency bound on three
 inputs (section Latency), which are listed as an open item. Its last
 signed-off layout (``make signoff-lanes4`` at ``83a554e``) has the engine
 from before the neighbour stage and the earlier die. There both levels were
@@ -922,16 +937,18 @@ to 72%.
      - the same
    * - last candidate to decision, uncontended (bound 32 core cycles,
        section Latency)
-     - missed on 1 of 34 judged inputs, one candidate per CU of the
-       ordinary mix across a 3840 x 8 row (80 core cycles), held by every
-       other judged input (next worst 32)
-     - missed on 2 of 28 judged inputs, one candidate per CU in full CTUs
-       (74 in 64 x 64, 70 in 256 x 64), held by every other judged input
-       (next worst 28)
-   * - engine flops and scan chains (``make engine-synth`` at ``201eb74``)
-     - 3,677, four chains of 920 or 919
-     - 3,790, four chains of 948 or 947
-   * - engine cell area after synthesis, SRAMs included (same run)
+     - missed on 2 of 35 judged inputs, one candidate per CU of the
+       ordinary mix across a 3840 x 8 row (64 core cycles) and one
+       most-bins candidate per CU in 256 x 8 (48), held by every other
+       judged input (next worst 30)
+     - missed on 3 of 31 judged inputs, one candidate per CU in full CTUs
+       (74 in 64 x 64, 70 in 256 x 64) and two most-bins candidates per CU
+       in 256 x 8 (50), held by every other judged input (next worst 30)
+   * - engine flops and scan chains (``make engine-synth`` at ``e27a5b9``)
+     - 3,689, four chains of 923 or 922
+     - 3,802, four chains of 951 or 950
+   * - engine cell area after synthesis, SRAMs included (``make
+       engine-synth`` at ``69d5f2c``)
      - 3,801 um2 (3,347 at ``83a554e``)
      - 3,920 um2 (about 3,470 at ``83a554e``)
    * - placed utilization of the engine strip's core (``make signoff`` at

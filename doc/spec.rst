@@ -755,8 +755,8 @@ Every functional flop is a scan flop on a chain, except the reset
 synchronizers and the divider flops, and no chain ends on a synchronizer's
 first stage. The top has four chains of at most 700 flops. Each engine has the
 four chains that the interface fixes, balanced to within one flop, so its
-3,677 flops make chains of 920 or 919 (3,790 flops and chains of 948 or 947
-in the speed grade, ``make engine-synth`` at ``69d5f2c``).
+3,689 flops make chains of 923 or 922 (3,802 flops and chains of 951 or 950
+in the speed grade, ``make engine-synth`` at ``e27a5b9``).
 
 The outline goal set at RTL freeze is a die of at most 36,760 um2: 54%
 utilization of the frozen design's flat cell and SRAM area on the routed
@@ -807,6 +807,9 @@ Sizing
 ``LANES`` sets the engine's size. At the first synthesis every value from 2 to
 6 gave far more than the planned 50,000 cells in all, and 2 came nearest, so
 the engine's default is 2. The counts and the choice are in the run records.
+The released block (``carpo_md``) is built at 2 lanes and its speed grade
+(``carpo_md_lanes4``) at 4, from the same RTL with the define
+``CARPO_LANES``.
 
 Latency and throughput
 ----------------------
@@ -1215,7 +1218,7 @@ down. A wider picture only dilutes them, because the 12 remain, and it costs
 simulation time. At 16 x 8 CTUs all runs of the bench together take about 15
 seconds of simulation, within the 40 that sign-off allows.
 
-.. list-table:: Throughput on the RTL of ``cb1cce4``, core cycles per CTU per engine (bench runs ``workload`` and ``maxbins``)
+.. list-table:: Throughput on the RTL of ``e27a5b9``, core cycles per CTU per engine (bench runs ``workload`` and ``maxbins``)
    :header-rows: 1
 
    * - part
@@ -1224,18 +1227,15 @@ seconds of simulation, within the 40 that sign-off allows.
      - ``maxbins_ctu_cycles``
      - most bins, four rows in flight (44 gaps)
    * - ``carpo_md`` (2 lanes)
-     - 10,372
-     - 10,982
-     - 11,061
-     - 11,070
-   * - ``carpo_md_lanes4`` (4 lanes)
-     - 10,096
-     - 10,980
-     - 10,124
+     - 10,369
      - 10,978
-
-On the RTL of ``c198b85``, whose update walk applies up to two bins a cycle,
-the bench reads 10,369 and 11,059 at 2 lanes and 10,094 and 10,121 at 4.
+     - 11,059
+     - 11,069
+   * - ``carpo_md_lanes4`` (4 lanes)
+     - 10,094
+     - 10,976
+     - 10,121
+     - 10,975
 
 The means over the 44 gaps come from the records that the bench prints with
 ``+trace``. With four rows in flight both pictures are held by the stream at
