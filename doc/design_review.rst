@@ -337,10 +337,11 @@ to NS5 are its findings.
      - Since the snapshot gives way to a copy in every row, the fault holds
        only the walk of CTU 2, and in a row of four CTUs no copy waits for
        it. The last_row run plays ``latency_last_row_320x8``, five CTUs of
-       two most-bins candidates per CU with a beat every 16 core cycles, so
-       the copy for CTU 4 waits behind the held walk.
-     - the last_row run: on the RTL of ``cb1cce4`` it reads 30 and 22 core
-       cycles at 2 and 4 lanes, and 50 and 42 with the fault, which fails
+       most-bins CUs of two and one candidates in turn with a beat of two
+       every 16 core cycles, so the copy for CTU 4 waits behind the held
+       walk.
+     - the last_row run: on the RTL of ``e27a5b9`` it reads 26 and 22 core
+       cycles at 2 and 4 lanes, and 58 and 50 with the fault, which fails
        at both widths (run record "The last-row fault and the last_row
        run")
 

@@ -20,7 +20,7 @@ class Profile:
                  deep=False, weights=(20, 25, 30, 25), full_bins=False,
                  full_bins_share=0.0, mix=False, whole_beats=False,
                  row_counts=None, rows_in_turn=False, one_per_beat=False,
-                 spacing=None, note=""):
+                 spacing=None, count_cycle=None, note=""):
         self.name = name
         self.width = width
         self.height = height
@@ -38,6 +38,7 @@ class Profile:
         self.rows_in_turn = rows_in_turn
         self.one_per_beat = one_per_beat
         self.spacing = spacing
+        self.count_cycle = count_cycle
         self.note = note
 
 
@@ -174,13 +175,16 @@ PROFILES += [
                  "times after the one before (pace.hex)"),
     # A fifth CTU is needed: only a copy for CTU 4 waits for the walk of
     # CTU 2, which is the command that the snapshot of CTU 1 holds back.
-    # Every candidate has 12 context-coded bins, so every draw has the same
-    # timing.
-    Profile("latency_last_row_320x8", 320, 8, 0x0100, 32, 3320, (2, 2),
-            full_bins=True, mix=True, whole_beats=True,
+    # CUs of two and one candidates in turn give a CTU 12 candidates, 96
+    # core cycles at a beat per 16, against about 68 of walk, so the
+    # snapshot after CTU 1 still runs when CTU 2 settles. Every candidate
+    # has 12 context-coded bins and the counts are fixed, so every draw has
+    # the same timing.
+    Profile("latency_last_row_320x8", 320, 8, 0x0100, 32, 3320, (1, 2),
+            full_bins=True, mix=True, count_cycle=(2, 1),
             note="one row of five CTUs on engine 0, one unit high and so the "
-                 "picture's last, two most-bins candidates per CU in one "
-                 "beat"),
+                 "picture's last, CUs of two and of one most-bins candidate "
+                 "in turn, two candidates per beat"),
     Profile("latency_single_mix_256x8", 256, 8, 0x0180, 32, 56, (1, 1),
             mix=True, whole_beats=True, spacing=(1, 1),
             note="one row of four CTUs on engine 0, one unit high, one "
@@ -363,8 +367,12 @@ def generate_rows(rng, profile, picture, most_bins):
             targets = ctu_targets(rng, profile)
             words = []
             counts = profile.row_counts.get(row, profile.counts)
-            for cu in picture.inside_cus(ctu, row):
-                count = rng.randint(*counts)
+            for position, cu in enumerate(picture.inside_cus(ctu, row)):
+                if profile.count_cycle:
+                    cycle = profile.count_cycle
+                    count = cycle[position % len(cycle)]
+                else:
+                    count = rng.randint(*counts)
                 full_bins = profile.full_bins
                 if profile.full_bins_share:
                     full_bins = rng.random() < profile.full_bins_share

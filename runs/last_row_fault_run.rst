@@ -155,7 +155,7 @@ walk of CTU 2 is taken at 507 and the copy for CTU 4 at 628. With it the walk
 waits for the end of the snapshot at 554 and ends at 657, and the copy for
 CTU 4, asked for at 625, is taken only then.
 
-So the run now plays ``latency_last_row_320x8``, a 320 x 8 picture with five
+So the run then played ``latency_last_row_320x8``, a 320 x 8 picture with five
 CTUs on engine 0, two most-bins AMVP candidates per CU in one beat, lambda
 0x100 and QP 32, seed 3320. A beat comes every 16 core cycles at both widths.
 That is the rated input at 2 lanes and half of it at 4. No beat waits for a
@@ -216,3 +216,86 @@ equals ``tests/cases`` (54 cases). ``signoff run CONFIG --only design,bench
 open on the latency run alone and ``bench_cu_latency_last_row_cycles`` at 30
 and 22. Gate-level runs, coverage, mutants, 6 lanes, ``make check-lanes`` and
 the sign-off runs with the fault were not run.
+
+The update walk of two bins a cycle
+-----------------------------------
+
+On the RTL of ``e27a5b9`` the walk applies up to two bins per core cycle, and
+``latency_last_row_320x8`` of two candidates per CU read 26 core cycles at 2
+lanes and 22 at 4 with and without the fault. A CTU took 128 core cycles of
+input against about 68 of walk, so the snapshot after CTU 1 had ended before
+CTU 2 asked for its walk.
+
+The case now has CUs of two and one most-bins candidates in turn, still
+packed two to a beat with a beat every 16 core cycles, which is the rated
+input at 2 lanes. A CTU then gets 96 core cycles of input. A display of the
+context unit's states and commands in scratch copies of ``md_context`` gave
+these core cycles at 2 lanes:
+
+.. list-table:: Context commands of the last_row run, 2 lanes
+   :header-rows: 1
+
+   * - event
+     - as built
+     - with the fault
+   * - walk of CTU 1 ends, snapshot starts
+     - 384
+     - 384
+   * - copy for CTU 3 asked, taken
+     - 402, 403 (word 8)
+     - 402, 407 (word 16)
+   * - walk of CTU 2 asked, taken
+     - 410, 415 (word 12)
+     - 410, 458 (snapshot ended)
+   * - copy for CTU 4 asked, taken
+     - 499, 499
+     - 499, 527
+
+.. code-block:: text
+
+   ERROR at 617.2 ns, core cycle 556, case latency_last_row_320x8: latency 58 core cycles (bound 32) from the clk_half edge at cycle 494 to cu 0 engine 0 ctu (4,0) split 0 rule 0 type 2 cost 6251 rate 4219 [00041ec000061affe780189002000800]
+   cu_latency_last_row_cycles: worst by CTU (0,0) 26 at cu 6 (1,0) 26 at cu 0 (2,0) 26 at cu 0 (3,0) 30 at cu 0 (4,0) 58 at cu 0
+   BENCH FAIL: test last_row, 1 errors
+
+.. list-table:: Worst latency of the last_row run in core cycles (bound 32), RTL of ``e27a5b9``
+   :header-rows: 1
+
+   * - input
+     - lanes
+     - without the fault
+     - with the fault
+   * - two candidates per CU, one beat each
+     - 2
+     - 26, PASS
+     - 26, PASS
+   * - two candidates per CU, one beat each
+     - 4
+     - 22, PASS
+     - 22, PASS
+   * - two and one in turn, two to a beat
+     - 2
+     - 26, PASS
+     - **58** (CU 0 of CTU 4), FAIL
+   * - two and one in turn, two to a beat
+     - 4
+     - 22, PASS
+     - **50** (CU 0 of CTU 4), FAIL
+
+Seeds 3300 to 3339 of the new profile all gave these figures at both widths,
+since the counts and every candidate's 12 bins are fixed. Other inputs we
+tried gave less margin. One and two in turn read 26 and 26 at 2 and 4 lanes
+without the fault and 58 and 46 with it. Two, two, one and one in turn read
+30 and 26 without the fault and 66 and 58 with it. One or two candidates per
+CU at random, two to a beat, read 30 to 34 without the fault at both widths
+on seeds 3320 to 3325, so that input misses the bound on some draws with the
+RTL as built.
+
+The benches were built as under Commands, from this tree and from a scratch
+copy of ``rtl/`` with the one line changed. Besides the last_row run, the
+latency run was played on the RTL as built and gave the figures of the
+specification (misses at 64 and 48 at 2 lanes, and 74, 70 and 50 at 4).
+``python3 model/test_model.py`` passed (19 of 19), and every case written by
+``python3 model/gen_cases.py --out`` equals ``tests/cases`` (55 cases), with
+only ``latency_last_row_320x8`` changed, so the latency run's inputs are as
+before. The other bench runs, the sign-off runs, 6 lanes, gate-level runs,
+coverage and mutants were not run.

@@ -1604,10 +1604,10 @@ module carpo_md_tb;
   // The one row of a picture one unit high is also its last, so the snapshot
   // written after CTU 1 must give way to the walk of CTU 2. If the walk waits
   // instead, the copy for CTU 4 waits behind it, and CU 0 of CTU 4 comes
-  // about 25 core cycles late with every record intact, so only the bound
+  // about 30 core cycles late with every record intact, so only the bound
   // catches it. The beats come every 16 core cycles at every LANES, the
-  // rated input at 2 lanes, because the walks that set the window apply one
-  // bin per core cycle whatever the lanes.
+  // rated input at 2 lanes, because the walks that set the window take the
+  // same time whatever the lanes.
   task automatic run_last_row;
     latency_picture("latency_last_row_320x8", "cu_latency_last_row_cycles", 16, 16, OFFER_RATED);
   endtask
