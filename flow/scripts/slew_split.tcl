@@ -29,7 +29,29 @@ dict for {key slew} $split_nets {
     lappend loads [list $lx $ly $load]
   }
   set count [llength $loads]
-  if {$count < 8} continue
+
+  # Few loads: where the net is over the limit itself, those over 20 um from
+  # the driver get one buffer beside it, which then drives the long wire. The
+  # divider's next-state gate in the channel reached div_qtr 110 um west
+  # through an OAI21x1, its strongest drive, at 325 ps at SS (layout of
+  # db7b540). A hold cell keeps its wire, which is part of its delay.
+  if {$count < 8} {
+    if {$slew <= $slew_limit || [string match HB* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    set far {}
+    foreach load $loads {
+      lassign $load lx ly pin
+      if {abs($lx - $dx) + abs($ly - $dy) > 20 * $split_units} { lappend far $pin }
+    }
+    if {![llength $far]} continue
+    insert_buffer -buffer_cell $split_buffer -net $net -load_pins $far \
+      -location [list [expr {double($dx) / $split_units}] [expr {double($dy) / $split_units}]] -buffer_name eco_split_$splits
+    set buffer [[[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput] getInst]
+    lappend changed_insts $buffer
+    utl::info FLW 97 [format "split: %s beside the driver takes %d far loads of the %d of %s (%.1f ps)" \
+      [$buffer getName] [llength $far] $count $key $slew]
+    incr splits
+    continue
+  }
   set xs [lmap load $loads { lindex $load 0 }]
   set ys [lmap load $loads { lindex $load 1 }]
   set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
