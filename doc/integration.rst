@@ -1,10 +1,10 @@
 CARPO-MD integration notes
 ==========================
 
-``carpo_md`` is a hard block of 209.952 x 174.96 um in ASAP7. Candidates and
+``carpo_md`` is a hard block of 223.884 x 186.57 um in ASAP7. Candidates and
 register accesses enter on the west edge and decision records leave on the
 east edge. Between the two edges lie four ``md_engine`` hard macros (strips of
-144.18 x 41.58 um, all placed R0), two stacked from the south edge and two
+149.58 x 44.28 um, all placed R0), two stacked from the south edge and two
 from the north. The chip gives the block a single clock root (``clk_core``,
 900 MHz), the sync pulse, three resets, the test controls, and VDD and VSS on
 M7. The block makes ``clk_half`` and ``clk_qtr`` itself, and each functional
@@ -376,11 +376,11 @@ that pin, to within a few ps. In shift it carries ``scan_clk``.
 Floorplan
 ---------
 
-The die is 648 rows tall, 209.952 x 174.96 um (36,733 um2, under the goal
-of 36,760 um2 set at RTL freeze), and its core is inset by two sites and
-one row. From west to east the core holds:
+The die is 691 rows tall, 223.884 x 186.57 um (41,770 um2, under the goal
+of 41,790 um2), and its core is inset by two sites and one row. From west
+to east the core holds:
 
-.. list-table:: Strips across the core (floorplan of ``cb1cce4``)
+.. list-table:: Strips across the core (floorplan of ``8ccfd01``)
    :header-rows: 1
 
    * - strip
@@ -391,16 +391,16 @@ one row. From west to east the core holds:
      - clock root, divider, receive, AXI, resets, distributor and scheduler,
        and every west pin
    * - engines
-     - 144.18
-     - the four engine strips of 41.58 um (154 rows), each with a core of
-       2666 sites by 152 rows, and a channel of 7.76 um between engines 1
+     - 149.58
+     - the four engine strips of 44.28 um (164 rows), each with a core of
+       2770 sites by 162 rows, and a channel of 8.52 um between engines 1
        and 2 for every west-to-east net
    * - east
-     - 45.5
+     - 54.0
      - a gap of 10 um for the shared-memory arbiter, the line-buffer SRAM on
        the north edge and the snapshot SRAM on the south edge (its east
-       side 2.2 um from the core edge), then the collector, the ``clk_qtr``
-       output register and the decision pins
+       side 10.75 um from the core edge), then the collector, the
+       ``clk_qtr`` output register and the decision pins
 
 The CARPO-MD specification derives these sizes in section Implementation
 targets.
@@ -410,9 +410,9 @@ Pins
 
 Every signal pin keeps its place of release 1.2: the floorplan places each
 pin from the released pin order, on its layer and edge and at its released
-y on the west and east edges. The east edge lies 2.592 um further east than
+y on the west and east edges. The east edge lies 16.524 um further east than
 in release 1.2, and the east pins moved with it, so they sit on that edge
-(x = 209.952 um). The pin
+(x = 223.884 um). The pin
 order file is the reference for each pin. ``make handoff`` writes it to
 ``build/handoff/carpo_md/carpo_md.pins.csv`` (pin, direction, use, layer, edge,
 x and y in um), and make also copies it to the run reports, where it is kept as

@@ -758,48 +758,40 @@ four chains that the interface fixes, balanced to within one flop, so its
 3,689 flops make chains of 923 or 922 (3,802 flops and chains of 951 or 950
 in the speed grade, ``make engine-synth`` at ``e27a5b9``).
 
-The outline goal set at RTL freeze is a die of at most 36,760 um2: 54%
-utilization of the frozen design's flat cell and SRAM area on the routed
-databases (19,768 um2), with the core margin of the floorplan. The largest
-outline of whole rows at 1.2:1 within that goal is 648 rows tall, so the die
-is 209.952 x 174.96 um (36,733 um2). Its core is inset by two sites and one
-row, 209.74 x 174.42 um (36,582 um2).
+The outline goal is a die of at most 41,790 um2: 54% utilization of the
+design's flat cell and SRAM area on the routed databases of ``69d5f2c``
+(22,470.6 um2), with the core margin of the floorplan. The largest outline
+of whole rows and sites at 1.2:1 within that goal is 691 rows tall, so the
+die is 223.884 x 186.57 um (41,770 um2). Its core is inset by two sites and
+one row, 223.668 x 186.03 um (41,609 um2).
 
 The four engine strips are stacked two from the south edge and two from the
 north, with a channel between engines 1 and 2 for every west-to-east net.
 The engines' pins must sit on the top's tracks, so each strip starts on a
-multiple of 0.192 um, and strips of 154 rows (41.58 um) leave a channel of
-7.76 um with 20 placement rows across the engines. A row more per strip
-would leave 6.73 um, under the 7 um that the floorplan check asks for.
-Across the core, from west to east, are:
+multiple of 0.192 um, and strips of 164 rows (44.28 um) leave a channel of
+8.52 um with 23 placement rows across the engines. Across the core, from
+west to east, are:
 
 * the west strip (20 um), with the clock port, divider, receive, AXI, reset,
   distributor and scheduler logic and all west pins, the candidate pins in
   the middle next to the divider. The flow asks for 20.1 um, and the
   engines' x, rounded to a site, leaves 20.088 um;
-* the engines (144.18 um, a core of 2666 sites by 152 rows);
-* the east strip (45.5 um), which begins with a gap of 10 um for the
+* the engines (149.58 um, a core of 2770 sites by 162 rows);
+* the east strip (54.0 um), which begins with a gap of 10 um for the
   shared-memory arbiter. Behind the gap the line-buffer SRAM
   (16.72 x 84.0 um) sits on the north edge and the snapshot SRAM
   (33.25 x 46.8 um) on the south edge, both with their pins facing west,
-  and the snapshot SRAM's east side is 2.2 um from the core edge. Between
+  and the snapshot SRAM's east side is 10.75 um from the core edge. Between
   the SRAMs and the east edge lie the collector and the ``clk_qtr`` output
   register, with the decision pins in the middle of the edge.
 
-So the core's 209.74 um are 20.09 + 144.18 + 45.47 um. The engine strip is
+So the core's 223.668 um are 20.088 + 149.58 + 54.0 um. The engine strip is
 sized for the four-lane engine, the larger of the two, to place under the
-floorplan's limit of 72%. At ``make engine-synth`` (``69d5f2c``) the engine
-comes to 3,801 um2 with its SRAMs at 2 lanes and 3,920 um2 at 4. Placed in
-the strip (``make signoff`` at ``69d5f2c``, floorplan check on the placed
-engine), it fills the strip's core of 5,908 um2 to 68.8% at 2 lanes and 70.9% at 4,
-inside the floorplan's 60% to 72%.
+floorplan's limit of 72%, and the die's growth beyond the engines goes into
+their strips, so that the channel and the east strip stay near the plan.
+@@ENGINE_UTIL@@
 
-Flattened, the layout of ``69d5f2c`` fills the top's core to 58.0% after
-placement and 61.4% at the end (59.3% and 62.9% at four lanes, ``make
-signoff`` and ``make signoff-lanes4``). The block therefore misses its
-utilization target of 54%, which the project's level check holds to 50% to
-58%. The die is at its area goal, so there is no room left to meet the
-target, and the miss is an open item.
+@@FLAT_UTIL@@
 
 Sizing
 ------

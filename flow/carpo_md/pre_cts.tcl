@@ -105,6 +105,15 @@ foreach name {u_clocks.u_half_clock_buffer.u_cell u_clocks.u_qtr_clock_buffer.u_
 }
 utl::info FLW 159 "divider inverters moved beside the divider cells"
 
+# The divided clocks' root buffers were made beside their muxes where
+# placement had put them, 105 um east in the channel in the layout of
+# db7b540, and 22 fF of wire from each mux to its buffer made clk_half 60
+# ps later than the layout of 69d5f2c. They follow their muxes.
+foreach {mux_name name} {u_clocks.u_half_clock_mux.u_cell clkbuf_root_half u_clocks.u_qtr_clock_mux.u_cell clkbuf_root_qtr} {
+  lassign [[$block findInst $mux_name] getLocation] x y
+  [$block findInst $name] setLocation [expr {$x + $dbu}] $y
+}
+
 
 # Engine clock pins
 # Each engine has about 220 ps of its own insertion at the slow corner, so its
