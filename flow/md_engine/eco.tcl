@@ -255,6 +255,51 @@ report_state placed
 
 source $::env(FLOW_DIR)/scripts/eco_route.tcl
 
+# Strap ends over their vias
+# strap_ends.tcl pulls the M6 straps 0.3 um back from the core edges, but
+# the VIA56 of an M5 strap that close to an edge keeps its M6 enclosure
+# there. With the strip of 164 rows the top VSS strap ends at 0.408 um over
+# such a via whose enclosure starts at 0.356 um, and sign-off's deck read
+# the joined shape as a bent M6 wire (M6.AUX.3, layout of db7b540). Each
+# strap end moves out over the enclosures of its vias.
+set moved 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set straps {}
+    set enclosures {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        lassign [$box getViaXY] vx vy
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M6"} continue
+          lappend enclosures [list [expr {$vx + [$via_box xMin]}] [expr {$vy + [$via_box yMin]}] \
+            [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M6"} {
+        lappend straps $box
+      }
+    }
+    foreach box $straps {
+      set x1 [$box xMin]
+      set x2 [$box xMax]
+      foreach enclosure $enclosures {
+        lassign $enclosure ex1 ey1 ex2 ey2
+        if {$ey2 <= [$box yMin] || $ey1 >= [$box yMax] || $ex2 < $x1 || $ex1 > $x2} continue
+        set x1 [expr {min($x1, $ex1)}]
+        set x2 [expr {max($x2, $ex2)}]
+      }
+      if {$x1 == [$box xMin] && $x2 == [$box xMax]} continue
+      odb::dbSBox_create $swire [$box getTechLayer] $x1 [$box yMin] $x2 [$box yMax] [$box getWireShapeType] [$box getDirection]
+      odb::dbSBox_destroy $box
+      incr moved
+    }
+  }
+}
+utl::info FLW 163 "$moved M6 strap ends moved out over their vias"
+
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
