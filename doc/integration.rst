@@ -21,22 +21,20 @@ own behind the rate lanes, queues a second mode-map write behind the
 running one, and walks a settled CTU's quad tree with fewer waits (section
 Engine pipeline). The die and the engine strips are larger than in release
 1.2 to hold that engine (section Floorplan), and every signal pin keeps its
-released side, layer and height (section Pins). Neither part is signed off. Both parts still
-miss the latency bound for some CUs of one or two candidates at exactly the
-rated input (section Latency), and the block misses its utilization target of 54%
-(section Estimates and open items).
+released side, layer and height (section Pins). Neither part is signed off,
+because both still miss the latency bound for some inputs at exactly the
+rated input (section Latency), and sign-off then keeps the bench, coverage,
+mutants and gate-level items open.
 
 The layouts of this RTL and floorplan (``make signoff`` and ``make
-signoff-lanes4`` at ``69d5f2c``, run record "Latency repair laid out") route
-clean and pass DRC, LVS, equivalence and IR drop at every level, but every
-level misses timing by a few picoseconds: the engine's setup by 0.7 ps at SS
-on one port path (13.7 ps on three paths at four lanes), the top's hold by
-5.6 ps at FF at data pins of the line-buffer SRAM (3.0 ps at four lanes),
-and flat timing's ``clk_core`` spread (81.5 ps) and insertion (352.2 ps) by
-1.5 and 2.2 ps. No ECO for them has been run, so take this hand-off as an
-early view. The places that still give figures of an earlier layout are
-listed in section Estimates and open items. Release 1.2 (``7912d8e``) is the
-last signed-off hand-off of ``carpo_md``, with the six faults.
+signoff-lanes4`` at ``a3780fb``, run record "Layout at the area goal of
+41,790 um2") route clean and pass DRC, LVS, equivalence, IR drop, setup and
+hold at every level, flat timing in both parts, and the utilization target
+(54.4% of the top's core at the end, 55.7% at four lanes). The four-lane
+top misses slew at one net by 27 ps (section Speed grade). The places that
+still give figures of an earlier layout are listed in section Estimates and
+open items. Release 1.2 (``7912d8e``) is the last signed-off hand-off of
+``carpo_md``, with the six faults.
 
 The clock, timing and power figures in the tables below are those of the
 signed-off release 1.1 databases, which release 1.2 kept for ``carpo_md``
@@ -546,14 +544,10 @@ state. The activity comes from a simulation without cell delays, so glitch
 power is left out. The figure is an estimate because the SRAM power is.
 
 The drop and power figures above were taken with the engine from before the
-neighbour stage. The engine of this RTL has about 13% more cell area after
-synthesis (3,801 um2 at ``69d5f2c`` against 3,347 at ``83a554e`` at 2 lanes,
-SRAMs included, ``make engine-synth``), so they do not carry over to it. The layout of
-``ace84e5``, the same engine without the faster walk, in the earlier die
-(run record "Latency repair: the neighbour stage"), gives estimates until
-this RTL is signed off: the engine drew 16.1 mW on the workload with 0.79% of
-IR drop (15.0 mW and 0.77% without the stage), and the top 83.2 mW with
-0.49% (79.1 mW without it).
+neighbour stage. The layout of this RTL (``make signoff`` at ``a3780fb``)
+reads 84.3 mW for the block with each engine at 16.3 mW of its own run,
+and IR drop of 1.48% at the top and 1.11% in the engine, worst rail, inside
+the shares of 1.5%.
 
 Routing layers
 --------------
@@ -902,19 +896,18 @@ with the file names, LEF macro, Liberty cell, netlist module and GDS cell
 names in both.
 
 The speed grade is not signed off. It misses the latency bound on three
-inputs (section Latency), which are listed as an open item. Its last
-signed-off layout (``make signoff-lanes4`` at ``83a554e``) has the engine
-from before the neighbour stage and the earlier die. There both levels were
-open only on the latency rows, the top passed setup (+34.7 ps at SS), hold
-(+9.6 ps at FF) and every other check, and flat timing passed at both
-corners. Take it into a chip only as an early view until a layout of this
-RTL is signed off.
+inputs (section Latency), which are listed as an open item. In its layout
+(``make signoff-lanes4`` at ``a3780fb``) both levels pass setup and hold
+(+32.1 ps at SS and +9.5 ps at FF at the top) and flat timing passes at both
+corners, but the top misses slew at one net: 347.3 ps at SS at the D pin of
+the divider's ``div_qtr`` flop (limit 320), whose next-state gate drives
+over 100 um of wire from the channel. That miss is listed as an open item.
 
-The engine strip of 144.18 x 41.58 um is sized for the four-lane engine,
-the larger of the two. Placed in it (``make signoff`` at ``69d5f2c``,
-floorplan check), the four-lane engine fills the strip's core of 5,908 um2
-to 70.9% and the two-lane engine to 68.8%, both inside the floorplan's 60%
-to 72%.
+The engine strip of 149.58 x 44.28 um is sized for the four-lane engine,
+the larger of the two. Placed in it (``make signoff`` and ``make
+signoff-lanes4`` at ``a3780fb``, floorplan check), the four-lane engine
+fills the strip's core of 6,533 um2 to 64.7% and the two-lane engine to
+62.7%, both inside the floorplan's 60% to 72%.
 
 .. list-table:: What differs for the speed grade
    :header-rows: 1
@@ -952,9 +945,9 @@ to 72%.
      - 3,801 um2 (3,347 at ``83a554e``)
      - 3,920 um2 (about 3,470 at ``83a554e``)
    * - placed utilization of the engine strip's core (``make signoff`` at
-       ``69d5f2c``, floorplan check)
-     - 68.8%
-     - 70.9%
+       ``a3780fb``, floorplan check)
+     - 62.7%
+     - 64.7%
 
 Estimates and open items
 ------------------------
@@ -973,17 +966,15 @@ figures rest on them, or on the engines' abstract views, and are estimates:
   Flat timing is the check across the levels.
 * the Liberty views of this hand-off, which were written with the same SRAM
   and engine views.
-* power (77.9 mW, and 80.4 mW for the speed grade) and both levels' IR
-  drop, which take SRAM power as stated above. These are figures of the
-  engine before the neighbour stage and the earlier die.
+* power (84.3 mW at ``a3780fb``, and 77.9 mW in the tables of release 1.1)
+  and both levels' IR drop, which take SRAM power as stated above.
 * DRC and LVS, which see the SRAMs as empty cells.
 
-The block misses its utilization target of 54% of the core, counted flat.
-The layout of ``69d5f2c`` reads 58.0% after placement and 61.4% at the end
-(59.3% and 62.9% at four lanes), and the project's level check, which holds
-the figure to 50% to 58%, fails. The die is already at its area goal of
-36,760 um2 (36,733 um2), so there is no room left to meet the target
-(CARPO-MD specification, section Implementation targets).
+The block fills 51.3% of its core after placement and 54.4% at the end,
+counted flat (52.5% and 55.7% at four lanes, ``a3780fb``), against the
+target of 54% that the project's level check holds to 50% to 58%. The die
+is 41,770 um2, under its area goal of 41,790 um2 (CARPO-MD specification,
+section Implementation targets).
 
 The latency and throughput figures come from RTL simulation with SRAM models
 that the project wrote, because the kit's models are missing or have wrong
@@ -996,7 +987,7 @@ Liberty arcs on the divided-clock ports are open for integration.
 Figures of earlier layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout of ``69d5f2c`` has run, and its main figures are in the
+The layout of ``a3780fb`` has run, and its main figures are in the
 introduction and in the README. The places below still give layout figures
 of an earlier run, each marked in its section with that run.
 
@@ -1034,12 +1025,7 @@ of an earlier run, each marked in its section with that run.
    * - Hand-off views
      - 29.83 pF of wire capacitance in the SPEF
      - sign-off of release 1.1
-   * - Speed grade
-     - setup +34.7 ps at SS and hold +9.6 ps at FF
-     - ``make signoff-lanes4`` at ``83a554e``
    * - Estimates and open items
      - the ``clk_core`` insertion of 335.8 ps, hold +2.5 ps and flat setup
-       +8.5 ps, power of 77.9 and 80.4 mW, and the top's 56.8% after
-       placement
-     - the runs of the sections above (run record "Four-lane speed grade"
-       for 80.4 mW), and the layout of ``fe8f242``
+       +8.5 ps
+     - the runs of the sections above

@@ -789,9 +789,14 @@ So the core's 223.668 um are 20.088 + 149.58 + 54.0 um. The engine strip is
 sized for the four-lane engine, the larger of the two, to place under the
 floorplan's limit of 72%, and the die's growth beyond the engines goes into
 their strips, so that the channel and the east strip stay near the plan.
-@@ENGINE_UTIL@@
+Placed in the strip (``make signoff`` and ``make
+signoff-lanes4`` at ``a3780fb``, floorplan check on the placed engine), it
+fills the strip's core of 6,533 um2 to 62.7% at 2 lanes and 64.7% at 4,
+inside the floorplan's 60% to 72%.
 
-@@FLAT_UTIL@@
+Flattened, the layout of ``a3780fb`` fills the top's core to 51.3% after
+placement and 54.4% at the end (52.5% and 55.7% at four lanes), which the
+project's level check holds to 50% to 58% around the target of 54%.
 
 Sizing
 ------

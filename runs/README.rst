@@ -463,6 +463,37 @@ Runs
      - 0
      - two lanes 3,652 and 2,523; four lanes 3,785 and 2,540
      - Latency repair laid out
+   * - ``make signoff`` at db7b540 (die 223.884 x 186.57 um, engine strip
+       149.58 x 44.28 um, engine setup step in its ECO), clean clone; the
+       four-lane part stopped after its engine's route
+     - engine SIGNOFF OPEN on its latency rows alone; top SIGNOFF FAIL on
+       slew at ``div_qtr``'s D (382.4 ps at SS) and one bent M6 shape
+       (M6.AUX.3); flat timing FAIL on spread (82.1 ps) and insertion
+       (351.3 ps); utilization 54.1% final
+     - +22.9 engine, +59.9 top (SS)
+     - 0
+     - +7.8 engine, +10.2 top
+     - 0
+     - 0 engine, 1 top
+     - 3,652 engine, 2,563 top
+     - Layout at the area goal of 41,790 um2
+   * - ``make signoff`` and ``make signoff-lanes4`` at a3780fb (update walk
+       of up to two bins a cycle, root buffers beside their muxes, strap
+       ends over their vias, few-load slew split), clean clones
+     - engines and released top SIGNOFF OPEN on the listed latency rows
+       alone; four-lane top misses slew at ``div_qtr``'s D (347.3 ps,
+       listed); flat timing PASS in both parts (insertion 337.6 and
+       347.0 ps, spread 69.5 and 75.8 ps); utilization 54.4% and 55.7%
+       final
+     - two lanes +18.9 engine, +43.9 top (SS); four lanes +21.3 engine,
+       +32.1 top
+     - 0
+     - two lanes +9.4 engine, +12.9 top (FF); four lanes +8.9 engine,
+       +9.5 top
+     - 0
+     - 0
+     - two lanes 3,687 and 2,545; four lanes 3,825 and 2,539
+     - Layout at the area goal of 41,790 um2
    * - engine with a four-cycle settle loop, a trial on a working copy of
        192b046 (``make engine-place PART=lanes4``), RTL not kept
      - detailed placement
