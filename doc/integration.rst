@@ -28,10 +28,11 @@ mutants and gate-level items open.
 
 The layouts of this RTL and floorplan (``make signoff`` and ``make
 signoff-lanes4`` at ``a3780fb``, run record "Layout at the area goal of
-41,790 um2") route clean and pass DRC, LVS, equivalence, IR drop, setup and
-hold at every level, flat timing in both parts, and the utilization target
-(54.4% of the top's core at the end, 55.7% at four lanes). The four-lane
-top misses slew at one net by 27 ps (section Speed grade). The places that
+41,790 um2") route clean and pass DRC, LVS, equivalence, setup and hold at
+every level, flat timing in both parts, and the utilization target (54.4%
+of the top's core at the end, 55.7% at four lanes). IR drop passes at every
+level but the four-lane top, and that top also misses slew at one net
+(section Speed grade). The places that
 still give figures of an earlier layout are listed in section Estimates and
 open items. Release 1.2 (``7912d8e``) is the last signed-off hand-off of
 ``carpo_md``, with the six faults.
@@ -901,7 +902,9 @@ inputs (section Latency), which are listed as an open item. In its layout
 (+32.1 ps at SS and +9.5 ps at FF at the top) and flat timing passes at both
 corners, but the top misses slew at one net: 347.3 ps at SS at the D pin of
 the divider's ``div_qtr`` flop (limit 320), whose next-state gate drives
-over 100 um of wire from the channel. That miss is listed as an open item.
+over 100 um of wire from the channel. Its static IR drop reads 1.53% on
+VDD against the top's share of 1.5%, with the four-lane engines at 16.8 mW
+each. Both misses are listed as open items.
 
 The engine strip of 149.58 x 44.28 um is sized for the four-lane engine,
 the larger of the two. Placed in it (``make signoff`` and ``make

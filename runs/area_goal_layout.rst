@@ -132,9 +132,9 @@ ran in clean clones at seven threads each.
      - +21.3 SS / +8.9 FF
      - 3,825.0 um2 of cells, IR drop 1.13%
    * - ``carpo_md_lanes4``
-     - @@L4V@@
+     - FAIL on IR drop (1.53% on VDD), open on slew (listed) and the latency rows
      - +32.1 SS / +9.5 FF
-     - slew 347.3 ps at ``div_qtr``'s D (listed), DRC 0 judged
+     - slew 347.3 ps at ``div_qtr``'s D, IR drop 1.53%, 86.5 mW, DRC 0 judged
 
 Flat timing passed in both parts:
 
@@ -179,7 +179,16 @@ of 288 ps would have caught it, and no run has tried that yet. The row
 
 The four-lane engine's sign-off inside ``make signoff-lanes4`` could not
 start, because a sign-off run of the stopped attempt still held its folder.
-It ran again on its own, and the top's @@L4RERUN@@
+It ran again on its own (SIGNOFF OPEN on the latency rows alone), and the
+top's sign-off after it. That run read a static IR drop of 1.53% on VDD at
+the top (limit 1.5%), at the middle of the northern engine, where the
+released part's top reads 1.48%. The first top run had read 0.47%, without
+the engines' power, whose sign-off report it could not read. The engines'
+M6 straps join the top's M7 pairs every 10.8 um across strips that are now
+44.28 um tall, and the four-lane engine draws 16.8 mW against 16.3. A denser
+M7 grid over the engines would lower it and needs a new layout. The row
+``carpo_md_lanes4:ir`` lists it, and ``signoff run --only ir,electrical``
+with the updated list reads both items as open.
 
 Not run: mutants and coverage, which sign-off refuses while the latency run
 fails, and gate-level simulation with delays.
