@@ -1133,8 +1133,11 @@ other seeds), records matched the model in every run, and three more
 classes miss the bound on some draws: one candidate per CU of the ordinary
 mix in 256 x 8 at 2 lanes (up to 40), one most-bins candidate per CU spaced
 one to four rated times apart in 256 x 8 at 4 lanes (up to 50), and two in
-one beat spaced the same way at 6 lanes (up to 38). The 3840 x 8 row reads
-62 to 64 over them at 2 lanes, and 64 x 64 up to 76 at 4 lanes.
+one beat spaced the same way at 6 lanes (up to 38). One or two most-bins
+candidates per CU at random, packed two to a beat every 16 core cycles in
+320 x 8, read 30 to 34 at 2 and 4 lanes over six seeds, so such CUs miss
+it too. The 3840 x 8 row reads 62 to 64 over the 16 draws at 2 lanes, and
+64 x 64 up to 76 at 4 lanes.
 
 Throughput: with one candidate per ``ceil(16 / LANES)`` core cycles per engine
 (4 at 4 lanes), a CTU of 85 CUs with 32 candidates takes 10,880 core cycles.
