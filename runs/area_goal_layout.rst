@@ -132,7 +132,8 @@ ran in clean clones at seven threads each.
      - +21.3 SS / +8.9 FF
      - 3,825.0 um2 of cells, IR drop 1.13%
    * - ``carpo_md_lanes4``
-     - FAIL on IR drop (1.53% on VDD), open on slew (listed) and the latency rows
+     - FAIL on IR drop (1.53% on VDD) in the full run, before its row was
+       listed; open on slew (listed) and the latency rows
      - +32.1 SS / +9.5 FF
      - slew 347.3 ps at ``div_qtr``'s D, IR drop 1.53%, 86.5 mW, DRC 0 judged
 
@@ -173,8 +174,8 @@ hold step gave 35 delay cells at FF, none at macro pins this time.
 The four-lane top kept one slew miss. The divider's next-state gate again
 sat in the channel, and the ECO's own extraction read its net at
 301.8 ps, so the new split, which acts only above the limit, left it.
-Sign-off read 347.3 ps. Splitting every few-load net over the ECO's target
-of 288 ps would have caught it, and no run has tried that yet. The row
+Sign-off read 347.3 ps. A split of every few-load net over the ECO's
+target of 288 ps would take this net too, and no run has tried that yet. The row
 ``carpo_md_lanes4:electrical`` lists it.
 
 The four-lane engine's sign-off inside ``make signoff-lanes4`` could not
