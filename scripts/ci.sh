@@ -42,13 +42,18 @@ step function_top   signoff_step run signoff/carpo_md.toml --only lock,design,be
 step function_engine signoff_step run signoff/md_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/function_md_engine"
 join_lanes
 
+# The simulation checks read only the RTL, so they run beside the flow.
+simulation_checks() {
+    step checks         make --no-print-directory checks
+    step check_faults   make --no-print-directory check-faults
+}
+lane simulation simulation_checks
 step engine_place   make --no-print-directory engine-place
 step early_engine   signoff_step run signoff/md_engine.toml --early "$ENGINE_PLACED" -j 8 --out "$out/early_md_engine"
 step top_synth      make --no-print-directory top-synth ENGINE_VIEW_SOURCE=3_place
 step early_top      signoff_step run signoff/carpo_md.toml --early "$TOP_SYNTH" -j 8 --out "$out/early_carpo_md"
 step floorplan      make --no-print-directory check-floorplan-engine
 step floorplan_bad  make --no-print-directory check-floorplan-bad
-step checks         make --no-print-directory checks
-step check_faults   make --no-print-directory check-faults
+join_lanes
 
 summary
